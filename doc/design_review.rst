@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported faults they could show. A second reading of the plan
+against the requirements added cases C1 to C6. Every case below held for the
+plan and the plan was changed. No requirement was eased.
+
+The last column names the bench run (``+test=NAME`` of ``tb/jet_finder_tb.sv``)
+or the run record that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Per-lane queues with a round-robin arbiter per bank: with a balanced
+       table and both links sending towers in the same eta order, two lanes ask
+       for the same bank every cycle and 28 of 160 shares are lost in every
+       crossing.
+     - high
+     - Shares are queued by bank. The crossbar writes each share into its
+       bank's queue (one write port per link) and each bank serves its own
+       queue every cycle.
+     - ``runs/queue_model.rst``; ``workload``, ``random_order``
+   * - R2
+     - The epoch was taken at ``tower_bx``, but window n reads into crossing
+       n+1, so a cell hit at cycle 20 and again at cycle 27 lost a share and
+       the stream read under the wrong epoch.
+     - high
+     - Each tower takes its crossing's epoch in the input register and the
+       epoch travels with its shares. The set is the epoch's low bit and the
+       stream uses the streamed crossing's epoch.
+     - ``queues``
+   * - R3
+     - "Beats all eight neighbours" had no tie rule, so a tower spread evenly
+       over four cells (sixteen equal box sums) made no jet.
+     - high
+     - Strict order: greater sum, then greater eta, then greater phi. Each
+       group of equal sums has exactly one maximum.
+     - ``jets``
+   * - R4
+     - Box sums sized for the stream rate left the last rows for the next pass,
+       so the last jet left at cycle 79 and two crossings met in jet select.
+     - medium
+     - ``box_sum`` and ``local_max`` finish the last rows in the crossing's own
+       pass, and each candidate carries its crossing.
+     - ``jets``; ``FIGURE latency_cycles`` in every run
+   * - R5
+     - With ``hresetn`` released first, a threshold written during the core
+       reset was lost: the core ran with its reset value while the register read
+       back the written one.
+     - high
+     - The fabric registers are the master copy. After its reset the core asks
+       for a copy, holds the request until served and applies it at once, and
+       takes no tower until then. A fabric reset sends its reset values once.
+     - ``core_reset``, ``fabric_reset``
+   * - R6
+     - A crossing with all shares aimed at one bank filled the queues, and its
+       leftovers blocked the next, normal crossing.
+     - high
+     - Queue entries carry their crossing. At the end of a window the
+       crossing's leftovers are flushed at once and counted as its drops.
+     - ``overflow``
+   * - R7
+     - Table readback waited for a cycle without a tower. With a tower in every
+       cycle, ``hreadyout`` stayed low for ever.
+     - medium
+     - The core gives up after 25 core cycles and the transfer ends with ERROR
+       and a sticky status bit.
+     - ``readback``
+   * - R8
+     - A core reset just after the readback acknowledge cleared the held row,
+       and the fabric returned zero with OKAY. The same held for the status
+       snapshot and the configuration copy.
+     - medium
+     - Only the request and acknowledge flops of a handshake are reset. The
+       carried data has no reset, and the core serves a still-raised request
+       again after its reset.
+     - ``resets``
+   * - R9
+     - Rows written as two masked halves let many crossings read a row that
+       mixed old and new splits.
+     - medium
+     - ``ahb_regs`` stages the low word and writes the whole row with the high
+       word. A high word with no staged low word gets ERROR.
+     - ``ahb``
+   * - R10
+     - The bank loop (SRAM read, tag compare, forward select, 21-bit add) was
+       about 596 ps of logic in LVT against 543 ps left after a 400 ps read.
+     - high
+     - Add first, select late: the share is added to the SRAM sums and to the
+       forwarded word in parallel, and the late select chooses. About 394 ps.
+     - placed timing at SS, ``runs/`` record of the trial netlist
+   * - R11
+     - M6 and M8 both run horizontally, so the upper grid was not connected,
+       and stacked vias would have blocked M7.
+     - high
+     - Sparse vertical M7 straps join M6 to M8 and leave M7 to signals between
+       them.
+     - ``flow/pdn.tcl``; grid and ir checks at sign-off
+   * - R12
+     - An outline sized from the synthesized area lands at 53 to 59% after
+       scan, hold buffers, the tree and repair, and revision B then at 58 to
+       65%.
+     - high
+     - The first floorplan is sized from 1.2 x the synthesized area and
+       confirmed on the first routed run. Revision B's strip follows revision
+       A's measured utilization. West, east and south pins lie in the lower 85%
+       of the height and no macro in the top 15%.
+     - ``scripts/check_floorplan.py`` on the placed layout
+   * - C1
+     - Back-to-back towers that each name one bank twice overran the single
+       tower hold of a link, and the lost towers were not counted.
+     - high
+     - Each link has a tower queue of 20 groups, flushed with the bank queues
+       at the window end, and everything lost there counts as dropped.
+     - ``queues``
+   * - C2
+     - Eight-deep bank queues dropped 5 shares of a crossing whose 24 shares
+       for one bank arrived two per cycle in cycles 0 to 11, which fits the
+       25-cycle window.
+     - high
+     - Bank queues are 16 deep (the worst backlog of 25 shares arriving two a
+       cycle is 13).
+     - ``queues``; ``runs/queue_model.rst``
+   * - C3
+     - An AHB write in the first cycle after ``hresetn`` rose got OKAY while
+       the synchronized reset still held the address-phase flops, so it was
+       lost.
+     - medium
+     - The address phase is captured in flops without the synchronized reset,
+       and ``hreadyout`` stays low in its data phase until the internal reset
+       ends. The transfer is then carried out.
+     - ``fabric_reset``
+   * - C4
+     - After a core reset in traffic, towers were taken from the middle of a
+       crossing, and jets of half a crossing went out as a normal crossing.
+     - high
+     - Towers are accepted only from the first crossing that starts after the
+       sweep and the configuration load are done. Earlier crossings send no
+       jets.
+     - ``core_reset``
+   * - C5
+     - Timing used the 218 ps typical read derated by 10%, not the planned
+       400 ps at SS, so a bank path with zero slack would miss by 160 ps.
+     - medium
+     - Every constraint file, the sign-off one included, derates the macros'
+       late cell delay by 400 / 218, so the planned read is in every timing
+       run.
+     - sign-off slack on both layouts
+   * - C6
+     - The 8-bit fraction stopped at 255/256, so a tower inside one cell lost
+       Et, and a rounded 256 became 0, which made no share.
+     - medium
+     - Fraction code 0 means 256/256. Unused splits are marked by an address of
+       25 or more.
+     - ``jets``

@@ -1,0 +1,512 @@
+Interface of the forward jet finder
+===================================
+
+The block ``jet_finder`` takes the towers of one 30-degree forward wedge on two
+tower links, spreads each tower over a 20 (eta) by 10 (phi) grid through two
+split tables, sums the grid per bunch crossing, finds local maxima of the 5 by 5
+box sums in the six owned phi columns and sends the six highest jets of every
+crossing on the jet link. Configuration, tables and status are reached over an
+AHB-Lite slave on the fabric clock.
+
+This document gives what is seen at the ports and at the software registers.
+It is the reference for the testbench and the reference model.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - --
+     - south
+     - core clock, 998 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 1 in the test modes: reset synchronizers bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk``
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk``
+     - south
+     - scan chain outputs, low in the RTL
+   * - ``tower_bx``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - start of a bunch crossing (cycle 0)
+   * - ``tower0_valid``, ``tower1_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - a tower word is on the link in this cycle
+   * - ``tower0_data``, ``tower1_data``
+     - in
+     - 32
+     - ``clk``
+     - west
+     - tower word
+   * - ``jet_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - a jet word is on the link in this cycle
+   * - ``jet_data``
+     - out
+     - 32
+     - ``clk``
+     - east
+     - jet word
+   * - ``hclk``
+     - in
+     - 1
+     - --
+     - north
+     - fabric clock, 4 ns, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - north
+     - fabric reset, active low
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - north
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     -
+     - ``hclk``
+     - north
+     - AHB-Lite slave outputs
+
+Every input port goes straight into a flip-flop, and every output port comes
+straight from one. Port timing budgets are in ``doc/plan.rst``.
+
+Data formats
+------------
+
+Tower word (``tower0_data``, ``tower1_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[31:26]``
+     - slot, 0 to 63: the row of the link's split table
+   * - ``[25:13]``
+     - long-fiber Et
+   * - ``[12:0]``
+     - short-fiber Et
+
+Split table row (64 bits, 64 rows per link). Split i (i = 0 to 3) is
+``row[16i+15:16i]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of the split
+     - field
+   * - ``[15:13]``
+     - bank = ``{eta[1:0], phi[0]}``
+   * - ``[12:8]``
+     - address = 5 x (eta >> 2) + (phi >> 1)
+   * - ``[7:0]``
+     - overlap fraction f in units of 1/256; code 0 means 256/256
+
+Splits i >= ``SPLITS`` are ignored (the parameter is 4 in this design). A split
+whose address is 25 or more makes no share; this is how an unused split is
+marked. Every other split makes a share for the cell it names:
+
+* long share = (long Et x F) >> 8 and short share = (short Et x F) >> 8,
+  where F = 256 for code 0 and F = f otherwise (truncating, 13 bits each).
+
+The cell of bank b and address a is eta = 4 x (a / 5) + b[2:1],
+phi = 2 x (a mod 5) + b[0], with integer division.
+
+Jet word (``jet_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[31:27]``
+     - eta of the centre, 0 to 19
+   * - ``[26:24]``
+     - owned phi column, 0 to 5 (phi of the centre minus 2)
+   * - ``[23:12]``
+     - long Et: min(4095, long box sum >> S)
+   * - ``[11:0]``
+     - short Et: min(4095, short box sum >> S)
+
+S is the ``SCALE`` register. An empty place is the all-zero word.
+
+Crossings
+---------
+
+A bunch crossing lasts 25 ``clk`` cycles. Cycle 0 of a crossing is the cycle in
+which ``tower_bx`` is high. The block counts 25 cycles from each ``tower_bx``
+and starts the next crossing by itself when no ``tower_bx`` comes, so a
+crossing also starts 25 cycles after the last one. ``tower_bx`` must come every
+25 cycles or not at all. A ``tower_bx`` at another spacing restarts the count:
+the crossings that it cuts short and the two after it have undefined jets and
+counts, and the block is normal again from the third crossing on.
+
+Towers may arrive in any cycle of a crossing (0 to 24), on either link, one
+tower per link per cycle. A tower belongs to the crossing of the cycle in which
+it is valid.
+
+Acceptance after a core reset. After ``rst_n`` is released the core clears its
+accumulators (32 cycles) and fetches the configuration from the fabric
+registers. It is then ready (``STATUS.core_ready``). The first crossing whose
+cycle 0 comes when the core is ready is the first accepted crossing, and every
+later crossing is accepted too. Towers of crossings that are not accepted are
+ignored: they make no share, no drop and no jet, and such crossings send no jet
+words and are not counted.
+
+Function of one crossing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each accepted crossing n:
+
+1. Every valid tower makes its shares as in the formats above.
+2. Shares are accumulated per cell, long and short apart, subject to the share
+   path rules below. The cell sum E(eta, phi) is the sum of the shares of
+   crossing n that were served, and is zero where none was. A cell sum fits 21
+   bits because a bank serves at most 25 shares of 8191 in a crossing.
+3. For each centre (eta, phi) with eta 0 to 19 and phi 1 to 8, the box sums
+   L(eta, phi) and H(eta, phi) are the sums of the long and short cell sums over
+   eta - 2 to eta + 2 and phi - 2 to phi + 2, where cells outside the grid
+   count as zero. T = L + H is the total.
+4. A centre c beats a neighbour d when T(c) > T(d), or T(c) = T(d) and
+   eta(c) > eta(d), or both are equal and phi(c) > phi(d).
+5. A centre with phi 2 to 7 is a local maximum when it beats each of its eight
+   neighbours that lie in the grid (eta 0 to 19). It is a jet when also
+   T > ``THRESHOLD``.
+6. The jets are ordered by the same rule as in step 4, and the first six are
+   sent, highest first, in six jet words. Places left over are all-zero words.
+
+Jet link timing. The six words of every accepted crossing leave in six
+consecutive cycles with ``jet_valid`` high. The last word of crossing n leaves
+in cycle 74 of crossing n (counted from its cycle 0), within the budget of 80
+cycles from the first tower. ``jet_valid`` is low in every other cycle.
+
+Share path rules
+~~~~~~~~~~~~~~~~
+
+Shares reach the accumulators through one tower queue per link and one share
+queue per bank. The outcome (which shares are summed and which are dropped) is
+defined by this cycle rule. Here T_n is the absolute cycle of crossing n's
+cycle 0.
+
+* A tower valid in cycle T_n + c makes a share group (its shares, in split
+  order) that arrives at its link's tower queue in cycle T_n + c + 5. A tower
+  with no share makes no group.
+* The tower queue holds up to 20 groups; a bank queue holds up to 16 shares.
+
+In every cycle the following steps happen in this order:
+
+a. Service. Each non-empty bank queue serves its oldest share, which is added
+   to its cell.
+b. Bank flush. In cycle T_n + 31, every share of crossing n still in a bank
+   queue is removed and dropped.
+c. Crossbar. For link 0 and then link 1, if its tower queue is not empty, the
+   oldest group issues, for each bank, its lowest-numbered pending share to
+   that bank. An issued share is appended to the bank queue if that queue then
+   holds fewer than 16 shares, and is dropped otherwise. Issued shares leave the
+   group, and a group with no pending share left leaves the tower queue.
+d. Tower flush. In cycle T_n + 30, every group of crossing n still in a tower
+   queue is removed and its pending shares are dropped.
+e. Arrival. A group that arrives in this cycle is appended to its tower queue
+   if the queue then holds fewer than 20 groups. Otherwise all its shares are
+   dropped.
+
+So a share of a tower at cycle c is served in cycle c + 7 at the earliest, and
+the shares of crossing n are served in cycles 7 to 31 of crossing n. A bank
+serves at most 25 shares of a crossing. A table is within the rate when no bank
+receives more than 25 shares in a crossing; such a crossing drops nothing as
+long as every tower arrives early enough for the queues to drain. A share that
+can no longer be served in its window is flushed before the next crossing's
+shares need the space, so the leftovers of one crossing never cause drops in
+the next.
+
+Drops. The drop count of crossing n is the number of its shares dropped by any
+of the rules above. It is final after the bank flush in cycle T_n + 31, and is then
+added to the status counters. A crossing with a non-zero drop count sets the
+sticky overflow flag.
+
+Configuration
+~~~~~~~~~~~~~
+
+``THRESHOLD`` and ``SCALE`` live in the fabric domain and are copied to the
+core. The core applies a new copy only at cycle 0 of a crossing, so the jets of
+one crossing never see two configurations. The jets of crossing n use the
+configuration that the core holds in cycle 0 of crossing n + 1. After a write,
+the core holds the new value within 40 ``hclk`` cycles and two crossings, and
+``STATUS.cfg_pending`` is low once it has acknowledged the copy.
+
+Registers
+---------
+
+AHB-Lite, 32-bit word accesses only. Addresses are byte addresses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4A460001
+     - block identifier and version
+   * - 0x004
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - see below
+   * - 0x008
+     - ``THRESHOLD``
+     - RW
+     - 0
+     - ``[21:0]`` jet threshold on T
+   * - 0x00C
+     - ``SCALE``
+     - RW
+     - 3
+     - ``[3:0]`` right shift S of the jet word Et fields
+   * - 0x010
+     - ``DROPS_LAST``
+     - RO
+     - 0
+     - ``[7:0]`` drop count of the last finished crossing
+   * - 0x014
+     - ``DROPS_TOTAL``
+     - RO
+     - 0
+     - dropped shares since the core reset, wraps at 2^32
+   * - 0x018
+     - ``OVERFLOW_COUNT``
+     - RO
+     - 0
+     - crossings with drops since the core reset, wraps at 2^32
+   * - 0x01C
+     - ``CROSSINGS``
+     - RO
+     - 0
+     - accepted crossings finished since the core reset, wraps at 2^32
+   * - 0x400 to 0x5FC
+     - ``TABLE0``
+     - RW
+     - --
+     - link 0 table: row r at 0x400 + 8r (low word) and 0x404 + 8r (high word)
+   * - 0x600 to 0x7FC
+     - ``TABLE1``
+     - RW
+     - --
+     - link 1 table: row r at 0x600 + 8r and 0x604 + 8r
+
+Unused bits read as zero and ignore writes. ``STATUS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - access
+     - meaning
+   * - 0
+     - ``overflow``
+     - RO
+     - a crossing has dropped shares since the core reset (sticky in the core)
+   * - 1
+     - ``core_ready``
+     - RO
+     - the core is out of reset, cleared and configured
+   * - 2
+     - ``cfg_pending``
+     - RO
+     - a configuration copy to the core is waiting or in flight
+   * - 3
+     - ``core_in_reset``
+     - RO
+     - the core is in reset
+   * - 8
+     - ``bus_error``
+     - W1C
+     - an ERROR response has been given
+   * - 9
+     - ``readback_error``
+     - W1C
+     - a table readback ended with ERROR
+
+Bits 0 and 1 and the four counters come from a snapshot of the core state that
+the fabric refreshes continually (within 20 ``hclk`` cycles). All of them
+come from the same snapshot. After a fabric reset they read zero until the first
+snapshot arrives. Bits 8 and 9 are set by the fabric and cleared by writing 1.
+
+Transfers
+~~~~~~~~~
+
+A transfer starts in an address phase with ``hsel``, ``hready`` and
+``htrans[1]`` high. ``htrans`` IDLE and BUSY get a zero-wait OKAY and do
+nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - response
+   * - read of a register
+     - OKAY, no wait state
+   * - write of ``STATUS``, ``THRESHOLD`` or ``SCALE``
+     - OKAY, no wait state
+   * - write of a table low word
+     - OKAY, no wait state. The word is staged with its link and row, replacing
+       any staged word. The table is not changed.
+   * - write of a table high word, with a low word staged for the same link and
+       row
+     - OKAY, no wait state. The whole row (high word and staged low word) is
+       written in one ``hclk`` edge and the stage is emptied.
+   * - write of a table high word otherwise
+     - ERROR. Nothing is written and the stage keeps its content.
+   * - read of a table word
+     - the row is read through the core in a cycle without a valid tower on that
+       link. OKAY with the word after wait states, or ERROR when the core has
+       not served it within 25 ``clk`` cycles of seeing it, or when the core is
+       in reset.
+   * - ``hsize`` other than word, ``haddr[1:0]`` not zero, an unmapped address,
+       a write of ``ID`` or of a read-only counter
+     - ERROR, nothing changes
+
+An ERROR takes two cycles (``hreadyout`` low then high, ``hresp`` high in both)
+and sets ``STATUS.bus_error``; a readback ERROR also sets
+``STATUS.readback_error``. Transfers may follow each other back to back.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - table write against a lookup of the same row in the same ``hclk`` edge
+     - the shares of that tower are undefined; every other tower sees either
+       the old or the new row, never a mix
+   * - table readback against traffic on the same link
+     - the readback waits for a cycle without a tower; towers are never delayed
+       or lost by a readback
+   * - two configuration writes while a copy is in flight
+     - the core ends with the last written values; an intermediate value may
+       never be applied
+   * - shares of two crossings for one cell
+     - independent: each crossing's sum holds its own shares only
+   * - a share for a cell that is being cleared after its last stream
+     - the share adds to zero, as for any cell of a new crossing
+   * - two shares of one tower for the same bank
+     - issued in split order, in consecutive cycles of the crossbar
+
+Resets
+------
+
+Both resets are asynchronous at the port and act synchronously inside, after a
+two-stage synchronizer in their own clock. In test mode (``test_mode`` high)
+the synchronizers are bypassed and the ports act directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+     - what it keeps
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - the whole core: timer, queues, accumulator contents (cleared by the
+       sweep), box sums, jets, counters, the overflow flag, core sides of every
+       handshake
+     - the tables, the fabric registers, held handshake data
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - the fabric registers (to their reset values), status copies, sticky bits,
+       the staged table word, fabric sides of every handshake
+     - the tables, the core and its running traffic
+
+The minimum lengths cover the two-stage synchronizer of the reset itself, the
+two-stage copy that tells the other domain (three ``hclk`` cycles, 12 ns, for a
+core reset), and one cycle of synchronous reset. 16 ``clk`` cycles is 16 ns, 4
+``hclk`` cycles.
+
+Core reset alone:
+
+* The link ports ignore towers from the cycle in which ``rst_n`` falls until the
+  first accepted crossing (see Crossings). No jet words are sent for crossings
+  that were in flight.
+* The fabric shows ``STATUS.core_in_reset``. A table readback that is waiting
+  when the core enters reset, or that starts while it is in reset, ends with
+  ERROR. A readback that the core had already served may still end with OKAY
+  and the right data.
+* After the reset the core fetches the configuration and applies it at once.
+  Configuration written while the core was in reset is applied.
+
+Fabric reset alone:
+
+* The core keeps running, and its traffic and jets are not disturbed.
+* The fabric registers take their reset values, and the fabric sends these to
+  the core once, which applies them at a crossing boundary as for a write.
+* An AHB address phase in the first cycles after ``hresetn`` rises, while the
+  internal reset is still on, is kept: its data phase is extended with
+  ``hreadyout`` low until the internal reset ends, and then the transfer is
+  carried out as usual. ``hreadyout`` is high during the reset itself.
+
+Both resets together give the union of both lists. The tables are never
+cleared by a reset.
+
+Test mode
+---------
+
+With ``test_mode`` high and ``scan_en`` high, the eight scan chains shift from
+``scan_in`` to ``scan_out`` at 100 MHz on both clocks. Chains are balanced, a
+chain that passes from the fabric domain into the core has a lockup latch there,
+and no chain ends on a synchronizer's first stage. Function in test mode is not
+specified beyond capture of the next state.

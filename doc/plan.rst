@@ -1,0 +1,443 @@
+Forward jet finder: implementation plan
+=======================================
+
+The forward jet finder finds jets in one 30-degree forward wedge of the Level-1
+calorimeter trigger. Six identical instances cover half of one forward end, so
+we design one block, ``jet_finder``, in ASAP7 at 1.002 GHz (998 ps). Each bunch
+crossing lasts 25 core cycles. In that time two tower links bring up to 40
+towers, each tower is split over up to four cells of a 20 (eta) by 10 (phi)
+grid, and the grid is summed, searched for local maxima and reduced to the six
+highest jets. The ports, formats and register map are in ``doc/interface.rst``.
+
+The block is one flat level. Revision A and revision B are two layouts of the
+same frozen netlist.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+   * - ``u_timer``
+     - ``bx_timer``
+     - crossing cycle and epoch, acceptance, accumulator sweep, stream schedule
+   * - ``u_split0``, ``u_split1``
+     - ``split_unit``
+     - input register, table lookup (``u_table``), 2 x SPLITS multipliers, share register, readback port
+   * - ``u_xbar``
+     - ``share_xbar``
+     - tower queue per link, crossbar, share queue per bank, window flush, drop count
+   * - ``u_bank0`` to ``u_bank7``
+     - ``accum_bank``
+     - read-modify-write of the active set (``u_set0``, ``u_set1``) with forwarding, stream read and scrub of the idle set
+   * - ``u_box``
+     - ``box_sum``
+     - 5 x 5 sums per depth over the streamed grid
+   * - ``u_max``
+     - ``local_max``
+     - local maximum and threshold in the six owned columns
+   * - ``u_select``
+     - ``jet_select``
+     - top six, jet word format, jet link
+   * - ``u_regs``
+     - ``ahb_regs``
+     - AHB-Lite slave, registers, staged table writes, configuration copy, status snapshot, readback handshake
+   * - ``u_core_reset``, ``u_fabric_reset``
+     - ``reset_sync``
+     - reset synchronizers with test bypass
+
+Wrappers hold everything that is not plain logic: ``table_ram``
+(fakeregfile_64x64), ``bank_ram`` (fakeregfile_32x46), ``clock_gate`` (ICG
+cell, test enable on ``scan_en``), ``sync_cell`` (two-flop synchronizer) and
+``reset_sync``. The macro instance inside each RAM wrapper is ``u_mem``, so the
+18 macros are ``u_split<l>/u_table/u_mem`` and ``u_bank<k>/u_set<s>/u_mem``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - macro
+     - count
+     - write clock
+     - read clock
+   * - ``table_ram``
+     - fakeregfile_64x64
+     - 2
+     - ``hclk`` (whole rows)
+     - ``clk``
+   * - ``bank_ram``
+     - fakeregfile_32x46
+     - 16
+     - ``clk``
+     - ``clk``
+
+The macros are 1R1W register files with a registered read: the address and
+``ren_in`` are sampled at a rising ``rclk`` and the word appears at
+``rdata_out`` after the clock-to-output delay of that edge. A write samples
+``waddr_in``, ``wdata_in`` and ``wmask_in`` at a rising ``wclk`` and changes
+only the bits whose mask bit is 1. A read at the edge that writes the same word
+returns the old word, so the logic forwards in-flight writes. Our behavioral
+models (``rtl/models``) follow these rules; the kit's own models have other
+ports and OR the written data into the array.
+
+The views are typical only (218 ps clock to output at TT). We plan the SS read
+at 400 ps, so every constraint file derates the macros' late cell delay by
+400 / 218, and logic after an SRAM output is limited to the add-and-forward step
+of the bank. Table reads are registered before any logic.
+
+Crossing timeline
+-----------------
+
+Cycle numbers count from cycle 0 of a crossing, the cycle of ``tower_bx`` at
+the port. "Holds in cycle k" means that a register's output carries the value
+during cycle k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - register holds the tower's data in cycle
+   * - input register (``u_split<l>``), ``tower_bx`` register (``u_timer``)
+     - 1
+   * - table address to the SRAM (``rclk`` edge at the end of cycle 1)
+     - 1
+   * - SRAM output, row register
+     - 2, 3
+   * - multiply, two stages
+     - 4, 5
+   * - share register (group ready for the crossbar)
+     - 6
+   * - bank share queue (crossbar write at the end of cycle 6)
+     - 7
+   * - bank share register (served at the end of cycle 7), SRAM read address
+     - 8
+   * - accumulate window: bank share registers of crossing n
+     - 8 to 32
+   * - stream read of the idle set, tile a (a = 0 to 24)
+     - 33 + a
+   * - stream tile a at the ``box_sum`` input
+     - 35 + a (35 to 59)
+   * - vertical and horizontal sums
+     - 60 to 63
+   * - local maximum
+     - 64, 65
+   * - jet select
+     - 66, 67
+   * - six jet words at the output register
+     - 69 to 74
+
+The last jet of a crossing leaves in cycle 74, six cycles inside the budget of
+80.
+
+In the share path rule of ``doc/interface.rst``, a group "arrives" in cycle
+c + 5, is issued in cycle c + 6 (from the share register, or from the tower
+queue when older groups wait) and is "served" in cycle c + 7, when the bank
+queue head moves into the bank share register. Crossing n's groups still
+waiting after the crossbar step of its cycle 30 are flushed from the share
+registers and tower queues, and its shares still queued after the service of
+its cycle 31 are flushed from the bank queues, because neither could be served
+in the window any more. The next crossing's first groups arrive in those
+cycles and find the space free.
+
+Sets and epochs
+~~~~~~~~~~~~~~~
+
+Each bank has two sets. The epoch of a crossing is its accepted-crossing count
+modulo 16 and the set is the epoch's low bit. The tower takes its epoch in the
+input register and the epoch travels with its shares. A bank word is
+``{tag[3:0], long[20:0], short[20:0]}``. A read whose tag differs from the
+share's epoch (or, in the stream, from the streamed crossing's epoch) counts as
+zero.
+
+* Window of crossing n: bank share registers in cycles 8 to 32, SRAM reads in
+  the same cycles, writes of the sums up to two cycles later (cycles 10 to 34).
+* Stream of crossing n: reads of address a in cycle 33 + a. The last writes of
+  the window land in cycles 33 and 34 and the stream takes them by forwarding.
+* Scrub: the stream rewrites each word it read two cycles later (35 + a) with
+  zero Et and tag n.
+* The window of crossing n + 2 (same set) reads from cycle 58 of crossing n,
+  while the scrubs of addresses 23 and 24 land in cycles 58 and 59. Its
+  forwarding covers them, and its own first write comes no earlier than cycle
+  60.
+* After a core reset the timer sweeps all 32 words of every bank: set 0 to tag
+  15 and set 1 to tag 14, which neither set uses first, with zero Et. It takes
+  32 cycles.
+
+Add first, select late
+~~~~~~~~~~~~~~~~~~~~~~
+
+The add-and-forward step must fit in one cycle, because the next share to the
+same cell can arrive in the next cycle. Selecting before adding does not fit:
+SRAM read (400 ps planned at SS), tag compare, forward select and a 21-bit add
+are about 596 ps of logic in LVT against 543 ps left after the read. So the
+bank adds the share to the raw SRAM sums and, in parallel, to the newest
+in-flight write for the same set and address, and then selects among SRAM plus
+share, forwarded plus share and the share alone. Forwarding matches on set and
+address. The path is about 394 ps in LVT.
+
+Unit boundaries
+---------------
+
+All signals are in ``clk`` unless marked. ``rst`` is the synchronized core
+reset, active high and synchronous. Cycle numbers are those of the timeline.
+
+``bx_timer``
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - ``tower_bx``
+     - in
+     - port; registered first thing
+   * - ``cfg_ready``
+     - in
+     - the first configuration after reset has been applied
+   * - ``in_cyc[4:0]``, ``in_epoch[3:0]``, ``in_accept``
+     - out
+     - for the port cycle whose values the input registers hold now: its
+       crossing cycle, its crossing's epoch, and whether that crossing is
+       accepted
+   * - ``cfg_apply``
+     - out
+     - one cycle per crossing, when ``in_cyc`` is 0: the core may apply a new
+       configuration copy
+   * - ``flush``, ``flush_epoch[3:0]``
+     - out
+     - one cycle per accepted crossing at a fixed offset chosen with
+       ``share_xbar`` (which derives the tower flush of cycle 30 and the bank
+       flush of cycle 31 from it), and that crossing's epoch
+   * - ``sweep_we``, ``sweep_addr[4:0]``
+     - out
+     - the reset sweep, 32 cycles after the reset
+   * - ``stream_rd``, ``stream_addr[4:0]``, ``stream_epoch[3:0]``
+     - out
+     - stream read of address a of an accepted crossing in cycle 33 + a
+   * - ``tile_valid``, ``tile[4:0]``, ``tile_epoch[3:0]``
+     - out
+     - the same, delayed to cycle 35 + a, beside the banks' stream outputs
+   * - ``ready``
+     - out
+     - sweep done and ``cfg_ready``
+
+``split_unit`` (parameter ``SPLITS``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - ``tower_valid``, ``tower_data[31:0]``
+     - in
+     - port, into the input register
+   * - ``in_epoch[3:0]``, ``in_accept``
+     - in
+     - from the timer, for the input register
+   * - ``hclk``, ``tbl_we``, ``tbl_waddr[5:0]``, ``tbl_wdata[63:0]``
+     - in
+     - table write port, ``hclk`` domain
+   * - ``rb_req``, ``rb_row[5:0]``
+     - in
+     - readback request (held until ``rb_done``)
+   * - ``rb_done``, ``rb_data[63:0]``
+     - out
+     - one cycle; the row read in the first cycle whose input register holds no
+       valid tower, data valid with ``rb_done``
+   * - ``grp_valid``, ``grp_epoch[3:0]``
+     - out
+     - share register, cycle 6: a group with at least one share
+   * - ``share_valid[SPLITS-1:0]``, ``share_bank[i][2:0]``, ``share_addr[i][4:0]``, ``share_long[i][12:0]``, ``share_short[i][12:0]``
+     - out
+     - the shares of the group
+
+``share_xbar`` (parameter ``SPLITS``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - link 0 and link 1 share groups
+     - in
+     - as ``split_unit`` gives them, prefixed ``l0_`` and ``l1_``
+   * - ``flush``, ``flush_epoch[3:0]``
+     - in
+     - from the timer
+   * - ``bank_valid[7:0]``, ``bank_addr[k][4:0]``, ``bank_epoch[k][3:0]``, ``bank_long[k][12:0]``, ``bank_short[k][12:0]``
+     - out
+     - bank share registers, cycles 8 to 32
+   * - ``drop_valid``, ``drop_count[7:0]``
+     - out
+     - one cycle after each flush: the drop count of the flushed crossing
+
+``accum_bank``
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - ``share_valid``, ``share_addr[4:0]``, ``share_epoch[3:0]``, ``share_long[12:0]``, ``share_short[12:0]``
+     - in
+     - this bank's share register from ``share_xbar``
+   * - ``sweep_we``, ``sweep_addr[4:0]``
+     - in
+     - from the timer
+   * - ``stream_rd``, ``stream_addr[4:0]``, ``stream_epoch[3:0]``
+     - in
+     - from the timer
+   * - ``stream_long[20:0]``, ``stream_short[20:0]``
+     - out
+     - cycle 35 + a: the sums of address a of the streamed crossing (zero where
+       the tag differs)
+
+``box_sum``, ``local_max``, ``jet_select``
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - ``tile_valid``, ``tile[4:0]``, ``tile_epoch[3:0]``
+     - in (``box_sum``)
+     - from the timer, cycle 35 + a
+   * - ``cell_long[k][20:0]``, ``cell_short[k][20:0]``, k = 0 to 7
+     - in (``box_sum``)
+     - bank k's stream output: eta = 4 x (a / 5) + k[2:1], phi = 2 x (a mod 5) + k[0]
+   * - ``cfg_threshold[21:0]``, ``cfg_scale[3:0]``
+     - in
+     - the core's configuration; each crossing latches it with its first tile
+   * - ``jet_valid``, ``jet_data[31:0]``
+     - out (``jet_select``)
+     - output register at the port, cycles 69 to 74
+
+The interface between ``box_sum``, ``local_max`` and ``jet_select`` is chosen
+with their design and recorded here when they are built.
+
+``ahb_regs``
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - AHB-Lite ports
+     - in, out
+     - ``hclk`` domain
+   * - ``hrst``
+     - in
+     - synchronized fabric reset, ``hclk``, active high
+   * - ``hrst_pre``
+     - in
+     - first stage state of the fabric reset (high while the port is low), to
+       keep an address phase that arrives before the internal reset ends
+   * - ``rst``
+     - in
+     - synchronized core reset
+   * - ``cfg_apply``
+     - in
+     - from the timer
+   * - ``cfg_ready``, ``cfg_threshold[21:0]``, ``cfg_scale[3:0]``
+     - out
+     - core copy of the configuration
+   * - ``core_ready``, ``drop_valid``, ``drop_count[7:0]``
+     - in
+     - for the status counters (the counters live in the core side of
+       ``ahb_regs``)
+   * - ``rb0_req``, ``rb1_req``, ``rb_row[5:0]``, ``rb0_done``, ``rb1_done``, ``rb0_data[63:0]``, ``rb1_data[63:0]``
+     - in, out
+     - core side of the readback handshake, to the split units
+   * - ``tbl_we[1:0]``, ``tbl_waddr[5:0]``, ``tbl_wdata[63:0]``
+     - out
+     - ``hclk`` domain, to the tables
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift, capture
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 998 ps
+     - 10 ns
+     - core
+   * - ``hclk``
+     - ``hclk``
+     - 4 ns
+     - 10 ns
+     - fabric, asynchronous to ``clk``
+
+Each reset is synchronized in its own domain by two flops, and every other flop
+uses synchronous reset, because the ASAP7 scan flop has no asynchronous reset.
+Each domain also synchronizes the other domain's reset state. Only the request
+and acknowledge flops of a handshake are reset. The data it carries is held
+without reset, so a reset under a raised acknowledge cannot change it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - configuration, fabric to core
+     - held registers qualified by a four-phase request and acknowledge. The
+       fabric starts a copy after each write, after its own reset, and whenever
+       the core signals that it needs one (after a core reset). The core applies
+       the first copy after its reset at once and later copies at
+       ``cfg_apply``.
+   * - status, core to fabric
+     - held snapshot with a four-phase handshake, repeated continually
+   * - table readback
+     - request with link and row, answered with the 64-bit row and a timeout
+       flag by four-phase handshake. The core gives up after 25 cycles.
+   * - table content
+     - the two-clock SRAM itself; the whole row is written at one ``hclk``
+       edge
+   * - resets
+     - two-flop synchronizers, and a synchronized copy of the other domain's
+       reset state
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 998 ps, ``hclk`` 4 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+   * - ``capture``
+     - 1
+     - 0
+     - both 10 ns
+
+Full scan in eight balanced chains, stitched by location after the first
+global placement. Clock gates are ICG cells whose test enable is ``scan_en``.
+In test mode the reset synchronizers are bypassed.
