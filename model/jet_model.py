@@ -1,0 +1,495 @@
+#!/usr/bin/env python3
+
+import sys
+from collections import deque
+
+# GRID AND TIMING
+ETA_CELLS = 20
+PHI_CELLS = 10
+BANKS = 8
+ADDRESSES = 25
+LINKS = 2
+MAX_SPLITS = 4
+CYCLES = 25
+ARRIVAL_DELAY = 5
+TOWER_FLUSH_CYCLE = 30
+BANK_FLUSH_CYCLE = 31
+FIRST_SERVICE = 7
+LAST_JET_CYCLE = 74
+JETS = 6
+ET_LIMIT = 4095
+CELL_BITS = 21
+THRESHOLD_BITS = 22
+NO_SPLIT = 0x1F00  # address 31: the split makes no share
+
+
+# FORMATS
+def tower_shares(word, row, splits=4):
+    long_et = (word >> 13) & 0x1FFF
+    short_et = word & 0x1FFF
+    shares = []
+    for split in range(min(splits, MAX_SPLITS)):
+        field = (row >> (16 * split)) & 0xFFFF
+        bank = field >> 13
+        addr = (field >> 8) & 0x1F
+        if addr >= ADDRESSES:
+            continue
+        fraction = field & 0xFF or 256
+        shares.append((bank, addr, (long_et * fraction) >> 8, (short_et * fraction) >> 8))
+    return shares
+
+
+def cell_of(bank, addr):
+    if not 0 <= bank < BANKS or not 0 <= addr < ADDRESSES:
+        raise ValueError(f"no cell for bank {bank} address {addr}")
+    return 4 * (addr // 5) + (bank >> 1), 2 * (addr % 5) + (bank & 1)
+
+
+def bank_of(eta, phi):
+    return ((eta & 3) << 1) | (phi & 1), 5 * (eta >> 2) + (phi >> 1)
+
+
+def split_code(eta, phi, fraction=0):
+    bank, addr = bank_of(eta, phi)
+    return (bank << 13) | (addr << 8) | (fraction & 0xFF)
+
+
+def table_row(codes):
+    codes = list(codes) + [NO_SPLIT] * (MAX_SPLITS - len(codes))
+    return sum(code << (16 * split) for split, code in enumerate(codes))
+
+
+def tower_word(slot, long_et, short_et):
+    return (slot << 26) | (long_et << 13) | short_et
+
+
+def jet_word(eta, column, long_et, short_et):
+    return (eta << 27) | (column << 24) | (long_et << 12) | short_et
+
+
+def empty_grid():
+    return [[0] * PHI_CELLS for _ in range(ETA_CELLS)]
+
+
+# SHARE PATH
+class SharePath:
+    def __init__(self, tower_depth=20, bank_depth=16):
+        self.tower_depth = tower_depth
+        self.bank_depth = bank_depth
+        self.cycle = 0
+        self.towers = [deque() for _ in range(LINKS)]  # [crossing, pending shares]
+        self.banks = [deque() for _ in range(BANKS)]  # (crossing, bank, addr, long, short)
+        self.arriving = {}
+        self.drops = {}
+        self.served = {}
+
+    def tower(self, link, crossing, cycle, shares):
+        if cycle + ARRIVAL_DELAY < self.cycle:
+            raise ValueError(f"tower of cycle {cycle} is too late for cycle {self.cycle}")
+        self.drops.setdefault(crossing, 0)
+        self.served.setdefault(crossing, 0)
+        if shares:
+            group = (link, crossing, list(shares))
+            self.arriving.setdefault(cycle + ARRIVAL_DELAY, []).append(group)
+
+    def drop(self, crossing, count=1):
+        self.drops[crossing] = self.drops.get(crossing, 0) + count
+
+    def step(self, flush_banks=None, flush_towers=None):
+        served = []
+
+        # a. service
+        for queue in self.banks:
+            if queue:
+                share = queue.popleft()
+                self.served[share[0]] = self.served.get(share[0], 0) + 1
+                served.append(share)
+
+        # b. bank queue flush
+        if flush_banks is not None:
+            for bank in range(BANKS):
+                kept = deque(share for share in self.banks[bank] if share[0] != flush_banks)
+                self.drop(flush_banks, len(self.banks[bank]) - len(kept))
+                self.banks[bank] = kept
+
+        # c. crossbar, link 0 first
+        for queue in self.towers:
+            if not queue:
+                continue
+            crossing, pending = queue[0]
+            issued = set()
+            remaining = []
+            for share in pending:
+                bank = share[0]
+                if bank in issued:
+                    remaining.append(share)
+                    continue
+                issued.add(bank)
+                if len(self.banks[bank]) < self.bank_depth:
+                    self.banks[bank].append((crossing,) + tuple(share))
+                else:
+                    self.drop(crossing)
+            if remaining:
+                queue[0] = [crossing, remaining]
+            else:
+                queue.popleft()
+
+        # d. tower queue flush
+        if flush_towers is not None:
+            for link in range(LINKS):
+                kept = deque()
+                for group in self.towers[link]:
+                    if group[0] == flush_towers:
+                        self.drop(flush_towers, len(group[1]))
+                    else:
+                        kept.append(group)
+                self.towers[link] = kept
+
+        # e. arrival
+        for link, crossing, shares in self.arriving.pop(self.cycle, []):
+            if len(self.towers[link]) < self.tower_depth:
+                self.towers[link].append([crossing, shares])
+            else:
+                self.drop(crossing, len(shares))
+
+        self.cycle += 1
+        return served
+
+    def bank_occupancy(self):
+        return max(len(queue) for queue in self.banks)
+
+    def tower_occupancy(self):
+        return max(len(queue) for queue in self.towers)
+
+
+def per_crossing(value, count, name):
+    values = list(value) if isinstance(value, (list, tuple)) else [value] * count
+    if len(values) != count:
+        raise ValueError(f"{name} has {len(values)} values for {count} crossings")
+    return values
+
+
+def run_share_path(path, tables, crossings, splits=4):
+    count = len(crossings)
+    if not count:
+        return []
+    results = [{"long": empty_grid(), "short": empty_grid(), "max_bank_queue": 0,
+                "max_tower_queue": 0} for _ in range(count)]
+    for crossing in crossings:
+        if len(crossing) != CYCLES:
+            raise ValueError(f"a crossing has {len(crossing)} cycles, not {CYCLES}")
+
+    last = CYCLES * (count - 1) + BANK_FLUSH_CYCLE
+    for cycle in range(last + 1):
+        crossing, offset = divmod(cycle, CYCLES)
+        if crossing < count:
+            for link, word in enumerate(crossings[crossing][offset]):
+                if word is not None:
+                    row = tables[link][word >> 26]
+                    path.tower(link, crossing, cycle, tower_shares(word, row, splits))
+
+        flush_banks = None
+        if cycle >= BANK_FLUSH_CYCLE and (cycle - BANK_FLUSH_CYCLE) % CYCLES == 0:
+            flush_banks = (cycle - BANK_FLUSH_CYCLE) // CYCLES
+        flush_towers = None
+        if cycle >= TOWER_FLUSH_CYCLE and (cycle - TOWER_FLUSH_CYCLE) % CYCLES == 0:
+            flush_towers = (cycle - TOWER_FLUSH_CYCLE) // CYCLES
+
+        for owner, bank, addr, long_share, short_share in path.step(flush_banks, flush_towers):
+            eta, phi = cell_of(bank, addr)
+            results[owner]["long"][eta][phi] += long_share
+            results[owner]["short"][eta][phi] += short_share
+
+        # Occupancy after the cycle goes to the crossing whose shares are
+        # served in it (cycles 7 to 31); the first cycles go to crossing 0.
+        window = min(max((cycle - FIRST_SERVICE) // CYCLES, 0), count - 1)
+        result = results[window]
+        result["max_bank_queue"] = max(result["max_bank_queue"], path.bank_occupancy())
+        result["max_tower_queue"] = max(result["max_tower_queue"], path.tower_occupancy())
+
+    for crossing, result in enumerate(results):
+        result["drops"] = path.drops.get(crossing, 0)
+        result["served"] = path.served.get(crossing, 0)
+        for grid in (result["long"], result["short"]):
+            if max(max(row) for row in grid) >= 1 << CELL_BITS:
+                raise AssertionError(f"cell sum of crossing {crossing} exceeds {CELL_BITS} bits")
+    return results
+
+
+# JETS
+def box_sum(grid, eta, phi):
+    return sum(grid[row][column]
+               for row in range(max(eta - 2, 0), min(eta + 3, ETA_CELLS))
+               for column in range(max(phi - 2, 0), min(phi + 3, PHI_CELLS)))
+
+
+def find_jets(long_grid, short_grid, threshold, scale):
+    if not 0 <= threshold < 1 << THRESHOLD_BITS:
+        raise ValueError(f"threshold {threshold} is outside {THRESHOLD_BITS} bits")
+    if not 0 <= scale < 16:
+        raise ValueError(f"scale {scale} is outside 0 to 15")
+
+    long_box = {}
+    short_box = {}
+    for eta in range(ETA_CELLS):
+        for phi in range(1, PHI_CELLS - 1):
+            long_box[eta, phi] = box_sum(long_grid, eta, phi)
+            short_box[eta, phi] = box_sum(short_grid, eta, phi)
+
+    # Strict order: total, then eta, then phi
+    def rank(centre):
+        return (long_box[centre] + short_box[centre],) + centre
+
+    jets = []
+    for eta in range(ETA_CELLS):
+        for phi in range(2, PHI_CELLS - 2):
+            centre = (eta, phi)
+            neighbours = [(eta + d_eta, phi + d_phi)
+                          for d_eta in (-1, 0, 1) for d_phi in (-1, 0, 1)
+                          if (d_eta or d_phi) and 0 <= eta + d_eta < ETA_CELLS]
+            if all(rank(centre) > rank(other) for other in neighbours):
+                if rank(centre)[0] > threshold:
+                    jets.append(centre)
+
+    jets.sort(key=rank, reverse=True)
+    words = [jet_word(eta, phi - 2,
+                      min(ET_LIMIT, long_box[eta, phi] >> scale),
+                      min(ET_LIMIT, short_box[eta, phi] >> scale))
+             for eta, phi in jets[:JETS]]
+    return words + [0] * (JETS - len(words))
+
+
+# CROSSINGS
+def run_crossings(tables, crossings, threshold=0, scale=3, splits=4,
+                  tower_depth=20, bank_depth=16):
+    thresholds = per_crossing(threshold, len(crossings), "threshold")
+    scales = per_crossing(scale, len(crossings), "scale")
+    path = SharePath(tower_depth, bank_depth)
+    results = run_share_path(path, tables, crossings, splits)
+    for result, crossing_threshold, crossing_scale in zip(results, thresholds, scales):
+        result["jets"] = find_jets(result["long"], result["short"],
+                                   crossing_threshold, crossing_scale)
+        result["last_jet_cycle"] = LAST_JET_CYCLE
+    return results
+
+
+# SELF-CHECKS
+def blank_table():
+    return [table_row([])] * 64
+
+
+def quiet_crossing():
+    return [(None, None)] * CYCLES
+
+
+def one_cell(eta, phi, long_et, short_et=0):
+    long_grid = empty_grid()
+    short_grid = empty_grid()
+    long_grid[eta][phi] = long_et
+    short_grid[eta][phi] = short_et
+    return long_grid, short_grid
+
+
+def with_towers(towers):
+    crossing = quiet_crossing()
+    for cycle, link, word in towers:
+        pair = list(crossing[cycle])
+        pair[link] = word
+        crossing[cycle] = tuple(pair)
+    return crossing
+
+
+def zeros(count):
+    return [0] * count
+
+
+def check_isolated():
+    grids = one_cell(10, 5, 1000, 200)
+    yield "grid", find_jets(*grids, 0, 3), [jet_word(12, 5, 125, 25)] + zeros(5)
+
+    table = blank_table()
+    table[9] = table_row([split_code(10, 5)])
+    crossing = with_towers([(3, 0, tower_word(9, 1000, 200))])
+    result = run_crossings([table, blank_table()], [crossing])[0]
+    yield "towers", (result["jets"], result["drops"], result["served"]), \
+        ([jet_word(12, 5, 125, 25)] + zeros(5), 0, 1)
+
+
+def check_spread():
+    table = blank_table()
+    table[4] = table_row([split_code(10, 4, 64), split_code(10, 5, 64),
+                          split_code(11, 4, 64), split_code(11, 5, 64)])
+    crossing = with_towers([(0, 1, tower_word(4, 4000, 1000))])
+    result = run_crossings([blank_table(), table], [crossing])[0]
+    yield "jets", result["jets"], [jet_word(12, 4, 500, 125)] + zeros(5)
+    yield "cells", [result["long"][11][5], result["short"][10][4]], [1000, 250]
+    yield "one cycle", result["max_bank_queue"], 1
+
+
+def check_plateau():
+    yield "column 8", find_jets(*one_cell(4, 6, 800), 0, 3), zeros(6)
+    yield "column 2", find_jets(*one_cell(4, 0, 800), 0, 3), [jet_word(6, 0, 100, 0)] + zeros(5)
+
+
+def check_ties():
+    long_grid = empty_grid()
+    long_grid[3][3] = 400
+    long_grid[15][3] = 400
+    yield "eta", find_jets(long_grid, empty_grid(), 0, 3), \
+        [jet_word(17, 3, 50, 0), jet_word(5, 3, 50, 0)] + zeros(4)
+
+    long_grid = empty_grid()
+    long_grid[10][0] = 200
+    long_grid[10][5] = 100
+    long_grid[10][9] = 100
+    yield "phi", find_jets(long_grid, empty_grid(), 0, 3), \
+        [jet_word(12, 5, 25, 0), jet_word(12, 0, 25, 0)] + zeros(4)
+
+
+def check_saturation():
+    grids = one_cell(10, 5, 40000, 32759)
+    yield "4095", find_jets(*grids, 0, 3), [jet_word(12, 5, 4095, 4094)] + zeros(5)
+
+
+def check_scale():
+    grids = one_cell(10, 5, 1000, 300)
+    yield "0", find_jets(*grids, 0, 0), [jet_word(12, 5, 1000, 300)] + zeros(5)
+    yield "3", find_jets(*grids, 0, 3), [jet_word(12, 5, 125, 37)] + zeros(5)
+    yield "15", find_jets(*grids, 0, 15), [jet_word(12, 5, 0, 0)] + zeros(5)
+
+
+def check_threshold():
+    grids = one_cell(10, 5, 1000, 300)
+    yield "below", find_jets(*grids, 1299, 3), [jet_word(12, 5, 125, 37)] + zeros(5)
+    yield "equal", find_jets(*grids, 1300, 3), zeros(6)
+
+
+def check_bank_twice():
+    # Splits 0 and 2 both go to bank 4
+    row = table_row([split_code(2, 2, 0x10), split_code(2, 3, 0x20),
+                     split_code(6, 2, 0x30), split_code(3, 2, 0x40)])
+    path = SharePath()
+    path.tower(0, 0, 0, tower_shares(tower_word(0, 2560, 0), row))
+    served = {}
+    for cycle in range(12):
+        for share in path.step():
+            served.setdefault(cycle, []).append(share)
+    yield "cycles", served, {7: [(0, 4, 1, 160, 0), (0, 5, 1, 320, 0), (0, 6, 1, 640, 0)],
+                             8: [(0, 4, 6, 480, 0)]}
+    yield "drops", path.drops, {0: 0}
+
+
+def hot_bank_crossing(slot, cycles, links=(0, 1), long_et=100, short_et=10):
+    return with_towers([(cycle, link, tower_word(slot, long_et, short_et))
+                        for cycle in cycles for link in links])
+
+
+def check_hot_bank():
+    table = blank_table()
+    table[1] = table_row([split_code(0, 0)])
+    crossing = hot_bank_crossing(1, range(12))
+    for depth, drops, peak in ((16, 0, 13), (12, 1, 12), (8, 5, 8)):
+        result = run_crossings([table, table], [crossing], bank_depth=depth)[0]
+        yield f"depth {depth}", \
+            (result["drops"], result["served"], result["max_bank_queue"], result["long"][0][0]), \
+            (drops, 24 - drops, peak, 100 * (24 - drops))
+
+
+def check_overflow():
+    table = blank_table()
+    table[1] = table_row([split_code(0, 0)] * 4)
+    crossing = hot_bank_crossing(1, range(20), long_et=8191, short_et=8191)
+    result = run_crossings([table, table], [crossing])[0]
+    yield "counts", (result["drops"], result["served"], result["max_bank_queue"],
+                     result["max_tower_queue"]), (135, 25, 16, 16)
+    yield "cell", result["long"][0][0], 25 * 8191
+    yield "jets", result["jets"], [jet_word(2, 0, 4095, 4095)] + zeros(5)
+
+
+def check_tower_queue():
+    table = blank_table()
+    table[1] = table_row([split_code(0, 0), split_code(0, 2), split_code(1, 0), split_code(0, 1)])
+    table[2] = table_row([split_code(4, 2), split_code(4, 3), split_code(5, 2), split_code(5, 3)])
+    towers = [(cycle, 0, tower_word(1, 80, 8)) for cycle in range(4)]
+    towers += [(cycle, 0, tower_word(2, 80, 8)) for cycle in range(4, 20)]
+    crossing = with_towers(towers)
+    for depth, drops, peak in ((20, 0, 5), (5, 0, 5), (4, 4, 4)):
+        result = run_crossings([table, blank_table()], [crossing], tower_depth=depth)[0]
+        yield f"depth {depth}", \
+            (result["drops"], result["served"], result["max_tower_queue"], result["max_bank_queue"]), \
+            (drops, 80 - drops, peak, 1)
+
+
+def check_flush():
+    # Link 1 floods bank 0 through the flush, link 0 helps fill it early
+    table = blank_table()
+    table[1] = table_row([split_code(0, 0)] * 4)
+    table[2] = table_row([split_code(0, 0)])
+    first = with_towers([(cycle, 0, tower_word(1, 100, 10)) for cycle in range(5)]
+                        + [(cycle, 1, tower_word(1, 100, 10)) for cycle in range(20)])
+    second = with_towers([(0, 0, tower_word(2, 7, 3)), (0, 1, tower_word(2, 11, 5))])
+    results = run_crossings([table, table], [first, second, quiet_crossing()])
+    yield "flooded", (results[0]["drops"], results[0]["served"], results[0]["long"][0][0]), \
+        (75, 25, 2500)
+    yield "next", (results[1]["drops"], results[1]["served"], results[1]["long"][0][0],
+                   results[1]["short"][0][0]), (0, 2, 18, 8)
+    yield "after", (results[2]["drops"], results[2]["served"], results[2]["jets"]), (0, 0, zeros(6))
+
+
+def check_leftovers():
+    # Leftovers are flushed from the tower queues in cycle 30 and from the bank
+    # queues in cycle 31, so they never refuse the next crossing's first towers.
+    table = blank_table()
+    table[1] = table_row([split_code(0, 0)] * 4)
+    table[2] = table_row([split_code(0, 0)])
+    table[3] = table_row([split_code(19, 9)])
+    first = with_towers([(cycle, 1, tower_word(1, 100, 10)) for cycle in range(5)]
+                        + [(cycle, 0, tower_word(1, 100, 10)) for cycle in range(20)])
+    second = with_towers([(0, 1, tower_word(2, 7, 3))])
+    results = run_crossings([table, table], [first, second])
+    yield "bank queue", (results[0]["drops"], results[1]["drops"], results[1]["served"]), (75, 0, 1)
+
+    first = with_towers([(cycle, 0, tower_word(1, 100, 10)) for cycle in range(25)])
+    second = with_towers([(0, 0, tower_word(3, 7, 3)), (1, 0, tower_word(3, 9, 4))])
+    results = run_crossings([table, table], [first, second])
+    yield "tower queue", (results[0]["drops"], results[0]["max_tower_queue"], results[1]["drops"],
+                          results[1]["served"], results[1]["long"][19][9]), (75, 19, 0, 2, 16)
+
+
+CHECKS = [
+    ("isolated tower", check_isolated),
+    ("tower over four cells", check_spread),
+    ("plateau", check_plateau),
+    ("tie rule", check_ties),
+    ("saturation", check_saturation),
+    ("scale", check_scale),
+    ("threshold", check_threshold),
+    ("one bank twice", check_bank_twice),
+    ("24 shares to one bank", check_hot_bank),
+    ("160 shares to one bank", check_overflow),
+    ("tower queue", check_tower_queue),
+    ("flush with next crossing queued", check_flush),
+    ("leftovers at the window end", check_leftovers),
+]
+
+
+def selftest():
+    failed = 0
+    total = 0
+    for name, check in CHECKS:
+        for label, got, expected in check():
+            total += 1
+            if got == expected:
+                print(f"ok    {name}: {label}")
+            else:
+                failed += 1
+                print(f"FAIL  {name}: {label}\n      got      {got}\n      expected {expected}")
+    print(f"{total} checks, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    if sys.argv[1:] != ["--selftest"]:
+        print("usage: jet_model.py --selftest", file=sys.stderr)
+        sys.exit(2)
+    sys.exit(selftest())
