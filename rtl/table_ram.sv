@@ -1,0 +1,25 @@
+// Split table memory, read on the core clock and written in whole rows from the fabric clock.
+module table_ram (
+    input  logic        clk,
+    input  logic        read_enable,
+    input  logic [5:0]  read_address,
+    output logic [63:0] read_data,
+    input  logic        hclk,
+    input  logic        write_enable,
+    input  logic [5:0]  write_address,
+    input  logic [63:0] write_data
+);
+
+    fakeregfile_64x64 u_mem (
+        .rdata_out (read_data),
+        .raddr_in  (read_address),
+        .ren_in    (read_enable),
+        .wdata_in  (write_data),
+        .waddr_in  (write_address),
+        .wen_in    (write_enable),
+        .wmask_in  ({64{1'b1}}),
+        .rclk      (clk),
+        .wclk      (hclk)
+    );
+
+endmodule
