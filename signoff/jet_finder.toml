@@ -1,0 +1,41 @@
+include = "signoff/jet_finder.limits.toml"
+name = "jet_finder-$variant"
+design = "design.json"
+patience = 3
+
+[vars]
+variant = "reva"
+
+[files]
+synth = "build/synth/jet_finder.v"
+def = "build/layout/$variant/final.def"
+gds = "build/layout/$variant/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/jet_finder.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jet_finder.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/jet_finder.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after the floorplan"

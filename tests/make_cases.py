@@ -1,0 +1,1389 @@
+#!/usr/bin/env python3
+
+import argparse
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import jet_model  # noqa: E402
+
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+
+# BENCH TIMING
+# Times are in core cycles of the bench. Crossing k starts in cycle BX0 + 25k.
+PERIOD_NS = 0.998
+HCLK_NS = 4.0
+HCLK = HCLK_NS / PERIOD_NS
+BX0 = 5
+CYCLES = 25
+FLUSH = 32
+LAST_JET = 74
+START = 16.7 / PERIOD_NS + HCLK           # first program edge after the power-up resets
+CONFIG_LAG = 40 * HCLK + 2 * CYCLES + 8    # a write is applied within 40 hclk cycles and two crossings
+SNAPSHOT_AGE = 24 * HCLK                   # status snapshot refresh plus the read itself
+READBACK_HCLK = 15                         # request, up to 25 core cycles of waiting, answer
+SYNC_CROSSING = 2                          # table crossing that starts right after the start-up
+READY_SLACK = 120                          # core reset release to the last crossing that may be refused
+CORE_RESET_MIN = 16
+FABRIC_RESET_MIN = 4
+
+# REGISTERS
+ID = 0x000
+STATUS = 0x004
+THRESHOLD = 0x008
+SCALE = 0x00C
+DROPS_LAST = 0x010
+DROPS_TOTAL = 0x014
+OVERFLOW_COUNT = 0x018
+CROSSINGS = 0x01C
+TABLE_BASE = (0x400, 0x600)
+ID_VALUE = 0x4A460001
+RESET_CONFIG = (0, 3)
+
+ST_OVERFLOW = 1 << 0
+ST_READY = 1 << 1
+ST_PENDING = 1 << 2
+ST_IN_RESET = 1 << 3
+ST_BUS_ERROR = 1 << 8
+ST_RB_ERROR = 1 << 9
+
+# PROGRAM OPS
+OP_END, OP_WRITE, OP_READ, OP_IDLE, OP_WAIT, OP_POLL = 0, 1, 2, 3, 4, 5
+OP_CORE_RESET, OP_FABRIC_RESET, OP_WAIT_FABRIC, OP_DRAIN, OP_MARK, OP_SYNC = 6, 7, 8, 9, 10, 11
+
+OKAY, ERROR, EITHER = 0, 1, 2
+IDLE, BUSY, NONSEQ, SEQ = 0, 1, 2, 3
+
+CHECK_NONE, CHECK_EQUAL, CHECK_ONE_OF = 0, 1, 2
+CHECK_DROPS_LAST, CHECK_DROPS_TOTAL, CHECK_OVERFLOW_COUNT = 3, 4, 5
+CHECK_OVERFLOW_FLAG, CHECK_CROSSINGS = 6, 7
+
+FIGURE_OVERFLOW, FIGURE_DROPPED = 1, 2
+
+MASK32 = 0xFFFFFFFF
+
+
+# FORMATS
+def split(eta, phi, fraction=0):
+    bank = ((eta & 3) << 1) | (phi & 1)
+    addr = 5 * (eta >> 2) + (phi >> 1)
+    return (bank << 13) | (addr << 8) | (fraction & 0xFF)
+
+
+def unused(addr=31, bank=0, fraction=0x80):
+    return (bank << 13) | (addr << 8) | fraction
+
+
+def row(*splits):
+    codes = list(splits) + [unused()] * (4 - len(splits))
+    return sum(code << (16 * index) for index, code in enumerate(codes))
+
+
+def tower(slot, long_et, short_et):
+    return (slot << 26) | (long_et << 13) | short_et
+
+
+def cycle_of(k, cycle=0):
+    return BX0 + CYCLES * k + cycle
+
+
+def crossing_at(time):
+    return math.ceil((time - BX0) / CYCLES)
+
+
+def balanced_rows():
+    # Every tower covers two eta rows and two phi columns, so it reaches four
+    # banks. Slot s sits at eta s (slot 19 at eta 15), which gives every bank
+    # exactly 20 shares when both links send slots 0 to 19.
+    fractions = [(96, 64, 56, 40), (64, 64, 64, 64), (128, 64, 32, 32),
+                 (80, 80, 48, 48), (100, 60, 50, 46)]
+    rows = ([], [])
+    for link in (0, 1):
+        for slot in range(20):
+            eta = slot if slot < 19 else 15
+            phi = (3 * slot) % 9 if link == 0 else (5 * slot + 4) % 9
+            cells = [(eta, phi), (eta, phi + 1), (eta + 1, phi), (eta + 1, phi + 1)]
+            parts = fractions[(slot + 2 * link) % len(fractions)]
+            rows[link].append(row(*(split(e, p, f) for (e, p), f in zip(cells, parts))))
+    return rows
+
+
+class Case:
+    def __init__(self, name, seed, hclk_phase_ps):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.hclk_phase_ps = hclk_phase_ps
+        self.tables = [[None] * 64, [None] * 64]
+        self.table_events = []
+        self.patterns = {}
+        self.no_bx = set()
+        self.ops = []
+        self.fetch = [START, START]        # when the master reaches the next op
+        self.done = [START, START]         # when the last data phase ends
+        self.threshold, self.scale = RESET_CONFIG
+        self.status_sticky = 0
+        self.sticky_unknown = 0
+        self.stage = None
+        self.configs = [RESET_CONFIG]
+        self.config_events = [(-1e9, -1e9, -1e9, 0)]
+        self.core_resets = [(0.0, 0.0, CORE_RESET_MIN, CORE_RESET_MIN + 1)]
+        self.fabric_resets = [(0.0, 0.0, START - HCLK, START)]
+        self.window_reads = []
+        self.deferred = []
+        self.workload = False
+        self.marks = 0
+
+    # TIME
+    # The master presents a transfer when it reaches it and the address phase
+    # ends once the data phase before it has ended. Zero-time ops (resets,
+    # marks) run at the edge where the transfer before them left its address
+    # phase, which is the next fetch point.
+    @property
+    def lo(self):
+        return max(self.fetch[0], self.done[0])
+
+    @property
+    def hi(self):
+        return max(self.fetch[1], self.done[1])
+
+    def transfer(self, lo_hclk, hi_hclk=None, hold=0):
+        hi_hclk = lo_hclk if hi_hclk is None else hi_hclk
+        if hold:
+            accept_lo = max(self.fetch[0], self.done[0]) + (hold + 1) * HCLK
+            accept_hi = max(self.fetch[1], self.done[1]) + (hold + 1) * HCLK + 0.5
+        else:
+            accept_lo = max(self.fetch[0] + HCLK, self.done[0])
+            accept_hi = max(self.fetch[1] + HCLK, self.done[1]) + 0.5
+        self.fetch = [accept_lo, accept_hi]
+        self.done = [accept_lo + lo_hclk * HCLK, accept_hi + hi_hclk * HCLK + 0.5]
+        return self.done[0], self.done[1]
+
+    def at(self, k, cycle=0):
+        target = cycle_of(k, cycle)
+        if self.hi + 4 > target:
+            raise RuntimeError(f"{self.name}: program reaches crossing {k} cycle {cycle} "
+                               f"at {self.hi:.0f}, after {target}")
+        self.op(OP_WAIT, data=target)
+        self.fetch = [target, target + HCLK + 1]
+
+    def now(self):
+        return crossing_at(self.hi)
+
+    # PROGRAM
+    def op(self, code, addr=0, data=0, mask=MASK32, aux=0, size=2, trans=NONSEQ,
+           sel=True, resp=OKAY, exact=False, may_abort=False, check=CHECK_NONE,
+           figure=0, stall=0):
+        word = (code | (size << 8) | (trans << 11) | ((0 if sel else 1) << 13)
+                | (resp << 14) | (int(exact) << 16) | (int(may_abort) << 17)
+                | (check << 18) | (figure << 21) | (stall << 24))
+        self.ops.append((word, addr, data & MASK32, mask & MASK32, aux & MASK32))
+
+    def mark(self):
+        self.marks += 1
+        self.op(OP_MARK, data=self.marks)
+        return self.marks
+
+    def transfer_response(self, addr, write, size, trans, sel):
+        if not sel or trans in (IDLE, BUSY):
+            return None
+        if size != 2 or addr & 3:
+            return ERROR
+        if addr >= 0x800 or 0x020 <= addr < 0x400:
+            return ERROR
+        if write and (addr == ID or DROPS_LAST <= addr <= CROSSINGS):
+            return ERROR
+        if write and addr >= 0x400:
+            link, row_index, high = self.table_address(addr)
+            if high and self.stage is None or high and self.stage[:2] != (link, row_index):
+                return ERROR
+        return OKAY
+
+    @staticmethod
+    def table_address(addr):
+        link = 0 if addr < 0x600 else 1
+        offset = addr - TABLE_BASE[link]
+        return link, offset >> 3, bool(offset & 4)
+
+    def write(self, addr, data, size=2, trans=NONSEQ, sel=True, stall=0, may_abort=False,
+              kept=False):
+        resp = self.transfer_response(addr, True, size, trans, sel)
+        if resp is None:
+            self.op(OP_WRITE, addr, data, size=size, trans=trans, sel=sel, resp=OKAY,
+                    exact=sel, stall=stall)
+            self.transfer(1 if sel else 0, hold=stall)
+            return
+        self.op(OP_WRITE, addr, data, size=size, trans=trans, resp=resp, exact=not kept,
+                stall=stall, may_abort=may_abort)
+        if resp == ERROR:
+            self.status_sticky |= ST_BUS_ERROR
+            self.transfer(2, hold=stall)
+            return
+        end_lo, end_hi = self.transfer(1, 8 if kept else 1, hold=stall)
+        if addr == STATUS:
+            self.status_sticky &= ~data & (ST_BUS_ERROR | ST_RB_ERROR)
+            self.sticky_unknown &= ~data
+        elif addr == THRESHOLD:
+            self.set_config(data & 0x3FFFFF, self.scale, end_lo, end_hi)
+        elif addr == SCALE:
+            self.set_config(self.threshold, data & 0xF, end_lo, end_hi)
+        elif addr >= 0x400:
+            link, row_index, high = self.table_address(addr)
+            if not high:
+                self.stage = (link, row_index, data)
+            else:
+                value = (data << 32) | self.stage[2]
+                self.stage = None
+                self.table_events.append((end_lo - 2, end_hi + 2, link, row_index, value))
+
+    def set_config(self, threshold, scale, end_lo, end_hi):
+        self.threshold, self.scale = threshold, scale
+        self.configs.append((threshold, scale))
+        self.config_events.append((end_lo - HCLK, end_hi, end_hi, len(self.configs) - 1))
+
+    def read(self, addr, expect=0, mask=MASK32, size=2, trans=NONSEQ, sel=True, check=None,
+             other=None, resp=None, exact=True, may_abort=False, figure=0, stall=0):
+        response = self.transfer_response(addr, False, size, trans, sel)
+        if response is None:
+            self.op(OP_READ, addr, size=size, trans=trans, sel=sel, exact=sel, stall=stall)
+            self.transfer(1 if sel else 0, hold=stall)
+            return None
+        if response == ERROR:
+            self.status_sticky |= ST_BUS_ERROR
+            self.op(OP_READ, addr, size=size, trans=trans, resp=ERROR, exact=True, stall=stall)
+            self.transfer(2, hold=stall)
+            return None
+        if check is None:
+            check = CHECK_EQUAL if other is None else CHECK_ONE_OF
+        self.op(OP_READ, addr, expect, mask, other or 0, size=size, trans=trans,
+                resp=OKAY if resp is None else resp, exact=exact, may_abort=may_abort,
+                check=check, figure=figure, stall=stall)
+        end_lo, end_hi = self.transfer(1, hold=stall)
+        if check in (CHECK_DROPS_LAST, CHECK_DROPS_TOTAL, CHECK_OVERFLOW_COUNT,
+                     CHECK_OVERFLOW_FLAG, CHECK_CROSSINGS):
+            self.window_reads.append((end_lo, end_hi, check))
+        return end_lo, end_hi
+
+    def read_status(self, core_bits=0, core_mask=0):
+        known = (ST_BUS_ERROR | ST_RB_ERROR) & ~self.sticky_unknown
+        return self.read(STATUS, core_bits | (self.status_sticky & known),
+                  core_mask | known | 0xFFFFFCF0)
+
+    def read_table(self, link, row_index, resp=OKAY, may_abort=False, words=(False, True)):
+        value = self.tables[link][row_index]
+        for lo, hi, event_link, event_row, event_value in self.table_events:
+            if (event_link, event_row) == (link, row_index):
+                value = event_value
+        if value is None:
+            raise RuntimeError(f"{self.name}: readback of unwritten row {link}/{row_index}")
+        for high in words:
+            addr = TABLE_BASE[link] + 8 * row_index + (4 if high else 0)
+            word = (value >> 32) if high else value & MASK32
+            self.op(OP_READ, addr, word, MASK32, size=2, resp=resp, exact=False,
+                    may_abort=may_abort, check=CHECK_EQUAL)
+            if resp == ERROR:
+                self.status_sticky |= ST_BUS_ERROR | ST_RB_ERROR
+            elif resp == EITHER or may_abort:
+                self.sticky_unknown |= ST_BUS_ERROR | ST_RB_ERROR
+            self.transfer(2, READBACK_HCLK)
+
+    def poll(self, addr, expect, mask, tries=60, bound=None):
+        # The bound is what the specification allows for the awaited event, in
+        # hclk cycles; the tries only stop a hung run.
+        self.op(OP_POLL, addr, expect, mask, tries)
+        end_lo, end_hi = self.transfer(1, 2 * tries + 2 if bound is None else bound + 2)
+        self.fetch = [end_lo, end_hi]
+
+    def poll_ready(self, tries=60):
+        _, fall_hi, rise_lo, rise_hi = self.core_resets[-1]
+        bound = max(0.0, rise_hi + READY_SLACK + SNAPSHOT_AGE - self.hi) / HCLK
+        self.poll(STATUS, ST_READY, ST_READY | ST_IN_RESET, tries, bound)
+
+    def poll_pending(self):
+        self.poll(STATUS, 0, ST_PENDING, tries=30, bound=42)
+
+    def idle(self, count):
+        self.op(OP_IDLE, data=count)
+        self.fetch = [self.fetch[0] + count * HCLK, self.fetch[1] + count * HCLK]
+
+    def drain(self):
+        self.op(OP_DRAIN)
+        self.fetch = [max(self.fetch[0], self.done[0]), max(self.fetch[1], self.done[1])]
+
+    def core_reset(self, delay_ns=0.5, length=CORE_RESET_MIN):
+        self.op(OP_CORE_RESET, data=int(delay_ns * 1000), aux=length)
+        fall_lo = self.fetch[0] + delay_ns / PERIOD_NS
+        fall_hi = self.fetch[1] + delay_ns / PERIOD_NS + 1
+        self.core_resets.append((fall_lo, fall_hi, fall_lo + length, fall_hi + length + 1))
+
+    def fabric_reset(self, delay_ns=0.5, length=FABRIC_RESET_MIN):
+        self.op(OP_FABRIC_RESET, data=int(delay_ns * 1000), aux=length)
+        fall_lo = self.fetch[0] + delay_ns / PERIOD_NS
+        fall_hi = self.fetch[1] + delay_ns / PERIOD_NS + 1
+        rise_hi = fall_hi + length * HCLK + 1
+        self.fabric_resets.append((fall_lo, fall_hi, fall_lo + length * HCLK, rise_hi))
+        self.threshold, self.scale = RESET_CONFIG
+        self.configs.append(RESET_CONFIG)
+        self.config_events.append((fall_lo, rise_hi + 4 * HCLK, fall_hi + 3 * HCLK,
+                                   len(self.configs) - 1))
+        self.status_sticky = 0
+        self.sticky_unknown = 0
+        self.stage = None
+
+    def wait_fabric(self):
+        self.op(OP_WAIT_FABRIC)
+        _, fall_hi, rise_lo, rise_hi = self.fabric_resets[-1]
+        self.fetch = [max(self.fetch[0], rise_lo), max(self.fetch[1], rise_hi + HCLK)]
+
+    # STIMULUS
+    def table(self, link, row_index, value):
+        self.tables[link][row_index] = value
+
+    def put(self, k, cycle, link, word):
+        pattern = self.patterns.setdefault(k, [[None, None] for _ in range(CYCLES)])
+        if pattern[cycle][link] is not None:
+            raise RuntimeError(f"{self.name}: two towers on link {link} in crossing {k} cycle {cycle}")
+        pattern[cycle][link] = word
+
+    def fill(self, k, towers):
+        for cycle, link, word in towers:
+            self.put(k, cycle, link, word)
+
+    def init(self, threshold=None, scale=None):
+        self.idle(4)
+        for link in (0, 1):
+            for row_index, value in enumerate(self.tables[link]):
+                if value is not None:
+                    self.write(TABLE_BASE[link] + 8 * row_index, value & MASK32)
+                    self.write(TABLE_BASE[link] + 8 * row_index + 4, value >> 32)
+        self.table_events = []
+        if threshold is not None:
+            self.write(THRESHOLD, threshold)
+        if scale is not None:
+            self.write(SCALE, scale)
+        self.config_events = [(-1e9, -1e9, -1e9, len(self.configs) - 1)]
+        self.poll(STATUS, ST_READY, ST_READY | ST_PENDING, tries=80)
+
+        # The bench maps the next crossing that starts to table crossing
+        # SYNC_CROSSING, so the time that the start took does not matter.
+        self.op(OP_SYNC, data=SYNC_CROSSING)
+        start = cycle_of(SYNC_CROSSING)
+        self.fetch = [start, start + HCLK + 1]
+        self.done = [start - 1e6, start]
+        return SYNC_CROSSING + 1
+
+    def read_counter(self, addr, figure=0, or_zero=False):
+        # The value is known once the model has run, so it is patched in finish()
+        index = len(self.ops)
+        if or_zero:
+            end_lo, end_hi = self.read(addr, 0, check=CHECK_ONE_OF, other=0)
+        else:
+            end_lo, end_hi = self.read(addr, 0, figure=figure)
+        self.deferred.append((index, addr, end_lo, end_hi))
+
+    def poll_counter(self, addr, tries=15):
+        index = len(self.ops)
+        self.poll(addr, 0, MASK32, tries, bound=SNAPSHOT_AGE / HCLK + 2)
+        self.deferred.append((index, addr, self.done[1], self.done[1]))
+
+    def final_counters(self, k_last, figures=False):
+        self.at(k_last + 2 + math.ceil(SNAPSHOT_AGE / CYCLES) + 1)
+        self.mark()
+        self.read_counter(OVERFLOW_COUNT, FIGURE_OVERFLOW if figures else 0)
+        self.read_counter(DROPS_TOTAL, FIGURE_DROPPED if figures else 0)
+        self.read_counter(DROPS_LAST)
+        index = len(self.ops)
+        self.read_status(ST_READY, ST_READY | ST_OVERFLOW | ST_PENDING | ST_IN_RESET)
+        self.deferred.append((index, STATUS) + tuple(self.done))
+
+    # EXPECTED RESULTS
+    def crossing_list(self, count):
+        crossings = []
+        for k in range(count):
+            pattern = self.patterns.get(k)
+            if pattern is None:
+                crossings.append([(None, None)] * CYCLES)
+            else:
+                crossings.append([tuple(pair) for pair in pattern])
+        return crossings
+
+    def table_version(self, version):
+        tables = [[value or 0 for value in self.tables[link]] for link in (0, 1)]
+        for _, _, link, row_index, value in self.table_events[:version]:
+            tables[link][row_index] = value
+        return tables
+
+    def rows_used(self, k):
+        used = set()
+        for cycle, pair in enumerate(self.patterns.get(k, [])):
+            for link, word in enumerate(pair):
+                if word is not None:
+                    used.add((link, word >> 26))
+        return used
+
+    def possible_configs(self, k):
+        turn = cycle_of(k + 1)
+        start = cycle_of(k)
+        resets = [rise_lo for _, _, rise_lo, rise_hi in self.core_resets if rise_hi < start]
+        reset_rise = max(resets) if resets else -1e9
+        definite = 0
+        possible = []
+        for lo, hi, master, config_id in self.config_events:
+            if hi + CONFIG_LAG <= turn or master <= reset_rise:
+                definite = max(definite, config_id)
+        for lo, hi, master, config_id in self.config_events:
+            if config_id > definite and lo < turn:
+                possible.append(config_id)
+        return [definite] + sorted(set(possible))
+
+    def killed(self, k):
+        start = cycle_of(k)
+        for fall_lo, fall_hi, rise_lo, rise_hi in self.core_resets[1:]:
+            if fall_lo <= start + LAST_JET and rise_hi + 3 >= start:
+                return True
+        return False
+
+    def finish(self):
+        self.op(OP_END)
+        end_time = self.hi + 10
+        last_pattern = max(self.patterns) if self.patterns else 0
+        count = max(crossing_at(end_time) + 4, last_pattern + 4)
+        end_cycle = max(end_time, cycle_of(last_pattern, LAST_JET + 2))
+
+        # Configurations that may hold at each crossing, and the runs that give them
+        config_sets = [self.possible_configs(k) for k in range(count)]
+        width = max(len(configs) for configs in config_sets)
+        crossings = self.crossing_list(count)
+        versions = len(self.table_events) + 1
+        results = []
+        for version in range(versions):
+            tables = self.table_version(version)
+            per_config = {}
+            for column in range(width):
+                chosen = [configs[min(column, len(configs) - 1)] for configs in config_sets]
+                thresholds = [self.configs[c][0] for c in chosen]
+                scales = [self.configs[c][1] for c in chosen]
+                run = jet_model.run_crossings(tables, crossings, threshold=thresholds, scale=scales)
+                for k, (config_id, result) in enumerate(zip(chosen, run)):
+                    per_config.setdefault(k, {})[config_id] = result
+            results.append(per_config)
+
+        # Table version of each crossing; a changed row is never used near its write
+        version_of = []
+        for k in range(count):
+            start = cycle_of(k)
+            version = sum(1 for lo, hi, *_ in self.table_events if hi < start)
+            for lo, hi, link, row_index, _ in self.table_events:
+                if (link, row_index) in self.rows_used(k) and lo - 5 <= start + CYCLES and hi + 5 >= start:
+                    raise RuntimeError(f"{self.name}: crossing {k} uses row {link}/{row_index} "
+                                       f"while it is written")
+            version_of.append(version)
+        changed = {(link, row_index) for _, _, link, row_index, _ in self.table_events}
+        for k in range(count):
+            if not self.rows_used(k) & changed:
+                first = results[0][k][config_sets[k][0]]
+                for version in range(1, versions):
+                    other = results[version][k][config_sets[k][0]]
+                    if (other["jets"], other["drops"]) != (first["jets"], first["drops"]):
+                        raise RuntimeError(f"{self.name}: crossing {k} depends on an earlier table")
+
+        # Outcomes that do not hang on which crossing is accepted first after a core reset
+        if len(self.core_resets) > 1:
+            for k in range(count):
+                if k not in self.patterns:
+                    continue
+                config_id = config_sets[k][0]
+                alone = jet_model.run_crossings(self.table_version(version_of[k]), [crossings[k]],
+                                                threshold=self.configs[config_id][0],
+                                                scale=self.configs[config_id][1])[0]
+                chained = results[version_of[k]][k][config_id]
+                if (alone["jets"], alone["drops"]) != (chained["jets"], chained["drops"]):
+                    raise RuntimeError(f"{self.name}: crossing {k} depends on the crossing before it")
+                if self.killed(k) and chained["drops"]:
+                    raise RuntimeError(f"{self.name}: crossing {k} may be cut by a reset and drops shares")
+
+        # Per crossing: alternatives, drops and counters since the last core reset
+        jet_sets = []
+        jet_index = {}
+        records = []
+        total = overflow = 0
+        epoch_rise = self.core_resets[0][3]
+        summary = {"drops": 0, "overflows": 0, "max_bank_queue": 0, "max_tower_queue": 0}
+        for k in range(count):
+            start = cycle_of(k)
+            for fall_lo, fall_hi, rise_lo, rise_hi in self.core_resets[1:]:
+                if epoch_rise < rise_hi < start:
+                    epoch_rise = rise_hi
+                    total = overflow = 0
+            per_config = results[version_of[k]][k]
+            groups = {}
+            for config_id in config_sets[k]:
+                jets = tuple(per_config[config_id]["jets"])
+                low, high = groups.get(jets, (config_id, config_id))
+                groups[jets] = (min(low, config_id), max(high, config_id))
+            if len(groups) > 4:
+                raise RuntimeError(f"{self.name}: crossing {k} has {len(groups)} possible jet sets")
+            result = per_config[config_sets[k][0]]
+            drops = result["drops"]
+            if not self.killed(k):
+                total += drops
+                overflow += 1 if drops else 0
+            summary["drops"] += drops
+            summary["overflows"] += 1 if drops else 0
+            summary["max_bank_queue"] = max(summary["max_bank_queue"], result["max_bank_queue"])
+            summary["max_tower_queue"] = max(summary["max_tower_queue"], result["max_tower_queue"])
+            alternatives = []
+            for jets, (low, high) in sorted(groups.items(), key=lambda item: item[1]):
+                if jets not in jet_index:
+                    jet_index[jets] = len(jet_sets)
+                    jet_sets.append(jets)
+                alternatives.append((jet_index[jets], low, high))
+            first_tower = CYCLES + 6
+            for cycle, pair in enumerate(self.patterns.get(k, [])):
+                if any(word is not None for word in pair):
+                    first_tower = cycle
+                    break
+            records.append((k, alternatives, drops, total, overflow, first_tower))
+
+        self.check_windows(records)
+        self.patch_counters(records)
+        watchdog_ns = int((end_cycle + 2000) * PERIOD_NS * 1.5)
+        self.write_hex(records, jet_sets, end_cycle, watchdog_ns)
+        return summary, records
+
+    def check_windows(self, records):
+        # Window checks of the counters are only placed away from core resets
+        for lo, hi, check in self.window_reads:
+            for fall_lo, fall_hi, rise_lo, rise_hi in self.core_resets[1:]:
+                if check != CHECK_CROSSINGS and fall_lo - 50 <= hi and rise_hi + READY_SLACK + SNAPSHOT_AGE >= lo:
+                    raise RuntimeError(f"{self.name}: counter read at {lo:.0f} meets a core reset")
+
+    def patch_counters(self, records):
+        # A deferred read must see a value that no longer changes
+        for index, addr, time, time_hi in self.deferred:
+            values = set()
+            for moment in (time - SNAPSHOT_AGE, time_hi):
+                done = [record for record in records if cycle_of(record[0], FLUSH + 4) <= moment]
+                last = done[-1] if done else (0, [], 0, 0, 0, 0)
+                if addr == OVERFLOW_COUNT:
+                    values.add(last[4])
+                elif addr == DROPS_TOTAL:
+                    values.add(last[3])
+                elif addr == DROPS_LAST:
+                    values.add(last[2])
+                else:
+                    values.add(ST_OVERFLOW if last[4] else 0)
+            if len(values) != 1:
+                raise RuntimeError(f"{self.name}: counter read at {time:.0f} is not settled")
+            value = values.pop()
+            word, op_addr, data, mask, aux = self.ops[index]
+            if addr == STATUS:
+                data = (data & ~ST_OVERFLOW) | value
+            elif (word >> 18) & 7 == CHECK_ONE_OF:
+                aux = data
+                data = value
+            else:
+                data = value
+            self.ops[index] = (word, op_addr, data, mask, aux)
+
+    def write_hex(self, records, jet_sets, end_cycle, watchdog_ns):
+        words = [0] * 16
+        crossing_base = len(words)
+        pattern_words = []
+        pattern_index = {}
+        crossing_words = []
+        for k, alternatives, drops, total, overflow, first_tower in records:
+            pattern = self.patterns.get(k)
+            if pattern is None:
+                index = 0
+            else:
+                key = tuple(tuple(pair) for pair in pattern)
+                if key not in pattern_index:
+                    pattern_index[key] = len(pattern_index) + 1
+                    masks = [0, 0]
+                    data = []
+                    for cycle, pair in enumerate(pattern):
+                        for link, word in enumerate(pair):
+                            if word is not None:
+                                masks[link] |= 1 << cycle
+                            data.append(word or 0)
+                    pattern_words.append(masks + data)
+                index = pattern_index[key]
+            record = [index | ((1 << 16) if k in self.no_bx else 0), len(alternatives)]
+            record += [alternative[0] for alternative in alternatives] + [0] * (4 - len(alternatives))
+            record += [(low << 16) | high for _, low, high in alternatives] + [0] * (4 - len(alternatives))
+            record += [drops, total, overflow, first_tower, 0, 0]
+            crossing_words += record
+        pattern_base = crossing_base + len(crossing_words)
+        empty = [0, 0] + [0] * (2 * CYCLES)
+        flat_patterns = empty + [word for pattern in pattern_words for word in pattern]
+        jet_base = pattern_base + len(flat_patterns)
+        flat_jets = [word for jets in jet_sets for word in jets]
+        program_base = jet_base + len(flat_jets)
+        flat_program = [word for op in self.ops for word in op]
+        words[0:11] = [0x4A465442, len(records), crossing_base, pattern_base, jet_base,
+                       program_base, self.hclk_phase_ps, int(self.workload), watchdog_ns,
+                       int(math.ceil(end_cycle)), BX0]
+        words += crossing_words + flat_patterns + flat_jets + flat_program
+        path = os.path.join(CASE_DIR, f"{self.name}.hex")
+        with open(path, "w") as handle:
+            handle.write("// generated by tests/make_cases.py\n")
+            for offset in range(0, len(words), 8):
+                handle.write(" ".join(f"{word:08x}" for word in words[offset:offset + 8]) + "\n")
+        return path
+
+
+# SCENARIOS
+def balanced_case(name, seed, phase_ps, hot=False):
+    case = Case(name, seed, phase_ps)
+    rows = balanced_rows()
+    for link in (0, 1):
+        for slot, value in enumerate(rows[link]):
+            case.table(link, slot, value)
+        if hot:
+            # Every split of the hot row goes to bank 3, a whole tower per cell
+            case.table(link, 20, row(split(1, 1), split(5, 3), split(9, 5), split(13, 7)))
+    return case
+
+
+def random_et(rng, long_max=4096, short_max=2048):
+    if rng.random() < 0.05:
+        return rng.randrange(4096, 8192), rng.randrange(2048, 8192)
+    return rng.randrange(0, long_max), rng.randrange(0, short_max)
+
+
+def balanced_crossing(case, k, order=None, cycles=range(20)):
+    for link in (0, 1):
+        slots = list(range(20)) if order is None else order[link]
+        for cycle in cycles:
+            case.put(k, cycle, link, tower(slots[cycle], *random_et(case.rng)))
+
+
+def hot_crossing(case, k):
+    for cycle in range(20):
+        for link in (0, 1):
+            case.put(k, cycle, link, tower(20, case.rng.randrange(2000, 8192),
+                                           case.rng.randrange(0, 8192)))
+
+
+def counter_reads(case, k, cycle=3):
+    case.at(k, cycle)
+    case.read(DROPS_LAST, check=CHECK_DROPS_LAST)
+    case.read(DROPS_TOTAL, check=CHECK_DROPS_TOTAL)
+    case.read(OVERFLOW_COUNT, check=CHECK_OVERFLOW_COUNT)
+    case.read(STATUS, mask=ST_OVERFLOW, check=CHECK_OVERFLOW_FLAG)
+    case.read(CROSSINGS, check=CHECK_CROSSINGS)
+
+
+def workload(count=40):
+    case = balanced_case("workload", 11, 1300)
+    case.workload = True
+    k0 = case.init(threshold=100)
+    for k in range(k0, k0 + count):
+        balanced_crossing(case, k)
+    for k in range(k0 + 6, k0 + count, 8):
+        counter_reads(case, k)
+    case.final_counters(k0 + count - 1, figures=True)
+    return case
+
+
+def random_order(count=24):
+    case = balanced_case("random_order", 12, 2700)
+    k0 = case.init(scale=2)
+    for n in range(count):
+        k = k0 + n
+        order = []
+        for link in (0, 1):
+            slots = list(range(20))
+            case.rng.shuffle(slots)
+            order.append(slots)
+        if n % 6 == 5:
+            cycles = sorted(case.rng.sample(range(20), 12))
+        else:
+            cycles = range(20)
+        balanced_crossing(case, k, order, cycles)
+        if n % 5 == 3:
+            case.no_bx.add(k)
+    for k in range(k0 + 5, k0 + count, 9):
+        counter_reads(case, k)
+    case.final_counters(k0 + count - 1)
+    return case
+
+
+def overflow():
+    case = balanced_case("overflow", 13, 600, hot=True)
+    k0 = case.init()
+    sequence = "nnnonnnnooonnnn"
+    for n, kind in enumerate(sequence):
+        if kind == "o":
+            hot_crossing(case, k0 + n)
+        else:
+            balanced_crossing(case, k0 + n)
+
+    # Read in every crossing, so that each drop count can be seen in time
+    for n in range(1, len(sequence) + 4):
+        case.at(k0 + n, 1)
+        case.read(DROPS_LAST, check=CHECK_DROPS_LAST)
+        if n % 3 == 0:
+            case.read(DROPS_TOTAL, check=CHECK_DROPS_TOTAL)
+        elif n % 3 == 1:
+            case.read(OVERFLOW_COUNT, check=CHECK_OVERFLOW_COUNT)
+        else:
+            case.read(STATUS, mask=ST_OVERFLOW, check=CHECK_OVERFLOW_FLAG)
+    case.at(k0 + len(sequence) + 5)
+
+    # The overflow flag is read-only: writing 1 to it changes nothing
+    case.write(STATUS, ST_OVERFLOW)
+    case.final_counters(k0 + len(sequence) + 5)
+    return case
+
+
+def queues():
+    case = balanced_case("queues", 14, 3300)
+
+    # One cell of bank 5; splits 0 and 2 in bank 4; all four splits in bank 2
+    hot_cell = row(split(6, 3))
+    double = row(split(2, 2, 0x40), split(2, 3, 0x40), split(6, 2, 0x40), split(3, 2, 0x40))
+    deep = row(split(1, 0, 0x40), split(5, 2, 0x40), split(9, 4, 0x40), split(13, 6, 0x40))
+    # The first six are at addresses 23 and 24, each in its own bank
+    late_cells = [(16, 6), (17, 7), (19, 9), (18, 8), (16, 7), (19, 6), (0, 0), (3, 1),
+                  (7, 5), (12, 3), (10, 9), (4, 4)]
+    for link in (0, 1):
+        case.table(link, 21, hot_cell)
+        case.table(link, 22, double)
+        case.table(link, 23, deep)
+        for index, (eta, phi) in enumerate(late_cells):
+            case.table(link, 24 + index, row(split(eta, phi)))
+    k0 = case.init()
+    rng = case.rng
+    k = k0
+
+    # 24 shares for one bank in cycles 0 to 11 from both links
+    for cycle in range(12):
+        for link in (0, 1):
+            case.put(k, cycle, link, tower(21, rng.randrange(8192), rng.randrange(8192)))
+    k += 1
+
+    # Four towers that name one bank twice, then 16 ordinary towers
+    for cycle in range(20):
+        slot = 22 if cycle < 4 else cycle
+        case.put(k, cycle, 0, tower(slot, *random_et(rng)))
+    drop_free = [k0, k]
+    k += 1
+
+    # Late towers, and the same cells again early in the next crossing.
+    # Cells at addresses 23 and 24 are also hit while the scrub of the set
+    # that the next window reuses is still landing.
+    for n in range(4):
+        for cycle in range(3):
+            for link in (0, 1):
+                case.put(k, cycle, link, tower(24 + (2 * cycle + link + n) % 6,
+                                               rng.randrange(8192), rng.randrange(8192)))
+        if n < 3:
+            for cycle in range(3, 20):
+                for link in (0, 1):
+                    case.put(k, cycle, link, tower(cycle, rng.randrange(512), rng.randrange(512)))
+            for cycle in range(20, 25):
+                for link in (0, 1):
+                    case.put(k, cycle, link, tower(24 + (cycle + 3 * link + n) % 6,
+                                                   rng.randrange(8192), rng.randrange(8192)))
+        drop_free.append(k)
+        k += 1
+    k += 1
+
+    # Same cell from both links in one cycle, late in the crossing
+    for cycle in (20, 22, 24):
+        case.put(k, cycle, 0, tower(24, 1000 + cycle, 10))
+        case.put(k, cycle, 1, tower(24, 2000 + cycle, 20))
+    k += 2
+
+    # A tower queue that fills: every tower needs four crossbar cycles
+    for cycle in range(25):
+        case.put(k, cycle, 0, tower(23, rng.randrange(8192), rng.randrange(8192)))
+        if cycle % 2 == 0:
+            case.put(k, cycle, 1, tower(24 + 6 + (cycle // 2) % 6, rng.randrange(4096), 0))
+    k += 1
+    for n in range(3):
+        balanced_crossing(case, k)
+        k += 1
+
+    # A full bank queue: 40 shares for bank 5
+    for cycle in range(20):
+        for link in (0, 1):
+            case.put(k, cycle, link, tower(21, rng.randrange(8192), rng.randrange(8192)))
+    k += 1
+    for n in range(3):
+        balanced_crossing(case, k)
+        k += 1
+
+    for n in range(k0 + 2, k, 3):
+        counter_reads(case, n, 2)
+    case.final_counters(k)
+    case.drop_free = drop_free
+    return case
+
+
+def mirrored(eta, phi):
+    return 19 - eta, phi
+
+
+def jets():
+    case = Case("jets", 15, 2100)
+    layout = {
+        0: [(10, 5, 0)],
+        1: [(10, 4, 64), (10, 5, 64), (11, 4, 64), (11, 5, 64)],
+        2: [(4, 0, 0)],
+        3: [(4, 9, 0)],
+        4: [(4, 6, 0)],
+        5: [(4, 1, 0)],
+        6: [(17, 3, 0)],
+        7: [(18, 5, 0)],
+        8: [(19, 7, 0)],
+        9: [(0, 4, 0)],
+        25: [(9, 5, 0)],
+    }
+    spots = [(1, 2), (1, 7), (6, 4), (6, 8), (11, 2), (11, 7), (16, 4), (16, 8),
+             (3, 5), (8, 6), (13, 3), (18, 2)]
+    for index, (eta, phi) in enumerate(spots):
+        layout[10 + index] = [(eta, phi, 0)]
+    for link in (0, 1):
+        for slot, cells in layout.items():
+            place = (lambda e, p: (e, p)) if link == 0 else mirrored
+            case.table(link, slot, row(*(split(*place(e, p), f) for e, p, f in cells)))
+        place = (lambda e, p: (e, p)) if link == 0 else mirrored
+        case.table(link, 22, row(unused(25, 3), split(*place(7, 4), 0x80), unused(30, 5),
+                                 split(*place(8, 5), 0x80)))
+        case.table(link, 23, row(*([split(*place(12, 6))] * 4)))
+        case.table(link, 24, row(split(*place(2, 3), 0x40), unused(26), unused(31, 7, 0),
+                                 split(*place(2, 4), 0xC0)))
+        case.table(link, 26, row(split(*place(14, 2), 0xFF), split(*place(14, 3), 0x01)))
+    k0 = case.init()
+    rng = case.rng
+
+    def one(slot, long_et, short_et, cycle=3, link=0):
+        return [(cycle, link, tower(slot, long_et, short_et))]
+
+    patterns = [
+        one(0, 1000, 200),
+        one(1, 4000, 1000, 0, 1),
+        one(2, 800, 100, 5) + one(3, 700, 90, 6, 1),
+        one(4, 900, 300, 7),
+        one(5, 1200, 0, 2) + one(9, 300, 3000, 9, 1),
+        one(8, 2500, 500, 1) + one(8, 2400, 400, 1, 1),
+        one(7, 2500, 500, 10) + one(7, 2400, 400, 11, 1),
+        one(6, 2500, 500, 19) + one(6, 2400, 400, 19, 1),
+        [(cycle, 0, tower(10 + cycle, rng.randrange(200, 6000), rng.randrange(0, 3000)))
+         for cycle in range(12)]
+        + [(cycle, 1, tower(10 + cycle, rng.randrange(200, 6000), rng.randrange(0, 3000)))
+           for cycle in range(12)],
+        [(cycle, link, tower(10 + cycle, 1000, 0)) for cycle in range(12) for link in (0, 1)],
+        one(23, 8191, 8191, 0) + one(23, 8191, 8191, 1) + one(25, 8191, 0, 2, 1),
+        one(22, 3000, 3000, 4) + one(24, 5000, 100, 5) + one(26, 6000, 6000, 6, 1)
+        + one(22, 100, 7000, 7, 1),
+        one(0, 3000, 3000, 24) + one(9, 2000, 0, 0, 1) + one(1, 500, 500, 24, 1),
+    ]
+    for n in range(4):
+        towers = []
+        used = set()
+        for _ in range(10):
+            cycle = rng.randrange(25)
+            link = rng.randrange(2)
+            if (cycle, link) in used:
+                continue
+            used.add((cycle, link))
+            towers += one(rng.choice(list(range(27))), rng.randrange(8192), rng.randrange(8192),
+                          cycle, link)
+        patterns.append(towers)
+
+    # Every pattern under the first configuration, then a configuration change
+    # with the patterns running on while it may or may not be applied
+    k = k0
+    for pattern in patterns:
+        case.fill(k, pattern)
+        k += 1
+    settle = math.ceil(CONFIG_LAG / CYCLES) + 1
+    configs = [(1500, None), (None, 0), (None, 15), (0, 5), (4000, 1)]
+    for stage, (threshold, scale) in enumerate(configs):
+        case.at(k, 4)
+        if threshold is not None:
+            case.write(THRESHOLD, threshold)
+        if scale is not None:
+            case.write(SCALE, scale)
+        case.read_status(ST_PENDING, ST_PENDING)
+        case.poll_pending()
+        for n in range(settle + 3):
+            case.fill(k, patterns[(3 * stage + n) % len(patterns)])
+            k += 1
+    case.final_counters(k - 1)
+    return case
+
+
+def ahb():
+    case = balanced_case("ahb", 16, 3900)
+    old = {0: row(split(5, 5), split(9, 2, 0x40)), 1: row(split(12, 4, 0x80), split(12, 5, 0x80))}
+    new = {0: row(split(7, 3, 0x80), split(7, 4, 0x40), split(8, 3, 0x20), split(8, 4, 0x20)),
+           1: row(split(14, 6))}
+    for link in (0, 1):
+        case.table(link, 30, old[link])
+        for index in range(31, 34):
+            case.table(link, index, row(split(index - 30 + 4 * link, index - 29)))
+    k0 = case.init()
+    rng = case.rng
+    k = k0 + 1
+    case.at(k)
+    case.mark()
+
+    # Reset values and read-only registers
+    case.read(ID, ID_VALUE)
+    case.read_status(ST_READY, ST_READY | ST_PENDING | ST_IN_RESET | ST_OVERFLOW)
+    case.read(THRESHOLD, 0)
+    case.read(SCALE, 3)
+    case.read(DROPS_LAST, 0)
+    case.read(DROPS_TOTAL, 0)
+    case.read(OVERFLOW_COUNT, 0)
+    case.read(CROSSINGS, check=CHECK_CROSSINGS)
+
+    # Unused bits
+    case.mark()
+    case.write(THRESHOLD, 0xFFFFFFFF)
+    case.read(THRESHOLD, 0x3FFFFF)
+    case.write(SCALE, 0xFFFFFFF0)
+    case.read(SCALE, 0)
+    case.write(SCALE, 0x13)
+    case.read(SCALE, 3)
+    case.write(THRESHOLD, 0x00400123)
+    case.read(THRESHOLD, 0x123)
+
+    # Back to back
+    case.mark()
+    case.write(THRESHOLD, 0x55)
+    case.read(THRESHOLD, 0x55)
+    case.write(SCALE, 2)
+    case.read(SCALE, 2)
+    case.read(ID, ID_VALUE)
+    case.write(THRESHOLD, 0x2AA)
+    case.write(SCALE, 7)
+    case.read(THRESHOLD, 0x2AA)
+    case.read(SCALE, 7)
+
+    # ERROR responses
+    case.at(case.now() + 1)
+    case.mark()
+    for size in (0, 1, 3):
+        case.read(ID, size=size)
+        case.write(THRESHOLD, 0x999, size=size)
+    case.read(THRESHOLD, 0x2AA)
+    case.read(0x001)
+    case.write(0x00A, 0x111)
+    case.read(0x00E)
+    for addr in (0x020, 0x100, 0x3FC, 0x800, 0xFFC):
+        case.read(addr)
+        case.write(addr, 0x5A5A5A5A)
+    case.read(THRESHOLD, 0x2AA)
+    case.mark()
+    for addr in (ID, DROPS_LAST, DROPS_TOTAL, OVERFLOW_COUNT, CROSSINGS):
+        case.write(addr, 0x77)
+    case.read(ID, ID_VALUE)
+    case.read(DROPS_TOTAL, 0)
+    case.read_status()
+    case.write(STATUS, 0)
+    case.read_status()
+    case.write(STATUS, ST_RB_ERROR)
+    case.read_status()
+    case.write(STATUS, ST_BUS_ERROR)
+    case.read_status()
+
+    # Two cycle ERROR followed at once by other transfers
+    case.read(0x020)
+    case.write(THRESHOLD, 0x42)
+    case.read(0x024)
+    case.read(THRESHOLD, 0x42)
+    case.write(STATUS, 0xFFFFFFFF)
+    case.read_status()
+
+    # Transfers that must do nothing
+    case.mark()
+    case.write(THRESHOLD, 0x777, trans=IDLE)
+    case.write(THRESHOLD, 0x778, trans=BUSY)
+    case.write(THRESHOLD, 0x779, sel=False)
+    case.read(ID, sel=False)
+    case.read(THRESHOLD, 0x42)
+    case.read(0x020, trans=IDLE)
+    case.read_status()
+
+    # Address phase held by another slave's wait states, and SEQ
+    case.write(THRESHOLD, 0x1234, stall=2)
+    case.read(THRESHOLD, 0x1234, stall=1)
+    case.write(SCALE, 4, trans=SEQ)
+    case.read(SCALE, 4, trans=SEQ)
+    case.write(THRESHOLD, 0)
+    case.write(SCALE, 3)
+    case.read_status(ST_PENDING, ST_PENDING)
+    case.poll_pending()
+
+    # Staged table write: low word, traffic on the old row, then the high word
+    k = case.now() + 2
+    case.at(k)
+    case.mark()
+    case.write(TABLE_BASE[0] + 8 * 30, new[0] & MASK32)
+    case.read_table(0, 30)
+    for n in range(1, 5):
+        balanced_crossing(case, k + n)
+        case.patterns[k + n][21][0] = tower(30, rng.randrange(4096), rng.randrange(4096))
+        case.patterns[k + n][22][1] = tower(30, rng.randrange(4096), rng.randrange(4096))
+    case.at(k + 7)
+    case.write(TABLE_BASE[0] + 8 * 30 + 4, new[0] >> 32)
+    case.write(TABLE_BASE[1] + 8 * 30, new[1] & MASK32)
+    case.write(TABLE_BASE[1] + 8 * 30 + 4, new[1] >> 32)
+    case.read_table(0, 30)
+    for n in range(10, 14):
+        balanced_crossing(case, k + n)
+        case.patterns[k + n][20][0] = tower(30, rng.randrange(4096), rng.randrange(4096))
+        case.patterns[k + n][23][1] = tower(30, rng.randrange(4096), rng.randrange(4096))
+
+    # High words without the matching staged low word
+    case.at(case.now() + 1)
+    case.mark()
+    case.write(TABLE_BASE[0] + 8 * 30 + 4, 0xDEAD)
+    case.write(TABLE_BASE[0] + 8 * 31, 0x11110000)
+    case.write(TABLE_BASE[0] + 8 * 32, 0x22220000)
+    case.write(TABLE_BASE[0] + 8 * 31 + 4, 0x1111)
+    case.write(TABLE_BASE[0] + 8 * 32 + 4, 0x2222)
+    case.write(TABLE_BASE[0] + 8 * 33, 0x33330000)
+    case.write(TABLE_BASE[1] + 8 * 33 + 4, 0x3333)
+    case.write(TABLE_BASE[0] + 8 * 33 + 4, 0x3333)
+    for index in (30, 31, 32, 33):
+        case.read_table(0, index)
+    case.read_table(1, 33)
+    case.read_status()
+    case.write(STATUS, ST_BUS_ERROR)
+
+    # Two configuration writes while a copy is in flight
+    k = case.now() + 1
+    pattern_count = math.ceil(CONFIG_LAG / CYCLES) + 6
+    for n in range(pattern_count):
+        balanced_crossing(case, k + n)
+    case.at(k + 2, 6)
+    case.mark()
+    case.write(THRESHOLD, 3000)
+    case.write(SCALE, 1)
+    case.write(THRESHOLD, 6000)
+    case.read_status(ST_PENDING, ST_PENDING)
+    case.poll_pending()
+    case.read(THRESHOLD, 6000)
+    case.final_counters(k + pattern_count - 1)
+    return case
+
+
+def readback():
+    case = Case("readback", 17, 700)
+    rows = balanced_rows()
+    cells = [(eta, phi) for eta in range(0, 20, 3) for phi in range(0, 10, 3)]
+    for slot in range(25):
+        eta, phi = cells[slot % len(cells)]
+        case.table(0, slot, row(split(eta, phi), unused(25 + slot % 7)))
+    for slot, value in enumerate(rows[1]):
+        case.table(1, slot, value)
+    for index in range(40, 44):
+        case.table(0, index, row(split(index - 30, 3, 0x11 * (index - 39))))
+        case.table(1, index, row(split(index - 40, 6, 0x10 * (index - 39))))
+    k0 = case.init()
+    rng = case.rng
+
+    # Link 0 has a tower in every cycle of crossings k0 + 2 to k0 + 13
+    full = range(k0 + 2, k0 + 14)
+    for k in range(k0, k0 + 18):
+        for cycle in range(25 if k in full else 20):
+            case.put(k, cycle, 0, tower(cycle, rng.randrange(2048), rng.randrange(2048)))
+        for cycle in range(20):
+            case.put(k, cycle, 1, tower(cycle, rng.randrange(1024), rng.randrange(1024)))
+
+    case.at(k0 + 3, 2)
+    case.mark()
+    case.read_table(0, 41, resp=ERROR, words=(False,))
+    case.read_table(0, 42, resp=ERROR, words=(True,))
+    if case.hi + 30 > cycle_of(full[-1], CYCLES):
+        raise RuntimeError("readback: the full traffic ends too early")
+    case.read_table(1, 42)
+    case.read_status()
+    case.write(STATUS, ST_RB_ERROR)
+    case.read_status()
+    case.at(case.now() + 1)
+    case.write(STATUS, ST_BUS_ERROR)
+    case.read_status()
+    case.at(max(k0 + 15, case.now() + 1), 1)
+    case.mark()
+    case.read_table(0, 41)
+    case.read_table(0, 43)
+    case.read_table(1, 40)
+    case.read_status()
+
+    # Readback while the core is in reset
+    k = case.now() + 2
+    case.at(k, 8)
+    case.mark()
+    case.core_reset(0.5, 400)
+    case.poll(STATUS, ST_IN_RESET, ST_IN_RESET | ST_READY, tries=8, bound=8)
+    case.read_table(0, 40, resp=ERROR, words=(False,))
+    case.read_table(1, 43, resp=ERROR, words=(True,))
+    case.read_status(ST_IN_RESET, ST_IN_RESET | ST_READY)
+    if case.hi + 10 > case.core_resets[-1][2]:
+        raise RuntimeError("readback: the core reset ends too early")
+    case.at(k + 19)
+    case.poll_ready()
+    case.read_table(0, 40)
+    case.read_table(1, 43)
+    k = case.now()
+    for n in range(k + 12, k + 16):
+        for cycle in range(0, 20, 2):
+            case.put(n, cycle, 0, tower(cycle, rng.randrange(2048), rng.randrange(2048)))
+            case.put(n, cycle + 1, 1, tower(cycle, rng.randrange(1024), rng.randrange(1024)))
+    case.final_counters(k + 16)
+    return case
+
+
+def steady_pattern(case):
+    rng = case.rng
+    return [(cycle, link, tower(cycle, rng.randrange(200, 4096), rng.randrange(0, 2048)))
+            for cycle in range(20) for link in (0, 1)]
+
+
+def steady(case, first, last, pattern):
+    for k in range(first, last):
+        if k not in case.patterns:
+            case.fill(k, pattern)
+
+
+def core_reset():
+    case = balanced_case("core_reset", 18, 1700, hot=True)
+    k0 = case.init(threshold=3000, scale=2)
+    pattern = steady_pattern(case)
+    case.fill(k0, pattern)
+    hot_crossing(case, k0 + 1)
+    case.patterns[k0 + 2] = [[None, None] for _ in range(CYCLES)]
+    case.patterns[k0 + 3] = [[None, None] for _ in range(CYCLES)]
+    counter_reads(case, k0 + 6)
+
+    # Minimum length, threshold written while the core is in reset
+    case.at(k0 + 9, 8)
+    case.mark()
+    case.core_reset(0.5, CORE_RESET_MIN)
+    case.write(THRESHOLD, 9000)
+    case.read(THRESHOLD, 9000)
+    case.poll_ready()
+    case.poll(DROPS_TOTAL, 0, MASK32, tries=15, bound=SNAPSHOT_AGE / HCLK + 2)
+    case.read(OVERFLOW_COUNT, 0)
+    case.read_status(ST_READY, ST_READY | ST_OVERFLOW | ST_IN_RESET)
+
+    # A long reset: status, readback, a scale write and the fabric meanwhile
+    case.at(case.now() + 2, 12)
+    case.mark()
+    case.core_reset(0.5, 150)
+    case.poll(STATUS, ST_IN_RESET, ST_IN_RESET | ST_READY, tries=8, bound=8)
+    case.read_table(0, 3, resp=ERROR, words=(True,))
+    case.write(SCALE, 4)
+    case.read(ID, ID_VALUE)
+    case.read(THRESHOLD, 9000)
+    case.read(SCALE, 4)
+    case.read_status(ST_IN_RESET, ST_IN_RESET | ST_READY)
+    case.write(STATUS, ST_BUS_ERROR | ST_RB_ERROR)
+    case.poll_ready()
+    case.read_table(1, 7)
+
+    # Released three cycles into a crossing: its towers must be ignored
+    k = case.now() + 3
+    case.at(k - 1, 12)
+    case.mark()
+    case.core_reset(0.5, CORE_RESET_MIN)
+    case.at(k + 7)
+    case.read(CROSSINGS, check=CHECK_CROSSINGS)
+
+    # Asserted while the jets of an earlier crossing leave
+    k += 9
+    case.at(k, 20)
+    case.mark()
+    case.core_reset(0.3, CORE_RESET_MIN)
+    case.write(THRESHOLD, 2000)
+    counter_reads(case, k + 14)
+    steady(case, k0 + 4, k + 17, pattern)
+    case.final_counters(k + 17)
+    return case
+
+
+def fabric_reset(points=10):
+    case = balanced_case("fabric_reset", 19, 2900, hot=True)
+    case.table(0, 40, row(split(3, 3)))
+    case.table(1, 41, row(split(4, 4)))
+    k0 = case.init(threshold=3000, scale=2)
+    pattern = steady_pattern(case)
+    case.fill(k0, pattern)
+    hot_crossing(case, k0 + 1)
+    case.patterns[k0 + 2] = [[None, None] for _ in range(CYCLES)]
+    case.patterns[k0 + 3] = [[None, None] for _ in range(CYCLES)]
+    settle = math.ceil(CONFIG_LAG / CYCLES) + 1
+
+    # An address phase in the first cycles after the fabric reset ends. The
+    # error, the staged word and the scale must all be gone afterwards.
+    k = k0 + 8
+    thresholds = [6000, 1000, 8000, 2000]
+    for gap, threshold in enumerate(thresholds):
+        case.at(k, 7 + 5 * gap)
+        case.mark()
+        case.read(0x020)
+        case.write(TABLE_BASE[0] + 8 * 40, 0x12345678)
+        case.write(SCALE, 5)
+        case.drain()
+        case.fabric_reset(0.7 + 0.9 * gap, FABRIC_RESET_MIN)
+        case.wait_fabric()
+        if gap:
+            case.idle(gap)
+        case.write(THRESHOLD, threshold, kept=True)
+        case.read(THRESHOLD, threshold)
+        case.read(SCALE, 3)
+        case.read_status()
+        case.read_counter(DROPS_TOTAL, or_zero=True)
+        case.write(TABLE_BASE[0] + 8 * 40 + 4, 0x1)
+        case.at(case.now() + 2, 2)
+        case.read_counter(DROPS_TOTAL)
+        case.read_counter(OVERFLOW_COUNT)
+        case.read(CROSSINGS, check=CHECK_CROSSINGS)
+        case.read_table(0, 40)
+        k = max(k + settle + 1, case.now() + 1)
+
+    # Fabric reset in each hclk cycle of a configuration copy and of a
+    # readback, which start together, and of the repeating status snapshot.
+    # Three thresholds take turns, so that a copy that survives its reset is
+    # seen once the reset values must have replaced it.
+    for point in range(points):
+        case.at(k, 12)
+        case.mark()
+        case.write(THRESHOLD, (2500, 6500, 9500)[point % 3])
+        case.read_table(1, 41, may_abort=True, words=(False,))
+        case.fabric_reset(0.3 + HCLK_NS * point, FABRIC_RESET_MIN)
+        case.wait_fabric()
+        case.idle(2)
+        case.read(THRESHOLD, 0)
+        case.read_table(1, 41, words=(False,))
+        case.read_counter(DROPS_TOTAL, or_zero=True)
+        case.at(case.now() + 2, 2)
+        case.read_counter(DROPS_TOTAL)
+        case.read(CROSSINGS, check=CHECK_CROSSINGS)
+        k = case.now() + 1
+    k += settle
+    steady(case, k0 + 4, k + 4, pattern)
+    case.final_counters(k + 2)
+    return case
+
+
+def resets(points=24, step_ns=1.0, spacing=8):
+    case = balanced_case("resets", 20, 500, hot=True)
+    case.table(0, 40, row(split(3, 3)))
+    case.table(1, 41, row(split(4, 4)))
+    k0 = case.init(threshold=3000, scale=2)
+    pattern = steady_pattern(case)
+    case.fill(k0, pattern)
+    hot_crossing(case, k0 + 1)
+    case.patterns[k0 + 2] = [[None, None] for _ in range(CYCLES)]
+    case.patterns[k0 + 3] = [[None, None] for _ in range(CYCLES)]
+
+    # Both resets together at their minimum lengths
+    k = k0 + 8
+    case.at(k, 8)
+    case.mark()
+    case.core_reset(0.5, CORE_RESET_MIN)
+    case.fabric_reset(0.5, FABRIC_RESET_MIN)
+    case.wait_fabric()
+    case.idle(4)
+    case.read(THRESHOLD, 0)
+    case.read(SCALE, 3)
+    case.poll_ready()
+    case.poll_counter(DROPS_TOTAL)
+
+    # Core released first: it must wait for the fabric to serve its load
+    k = case.now() + 2
+    case.at(k, 8)
+    case.mark()
+    case.write(THRESHOLD, 5000)
+    case.drain()
+    case.core_reset(0.5, CORE_RESET_MIN)
+    case.fabric_reset(0.5, 12)
+    case.wait_fabric()
+    case.idle(4)
+    case.read(THRESHOLD, 0)
+    case.poll_ready()
+
+    # Fabric released first, configuration written while the core is in reset
+    k = case.now() + 2
+    case.at(k, 8)
+    case.mark()
+    case.core_reset(0.5, 120)
+    case.fabric_reset(0.5, FABRIC_RESET_MIN)
+    case.wait_fabric()
+    case.idle(4)
+    case.write(THRESHOLD, 7000)
+    case.write(SCALE, 1)
+    case.poll_ready()
+    case.read(CROSSINGS, check=CHECK_CROSSINGS)
+    k = case.now() + 2
+
+    # Core reset in each cycle of a configuration copy and of a readback,
+    # which start together and run while the status snapshot repeats. Each
+    # point leaves room for one whole accepted crossing before the next reset.
+    for point in range(points):
+        case.at(k, 12)
+        case.mark()
+        case.write(THRESHOLD, 2500 if point % 2 else 6500)
+        case.read_table(1, 41, resp=EITHER, words=(False,))
+        case.core_reset(0.3 + step_ns * point, CORE_RESET_MIN)
+        case.at(k + spacing - 3, 2)
+        case.read_table(1, 41, words=(True,))
+        case.read(DROPS_TOTAL, 0)
+        case.read(CROSSINGS, check=CHECK_CROSSINGS)
+        k += spacing
+    case.write(STATUS, ST_BUS_ERROR | ST_RB_ERROR)
+    steady(case, k0 + 4, k + 4, pattern)
+    case.final_counters(k + 2)
+    return case
+
+
+CASES = {
+    "workload": workload,
+    "random_order": random_order,
+    "overflow": overflow,
+    "queues": queues,
+    "jets": jets,
+    "ahb": ahb,
+    "readback": readback,
+    "core_reset": core_reset,
+    "fabric_reset": fabric_reset,
+    "resets": resets,
+}
+
+# Runs whose every crossing must be free of drops
+DROP_FREE = {"workload", "random_order", "jets", "ahb", "readback"}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Build the testbench cases from the reference model")
+    parser.add_argument("names", nargs="*", help="cases to build (default: all)")
+    args = parser.parse_args()
+    os.makedirs(CASE_DIR, exist_ok=True)
+    names = args.names or list(CASES)
+    for name in names:
+        case = CASES[name]()
+        summary, records = case.finish()
+        print(f"{name}: {len(records)} crossings, {len(case.ops)} ops, "
+              f"{summary['drops']} drops in {summary['overflows']} crossings, "
+              f"bank queue {summary['max_bank_queue']}, tower queue {summary['max_tower_queue']}")
+        if name in DROP_FREE and summary["drops"]:
+            raise RuntimeError(f"{name}: the model drops {summary['drops']} shares")
+        for k in getattr(case, "drop_free", []):
+            if records[k][2]:
+                raise RuntimeError(f"{name}: crossing {k} drops {records[k][2]} shares")
+
+
+if __name__ == "__main__":
+    main()
