@@ -119,8 +119,9 @@ or the run record that covers each case.
      - Back-to-back towers that each name one bank twice overran the single
        tower hold of a link, and the lost towers were not counted.
      - high
-     - Each link has a tower queue of 20 groups, flushed with the bank queues
-       at the window end, and everything lost there counts as dropped.
+     - Each link has a tower queue of 20 groups. Its leftovers are flushed in
+       cycle 30 of the crossing and the bank queues' in cycle 31, and every
+       share lost there counts as dropped.
      - ``queues``
    * - C2
      - Eight-deep bank queues dropped 5 shares of a crossing whose 24 shares

@@ -114,8 +114,11 @@ Ports
      - north
      - AHB-Lite slave outputs
 
-Every input port goes straight into a flip-flop, and every output port comes
-straight from one. Port timing budgets are in ``doc/plan.rst``.
+Every output port comes straight from a flip-flop. The tower link and test
+inputs go straight into flip-flops. The AHB-Lite inputs are decoded before
+their first flip-flops, because a zero-wait read and a two-cycle ERROR need the
+address phase decoded by the edge that ends it. The 1.6 ns input budget leaves
+2.4 ns for that. Port timing budgets are in ``doc/plan.rst``.
 
 Data formats
 ------------
@@ -185,8 +188,9 @@ which ``tower_bx`` is high. The block counts 25 cycles from each ``tower_bx``
 and starts the next crossing by itself when no ``tower_bx`` comes, so a
 crossing also starts 25 cycles after the last one. ``tower_bx`` must come every
 25 cycles or not at all. A ``tower_bx`` at another spacing restarts the count:
-the crossings that it cuts short and the two after it have undefined jets and
-counts, and the block is normal again from the third crossing on.
+the crossing before the one it cuts short, that crossing and the two after it
+have undefined jets and counts, and the block is normal again from the crossing
+after those.
 
 Towers may arrive in any cycle of a crossing (0 to 24), on either link, one
 tower per link per cycle. A tower belongs to the crossing of the cycle in which
@@ -194,9 +198,10 @@ it is valid.
 
 Acceptance after a core reset. After ``rst_n`` is released the core clears its
 accumulators (32 cycles) and fetches the configuration from the fabric
-registers. It is then ready (``STATUS.core_ready``). The first crossing whose
-cycle 0 comes when the core is ready is the first accepted crossing, and every
-later crossing is accepted too. Towers of crossings that are not accepted are
+registers. It is then ready (``STATUS.core_ready``). The crossing phase is known once a
+``tower_bx`` has been seen since the reset. The first crossing whose cycle 0
+comes when the core is ready and the phase is known is the first accepted
+crossing, and every later crossing is accepted too. Towers of crossings that are not accepted are
 ignored: they make no share, no drop and no jet, and such crossings send no jet
 words and are not counted.
 
@@ -208,8 +213,10 @@ For each accepted crossing n:
 1. Every valid tower makes its shares as in the formats above.
 2. Shares are accumulated per cell, long and short apart, subject to the share
    path rules below. The cell sum E(eta, phi) is the sum of the shares of
-   crossing n that were served, and is zero where none was. A cell sum fits 21
-   bits because a bank serves at most 25 shares of 8191 in a crossing.
+   crossing n that were served, and is zero where none was. A bank serves at
+   most 25 shares of at most 8191 in a crossing, so a cell sum is at most
+   204,775 and a box sum, which holds at most every served share of the
+   crossing, at most 8 x 25 x 8191 = 1,638,200 (21 bits).
 3. For each centre (eta, phi) with eta 0 to 19 and phi 1 to 8, the box sums
    L(eta, phi) and H(eta, phi) are the sums of the long and short cell sums over
    eta - 2 to eta + 2 and phi - 2 to phi + 2, where cells outside the grid
@@ -381,8 +388,8 @@ Unused bits read as zero and ignore writes. ``STATUS``:
 
 Bits 0 and 1 and the four counters come from a snapshot of the core state that
 the fabric refreshes continually (within 20 ``hclk`` cycles). All of them
-come from the same snapshot. After a fabric reset they read zero until the first
-snapshot arrives. Bits 8 and 9 are set by the fabric and cleared by writing 1.
+come from the same snapshot. After a fabric reset, and while the core is in
+reset, they read zero until the next snapshot arrives. Bits 8 and 9 are set by the fabric and cleared by writing 1.
 
 Transfers
 ~~~~~~~~~

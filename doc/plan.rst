@@ -123,12 +123,14 @@ during cycle k.
      - 33 + a
    * - stream tile a at the ``box_sum`` input
      - 35 + a (35 to 59)
-   * - vertical and horizontal sums
-     - 60 to 63
-   * - local maximum
-     - 64, 65
-   * - jet select
-     - 66, 67
+   * - pair, horizontal and vertical sums, total T (last band)
+     - 60 to 64
+   * - neighbour compares, candidate slots
+     - 65
+   * - merge into the sorted top-six list
+     - 66
+   * - list held, copied to the send buffer
+     - 67, 68
    * - six jet words at the output register
      - 69 to 74
 
@@ -212,9 +214,8 @@ reset, active high and synchronous. Cycle numbers are those of the timeline.
        configuration copy
    * - ``flush``, ``flush_epoch[3:0]``
      - out
-     - one cycle per accepted crossing at a fixed offset chosen with
-       ``share_xbar`` (which derives the tower flush of cycle 30 and the bank
-       flush of cycle 31 from it), and that crossing's epoch
+     - cycle 30 of an accepted crossing (the tower flush), and its epoch;
+       ``share_xbar`` derives the bank flush of cycle 31 from it
    * - ``sweep_we``, ``sweep_addr[4:0]``
      - out
      - the reset sweep, 32 cycles after the reset
@@ -278,7 +279,7 @@ reset, active high and synchronous. Cycle numbers are those of the timeline.
      - bank share registers, cycles 8 to 32
    * - ``drop_valid``, ``drop_count[7:0]``
      - out
-     - one cycle after each flush: the drop count of the flushed crossing
+     - cycle 32, after the bank flush: the drop count of the flushed crossing
 
 ``accum_bank``
 
@@ -323,8 +324,31 @@ reset, active high and synchronous. Cycle numbers are those of the timeline.
      - out (``jet_select``)
      - output register at the port, cycles 69 to 74
 
-The interface between ``box_sum``, ``local_max`` and ``jet_select`` is chosen
-with their design and recorded here when they are built.
+Between ``box_sum``, ``local_max`` and ``jet_select``, each row band is handled
+as it completes, five cycles apart, so only the last band sets the latency.
+Centre columns come in pairs (2p + 1, 2p + 2, p = 0 to 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``box_valid``, ``box_band[2:0]``, ``box_pair[1:0]``, ``box_epoch[3:0]``
+     - the ``box_sum`` output register holds centre columns 2p + 1 and 2p + 2 of
+       band B, for eta 4B - 2 to 4B + 3
+   * - ``box_long``, ``box_short``, ``box_total``
+     - L, H and T of those centres (rows 4 and 5 are final only in band 4)
+   * - ``box_threshold``, ``box_scale``
+     - the crossing's configuration, latched with its first tile
+   * - ``peak_valid``, ``peak_last``, ``peak_epoch[3:0]``
+     - a decision of ``local_max`` (20 per crossing), the last one, and the
+       crossing; ``jet_select`` starts a new list when the epoch changes
+   * - ``peak_found[3:0]``, ``peak_total``, ``peak_long``, ``peak_short``, ``peak_eta``, ``peak_phi``
+     - up to four local maxima per decision, with their sums, eta and owned
+       column; empty slots are zero
+
+Eta 0 can never be a local maximum, because the box of eta 1 contains it and
+wins the tie, so band 0 decides nothing.
 
 ``ahb_regs``
 
@@ -340,10 +364,6 @@ with their design and recorded here when they are built.
    * - ``hrst``
      - in
      - synchronized fabric reset, ``hclk``, active high
-   * - ``hrst_pre``
-     - in
-     - first stage state of the fabric reset (high while the port is low), to
-       keep an address phase that arrives before the internal reset ends
    * - ``rst``
      - in
      - synchronized core reset

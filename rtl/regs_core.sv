@@ -203,6 +203,14 @@ module regs_core (
     always_ff @(posedge clk) begin
         if (rb_take) begin
             rb_link_q <= rb_link;
+        end
+    end
+
+    // The row goes to the table read address whenever a link is idle, so it is reset
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            rb_row <= 6'd0;
+        end else if (rb_take) begin
             rb_row <= rb_row_hold;
         end
     end

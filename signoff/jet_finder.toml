@@ -39,3 +39,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
+
+# TEST MODES
+# The functional ports keep their functional budgets at 10 ns, and the resets
+# are driven by the tester like the scan ports, with a fifth of the period.
+[[timing.port]]
+name = ["tower*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["jet*"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["hreadyout", "hresp", "hrdata*"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["rst_n", "hresetn"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]

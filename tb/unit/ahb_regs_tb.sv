@@ -947,6 +947,7 @@ module ahb_regs_tb;
             expect_readback_error(r, $sformatf("readback timeout link %0d", link));
             // 25 core cycles plus the crossings in both directions
             check(r.waits >= 8 && r.waits <= 14, $sformatf("timeout after %0d wait states", r.waits));
+            $display("readback timeout on link %0d after %0d wait states", link, r.waits);
             rb_blocked[link] = 1'b0;
             read_table_ok(link, 12, link, "readback after a timeout");
         end
