@@ -1,6 +1,6 @@
 // Forward jet finder: tower links in, six jets per bunch crossing out, AHB-Lite for tables and status.
 module jet_finder #(
-    parameter int SPLITS = 4
+    parameter int SPLITS = 3
 ) (
     // CORE CLOCK, RESET AND TEST
     input  logic        clk,

@@ -13,6 +13,9 @@ import jet_model  # noqa: E402
 
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
 
+# The design's SPLITS parameter
+SPLITS = 3
+
 # BENCH TIMING
 # Times are in core cycles of the bench. Crossing k starts in cycle BX0 + 25k.
 PERIOD_NS = 0.998
@@ -466,7 +469,8 @@ class Case:
                 chosen = [configs[min(column, len(configs) - 1)] for configs in config_sets]
                 thresholds = [self.configs[c][0] for c in chosen]
                 scales = [self.configs[c][1] for c in chosen]
-                run = jet_model.run_crossings(tables, crossings, threshold=thresholds, scale=scales)
+                run = jet_model.run_crossings(tables, crossings, threshold=thresholds, scale=scales,
+                                               splits=SPLITS)
                 for k, (config_id, result) in enumerate(zip(chosen, run)):
                     per_config.setdefault(k, {})[config_id] = result
             results.append(per_config)
@@ -498,7 +502,8 @@ class Case:
                 config_id = config_sets[k][0]
                 alone = jet_model.run_crossings(self.table_version(version_of[k]), [crossings[k]],
                                                 threshold=self.configs[config_id][0],
-                                                scale=self.configs[config_id][1])[0]
+                                                scale=self.configs[config_id][1],
+                                                splits=SPLITS)[0]
                 chained = results[version_of[k]][k][config_id]
                 if (alone["jets"], alone["drops"]) != (chained["jets"], chained["drops"]):
                     raise RuntimeError(f"{self.name}: crossing {k} depends on the crossing before it")
