@@ -1,0 +1,442 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import subprocess
+import sys
+import tomllib
+
+SETTINGS = [
+    "utilization", "aspect", "macro_free_top", "pin_band", "macro_halo",
+    "signal_layers", "clock_layers", "scan_chains", "pin_layer_side",
+    "pin_layer_end", "table_macro", "bank_macro", "tech_lef", "cell_lefs",
+    "macro_lefs",
+]
+
+# DEF orientation names
+R0, MY = "N", "FN"
+
+EDGE_PORTS = {
+    "west": r"tower_bx|tower[01]_valid|tower[01]_data\[\d+\]",
+    "east": r"jet_valid|jet_data\[\d+\]",
+    "north": r"hclk|hresetn|hsel|haddr\[\d+\]|htrans\[\d+\]|hwrite|hsize\[\d+\]"
+             r"|hwdata\[\d+\]|hready|hreadyout|hresp|hrdata\[\d+\]",
+    "south": r"clk|rst_n|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]",
+}
+
+ASYNC_PORTS = {"rst_n", "hresetn"}
+PASS_THROUGH = re.compile(r"^(BUF|HB)")
+CLOCK_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV|ICG)")
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, good, detail):
+        print(f"{'PASS' if good else 'FAIL'} {name}: {detail}")
+        if not good:
+            self.failures += 1
+
+
+def read_settings(path):
+    """Source the flow's settings in tclsh and return the values checked here."""
+    script = f"source {path}\n" + "".join(
+        f'puts "{name}\\t[set {name}]"\n' for name in SETTINGS)
+    output = subprocess.run(["tclsh"], input=script, capture_output=True,
+                            text=True, check=True).stdout
+    values = {}
+    for line in output.splitlines():
+        name, value = line.split("\t", 1)
+        values[name] = value
+    return values
+
+
+def read_lef(paths):
+    """Cell sizes, pin directions and the site size from LEF files."""
+    sizes, directions, sites = {}, {}, {}
+    for path in paths:
+        text = open(path).read()
+        for name, body in re.findall(r"^SITE (\S+)(.*?)^END \1", text, re.S | re.M):
+            match = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            sites[name] = (float(match.group(1)), float(match.group(2)))
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            match = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            sizes[name] = (float(match.group(1)), float(match.group(2)))
+            pins = {}
+            for pin, pin_body in re.findall(r"PIN (\S+)(.*?)END \1", body, re.S):
+                match = re.search(r"DIRECTION (\w+)", pin_body)
+                pins[pin] = match.group(1) if match else "INPUT"
+            directions[name] = pins
+    return sizes, directions, sites
+
+
+def statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [item.strip() for item in match.group(1).split(";") if item.strip().startswith("-")]
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+    rows = []
+    for site, x, y, count_x, count_y, step_x, step_y in re.findall(
+            r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        rows.append((site, int(x) / units, int(y) / units, int(count_x), int(count_y),
+                     int(step_x) / units))
+
+    components = {}
+    for item in statements(text, "COMPONENTS"):
+        fields = item.split()
+        name, master = fields[1], fields[2]
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", item)
+        halo = re.search(r"\+ HALO (?:SOFT )?(\d+) (\d+) (\d+) (\d+)", item)
+        components[name] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+            "halo": [int(v) / units for v in halo.groups()] if halo else None,
+        }
+
+    pins = {}
+    for item in statements(text, "PINS"):
+        name = item.split()[1]
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", item)
+        layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
+        special = "+ SPECIAL" in item
+        direction = re.search(r"\+ DIRECTION (\w+)", item)
+        pins[name] = {
+            "direction": direction.group(1) if direction else "INPUT",
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "layers": sorted({layer[0] for layer in layers}),
+            "shapes": [(int(a) / units, int(b) / units, int(c) / units, int(d) / units)
+                       for _, a, b, c, d in layers],
+            "special": special,
+        }
+
+    nets = {}
+    routed_layers = {}
+    for item in statements(text, "NETS"):
+        name = item.split()[1]
+        head = item.split("+")[0]
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", head)
+        routed_layers[name] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", item))
+    return die, rows, components, pins, nets, routed_layers
+
+
+def layer_number(name):
+    return int(re.match(r"M(\d+)$", name).group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Hold a placed layout and the flow's settings to the floorplan and scan targets.")
+    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--limits", default="signoff/jet_finder.limits.toml")
+    args = parser.parse_args()
+
+    report = Report()
+    settings = read_settings(args.settings)
+    limits = tomllib.load(open(args.limits, "rb"))
+    lef_files = [settings["tech_lef"]] + settings["cell_lefs"].split() + settings["macro_lefs"].split()
+    sizes, directions, sites = read_lef(lef_files)
+    die, rows, components, pins, nets, routed_layers = read_def(args.def_file)
+
+    # OUTLINE
+    site_width, row_height = next(iter(sites.values()))
+    core_x1 = min(row[1] for row in rows)
+    core_y1 = min(row[2] for row in rows)
+    core_x2 = max(row[1] + row[3] * row[5] for row in rows)
+    core_y2 = max(row[2] + row[4] * row_height for row in rows)
+    core_width, core_height = core_x2 - core_x1, core_y2 - core_y1
+    core_area = core_width * core_height
+
+    macros = {name: c for name, c in components.items() if c["master"] in (
+        settings["table_macro"], settings["bank_macro"])}
+    cells = {name: c for name, c in components.items() if name not in macros}
+    def area(master):
+        width, height = sizes[master]
+        return width * height
+    macro_area = sum(area(c["master"]) for c in macros.values())
+    tap_area = sum(area(c["master"]) for c in cells.values() if c["master"].startswith("TAPCELL"))
+    cell_area = sum(area(c["master"]) for c in cells.values()) - tap_area
+    utilization = (cell_area + tap_area + macro_area) / core_area
+    print(f"INFO core {core_width:.2f} x {core_height:.2f} um, {core_area:.0f} um2")
+    print(f"INFO cells {cell_area:.0f} um2 in {len(cells)} instances (taps {tap_area:.0f} um2), "
+          f"macros {macro_area:.0f} um2")
+    print(f"INFO utilization {100 * (cell_area + macro_area) / core_area:.1f}% without taps, "
+          f"{100 * utilization:.1f}% with taps")
+    target = float(settings["utilization"])
+    report.check("utilization", utilization <= target + 1e-9 and abs(target - 0.50) < 1e-9,
+                 f"{100 * utilization:.1f}% placed, at most the planned {100 * target:.0f}%")
+
+    aspect = core_width / core_height
+    report.check("aspect", abs(aspect - 2.0) < 0.005 and abs(float(settings["aspect"]) - 2.0) < 1e-9,
+                 f"core width over height {aspect:.3f}, 2:1 required")
+
+    # MACROS
+    report.check("macro count", len(macros) == 18, f"{len(macros)} register files, 18 expected")
+    zone_top = core_y1 + (1.0 - float(settings["macro_free_top"])) * core_height
+    halo = float(settings["macro_halo"])
+    boxes = {}
+    for name, macro in sorted(macros.items()):
+        width, height = sizes[macro["master"]]
+        if macro["orient"] in ("N", "S", "FN", "FS"):
+            box = (macro["x"], macro["y"], macro["x"] + width, macro["y"] + height)
+        else:
+            box = (macro["x"], macro["y"], macro["x"] + height, macro["y"] + width)
+        boxes[name] = box
+        report.check(f"macro {name} placed", macro["status"] in ("FIXED", "FIRM"),
+                     f"status {macro['status']}")
+        report.check(f"macro {name} inside core", box[0] >= core_x1 - 1e-6 and box[1] >= core_y1 - 1e-6
+                     and box[2] <= core_x2 + 1e-6 and box[3] <= core_y2 + 1e-6, f"box {box}")
+        report.check(f"macro {name} below the north strip", box[3] <= zone_top + 1e-6,
+                     f"top at {box[3] - core_y1:.2f} um, limit {zone_top - core_y1:.2f} um")
+        # pins are on the west edge in R0: tables face east, set 0 east, set 1 west
+        if macro["master"] == settings["table_macro"] or re.search(r"u_set0\b", name):
+            wanted = MY
+        else:
+            wanted = R0
+        report.check(f"macro {name} orientation", macro["orient"] == wanted,
+                     f"{macro['orient']}, {wanted} required (R0 is N, MY is FN)")
+        given = macro["halo"] or [0, 0, 0, 0]
+        report.check(f"macro {name} halo", min(given) >= halo - 1e-6,
+                     f"{given}, at least {halo} um on every side")
+
+    names = sorted(boxes)
+    overlaps = [(a, b) for i, a in enumerate(names) for b in names[i + 1:]
+                if boxes[a][0] < boxes[b][2] and boxes[b][0] < boxes[a][2]
+                and boxes[a][1] < boxes[b][3] and boxes[b][1] < boxes[a][3]]
+    report.check("macro overlaps", not overlaps, f"{len(overlaps)} overlapping pairs")
+
+    intruders = []
+    for name, cell in cells.items():
+        if cell["x"] is None:
+            continue
+        width, height = sizes[cell["master"]]
+        if cell["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        for macro, box in boxes.items():
+            if (cell["x"] < box[2] + halo - 1e-6 and cell["x"] + width > box[0] - halo + 1e-6
+                    and cell["y"] < box[3] + halo - 1e-6 and cell["y"] + height > box[1] - halo + 1e-6):
+                intruders.append((name, macro))
+    report.check("macro keep-outs", not intruders,
+                 f"{len(intruders)} cells within {halo} um of a macro"
+                 + (f", first {intruders[0][0]} at {intruders[0][1]}" if intruders else ""))
+
+    unplaced = [name for name, cell in cells.items() if cell["status"] == "UNPLACED"]
+    report.check("placement", not unplaced, f"{len(unplaced)} unplaced cells")
+
+    # PINS
+    top_layer = limits["routing"]["top_layer"]
+    pin_top = core_y1 + float(settings["pin_band"]) * core_height
+    side_layer = settings["pin_layer_side"]
+    end_layer = settings["pin_layer_end"]
+    signal_pins = {name: pin for name, pin in pins.items() if not pin["special"]}
+    wrong_edge, too_high, wrong_layer, unknown = [], [], [], []
+    for name, pin in sorted(signal_pins.items()):
+        edges = [edge for edge, pattern in EDGE_PORTS.items() if re.fullmatch(pattern, name)]
+        if not edges:
+            unknown.append(name)
+            continue
+        edge = edges[0]
+        x, y = pin["x"], pin["y"]
+        at = {"west": abs(x - die[0]) < 0.5, "east": abs(x - die[2]) < 0.5,
+              "south": abs(y - die[1]) < 0.5, "north": abs(y - die[3]) < 0.5}
+        if not at[edge]:
+            wrong_edge.append(f"{name} ({x:.2f}, {y:.2f})")
+        if edge != "north":
+            top = y + max(shape[3] for shape in pin["shapes"])
+            if top > pin_top + 1e-6:
+                too_high.append(f"{name} at {top - core_y1:.2f} um")
+        wanted = side_layer if edge in ("west", "east") else end_layer
+        if pin["layers"] != [wanted]:
+            wrong_layer.append(f"{name} on {pin['layers']}")
+    report.check("pin names", not unknown, f"{len(unknown)} ports with no edge: {unknown[:5]}")
+    report.check("pin edges", not wrong_edge, f"{len(wrong_edge)} pins off their edge {wrong_edge[:5]}")
+    report.check("pin band", not too_high,
+                 f"{len(too_high)} west, east or south pins above {float(settings['pin_band']):.0%} "
+                 f"of the core height {too_high[:5]}")
+    report.check("pin layers", not wrong_layer,
+                 f"{len(wrong_layer)} pins off {side_layer} (west, east) or {end_layer} (north, south) "
+                 f"{wrong_layer[:5]}")
+
+    # ROUTING LAYERS
+    limit = layer_number(top_layer)
+    for kind in ("signal_layers", "clock_layers"):
+        low, high = settings[kind].split("-")
+        report.check(f"flow {kind}", layer_number(high) <= limit,
+                     f"{settings[kind]}, signals at most {top_layer}")
+    high_pins = [name for name, pin in signal_pins.items()
+                 if any(layer_number(layer) > limit for layer in pin["layers"])]
+    high_wires = [name for name, layers in routed_layers.items()
+                  if name in nets and any(layer_number(layer) > limit for layer in layers)]
+    report.check("signal layers in the layout", not high_pins and not high_wires,
+                 f"{len(high_pins)} pins and {len(high_wires)} nets above {top_layer}")
+
+    # SCAN CHAINS
+    pins_of_net = nets
+    net_of = {}
+    for net, members in nets.items():
+        for owner, pin in members:
+            net_of[(owner, pin)] = net
+
+    def direction(owner, pin):
+        if owner == "PIN":
+            return "PORT"
+        return directions[components[owner]["master"]].get(pin, "INPUT")
+
+    def driver(net):
+        for owner, pin in pins_of_net.get(net, []):
+            if owner == "PIN":
+                if pin in signal_pins and signal_pins[pin]["direction"] == "INPUT":
+                    return ("PIN", pin)
+            elif direction(owner, pin) == "OUTPUT":
+                return (owner, pin)
+        return None
+
+    def source(net, through):
+        """Walk back from a net through buffers (and clock cells) to its source."""
+        for _ in range(1000):
+            found = driver(net)
+            if found is None or found[0] == "PIN":
+                return found
+            owner = found[0]
+            master = components[owner]["master"]
+            match = through.match(master)
+            if not match:
+                return found
+            net = net_of.get((owner, "CLK" if match.group(1) == "ICG" else "A"))
+        return None
+
+    flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    plain = [name for name, c in components.items() if re.match(r"DFF|DHL|DLL", c["master"])
+             and not name.startswith("scan_lockup")]
+    report.check("scan flops", not plain and flops,
+                 f"{len(flops)} scan flops, {len(plain)} non-scan flops or latches {plain[:3]}")
+
+    domain = {}
+    for flop in flops:
+        root = source(net_of.get((flop, "CLK")), CLOCK_THROUGH)
+        domain[flop] = root[1] if root and root[0] == "PIN" else None
+    undetermined = [flop for flop, root in domain.items() if root not in ("clk", "hclk")]
+    report.check("flop clocks", not undetermined,
+                 f"{len(undetermined)} scan flops not clocked from clk or hclk {undetermined[:3]}")
+
+    def first_stage(flop):
+        """A flop with the other domain's flop or an asynchronous port within three gates of D."""
+        nets = [net_of.get((flop, "D"))]
+        for _ in range(3):
+            inputs = []
+            for net in nets:
+                found = driver(net)
+                if found is None:
+                    continue
+                owner, _pin = found
+                if owner == "PIN":
+                    if _pin in ASYNC_PORTS:
+                        return True
+                    continue
+                if owner in domain:
+                    if domain[owner] != domain[flop]:
+                        return True
+                    continue
+                master = components[owner]["master"]
+                if master in (settings["table_macro"], settings["bank_macro"]) or re.match(
+                        r"DLL|DHL|ICG|SDF|DFF", master):
+                    continue
+                inputs += [net_of.get((owner, pin)) for pin, kind in directions[master].items()
+                           if kind == "INPUT" and (owner, pin) in net_of]
+            nets = inputs
+        return False
+
+    def next_links(net):
+        """Scan inputs, lockup latches and scan outputs that a net reaches through buffers."""
+        links, queue, seen = [], [net], set()
+        while queue:
+            current = queue.pop()
+            if current in seen or current is None:
+                continue
+            seen.add(current)
+            for owner, pin in pins_of_net.get(current, []):
+                if owner == "PIN":
+                    if pin.startswith("scan_out"):
+                        links.append(("PIN", pin))
+                    continue
+                master = components[owner]["master"]
+                if pin == "SI" and owner in flops:
+                    links.append((owner, pin))
+                elif pin == "D" and master.startswith("DLL"):
+                    links.append((owner, pin))
+                elif pin == "A" and PASS_THROUGH.match(master):
+                    queue.append(net_of.get((owner, "Y")))
+        return links
+
+    count = int(settings["scan_chains"])
+    lengths, lockups, visited, problems = [], 0, set(), []
+    for chain in range(count):
+        net = net_of.get(("PIN", f"scan_in[{chain}]"))
+        length, order, ended = 0, [], None
+        for _ in range(len(components) + 10):
+            links = next_links(net)
+            if len(links) != 1:
+                problems.append(f"chain {chain} forks or stops after {length} flops ({len(links)} links)")
+                break
+            owner, pin = links[0]
+            if owner == "PIN":
+                ended = pin
+                break
+            if owner in visited:
+                problems.append(f"chain {chain} meets {owner} twice")
+                break
+            visited.add(owner)
+            if components[owner]["master"].startswith("DLL"):
+                order.append(("lockup", owner))
+                lockups += 1
+                net = net_of.get((owner, "Q"))
+                continue
+            order.append(("flop", owner))
+            length += 1
+            net = net_of.get((owner, "QN"))
+        lengths.append(length)
+        if ended != f"scan_out[{chain}]":
+            problems.append(f"chain {chain} ends at {ended}, not scan_out[{chain}]")
+
+        # hclk flops first, then one lockup latch, then clk flops
+        kinds = []
+        for kind, owner in order:
+            label = "lockup" if kind == "lockup" else domain.get(owner)
+            if not kinds or kinds[-1] != label:
+                kinds.append(label)
+        if kinds not in (["clk"], ["hclk"], ["hclk", "lockup", "clk"]):
+            problems.append(f"chain {chain} runs through {' > '.join(map(str, kinds))}")
+        flops_in_order = [owner for kind, owner in order if kind == "flop"]
+        if flops_in_order and first_stage(flops_in_order[-1]):
+            problems.append(f"chain {chain} ends on synchronizer first stage {flops_in_order[-1]}")
+        print(f"INFO chain {chain}: {length} flops, "
+              f"{sum(1 for k, o in order if k == 'flop' and domain.get(o) == 'hclk')} on hclk, "
+              f"{sum(1 for k, o in order if k == 'lockup')} lockup")
+
+    missing = flops - visited
+    report.check("scan chain count", len(lengths) == count == 8, f"{len(lengths)} chains, 8 required")
+    report.check("scan chain balance", lengths and max(lengths) - min(lengths) <= 1,
+                 f"lengths {min(lengths)} to {max(lengths)}")
+    report.check("scan coverage", not missing, f"{len(missing)} scan flops on no chain")
+    report.check("scan chain structure", not problems, "; ".join(problems[:5]) or
+                 f"{lockups} lockup latches, every chain from scan_in[i] to scan_out[i]")
+
+    print(f"{report.failures} failed" if report.failures else "floorplan and scan checks passed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
