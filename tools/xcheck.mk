@@ -1,0 +1,22 @@
+# FOUR-STATE RESET CHECK
+# Poppy runs the RTL from an all-unknown start in four states: after both
+# resets at their minimum length, no control output may be unknown.
+XCHECK_DIR ?= build/xcheck
+XCHECK_SOURCES := $(shell grep -v -e '^[[:space:]]*\#' -e '^[[:space:]]*$$' rtl/files.f) \
+	rtl/models/fakeregfile_64x64.v rtl/models/fakeregfile_32x46.v \
+	tb/models/ICGx1_ASAP7_75t_R.v tb/reset_xcheck_tb.sv
+
+xcheck: $(XCHECK_SOURCES)
+	@mkdir -p $(XCHECK_DIR)
+	poppy sim $(abspath $(XCHECK_SOURCES)) --top reset_xcheck_tb --threads 1 $(XCHECK_ARGS) \
+		> $(XCHECK_DIR)/xcheck.log 2>&1 || { grep -v 'time unit' $(XCHECK_DIR)/xcheck.log | tail -n 12; exit 1; }
+	@grep -e XCHECK $(XCHECK_DIR)/xcheck.log
+
+# The same check with the resets left out must fail
+xcheck-fails-unreset: $(XCHECK_SOURCES)
+	@mkdir -p $(XCHECK_DIR)
+	@if poppy sim $(abspath $(XCHECK_SOURCES)) --top reset_xcheck_tb --threads 1 +skip_reset \
+		> $(XCHECK_DIR)/unreset.log 2>&1; then echo "xcheck passed without reset"; exit 1; fi
+	@grep -e 'XCHECK FAIL' $(XCHECK_DIR)/unreset.log
+
+.PHONY: xcheck xcheck-fails-unreset
