@@ -4,7 +4,10 @@ export FLOW_HOME
 
 BUILD_DIR := build
 SYNTH_DIR ?= $(BUILD_DIR)/synth
-LAYOUT_DIR ?= $(BUILD_DIR)/layout
+# reva or revb, two layouts of one netlist
+VARIANT ?= reva
+LAYOUT_DIR ?= $(BUILD_DIR)/layout/$(VARIANT)
+REFERENCE_DIR ?= $(BUILD_DIR)/layout/reva
 LAYOUT_PICTURE := doc/layout_placed.png
 
 .DEFAULT_GOAL := all
@@ -18,4 +21,26 @@ all: place
 check-floorplan: $(LAYOUT_DIR)/jet_finder_placed.def
 	python3 scripts/check_floorplan.py $<
 
-.PHONY: all check-floorplan
+# SLVT SHARE
+VT_DESIGN ?= $(LAYOUT_DIR)/jet_finder_placed.def
+
+vt-share: $(VT_DESIGN)
+	python3 scripts/vt_share.py $(VT_DESIGN)
+
+.PHONY: all check-floorplan vt-share
+
+# CONTINUOUS INTEGRATION
+# Function checks of the sign-off command, then the flow through placement
+# with its own checks, the equivalence of the placed netlist with the RTL,
+# the early sign-off run on the placed layout and the four-state reset check.
+CI_DIR := $(BUILD_DIR)/ci
+PLACED_DEF ?= $(LAYOUT_DIR)/jet_finder_placed.def
+
+ci:
+	@mkdir -p $(CI_DIR)
+	python3 model/jet_model.py --selftest
+	signoff run signoff/jet_finder.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_DIR)/function
+	$(MAKE) synth place check-placed check-floorplan equiv xcheck xcheck-fails-unreset
+	signoff run signoff/jet_finder.toml --early $(PLACED_DEF) -j $(NUM_THREADS) --out $(CI_DIR)/early
+
+.PHONY: ci
