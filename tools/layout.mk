@@ -7,7 +7,7 @@ LAYOUT_NETLIST ?= $(SYNTH_DIR)/jet_finder.v
 LAYOUT_SDC := constraints/jet_finder.sdc
 LAYOUT_SHARED := flow/settings.tcl
 LAYPNR := laypnr -no_splash -exit -threads $(NUM_THREADS)
-LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST)
+LAYOUT_ENV := VARIANT=$(VARIANT) LAYOUT_DIR=$(LAYOUT_DIR) REFERENCE_DIR=$(REFERENCE_DIR) NETLIST=$(LAYOUT_NETLIST)
 
 define layout_hash
 	@mkdir -p $(@D)
