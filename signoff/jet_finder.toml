@@ -67,3 +67,30 @@ output_ns = [0.0, 1.6]
 name = ["rst_n", "hresetn"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
+
+# Scan ports: a fifth of the clk period outside the block, as the SDC gives
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.1996]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.1996]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 2.0]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ are handled alike and BUSY like IDLE, so only htrans[1] is read"
