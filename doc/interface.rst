@@ -152,7 +152,7 @@ Split table row (64 bits, 64 rows per link). Split i (i = 0 to 3) is
    * - ``[7:0]``
      - overlap fraction f in units of 1/256; code 0 means 256/256
 
-Splits i >= ``SPLITS`` are ignored (the parameter is 4 in this design). A split
+Splits i >= ``SPLITS`` are ignored (the parameter is 3 in this design, and 4 is also supported). A split
 whose address is 25 or more makes no share; this is how an unused split is
 marked. Every other split makes a share for the cell it names:
 

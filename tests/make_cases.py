@@ -762,6 +762,12 @@ def queues():
         case.table(link, 23, deep)
         for index, (eta, phi) in enumerate(late_cells):
             case.table(link, 24 + index, row(split(eta, phi)))
+
+    # Link 0 names bank 2 and link 1 bank 7, twice or three times per tower
+    case.table(0, 36, row(split(9, 0), split(13, 2), split(10, 5)))
+    case.table(1, 36, row(split(7, 7), split(11, 9), split(12, 8)))
+    case.table(0, 37, row(split(1, 0), split(5, 4), split(17, 8)))
+    case.table(1, 37, row(split(3, 1), split(15, 5), split(19, 9)))
     k0 = case.init()
     rng = case.rng
     k = k0
@@ -815,6 +821,22 @@ def queues():
         balanced_crossing(case, k)
         k += 1
 
+    # Both tower queues deep at once. With two shares per group the queue
+    # passes through every buffer entry up to the eighth, and all twelve
+    # groups are still served in the window. With three shares per group it
+    # holds more than ten groups, and the last ones are flushed.
+    for cycle in range(12):
+        for link in (0, 1):
+            case.put(k, cycle, link, tower(36, rng.randrange(100, 800), rng.randrange(0, 400)))
+    drop_free.append(k)
+    k += 1
+    for cycle in range(16):
+        for link in (0, 1):
+            case.put(k, cycle, link, tower(37, rng.randrange(100, 800), rng.randrange(0, 400)))
+    k += 1
+    balanced_crossing(case, k)
+    k += 1
+
     # A full bank queue: 40 shares for bank 5
     for cycle in range(20):
         for link in (0, 1):
@@ -833,6 +855,38 @@ def queues():
 
 def mirrored(eta, phi):
     return 19 - eta, phi
+
+
+# Lower left cells of the two-tower plateaus: alone, at the low and the high
+# owned-column edge, across the band edge at eta 4, and at eta 19 and eta 0
+PLATEAUS = [(10, 4), (6, 0), (14, 6), (3, 5), (18, 3), (0, 2)]
+
+# Eight cells, one per bank, inside one 5 x 5 box (jet at eta 6, phi 4)
+BLOCK = [(4, 2), (4, 3), (5, 2), (5, 3), (6, 2), (6, 3), (7, 2), (7, 3)]
+THRESHOLDS = [0x155555, 0x0AAAAA, 0x200080]
+
+
+def block_crossing(total):
+    # Every split has code 0, so a three-cell tower adds 3 x (long + short)
+    # and a one-cell tower makes up the rest. The three-cell towers of one
+    # cycle reach six different banks.
+    towers = []
+    left = total
+    while left >= 3:
+        part = min(left // 3, 8191 + 8191)
+        towers.append((40, min(part, 8191), part - min(part, 8191)))
+        left -= 3 * part
+    if left:
+        towers.append((48, left, 0))
+    if len(towers) > 2 * CYCLES:
+        raise RuntimeError(f"a total of {total} needs too many towers")
+    pattern = []
+    for index, (slot, long_et, short_et) in enumerate(towers):
+        cycle, link = divmod(index, 2)
+        if slot == 40:
+            slot += index % 8
+        pattern.append((cycle, link, tower(slot, long_et, short_et)))
+    return pattern
 
 
 def jets():
@@ -865,6 +919,18 @@ def jets():
         case.table(link, 24, row(split(*place(2, 3), 0x40), unused(26), unused(31, 7, 0),
                                  split(*place(2, 4), 0xC0)))
         case.table(link, 26, row(split(*place(14, 2), 0xFF), split(*place(14, 3), 0x01)))
+
+        # Four equal cells from two towers: three cells from one, the fourth from the other
+        for slot, (eta, phi) in zip(range(27, 39, 2), PLATEAUS):
+            cells = [(eta, phi), (eta, phi + 1), (eta + 1, phi)]
+            case.table(link, slot, row(*(split(e, p) for e, p in cells)))
+            case.table(link, slot + 1, row(split(eta + 1, phi + 1)))
+
+        # Rows that fill the eight cells of BLOCK, three banks per tower
+        for index in range(8):
+            cells = [BLOCK[(3 * index + n) % 8] for n in range(3)]
+            case.table(link, 40 + index, row(*(split(e, p) for e, p in cells)))
+        case.table(link, 48, row(split(*BLOCK[0])))
     k0 = case.init()
     rng = case.rng
 
@@ -903,6 +969,19 @@ def jets():
                           cycle, link)
         patterns.append(towers)
 
+    # Plateaus: alone, across the owned-column edges, across a band edge and at
+    # both ends of eta
+    def plateau(index, cycle, long_et=900, short_et=300):
+        slot = 27 + 2 * index
+        return one(slot, long_et, short_et, cycle, 0) + one(slot + 1, long_et, short_et, cycle, 1)
+
+    patterns += [
+        plateau(0, 3),
+        plateau(1, 2) + plateau(2, 9),
+        plateau(3, 5) + plateau(4, 6),
+        plateau(5, 12, 2000, 0),
+    ]
+
     # Every pattern under the first configuration, then a configuration change
     # with the patterns running on while it may or may not be applied
     k = k0
@@ -921,6 +1000,17 @@ def jets():
         case.poll_pending()
         for n in range(settle + 3):
             case.fill(k, patterns[(3 * stage + n) % len(patterns)])
+            k += 1
+
+    # Totals one apart around thresholds that between them set and clear every
+    # bit, so that a stuck threshold bit adds or removes a jet
+    for threshold in THRESHOLDS:
+        case.at(k, 4)
+        case.write(THRESHOLD, threshold)
+        case.read_status(ST_PENDING, ST_PENDING)
+        case.poll_pending()
+        for n in range(settle + 3):
+            case.fill(k, block_crossing(threshold + n % 2))
             k += 1
     case.final_counters(k - 1)
     return case
@@ -1141,6 +1231,29 @@ def readback():
     case.poll_ready()
     case.read_table(0, 40)
     case.read_table(1, 43)
+
+    # Link 1 readbacks from the release of a core reset on, and then of both
+    # resets. The first ones may still meet the reset.
+    case.at(case.now() + 1, 6)
+    case.mark()
+    case.core_reset(0.5, CORE_RESET_MIN)
+    case.idle(3)
+    for index in (41, 42, 43, 41, 42, 43):
+        case.read_table(1, index, resp=EITHER, words=(False,))
+    case.poll_ready()
+    case.read_table(1, 42)
+    case.at(case.now() + 1, 6)
+    case.mark()
+    case.core_reset(0.5, CORE_RESET_MIN)
+    case.fabric_reset(0.5, FABRIC_RESET_MIN)
+    case.wait_fabric()
+    for index in (43, 41, 42, 43):
+        case.read_table(1, index, resp=EITHER, words=(True,))
+    case.poll_ready()
+    case.read_table(1, 41)
+    case.write(STATUS, ST_BUS_ERROR | ST_RB_ERROR)
+    case.read_status(ST_READY, ST_READY | ST_IN_RESET)
+
     k = case.now()
     for n in range(k + 12, k + 16):
         for cycle in range(0, 20, 2):
@@ -1164,6 +1277,11 @@ def steady(case, first, last, pattern):
 
 def core_reset():
     case = balanced_case("core_reset", 18, 1700, hot=True)
+
+    # Two cells of bank 4 (address 0 first) and three of bank 1
+    for link in (0, 1):
+        case.table(link, 40, row(split(2, 0), split(2, 2), split(0, 1)))
+        case.table(link, 41, row(split(0, 3), split(4, 5), split(2, 4)))
     k0 = case.init(threshold=3000, scale=2)
     pattern = steady_pattern(case)
     case.fill(k0, pattern)
@@ -1213,8 +1331,24 @@ def core_reset():
     case.core_reset(0.3, CORE_RESET_MIN)
     case.write(THRESHOLD, 2000)
     counter_reads(case, k + 14)
-    steady(case, k0 + 4, k + 17, pattern)
-    case.final_counters(k + 17)
+
+    # Resets that cut the first and then the second accepted crossing after a
+    # reset, once its shares are written and before its stream. The crossing
+    # after the next reset with the same epoch must not see them, so the
+    # crossings around are empty. Each release comes early in a crossing, so
+    # the core is ready about 34 cycles later, in the middle of the next one.
+    k += 18
+    for n in range(11):
+        case.patterns[k + n] = [[None, None] for _ in range(CYCLES)]
+    for cut in (k + 2, k + 6):
+        case.patterns[cut][0] = [tower(40, 4000, 2000), tower(41, 3000, 3000)]
+    for n in (-1, 2, 6):
+        case.at(k + n, 12)
+        case.mark()
+        case.core_reset(0.3, CORE_RESET_MIN)
+    k += 11
+    steady(case, k0 + 4, k + 2, pattern)
+    case.final_counters(k + 2)
     return case
 
 

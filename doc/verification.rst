@@ -1,0 +1,165 @@
+Verification
+============
+
+The top-level testbench ``tb/jet_finder_tb.sv`` drives the block through its
+ports only. It reads one case file per run from ``tests/cases``, which
+``tests/make_cases.py`` writes from the reference model ``model/jet_model.py``.
+A case file holds the tower patterns of every crossing, the split tables, an
+AHB-Lite program (writes, reads, polls, resets) and the expected results. The
+bench plays the towers and the program on their own clocks and checks:
+
+* every jet word of every accepted crossing against the model, and
+  ``jet_valid`` only in the six jet cycles of a crossing
+* where a configuration write may or may not have been applied yet, that the
+  jets match one of the allowed configurations and never an older one than
+  already seen
+* acceptance after each core reset: no jets before the core can be ready, and
+  jets from every crossing once one has been accepted
+* every AHB-Lite response, its wait states and its read data, and the status
+  counters against the model's drop counts
+* ``FIGURE latency_cycles`` in every run, and ``FIGURE cycles_per_crossing``,
+  ``FIGURE overflow_crossings`` and ``FIGURE dropped_shares`` in ``workload``
+
+A run ends with ``BENCH PASS`` when nothing failed.
+
+Runs
+----
+
+The runs are listed in ``tb/runs.txt`` and in ``design.json``. All ten
+together took 0.3 s of simulation in the last sign-off run, and reached 99.5%
+of the RTL's lines and 98.0% of its branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - run
+     - what it covers
+     - review findings
+   * - ``workload``
+     - 40 crossings of the balanced table, both links in the same eta order.
+       Counters every eight crossings, sustained rate and drop figures.
+     - R1
+   * - ``random_order``
+     - Each link in its own random order per crossing, some crossings with 12
+       towers, and crossings started by the block without ``tower_bx``.
+     - R1
+   * - ``overflow``
+     - Crossings with every share aimed at bank 3 between normal ones. The drop
+       count and overflow state are read in every crossing.
+     - R6
+   * - ``queues``
+     - 24 shares for one bank in cycles 0 to 11, towers that name one bank
+       twice, late towers followed by early ones for the same cells while the
+       scrub lands, one cell from both links, a full tower queue, a full bank
+       queue. Both tower queues deep at once: twelve groups of two shares per
+       link, which pass through the first eight buffer entries and are all
+       served, then sixteen groups of three shares, which hold more than ten
+       groups per queue.
+     - R2, R6, C1, C2
+   * - ``jets``
+     - Isolated towers, towers at the grid and owned-column edges, equal totals
+       ordered by eta and phi, saturation, unused splits, fraction codes 0, 1 and 255. Four
+       equal cells made by two towers (three cells and one), alone, across
+       both owned-column edges, across a band edge and at eta 0 and 19. Jets in
+       eta 17 to 19 in consecutive crossings. Threshold and scale changes under
+       traffic. Totals T equal to the threshold and one above it, for
+       thresholds 0x155555, 0x0AAAAA and 0x200080, which set and clear every
+       threshold bit between them.
+     - R3, R4, C6
+   * - ``ahb``
+     - Reset values, unused bits, back-to-back transfers, every ERROR case,
+       IDLE, BUSY and SEQ, an address phase held by another slave, staged table
+       writes with traffic on the old row, high words without a staged low
+       word, two configuration writes during one copy.
+     - R9
+   * - ``readback``
+     - Readback timeout with a tower in every cycle, readback during a core
+       reset, and link 1 readbacks from the release of a core reset on and
+       right after both resets.
+     - R7
+   * - ``core_reset``
+     - Core resets at the minimum length with a threshold written during the
+       reset, a long reset with fabric traffic, a release three cycles into a
+       crossing, a reset while jets leave. Resets that cut the first and the
+       second accepted crossing after a reset once its shares are written, with
+       the empty crossings of the same epochs after the next reset checked.
+     - R5, C4
+   * - ``fabric_reset``
+     - An address phase in the first cycles after the fabric reset ends, and a
+       fabric reset in each ``hclk`` cycle of a configuration copy, a readback
+       and the status snapshot, under traffic.
+     - R5, R8, C3
+   * - ``resets``
+     - Both resets together, each released first, configuration written while
+       the core is in reset, and a core reset in each 1 ns step of a
+       configuration copy and a readback. Random start state.
+     - R5, R8
+
+Mutation
+--------
+
+The sign-off mutation run draws 30 mutants over all modules and 20 more in
+control logic. One of the first draw was proved to change no output and was
+replaced (``buffer_tail`` compare in ``tower_queue``). With the runs above we
+measured the following (mutant numbers as in ``mutants/mutants.csv`` of the
+sign-off output):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - survived
+     - required
+   * - all modules
+     - 28 of 30
+     - 15, 29
+     - 26
+   * - control logic
+     - 19 of 20
+     - 94
+     - 14
+
+The three survivors change no behaviour that can be seen at the ports.
+
+* 15, ``read_enable`` of the link 1 table stuck at 1. The row register takes
+  the table output in every cycle, and each use of it (a lookup or a readback)
+  takes the word read at the edge before, which was enabled. An extra read only
+  changes the output after the row register has taken it, so it costs power
+  and nothing else.
+* 29, the sweep of set 1 in bank 1 writes the scrub word. Its tag is the last
+  streamed epoch instead of 14, and its Et is zero like the sweep word. A word
+  with zero Et adds nothing whether its tag matches or not, so no sum changes.
+* 94, reset value of the link 1 readback request inverted. The request is high
+  during the core reset and in the first cycle after it, so the split unit reads
+  row 0 and reports it two cycles later. The core's request synchronizer is held
+  in the same reset, so the earliest real request is taken at that same edge,
+  when the core is not yet waiting for a row. The link 1 readbacks from the
+  release on in ``readback`` end as without the mutant.
+
+Three survivors of the earlier run are caught by new stimulus. The spurious
+write after reset in bank 4 (92) keeps the sweep from address 0 of the set it
+writes, and the reset that cuts the first accepted crossing in ``core_reset``
+leaves a cell there that the next crossing of epoch 0 reads. Entry 7 of the link
+1 tower queue (104) is caught by the twelve two-share groups in ``queues``.
+The threshold totals in ``jets`` catch the stuck threshold bit (24). We also
+checked them with each of the 44 single stuck bits of the threshold register in
+``local_max`` forced in a copy of the RTL, and ``jets`` failed on every one.
+
+Running
+-------
+
+Regenerate the case files after any change to the generator or the model::
+
+    python3 tests/make_cases.py
+
+The bench and the mutation run are part of sign-off::
+
+    signoff run signoff/jet_finder.toml --only design,bench,mutants,coverage
+
+One run by hand, from the repository root::
+
+    verilator --binary --timing -Wno-fatal -j 2 --top-module jet_finder_tb -Mdir build/bench/obj \
+        rtl/*.sv rtl/models/*.v tb/models/*.v tb/jet_finder_tb.sv
+    build/bench/obj/Vjet_finder_tb +test=jets +period_ns=0.998
