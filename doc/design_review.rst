@@ -97,7 +97,7 @@ or the run record that covers each case.
      - high
      - Add first, select late: the share is added to the SRAM sums and to the
        forwarded word in parallel, and the late select chooses. About 394 ps.
-     - placed timing at SS, ``runs/`` record of the trial netlist
+     - placed timing at SS, ``runs/trial_netlist.rst`` (bank loop +17.7 ps)
    * - R11
      - M6 and M8 both run horizontally, so the upper grid was not connected,
        and stacked vias would have blocked M7.
@@ -114,7 +114,8 @@ or the run record that covers each case.
        confirmed on the first routed run. Revision B's strip follows revision
        A's measured utilization. West, east and south pins lie in the lower 85%
        of the height and no macro in the top 15%.
-     - ``scripts/check_floorplan.py`` on the placed layout
+     - ``scripts/check_floorplan.py`` on the placed layout,
+       ``runs/trial_netlist.rst``
    * - C1
      - Back-to-back towers that each name one bank twice overran the single
        tower hold of a link, and the lost towers were not counted.
