@@ -31,7 +31,7 @@ synth: $(SYNTH_NETLIST)
 
 # EQUIVALENCE
 # NETLIST defaults to the last netlist of the placement flow.
-equiv: NETLIST ?= build/layout/jet_finder_placed.v
+equiv: NETLIST ?= $(LAYOUT_DIR)/jet_finder_placed.v
 equiv: OUT ?= build/equiv
 
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
