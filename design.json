@@ -49,6 +49,8 @@
     "top": "jet_finder_tb",
     "files": [
       "tb/models/ICGx1_ASAP7_75t_R.v",
+      "tb/models/INVx1_ASAP7_75t_R.v",
+      "tb/models/AOI22x1_ASAP7_75t_R.v",
       "tb/jet_finder_tb.sv"
     ],
     "inc": [],

@@ -7,6 +7,7 @@ module reset_sync (
 );
 
     logic rst_n_sync;
+    logic functional_mode;
 
     // The port level is sampled directly, so assertion and release both take two clocks
     sync_cell u_sync (
@@ -16,6 +17,21 @@ module reset_sync (
         .q   (rst_n_sync)
     );
 
-    assign rst = test_mode ? ~rst_n : ~rst_n_sync;
+    // TEST BYPASS
+    // The bypass is built from kit cells so that synthesis cannot fold it
+    // into a form where test_mode = 0 no longer blocks the raw port, which
+    // the reset crossing rule needs.
+    INVx1_ASAP7_75t_R u_mode_inv (
+        .A (test_mode),
+        .Y (functional_mode)
+    );
+
+    AOI22x1_ASAP7_75t_R u_bypass (
+        .A1 (test_mode),
+        .A2 (rst_n),
+        .B1 (functional_mode),
+        .B2 (rst_n_sync),
+        .Y  (rst)
+    );
 
 endmodule
