@@ -4,7 +4,7 @@
 XCHECK_DIR ?= build/xcheck
 XCHECK_SOURCES := $(shell grep -v -e '^[[:space:]]*\#' -e '^[[:space:]]*$$' rtl/files.f) \
 	rtl/models/fakeregfile_64x64.v rtl/models/fakeregfile_32x46.v \
-	tb/models/ICGx1_ASAP7_75t_R.v tb/reset_xcheck_tb.sv
+	tb/models/ICGx1_ASAP7_75t_R.v tb/models/INVx1_ASAP7_75t_R.v tb/models/AOI22x1_ASAP7_75t_R.v tb/reset_xcheck_tb.sv
 
 xcheck: $(XCHECK_SOURCES)
 	@mkdir -p $(XCHECK_DIR)
