@@ -18,8 +18,14 @@ all: place
 -include tools/*.mk
 
 # CHECKS
+# Revision B is also held to revision A's pins and macros
+FLOORPLAN_REFERENCE := $(if $(filter revb,$(VARIANT)),--reference $(REFERENCE_DIR)/final.def)
+
 check-floorplan: $(LAYOUT_DIR)/jet_finder_placed.def
-	python3 scripts/check_floorplan.py $<
+	python3 scripts/check_floorplan.py $< --variant $(VARIANT) $(FLOORPLAN_REFERENCE)
+
+check-layout: $(LAYOUT_DIR)/final.def
+	python3 scripts/check_floorplan.py $< --variant $(VARIANT) $(FLOORPLAN_REFERENCE)
 
 # SLVT SHARE
 VT_DESIGN ?= $(LAYOUT_DIR)/jet_finder_placed.def
@@ -27,7 +33,7 @@ VT_DESIGN ?= $(LAYOUT_DIR)/jet_finder_placed.def
 vt-share: $(VT_DESIGN)
 	python3 scripts/vt_share.py $(VT_DESIGN)
 
-.PHONY: all check-floorplan vt-share
+.PHONY: all check-floorplan check-layout vt-share
 
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, then the flow through placement

@@ -23,12 +23,36 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_growth * $cell_area + $macro_area) / $utilization}]
 
-# Ten sites are exactly two rows, so whole rows give an exact 2:1 core
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$rows * $row_height * $aspect}]
+# Revision B keeps revision A's core origin and width and gives up a north
+# strip: the core height scales with revision A's routed utilization over
+# the utilization that revision B is held to.
+if {$variant eq "revb"} {
+    set reference [open $reference_dir/pin_positions.txt]
+    set reference_lines [split [read $reference] \n]
+    close $reference
+    set figure [open $reference_dir/reports/utilization.txt]
+    set reference_utilization [string trim [read $figure]]
+    close $figure
+    foreach line $reference_lines {
+        if {[lindex $line 0] eq "core"} {
+            lassign $line - reference_width reference_height reference_rows
+        }
+    }
+    set rows [expr {int(round($reference_rows * $reference_utilization / $utilization))}]
+    set core_width $reference_width
+    set core_height [expr {$rows * $row_height}]
+    set core_area [expr {$core_width * $core_height}]
+    puts [format "OUTLINE revision A: %d rows at %.2f%% routed, revision B: %d rows for %.0f%%" \
+        $reference_rows [expr {100 * $reference_utilization}] $rows [expr {100 * $utilization}]]
+} else {
+    set core_area [expr {($cell_growth * $cell_area + $macro_area) / $utilization}]
+
+    # Ten sites are exactly two rows, so whole rows give an exact 2:1 core
+    set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
+    set core_height [expr {$rows * $row_height}]
+    set core_width [expr {$rows * $row_height * $aspect}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "OUTLINE synthesized cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
@@ -91,7 +115,8 @@ if {[dict size $tables] != 2 || [dict size $banks] != 8} {
 set core [$block getCoreArea]
 set core_x [microns [$core xMin]]
 set core_y [microns [$core yMin]]
-set macro_zone [expr {(1.0 - $macro_free_top) * $core_height}]
+set zone_height [expr {$variant eq "revb" ? $reference_height : $core_height}]
+set macro_zone [expr {(1.0 - $macro_free_top) * $zone_height}]
 
 set table_master [[ord::get_db] findMaster $table_macro]
 set table_width [microns [$table_master getWidth]]
@@ -100,33 +125,58 @@ set bank_master [[ord::get_db] findMaster $bank_macro]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 
-# Table column in the west band, link 0 below link 1, pins facing east (MY)
-set column_height [expr {2 * $table_height + $table_gap}]
-set table_y [expr {$core_y + ($macro_zone - $column_height) / 2}]
-foreach link {0 1} {
-    set y [expr {$table_y + $link * ($table_height + $table_gap)}]
-    place_register_file [dict get $tables $link] [expr {$core_x + $table_x}] $y MY
-}
+if {$variant eq "revb"} {
+    # Every macro stands exactly where revision A has it
+    set halo [dbu $macro_halo]
+    set moved 0
+    foreach line $reference_lines {
+        if {[lindex $line 0] ne "macro"} {
+            continue
+        }
+        lassign $line - name orient x y
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "revision A's macro $name is not in the netlist"
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        odb::dbBox_create $inst $halo $halo $halo $halo
+        $inst setPlacementStatus FIRM
+        incr moved
+    }
+    if {$moved != 18} {
+        error "revision A's file places $moved macros, 18 expected"
+    }
+    puts "MACRO 18 macros at revision A's places"
+} else {
+    # Table column in the west band, link 0 below link 1, pins facing east (MY)
+    set column_height [expr {2 * $table_height + $table_gap}]
+    set table_y [expr {$core_y + ($macro_zone - $column_height) / 2}]
+    foreach link {0 1} {
+        set y [expr {$table_y + $link * ($table_height + $table_gap)}]
+        place_register_file [dict get $tables $link] [expr {$core_x + $table_x}] $y MY
+    }
 
-# Bank array: two rows of four slices with the crossbar channel between them.
-# A slice is set 0 (MY), the bank logic, then set 1 (R0), so both sets face
-# the logic. Banks 0 to 3 form the lower row, west to east.
-set array_height [expr {2 * $bank_height + $bank_channel}]
-set array_y [expr {$core_y + ($macro_zone - $array_height) / 2}]
-set array_west [expr {$core_x + [lindex $bank_band 0] * $core_width}]
-set array_east [expr {$core_x + [lindex $bank_band 1] * $core_width}]
-set slice_pitch [expr {($array_east - $array_west) / 4}]
-puts [format "MACRO slice pitch %.2f um, bank logic gap %.2f um" $slice_pitch \
-    [expr {$slice_pitch - $bank_back_gap - 2 * $bank_width}]]
-for {set bank 0} {$bank < 8} {incr bank} {
-    set row [expr {$bank / 4}]
-    set column [expr {$bank % 4}]
-    set y [expr {$array_y + $row * ($bank_height + $bank_channel)}]
-    set slice_x [expr {$array_west + $column * $slice_pitch}]
-    place_register_file [dict get $banks $bank 0] \
-        [expr {$slice_x + $bank_back_gap / 2}] $y MY
-    place_register_file [dict get $banks $bank 1] \
-        [expr {$slice_x + $slice_pitch - $bank_back_gap / 2 - $bank_width}] $y R0
+    # Bank array: two rows of four slices with the crossbar channel between them.
+    # A slice is set 0 (MY), the bank logic, then set 1 (R0), so both sets face
+    # the logic. Banks 0 to 3 form the lower row, west to east.
+    set array_height [expr {2 * $bank_height + $bank_channel}]
+    set array_y [expr {$core_y + ($macro_zone - $array_height) / 2}]
+    set array_west [expr {$core_x + [lindex $bank_band 0] * $core_width}]
+    set array_east [expr {$core_x + [lindex $bank_band 1] * $core_width}]
+    set slice_pitch [expr {($array_east - $array_west) / 4}]
+    puts [format "MACRO slice pitch %.2f um, bank logic gap %.2f um" $slice_pitch \
+        [expr {$slice_pitch - $bank_back_gap - 2 * $bank_width}]]
+    for {set bank 0} {$bank < 8} {incr bank} {
+        set row [expr {$bank / 4}]
+        set column [expr {$bank % 4}]
+        set y [expr {$array_y + $row * ($bank_height + $bank_channel)}]
+        set slice_x [expr {$array_west + $column * $slice_pitch}]
+        place_register_file [dict get $banks $bank 0] \
+            [expr {$slice_x + $bank_back_gap / 2}] $y MY
+        place_register_file [dict get $banks $bank 1] \
+            [expr {$slice_x + $slice_pitch - $bank_back_gap / 2 - $bank_width}] $y R0
+    }
 }
 
 # No macro may reach into the north strip
@@ -241,31 +291,52 @@ proc place_edge_pins {edge names from to} {
     }
 }
 
-set pin_top [expr {$core_y + $pin_band * $core_height}]
+if {$variant eq "revb"} {
+    # West, east and south pins are copied from revision A, shape by shape
+    set tech [ord::get_db_tech]
+    set copied 0
+    foreach line $reference_lines {
+        if {[lindex $line 0] ne "pin" || [lindex $line 2] eq "north"} {
+            continue
+        }
+        lassign $line - name edge layer status x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "revision A's port $name is not in the netlist"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus $status
+        incr copied
+    }
+    puts "PINS $copied west, east and south pins at revision A's places"
+} else {
+    set pin_top [expr {$core_y + $pin_band * $core_height}]
 
-# West: link 0 beside table 0, link 1 beside table 1
-set west_pins [concat [bus_bits tower0_data*] tower0_valid tower_bx tower1_valid [bus_bits tower1_data*]]
-place_edge_pins west $west_pins [expr {$core_y + 2.0}] [expr {$pin_top - 2.0}]
+    # West: link 0 beside table 0, link 1 beside table 1
+    set west_pins [concat [bus_bits tower0_data*] tower0_valid tower_bx tower1_valid [bus_bits tower1_data*]]
+    place_edge_pins west $west_pins [expr {$core_y + 2.0}] [expr {$pin_top - 2.0}]
 
-# East: the jet link beside jet_select
-set east_pins [concat jet_valid [bus_bits jet_data*]]
-place_edge_pins east $east_pins [expr {$core_y + 0.15 * $core_height}] [expr {$core_y + 0.70 * $core_height}]
+    # East: the jet link beside jet_select
+    set east_pins [concat jet_valid [bus_bits jet_data*]]
+    place_edge_pins east $east_pins [expr {$core_y + 0.15 * $core_height}] [expr {$core_y + 0.70 * $core_height}]
+
+    # South: each chain's ports in its eighth of the edge, clk and rst_n in the
+    # middle where the core tree is rooted
+    set slot [expr {$core_width / $scan_chains}]
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set x [expr {$core_x + $chain * $slot}]
+        place_pin_at "scan_in\[$chain\]" south [expr {$x + 0.25 * $slot}]
+        place_pin_at "scan_out\[$chain\]" south [expr {$x + 0.65 * $slot}]
+    }
+    set middle [expr {$core_x + $core_width / 2}]
+    place_edge_pins south {scan_en test_mode clk rst_n} [expr {$middle - 5.0}] [expr {$middle + 3.0}]
+}
 
 # North: AHB-Lite over the middle half, inputs west of hclk and outputs east
 set north_pins [concat [bus_bits hwdata*] [bus_bits haddr*] [bus_bits hsize*] [bus_bits htrans*] \
     hwrite hsel hready hresetn hclk hreadyout hresp [bus_bits hrdata*]]
 place_edge_pins north $north_pins [expr {$core_x + 0.25 * $core_width}] [expr {$core_x + 0.75 * $core_width}]
-
-# South: each chain's ports in its eighth of the edge, clk and rst_n in the
-# middle where the core tree is rooted
-set slot [expr {$core_width / $scan_chains}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set x [expr {$core_x + $chain * $slot}]
-    place_pin_at "scan_in\[$chain\]" south [expr {$x + 0.25 * $slot}]
-    place_pin_at "scan_out\[$chain\]" south [expr {$x + 0.65 * $slot}]
-}
-set middle [expr {$core_x + $core_width / 2}]
-place_edge_pins south {scan_en test_mode clk rst_n} [expr {$middle - 5.0}] [expr {$middle + 3.0}]
 
 # Every port must have been placed above
 set unplaced {}
@@ -300,5 +371,39 @@ foreach row [$block getRows] {
     }
 }
 puts "KEEPOUT $dropped row pieces removed under blockages"
+
+# REVISION A'S PLACES
+# Revision B reads the core size, the macros and every pin shape from here
+if {$variant eq "reva"} {
+    set places [open $build_dir/pin_positions.txt w]
+    puts $places [list core $core_width $core_height $rows]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            puts $places [list macro [$inst getName] [$inst getOrient] {*}[$inst getLocation]]
+        }
+    }
+    set die [$block getDieArea]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box xMin] <= [$die xMin]} {
+                    set edge west
+                } elseif {[$box xMax] >= [$die xMax]} {
+                    set edge east
+                } elseif {[$box yMin] <= [$die yMin]} {
+                    set edge south
+                } else {
+                    set edge north
+                }
+                puts $places [list pin [$bterm getName] $edge [[$box getTechLayer] getName] \
+                    [$bpin getPlacementStatus] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    close $places
+}
 
 save_stage floorplan

@@ -1,8 +1,21 @@
 # PATHS
+# Each revision is laid out in its own folder from the same netlist.
+# Revision B takes its kept pins and its macros from revision A's folder.
 set design jet_finder
-set build_dir build/layout
+set variant reva
+if {[info exists ::env(VARIANT)]} {
+    set variant $::env(VARIANT)
+}
+if {$variant ni {reva revb}} {
+    error "unknown layout variant $variant"
+}
+set build_dir build/layout/$variant
 if {[info exists ::env(LAYOUT_DIR)]} {
     set build_dir $::env(LAYOUT_DIR)
+}
+set reference_dir build/layout/reva
+if {[info exists ::env(REFERENCE_DIR)]} {
+    set reference_dir $::env(REFERENCE_DIR)
 }
 set netlist build/synth/jet_finder.v
 if {[info exists ::env(NETLIST)]} {
@@ -26,19 +39,24 @@ set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 
-# Slow corner only; the register files have a typical view, derated in the SDC
-set slow_libs {}
-foreach vt {RVT LVT SLVT} {
-    lappend slow_libs \
-        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# The register files have one typical view, derated in the SDC, which
+# serves every corner
+proc corner_libs {corner} {
+    set libs {}
+    foreach vt {RVT LVT SLVT} {
+        lappend libs \
+            $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $::platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $::platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $::platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+            $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    lappend libs \
+        $::platform/lib/NLDM/fakeregfile_64x64.lib \
+        $::platform/lib/NLDM/fakeregfile_32x46.lib
+    return $libs
 }
-lappend slow_libs \
-    $platform/lib/NLDM/fakeregfile_64x64.lib \
-    $platform/lib/NLDM/fakeregfile_32x46.lib
+set slow_libs [corner_libs SS]
 
 # Weak cells, flops without a scan twin and SLVT stay out of placement and
 # design repair. SLVT is kept for timing repair after the clock tree, to hold
@@ -48,10 +66,16 @@ set dont_use_cells {
     DFFHQx4_* DFFLQ* DFFASRHQN* SDFL*
     *_ASAP7_75t_SL
 }
+set repair_dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
 
 # FLOORPLAN
-set cell_growth 1.2             ;# scan, hold buffers, clock tree and repair
+# The first routed layout held 1.25 times the synthesized cell area, and
+# the taps take half a percent of the core on top
+set cell_growth 1.27            ;# scan, hold buffers, clock tree and repair
 set utilization 0.50
+if {$variant eq "revb"} {
+    set utilization 0.55         ;# revision B gives up a north strip
+}
 set aspect 2.0                  ;# core width over height
 set core_margin 1.08            ;# core to die, four rows and twenty sites
 set macro_free_top 0.15         ;# share of the core height without macros
@@ -77,14 +101,52 @@ set supply_pin_layer M9
 
 # PLACEMENT
 set signal_layers M2-M7           ;# M1 holds the cell pins and rails
-set clock_layers M4-M7
+set clock_layers M5-M6            ;# trunk nets, the leaves route as signals
 set place_density 0.60
+
+# CLOCK TREE (ps)
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_max_sink_slew 70       ;# sign-off holds 60 ps at the typical corner
+set clock_cluster_size 30
+set clock_ndr root_only
+
+# ROUTING
+set routing_adjustments {}      ;# layer and share of its capacity held back
+set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+set extraction_rules $platform/rcx_patterns.rules
+
+# TIMING REPAIR (ps and percent)
+set port_buffer BUFx4_ASAP7_75t_R
+set setup_margin 10
+set hold_margin 10
+set hold_buffer_percent 30
+set slew_margin 10
+set cap_margin 10
+
+# ECO (ps)
+# The routed layout is repaired where its extracted slack is below these.
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN raise them, to run the edit on a
+# layout that already meets timing.
+set eco_setup_margin 0
+set eco_hold_margin 0
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_rounds 4
+set eco_hold_setup_reserve 60   ;# setup slack that an endpoint needs for a buffer
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+    set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # SCAN
 set scan_chains 8
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_band 4.0               ;# height of one serpentine pass
+set scan_enable_fanout 64       ;# largest net of the scan_en tree
 
 # COMMON STEPS
 proc read_libraries {} {
@@ -102,11 +164,15 @@ proc read_physical {} {
 
 # The flow times the func clocks with test_mode and scan_en free, so that
 # shift paths and the reset bypass are repaired too.
-proc read_constraints {{mode flow}} {
+proc read_constraints {{mode flow} {dont_use {}}} {
     set ::env(SDC_MODE) $mode
+    set ::sdc_mode_label "$mode mode"
     read_sdc $::sdc_file
     source $::platform/setRC.tcl
-    set_dont_use $::dont_use_cells
+    if {$dont_use eq ""} {
+        set dont_use $::dont_use_cells
+    }
+    set_dont_use $dont_use
 }
 
 proc load_stage {stage {mode flow}} {
@@ -115,8 +181,91 @@ proc load_stage {stage {mode flow}} {
     read_constraints $mode
 }
 
+# Behind the clock tree every stage times the given corners (SS, TT, FF)
+# with propagated clocks. The SDC then ties the port budgets to the mean
+# arrival at the registers.
+proc read_corner_libraries {corners} {
+    if {[llength $corners] > 1} {
+        define_corners {*}[string tolower $corners]
+    }
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] {
+            if {[llength $corners] > 1} {
+                read_liberty -corner [string tolower $corner] $lib
+            } else {
+                read_liberty $lib
+            }
+        }
+    }
+}
+
+proc load_clocked_stage {stage corners {mode flow} {dont_use {}}} {
+    read_corner_libraries $corners
+    read_db $::build_dir/$stage.odb
+    set ::clock_tree_built 1
+    read_constraints $mode $dont_use
+    set_propagated_clock [all_clocks]
+}
+
 proc save_stage {stage} {
     write_db $::build_dir/$stage.odb
+}
+
+# Slack at each loaded corner, cell count, SLVT share and utilization,
+# printed and written to reports/STAGE_summary.rpt
+proc write_summary {stage corners parasitics} {
+    set lines [list "stage $stage, corners $corners, $::sdc_mode_label, parasitics $parasitics"]
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set scene [sta::find_scene [string tolower $corner]]
+            set figures {}
+            foreach side {max min} {
+                lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+                    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            }
+        } else {
+            set figures {}
+            foreach side {max min} {
+                lappend figures [sta::time_sta_ui [sta::worst_slack_cmd $side]] \
+                    [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+            }
+        }
+        lappend lines [format "%s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner {*}$figures]
+    }
+    lappend lines [format "failing endpoints: setup %d, hold %d" \
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+
+    set block [ord::get_db_block]
+    set cells 0
+    set slvt 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[string match FILLER* $name]} {
+            continue
+        }
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock] || [string match TAPCELL* $name]} {
+            continue
+        }
+        incr cells
+        if {[string match *_ASAP7_75t_SL $name]} {
+            incr slvt
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    lappend lines [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+    lappend lines [format "utilization %.2f%% (cells, taps and macros over the core)" [expr {100 * $area / $core_area}]]
+
+    file mkdir $::build_dir/reports
+    set summary [open $::build_dir/reports/${stage}_summary.rpt w]
+    foreach line $lines {
+        puts $summary $line
+        puts "SUMMARY $line"
+    }
+    close $summary
 }
 
 proc dbu {microns} {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -25,7 +26,11 @@ EDGE_PORTS = {
 }
 
 ASYNC_PORTS = {"rst_n", "hresetn"}
-PASS_THROUGH = re.compile(r"^(BUF|HB)")
+FILL = re.compile(r"^(FILLER|DECAP)")
+PLANNED_UTILIZATION = {"reva": 0.50, "revb": 0.55}
+# Timing repair may take a scan hop through a pair of inverters, so the
+# chain trace passes inverters as well as buffers
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 CLOCK_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV|ICG)")
 
 
@@ -39,12 +44,12 @@ class Report:
             self.failures += 1
 
 
-def read_settings(path):
+def read_settings(path, variant):
     """Source the flow's settings in tclsh and return the values checked here."""
     script = f"source {path}\n" + "".join(
         f'puts "{name}\\t[set {name}]"\n' for name in SETTINGS)
-    output = subprocess.run(["tclsh"], input=script, capture_output=True,
-                            text=True, check=True).stdout
+    output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True,
+                            env={**os.environ, "VARIANT": variant}).stdout
     values = {}
     for line in output.splitlines():
         name, value = line.split("\t", 1)
@@ -139,13 +144,17 @@ def layer_number(name):
 def main():
     parser = argparse.ArgumentParser(
         description="Hold a placed layout and the flow's settings to the floorplan and scan targets.")
-    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/jet_finder.limits.toml")
+    parser.add_argument("--variant", default="reva", choices=["reva", "revb"])
+    parser.add_argument("--reference", help="revision A's DEF, which revision B is held to")
     args = parser.parse_args()
+    if (args.variant == "revb") != (args.reference is not None):
+        parser.error("revision B, and only revision B, is checked against --reference")
 
     report = Report()
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings, args.variant)
     limits = tomllib.load(open(args.limits, "rb"))
     lef_files = [settings["tech_lef"]] + settings["cell_lefs"].split() + settings["macro_lefs"].split()
     sizes, directions, sites = read_lef(lef_files)
@@ -162,7 +171,8 @@ def main():
 
     macros = {name: c for name, c in components.items() if c["master"] in (
         settings["table_macro"], settings["bank_macro"])}
-    cells = {name: c for name, c in components.items() if name not in macros}
+    cells = {name: c for name, c in components.items()
+             if name not in macros and not FILL.match(c["master"])}
     def area(master):
         width, height = sizes[master]
         return width * height
@@ -176,16 +186,35 @@ def main():
     print(f"INFO utilization {100 * (cell_area + macro_area) / core_area:.1f}% without taps, "
           f"{100 * utilization:.1f}% with taps")
     target = float(settings["utilization"])
-    report.check("utilization", utilization <= target + 1e-9 and abs(target - 0.50) < 1e-9,
-                 f"{100 * utilization:.1f}% placed, at most the planned {100 * target:.0f}%")
+    planned = PLANNED_UTILIZATION[args.variant]
+    report.check("utilization", utilization <= target + 1e-9 and abs(target - planned) < 1e-9,
+                 f"{100 * utilization:.1f}%, at most the planned {100 * planned:.0f}%")
 
-    aspect = core_width / core_height
-    report.check("aspect", abs(aspect - 2.0) < 0.005 and abs(float(settings["aspect"]) - 2.0) < 1e-9,
-                 f"core width over height {aspect:.3f}, 2:1 required")
+    # Revision B keeps revision A's core origin and width and is lower, so
+    # its pin band and macro zone are those of revision A's core.
+    band_height = core_height
+    if args.reference:
+        reference = read_def(args.reference)
+        reference_rows = reference[1]
+        reference_x1 = min(row[1] for row in reference_rows)
+        reference_y1 = min(row[2] for row in reference_rows)
+        reference_x2 = max(row[1] + row[3] * row[5] for row in reference_rows)
+        reference_y2 = max(row[2] + row[4] * row_height for row in reference_rows)
+        band_height = reference_y2 - reference_y1
+        report.check("core origin and width", abs(core_x1 - reference_x1) < 1e-6 and abs(core_y1 - reference_y1) < 1e-6
+                     and abs(core_x2 - reference_x2) < 1e-6 and core_y2 < reference_y2,
+                     f"core ({core_x1:.3f}, {core_y1:.3f}) to ({core_x2:.3f}, {core_y2:.3f}), revision A's "
+                     f"({reference_x1:.3f}, {reference_y1:.3f}) to ({reference_x2:.3f}, {reference_y2:.3f})")
+        print(f"INFO north strip {reference_y2 - core_y2:.2f} um, "
+              f"{100 * (1 - core_height / band_height):.1f}% of revision A's core height")
+    else:
+        aspect = core_width / core_height
+        report.check("aspect", abs(aspect - 2.0) < 0.005 and abs(float(settings["aspect"]) - 2.0) < 1e-9,
+                     f"core width over height {aspect:.3f}, 2:1 required")
 
     # MACROS
     report.check("macro count", len(macros) == 18, f"{len(macros)} register files, 18 expected")
-    zone_top = core_y1 + (1.0 - float(settings["macro_free_top"])) * core_height
+    zone_top = core_y1 + (1.0 - float(settings["macro_free_top"])) * band_height
     halo = float(settings["macro_halo"])
     boxes = {}
     for name, macro in sorted(macros.items()):
@@ -238,7 +267,7 @@ def main():
 
     # PINS
     top_layer = limits["routing"]["top_layer"]
-    pin_top = core_y1 + float(settings["pin_band"]) * core_height
+    pin_top = core_y1 + float(settings["pin_band"]) * band_height
     side_layer = settings["pin_layer_side"]
     end_layer = settings["pin_layer_end"]
     signal_pins = {name: pin for name, pin in pins.items() if not pin["special"]}
@@ -269,6 +298,47 @@ def main():
     report.check("pin layers", not wrong_layer,
                  f"{len(wrong_layer)} pins off {side_layer} (west, east) or {end_layer} (north, south) "
                  f"{wrong_layer[:5]}")
+
+    # REVISION B
+    # Every west, east and south pin has revision A's layer, place and shape,
+    # the north pins keep their order along the edge, and no macro moved.
+    if args.reference:
+        _, _, reference_components, reference_pins, _, _ = reference
+        def edge_of(name):
+            return next((edge for edge, pattern in EDGE_PORTS.items() if re.fullmatch(pattern, name)), None)
+
+        kept, moved_pins = 0, []
+        for name, pin in sorted(reference_pins.items()):
+            if pin["special"] or edge_of(name) in (None, "north"):
+                continue
+            mine = pins.get(name)
+            if mine and all(mine[key] == pin[key] for key in ("x", "y", "layers", "shapes")):
+                kept += 1
+            else:
+                moved_pins.append(f"{name} ({pin['x']:.3f}, {pin['y']:.3f}) -> "
+                                  + (f"({mine['x']:.3f}, {mine['y']:.3f})" if mine else "missing"))
+        report.check("revision A's pins kept", kept > 0 and not moved_pins,
+                     f"{kept} west, east and south pins where revision A has them, "
+                     f"{len(moved_pins)} moved {moved_pins[:3]}")
+
+        def north_order(pin_table):
+            north = [(pin["x"], name) for name, pin in pin_table.items()
+                     if not pin["special"] and edge_of(name) == "north"]
+            return [name for _, name in sorted(north)]
+        reference_order, order = north_order(reference_pins), north_order(pins)
+        report.check("north pin order", order == reference_order and len(order) > 0,
+                     f"{len(order)} north pins, in revision A's order" if order == reference_order
+                     else f"order differs from revision A's at {next((a, b) for a, b in zip(reference_order, order) if a != b)}")
+
+        moved_macros = []
+        for name, macro in sorted(reference_components.items()):
+            if macro["master"] not in (settings["table_macro"], settings["bank_macro"]):
+                continue
+            mine = components.get(name)
+            if not mine or (mine["x"], mine["y"], mine["orient"]) != (macro["x"], macro["y"], macro["orient"]):
+                moved_macros.append(name)
+        report.check("macros unmoved", not moved_macros and len(macros) == 18,
+                     f"{len(moved_macros)} of 18 macros away from revision A's place {moved_macros[:3]}")
 
     # ROUTING LAYERS
     limit = layer_number(top_layer)

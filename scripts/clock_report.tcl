@@ -55,7 +55,9 @@ foreach cell [all_registers -cells] {
 set latency [dict create]
 set unreached {}
 foreach pin $sinks {
-    with_output_to_variable text {report_arrival $pin}
+    sta::redirect_string_begin
+    report_arrival $pin
+    set text [sta::redirect_string_end]
     set found 0
     foreach clock {clk hclk} {
         if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -70,6 +72,7 @@ foreach pin $sinks {
 
 # REPORT
 set failures {}
+set extremes [dict create]
 set report [open $report_file w]
 puts $report "clock tree at corner $corner, mode $mode"
 puts $report "layout $source, parasitics $parasitics"
