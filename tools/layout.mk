@@ -11,7 +11,7 @@ LAYOUT_ENV := VARIANT=$(VARIANT) LAYOUT_DIR=$(LAYOUT_DIR) REFERENCE_DIR=$(REFERE
 
 define layout_hash
 	@mkdir -p $(@D)
-	@{ laypnr -version; sha256sum $(filter-out layout-hash-check,$^); } > $@.new
+	@{ laypnr -version; $(if $(LAYOUT_HASH_EXTRA),echo "$(LAYOUT_HASH_EXTRA)";) sha256sum $(filter-out layout-hash-check reference-layout,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
@@ -26,9 +26,25 @@ define layout_run
 	echo "$(1) $$(( $$(date +%s) - start )) s, $(NUM_THREADS) threads" | tee -a $(LAYOUT_DIR)/logs/runtimes.txt
 endef
 
-$(LAYOUT_DIR)/hash/floorplan.sha256: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/floorplan.tcl layout-hash-check
+# Revision A writes its core size, macros and pin shapes to
+# pin_positions.txt. Revision B reads them and revision A's routed
+# utilization, so it builds revision A first.
+ifeq ($(VARIANT),revb)
+LAYOUT_REFERENCE := $(REFERENCE_DIR)/pin_positions.txt $(REFERENCE_DIR)/reports/utilization.txt
+FLOORPLAN_OUTPUTS := $(LAYOUT_DIR)/floorplan.odb
+$(LAYOUT_REFERENCE): reference-layout
+	@test -f $@
+reference-layout:
+	$(MAKE) VARIANT=reva LAYOUT_DIR=$(REFERENCE_DIR) final
+.PHONY: reference-layout
+else
+LAYOUT_REFERENCE :=
+FLOORPLAN_OUTPUTS := $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/pin_positions.txt
+endif
+
+$(LAYOUT_DIR)/hash/floorplan.sha256: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/floorplan.tcl $(LAYOUT_REFERENCE) layout-hash-check
 	$(layout_hash)
-$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/hash/floorplan.sha256
+$(FLOORPLAN_OUTPUTS) &: $(LAYOUT_DIR)/hash/floorplan.sha256
 	$(call layout_run,floorplan,floorplan)
 
 $(LAYOUT_DIR)/hash/scan_swap.sha256: $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_SHARED) flow/scan_swap.tcl layout-hash-check
@@ -62,6 +78,105 @@ $(LAYOUT_DIR)/hash/place_reports.sha256: $(LAYOUT_DIR)/place.odb $(LAYOUT_SDC) $
 $(LAYOUT_DIR)/reports/place_summary.rpt: $(LAYOUT_DIR)/hash/place_reports.sha256
 	$(call layout_run,place_reports,reports,STAGE=place)
 
+# CLOCK TREE
+$(LAYOUT_DIR)/hash/cts.sha256: $(LAYOUT_DIR)/place.odb $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/cts.tcl layout-hash-check
+	$(layout_hash)
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/hash/cts.sha256
+	$(call layout_run,cts,cts)
+
+# TIMING REPAIR
+$(LAYOUT_DIR)/hash/repair.sha256: $(LAYOUT_DIR)/cts.odb $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/repair.tcl layout-hash-check
+	$(layout_hash)
+$(LAYOUT_DIR)/repair.odb: $(LAYOUT_DIR)/hash/repair.sha256
+	$(call layout_run,repair,repair)
+
+# ROUTING
+$(LAYOUT_DIR)/hash/global_route.sha256: $(LAYOUT_DIR)/repair.odb $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/global_route.tcl layout-hash-check
+	$(layout_hash)
+$(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/hash/global_route.sha256
+	$(call layout_run,global_route,global_route)
+
+$(LAYOUT_DIR)/hash/detail_route.sha256: $(LAYOUT_DIR)/global_route.odb $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/detail_route.tcl layout-hash-check
+	$(layout_hash)
+$(LAYOUT_DIR)/detail_route.odb $(LAYOUT_DIR)/detail_route.spef &: $(LAYOUT_DIR)/hash/detail_route.sha256
+	$(call layout_run,detail_route,detail_route)
+
+# ECO
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN raise the targets of the edit, so
+# they count as inputs
+$(LAYOUT_DIR)/hash/eco.sha256: private LAYOUT_HASH_EXTRA = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+$(LAYOUT_DIR)/hash/eco.sha256: $(LAYOUT_DIR)/detail_route.odb $(LAYOUT_DIR)/detail_route.spef $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/eco.tcl layout-hash-check
+	$(layout_hash)
+$(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.spef &: $(LAYOUT_DIR)/hash/eco.sha256
+	$(call layout_run,eco,eco)
+
+# FINAL
+FINAL_OUTPUTS := $(addprefix $(LAYOUT_DIR)/,final.odb final.def final.v final.spef reports/utilization.txt)
+FINAL_MODES := func shift capture
+FINAL_CORNERS := SS TT FF
+FINAL_REPORTS := $(foreach mode,$(FINAL_MODES),$(LAYOUT_DIR)/reports/final_$(mode)_summary.rpt)
+CLOCK_REPORTS := $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(LAYOUT_DIR)/reports/clock_$(mode)_$(corner).rpt))
+CTS_CLOCK_REPORTS := $(foreach corner,$(FINAL_CORNERS),$(LAYOUT_DIR)/reports/cts_clock_$(corner).rpt)
+
+$(LAYOUT_DIR)/hash/final.sha256: $(LAYOUT_DIR)/eco.odb $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/final.tcl layout-hash-check
+	$(layout_hash)
+$(FINAL_OUTPUTS) &: $(LAYOUT_DIR)/hash/final.sha256
+	$(call layout_run,final,final)
+
+$(LAYOUT_DIR)/hash/final_reports.sha256: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/final_reports.tcl layout-hash-check
+	$(layout_hash)
+$(LAYOUT_DIR)/reports/final_%_summary.rpt: $(LAYOUT_DIR)/hash/final_reports.sha256
+	$(call layout_run,final_reports_$*,final_reports,SDC_MODE=$*)
+
+# GDS
+# KLayout streams the DEF with the platform's layer map and the kit's cell
+# layouts. The register files have no layout and stay empty cells.
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(ASAP7_DIR)/lef/fakeregfile_32x46.lef
+GDS_CELLS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LAYOUT_DIR)/hash/gds.sha256: $(LAYOUT_DIR)/final.def flow/stream_gds.py layout-hash-check
+	$(layout_hash)
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/hash/gds.sha256
+	@echo "layout: gds"
+	@start=$$(date +%s); \
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ \
+		-rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds_files=$(GDS_CELLS)" \
+		-rd "allow_empty=fakeregfile_.*" -rd top=jet_finder > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s, 1 thread" | tee -a $(LAYOUT_DIR)/logs/runtimes.txt
+
+# CLOCK REPORTS
+# Insertion delay and skew at each corner: after the tree with estimated
+# wires (func mode), and on the final layout with extracted wires in every
+# mode. A report fails when the core clock is over its limits.
+$(LAYOUT_DIR)/hash/cts_clock.sha256: $(LAYOUT_DIR)/cts.odb $(LAYOUT_SDC) $(LAYOUT_SHARED) scripts/clock_report.tcl layout-hash-check
+	$(layout_hash)
+$(LAYOUT_DIR)/reports/cts_clock_%.rpt: $(LAYOUT_DIR)/hash/cts_clock.sha256
+	@$(LAYOUT_ENV) ODB_FILE=$(LAYOUT_DIR)/cts.odb CORNER=$* SDC_MODE=func REPORT_FILE=$@ \
+		$(LAYPNR) scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/cts_clock_$*.log 2>&1 \
+		|| { grep -e FAIL -e Error $(LAYOUT_DIR)/logs/cts_clock_$*.log; exit 1; }
+	@grep -e '^clk  *[0-9]' $@ | sed 's/^/cts $* /'
+
+$(LAYOUT_DIR)/hash/clock.sha256: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_SDC) $(LAYOUT_SHARED) scripts/clock_report.tcl layout-hash-check
+	$(layout_hash)
+$(LAYOUT_DIR)/reports/clock_%.rpt: $(LAYOUT_DIR)/hash/clock.sha256
+	@$(LAYOUT_ENV) ODB_FILE=$(LAYOUT_DIR)/final.odb SPEF_FILE=$(LAYOUT_DIR)/final.spef \
+		SDC_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT_FILE=$@ \
+		$(LAYPNR) scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_$*.log 2>&1 \
+		|| { grep -e FAIL -e Error $(LAYOUT_DIR)/logs/clock_$*.log; exit 1; }
+	@grep -e '^clk  *[0-9]' $@ | sed 's/^/$* /'
+
+# The report must fail on the same layout with the limits set below what
+# it measures
+clock-report-fails: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+	@if $(LAYOUT_ENV) ODB_FILE=$(LAYOUT_DIR)/final.odb SPEF_FILE=$(LAYOUT_DIR)/final.spef SDC_MODE=func CORNER=SS \
+		CLOCK_MAX_INSERTION=200 CLOCK_MAX_SKEW=10 REPORT_FILE=$(LAYOUT_DIR)/reports/clock_low_limits.rpt \
+		$(LAYPNR) scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_low_limits.log 2>&1; then \
+		echo "clock report passed limits of 200 ps and 10 ps"; exit 1; fi
+	@grep -e '^FAIL' $(LAYOUT_DIR)/reports/clock_low_limits.rpt
+
 # PICTURE
 $(LAYOUT_DIR)/hash/picture.sha256: $(LAYOUT_DIR)/jet_finder_placed.def $(LAYOUT_SHARED) flow/picture.tcl layout-hash-check
 	$(layout_hash)
@@ -78,6 +193,14 @@ pdn: $(LAYOUT_DIR)/pdn.odb
 global-place: $(LAYOUT_DIR)/global_place.odb
 scan-stitch: $(LAYOUT_DIR)/scan_stitch.odb
 place: $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/reports/place_summary.rpt
+cts: $(LAYOUT_DIR)/cts.odb $(CTS_CLOCK_REPORTS)
+repair: $(LAYOUT_DIR)/repair.odb
+global-route: $(LAYOUT_DIR)/global_route.odb
+detail-route: $(LAYOUT_DIR)/detail_route.odb
+eco: $(LAYOUT_DIR)/eco.odb
+final: $(FINAL_OUTPUTS) $(LAYOUT_DIR)/final.gds $(FINAL_REPORTS) $(CTS_CLOCK_REPORTS) $(CLOCK_REPORTS)
+clock-report: $(CLOCK_REPORTS)
 picture: $(LAYOUT_PICTURE)
 
-.PHONY: floorplan scan pdn global-place scan-stitch place picture layout-hash-check
+.PHONY: floorplan scan pdn global-place scan-stitch place cts repair global-route detail-route eco final \
+	clock-report clock-report-fails picture layout-hash-check
