@@ -50,3 +50,26 @@ ci:
 	signoff run signoff/jet_finder.toml --early $(PLACED_DEF) -j $(NUM_THREADS) --out $(CI_DIR)/early
 
 .PHONY: ci
+
+# SIGN-OFF
+# Rebuilds both revisions from the committed files, runs the sign-off command
+# on each, one at a time, and then the project's own checks on each routed
+# layout: scan flush (and its failing copy), clock insertion and skew at every
+# corner and mode (and a run that must fail), the SLVT share, the floorplan,
+# utilization and pin check, and the four-state reset check. Any failure
+# stops it.
+OWN_CHECKS := check-layout scan-flush scan-flush-broken clock-report clock-report-fails
+
+signoff:
+	$(MAKE) synth
+	$(MAKE) final VARIANT=reva
+	$(MAKE) final VARIANT=revb
+	signoff run signoff/jet_finder.toml -D variant=reva -j $(NUM_THREADS)
+	signoff run signoff/jet_finder.toml -D variant=revb -j $(NUM_THREADS)
+	$(MAKE) $(OWN_CHECKS) VARIANT=reva NETLIST=$(BUILD_DIR)/layout/reva/final.v
+	$(MAKE) vt-share VARIANT=reva VT_DESIGN=$(BUILD_DIR)/layout/reva/final.def
+	$(MAKE) $(OWN_CHECKS) VARIANT=revb NETLIST=$(BUILD_DIR)/layout/revb/final.v
+	$(MAKE) vt-share VARIANT=revb VT_DESIGN=$(BUILD_DIR)/layout/revb/final.def
+	$(MAKE) xcheck xcheck-fails-unreset
+
+.PHONY: signoff

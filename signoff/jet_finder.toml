@@ -106,7 +106,7 @@ reason = "lockup latches where a scan chain passes from the hclk flops into the 
 [[crossing]]
 scheme = "other"
 modes = ["capture"]
-from = ["rst_n", "hresetn", "u_core_reset.u_sync.q", "u_fabric_reset.u_sync.q"]
+from = ["rst_n", "hresetn"]
 reason = "in test mode the tester drives both resets like the scan ports, and the reset synchronizers are bypassed"
 
 [[crossing]]
