@@ -121,6 +121,20 @@ proc serpentine {insts upward} {
     return $order
 }
 
+# Moves the last flop that is not a first stage to the end
+proc end_on_plain_flop {order chain} {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {![first_stage [lindex $order $index]]} {
+            break
+        }
+    }
+    if {$index < 0} {
+        error "chain $chain holds only synchronizer first stages"
+    }
+    set last [lindex $order $index]
+    return [concat [lreplace $order $index $index] [list $last]]
+}
+
 set by_x {}
 foreach inst $flops {
     lappend by_x [list [lindex [center $inst] 0] $inst]
@@ -145,19 +159,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
     incr start $length
-    set order [concat [serpentine $hclk_part 1] [serpentine $clk_part 0]]
 
-    # move the last flop that is not a first stage to the end
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {![first_stage [lindex $order $index]]} {
-            break
-        }
+    # The hclk part ends at the lockup latch, which is no flop of its own
+    # clock, so it must not end on a first stage either.
+    set hclk_order [serpentine $hclk_part 1]
+    if {[llength $hclk_order] > 0 && [llength $clk_part] > 0} {
+        set hclk_order [end_on_plain_flop $hclk_order $chain]
     }
-    if {$index < 0} {
-        error "chain $chain holds only synchronizer first stages"
-    }
-    set last [lindex $order $index]
-    set order [concat [lreplace $order $index $index] [list $last]]
+    set order [end_on_plain_flop [concat $hclk_order [serpentine $clk_part 0]] $chain]
     lappend chains $order
 }
 

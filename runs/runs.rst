@@ -3,7 +3,7 @@ Runs
 
 One line per layout run that decided something. Timing is at SS in the func
 mode; WNS and TNS are setup, hold is the worst hold slack at FF. Area is the
-placed standard-cell area without macros.
+standard-cell area without macros, after placement or routing.
 
 .. list-table::
    :header-rows: 1
@@ -44,3 +44,39 @@ placed standard-cell area without macros.
      - not run
      - 11,838
      - ``trial_netlist.rst``
+   * - A2, first routed
+     - detailed route
+     - +34.0
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - not recorded
+     - ``first_routed.rst``
+   * - A4, port buffers
+     - final
+     - +47.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 12,590 (sign-off)
+     - ``first_routed.rst``
+   * - A5, kit-cell bypass, denser grid
+     - final
+     - +24.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 12,561 with taps
+     - ``first_routed.rst``
+   * - B1
+     - final
+     - +40.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 12,498 with taps
+     - ``first_routed.rst``
