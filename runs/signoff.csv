@@ -1,0 +1,18 @@
+name,figure,value
+jet_finder-reva,bench_cycles_per_crossing,25
+jet_finder-reva,bench_dropped_shares,0
+jet_finder-reva,bench_latency_cycles,74
+jet_finder-reva,bench_overflow_crossings,0
+jet_finder-reva,cell_area_um2,12560.8
+jet_finder-reva,core_area_um2,29787.5
+jet_finder-reva,die_area_um2,30583
+jet_finder-reva,excepted_endpoints,1246
+jet_finder-reva,exceptions,12
+jet_finder-reva,hold_slack_ns,0.00553
+jet_finder-reva,max_delays_ns,10.998
+jet_finder-reva,period_ns,0.998
+jet_finder-reva,power_mw,131.629
+jet_finder-reva,setup_slack_ns,0.030874
+jet_finder-reva,synth_cells,60172
+jet_finder-reva,timed_endpoints,120795
+jet_finder-reva,wire_length_um,481972
