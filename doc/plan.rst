@@ -461,3 +461,70 @@ Modes and test
 Full scan in eight balanced chains, stitched by location after the first
 global placement. Clock gates are ICG cells whose test enable is ``scan_en``.
 In test mode the reset synchronizers are bypassed.
+
+Sizes and margins
+-----------------
+
+* Share: a 13-bit Et times a fraction of at most 256/256, shifted right by 8,
+  so 13 bits.
+* Cell sum: a bank serves at most 25 shares of a crossing, so a cell holds at
+  most 25 x 8,191 = 204,775 (18 bits). The bank word keeps 21 bits per depth,
+  as the box sums need them.
+* Box sum: at most every served share of a crossing, 8 x 25 x 8,191 =
+  1,638,200, so 21 bits per depth and 22 bits for the total T and the
+  threshold.
+* Drop count: at most 2 links x 25 towers x 4 shares = 200 per crossing, so 8
+  bits.
+* Bank queue: 25 shares arriving two a cycle leave a backlog of 13 at worst.
+  The queue is 16 deep (``runs/queue_model.rst``).
+* Tower queue: 20 groups, one crossing of one link. With the flush in cycle
+  30 it never holds more than 19 in a window.
+* Latency: 74 cycles from cycle 0 to the last jet word, against 80.
+* Setup margin on SRAM paths: the macros' late delay is raised to the planned
+  400 ps read at SS in every constraint file, 182 ps more than the typical
+  view's 218 ps.
+
+Outline
+-------
+
+The outline is sized from the routed cell area (review finding R12):
+core area = (g x synthesized cell area + macro area) / u, width twice the
+height. The first routed run gave a routed cell area of 1.25 times the
+synthesized one (scan flops, hold buffers, the clock tree and repair), so the
+growth factor g is 1.27 and the target u is 0.50 for revision A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - core (um)
+     - 244.08 x 122.04 (452 rows)
+     - 244.08 x 110.16 (408 rows)
+   * - die (um)
+     - 246.24 x 124.20
+     - 246.24 x 112.32
+   * - routed utilization (cells, taps and macros over the core)
+     - 49.67%
+     - 54.76%
+   * - cells (SLVT share)
+     - 70,913 (6.5%)
+     - 70,328 (8.9%)
+
+Revision B removes a full-width north strip of height H_A x (1 - u_A / 0.55)
+= 122.04 x (1 - 0.4967 / 0.55) = 11.8 um, rounded to whole rows: 11.88 um
+(44 rows, 9.7% of H_A). The west, east and south pins lie in the lower 85% of
+revision A's height and keep their exact positions. The AHB-Lite pins follow
+the new north edge in the same order, and no macro moves. Both revisions are
+built from the same netlist.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section, after the first
+whole sign-off runs of both revisions. The last change before the freeze
+built the reset bypass of ``reset_sync`` from kit cells, because the crossing
+check of the first run found the fabric reset port reaching fabric flops in
+func mode. From here on an RTL change needs a reason from a report, a review
+or a failing test.

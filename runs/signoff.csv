@@ -16,3 +16,20 @@ jet_finder-reva,setup_slack_ns,0.030874
 jet_finder-reva,synth_cells,60172
 jet_finder-reva,timed_endpoints,120795
 jet_finder-reva,wire_length_um,481972
+jet_finder-revb,bench_cycles_per_crossing,25
+jet_finder-revb,bench_dropped_shares,0
+jet_finder-revb,bench_latency_cycles,74
+jet_finder-revb,bench_overflow_crossings,0
+jet_finder-revb,cell_area_um2,12507.3
+jet_finder-revb,core_area_um2,26887.9
+jet_finder-revb,die_area_um2,27657.7
+jet_finder-revb,excepted_endpoints,1246
+jet_finder-revb,exceptions,12
+jet_finder-revb,hold_slack_ns,0.008202
+jet_finder-revb,max_delays_ns,10.998
+jet_finder-revb,period_ns,0.998
+jet_finder-revb,power_mw,131.856
+jet_finder-revb,setup_slack_ns,0.050078
+jet_finder-revb,synth_cells,60172
+jet_finder-revb,timed_endpoints,120795
+jet_finder-revb,wire_length_um,474310

@@ -57,3 +57,39 @@ Notes the command printed, and what they leave unchecked:
   deck here.
 * The crossing entry of the capture mode (reset bypass) is taken on its
   reason and not verified.
+
+Revision B
+----------
+
+The same outcome: all 28 applicable checks passed, and the verdict failed only
+on the stale ``record`` row, which its run also found with nothing failing
+under it::
+
+    SIGNOFF FAIL jet_finder-revb (not signed off): 28 passed; failed: record;
+          not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, hold slack (worst over modes and corners)
+     - +50.1 ps, +8.2 ps
+   * - mean clock latency, register skew, port skew
+     - 232 ps, 21.8 ps, 10.8 ps
+   * - clock slew at TT
+     - 26.1 ps (limit 60)
+   * - power, static IR drop
+     - 131.9 mW, 0.76% (5.3 mV)
+   * - placed cells
+     - 70,329
+   * - utilization
+     - 54.79%
+   * - router violations, DRC markers outside the stock rules
+     - 0, 0 (85,277 in the stock rules)
+
+The ``rtl`` check rests 87 of 60,427 compare points on random cycles, as for
+revision A.
+
+Both revisions meet the same limits, and revision B's west, east and south
+pins are identical to revision A's (``make check-layout VARIANT=revb``).
