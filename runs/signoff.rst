@@ -22,7 +22,12 @@ failed once the run had written ``runs/signoff.csv``::
     SIGNOFF FAIL jet_finder-reva (not signed off): 28 passed; failed: record;
           not applicable: frozen, antenna, rebuilt, levels, faults
 
-The row was removed and the pending list is empty.
+The row was removed and the pending list is empty. The run was then
+repeated on the same layout, and gave::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS jet_finder-reva: 29 passed; not applicable: frozen, antenna,
+          rebuilt, levels, faults
 
 .. list-table:: Figures of the run
    :header-rows: 1
