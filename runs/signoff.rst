@@ -96,5 +96,11 @@ under it::
 The ``rtl`` check rests 87 of 60,427 compare points on random cycles, as for
 revision A.
 
+The run was repeated on the same layout with the row gone, and gave::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS jet_finder-revb: 29 passed; not applicable: frozen, antenna,
+          rebuilt, levels, faults
+
 Both revisions meet the same limits, and revision B's west, east and south
 pins are identical to revision A's (``make check-layout VARIANT=revb``).
