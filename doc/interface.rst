@@ -253,13 +253,17 @@ a. Service. Each non-empty bank queue serves its oldest share, which is added
    to its cell.
 b. Bank flush. In cycle T_n + 31, every share of crossing n still in a bank
    queue is removed and dropped.
-c. Crossbar. For link 0 and then link 1, if its tower queue is not empty, the
-   oldest group issues, for each bank, its lowest-numbered pending share to
-   that bank. An issued share is appended to the bank queue if that queue then
-   holds fewer than 16 shares, and is dropped otherwise. Issued shares leave the
-   group, and a group with no pending share left leaves the tower queue.
+c. Crossbar. For link 0 and then link 1, the link's held share, if it has
+   one, issues first to its bank. Then, if the tower queue is not empty, the
+   oldest group issues, for each bank that the held share did not take, its
+   lowest-numbered pending share to that bank. An issued share is appended to
+   the bank queue if that queue then holds fewer than 16 shares, and is dropped
+   otherwise. Issued shares leave the group. When exactly one pending share is
+   left, it becomes the link's held share, and the group leaves the tower
+   queue, as does a group with no pending share left.
 d. Tower flush. In cycle T_n + 30, every group of crossing n still in a tower
-   queue is removed and its pending shares are dropped.
+   queue is removed and its pending shares are dropped, and so is a held share
+   of crossing n.
 e. Arrival. A group that arrives in this cycle is appended to its tower queue
    if the queue then holds fewer than 20 groups. Otherwise all its shares are
    dropped.
@@ -451,7 +455,8 @@ Where requests meet
    * - a share for a cell that is being cleared after its last stream
      - the share adds to zero, as for any cell of a new crossing
    * - two shares of one tower for the same bank
-     - issued in split order, in consecutive cycles of the crossbar
+     - issued in split order, in consecutive cycles of the crossbar, the second
+       as the held share while the next group issues to the other banks
 
 Resets
 ------

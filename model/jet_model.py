@@ -78,6 +78,7 @@ class SharePath:
         self.bank_depth = bank_depth
         self.cycle = 0
         self.towers = [deque() for _ in range(LINKS)]  # [crossing, pending shares]
+        self.held = [None] * LINKS  # (crossing, share) issued in the next cycle
         self.banks = [deque() for _ in range(BANKS)]  # (crossing, bank, addr, long, short)
         self.arriving = {}
         self.drops = {}
@@ -94,6 +95,12 @@ class SharePath:
 
     def drop(self, crossing, count=1):
         self.drops[crossing] = self.drops.get(crossing, 0) + count
+
+    def issue(self, crossing, share):
+        if len(self.banks[share[0]]) < self.bank_depth:
+            self.banks[share[0]].append((crossing,) + tuple(share))
+        else:
+            self.drop(crossing)
 
     def step(self, flush_banks=None, flush_towers=None):
         served = []
@@ -113,11 +120,16 @@ class SharePath:
                 self.banks[bank] = kept
 
         # c. crossbar, link 0 first
-        for queue in self.towers:
+        for link, queue in enumerate(self.towers):
+            issued = set()
+            if self.held[link] is not None:
+                crossing, share = self.held[link]
+                self.held[link] = None
+                issued.add(share[0])
+                self.issue(crossing, share)
             if not queue:
                 continue
             crossing, pending = queue[0]
-            issued = set()
             remaining = []
             for share in pending:
                 bank = share[0]
@@ -125,16 +137,16 @@ class SharePath:
                     remaining.append(share)
                     continue
                 issued.add(bank)
-                if len(self.banks[bank]) < self.bank_depth:
-                    self.banks[bank].append((crossing,) + tuple(share))
-                else:
-                    self.drop(crossing)
+                self.issue(crossing, share)
+            if len(remaining) == 1:
+                self.held[link] = (crossing, remaining[0])
+                remaining = []
             if remaining:
                 queue[0] = [crossing, remaining]
             else:
                 queue.popleft()
 
-        # d. tower queue flush
+        # d. tower flush
         if flush_towers is not None:
             for link in range(LINKS):
                 kept = deque()
@@ -144,6 +156,9 @@ class SharePath:
                     else:
                         kept.append(group)
                 self.towers[link] = kept
+                if self.held[link] is not None and self.held[link][0] == flush_towers:
+                    self.drop(flush_towers)
+                    self.held[link] = None
 
         # e. arrival
         for link, crossing, shares in self.arriving.pop(self.cycle, []):
@@ -401,23 +416,38 @@ def check_overflow():
     crossing = hot_bank_crossing(1, range(20), long_et=8191, short_et=8191)
     result = run_crossings([table, table], [crossing])[0]
     yield "counts", (result["drops"], result["served"], result["max_bank_queue"],
-                     result["max_tower_queue"]), (135, 25, 16, 16)
+                     result["max_tower_queue"]), (135, 25, 16, 15)
     yield "cell", result["long"][0][0], 25 * 8191
     yield "jets", result["jets"], [jet_word(2, 0, 4095, 4095)] + zeros(5)
 
 
 def check_tower_queue():
+    # Slot 1 names bank 0 four times and holds the head for four cycles, slot 2
+    # names banks 0 to 3 and leaves in one
     table = blank_table()
-    table[1] = table_row([split_code(0, 0), split_code(0, 2), split_code(1, 0), split_code(0, 1)])
+    table[1] = table_row([split_code(0, 0), split_code(0, 2), split_code(0, 4), split_code(0, 6)])
     table[2] = table_row([split_code(4, 2), split_code(4, 3), split_code(5, 2), split_code(5, 3)])
     towers = [(cycle, 0, tower_word(1, 80, 8)) for cycle in range(4)]
-    towers += [(cycle, 0, tower_word(2, 80, 8)) for cycle in range(4, 20)]
+    towers += [(cycle, 0, tower_word(2, 80, 8)) for cycle in range(4, 12)]
     crossing = with_towers(towers)
-    for depth, drops, peak in ((20, 0, 5), (5, 0, 5), (4, 4, 4)):
+    for depth, drops, peak in ((20, 0, 9), (9, 0, 9), (8, 4, 8)):
         result = run_crossings([table, blank_table()], [crossing], tower_depth=depth)[0]
         yield f"depth {depth}", \
             (result["drops"], result["served"], result["max_tower_queue"], result["max_bank_queue"]), \
-            (drops, 80 - drops, peak, 1)
+            (drops, 48 - drops, peak, 1)
+
+
+def check_held_share():
+    # A tower in cycle 23 issues in cycle 29 and its held share in cycle 30; one
+    # in cycle 24 parks its held share in cycle 30, where the tower flush drops it
+    table = blank_table()
+    table[1] = table_row([split_code(0, 0, 0x80), split_code(0, 2, 0x80)])
+    for cycle, drops in ((23, 0), (24, 1)):
+        first = with_towers([(cycle, 0, tower_word(1, 100, 10))])
+        second = with_towers([(0, 0, tower_word(1, 60, 6))])
+        results = run_crossings([table, table], [first, second])
+        yield f"cycle {cycle}", (results[0]["drops"], results[0]["served"], results[1]["drops"],
+                                 results[1]["served"], results[1]["long"][0][2]), (drops, 2 - drops, 0, 2, 30)
 
 
 def check_flush():
@@ -468,6 +498,7 @@ CHECKS = [
     ("24 shares to one bank", check_hot_bank),
     ("160 shares to one bank", check_overflow),
     ("tower queue", check_tower_queue),
+    ("held share at the tower flush", check_held_share),
     ("flush with next crossing queued", check_flush),
     ("leftovers at the window end", check_leftovers),
 ]
