@@ -1,4 +1,4 @@
-// Share group queue of one link, issuing the oldest group's shares to the banks.
+// Share group queue of one link, issuing the held share and the oldest group's shares to the banks.
 module tower_queue #(
     parameter int SPLITS = 4
 ) (
@@ -38,6 +38,14 @@ module tower_queue #(
         logic [SPLITS-1:0][12:0] long_et;
         logic [SPLITS-1:0][12:0] short_et;
     } group_t;
+
+    typedef struct packed {
+        logic [3:0]  epoch;
+        logic [2:0]  bank;
+        logic [4:0]  addr;
+        logic [12:0] long_et;
+        logic [12:0] short_et;
+    } share_t;
 
     group_t            arrival;
     group_t            head_group;
@@ -82,11 +90,25 @@ module tower_queue #(
         end
     end
 
+    // HELD SHARE
+    logic       held_valid;
+    share_t     held_share;
+    logic [7:0] held_take;
+
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            held_take[k] = held_valid & (held_share.bank == 3'(k));
+        end
+    end
+
     // ISSUE
-    // For every bank, the lowest-numbered pending share that names it.
+    // The held share takes its bank first. Every other bank gets the
+    // lowest-numbered pending share that names it.
     logic [SPLITS-1:0] issued;
     logic [SPLITS-1:0] remaining;
+    logic              several;
     logic              depart;
+    logic              held_load;
 
     always_comb begin
         issue_valid = '0;
@@ -94,6 +116,14 @@ module tower_queue #(
         issue_long = '0;
         issue_short = '0;
         issued = '0;
+        for (int k = 0; k < 8; k++) begin
+            if (held_take[k]) begin
+                issue_valid[k] = 1'b1;
+                issue_addr[k] = held_share.addr;
+                issue_long[k] = held_share.long_et;
+                issue_short[k] = held_share.short_et;
+            end
+        end
         for (int i = 0; i < SPLITS; i++) begin
             for (int k = 0; k < 8; k++) begin
                 if (source_pending[i] && source.bank[i] == 3'(k) && !issue_valid[k]) begin
@@ -107,9 +137,26 @@ module tower_queue #(
         end
     end
 
-    assign issue_epoch = source.epoch;
+    // A held share and a group that issue together always share a crossing,
+    // because the tower flush clears the held share before the next
+    // crossing's first group reaches the share register.
+    assign issue_epoch = held_valid ? held_share.epoch : source.epoch;
     assign remaining = source_pending & ~issued;
-    assign depart = remaining == '0;
+
+    // DEPARTURE
+    // A group leaves with at most one pending share, which becomes the held
+    // share.
+    always_comb begin
+        several = 1'b0;
+        for (int i = 0; i < SPLITS; i++) begin
+            for (int j = i + 1; j < SPLITS; j++) begin
+                several = several | (remaining[i] & remaining[j]);
+            end
+        end
+    end
+
+    assign depart = ~several;
+    assign held_load = ~several & (remaining != '0);
 
     // BUFFER READ
     group_t            oldest_group;
@@ -164,11 +211,12 @@ module tower_queue #(
 
     // CONTROL
     // The flush comes after this cycle's issue and empties the queue, the
-    // group in the share register included. All of it belongs to the closing
-    // crossing, because the next crossing's first group reaches the share
-    // register one cycle later.
+    // group in the share register and the held share included. All of it
+    // belongs to the closing crossing, because the next crossing's first group
+    // reaches the share register one cycle later.
     always_ff @(posedge clk) begin
         if (rst | flush) begin
+            held_valid <= 1'b0;
             head_valid <= 1'b0;
             head_pending <= '0;
             stage_valid <= 1'b0;
@@ -176,6 +224,7 @@ module tower_queue #(
             buffer_tail <= 5'd0;
             buffer_count <= 5'd0;
         end else begin
+            held_valid <= held_load;
             head_valid <= head_keep | head_load;
             head_pending <= head_pending_next;
             stage_valid <= stage_stay | stage_load;
@@ -212,6 +261,39 @@ module tower_queue #(
 
     always_ff @(posedge head_clock) begin
         head_group <= head_group_next;
+    end
+
+    // HELD REGISTER
+    // Written whenever the source holds a group, which keeps the issue result
+    // off the gate enable. Only held_valid depends on the issue.
+    logic   held_write;
+    logic   held_clock;
+    share_t held_next;
+
+    assign held_write = head_valid | arrival_live;
+
+    always_comb begin
+        held_next = '0;
+        held_next.epoch = source.epoch;
+        for (int i = 0; i < SPLITS; i++) begin
+            if (remaining[i]) begin
+                held_next.bank = source.bank[i];
+                held_next.addr = source.addr[i];
+                held_next.long_et = source.long_et[i];
+                held_next.short_et = source.short_et[i];
+            end
+        end
+    end
+
+    clock_gate u_held_gate (
+        .clk     (clk),
+        .en      (held_write),
+        .test_en (test_en),
+        .gclk    (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+        held_share <= held_next;
     end
 
     // STAGING REGISTER
