@@ -207,6 +207,7 @@ class Case:
         self.window = (0, 0)
         self.rate = False
         self.marks = 0
+        self.loaded = False
 
     # TIME
     # The master presents a transfer when it reaches it and the address phase
@@ -411,6 +412,10 @@ class Case:
 
     # STIMULUS
     def table(self, link, row_index, value):
+        # init() writes the rows over AHB-Lite, so a row set later never
+        # reaches the design although the model would use it
+        if self.loaded:
+            raise RuntimeError(f"{self.name}: row {link}/{row_index} is set after the tables were loaded")
         self.tables[link][row_index] = value
 
     def put(self, k, cycle, link, word):
@@ -431,6 +436,7 @@ class Case:
                     self.write(TABLE_BASE[link] + 8 * row_index, value & MASK32)
                     self.write(TABLE_BASE[link] + 8 * row_index + 4, value >> 32)
         self.table_events = []
+        self.loaded = True
         if threshold is not None:
             self.write(THRESHOLD, threshold)
         if scale is not None:
@@ -878,6 +884,18 @@ def queues():
     case.table(1, 36, row(split(7, 7), split(11, 9), split(12, 8)))
     case.table(0, 37, row(split(1, 0), split(5, 4), split(17, 8)))
     case.table(1, 37, row(split(3, 1), split(15, 5), split(19, 9)))
+
+    # One-row towers over three columns: bank 0, 2 and 5 twice at the window
+    # end, and eight rows per link for a crossing of such towers
+    for link, (first, second) in enumerate((((0, 2), (1, 2)), ((2, 5), (2, 5)))):
+        for slot, (eta, phi) in ((38, first), (39, second)):
+            case.table(link, slot, row(split(eta, phi, 0x40), split(eta, phi + 1, 0x80),
+                                       split(eta, phi + 2, 0x40)))
+    for index in range(8):
+        case.table(0, 40 + index, row(*(split(2 + index, index % 3 + column, fraction)
+                                        for column, fraction in enumerate((0x40, 0x80, 0x40)))))
+        case.table(1, 40 + index, row(*(split(10 + index, 5 + index % 3 + column, fraction)
+                                        for column, fraction in enumerate((0x40, 0x80, 0x40)))))
     k0 = case.init()
     rng = case.rng
     k = k0
@@ -956,10 +974,40 @@ def queues():
         balanced_crossing(case, k)
         k += 1
 
+    # Held shares at the tower flush. On link 0 the tower of cycle 23 issues
+    # in cycle 29 and its held share (bank 0) in cycle 30, beside the first two
+    # shares of the tower of cycle 24, whose held share (bank 2) is dropped by
+    # the flush. On link 1 both towers name bank 5 twice, so the held share
+    # takes the bank that the second group wants and that group loses two
+    # shares. The next crossing sends the same rows in cycle 0.
+    for link in (0, 1):
+        case.put(k, 23, link, tower(38, *random_et(rng)))
+        case.put(k, 24, link, tower(39, *random_et(rng)))
+    drop_counts = {k: 3}
+    k += 1
+    for link in (0, 1):
+        case.put(k, 0, link, tower(39, *random_et(rng)))
+    drop_free.append(k)
+    k += 1
+
+    # One-row towers over three columns on both links in cycles 0 to 19.
+    # Consecutive towers of a link, and the two towers of a cycle, lie in
+    # different eta rows modulo 4, so with the held share every link issues
+    # one tower per cycle and no bank gets two shares in a cycle. Without it
+    # every tower would hold its link for two cycles.
+    for cycle in range(20):
+        case.put(k, cycle, 0, tower(40 + cycle % 8, *random_et(rng)))
+        case.put(k, cycle, 1, tower(40 + (cycle + 2) % 8, *random_et(rng)))
+    drop_free.append(k)
+    k += 1
+    balanced_crossing(case, k)
+    k += 1
+
     for n in range(k0 + 2, k, 3):
         counter_reads(case, n, 2)
     case.final_counters(k)
     case.drop_free = drop_free
+    case.drop_counts = drop_counts
     return case
 
 
@@ -1639,6 +1687,9 @@ def main():
         for k in getattr(case, "drop_free", []):
             if records[k][2]:
                 raise RuntimeError(f"{name}: crossing {k} drops {records[k][2]} shares")
+        for k, count in getattr(case, "drop_counts", {}).items():
+            if records[k][2] != count:
+                raise RuntimeError(f"{name}: crossing {k} drops {records[k][2]} shares, not {count}")
 
 
 if __name__ == "__main__":

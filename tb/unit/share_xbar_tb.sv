@@ -21,11 +21,18 @@ module share_xbar_tb;
     localparam int LINK_FLOOD = 11;
     localparam int BANK_FILL = 12;
     localparam int FOLLOW = 13;
+    localparam int ROW_TOWERS = 14;
+    localparam int WINDOW_END = 15;
 
-    // Drops of the flooding kinds, from the reference model's run_crossings
+    // Drops of the kinds with fixed banks, from the reference model's
+    // run_crossings on one crossing of the same towers and banks at SPLITS 3
+    // and 4. Under the earlier crossbar rule, without the held share, the
+    // model gave the same first three and 44 and 6 for the last two.
     localparam int ONE_BANK_DROPS = (SPLITS == 4) ? 175 : 125;
     localparam int LINK_FLOOD_DROPS = (SPLITS == 4) ? 75 : 50;
     localparam int BANK_FILL_DROPS = (SPLITS == 4) ? 79 : 53;
+    localparam int ROW_TOWERS_DROPS = 0;
+    localparam int WINDOW_END_DROPS = 3;
 
     logic clk = 1'b0;
     logic rst = 1'b1;
@@ -112,7 +119,14 @@ module share_xbar_tb;
         logic [12:0] short_et;
     } bank_entry_t;
 
+    typedef struct packed {
+        logic        valid;
+        logic [2:0]  bank;
+        bank_entry_t entry;
+    } held_share_t;
+
     model_group_t tower_queue [2][$];
+    held_share_t  held [2];
     bank_entry_t  bank_queue [8][$];
     int           drops [int];
     int           kind_of [int];
@@ -129,11 +143,18 @@ module share_xbar_tb;
     int tower_flush_drops = 0;
     int bank_flush_drops = 0;
     int same_bank_holds = 0;
+    int three_for_one_bank = 0;
+    int held_made = 0;
+    int held_with_group = 0;
+    int held_takes_bank = 0;
+    int held_alone = 0;
+    int held_flush_drops = 0;
     int next_after_tower_flush = 0;
     int next_kept_at_bank_flush = 0;
     int max_crossing_drops = 0;
     int zero_drop_crossings = 0;
     int follow_crossings = 0;
+    int row_crossings = 0;
     int flood_crossings = 0;
     int served_shares = 0;
     int errors = 0;
@@ -188,6 +209,7 @@ module share_xbar_tb;
                                       output model_group_t group);
         bit made;
         int hot_bank;
+        int row_bank;
         made = 1'b0;
         group = '0;
         group.crossing = 16'(n);
@@ -291,6 +313,34 @@ module share_xbar_tb;
                     group.share[i].pending = 1'b1;
                 end
             end
+            ROW_TOWERS: begin
+                // One-row towers over three columns: splits 0 and 2 in one
+                // bank, split 1 in its phi neighbour. Consecutive towers of a
+                // link lie in different eta rows, so only the held share
+                // keeps a link at one tower per cycle.
+                made = c < 20;
+                row_bank = 2 * ((c + 2 * link + n) % 4) + (c / 4 + link + n) % 2;
+                for (int i = 0; i < SPLITS; i++) begin
+                    group.share[i].pending = i < 3;
+                    group.share[i].bank = 3'((i == 1) ? row_bank ^ 1 : row_bank);
+                end
+            end
+            WINDOW_END: begin
+                // Towers in cycles 23 and 24 that name one bank twice. On link
+                // 0 the second tower's held share is dropped by the tower
+                // flush. On link 1 the first tower's held share takes the bank
+                // that the second wants twice, so that group is flushed.
+                made = c >= 23;
+                if (link == 0) begin
+                    row_bank = (c == 23) ? hot_bank + 2 : hot_bank;
+                end else begin
+                    row_bank = hot_bank + 4;
+                end
+                for (int i = 0; i < SPLITS; i++) begin
+                    group.share[i].pending = i < 3;
+                    group.share[i].bank = 3'((i == 1) ? row_bank + 1 : row_bank);
+                end
+            end
             default: begin
                 made = 1'b0;
             end
@@ -359,6 +409,18 @@ module share_xbar_tb;
         drops[n] = drops[n] + 1;
     endfunction
 
+    function automatic void issue_share(input logic [2:0] bank, input bank_entry_t entry, input bit [7:0] bank_flushed);
+        if (bank_queue[bank].size() < BANK_DEPTH) begin
+            bank_queue[bank].push_back(entry);
+            if (bank_flushed[bank]) begin
+                next_kept_at_bank_flush++;
+            end
+        end else begin
+            count_drop(int'(entry.crossing));
+            bank_full_drops++;
+        end
+    endfunction
+
     task automatic model_step();
         int n;
         bit [7:0] bank_flushed;
@@ -415,43 +477,86 @@ module share_xbar_tb;
 
         // c. crossbar, link 0 first
         for (int l = 0; l < 2; l++) begin
+            bit [7:0] taken;
+            bit held_issued;
+            bit group_issued;
+            bit held_wanted;
+            bit queue_empty;
+            int held_bank;
+            taken = '0;
+            queue_empty = tower_queue[l].size() == 0;
+            held_issued = 1'b0;
+            group_issued = 1'b0;
+            held_wanted = 1'b0;
+            held_bank = 0;
+            if (held[l].valid) begin
+                held_issued = 1'b1;
+                held_bank = int'(held[l].bank);
+                taken[held[l].bank] = 1'b1;
+                issue_share(held[l].bank, held[l].entry, bank_flushed);
+                held[l].valid = 1'b0;
+            end
             if (tower_queue[l].size() > 0) begin
                 model_group_t group;
-                bit [7:0] taken;
-                bit left;
+                int left;
+                int last;
+                int per_bank [8];
                 group = tower_queue[l][0];
-                taken = '0;
-                left = 1'b0;
+                left = 0;
+                last = 0;
+                per_bank = '{default: 0};
                 for (int i = 0; i < SPLITS; i++) begin
                     if (group.share[i].pending) begin
+                        per_bank[group.share[i].bank]++;
+                        if (per_bank[group.share[i].bank] == 3) begin
+                            three_for_one_bank++;
+                        end
+                        if (held_issued && int'(group.share[i].bank) == held_bank) begin
+                            held_wanted = 1'b1;
+                        end
                         if (taken[group.share[i].bank]) begin
-                            left = 1'b1;
+                            left++;
+                            last = i;
                         end else begin
                             bank_entry_t entry;
                             taken[group.share[i].bank] = 1'b1;
                             group.share[i].pending = 1'b0;
+                            group_issued = 1'b1;
                             entry.crossing = group.crossing;
                             entry.epoch = group.epoch;
                             entry.addr = group.share[i].addr;
                             entry.long_et = group.share[i].long_et;
                             entry.short_et = group.share[i].short_et;
-                            if (bank_queue[group.share[i].bank].size() < BANK_DEPTH) begin
-                                bank_queue[group.share[i].bank].push_back(entry);
-                                if (bank_flushed[group.share[i].bank]) begin
-                                    next_kept_at_bank_flush++;
-                                end
-                            end else begin
-                                count_drop(int'(group.crossing));
-                                bank_full_drops++;
-                            end
+                            issue_share(group.share[i].bank, entry, bank_flushed);
                         end
                     end
                 end
-                if (left) begin
+                if (left == 1) begin
+                    held_made++;
+                    held[l].valid = 1'b1;
+                    held[l].bank = group.share[last].bank;
+                    held[l].entry.crossing = group.crossing;
+                    held[l].entry.epoch = group.epoch;
+                    held[l].entry.addr = group.share[last].addr;
+                    held[l].entry.long_et = group.share[last].long_et;
+                    held[l].entry.short_et = group.share[last].short_et;
+                    void'(tower_queue[l].pop_front());
+                end else if (left > 1) begin
                     same_bank_holds++;
                     tower_queue[l][0] = group;
                 end else begin
                     void'(tower_queue[l].pop_front());
+                end
+            end
+            if (held_issued) begin
+                if (group_issued) begin
+                    held_with_group++;
+                end
+                if (held_wanted) begin
+                    held_takes_bank++;
+                end
+                if (queue_empty) begin
+                    held_alone++;
                 end
             end
         end
@@ -475,6 +580,13 @@ module share_xbar_tb;
                     end
                 end
                 tower_queue[l] = kept;
+                if (held[l].valid && int'(held[l].entry.crossing) == n) begin
+                    count_drop(n);
+                    tower_flush_drops++;
+                    held_flush_drops++;
+                    tower_flushed[l] = 1'b1;
+                    held[l].valid = 1'b0;
+                end
             end
         end
     endtask
@@ -482,6 +594,7 @@ module share_xbar_tb;
     task automatic model_reset();
         for (int l = 0; l < 2; l++) begin
             tower_queue[l].delete();
+            held[l] = '0;
         end
         for (int k = 0; k < 8; k++) begin
             bank_queue[k].delete();
@@ -500,6 +613,8 @@ module share_xbar_tb;
             ONE_BANK: return ONE_BANK_DROPS;
             LINK_FLOOD: return LINK_FLOOD_DROPS;
             BANK_FILL: return BANK_FILL_DROPS;
+            ROW_TOWERS: return ROW_TOWERS_DROPS;
+            WINDOW_END: return WINDOW_END_DROPS;
             default: return -1;
         endcase
     endfunction
@@ -545,28 +660,32 @@ module share_xbar_tb;
                     zero_drop_crossings++;
                 end
                 if (kind_of[expect_drop_crossing] == FOLLOW && expect_drop_crossing > run_first
-                    && kind_of[expect_drop_crossing - 1] inside {ONE_BANK, LINK_FLOOD, BANK_FILL}) begin
+                    && kind_of[expect_drop_crossing - 1] inside {ONE_BANK, LINK_FLOOD, BANK_FILL, WINDOW_END}) begin
                     follow_crossings++;
                 end
-                if (kind_of[expect_drop_crossing] inside {ONE_BANK, LINK_FLOOD, BANK_FILL}) begin
+                if (kind_of[expect_drop_crossing] inside {ONE_BANK, LINK_FLOOD, BANK_FILL, WINDOW_END}) begin
                     flood_crossings++;
+                end
+                if (kind_of[expect_drop_crossing] == ROW_TOWERS) begin
+                    row_crossings++;
                 end
             end
         end
     endtask
 
     // SCHEDULE
-    // Crossing kinds in order. Each flooding crossing of slot 12 is followed
-    // by one whose first towers need the flooded bank in cycles 0 and 1.
-    int mixed_kind [10] = '{RANDOM, HEAVY, HOT, CONFLICT, BALANCED_SHUFFLED, LATE, ONE_BANK, EARLY_DROP,
-                            LINK_FLOOD, BANK_FILL};
+    // Crossing kinds in order. Each flooding crossing of slots 12 and 14 is
+    // followed by one whose first towers need the flooded bank in cycles 0
+    // and 1. In slot 14 that bank is the one whose held share was flushed.
+    int mixed_kind [12] = '{RANDOM, HEAVY, HOT, CONFLICT, BALANCED_SHUFFLED, LATE, ONE_BANK, EARLY_DROP,
+                            LINK_FLOOD, BANK_FILL, ROW_TOWERS, WINDOW_END};
     int flood_kind [3] = '{ONE_BANK, LINK_FLOOD, BANK_FILL};
 
     task automatic plan_run(input int first, input int count, input int seed_kind);
         for (int n = first; n < first + count; n++) begin
             int slot;
             slot = (n - first) / 8;
-            case ((slot + seed_kind) % 13)
+            case ((slot + seed_kind) % 15)
                 0: kind_of[n] = RANDOM;
                 1: kind_of[n] = BALANCED_SAME;
                 2: kind_of[n] = HEAVY;
@@ -575,11 +694,13 @@ module share_xbar_tb;
                 5: kind_of[n] = CONFLICT;
                 6: kind_of[n] = BALANCED_SHUFFLED;
                 7: kind_of[n] = LATE;
-                8: kind_of[n] = mixed_kind[$urandom_range(9, 0)];
+                8: kind_of[n] = mixed_kind[$urandom_range(11, 0)];
                 9: kind_of[n] = ONE_BANK;
                 10: kind_of[n] = EARLY_DROP;
                 11: kind_of[n] = ((n % 2) == 0) ? HEAVY : RANDOM;
-                default: kind_of[n] = ((n - first) % 2 == 1) ? FOLLOW : flood_kind[$urandom_range(2, 0)];
+                12: kind_of[n] = ((n - first) % 2 == 1) ? FOLLOW : flood_kind[$urandom_range(2, 0)];
+                13: kind_of[n] = ROW_TOWERS;
+                default: kind_of[n] = ((n - first) % 2 == 1) ? FOLLOW : WINDOW_END;
             endcase
         end
     endtask
@@ -656,13 +777,16 @@ module share_xbar_tb;
                  tower_full_drops, bank_full_drops, tower_flush_drops, bank_flush_drops, max_crossing_drops);
         $display("same-bank holds %0d, arrivals after a tower flush %0d, shares kept at a bank flush %0d",
                  same_bank_holds, next_after_tower_flush, next_kept_at_bank_flush);
-        $display("flooding crossings %0d, each followed by a crossing with zero drops %0d",
-                 flood_crossings, follow_crossings);
+        $display("held shares %0d: with the next group %0d, on a bank it wants %0d, alone %0d, flushed %0d; three for one bank %0d",
+                 held_made, held_with_group, held_takes_bank, held_alone, held_flush_drops, three_for_one_bank);
+        $display("flooding crossings %0d, each followed by a crossing with zero drops %0d, one-row crossings %0d",
+                 flood_crossings, follow_crossings, row_crossings);
         // A tower queue holds at most 19 groups within one window, so the
         // full-queue drop is not reachable and is not required here.
         if (bank_full_drops == 0 || tower_flush_drops == 0 || bank_flush_drops == 0 || same_bank_holds == 0
             || next_after_tower_flush == 0 || next_kept_at_bank_flush == 0 || zero_drop_crossings < 10
-            || follow_crossings < 4) begin
+            || follow_crossings < 4 || held_with_group == 0 || held_takes_bank == 0 || held_alone == 0
+            || held_flush_drops == 0 || three_for_one_bank == 0 || row_crossings < 4) begin
             $display("ERROR traffic did not reach every case of the rule");
             errors++;
         end
