@@ -177,6 +177,22 @@ class SharePath:
         return max(len(queue) for queue in self.towers)
 
 
+def over_rate(tables, crossing, splits=4):
+    """First (bank, cycle, shares) whose shares from towers in cycles c to 24 exceed 25 - c."""
+    late = [[0] * BANKS for _ in range(CYCLES + 1)]
+    for cycle in reversed(range(CYCLES)):
+        late[cycle] = list(late[cycle + 1])
+        for link, word in enumerate(crossing[cycle]):
+            if word is not None:
+                for bank, *_ in tower_shares(word, tables[link][word >> 26], splits):
+                    late[cycle][bank] += 1
+    for cycle in range(CYCLES):
+        for bank in range(BANKS):
+            if late[cycle][bank] > CYCLES - cycle:
+                return bank, cycle, late[cycle][bank]
+    return None
+
+
 def per_crossing(value, count, name):
     values = list(value) if isinstance(value, (list, tuple)) else [value] * count
     if len(values) != count:
@@ -486,6 +502,23 @@ def check_leftovers():
                           results[1]["served"], results[1]["long"][19][9]), (75, 19, 0, 2, 16)
 
 
+def check_rate():
+    # Bank 0 alone, one share a tower
+    table = blank_table()
+    table[1] = table_row([split_code(0, 0)])
+
+    def towers(first, last):
+        return [(cycle, link, tower_word(1, 100, 10)) for cycle in range(first, last + 1) for link in (0, 1)]
+
+    on_time = with_towers(towers(0, 11) + [(12, 0, tower_word(1, 100, 10))])
+    late = with_towers(towers(1, 12) + [(13, 0, tower_word(1, 100, 10))])
+    yield "25 from cycle 0", (over_rate([table, table], on_time), run_crossings([table, table], [on_time])[0]["drops"]), \
+        (None, 0)
+    yield "25 from cycle 1", (over_rate([table, table], late), run_crossings([table, table], [late])[0]["drops"]), \
+        ((0, 1, 25), 1)
+    yield "26 from cycle 0", over_rate([table, table], with_towers(towers(0, 12))), (0, 0, 26)
+
+
 CHECKS = [
     ("isolated tower", check_isolated),
     ("tower over four cells", check_spread),
@@ -501,6 +534,7 @@ CHECKS = [
     ("held share at the tower flush", check_held_share),
     ("flush with next crossing queued", check_flush),
     ("leftovers at the window end", check_leftovers),
+    ("rate with late towers", check_rate),
 ]
 
 

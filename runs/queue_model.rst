@@ -132,3 +132,51 @@ regular crossing spacing.
 
 The per-lane lane depth (16) and its entry cycle are our choices, since R1
 does not give them.
+
+Held share and the rate at other seeds
+--------------------------------------
+
+The sustained workload (Interface of the forward jet finder, section
+*Sustained workload*) dropped one share in 3 of its 400 crossings although no
+bank had more than 25 shares (review finding W1). Each link now has a held
+share: a group left with one pending share leaves the tower queue, and the
+share issues first in the next cycle. The model and the RTL follow the new
+rule, and the workload drops nothing. We then ran the generator of that
+workload's towers and traffic at seeds 1 to 64 (400 crossings each), and
+counted the crossings that drop shares with the held share and with a
+crossbar that issues from the two oldest groups of a link::
+
+    python3 model/jet_model.py --selftest
+    python3 model/queue_study.py
+    python3 model/rate_study.py
+
+The self-test gave ``36 checks, 0 failed``. In ``queue_study.py`` only the
+tower queue column of the two flooding rows moved, from 16 to 15, because a
+group that names one bank four times now leaves a cycle earlier. The rate
+study (8 processes, 3 s) gave::
+
+    seed  over the rate  within, held share  within, two groups
+       1              1                   0                   0
+       4  more than 64 towers on a link, not run
+      10              1                   0                   0
+      12              0                   1                   0
+      21              0                   1                   0
+      29             30                   5                   0
+      40              1                   0                   0
+      47              1                   0                   0
+      50              1                   0                   0
+    63 seeds, 25200 crossings: 35 over the rate, 7 within the rate that drop with the held share, 0 with two groups
+
+Counting only a bank's shares called all 42 of these crossings within the
+rate. Most of them are not: a bank whose shares come late cannot serve them
+in its window whatever the crossbar does. The rate now also limits the shares
+from towers in cycles c to 24 to 25 - c a bank (review finding W3), and every
+crossing over the rate in this table drops shares in both crossbars.
+
+The 7 crossings left drop with the held share because the held share took a
+bank that the next group also names while that group names another bank
+twice, so the group stayed a cycle (review finding W2). The two-group crossbar
+avoids all 7 but puts the second group's data, read from the 18-entry buffer,
+on the issue path, and a hand-made case (twelve towers for banks X, Y and X on
+each link, then a late tower for bank 4 on both) still drops a share with it.
+We kept the held share and list W2 as open.
