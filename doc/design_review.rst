@@ -168,8 +168,11 @@ or the run record that covers each case.
 Found after RTL freeze
 ----------------------
 
-The sustained workload of irregular towers found a case that the review and
-the queue model had missed. It is open and listed in ``signoff/pending``.
+The sustained workload of irregular towers found W1, which the review and
+the queue model had missed. Its fix, the held share, changed the share path
+rule and the RTL after the freeze, so the changed rule was reviewed again by
+working cases through it (W2, W3), with the reference model and the generator
+of the sustained workload at other seeds.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +191,32 @@ the queue model had missed. It is open and listed in ``signoff/pending``.
        in cycle 31. Three of 400 crossings drop one share each with no bank
        over 25 shares.
      - high
-     - None yet. In the model, letting a tower issue both of its shares for
-       one bank in one cycle removes every drop; the bank queues would need more
-       write ports for that.
+     - Each link has a held share register. A group left with one pending
+       share leaves the tower queue, and that share issues first in the next
+       cycle while the next group takes the other banks. The workload drops
+       nothing.
+     - ``workload``, ``queues``, crossbar unit bench
+   * - W2
+     - The held share can still stall a group. A held share for bank 1, then a
+       tower for banks 0, 1 and 0, leaves two shares in the group, and every
+       later group of the link issues a cycle late. With a late bank that has
+       no spare cycle (9 shares from towers in cycles 16 to 19) one share is
+       dropped in a crossing within the rate. The workload's generator at 63
+       seeds (25,200 crossings) gives 7 such crossings, none at the seed of the
+       sustained workload.
+     - medium
+     - Open, stated as the one exception in the share path rules. In the
+       model, a crossbar that issues from the two oldest groups of a link
+       drops in none of the 25,200 crossings, but needs the second group's
+       data on the issue path, and a hand-made case still defeats it.
+     - reference model at other seeds (not a bench run)
+   * - W3
+     - The rate counted only a bank's shares. A bank with 25 shares, the first
+       from a tower in cycle 1, can serve only 24 of them in cycles 8 to 31,
+       and 35 crossings of the 25,200 drop shares this way whatever the
+       crossbar does.
+     - medium
+     - The rate now also bounds the shares from towers in cycles c to 24 to
+       25 - c a bank. The workload's figure ``overflows_within_rate`` counts
+       against this definition.
      - ``workload`` (sign-off goal ``bench_overflows_within_rate``)

@@ -270,12 +270,23 @@ e. Arrival. A group that arrives in this cycle is appended to its tower queue
 
 So a share of a tower at cycle c is served in cycle c + 7 at the earliest, and
 the shares of crossing n are served in cycles 7 to 31 of crossing n. A bank
-serves at most 25 shares of a crossing. A crossing is within the rate when no
-bank receives more than 25 of its shares. A crossing within the rate whose
-towers all arrive in cycles 0 to 19 (the planned load of 20 towers per link)
-must drop nothing. A share that can no longer be served in its window is
-flushed before the next crossing's shares need the space, so the leftovers of
-one crossing never cause drops in the next.
+serves at most 25 shares of a crossing, and at most 25 - c of those that come
+from towers in cycles c to 24. A crossing is within the rate when, for every
+bank and every cycle c from 0 to 24, the towers of cycles c to 24 send that
+bank at most 25 - c shares. For c = 0 this is the limit of 25 shares a bank. A
+crossing over the rate drops shares whatever the crossbar does.
+
+A crossing within the rate whose towers all arrive in cycles 0 to 19 (the
+planned load of 20 towers per link) must drop nothing, with one known
+exception. The held share can still cost a group a cycle. When it takes a
+bank that the next group also names, and that group names another bank twice,
+two of the group's shares are left and it stays (a held share for bank 1, then
+a group for banks 0, 1 and 0). Every later group of that link then issues a
+cycle later, and a bank whose late shares had no spare cycle loses its last
+share in the bank flush. The sustained workload below drops nothing this way.
+A share that can no longer be served in its window is flushed before the next
+crossing's shares need the space, so the leftovers of one crossing never cause
+drops in the next.
 
 Drops. The drop count of crossing n is the number of its shares dropped by any
 of the rules above. It is final after the bank flush in cycle T_n + 31, and is then
@@ -454,9 +465,9 @@ Where requests meet
      - independent: each crossing's sum holds its own shares only
    * - a share for a cell that is being cleared after its last stream
      - the share adds to zero, as for any cell of a new crossing
-   * - two shares of one tower for the same bank
-     - issued in split order, in consecutive cycles of the crossbar, the second
-       as the held share while the next group issues to the other banks
+   * - two or three shares of one tower for the same bank
+     - issued in split order, one a cycle; the last of them can leave as the
+       held share while the next group issues to the other banks
 
 Resets
 ------

@@ -29,7 +29,7 @@ Units
      - input register, table lookup (``u_table``), 2 x SPLITS multipliers, share register, readback port
    * - ``u_xbar``
      - ``share_xbar``
-     - tower queue per link, crossbar, share queue per bank, window flush, drop count
+     - tower queue and held share per link, crossbar, share queue per bank, window flush, drop count
    * - ``u_bank0`` to ``u_bank7``
      - ``accum_bank``
      - read-modify-write of the active set (``u_set0``, ``u_set1``) with forwarding, stream read and scrub of the idle set
@@ -140,10 +140,13 @@ The last jet of a crossing leaves in cycle 74, six cycles inside the budget of
 In the share path rule of ``doc/interface.rst``, a group "arrives" in cycle
 c + 5, is issued in cycle c + 6 (from the share register, or from the tower
 queue when older groups wait) and is "served" in cycle c + 7, when the bank
-queue head moves into the bank share register. Crossing n's groups still
-waiting after the crossbar step of its cycle 30 are flushed from the share
-registers and tower queues, and its shares still queued after the service of
-its cycle 31 are flushed from the bank queues, because neither could be served
+queue head moves into the bank share register. A group left with one pending
+share after its issue (a bank that it names twice, or the bank that the held
+share took) leaves that share in the link's held share register, which issues
+it first in the next cycle. Crossing n's groups and held shares still waiting
+after the crossbar step of its cycle 30 are flushed from the share registers,
+held share registers and tower queues, and its shares still queued after the
+service of its cycle 31 are flushed from the bank queues, because neither could be served
 in the window any more. The next crossing's first groups arrive in those
 cycles and find the space free.
 
@@ -535,3 +538,12 @@ built the reset bypass of ``reset_sync`` from kit cells, because the crossing
 check of the first run found the fabric reset port reaching fabric flops in
 func mode. From here on an RTL change needs a reason from a report, a review
 or a failing test.
+
+One change followed the freeze. The sustained workload (400 crossings with
+towers over up to three cells) dropped one share in 3 crossings that no bank
+overran. A one-row tower over three columns names one bank twice and held its
+link's tower queue for a cycle, and the late bank then lost its last share in
+the bank flush. Each link's tower queue now has a held share register
+(finding W1 in ``doc/design_review.rst``). The netlist of both revisions is
+synthesized from the RTL with this change, and the freeze holds again from the
+commit that records it here.
