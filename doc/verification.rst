@@ -72,8 +72,14 @@ took 0.33 s and 0.47 s of simulation in the two runs (``rtl_simulation_s``).
        queue. Both tower queues deep at once: twelve groups of two shares per
        link, which pass through the first eight buffer entries and are all
        served, then sixteen groups of three shares, which hold more than ten
-       groups per queue.
-     - R2, R6, C1, C2
+       groups per queue. Held shares at the window end, from towers in cycles
+       23 and 24 that each name one bank twice. Link 0 loses the second
+       tower's held share to the tower flush. On link 1 the first tower's held
+       share takes the bank that the second group wants twice, and that group
+       loses both shares. The same rows follow in cycle 0 of the next crossing.
+       A crossing of one-row towers over three columns on both links, which
+       drops nothing (44 shares without the held share).
+     - R2, R6, C1, C2, W1
    * - ``jets``
      - Isolated towers, towers at the grid and owned-column edges, equal totals
        ordered by eta and phi, saturation, unused splits, fraction codes 0, 1 and 255. Four
@@ -254,6 +260,42 @@ tower may issue both of its shares for one bank in one cycle, which the model
 shows to drop nothing in all 400 crossings. Until then neither revision is
 signed off.
 
+Crossbar unit bench
+-------------------
+
+``tb/unit/share_xbar_tb.sv`` drives ``share_xbar`` alone with 270 crossings
+of random and fixed traffic in two runs, the first cut by a core reset, and
+checks every bank output and drop count against its own cycle model of the
+share path rule. The crossing kinds with fixed banks must also drop the number
+of shares that the reference model gives for them. Two kinds cover the held
+share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - traffic
+     - drops
+   * - one-row towers
+     - 20 towers per link, each with splits 0 and 2 in one bank and split 1 in
+       its phi neighbour, consecutive towers in different eta rows
+     - 0 (44 without the held share)
+   * - window end
+     - towers in cycles 23 and 24 that name one bank twice, as in ``queues``,
+       followed by a crossing that needs the bank of the flushed held share
+       in cycles 0 and 1
+     - 3 (6 without the held share)
+
+A run fails unless its traffic reached a held share issued while the next
+group issues to other banks, a held share on a bank that the next group wants,
+a held share issued with the tower queue empty (its epoch is checked like that
+of every share), a held share dropped by the tower flush, and a group with
+three shares for one bank. Seeds 1 to 6 pass at SPLITS 3 and 4 on the RTL of
+commit ``1f476fc``, and the same bench fails on the crossbar before the held
+share. A copy of the bench that printed its groups was replayed through
+``SharePath`` for seeds 1 to 3 at both SPLITS values, and all 1,620 drop
+counts agreed.
+
 Mutation
 --------
 
@@ -321,6 +363,14 @@ sign-off output folder that holds the gate-level runs (exit 1 when a log or a
 line is missing or a value differs)::
 
     python3 scripts/bench_figures.py build/signoff/jet_finder-reva
+
+The crossbar unit bench, from the repository root (``-GSPLITS=4`` for the
+other width)::
+
+    verilator --binary --timing -Wno-fatal -j 4 --top-module share_xbar_tb -GSPLITS=3 \
+        -Mdir build/unit/xbar3 tb/unit/share_xbar_tb.sv rtl/share_xbar.sv rtl/tower_queue.sv \
+        rtl/share_queue.sv rtl/clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v
+    build/unit/xbar3/Vshare_xbar_tb +seed=1
 
 One run by hand, from the repository root::
 
