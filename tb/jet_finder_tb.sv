@@ -12,7 +12,6 @@ module jet_finder_tb;
     localparam int CYCLES       = 25;
     localparam int FIRST_JET    = 69;
     localparam int LAST_JET     = 74;
-    localparam int RATE         = 25;    // shares a bank can serve in one crossing
 
     // PROGRAM OPS
     localparam int OP_END          = 0;
@@ -748,8 +747,9 @@ module jet_finder_tb;
     endtask
 
     // RATE
-    // A crossing in which no bank gets more than RATE shares must drop
-    // nothing, so only crossings over the rate may count as overflows. On the
+    // A crossing within the rate must drop nothing, so only crossings over the
+    // rate (record word 15, set by the case generator) may count as overflows.
+    // A bank serves at most 25 - c shares from towers in cycles c to 24. On the
     // workload the excess is a figure that a sign-off goal holds to zero, so
     // that a miss there still leaves its other checks, coverage, mutants and
     // power to be judged. Other runs fail on it.
@@ -758,17 +758,17 @@ module jet_finder_tb;
         int misses;
         over_rate = 0;
         for (int k = 0; k < crossing_count; k++)
-            if (int'(record(k, 14)) > RATE)
+            if (record(k, 15) != 0)
                 over_rate++;
         misses = (overflows > 32'(over_rate)) ? int'(overflows) - over_rate : 0;
         if (workload != 0)
             $display("FIGURE overflows_within_rate %0d", misses);
         if (misses != 0 && workload != 0)
-            $display("RATE MISS %0d crossings dropped shares, but only %0d give a bank more than %0d shares",
-                     overflows, over_rate, RATE);
+            $display("RATE MISS %0d crossings dropped shares, but only %0d are over the rate",
+                     overflows, over_rate);
         else if (misses != 0)
-            fail($sformatf("%0d crossings dropped shares, but only %0d give a bank more than %0d shares",
-                           overflows, over_rate, RATE));
+            fail($sformatf("%0d crossings dropped shares, but only %0d are over the rate",
+                           overflows, over_rate));
     endtask
 
     // COUNTERS

@@ -23,7 +23,6 @@ HCLK_NS = 4.0
 HCLK = HCLK_NS / PERIOD_NS
 BX0 = 5
 CYCLES = 25
-RATE = 25                                  # shares a bank can serve in one crossing
 FLUSH = 32
 LAST_JET = 74
 START = 16.7 / PERIOD_NS + HCLK           # first program edge after the power-up resets
@@ -636,13 +635,15 @@ class Case:
                 if any(word is not None for word in pair):
                     first_tower = cycle
                     break
-            loads = self.bank_loads(k, self.table_version(version_of[k]))
+            tables = self.table_version(version_of[k])
+            loads = self.bank_loads(k, tables)
             summary["bank_loads"] = [max(a, b) for a, b in zip(summary["bank_loads"], loads)]
-            if max(loads) > RATE:
+            over = jet_model.over_rate(tables, crossings[k], SPLITS) is not None
+            if over:
                 summary["over_rate"] += 1
             elif drops:
                 summary["within_rate_drops"].append((k, drops, loads))
-            records.append((k, alternatives, drops, total, overflow, first_tower, max(loads)))
+            records.append((k, alternatives, drops, total, overflow, first_tower, max(loads), over))
 
         self.check_windows(records)
         self.patch_counters(records)
@@ -663,7 +664,7 @@ class Case:
             values = set()
             for moment in (time - SNAPSHOT_AGE, time_hi):
                 done = [record for record in records if cycle_of(record[0], FLUSH + 4) <= moment]
-                last = done[-1] if done else (0, [], 0, 0, 0, 0, 0)
+                last = done[-1] if done else (0, [], 0, 0, 0, 0, 0, False)
                 if addr == OVERFLOW_COUNT:
                     values.add(last[4])
                 elif addr == DROPS_TOTAL:
@@ -691,7 +692,7 @@ class Case:
         pattern_words = []
         pattern_index = {}
         crossing_words = []
-        for k, alternatives, drops, total, overflow, first_tower, load in records:
+        for k, alternatives, drops, total, overflow, first_tower, load, over in records:
             pattern = self.patterns.get(k)
             if pattern is None:
                 index = 0
@@ -711,7 +712,7 @@ class Case:
             record = [index | ((1 << 16) if k in self.no_bx else 0), len(alternatives)]
             record += [alternative[0] for alternative in alternatives] + [0] * (4 - len(alternatives))
             record += [(low << 16) | high for _, low, high in alternatives] + [0] * (4 - len(alternatives))
-            record += [drops, total, overflow, first_tower, load, 0]
+            record += [drops, total, overflow, first_tower, load, int(over)]
             crossing_words += record
         pattern_base = crossing_base + len(crossing_words)
         empty = [0, 0] + [0] * (2 * CYCLES)
@@ -858,7 +859,7 @@ def overflow():
 
     # The overflow flag is read-only: writing 1 to it changes nothing
     case.write(STATUS, ST_OVERFLOW)
-    case.final_counters(k0 + len(sequence) + 5)
+    case.final_counters(k0 + len(sequence) + 5, rate=True)
     return case
 
 
