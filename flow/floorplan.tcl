@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 
 # Revision B keeps revision A's core origin and width and gives up a north
 # strip: the core height scales with revision A's routed utilization over
-# the utilization that revision B is held to.
+# the utilization that revision B is held to, rounded up to whole rows.
 if {$variant eq "revb"} {
     set reference [open $reference_dir/pin_positions.txt]
     set reference_lines [split [read $reference] \n]
@@ -39,7 +39,7 @@ if {$variant eq "revb"} {
             lassign $line - reference_width reference_height reference_rows
         }
     }
-    set rows [expr {int(round($reference_rows * $reference_utilization / $utilization))}]
+    set rows [expr {int(ceil($reference_rows * $reference_utilization / $utilization))}]
     set core_width $reference_width
     set core_height [expr {$rows * $row_height}]
     set core_area [expr {$core_width * $core_height}]
@@ -48,8 +48,12 @@ if {$variant eq "revb"} {
 } else {
     set core_area [expr {($cell_growth * $cell_area + $macro_area) / $utilization}]
 
-    # Ten sites are exactly two rows, so whole rows give an exact 2:1 core
+    # Ten sites are exactly two rows, so whole rows give an exact 2:1 core.
+    # The outline was frozen with the RTL, and the die area is a locked
+    # limit, so later netlists keep the frozen rows.
     set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
+    puts [format "OUTLINE %d rows for the planned utilization, %d rows frozen" $rows $frozen_rows]
+    set rows $frozen_rows
     set core_height [expr {$rows * $row_height}]
     set core_width [expr {$rows * $row_height * $aspect}]
 }
@@ -65,6 +69,58 @@ puts [format "OUTLINE utilization now %.1f%%, planned after growth %.1f%%" \
 # Each tied input gets its own tie cell, placed with its load, instead of one
 # tie cell per value across the die
 repair_tie_fanout
+
+# MASK TIES
+# The register files' write masks are tied high pin by pin. One tie cell
+# drives each run of eight neighbouring mask bits instead, which takes about
+# 750 tie cells out of the core area. The shared nets are kept from repair,
+# which would give each pin its own tie cell again.
+set mask_group 8
+set merged_ties 0
+set kept_ties {}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set mask_pins {}
+    foreach iterm [$inst getITerms] {
+        if {[regexp {^wmask_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] - bit]} {
+            lappend mask_pins [list $bit $iterm]
+        }
+    }
+    set kept_net NULL
+    foreach pin [lsort -integer -index 0 $mask_pins] {
+        lassign $pin bit iterm
+        set net [$iterm getNet]
+        set tie NULL
+        foreach driver [$net getITerms] {
+            if {[string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                set tie [$driver getInst]
+            }
+        }
+        if {$tie eq "NULL" || [llength [$net getITerms]] != 2} {
+            error "mask pin $bit of [$inst getName] is not driven by a tie cell of its own"
+        }
+        if {$bit % $mask_group == 0} {
+            set kept_net $net
+            lappend kept_ties $tie $net
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $kept_net
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr merged_ties
+    }
+}
+foreach {tie net} $kept_ties {
+    $tie setDoNotTouch 1
+    $net setDoNotTouch 1
+}
+puts "MASK TIES $merged_ties tie cells merged, one for each $mask_group mask bits"
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -62,7 +62,11 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # revisions keep the synthesized logic and revision B can be held to
 # revision A's.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+# The kit's delay cells are barred with the weak cells, but give more hold
+# delay for their area than buffers, so hold repair alone may use them.
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 # LEGALIZATION
 detailed_placement

@@ -77,6 +77,7 @@ if {$variant eq "revb"} {
     set utilization 0.55         ;# revision B gives up a north strip
 }
 set aspect 2.0                  ;# core width over height
+set frozen_rows 452             ;# revision A's core at RTL freeze, 244.08 x 122.04 um
 set core_margin 1.08            ;# core to die, four rows and twenty sites
 set macro_free_top 0.15         ;# share of the core height without macros
 set pin_band 0.85               ;# west, east and south pins below this share
@@ -122,6 +123,7 @@ set port_buffer BUFx4_ASAP7_75t_R
 set setup_margin 10
 set hold_margin 10
 set hold_buffer_percent 30
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set slew_margin 10
 set cap_margin 10
 
