@@ -125,3 +125,21 @@ standard-cell area without macros, after placement or routing.
      - not run
      - not recorded
      - ``revision_b_frozen.rst``
+   * - A7, held share, core from the synthesized area (``5915604``)
+     - final, sign-off (die area over the goal)
+     - +49.0 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 12,690 with taps
+     - ``held_share.rst``
+   * - B3, revision B of A7
+     - final, sign-off (die area over the goal)
+     - +23.8 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 12,655 with taps
+     - ``held_share.rst``
