@@ -5,17 +5,19 @@ Revision A was first routed in run A2, and both revisions first passed the
 whole sign-off command at commit ``308ede9`` (runs A5 and B1). This record
 takes each class of failure met on that way, and those met after that first
 pass: revision B held to revision A's logic, the drops within the rate on the
-400-crossing workload, and the check of the hand-off views. The last two are
-still open and stand in ``signoff/pending``, so neither revision is signed
-off.
+400-crossing workload, the die area after the fix of those drops, and the
+check of the hand-off views. Both revisions are signed off at ``7a5869e``
+(``runs/signoff.rst``). The view check is still open on revision A and stands
+in ``signoff/pending``.
 
 Runs A1 to A5 and B1 are those of ``runs/first_routed.rst``. A2 to A4 were
 flow states that no commit keeps, and the flow they led to was committed at
 ``075244a``. The sign-off runs at ``e0c7cc7`` are the whole runs of both
 revisions on the layouts that the flow of ``07aec6e`` builds. They ended in
-``SIGNOFF OPEN`` (28 and 29 checks passed, open: goals). Figures are the
-flow's own (SS for setup, FF for hold, func mode) unless marked as
-sign-off's.
+``SIGNOFF OPEN`` (28 and 29 checks passed, open: goals). The layouts of
+``7a5869e`` carry the held share and were signed off from a clean checkout.
+Figures are the flow's own (SS for setup, FF for hold, func mode) unless
+marked as sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -28,18 +30,18 @@ sign-off's.
    * - setup
      - placed timing of the trial netlist
      - -25.9 ps
-     - +34.0 ps (A2), sign-off +43.0 ps (A) and +57.9 ps (B) at ``e0c7cc7``
+     - +34.0 ps (A2), sign-off +45.0 ps (A) and +53.9 ps (B) at ``7a5869e``
      - ``075244a``
    * - hold
      - never failed
      - least +0.4 ps (A3)
-     - sign-off +5.1 ps (A) and +8.8 ps (B) at ``e0c7cc7``
+     - sign-off +4.0 ps (A) and +8.5 ps (B) at ``7a5869e``
      - --
    * - utilization
      - first routed run
      - 52.11%
-     - 49.50% (A), 54.86% (B)
-     - ``075244a``
+     - 49.62% (A), 54.97% (B) at ``7a5869e``
+     - ``075244a``, ``82652ed``
    * - electrical (port buffers)
      - sign-off ``electrical``
      - 30 ports
@@ -63,7 +65,7 @@ sign-off's.
    * - static IR drop
      - sign-off ``ir``
      - 3.25%
-     - 0.76% in both at ``e0c7cc7``
+     - 0.76% in both at ``7a5869e``
      - ``a6c61b1``
    * - record (stale pending row)
      - sign-off ``record``
@@ -78,12 +80,17 @@ sign-off's.
    * - drops within the rate
      - bench rate check, then sign-off goal
      - 3 crossings, ``workload`` failed
-     - 3 crossings, open
-     - open
+     - 0 at ``7a5869e``
+     - ``1f476fc``
+   * - die area after the held share
+     - sign-off ``goals``
+     - 30,851 um2 (A, limit 30,600), 27,913 um2 (B, limit 27,700)
+     - 30,583 and 27,658 um2 at ``7a5869e``
+     - ``82652ed``
    * - hand-off view check
      - ``make check-views``
-     - model -10.1 ps against the flat block (limit 5 ps)
-     - -10.1 ps, open
+     - model -10.1 ps against the flat block (B, limit 5 ps)
+     - B passes, A -15.7 ps at ``7a5869e``, open
      - open
 
 Setup
@@ -377,8 +384,8 @@ sign-off again at ``e0c7cc7``. Revision B's run gave::
     PASS  frozen       5 of 5 items passed, 277 s
             note: pins: frozen.except allows 88 changes
 
-Drops within the rate (open)
-----------------------------
+Drops within the rate
+---------------------
 
 The sustained workload became 400 back-to-back crossings of an irregular
 forward geometry (``doc/interface.rst``, Sustained workload), and the bench
@@ -423,6 +430,54 @@ crossbar.
      - ``overflows_within_rate`` 3
      - ``SIGNOFF OPEN``, open: goals
 
+The crossbar was mended after all (``1f476fc``): each link's tower queue got
+a held share register, and a group left with one pending share leaves the
+queue while that share issues first in the next cycle. The workload dropped
+nothing on the RTL and on both netlists in the clean-checkout runs at
+``7a5869e``::
+
+    figures: bench_overflow_crossings=0 bench_overflows_within_rate=0 bench_dropped_shares=0
+      bench_latency_cycles=74 bench_cycles_per_crossing=25 ...
+    SIGNOFF PASS jet_finder-reva: 29 passed; ...
+
+A second review of the changed rule found a case that the held share still
+drops (W2, open, 7 of 25,200 crossings of the workload's generator at other
+seeds) and a rate that ignored late towers (W3, now defined by the window),
+in ``runs/queue_model.rst``.
+
+Die area after the held share
+-----------------------------
+
+The first whole runs with the held share (``5915604``) failed only the die
+area goals::
+
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail die_area_um2: 30851 (at most 30600)
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail die_area_um2: 27913 (at most 27700)
+
+The flow sized revision A's core from the synthesized area, which the held
+share had raised by 91 um2. Revision A now keeps the 452 rows frozen with the
+RTL, and the area came out of the layout: one tie cell for each eight write
+mask bits of a register file and delay cells for hold repair
+(``82652ed``, ``runs/held_share.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - die A / B (um2)
+     - utilization A / B
+     - verdict
+   * - working tree at ``5915604``
+     - 30,851 / 27,913
+     - 49.66% / 54.83% (flow)
+     - ``SIGNOFF FAIL``, failed: goals
+   * - clean checkout at ``7a5869e``
+     - 30,583 / 27,658
+     - 49.62% / 54.97%
+     - ``SIGNOFF PASS`` on both
+
 Hand-off view check (open)
 --------------------------
 
@@ -443,17 +498,40 @@ model agrees with the router's own flat timing within 0.5 ps. The model is
 pessimistic there, and the tolerance stands, so the check stays an open miss.
 A model written by the sign-off timer was worse (``views/README.rst``).
 
+On the layouts of ``7a5869e`` the miss moved to revision A, and revision B
+passes all 16 rows. The model again agrees with the router's flat timing
+(``writer`` column) and not with the sign-off timer's::
+
+    SS     setup ahb_in     1432.0   1416.3  -15.7  FAIL      1416.6   -0.2  hsel, haddr[9]
+    FF     setup ahb_in     1906.8   1901.2   -5.5  FAIL      1901.2   -0.0  hsel, hsel
+    FAIL timing: 14 of 16 rows within 5.0 ps
+
+The worst path of the router's timer on revision A runs from ``haddr[9]``
+into ``u_regs.u_fabric.state[1]``. Timed by both timers on the same netlist
+and parasitics, it differs in two cells of the kind found before:
+``AO32x1`` from B1 to Y, rising, gives 78.0 ps in the router and 65.4 ps in
+the sign-off timer at the end of the path, and 72.7 against 69.0 ps earlier
+on it. The AHB-Lite inputs keep 1.4 ns of setup slack at SS, so the model's
+error costs the chip nothing, but the check is not met.
+
 .. list-table::
    :header-rows: 1
 
-   * - revision
-     - AHB-Lite input setup, model against flat block, SS / FF
+   * - layouts
+     - AHB-Lite input setup, model against flat block, A SS / FF
+     - B SS / FF
      - abstract check
-   * - A
+   * - ``07aec6e``
      - -5.3 / -2.9 ps
-     - pass
-   * - B
      - -10.1 / -5.3 ps
+     - pass
+   * - ``5915604`` (working tree, held share)
+     - every row within 5 ps
+     - every row within 5 ps
+     - pass
+   * - ``7a5869e``
+     - -15.7 / -5.5 ps
+     - every row within 5 ps
      - pass
 
 Not on record
@@ -462,4 +540,5 @@ Not on record
 The report lines of the electrical finding of A3 and of the revision B chain
 end are not kept, nor any commit of runs A2 to A4. The figures of the
 layouts of ``07aec6e`` come from their sign-off runs at ``e0c7cc7``, from the
-flow's own reports and from ``make final-paths``.
+flow's own reports and from ``make final-paths``, and those of ``7a5869e``
+from the clean-checkout run and ``make final-paths`` on the same layouts.
