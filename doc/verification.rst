@@ -17,9 +17,9 @@ bench plays the towers and the program on their own clocks and checks:
   jets from every crossing once one has been accepted
 * every AHB-Lite response, its wait states and its read data, and the status
   counters against the model's drop counts
-* that no crossing within the rate drops a share. In ``balanced``,
-  ``OVERFLOW_COUNT`` after the last crossing may not exceed the number of
-  crossings in which a bank gets more than 25 shares. In ``workload`` the
+* that no crossing within the rate drops a share (see Rate check). In
+  ``balanced`` and ``overflow``, ``OVERFLOW_COUNT`` after the last crossing may
+  not exceed the number of crossings over the rate. In ``workload`` the
   excess is printed as ``FIGURE overflows_within_rate``, which a sign-off goal
   holds to 0, so the run itself goes on to its other checks
 * ``FIGURE latency_cycles`` in every run, and ``FIGURE cycles_per_crossing``,
@@ -35,8 +35,13 @@ Runs
 The runs are listed in ``tb/runs.txt`` and in ``design.json``. All eleven
 pass on the RTL, and on the synthesized and the routed netlist from three
 random start states and from all ones, in the sign-off runs of both revisions
-at commit ``e0c7cc7`` (``bench`` and ``gatesim`` checks). The eleven RTL runs
-took 0.33 s and 0.47 s of simulation in the two runs (``rtl_simulation_s``).
+made by ``make signoff`` from a clean checkout at ``7a5869e`` (``bench`` 15 of
+15 items and ``gatesim`` 22 of 22 items in either run). The eleven RTL runs
+took 0.49 s of simulation in revision B's run (``rtl_simulation_s``).
+Revision A's report of that run was overwritten by a later run before these
+notes were renewed, so its simulation time, coverage and mutant counts are not
+given here. Its log shows the same verdicts, workload figures and mutant
+survivors.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +55,7 @@ took 0.33 s and 0.47 s of simulation in the two runs (``rtl_simulation_s``).
        crossings of the forward geometry (55 and 60 towers of one to three
        cells), 20 towers per link in every crossing, falling Et spectrum.
        Counters every eight crossings, the workload figures with
-       ``overflows_within_rate`` (3, see Drops within the rate) and the power
-       window.
+       ``overflows_within_rate`` (0, see Rate check) and the power window.
      -
    * - ``balanced``
      - 200 back-to-back crossings of the balanced table, both links in the same
@@ -63,7 +67,8 @@ took 0.33 s and 0.47 s of simulation in the two runs (``rtl_simulation_s``).
      - R1
    * - ``overflow``
      - Crossings with every share aimed at bank 3 between normal ones. The drop
-       count and overflow state are read in every crossing.
+       count and overflow state are read in every crossing, and the rate check
+       follows the last one.
      - R6
    * - ``queues``
      - 24 shares for one bank in cycles 0 to 11, towers that name one bank
@@ -119,11 +124,10 @@ took 0.33 s and 0.47 s of simulation in the two runs (``rtl_simulation_s``).
        configuration copy and a readback. Random start state.
      - R5, R8
 
-The drops within the rate of ``workload`` do not fail the run. They fail the
-sign-off goal ``bench_overflows_within_rate``, an open miss in
-``signoff/pending`` (see Drops within the rate), so coverage, mutants and power
-are judged on passing runs. Both sign-off runs measured the same coverage of
-the RTL, against at least 90% each:
+Drops within the rate in ``workload`` would not fail the run but the sign-off
+goal ``bench_overflows_within_rate``, so coverage, mutants and power are still
+judged on passing runs. Revision B's run measured this coverage of the RTL,
+against at least 90% each, and revision A's coverage check passed its 3 items:
 
 .. list-table::
    :header-rows: 1
@@ -131,31 +135,42 @@ the RTL, against at least 90% each:
    * - measure
      - covered
    * - lines
-     - 99.46% (920 of 925)
+     - 99.79% (951 of 953)
    * - branches
-     - 98.32% (293 of 298)
+     - 98.68% (300 of 304)
+
+The two lines not covered are the hold state of ``regs_fabric`` under the
+fabric reset (``S_HOLD``). The uncovered branches are those two lines and the
+wrap of a tower queue's buffer head to entry 0.
 
 Workload figures
 ----------------
 
 ``scripts/bench_figures.py`` collects the FIGURE lines of ``workload`` on the
 RTL and on both netlists from a sign-off output folder. On the folder of
-revision A's sign-off run at ``e0c7cc7`` it prints::
+revision B's sign-off run at ``7a5869e`` it prints::
 
     figure                   rtl  synth seed1  synth seed2  synth seed3  synth ones  final seed1  final seed2  final seed3  final ones
-    overflow_crossings         3            3            3            3           3            3            3            3           3
-    dropped_shares             3            3            3            3           3            3            3            3           3
+    overflow_crossings         0            0            0            0           0            0            0            0           0
+    dropped_shares             0            0            0            0           0            0            0            0           0
     latency_cycles            74           74           74           74          74           74           74           74          74
     cycles_per_crossing       25           25           25           25          25           25           25           25          25
-    overflows_within_rate      3            3            3            3           3            3            3            3           3
+    overflows_within_rate      0            0            0            0           0            0            0            0           0
     steady_from_ns          1027         1027         1027         1027        1027         1027         1027         1027        1027
     steady_to_ns           11057        11057        11057        11057       11057        11057        11057        11057       11057
     bench                   PASS         PASS         PASS         PASS        PASS         PASS         PASS         PASS        PASS
     bench_figures: test=workload agrees in 9 logs
 
-The folder of revision B's run gives the same table, with revision B's routed
-netlist in the ``final`` columns. ``balanced`` passes in all nine logs of
-either folder, with 74 cycles of latency.
+Revision A's folder of the same run was overwritten before the script was run
+on it, so its nine logs were not compared. The figures that its run recorded
+are the same::
+
+    figures: bench_overflow_crossings=0 bench_overflows_within_rate=0 bench_dropped_shares=0
+      bench_latency_cycles=74 bench_cycles_per_crossing=25 bench_steady_from_ns=1027
+      bench_steady_to_ns=11057 ...
+
+``balanced`` passes in all nine logs of revision B's folder, with 74 cycles of
+latency, and revision A's ``gatesim`` check passed it from every start state.
 
 .. list-table::
    :header-rows: 1
@@ -164,13 +179,13 @@ either folder, with 74 cycles of latency.
      - value
      - limit
    * - ``overflow_crossings``
-     - 3 of 400
+     - 0 of 400
      - 0 (no crossing is over the rate)
    * - ``overflows_within_rate``
-     - 3
-     - 0 (sign-off goal, open)
+     - 0
+     - 0 (sign-off goal, passed in both runs)
    * - ``dropped_shares``
-     - 3
+     - 0
      -
    * - ``latency_cycles``
      - 74
@@ -182,83 +197,55 @@ either folder, with 74 cycles of latency.
      - 1027, 11057
      -
 
-The most shares that one bank gets in any crossing of the stream are 19, 17,
-14, 19, 16, 19, 18 and 21 for banks 0 to 7, so every crossing is within the
-rate. The model's queues reach 4 shares in a bank queue and 6 groups in a tower
+The case generator (``python3 tests/make_cases.py workload balanced`` at
+``7a5869e``, which rewrites the committed case files unchanged) reports the
+stream's load. The most shares that one bank gets in any crossing are 19, 17,
+14, 19, 16, 19, 18 and 21 for banks 0 to 7, and no crossing is over the rate.
+The model's queues reach 5 shares in a bank queue and 3 groups in a tower
 queue. In ``balanced`` every crossing gives the banks 14, 16, 16, 14, 18, 12,
 17 and 13 shares, and nothing is dropped.
 
-Drops within the rate
-~~~~~~~~~~~~~~~~~~~~~
+Rate check
+~~~~~~~~~~
 
-Three crossings of the stream drop one share each although no bank gets more
-than 15 of their shares. The RTL and the model agree on every jet word and
-counter, so the run passes and reports the miss::
+The interface specification (Share path rules) defines the rate by the window
+that is left to each bank. A crossing is within the rate when, for every bank
+and every cycle c from 0 to 24, the towers of cycles c to 24 send that bank at
+most 25 - c shares. A crossing within the rate whose towers arrive in cycles 0
+to 19 must drop nothing. The held share of each link keeps a tower that names
+one bank twice from stalling the link. The one known exception is a held share
+that takes a bank which the next group also names, while that group names
+another bank twice (review finding W2).
 
-    FIGURE overflows_within_rate 3
-    RATE MISS 3 crossings dropped shares, but only 0 give a bank more than 25 shares
+The case generator applies this definition with the reference model and sets
+record word 15 of every crossing that is over the rate. After the last
+crossing of ``workload``, ``balanced`` and ``overflow`` the bench counts the
+flagged crossings and compares them with ``OVERFLOW_COUNT``. An excess fails
+``balanced`` and ``overflow``, and in ``workload`` it is the figure
+``overflows_within_rate``. The rate check of ``overflow`` came with commit
+``5b2182b``. It is the run in which the flags matter, because its four
+crossings aimed at bank 3 are over the rate and drop shares. With word 15
+cleared in its case file (generator changed in a scratch copy), the bench
+fails as it must::
 
-and the sign-off goal fails on it in the runs of both revisions at
-``e0c7cc7`` (revision A's lines)::
+    BENCH FAIL overflow: 4 crossings dropped shares, but only 0 are over the rate (core cycle 1113, step 1, time 1110600)
 
-    OPEN  goals        3 of 4 items passed, 0 s
-            fail bench_overflows_within_rate: 3 (at most 0) [open: ...]
+In the sign-off runs at ``7a5869e`` the goals passed on both revisions (4 of 4
+items on revision A, 5 of 5 on revision B), and revision B's report gives
+``bench_overflows_within_rate`` as "0 (at most 0)".
 
-.. list-table::
-   :header-rows: 1
+At ``e0c7cc7`` the workload dropped one share in each of 3 crossings within
+the rate (review finding W1). One-row towers over three columns named one bank
+twice and held their link's tower queue for a cycle each, so the last shares
+of both links reached one bank too late for the bank flush. The held share
+(commit ``1f476fc``) removed these drops.
 
-   * - stream crossing (case crossing)
-     - most shares in a bank
-     - towers naming a bank twice, link 0 and 1
-     - last issue, link 0 and 1
-     - bank that drops
-     - its shares issued in cycles 25 to 29
-   * - 209 (212)
-     - 14
-     - 4, 4
-     - 29, 29
-     - 5 (13 shares)
-     - 6
-   * - 293 (296)
-     - 15
-     - 2, 4
-     - 27, 29
-     - 3 (15 shares)
-     - 7
-   * - 329 (332)
-     - 15
-     - 4, 4
-     - 29, 29
-     - 6 (15 shares)
-     - 6
-
-The cause is rule c of the share path (the crossbar) together with the bank
-flush of rule b, and the RTL follows both.
-
-* A one-row tower that spans three columns names its first and third cells in
-  the same bank. The crossbar issues one share per bank per link per cycle, so
-  such a group stays at the head of its tower queue for a second cycle and
-  every later group of that link waits one cycle more.
-* With four such towers on a link, the groups of its last towers issue up to
-  four cycles late, the last one in cycle 29 instead of 25. Slots follow eta,
-  so the last towers of both links lie in the top rows of the wedge.
-* Both links then aim their last shares at the same bank, which serves one
-  share a cycle. The last share issued in cycle 29 is still queued after the
-  service of cycle 31 and is dropped by the bank flush of that cycle.
-
-The plan leaves 6 cycles of queue drain after the last tower, and the stalls
-of towers that name one bank twice use them up. In the model, the same 400
-crossings drop nothing if a group may issue both of its shares for one bank in
-one cycle, and the three crossings drop nothing if the bank flush comes one
-cycle later. A probe in a scratch copy of the bench read the RTL's drop count
-as 1 at the bank flush of case crossings 212, 296 and 332 and 0 at every other
-one, with two shares in the dropping bank's queue at the flush.
-
-The RTL is frozen, so the miss stays open. It is listed in ``signoff/pending``
-for both revisions with this cause, until the crossbar is mended so that a
-tower may issue both of its shares for one bank in one cycle, which the model
-shows to drop nothing in all 400 crossings. Until then neither revision is
-signed off.
+The bench does not cover the exception W2. No crossing of the bench drops
+that way within the rate, and the workload's seed gives none. The rate study
+of the queue cycle model (Queue cycle model, section "Held share and the rate
+at other seeds") ran the workload's generator at 63 seeds, and 7 of the
+25,200 crossings are within the rate and still drop with the held share. W2
+stays open in the design review.
 
 Crossbar unit bench
 -------------------
@@ -302,7 +289,8 @@ Mutation
 The sign-off mutation run draws 30 mutants over all modules and 20 more in
 control logic. One of the first draw was proved to change no output and was
 replaced (``buffer_tail`` compare in ``tower_queue``). The sign-off runs of
-both revisions at ``e0c7cc7`` gave the same result (mutant numbers as in
+both revisions at ``7a5869e`` listed the same three survivors. The counts
+below are from revision B's report (mutant numbers as in
 ``mutants/mutants.csv`` of the sign-off output):
 
 .. list-table::
@@ -318,10 +306,13 @@ both revisions at ``e0c7cc7`` gave the same result (mutant numbers as in
      - 26
    * - control logic
      - 19 of 20
-     - 94
+     - 95
      - 14
 
-The three survivors change no behaviour that can be seen at the ports.
+These are the three survivors of the runs at ``e0c7cc7``, each with the same
+change. The draw changed with the held-share RTL, so the readback request
+mutant is now 95 instead of 94. None of them changes behaviour that can be
+seen at the ports.
 
 * 15, ``read_enable`` of the link 1 table stuck at 1. The row register takes
   the table output in every cycle, and each use of it (a lookup or a readback)
@@ -331,20 +322,21 @@ The three survivors change no behaviour that can be seen at the ports.
 * 29, the sweep of set 1 in bank 1 writes the scrub word. Its tag is the last
   streamed epoch instead of 14, and its Et is zero like the sweep word. A word
   with zero Et adds nothing whether its tag matches or not, so no sum changes.
-* 94, reset value of the link 1 readback request inverted. The request is high
+* 95, reset value of the link 1 readback request inverted. The request is high
   during the core reset and in the first cycle after it, so the split unit reads
   row 0 and reports it two cycles later. The core's request synchronizer is held
   in the same reset, so the earliest real request is taken at that same edge,
   when the core is not yet waiting for a row. The link 1 readbacks from the
   release on in ``readback`` end as without the mutant.
 
-Three survivors of the earlier run are caught by new stimulus. The spurious
-write after reset in bank 4 (92) keeps the sweep from address 0 of the set it
-writes, and the reset that cuts the first accepted crossing in ``core_reset``
-leaves a cell there that the next crossing of epoch 0 reads. Entry 7 of the link
-1 tower queue (104) is caught by the twelve two-share groups in ``queues``.
-The threshold totals in ``jets`` catch the stuck threshold bit (24). We also
-checked them with each of the 44 single stuck bits of the threshold register in
+Three survivors of a run before ``e0c7cc7`` are caught by new stimulus, and
+the runs at ``7a5869e`` drew them again. The spurious write after reset in
+bank 4 (92) keeps the sweep from address 0 of the set it writes, and the reset
+that cuts the first accepted crossing in ``core_reset`` leaves a cell there
+that the next crossing of epoch 0 reads. Entry 7 of the link 1 tower queue
+(105) is caught by the twelve two-share groups in ``queues``. The threshold
+totals in ``jets`` catch the stuck threshold bit (24). We also checked them
+with each of the 44 single stuck bits of the threshold register in
 ``local_max`` forced in a copy of the RTL, and ``jets`` failed on every one.
 
 Running
