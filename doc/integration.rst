@@ -30,21 +30,29 @@ change. Use revision A unless that floorplan is approved, and revision B once
 it is.
 
 Revision B cedes a full-width strip at the north edge to the neighbour. The
-strip is 12.15 um high (45 rows), which brings the utilization to 55%. No
-macro lies in the strip, and no macro moves. The AHB-Lite pins follow the
-north edge down in the same order and at the same x positions. The west, east
-and south pins keep exactly the positions of revision A, so the tower links,
-the jet link, the test ports and the core clock connect in the same places
-in both revisions, and an instance can change revision without moving its
-links. Revision B also keeps revision A's logic and scan chains flop for
-flop, so both revisions take the same test patterns.
+strip is 11.88 um high (44 rows), which brings the routed utilization to
+54.97%, within the 55% of the specification. No macro lies in the strip, and
+no macro moves. The AHB-Lite pins follow the north edge down in the same order
+and at the same x positions. The west, east and south pins keep exactly the
+positions of revision A, so the tower links, the jet link, the test ports and
+the core clock connect in the same places in both revisions, and an instance
+can change revision without moving its links. Revision B also keeps revision
+A's logic and scan chains flop for flop, so both revisions take the same test
+patterns.
 
-Neither revision is signed off yet. Their whole sign-off runs at commit
-``e0c7cc7``, repeated by ``make signoff`` from a clean checkout, passed every
-check except one goal, the drops within the rate on
-the sustained workload, which is an open miss in ``signoff/pending``
-(``doc/verification.rst``, Drops within the rate). The layouts are those that
-the flow of commit ``07aec6e`` builds.
+``make signoff`` from a clean checkout at ``7a5869e`` built both layouts from
+the RTL and ran the sign-off command and our own checks on them. Both
+sign-off runs ended in ``SIGNOFF PASS``. Of our own checks in the same run,
+only the view check failed, on revision A's timing model (see Views), and it
+is listed in ``signoff/pending``. Every figure in these notes comes from that
+run unless it says otherwise.
+
+Revision A's sign-off report of that run was not kept. Its figures that the
+log of the run does not print (the clock checks, the timing paths, static IR
+drop, the power of the register files and the wiring) are read from the
+report of a later sign-off run of revision A with ``--release`` on the same
+layouts, at ``bad8718``, which changes no input of the build. Its ``record``
+check found all 20 recorded figures equal to those of the clean-checkout run.
 
 .. list-table::
    :header-rows: 1
@@ -56,49 +64,57 @@ the flow of commit ``07aec6e`` builds.
      - run
    * - die (um)
      - 246.24 x 124.20
-     - 246.24 x 112.05
+     - 246.24 x 112.32
      - routed DEF of each revision (pin tables below)
    * - core (um)
      - 244.08 x 122.04 (452 rows)
-     - 244.08 x 109.89 (407 rows)
+     - 244.08 x 110.16 (408 rows)
      - routed DEF of each revision (``doc/plan.rst``, Outline)
    * - utilization (cells, taps and macros over the core)
-     - 49.50%
-     - 54.86%
-     - sign-off runs at ``e0c7cc7``
+     - 49.62%
+     - 54.97%
+     - final summary of the flow, ``func`` mode
    * - placed cells
-     - 70,613
-     - 69,871
-     - sign-off runs at ``e0c7cc7``
+     - 71,608
+     - 71,367
+     - final summary of the flow, ``func`` mode
    * - setup slack, worst over modes and corners
-     - +43.0 ps
-     - +57.9 ps
-     - sign-off runs at ``e0c7cc7``
+     - +45.0 ps
+     - +53.9 ps
+     - sign-off runs at ``7a5869e``
    * - hold slack, worst over modes and corners
-     - +5.1 ps
-     - +8.8 ps
-     - sign-off runs at ``e0c7cc7``
+     - +4.0 ps
+     - +8.5 ps
+     - sign-off runs at ``7a5869e``
+   * - sustained workload, 400 crossings
+     - 0 crossings with an overflow, 0 dropped shares, 25 cycles per crossing
+     - the same
+     - ``workload`` run of the testbench in the sign-off runs at ``7a5869e``
+   * - latency, first tower to last jet
+     - 74 cycles
+     - 74 cycles
+     - every testbench run in the sign-off runs at ``7a5869e``
    * - verdict
-     - ``SIGNOFF OPEN jet_finder-reva (not signed off): 29 passed; open:
-       goals``
-     - ``SIGNOFF OPEN jet_finder-revb (not signed off): 30 passed; open:
-       goals``
-     - ``make signoff`` from a clean checkout at ``e0c7cc7``
+     - ``SIGNOFF PASS jet_finder-reva: 29 passed; not applicable: frozen,
+       antenna, levels, faults, record``
+     - ``SIGNOFF PASS jet_finder-revb: 30 passed; not applicable: antenna,
+       levels, faults, record``
+     - ``make signoff`` from a clean checkout at ``7a5869e``
        (``runs/signoff.rst``)
    * - ports, logic and pins against revision A
      - reference
      - ``frozen`` check passed: 0 changes of ports, logic, pins and pin
        order, with the 88 AHB-Lite pins excepted from the pin shapes
-     - sign-off run of revision B at ``e0c7cc7``
+     - sign-off run of revision B at ``7a5869e``
    * - west, east and south pins, macros
      - reference
      - 120 of 120 pins identical, 88 north pins in order, 0 of 18 macros
        moved
-     - ``make check-layout VARIANT=revb`` on the layouts of ``07aec6e``
+     - ``make check-layout VARIANT=revb`` in the same run
 
 Revision B's configuration (``signoff/jet_finder_revb.toml``) adds the
-``frozen`` check to those of revision A, which is why its run counts 29
-passed checks against 28. The figures of both runs are in
+``frozen`` check to those of revision A, which is why its run counts 30
+passed checks against 29. The figures of both runs are in
 ``runs/signoff.csv``.
 
 Views
@@ -132,19 +148,18 @@ Views
 
 The LEF and Liberty files of both revisions are also committed under
 ``views/reva/`` and ``views/revb/``, so that the chip can read them without
-building the block. The ``rebuilt`` check of the sign-off runs at ``e0c7cc7``
-found the committed files equal to those built from the layouts of
-``07aec6e``.
+building the block. The ``rebuilt`` check of the sign-off runs at ``7a5869e``
+found the committed files equal to those rebuilt from the layouts.
 
 ``make check-views`` compares the abstract with the routed DEF and the timing
 model with the flat block, timed under the block's port budgets. The abstract
-check passes on both revisions. The timing check is an open miss in
-``signoff/pending``: every row agrees within the 5 ps tolerance except the
-setup of the AHB-Lite inputs, where the model has less slack than the flat
-block.
+check passes on both revisions, and so does the timing check of revision B,
+with 16 of 16 rows within the 5 ps tolerance. On revision A the timing check
+fails, because the model has less setup slack than the flat block on the
+AHB-Lite inputs. This miss is listed in ``signoff/pending``.
 
 .. list-table:: Setup slack of the AHB-Lite inputs (ps), ``make check-views``
-   on the views of ``07aec6e``
+   in ``make signoff`` from a clean checkout at ``7a5869e``
    :header-rows: 1
 
    * - revision
@@ -154,32 +169,33 @@ block.
      - difference
    * - A
      - SS
-     - 1320.2
-     - 1315.0
-     - -5.3
+     - 1432.0
+     - 1416.3
+     - -15.7
    * - A
      - FF
-     - 1863.8
-     - 1861.0
-     - -2.9
+     - 1906.8
+     - 1901.2
+     - -5.5
    * - B
      - SS
-     - 1347.2
-     - 1337.1
-     - -10.1
+     - 1502.2
+     - 1499.9
+     - -2.3
    * - B
      - FF
-     - 1885.3
-     - 1879.9
-     - -5.3
+     - 1947.9
+     - 1947.9
+     - 0.0
 
-The model is pessimistic there, so a chip that times the block by its model
-loses up to 10.1 ps on these inputs against 1.3 ns of slack and misses
-nothing. The router, which writes the model, times some complex gates on the
-``hsel`` and ``haddr`` paths slower than the sign-off timer (``OA332x1``, pin
-B2 to Y, 91.9 against 82.3 ps), and the model equals the router's own flat
-timing within 0.5 ps (``views/README.rst``). The other rows agree within
-0.5 ps.
+The model is pessimistic there, so a chip that times revision A by its model
+loses up to 15.7 ps on these inputs against 1.4 ns of slack and misses
+nothing. The difference lies between the two timers, not in the model. The
+router, which writes the model, times some complex gates with state-dependent
+arcs on the ``hsel`` and ``haddr`` paths slower than the sign-off timer
+(``views/README.rst``), and the model equals the router's own flat timing of
+the block within 0.2 ps. Every other row of both revisions agrees within
+0.4 ps.
 
 The timing model covers the ``func`` mode only. The chip times the shift and
 capture modes on the routed netlist with its parasitics and the SDC of the
@@ -269,8 +285,9 @@ each on its own copy of the nearest leaf driver, so they are clocked with the
 flip-flops around them. A tree of their own would clock them well ahead of
 the flip-flops and cost hold buffers on every register file input. The bank register files read and write on ``clk``, and the
 tables read on ``clk`` and write on ``hclk``. In both revisions the latest
-``clk`` sink at every corner is the write clock pin of a bank register file,
-and the latest ``hclk`` sink is the write clock pin of the link 0 table.
+``clk`` sink at every corner is the write clock pin of a bank register file
+(``u_bank2.u_set0`` in A, ``u_bank4.u_set1`` in B), and the latest ``hclk``
+sink is the write clock pin of a table (link 0 in A, link 1 in B).
 
 The specification limits the core tree to 350 ps of insertion delay and 80 ps
 of skew at every corner, so that the chip can balance each wedge with its
@@ -286,7 +303,8 @@ The shift and capture modes give the same figures at each corner. The last two
 columns are the clock tree stage, with wires estimated from the placement.
 
 .. list-table:: ``clk`` insertion delay (ps), clock reports of the routed
-   layouts of ``07aec6e`` (``make clock-report``) and of their clock tree stage
+   layouts (``make clock-report``) and of their clock tree stage, ``make
+   signoff`` from a clean checkout at ``7a5869e``
    :header-rows: 1
 
    * - revision
@@ -299,55 +317,56 @@ columns are the clock tree stage, with wires estimated from the placement.
      - skew at the tree stage
    * - A
      - SS
-     - 241.5
-     - 250.1
-     - 276.1
-     - 34.6
-     - 283.8
-     - 31.7
+     - 228.9
+     - 243.3
+     - 267.9
+     - 39.0
+     - 280.9
+     - 38.9
    * - A
      - TT
-     - 182.0
-     - 189.8
-     - 209.7
-     - 27.7
-     - 215.2
-     - 25.3
+     - 172.5
+     - 181.9
+     - 199.2
+     - 26.7
+     - 208.5
+     - 28.5
    * - A
      - FF
-     - 148.8
-     - 156.2
-     - 172.8
-     - 23.9
-     - 177.0
-     - 22.7
+     - 137.7
+     - 148.0
+     - 161.5
+     - 23.7
+     - 168.4
+     - 24.4
    * - B
      - SS
-     - 218.5
-     - 229.7
-     - 255.2
-     - 36.7
-     - 261.3
-     - 35.5
+     - 226.6
+     - 237.5
+     - 264.5
+     - 37.9
+     - 273.8
+     - 37.7
    * - B
      - TT
-     - 161.4
-     - 170.8
-     - 190.5
-     - 29.0
-     - 194.6
-     - 28.8
+     - 167.9
+     - 177.1
+     - 197.1
+     - 29.3
+     - 203.8
+     - 30.5
    * - B
      - FF
-     - 129.8
-     - 138.6
-     - 155.1
-     - 25.3
-     - 157.8
-     - 25.1
+     - 133.9
+     - 144.2
+     - 160.7
+     - 26.8
+     - 165.5
+     - 27.6
 
 .. list-table:: ``hclk`` insertion delay (ps), clock reports of the routed
-   layouts of ``07aec6e`` (``make clock-report``)
+   layouts (``make clock-report``), ``make signoff`` from a clean checkout at
+   ``7a5869e``
    :header-rows: 1
 
    * - revision
@@ -358,65 +377,68 @@ columns are the clock tree stage, with wires estimated from the placement.
      - skew
    * - A
      - SS
-     - 144.2
-     - 155.1
-     - 172.1
-     - 27.9
+     - 146.2
+     - 159.7
+     - 177.1
+     - 30.9
    * - A
      - TT
-     - 111.9
-     - 120.2
-     - 133.5
-     - 21.6
+     - 115.1
+     - 124.5
+     - 138.6
+     - 23.5
    * - A
      - FF
-     - 93.2
-     - 100.7
-     - 111.9
-     - 18.6
+     - 97.5
+     - 104.9
+     - 117.1
+     - 19.6
    * - B
      - SS
-     - 143.4
-     - 151.6
-     - 164.8
-     - 21.4
+     - 146.4
+     - 160.9
+     - 173.6
+     - 27.2
    * - B
      - TT
-     - 110.3
-     - 116.3
-     - 127.4
-     - 17.1
+     - 112.6
+     - 121.8
+     - 133.9
+     - 21.3
    * - B
      - FF
-     - 91.9
-     - 97.1
-     - 106.8
-     - 14.8
+     - 94.0
+     - 100.1
+     - 111.7
+     - 17.7
 
-The sign-off runs at ``e0c7cc7`` measured their own clock figures at SS: a
-mean clock latency of 249 ps in revision A and 228 ps in revision B, register
-skew of 17.4 ps and 24.1 ps, and 9.9 ps and 10.5 ps of skew between the port
-registers. The worst clock slew at TT was 25.7 ps and 25.9 ps, against a
+The sign-off runs at ``7a5869e`` measured their own clock figures: a mean
+``clk`` latency at SS of 241 ps in revision A and 236 ps in revision B,
+register skew of 28.1 ps and 27.2 ps, and at most 14.5 ps (A, at SS) and
+9.8 ps (B, at FF) of skew between the ``clk`` port registers, where 49.9 ps
+is allowed. The worst clock slew at TT was 25.3 ps and 26.8 ps, against a
 limit of 60 ps.
 
 Hold at the fast corner
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The hold margin at FF is thin. The sign-off runs at ``e0c7cc7`` read +5.1 ps
-in revision A and +8.8 ps in revision B as the worst hold slack over modes and
-corners, both at FF on an AHB-Lite data input into the fabric registers
-(``hwdata[2]`` to ``u_regs.u_fabric.stage_data[2]`` in A, ``hwdata[8]`` to
-``u_regs.u_fabric.tbl_wdata[40]`` in B). The flow's own reports give +8.1 ps
-and +7.9 ps on the same paths (``runs/final_paths.rst``). These paths are
-timed with a minimum input delay of 0 from the mean ``hclk`` arrival and the
-input driver named under Port timing.
+The hold margin at FF is thin. Both sign-off runs at ``7a5869e`` find their
+worst hold slack over modes and corners at FF. In revision A it is +4.0 ps on
+an AHB-Lite data input into the fabric registers (``hwdata[13]`` to
+``u_regs.u_fabric.stage_data[13]``). In revision B it is +8.5 ps between two
+core registers (``u_bank5.write_short[14]`` to the scan input of
+``u_xbar.g_bank[2].u_queue.g_entry[12].stored[20]``), and its worst AHB-Lite
+input reads +12.4 ps (``hwdata[11]`` to ``u_regs.u_fabric.stage_data[11]``).
+The flow's own reports give +8.6 ps and +8.8 ps on these two AHB-Lite paths.
+They are timed with a minimum input delay of 0 from the mean ``hclk`` arrival
+and the input driver named under Port timing.
 
 The chip's flat timing is typically a few ps worse for hold than the block
 alone, so margins of this size can be used up at the chip level. The chip
 should time hold at FF on the flat netlist with the block's SPEF, not on the
 model alone, and keep the minimum delay outside the block at 0 or more from
 the mean clock arrival on the AHB-Lite inputs and on the tower inputs, whose
-worst hold at FF is +15.4 ps (A) and +11.1 ps (B) in the flow's reports.
+worst hold at FF is +21.5 ps (A) and +13.5 ps (B) in the sign-off runs.
 
 Resets
 ------
@@ -509,8 +531,9 @@ the last fabric bit while ``hclk`` is high, so the two clock edges may be up
 to half a period apart. The latch adds no shift cycle, so a chain shifts in as
 many cycles as it has flip-flops.
 
-.. list-table:: Scan chains of the routed layouts of ``07aec6e``, the same in
-   both revisions (scan chain report of the flow)
+.. list-table:: Scan chains of the routed layouts, the same in both revisions
+   (``make check-layout`` in ``make signoff`` from a clean checkout at
+   ``7a5869e``)
    :header-rows: 1
 
    * - chain
@@ -518,45 +541,45 @@ many cycles as it has flip-flops.
      - ``hclk`` flip-flops
      - lockup latches
    * - 0
-     - 2,433
-     - 171
+     - 2,442
+     - 182
      - 1
    * - 1
-     - 2,433
-     - 142
+     - 2,442
+     - 156
      - 1
    * - 2
-     - 2,432
-     - 41
+     - 2,442
+     - 16
      - 1
    * - 3
-     - 2,432
+     - 2,442
      - 0
      - 0
    * - 4
-     - 2,432
+     - 2,442
      - 3
      - 1
    * - 5
-     - 2,432
+     - 2,442
      - 0
      - 0
    * - 6
-     - 2,432
+     - 2,442
      - 0
      - 0
    * - 7
-     - 2,432
+     - 2,442
      - 0
      - 0
    * - all
-     - 19,458
+     - 19,536
      - 357
      - 4
 
 ``make scan-flush`` shifts a random sequence through every chain of the routed
 netlist and compares each ``scan_out`` with its ``scan_in``. It passed on the
-routed netlists of both revisions at ``07aec6e`` (``SCAN FLUSH PASS: 8
+routed netlists of both revisions in the same run (``SCAN FLUSH PASS: 8
 chains``).
 
 Power
@@ -574,7 +597,7 @@ only what the block leaves. The sign-off check gives the drop as a share of
 the 0.70 V supply, so 2% is 14.0 mV.
 
 .. list-table:: Static IR drop on the workload, ``ir`` check of the sign-off
-   runs at ``e0c7cc7``
+   runs at ``7a5869e``
    :header-rows: 1
 
    * - revision
@@ -600,22 +623,22 @@ therefore not plan to use all of what is left.
 The power is taken on the sustained workload of 400 crossings (the
 testbench's ``workload`` run, ``func`` mode, TT corner), with the activity of
 its steady window from 1,027 to 11,057 ns, after the tables and the
-configuration are loaded. One instance draws 133.7 mW in revision A and
-134.3 mW in revision B, of which 104.1 mW is charged to the register files by
-their typical views (``power`` check of the sign-off runs at ``e0c7cc7``).
+configuration are loaded. One instance draws 132.6 mW in revision A and
+133.3 mW in revision B, of which 104.1 mW is charged to the register files by
+their typical views (``power`` check of the sign-off runs at ``7a5869e``).
 The six instances draw about 0.80 W, an estimate like the figures it comes
 from.
 
 Routing over the block
 ----------------------
 
-Signals are routed on M1 to M7 only. The sign-off runs at ``e0c7cc7``
+Signals are routed on M1 to M7 only. The sign-off runs at ``7a5869e``
 measured no wire above M7 in either revision, and ``make check-layout`` found
-no pin or net above M7 on the layouts of ``07aec6e``. The block's grid
+no pin or net above M7 on the layouts in the same run. The block's grid
 uses M1 and M2 rails, M5 and M6 straps, sparse vertical M7 straps that join
 M6 to M8, horizontal M8 straps and vertical M9 straps, all over the whole
 core (``flow/pdn.tcl``). The upper straps come in pairs, ``VSS`` then ``VDD``
-going north or east, as the routed DEF of each revision of ``07aec6e`` shows.
+going north or east, as the routed DEF of each revision shows.
 
 .. list-table::
    :header-rows: 1
@@ -664,9 +687,9 @@ the views and are estimates:
 
 * the setup and hold slack of every path that starts or ends at a register
   file, the bank's add-and-forward loop and the table reads among them. The
-  worst slacks under Revisions lie in the box sums and at the AHB-Lite inputs
-  and do not involve the register files, but the bank loop follows with
-  +47.3 ps (A) and +70.3 ps (B) at SS in the flow's reports
+  worst slacks under Revisions lie in the box sums, at the AHB-Lite inputs
+  and in the crossbar, and do not involve the register files, but the bank
+  loop follows with +59.4 ps (A) and +60.9 ps (B) at SS in the sign-off runs
 * the clock insertion delay and skew at the register files' clock pins, whose
   loads come from the typical view
 * the power on the workload, of which the register files are most, and the

@@ -498,10 +498,15 @@ height. The first routed run gave a routed cell area of 1.25 times the
 synthesized one (scan flops, hold buffers, the clock tree and repair), so the
 growth factor g is 1.27 and the target u is 0.50 for revision A.
 
-The measured figures below are of the routed layouts that the flow of
-``07aec6e`` builds: core and die from their DEF, utilization and cells from
-their sign-off runs at ``e0c7cc7``, and the SLVT share from ``make
-vt-share``.
+Revision A's core was frozen with the RTL at 452 rows (244.08 x 122.04 um),
+because the die area is a locked limit. The netlist with the held share asks
+for 454 rows by the formula, and the flow keeps the frozen 452.
+
+The measured figures below are of the routed layouts that ``make signoff``
+built from a clean checkout at ``7a5869e``: core and die from their DEF,
+routed utilization and cells from the flow's final summary of the ``func``
+mode, and the SLVT share from the ``make vt-share`` lines of the same run.
+Revision B's sign-off run in it gives the same utilization and cell count.
 
 .. list-table::
    :header-rows: 1
@@ -511,20 +516,23 @@ vt-share``.
      - revision B
    * - core (um)
      - 244.08 x 122.04 (452 rows)
-     - 244.08 x 109.89 (407 rows)
+     - 244.08 x 110.16 (408 rows)
    * - die (um)
      - 246.24 x 124.20
-     - 246.24 x 112.05
+     - 246.24 x 112.32
    * - routed utilization (cells, taps and macros over the core)
-     - 49.50%
-     - 54.86%
+     - 49.62%
+     - 54.97%
    * - cells (SLVT share)
-     - 70,613 (6.7%)
-     - 69,871 (8.6%)
+     - 71,608 (7.5%)
+     - 71,367 (6.5%)
 
-Revision B removes a full-width north strip of height H_A x (1 - u_A / 0.55)
-= 122.04 x (1 - 0.4950 / 0.55) = 12.2 um, rounded to whole rows: 12.15 um
-(45 rows, 10.0% of H_A). The west, east and south pins lie in the lower 85% of
+Revision B keeps revision A's core origin and width. Its rows are revision A's
+rows times u_A / 0.55, rounded up so that the same cells and macros do not
+exceed 55%: 452 x 0.4962 / 0.55 = 407.8, so 408 rows (110.16 um). The
+full-width north strip that it gives up is the other 44 rows, 11.88 um or
+9.7% of H_A.
+The west, east and south pins lie in the lower 85% of
 revision A's height and keep their exact positions. The AHB-Lite pins follow
 the new north edge in the same order, and no macro moves. Both revisions are
 built from the same netlist.
