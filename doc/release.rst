@@ -3,10 +3,14 @@ Release 1.0
 
 Release 1.0 delivers ``jet_finder`` in two revisions of one frozen netlist:
 revision A with the planned floorplan, and revision B with the north strip
-ceded to the neighbour. It is built from commit ``e0c7cc7``, whose ``make
-signoff`` from a clean checkout rebuilt every view below byte for byte
-(``runs/signoff.rst``). The release is not signed off: two misses are open,
-and the sign-off command's release runs fail on the open one.
+ceded to the neighbour. It is built from commit ``7a5869e``, whose ``make
+signoff`` from a clean checkout rebuilt every view below and signed off both
+revisions (``runs/signoff.rst``). The commits after ``7a5869e`` change
+documents and ``runs/`` only.
+
+An earlier candidate at ``e0c7cc7`` was not signed off: three crossings of
+the sustained workload dropped a share within the rate. The netlist of this
+release carries the fix, a held share register in each link's tower queue.
 
 Views
 -----
@@ -54,33 +58,44 @@ Sign-off verdicts
    * - run
      - revision A
      - revision B
-   * - ``make signoff`` from a clean checkout at ``e0c7cc7``
-     - ``SIGNOFF OPEN``, 29 passed, open: ``goals``
-     - ``SIGNOFF OPEN``, 30 passed, open: ``goals``
-   * - ``signoff run --release`` at ``e0c7cc7``
-     - ``SIGNOFF FAIL``, 29 passed, failed: ``goals``
-     - ``SIGNOFF FAIL``, 30 passed, failed: ``goals``
+   * - ``make signoff`` from a clean checkout at ``7a5869e``
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - ``signoff run --release`` on the same build, at ``bad8718``
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
    * - own checks in the same ``make signoff``
      - scan flush, clock report, SLVT share, floorplan and pins, reset check
        pass; view check fails (open)
-     - the same
+     - all pass
 
 Both revisions are held to the same locked limits, each with its own outline
 goal, and revision B's frozen check passes against revision A's routed layout.
 
+Workload
+--------
+
+On the sustained workload (400 back-to-back crossings of the irregular
+forward geometry, both links full), the RTL and both routed netlists give the
+same figures in the sign-off runs: no overflow crossing, no dropped share,
+74 cycles from the first tower to the last jet word (budget 80) and 25 cycles
+a crossing. The power over the workload's steady window is 132.6 mW on
+revision A and 133.3 mW on revision B, of which 104.1 mW is in the register
+files (an estimate).
+
 Open
 ----
 
-* Drops within the rate. Three of the sustained workload's 400 crossings
-  drop one share each although no bank gets more than 25 shares (goal
-  ``bench_overflows_within_rate``: 3, limit 0). A tower over three columns of
-  one eta row names one bank twice and holds its link's queue for a cycle, and
-  the bank flush in cycle 31 takes the last share of a late bank. The fix
-  belongs in the crossbar and changes the RTL (``doc/design_review.rst``, W1).
-* View check. The timing models read up to 10.1 ps more setup delay than the
-  flat block on the AHB-Lite inputs (tolerance 5 ps), because the timer that
-  writes them reads some complex cells slower than the sign-off timer. The
-  error is pessimistic and the AHB-Lite inputs have 1.3 ns of slack.
+* View check. Revision A's timing models read 15.7 ps more setup delay than
+  the flat block on the AHB-Lite inputs at SS (5.5 ps at FF, tolerance 5 ps),
+  because the timer that writes them reads some complex cells slower than the
+  sign-off timer. The error is pessimistic and the AHB-Lite inputs have 1.4 ns
+  of slack. Revision B's models pass.
+* The held share can still cost a group a cycle, when it takes a bank that the
+  next group needs while that group names another bank twice. A crossing
+  within the rate can then drop a share (``doc/interface.rst``, Share path
+  rules). The workload drops nothing, and the workload's generator at other
+  seeds dropped in 7 of 25,200 crossings (``runs/queue_model.rst``).
 
 Known limits and estimates
 --------------------------
@@ -88,13 +103,15 @@ Known limits and estimates
 * Every figure that involves the register files rests on their typical-only
   views, derated to the planned 400 ps read at SS, and is an estimate: the
   bank loop's setup, the hold at the register-file inputs, the clock
-  insertion to their clock pins and 104 mW of the 134 mW on the workload.
-* Hold at FF has +5.1 ps (A) and +8.8 ps (B) of margin. A chip's flat timing
+  insertion to their clock pins and 104 mW of the 133 mW on the workload.
+* Hold at FF has +4.0 ps (A) and +8.5 ps (B) of margin. A chip's flat timing
   usually reads hold a few picoseconds worse than the block alone.
-* The placed design has about 70,600 cells against the planned 50,000, mostly
+* The placed design has about 71,600 cells against the planned 50,000, mostly
   in the deep tower and bank queues.
-* Revision B's wire is 25% longer than revision A's, because its scan chains
+* Revision B's utilization is 54.97% against 55%, a margin of less than a
+  row.
+* Revision B's wire is 30% longer than revision A's, because its scan chains
   follow revision A's order.
-* The sign-off ``rtl`` check rests 79 of 60,425 compare points on random
-  cycles, ``drc`` runs on 65 of 325 windows, and ``lvs`` traces metal to cell
-  pins without a device-level deck.
+* The sign-off ``rtl`` check rests 65 of 60,660 compare points on random
+  cycles, ``drc`` runs on 65 of 325 windows (A) and 60 of 300 (B), and ``lvs``
+  traces metal to cell pins without a device-level deck.
