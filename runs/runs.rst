@@ -143,3 +143,21 @@ standard-cell area without macros, after placement or routing.
      - 0
      - 12,655 with taps
      - ``held_share.rst``
+   * - A8, frozen outline, shared mask ties, delay cells for hold, from a clean checkout (``7a5869e``)
+     - final, sign-off
+     - +45.0 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0
+     - 12,546 with taps
+     - ``held_share.rst``, ``signoff.rst``
+   * - B4, revision B of A8
+     - final, sign-off
+     - +53.9 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 12,555 with taps
+     - ``held_share.rst``, ``signoff.rst``
