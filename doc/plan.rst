@@ -531,11 +531,10 @@ Revision B keeps revision A's core origin and width. Its rows are revision A's
 rows times u_A / 0.55, rounded up so that the same cells and macros do not
 exceed 55%: 452 x 0.4962 / 0.55 = 407.8, so 408 rows (110.16 um). The
 full-width north strip that it gives up is the other 44 rows, 11.88 um or
-9.7% of H_A.
-The west, east and south pins lie in the lower 85% of
-revision A's height and keep their exact positions. The AHB-Lite pins follow
-the new north edge in the same order, and no macro moves. Both revisions are
-built from the same netlist.
+9.7% of H_A. The west, east and south pins lie in the lower 85% of revision
+A's height and keep their exact positions. The AHB-Lite pins follow the new
+north edge in the same order, and no macro moves. Both revisions are built
+from the same netlist.
 
 RTL freeze
 ----------
