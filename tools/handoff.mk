@@ -18,6 +18,10 @@ HANDOFF_COMMON := flow/settings.tcl flow/handoff_common.tcl
 HANDOFF_ENV := VARIANT=$(VARIANT) LAYOUT_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
 # One router session at a time, also under make -j
 HANDOFF_LAYPNR := flock $(BUILD_DIR)/work_handoff/laypnr.lock laypnr -no_splash -exit -threads $(NUM_THREADS)
+# Sessions that time the block (the models, and the flat block in the
+# models' writer) start with the timer read as sign-off reads it
+HANDOFF_TIMER := tools/handoff_timer.tcl
+HANDOFF_TIMED = $(HANDOFF_LAYPNR) $(HANDOFF_TIMER)
 HANDOFF_STA := sta -no_splash -exit
 
 # $(1) command that prints the tool's version
@@ -63,11 +67,14 @@ $(HANDOFF_VIEWS_SDC): $(HANDOFF_SDC)
 	@if grep -n 'set_driving_cell' $@; then echo "$@: set_driving_cell left in"; exit 1; fi
 
 $(HANDOFF_WORK)/hash/model_%.sha256: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_DIR)/jet_finder_SS.spef $(HANDOFF_DIR)/jet_finder_FF.spef \
-		$(HANDOFF_VIEWS_SDC) $(HANDOFF_SDC_HELPER) $(HANDOFF_COMMON) flow/handoff_model.tcl handoff-hash-check
+		$(HANDOFF_VIEWS_SDC) $(HANDOFF_SDC_HELPER) $(HANDOFF_COMMON) $(HANDOFF_TIMER) flow/handoff_model.tcl handoff-hash-check
 	$(call handoff_hash,laypnr -version)
 $(HANDOFF_DIR)/jet_finder_%.lib: $(HANDOFF_WORK)/hash/model_%.sha256
-	$(call handoff_run,model_$*,handoff_model,CORNER=$* VIEWS_SDC=$(HANDOFF_VIEWS_SDC) \
-		SPEF_FILE=$(HANDOFF_DIR)/jet_finder_$(if $(filter FF,$*),FF,SS).spef)
+	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_DIR)
+	@echo "handoff $(VARIANT): model_$*"
+	@$(HANDOFF_ENV) CORNER=$* VIEWS_SDC=$(HANDOFF_VIEWS_SDC) SPEF_FILE=$(HANDOFF_DIR)/jet_finder_$(if $(filter FF,$*),FF,SS).spef \
+		TIMER_SCRIPT=flow/handoff_model.tcl $(HANDOFF_TIMED) > $(HANDOFF_WORK)/logs/model_$*.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_WORK)/logs/model_$*.log; exit 1; }
 
 # STANDALONE SDC
 # The timer of sign-off writes it from the project's SDC on the routed
@@ -147,10 +154,10 @@ $(VIEW_CHECK_DIR)/flat_%.rpt: $(HANDOFF_DIR)/jet_finder.v $(HANDOFF_DIR)/jet_fin
 
 # The same flat block in the timer that wrote the model, for the table alone
 $(VIEW_CHECK_DIR)/writer_%.rpt: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_DIR)/jet_finder_%.spef $(VIEW_CHECK_DIR)/flat_%.rpt \
-		$(HANDOFF_VIEWS_SDC) flow/settings.tcl scripts/check_views.tcl
+		$(HANDOFF_VIEWS_SDC) flow/settings.tcl scripts/check_views.tcl $(HANDOFF_TIMER)
 	@echo "check-views $(VARIANT): flat block at $* in the model's writer"
 	@$(HANDOFF_ENV) VIEW_SIDE=flat CORNER=$* ODB_FILE=$< SPEF_FILE=$(word 2,$^) FLAT_REPORT=$(word 3,$^) \
-		VIEWS_SDC=$(HANDOFF_VIEWS_SDC) REPORT_FILE=$@ $(HANDOFF_LAYPNR) scripts/check_views.tcl \
+		VIEWS_SDC=$(HANDOFF_VIEWS_SDC) REPORT_FILE=$@ TIMER_SCRIPT=scripts/check_views.tcl $(HANDOFF_TIMED) \
 		> $(HANDOFF_WORK)/logs/check_writer_$*.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/logs/check_writer_$*.log; exit 1; }
 
 # $(1) model, $(2) flat report, $(3) report, $(4) log
