@@ -40,19 +40,13 @@ can change revision without moving its links. Revision B also keeps revision
 A's logic and scan chains flop for flop, so both revisions take the same test
 patterns.
 
-``make signoff`` from a clean checkout at ``7a5869e`` built both layouts from
+``make signoff`` from a clean checkout at ``2ea1a5e`` built both layouts from
 the RTL and ran the sign-off command and our own checks on them. Both
-sign-off runs ended in ``SIGNOFF PASS``. Of our own checks in the same run,
-only the view check failed, on revision A's timing model (see Views), and it
-is listed in ``signoff/pending``. Every figure in these notes comes from that
-run unless it says otherwise.
-
-Revision A's sign-off report of that run was not kept. Its figures that the
-log of the run does not print (the clock checks, the timing paths, static IR
-drop, the power of the register files and the wiring) are read from the
-report of a later sign-off run of revision A with ``--release`` on the same
-layouts, at ``bad8718``, which changes no input of the build. Its ``record``
-check found all 20 recorded figures equal to those of the clean-checkout run.
+sign-off runs ended in ``SIGNOFF PASS``, and every own check passed. Every
+figure in these notes comes from that run unless it says otherwise. Its
+layouts are byte for byte those of the earlier clean-checkout run at
+``7a5869e``, and every item of both sign-off reports reads as in the release
+runs on that earlier build.
 
 .. list-table::
    :header-rows: 1
@@ -81,31 +75,31 @@ check found all 20 recorded figures equal to those of the clean-checkout run.
    * - setup slack, worst over modes and corners
      - +45.0 ps
      - +53.9 ps
-     - sign-off runs at ``7a5869e``
+     - sign-off runs at ``2ea1a5e``
    * - hold slack, worst over modes and corners
      - +4.0 ps
      - +8.5 ps
-     - sign-off runs at ``7a5869e``
+     - sign-off runs at ``2ea1a5e``
    * - sustained workload, 400 crossings
      - 0 crossings with an overflow, 0 dropped shares, 25 cycles per crossing
      - the same
-     - ``workload`` run of the testbench in the sign-off runs at ``7a5869e``
+     - ``workload`` run of the testbench in the sign-off runs at ``2ea1a5e``
    * - latency, first tower to last jet
      - 74 cycles
      - 74 cycles
-     - every testbench run in the sign-off runs at ``7a5869e``
+     - every testbench run in the sign-off runs at ``2ea1a5e``
    * - verdict
      - ``SIGNOFF PASS jet_finder-reva: 29 passed; not applicable: frozen,
        antenna, levels, faults, record``
      - ``SIGNOFF PASS jet_finder-revb: 30 passed; not applicable: antenna,
        levels, faults, record``
-     - ``make signoff`` from a clean checkout at ``7a5869e``
+     - ``make signoff`` from a clean checkout at ``2ea1a5e``
        (``runs/signoff.rst``)
    * - ports, logic and pins against revision A
      - reference
      - ``frozen`` check passed: 0 changes of ports, logic, pins and pin
        order, with the 88 AHB-Lite pins excepted from the pin shapes
-     - sign-off run of revision B at ``7a5869e``
+     - sign-off run of revision B at ``2ea1a5e``
    * - west, east and south pins, macros
      - reference
      - 120 of 120 pins identical, 88 north pins in order, 0 of 18 macros
@@ -148,18 +142,16 @@ Views
 
 The LEF and Liberty files of both revisions are also committed under
 ``views/reva/`` and ``views/revb/``, so that the chip can read them without
-building the block. The ``rebuilt`` check of the sign-off runs at ``7a5869e``
+building the block. The ``rebuilt`` check of the sign-off runs at ``2ea1a5e``
 found the committed files equal to those rebuilt from the layouts.
 
 ``make check-views`` compares the abstract with the routed DEF and the timing
-model with the flat block, timed under the block's port budgets. The abstract
-check passes on both revisions, and so does the timing check of revision B,
-with 16 of 16 rows within the 5 ps tolerance. On revision A the timing check
-fails, because the model has less setup slack than the flat block on the
-AHB-Lite inputs. This miss is listed in ``signoff/pending``.
+model with the flat block, timed under the block's port budgets. Both checks
+pass on both revisions, with every timing row within 0.5 ps of the flat block
+against a tolerance of 5 ps.
 
 .. list-table:: Setup slack of the AHB-Lite inputs (ps), ``make check-views``
-   in ``make signoff`` from a clean checkout at ``7a5869e``
+   in ``make signoff`` from a clean checkout at ``2ea1a5e``
    :header-rows: 1
 
    * - revision
@@ -170,32 +162,29 @@ AHB-Lite inputs. This miss is listed in ``signoff/pending``.
    * - A
      - SS
      - 1432.0
-     - 1416.3
-     - -15.7
+     - 1432.1
+     - 0.0
    * - A
      - FF
      - 1906.8
-     - 1901.2
-     - -5.5
+     - 1906.7
+     - -0.0
    * - B
      - SS
      - 1502.2
-     - 1499.9
-     - -2.3
+     - 1502.2
+     - 0.0
    * - B
      - FF
      - 1947.9
      - 1947.9
-     - 0.0
+     - -0.0
 
-The model is pessimistic there, so a chip that times revision A by its model
-loses up to 15.7 ps on these inputs against 1.4 ns of slack and misses
-nothing. The difference lies between the two timers, not in the model. The
-router, which writes the model, times some complex gates with state-dependent
-arcs on the ``hsel`` and ``haddr`` paths slower than the sign-off timer
-(``views/README.rst``), and the model equals the router's own flat timing of
-the block within 0.2 ps. Every other row of both revisions agrees within
-0.4 ps.
+The models time the inputs of a gate one at a time, as the sign-off timer
+does. Where one signal drives two inputs of a gate (``AO32x1`` with B1 and B2
+on one net, on the ``hsel`` and ``haddr`` paths), a timer that reads them as
+switching together is slower. Read that way, revision A's AHB-Lite inputs have
+15.8 ps less setup slack at SS, against 1.4 ns of slack.
 
 The timing model covers the ``func`` mode only. The chip times the shift and
 capture modes on the routed netlist with its parasitics and the SDC of the
@@ -304,7 +293,7 @@ columns are the clock tree stage, with wires estimated from the placement.
 
 .. list-table:: ``clk`` insertion delay (ps), clock reports of the routed
    layouts (``make clock-report``) and of their clock tree stage, ``make
-   signoff`` from a clean checkout at ``7a5869e``
+   signoff`` from a clean checkout at ``2ea1a5e``
    :header-rows: 1
 
    * - revision
@@ -366,7 +355,7 @@ columns are the clock tree stage, with wires estimated from the placement.
 
 .. list-table:: ``hclk`` insertion delay (ps), clock reports of the routed
    layouts (``make clock-report``), ``make signoff`` from a clean checkout at
-   ``7a5869e``
+   ``2ea1a5e``
    :header-rows: 1
 
    * - revision
@@ -412,7 +401,7 @@ columns are the clock tree stage, with wires estimated from the placement.
      - 111.7
      - 17.7
 
-The sign-off runs at ``7a5869e`` measured their own clock figures: a mean
+The sign-off runs at ``2ea1a5e`` measured their own clock figures: a mean
 ``clk`` latency at SS of 241 ps in revision A and 236 ps in revision B,
 register skew of 28.1 ps and 27.2 ps, and at most 14.5 ps (A, at SS) and
 9.8 ps (B, at FF) of skew between the ``clk`` port registers, where 49.9 ps
@@ -422,7 +411,7 @@ limit of 60 ps.
 Hold at the fast corner
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The hold margin at FF is thin. Both sign-off runs at ``7a5869e`` find their
+The hold margin at FF is thin. Both sign-off runs at ``2ea1a5e`` find their
 worst hold slack over modes and corners at FF. In revision A it is +4.0 ps on
 an AHB-Lite data input into the fabric registers (``hwdata[13]`` to
 ``u_regs.u_fabric.stage_data[13]``). In revision B it is +8.5 ps between two
@@ -533,7 +522,7 @@ many cycles as it has flip-flops.
 
 .. list-table:: Scan chains of the routed layouts, the same in both revisions
    (``make check-layout`` in ``make signoff`` from a clean checkout at
-   ``7a5869e``)
+   ``2ea1a5e``)
    :header-rows: 1
 
    * - chain
@@ -597,7 +586,7 @@ only what the block leaves. The sign-off check gives the drop as a share of
 the 0.70 V supply, so 2% is 14.0 mV.
 
 .. list-table:: Static IR drop on the workload, ``ir`` check of the sign-off
-   runs at ``7a5869e``
+   runs at ``2ea1a5e``
    :header-rows: 1
 
    * - revision
@@ -625,14 +614,14 @@ testbench's ``workload`` run, ``func`` mode, TT corner), with the activity of
 its steady window from 1,027 to 11,057 ns, after the tables and the
 configuration are loaded. One instance draws 132.6 mW in revision A and
 133.3 mW in revision B, of which 104.1 mW is charged to the register files by
-their typical views (``power`` check of the sign-off runs at ``7a5869e``).
+their typical views (``power`` check of the sign-off runs at ``2ea1a5e``).
 The six instances draw about 0.80 W, an estimate like the figures it comes
 from.
 
 Routing over the block
 ----------------------
 
-Signals are routed on M1 to M7 only. The sign-off runs at ``7a5869e``
+Signals are routed on M1 to M7 only. The sign-off runs at ``2ea1a5e``
 measured no wire above M7 in either revision, and ``make check-layout`` found
 no pin or net above M7 on the layouts in the same run. The block's grid
 uses M1 and M2 rails, M5 and M6 straps, sparse vertical M7 straps that join

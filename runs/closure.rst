@@ -89,9 +89,9 @@ marked as sign-off's.
      - ``82652ed``
    * - hand-off view check
      - ``make check-views``
-     - model -10.1 ps against the flat block (B, limit 5 ps)
-     - B passes, A -15.7 ps at ``7a5869e``, open
-     - open
+     - model -10.1 ps against the flat block (B, limit 5 ps), -15.7 ps (A)
+     - every row within 0.5 ps at ``2ea1a5e``
+     - ``99974e2``
 
 Setup
 -----
@@ -478,8 +478,8 @@ mask bits of a register file and delay cells for hold repair
      - 49.62% / 54.97%
      - ``SIGNOFF PASS`` on both
 
-Hand-off view check (open)
---------------------------
+Hand-off view check
+-------------------
 
 ``make check-views`` times each revision's Liberty model in a small top and
 the flat routed block under the same port budgets, and wants the worst slack
@@ -492,11 +492,12 @@ of the check, revision B)::
     FAIL timing: 14 of 16 rows within 5.0 ps
 
 Revision A misses by 5.3 ps at SS and passes at FF (-2.9 ps). The router,
-which writes the model, times state-dependent arcs of complex gates slower
-than the sign-off timer (``OA332x1``, B2 to Y, 91.9 against 82.3 ps), and the
-model agrees with the router's own flat timing within 0.5 ps. The model is
-pessimistic there, and the tolerance stands, so the check stays an open miss.
-A model written by the sign-off timer was worse (``views/README.rst``).
+which writes the model, timed some complex gates slower than the sign-off
+timer (``OA332x1``, B2 to Y, 91.9 against 82.3 ps), and the model agreed with
+the router's own flat timing within 0.5 ps. We took this for a difference in
+the timers' reading of state-dependent arcs, kept the tolerance, and listed
+the check as an open miss. A model written by the sign-off timer was worse
+(``views/README.rst``).
 
 On the layouts of ``7a5869e`` the miss moved to revision A, and revision B
 passes all 16 rows. The model again agrees with the router's flat timing
@@ -508,11 +509,19 @@ passes all 16 rows. The model again agrees with the router's flat timing
 
 The worst path of the router's timer on revision A runs from ``haddr[9]``
 into ``u_regs.u_fabric.state[1]``. Timed by both timers on the same netlist
-and parasitics, it differs in two cells of the kind found before:
-``AO32x1`` from B1 to Y, rising, gives 78.0 ps in the router and 65.4 ps in
-the sign-off timer at the end of the path, and 72.7 against 69.0 ps earlier
-on it. The AHB-Lite inputs keep 1.4 ns of setup slack at SS, so the model's
-error costs the chip nothing, but the check is not met.
+and parasitics, it differs in two cells: ``AO32x1`` from B1 to Y, rising,
+gives 78.0 ps in the router and 65.4 ps in the sign-off timer at the end of
+the path, and 72.7 against 69.0 ps earlier on it.
+
+The timers' delay calculation was not the cause. At the same input slew
+(129.4 ps) and load (0.59 fF), both list the same arcs from B1 to Y, the
+largest at 65.8 ps. The last cell has B1 and B2 on one net, and the router
+times the inputs of a gate that carry one signal as switching together, by
+default, where the sign-off timer takes them one at a time. With that
+reading turned off in the router, the same arc reads 67.2 ps and the path's
+slack rises from 1405.6 to 1422.9 ps. The hand-off sessions that write the
+models, and the check's ``writer`` reading, now time the inputs one at a time
+(``99974e2``). The layout steps keep the router's default.
 
 .. list-table::
    :header-rows: 1
@@ -533,6 +542,17 @@ error costs the chip nothing, but the check is not met.
      - -15.7 / -5.5 ps
      - every row within 5 ps
      - pass
+   * - ``7a5869e``, models written at ``2ea1a5e``
+     - 0.0 / -0.0 ps
+     - 0.0 / -0.0 ps
+     - pass
+
+With the new models every row of both revisions is within 0.5 ps, and the
+check passes (``make check-views`` in the clean-checkout run at ``2ea1a5e``,
+``runs/signoff.rst``)::
+
+    SS     setup ahb_in     1432.0   1432.1    0.0  PASS      1432.1    0.0  hsel, hsel
+    PASS timing: 16 of 16 rows within 5.0 ps
 
 Not on record
 -------------
