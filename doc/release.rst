@@ -3,14 +3,18 @@ Release 1.0
 
 Release 1.0 delivers ``jet_finder`` in two revisions of one frozen netlist:
 revision A with the planned floorplan, and revision B with the north strip
-ceded to the neighbour. It is built from commit ``7a5869e``, whose ``make
+ceded to the neighbour. It is built from commit ``2ea1a5e``, whose ``make
 signoff`` from a clean checkout rebuilt every view below and signed off both
-revisions (``runs/signoff.rst``). The commits after ``7a5869e`` change
+revisions (``runs/signoff.rst``). The commits after ``2ea1a5e`` change
 documents and ``runs/`` only.
 
 An earlier candidate at ``e0c7cc7`` was not signed off: three crossings of
 the sustained workload dropped a share within the rate. The netlist of this
 release carries the fix, a held share register in each link's tower queue.
+A later candidate at ``7a5869e`` had the same layouts as this release and was
+signed off, but revision A's timing models failed the view check by 15.7 ps.
+This release writes the models as the sign-off timer reads the block
+(``runs/closure.rst``, Hand-off view check).
 
 Views
 -----
@@ -58,15 +62,15 @@ Sign-off verdicts
    * - run
      - revision A
      - revision B
-   * - ``make signoff`` from a clean checkout at ``7a5869e``
-     - ``SIGNOFF PASS``, 29 passed
+   * - ``make signoff`` from a clean checkout at ``2ea1a5e``
      - ``SIGNOFF PASS``, 30 passed
-   * - ``signoff run --release`` on the same build, at ``bad8718``
+     - ``SIGNOFF PASS``, 31 passed
+   * - ``signoff run --release`` on the same build
      - ``SIGNOFF PASS``, 30 passed
      - ``SIGNOFF PASS``, 31 passed
    * - own checks in the same ``make signoff``
-     - scan flush, clock report, SLVT share, floorplan and pins, reset check
-       pass; view check fails (open)
+     - scan flush, clock report, SLVT share, floorplan and pins, view check,
+       reset check: all pass
      - all pass
 
 Both revisions are held to the same locked limits, each with its own outline
@@ -86,11 +90,6 @@ files (an estimate).
 Open
 ----
 
-* View check. Revision A's timing models read 15.7 ps more setup delay than
-  the flat block on the AHB-Lite inputs at SS (5.5 ps at FF, tolerance 5 ps),
-  because the timer that writes them reads some complex cells slower than the
-  sign-off timer. The error is pessimistic and the AHB-Lite inputs have 1.4 ns
-  of slack. Revision B's models pass.
 * The held share can still cost a group a cycle, when it takes a bank that the
   next group needs while that group names another bank twice. A crossing
   within the rate can then drop a share (``doc/interface.rst``, Share path
@@ -108,6 +107,9 @@ Known limits and estimates
   usually reads hold a few picoseconds worse than the block alone.
 * The placed design has about 71,600 cells against the planned 50,000, mostly
   in the deep tower and bank queues.
+* The timing models time the inputs of a gate one at a time, as the sign-off
+  timer does. A timer that reads inputs on one net as switching together finds
+  revision A's AHB-Lite inputs 15.8 ps slower at SS, against 1.4 ns of slack.
 * Revision B's utilization is 54.97% against 55%, a margin of less than a
   row.
 * Revision B's wire is 30% longer than revision A's, because its scan chains

@@ -1,46 +1,44 @@
 Whole sign-off runs
 ===================
 
-We ran ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` from a fresh
-clone of commit ``7a5869e`` with an empty ``build/``. It synthesized the RTL,
-built both revisions to GDS and their hand-off views, ran the sign-off command
-on ``signoff/jet_finder.toml`` (revision A) and ``signoff/jet_finder_revb.toml``
+We ran ``make signoff NUM_THREADS=8`` from a fresh clone of commit
+``2ea1a5e`` with an empty ``build/``. It synthesized the RTL, built both
+revisions to GDS and their hand-off views, ran the sign-off command on
+``signoff/jet_finder.toml`` (revision A) and ``signoff/jet_finder_revb.toml``
 (revision B), one after the other, and then the project's own checks. It took
-56 minutes of wall time (3,377 s). With ``--record`` the command wrote its
-figures to ``runs/signoff.csv`` instead of comparing them, and that file was
-committed from the run (``bad8718``).
+56 minutes of wall time (3,378 s). The commit differs from ``7a5869e``, the
+last one signed off, only in how the hand-off timing models are written and in
+the committed models and documents (``runs/closure.rst``, Hand-off view
+check). Its layouts are byte for byte those of the run at ``7a5869e`` (final
+DEF, netlist and GDS of both revisions).
 
-The rebuilt layouts are byte for byte those built stage by stage in the
-working tree at the same commit (final DEF, netlist and GDS of both
-revisions), and the ``rebuilt`` check proved the committed LEF and Liberty
-views equal to the rebuilt ones.
+The ``record`` check compared every figure with ``runs/signoff.csv``, which
+the clean-checkout run at ``7a5869e`` wrote with ``--record``, and found all
+22 equal on both revisions. The ``rebuilt`` check proved the committed LEF and
+Liberty views equal to the rebuilt ones.
 
 Verdicts
 --------
 
 Both revisions are signed off::
 
-    SIGNOFF PASS jet_finder-reva: 29 passed; not applicable: frozen, antenna,
-          levels, faults, record
-    PASS  frozen       5 of 5 items passed
-            note: pins: frozen.except allows 88 changes
-    SIGNOFF PASS jet_finder-revb: 30 passed; not applicable: antenna, levels,
-          faults, record
+    SIGNOFF PASS jet_finder-reva: 30 passed; not applicable: frozen, antenna,
+          levels, faults
+    PASS  frozen       5 of 5 items passed, 270 s
+    SIGNOFF PASS jet_finder-revb: 31 passed; not applicable: antenna, levels,
+          faults
 
-The project's own checks then passed on both revisions, except the hand-off
-view check on revision A, which is the one row of ``signoff/pending``::
+Every own check of the project then passed on both revisions, and
+``make signoff`` ended with exit status 0::
 
     SCAN FLUSH PASS: 8 chains                                  (both revisions)
     PASS utilization: 49.6%, at most the planned 50%           (revision A)
     PASS utilization: 55.0%, at most the planned 55%           (revision B)
     PASS SLVT share 7.5%, at most 28.0%                        (revision A)
     PASS SLVT share 6.5%, at most 28.0%                        (revision B)
-    SS     setup ahb_in     1432.0   1416.3  -15.7  FAIL      1416.6   -0.2  hsel, haddr[9]
-    FAIL timing: 14 of 16 rows within 5.0 ps                   (revision A)
+    PASS timing: 16 of 16 rows within 5.0 ps                   (revision A)
     PASS timing: 16 of 16 rows within 5.0 ps                   (revision B)
-    FAILED: make check-views
     XCHECK PASS: control outputs known in 400 cycles after reset
-    make signoff: 1 steps failed
 
 ``make check-views-fails`` caught the shifted arc and the moved pin on both
 revisions, ``make scan-flush-broken`` and ``make clock-report-fails`` failed
@@ -117,21 +115,37 @@ Release runs
 ------------
 
 Both configurations were then run with the release bars (``signoff run
-CONFIG --release -j 8``) in the same clean checkout, after it was brought to
-``bad8718`` (the renewed ``runs/signoff.csv`` and ``signoff/pending``; no build
-input changed), one after the other, in 37 minutes. The ``record`` check now
-compared every figure with the file that the first run wrote::
+CONFIG --release -j 8``) on the same build, one after the other, in 39
+minutes (1,176 and 1,175 s). Nothing is open, and the ``record`` check again
+found every figure equal::
 
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS jet_finder-reva: 30 passed; not applicable: frozen, antenna,
           levels, faults
 
     PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS jet_finder-revb: 31 passed; not applicable: antenna, levels,
           faults
 
+Earlier whole runs
+------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout
+of ``7a5869e`` built the same layouts and gave ``SIGNOFF PASS`` on both
+revisions (29 and 30 checks, ``record`` not applicable), and wrote
+``runs/signoff.csv`` (committed at ``bad8718``). Its one failed own check was
+``make check-views`` on revision A, whose models read 15.7 ps more setup than
+the flat block on the AHB-Lite inputs at SS::
+
+    SS     setup ahb_in     1432.0   1416.3  -15.7  FAIL      1416.6   -0.2  hsel, haddr[9]
+    FAIL timing: 14 of 16 rows within 5.0 ps                   (revision A)
+
+The release runs on that build at ``bad8718`` gave ``SIGNOFF PASS`` on both
+(30 and 31 checks, ``record`` 22 of 22).
+
 Runs before the held share
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The whole runs at ``e0c7cc7`` (layouts of ``07aec6e``) ended in
 ``SIGNOFF OPEN`` on both revisions: every check passed but ``goals``, whose
