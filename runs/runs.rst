@@ -143,7 +143,7 @@ standard-cell area without macros, after placement or routing.
      - 0
      - 12,655 with taps
      - ``held_share.rst``
-   * - A8, frozen outline, shared mask ties, delay cells for hold, from a clean checkout (``7a5869e``)
+   * - A8, frozen outline, shared mask ties, delay cells for hold, from a clean checkout (``7a5869e``, rebuilt byte for byte at ``2ea1a5e``)
      - final, sign-off
      - +45.0 (sign-off)
      - 0
