@@ -6,9 +6,9 @@ whole sign-off command at commit ``308ede9`` (runs A5 and B1). This record
 takes each class of failure met on that way, and those met after that first
 pass: revision B held to revision A's logic, the drops within the rate on the
 400-crossing workload, the die area after the fix of those drops, and the
-check of the hand-off views. Both revisions are signed off at ``7a5869e``
-(``runs/signoff.rst``). The view check is still open on revision A and stands
-in ``signoff/pending``.
+check of the hand-off views. Both revisions were signed off at ``7a5869e``
+with the view check failing on revision A, and again at ``2ea1a5e`` with
+every own check passing (``runs/signoff.rst``).
 
 Runs A1 to A5 and B1 are those of ``runs/first_routed.rst``. A2 to A4 were
 flow states that no commit keeps, and the flow they led to was committed at
