@@ -6,7 +6,9 @@ revision A with the planned floorplan, and revision B with the north strip
 ceded to the neighbour. It is built from commit ``2ea1a5e``, whose ``make
 signoff`` from a clean checkout rebuilt every view below and signed off both
 revisions (``runs/signoff.rst``). The commits after ``2ea1a5e`` change
-documents and ``runs/`` only.
+documents and ``runs/``, and the comments of the script that starts the
+model-writing sessions, from which ``make handoff`` rebuilt every timing model
+byte for byte.
 
 An earlier candidate at ``e0c7cc7`` was not signed off: three crossings of
 the sustained workload dropped a share within the rate. The netlist of this
