@@ -237,15 +237,15 @@ cycles from the first tower. ``jet_valid`` is low in every other cycle.
 Share path rules
 ~~~~~~~~~~~~~~~~
 
-Shares reach the accumulators through one tower queue per link and one share
-queue per bank. The outcome (which shares are summed and which are dropped) is
-defined by this cycle rule. Here T_n is the absolute cycle of crossing n's
-cycle 0.
+Shares reach the accumulators through one share queue per bank. No share
+waits anywhere else, and the outcome (which shares are summed and which are
+dropped) is defined by this cycle rule. Here T_n is the absolute cycle of
+crossing n's cycle 0.
 
 * A tower valid in cycle T_n + c makes a share group (its shares, in split
-  order) that arrives at its link's tower queue in cycle T_n + c + 5. A tower
-  with no share makes no group.
-* The tower queue holds up to 20 groups; a bank queue holds up to 16 shares.
+  order) that reaches the crossbar in cycle T_n + c + 6. A tower with no share
+  makes no group.
+* A bank queue holds up to 24 shares.
 
 In every cycle the following steps happen in this order:
 
@@ -253,45 +253,50 @@ a. Service. Each non-empty bank queue serves its oldest share, which is added
    to its cell.
 b. Bank flush. In cycle T_n + 31, every share of crossing n still in a bank
    queue is removed and dropped.
-c. Crossbar. For link 0 and then link 1, the link's held share, if it has
-   one, issues first to its bank. Then, if the tower queue is not empty, the
-   oldest group issues, for each bank that the held share did not take, its
-   lowest-numbered pending share to that bank. An issued share is appended to
-   the bank queue if that queue then holds fewer than 16 shares, and is dropped
-   otherwise. Issued shares leave the group. When exactly one pending share is
-   left, it becomes the link's held share, and the group leaves the tower
-   queue, as does a group with no pending share left.
-d. Tower flush. In cycle T_n + 30, every group of crossing n still in a tower
-   queue is removed and its pending shares are dropped, and so is a held share
-   of crossing n.
-e. Arrival. A group that arrives in this cycle is appended to its tower queue
-   if the queue then holds fewer than 20 groups. Otherwise all its shares are
-   dropped.
+c. Write. Every share that reaches the crossbar in this cycle is written into
+   its bank's queue in the same cycle. The shares of one cycle are written in
+   the order link 0 split 0 to SPLITS - 1, then link 1 split 0 to SPLITS - 1.
+   A share is appended if its queue then holds fewer than 24 shares, and is
+   dropped otherwise.
 
 So a share of a tower at cycle c is served in cycle c + 7 at the earliest, and
-the shares of crossing n are served in cycles 7 to 31 of crossing n. A bank
-serves at most 25 shares of a crossing, and at most 25 - c of those that come
-from towers in cycles c to 24. A crossing is within the rate when, for every
-bank and every cycle c from 0 to 24, the towers of cycles c to 24 send that
-bank at most 25 - c shares. For c = 0 this is the limit of 25 shares a bank. A
-crossing over the rate drops shares whatever the crossbar does.
+the shares of crossing n are served in cycles 7 to 31 of crossing n. Crossing
+n + 1's first shares are written in cycle T_n + 31, after the bank flush, so
+the leftovers of one crossing never refuse the next crossing's shares, and a
+crossing after an overflow is exact. A bank serves at most 25 shares of a
+crossing, and at most 25 - c of those that come from towers in cycles c to 24.
 
-A crossing within the rate whose towers all arrive in cycles 0 to 19 (the
-planned load of 20 towers per link) must drop nothing, with one known
-exception. The held share can still cost a group a cycle. When it takes a
-bank that the next group also names, and that group names another bank twice,
-two of the group's shares are left and it stays (a held share for bank 1, then
-a group for banks 0, 1 and 0). Every later group of that link then issues a
-cycle later, and a bank whose late shares had no spare cycle loses its last
-share in the bank flush. The sustained workload below drops nothing this way.
-A share that can no longer be served in its window is flushed before the next
-crossing's shares need the space, so the leftovers of one crossing never cause
-drops in the next.
+Rate. A crossing is within the rate when, for every bank and every cycle c
+from 0 to 24, the towers of cycles c to 24 send that bank at most 25 - c
+shares. For c = 0 this is the limit of 25 shares a bank. A crossing within the
+rate drops nothing, whatever the cycles and the order of its towers:
 
-Drops. The drop count of crossing n is the number of its shares dropped by any
-of the rules above. It is final after the bank flush in cycle T_n + 31, and is then
-added to the status counters. A crossing with a non-zero drop count sets the
-sticky overflow flag.
+* While crossing n writes (cycles 6 to 30), a bank queue holds only crossing
+  n's shares, because crossing n - 1's were flushed in cycle 6 before the
+  write step. Take the last cycle 6 + i at or before cycle 6 + j in which the
+  queue is empty before the write step. From then on the queue serves a share
+  in every cycle, so after the write of cycle 6 + j it holds the shares of
+  towers in cycles i to j less j - i. That is at most 25 - i - (j - i) by the
+  rate, and at most 2 x SPLITS x (j - i + 1) - (j - i) by the links. The
+  smaller of the two never exceeds 21 at SPLITS = 3 and 22 at SPLITS = 4, so
+  no share is refused.
+* Take the busy period in which a bank serves crossing n's last share, and let
+  cycle 6 + i be its first cycle, in which the queue is empty before the write
+  step. Every share served in the period comes from a tower in cycles i to 24,
+  so there are at most 25 - i of them, and one is served in every cycle from
+  7 + i on. The last is served by cycle 31, ahead of the flush. Crossing
+  n + 1's shares are written behind it and do not delay it.
+
+Over the rate. A crossing over the rate drops shares whatever the crossbar
+does. Here a bank serves its shares in write order, a share that finds its
+queue full is dropped on arrival (within one cycle the last in write order
+first), and the youngest shares still queued after service in cycle T_n + 31
+are flushed.
+
+Drops. The drop count of crossing n is the number of its shares dropped by
+the write and flush steps above. It is final after the bank flush in cycle
+T_n + 31, and is then added to the status counters. A crossing with a non-zero
+drop count sets the sticky overflow flag.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -466,8 +471,8 @@ Where requests meet
    * - a share for a cell that is being cleared after its last stream
      - the share adds to zero, as for any cell of a new crossing
    * - two or three shares of one tower for the same bank
-     - issued in split order, one a cycle; the last of them can leave as the
-       held share while the next group issues to the other banks
+     - written into the bank's queue in the same cycle, in split order, and
+       served one a cycle in that order
 
 Resets
 ------
