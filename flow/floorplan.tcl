@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
 # Revision B keeps revision A's core origin and width and gives up a north
 # strip: the core height scales with revision A's routed utilization over
 # the utilization that revision B is held to, rounded up to whole rows.
+# Chip integration holds release 1.0's outline, so later netlists keep its
+# rows and the scaled count is only reported.
 if {$variant eq "revb"} {
     set reference [open $reference_dir/pin_positions.txt]
     set reference_lines [split [read $reference] \n]
@@ -40,11 +42,12 @@ if {$variant eq "revb"} {
         }
     }
     set rows [expr {int(ceil($reference_rows * $reference_utilization / $utilization))}]
+    puts [format "OUTLINE revision A: %d rows at %.2f%% routed, revision B: %d rows for %.0f%%, %d rows frozen" \
+        $reference_rows [expr {100 * $reference_utilization}] $rows [expr {100 * $utilization}] $frozen_rows_revb]
+    set rows $frozen_rows_revb
     set core_width $reference_width
     set core_height [expr {$rows * $row_height}]
     set core_area [expr {$core_width * $core_height}]
-    puts [format "OUTLINE revision A: %d rows at %.2f%% routed, revision B: %d rows for %.0f%%" \
-        $reference_rows [expr {100 * $reference_utilization}] $rows [expr {100 * $utilization}]]
 } else {
     set core_area [expr {($cell_growth * $cell_area + $macro_area) / $utilization}]
 

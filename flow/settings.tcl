@@ -78,6 +78,7 @@ if {$variant eq "revb"} {
 }
 set aspect 2.0                  ;# core width over height
 set frozen_rows 452             ;# revision A's core at RTL freeze, 244.08 x 122.04 um
+set frozen_rows_revb 408        ;# revision B's core at release 1.0, 244.08 x 110.16 um
 set core_margin 1.08            ;# core to die, four rows and twenty sites
 set macro_free_top 0.15         ;# share of the core height without macros
 set pin_band 0.85               ;# west, east and south pins below this share
