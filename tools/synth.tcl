@@ -4,8 +4,9 @@ set top jet_finder
 set splits 3
 set threads 4
 set effort high
+set sdc constraints/jet_finder.sdc
 foreach word $argv {
-    if {![regexp {^(out|top|splits|threads|effort)=(.+)$} $word -> name value]} {
+    if {![regexp {^(out|top|splits|threads|effort|sdc)=(.+)$} $word -> name value]} {
         error "synth.tcl: unknown argument $word"
     }
     set $name $value
@@ -56,7 +57,8 @@ if {[file exists rtl/files.f]} {
     set sources [lsort [glob rtl/*.sv]]
 }
 set sources [lsearch -all -inline -not -glob $sources rtl/models/*]
-if {$top eq "jet_finder"} {
+# A unit synthesized alone for a trial takes SPLITS too where it has it
+if {$top in {jet_finder split_unit share_xbar}} {
     read_rtl -top $top -parameter SPLITS=$splits $sources
 } else {
     read_rtl -top $top $sources
@@ -70,9 +72,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CONSTRAINTS
-if {$top eq "jet_finder"} {
+if {$top eq "jet_finder" || $sdc ne "constraints/jet_finder.sdc"} {
     set ::env(SDC_MODE) func
-    read_sdc -read_dir /opt/signoff constraints/jet_finder.sdc
+    read_sdc -read_dir /opt/signoff $sdc
 }
 
 # SYNTHESIS
