@@ -18,14 +18,48 @@ all: place
 -include tools/*.mk
 
 # CHECKS
-# Revision B is also held to revision A's pins and macros
+# Revision B is also held to revision A's pins and macros, and both revisions
+# to the die and pins of release 1.0, which chip integration holds
+RELEASE_PINS := views/release_1_0_pins.csv
 FLOORPLAN_REFERENCE := $(if $(filter revb,$(VARIANT)),--reference $(REFERENCE_DIR)/final.def)
+FLOORPLAN_ARGS = --variant $(VARIANT) $(FLOORPLAN_REFERENCE) --release-pins $(RELEASE_PINS)
 
-check-floorplan: $(LAYOUT_DIR)/jet_finder_placed.def
-	python3 scripts/check_floorplan.py $< --variant $(VARIANT) $(FLOORPLAN_REFERENCE)
+check-floorplan: $(LAYOUT_DIR)/jet_finder_placed.def $(RELEASE_PINS)
+	python3 scripts/check_floorplan.py $< $(FLOORPLAN_ARGS)
 
-check-layout: $(LAYOUT_DIR)/final.def
-	python3 scripts/check_floorplan.py $< --variant $(VARIANT) $(FLOORPLAN_REFERENCE)
+check-layout: $(LAYOUT_DIR)/final.def $(RELEASE_PINS)
+	python3 scripts/check_floorplan.py $< $(FLOORPLAN_ARGS)
+
+# A copy of the routed DEF with one kept pin moved by one track, and another
+# with one kept pin on another layer, must each fail the pin checks on that
+# pin and no other check that passes on the layout itself
+PIN_CHECK_DIR := $(BUILD_DIR)/pins/$(VARIANT)
+PIN_MOVED := tower0_data[5]
+PIN_RELAYERED := jet_data[0]
+PIN_OTHER_LAYER := M6
+PIN_CHECK_NAMES := -e '^FAIL release ' -e '^FAIL pin ' -e "^FAIL revision A's pins kept" -e '^FAIL north pin order'
+
+# $(1) spoiled copy, $(2) its pin
+define pin_check_fails
+	@if python3 scripts/check_floorplan.py $(PIN_CHECK_DIR)/$(1).def $(FLOORPLAN_ARGS) > $(PIN_CHECK_DIR)/$(1).txt; then \
+		echo "check-layout-fails: the check passed with $(2) $(1)"; exit 1; fi
+	@grep -e '^FAIL' $(PIN_CHECK_DIR)/$(1).txt
+	@others=$$(grep -e '^FAIL' $(PIN_CHECK_DIR)/$(1).txt | cut -d: -f1 | sort | comm -13 $(PIN_CHECK_DIR)/fails_good.txt - \
+		| grep -v $(PIN_CHECK_NAMES)); \
+		test -z "$$others" || { echo "check-layout-fails: $(1) copy also failed $$others"; exit 1; }
+	@grep -e '^FAIL release ' $(PIN_CHECK_DIR)/$(1).txt | grep -q -F '$(2)' \
+		|| { echo "check-layout-fails: the release pin check did not name $(2)"; exit 1; }
+endef
+
+check-layout-fails: $(LAYOUT_DIR)/final.def $(RELEASE_PINS) scripts/check_floorplan.py scripts/pin_reference.py
+	@mkdir -p $(PIN_CHECK_DIR)
+	python3 scripts/pin_reference.py spoil $< $(PIN_CHECK_DIR)/moved.def --pin '$(PIN_MOVED)' --tracks 1
+	python3 scripts/pin_reference.py spoil $< $(PIN_CHECK_DIR)/relayered.def --pin '$(PIN_RELAYERED)' --layer $(PIN_OTHER_LAYER)
+	@python3 scripts/check_floorplan.py $< $(FLOORPLAN_ARGS) > $(PIN_CHECK_DIR)/good.txt || true
+	@grep -e '^FAIL' $(PIN_CHECK_DIR)/good.txt | cut -d: -f1 | sort > $(PIN_CHECK_DIR)/fails_good.txt || true
+	$(call pin_check_fails,moved,$(PIN_MOVED))
+	$(call pin_check_fails,relayered,$(PIN_RELAYERED))
+	@echo "check-layout-fails $(VARIANT): $(PIN_MOVED) moved by one track and $(PIN_RELAYERED) on $(PIN_OTHER_LAYER) were both caught"
 
 # SLVT SHARE
 VT_DESIGN ?= $(LAYOUT_DIR)/jet_finder_placed.def
@@ -33,7 +67,7 @@ VT_DESIGN ?= $(LAYOUT_DIR)/jet_finder_placed.def
 vt-share: $(VT_DESIGN)
 	python3 scripts/vt_share.py $(VT_DESIGN)
 
-.PHONY: all check-floorplan check-layout vt-share
+.PHONY: all check-floorplan check-layout check-layout-fails vt-share
 
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, then the flow through placement
@@ -60,7 +94,7 @@ ci:
 # check, the hand-off view check (and its failing copies), and the
 # four-state reset check. A failed build stops it. A failed check does not
 # stop the checks after it, and the run fails at the end with the list.
-OWN_CHECKS := check-layout scan-flush scan-flush-broken clock-report clock-report-fails
+OWN_CHECKS := check-layout check-layout-fails scan-flush scan-flush-broken clock-report clock-report-fails
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := \
 	"signoff run signoff/jet_finder.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)" \
