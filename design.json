@@ -69,7 +69,8 @@
       "+test=readback",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=within_rate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -219,15 +219,16 @@ another bank twice (review finding W2).
 The case generator applies this definition with the reference model and sets
 record word 15 of every crossing that is over the rate. After the last
 crossing of ``workload``, ``balanced`` and ``overflow`` the bench counts the
-flagged crossings and compares them with ``OVERFLOW_COUNT``. An excess fails
-``balanced`` and ``overflow``, and in ``workload`` it is the figure
+flagged crossings and compares them with ``OVERFLOW_COUNT``, and their model
+drop counts with ``DROPS_TOTAL``. An excess fails ``balanced`` and
+``overflow`` at the end of the run, and in ``workload`` it is the figure
 ``overflows_within_rate``. The rate check of ``overflow`` came with commit
 ``5b2182b``. It is the run in which the flags matter, because its four
 crossings aimed at bank 3 are over the rate and drop shares. With word 15
 cleared in its case file (generator changed in a scratch copy), the bench
 fails as it must::
 
-    BENCH FAIL overflow: 4 crossings dropped shares, but only 0 are over the rate (core cycle 1113, step 1, time 1110600)
+    BENCH FAIL overflow: 4 crossings within the rate dropped 380 shares (core cycle 1145, step 1, time 1143209)
 
 In the sign-off runs at ``7a5869e`` the goals passed on both revisions (4 of 4
 items on revision A, 5 of 5 on revision B), and revision B's report gives
@@ -239,12 +240,26 @@ twice and held their link's tower queue for a cycle each, so the last shares
 of both links reached one bank too late for the bank flush. The held share
 (commit ``1f476fc``) removed these drops.
 
-The bench does not cover the exception W2. No crossing of the bench drops
-that way within the rate, and the workload's seed gives none. The rate study
-of the queue cycle model (Queue cycle model, section "Held share and the rate
-at other seeds") ran the workload's generator at 63 seeds, and 7 of the
-25,200 crossings are within the rate and still drop with the held share. W2
-stays open in the design review.
+Run ``within_rate`` holds crossings that are within the rate and that a share
+path can drop when shares wait behind other banks' conflicts. These are the 7
+crossings of the rate study (Queue cycle model, section "Held share and the
+rate at other seeds"), drawn again from the workload's generator at seeds 12,
+21 and 29 and played with their own seed's tables, which are loaded over
+AHB-Lite between them. It also holds the W2 case of the review table, the
+hand-made case that defeats a crossbar issuing from the two oldest groups, a
+bank with no spare cycle that takes a share from the tower of cycle 24 in
+three back-to-back crossings (S2), and both links naming bank 0 three times in
+cycles 0 to 3 with banks 1 to 7 loaded to the rate (S3), alone and right after
+a crossing of 150 shares to bank 0. Each case is followed by quiet crossings
+and then by reads of ``OVERFLOW_COUNT`` and ``DROPS_TOTAL``, which the
+generator places where no crossing with towers is being counted. The bench
+prints a ``RATE MISS`` line for each read that finds new drops within the
+rate, and fails at the end of the run. On the RTL of release 1.0 (commit
+``685a80e``) the run fails as intended. Its jets and counters agree with the
+model of release 1.0, the S2 crossings drop nothing, and the other 11
+crossings drop 64 shares::
+
+    BENCH FAIL within_rate: 11 crossings within the rate dropped 64 shares (core cycle 5545, step 16, time 5534409)
 
 Crossbar unit bench
 -------------------

@@ -160,6 +160,7 @@ module jet_finder_tb;
             finishing = 1'b1;
             print_figures();
             check_crossing_reads();
+            rate_verdict();
             $display("%s: %0d jet groups and %0d transfers checked", test_name, groups_checked,
                      transfers_checked);
             if (errors == 0)
@@ -741,34 +742,93 @@ module jet_finder_tb;
         if (figure == 1)
             $display("FIGURE overflow_crossings %0d", data);
         if (word[23])
-            check_rate(data);
+            check_rate(int'(op_word(index, 1) & 32'hFFF), data);
         if (figure == 2)
             $display("FIGURE dropped_shares %0d", data);
     endtask
 
     // RATE
     // A crossing within the rate must drop nothing, so only crossings over the
-    // rate (record word 15, set by the case generator) may count as overflows.
-    // A bank serves at most 25 - c shares from towers in cycles c to 24. On the
-    // workload the excess is a figure that a sign-off goal holds to zero, so
-    // that a miss there still leaves its other checks, coverage, mutants and
-    // power to be judged. Other runs fail on it.
-    task automatic check_rate(logic [31:0] overflows);
+    // rate (record word 15, set by the case generator) may add to OVERFLOW_COUNT
+    // and DROPS_TOTAL. A bank serves at most 25 - c shares from towers in
+    // cycles c to 24. The generator places a rate read where no crossing with
+    // towers is being counted, so it covers exactly the crossings whose window
+    // has ended. Each read reports the crossings since the read before it, and
+    // the run fails at its end. On the workload the excess is a figure that a
+    // sign-off goal holds to zero instead, so that a miss there still leaves its
+    // other checks, coverage, mutants and power to be judged.
+    localparam int ADDR_DROPS_TOTAL    = 'h014;
+    localparam int ADDR_OVERFLOW_COUNT = 'h018;
+    int rate_crossings = 0;      // within-rate crossings that dropped, so far
+    int rate_shares = 0;         // shares they dropped
+    int rate_seen [2] = '{-1, -1};
+
+    task automatic check_rate(int addr, logic [31:0] value);
+        int newest;
         int over_rate;
-        int misses;
+        int over_drops;
+        int excess;
+        int kind;
+        int first;
+        int suspects;
+        int suspect;
+        string where;
+        newest = table_crossing((cyc - bx0 - 32) / CYCLES);
+        if (newest >= crossing_count)
+            newest = crossing_count - 1;
         over_rate = 0;
-        for (int k = 0; k < crossing_count; k++)
-            if (record(k, 15) != 0)
+        over_drops = 0;
+        for (int k = 0; k <= newest; k++)
+            if (record(k, 15) != 0) begin
                 over_rate++;
-        misses = (overflows > 32'(over_rate)) ? int'(overflows) - over_rate : 0;
-        if (workload != 0)
-            $display("FIGURE overflows_within_rate %0d", misses);
-        if (misses != 0 && workload != 0)
-            $display("RATE MISS %0d crossings dropped shares, but only %0d are over the rate",
-                     overflows, over_rate);
-        else if (misses != 0)
-            fail($sformatf("%0d crossings dropped shares, but only %0d are over the rate",
-                           overflows, over_rate));
+                over_drops += int'(record(k, 10));
+            end
+        if (addr == ADDR_OVERFLOW_COUNT) begin
+            kind = 0;
+        end else if (addr == ADDR_DROPS_TOTAL) begin
+            kind = 1;
+        end else begin
+            fail($sformatf("rate read of register %03h", addr));
+            return;
+        end
+        if (kind == 0)
+            excess = int'(value) - over_rate;
+        else
+            excess = int'(value) - over_drops;
+        if (excess < 0)
+            excess = 0;
+        if (kind == 0 && workload != 0)
+            $display("FIGURE overflows_within_rate %0d", excess);
+
+        // Name the crossing when one alone within the rate has towers since the last read
+        first = rate_seen[kind] + 1;
+        rate_seen[kind] = newest;
+        if (excess <= ((kind == 0) ? rate_crossings : rate_shares))
+            return;
+        suspects = 0;
+        for (int k = first; k <= newest; k++)
+            if (record(k, 15) == 0 && pattern_of(k + offset) != 0) begin
+                suspects++;
+                suspect = k;
+            end
+        if (suspects == 1)
+            where = $sformatf("crossing %0d", suspect);
+        else
+            where = $sformatf("crossings %0d to %0d", first, newest);
+        if (kind == 0) begin
+            $display("RATE MISS %s: %0d more crossings within the rate dropped shares (OVERFLOW_COUNT %0d, %0d crossings over the rate)",
+                     where, excess - rate_crossings, value, over_rate);
+            rate_crossings = excess;
+        end else begin
+            $display("RATE MISS %s: %0d more shares dropped within the rate (DROPS_TOTAL %0d, %0d from crossings over the rate)",
+                     where, excess - rate_shares, value, over_drops);
+            rate_shares = excess;
+        end
+    endtask
+
+    task automatic rate_verdict();
+        if (workload == 0 && (rate_crossings != 0 || rate_shares != 0))
+            fail($sformatf("%0d crossings within the rate dropped %0d shares", rate_crossings, rate_shares));
     endtask
 
     // COUNTERS

@@ -205,6 +205,8 @@ class Case:
         self.workload = False
         self.window = (0, 0)
         self.rate = False
+        self.rate_reads = []
+        self.labels = {}
         self.marks = 0
         self.loaded = False
 
@@ -410,6 +412,16 @@ class Case:
         self.fetch = [max(self.fetch[0], rise_lo), max(self.fetch[1], rise_hi + HCLK)]
 
     # STIMULUS
+    def load_tables(self, tables):
+        # Rows written in traffic become table events, so every crossing is
+        # modelled with the rows that it meets
+        if not self.loaded:
+            raise RuntimeError(f"{self.name}: tables loaded in traffic before init()")
+        for link in (0, 1):
+            for row_index, value in enumerate(tables[link]):
+                self.write(TABLE_BASE[link] + 8 * row_index, value & MASK32)
+                self.write(TABLE_BASE[link] + 8 * row_index + 4, value >> 32)
+
     def table(self, link, row_index, value):
         # init() writes the rows over AHB-Lite, so a row set later never
         # reaches the design although the model would use it
@@ -459,6 +471,16 @@ class Case:
         else:
             end_lo, end_hi = self.read(addr, 0, figure=figure, rate=rate)
         self.deferred.append((index, addr, end_lo, end_hi))
+        if rate:
+            # The bench takes the counters since the last core reset as those of the whole run
+            if len(self.core_resets) > 1:
+                raise RuntimeError(f"{self.name}: rate read after a core reset")
+            self.rate = True
+            self.rate_reads.append((end_lo, end_hi))
+
+    def rate_counters(self):
+        self.read_counter(OVERFLOW_COUNT, rate=True)
+        self.read_counter(DROPS_TOTAL, rate=True)
 
     def poll_counter(self, addr, tries=15):
         index = len(self.ops)
@@ -469,8 +491,7 @@ class Case:
         self.at(k_last + 2 + math.ceil(SNAPSHOT_AGE / CYCLES) + 1)
         self.mark()
         self.read_counter(OVERFLOW_COUNT, FIGURE_OVERFLOW if figures else 0, rate=rate)
-        self.rate = self.rate or rate
-        self.read_counter(DROPS_TOTAL, FIGURE_DROPPED if figures else 0)
+        self.read_counter(DROPS_TOTAL, FIGURE_DROPPED if figures else 0, rate=rate)
         self.read_counter(DROPS_LAST)
         index = len(self.ops)
         self.read_status(ST_READY, ST_READY | ST_OVERFLOW | ST_PENDING | ST_IN_RESET)
@@ -543,20 +564,6 @@ class Case:
         config_sets = [self.possible_configs(k) for k in range(count)]
         width = max(len(configs) for configs in config_sets)
         crossings = self.crossing_list(count)
-        versions = len(self.table_events) + 1
-        results = []
-        for version in range(versions):
-            tables = self.table_version(version)
-            per_config = {}
-            for column in range(width):
-                chosen = [configs[min(column, len(configs) - 1)] for configs in config_sets]
-                thresholds = [self.configs[c][0] for c in chosen]
-                scales = [self.configs[c][1] for c in chosen]
-                run = jet_model.run_crossings(tables, crossings, threshold=thresholds, scale=scales,
-                                               splits=SPLITS)
-                for k, (config_id, result) in enumerate(zip(chosen, run)):
-                    per_config.setdefault(k, {})[config_id] = result
-            results.append(per_config)
 
         # Table version of each crossing; a changed row is never used near its write
         version_of = []
@@ -568,11 +575,31 @@ class Case:
                     raise RuntimeError(f"{self.name}: crossing {k} uses row {link}/{row_index} "
                                        f"while it is written")
             version_of.append(version)
+
+        # Only the table versions that crossings with towers see are run
+        # through the model, because a table loaded in traffic makes one per
+        # row. A crossing without towers takes the version before its own.
+        versions = sorted({version_of[k] for k in self.patterns if k < count} | {0})
+        for k in range(count):
+            version_of[k] = max(version for version in versions if version <= version_of[k])
+        results = {}
+        for version in versions:
+            tables = self.table_version(version)
+            per_config = {}
+            for column in range(width):
+                chosen = [configs[min(column, len(configs) - 1)] for configs in config_sets]
+                thresholds = [self.configs[c][0] for c in chosen]
+                scales = [self.configs[c][1] for c in chosen]
+                run = jet_model.run_crossings(tables, crossings, threshold=thresholds, scale=scales,
+                                               splits=SPLITS)
+                for k, (config_id, result) in enumerate(zip(chosen, run)):
+                    per_config.setdefault(k, {})[config_id] = result
+            results[version] = per_config
         changed = {(link, row_index) for _, _, link, row_index, _ in self.table_events}
         for k in range(count):
             if not self.rows_used(k) & changed:
                 first = results[0][k][config_sets[k][0]]
-                for version in range(1, versions):
+                for version in versions[1:]:
                     other = results[version][k][config_sets[k][0]]
                     if (other["jets"], other["drops"]) != (first["jets"], first["drops"]):
                         raise RuntimeError(f"{self.name}: crossing {k} depends on an earlier table")
@@ -657,6 +684,14 @@ class Case:
             for fall_lo, fall_hi, rise_lo, rise_hi in self.core_resets[1:]:
                 if check != CHECK_CROSSINGS and fall_lo - 50 <= hi and rise_hi + READY_SLACK + SNAPSHOT_AGE >= lo:
                     raise RuntimeError(f"{self.name}: counter read at {lo:.0f} meets a core reset")
+
+        # A rate read must not meet the count of any crossing with towers,
+        # whatever the design drops, so the bench knows which crossings it covers
+        for lo, hi in self.rate_reads:
+            for k, pattern in self.patterns.items():
+                if any(word is not None for pair in pattern for word in pair) \
+                        and cycle_of(k, FLUSH) <= hi and cycle_of(k, FLUSH + 4) >= lo - SNAPSHOT_AGE:
+                    raise RuntimeError(f"{self.name}: rate read at {lo:.0f} meets the count of crossing {k}")
 
     def patch_counters(self, records):
         # A deferred read must see a value that no longer changes
@@ -775,24 +810,40 @@ def counter_reads(case, k, cycle=3):
     case.read(CROSSINGS, check=CHECK_CROSSINGS)
 
 
+# SUSTAINED WORKLOAD GENERATOR
+# One generator draws the geometry first and then the crossings in order
+def forward_tables(rng, name):
+    towers = [forward_towers(rng, 5 * link) for link in (0, 1)]
+    tables = []
+    for link in (0, 1):
+        if len(towers[link]) > 64:
+            raise RuntimeError(f"{name}: link {link} has {len(towers[link])} towers")
+        tables.append([overlap_row(*shape) for shape in towers[link]])
+    return tables
+
+
+def forward_crossing(rng, tables):
+    # The 20 towers of a link that carry Et leave in slot order
+    pattern = [[None, None] for _ in range(CYCLES)]
+    for link in (0, 1):
+        slots = sorted(rng.sample(range(len(tables[link])), 20))
+        for cycle, slot in enumerate(slots):
+            pattern[cycle][link] = tower(slot, *falling_et(rng))
+    return pattern
+
+
 def workload(count=400):
     case = Case("workload", 11, 1300)
     case.workload = True
     rng = case.rng
-    towers = [forward_towers(rng, 5 * link) for link in (0, 1)]
+    tables = forward_tables(rng, "workload")
     for link in (0, 1):
-        if len(towers[link]) > 64:
-            raise RuntimeError(f"workload: link {link} has {len(towers[link])} towers")
-        for slot, shape in enumerate(towers[link]):
-            case.table(link, slot, overlap_row(*shape))
+        for slot, value in enumerate(tables[link]):
+            case.table(link, slot, value)
     k0 = case.init(threshold=100)
 
-    # The 20 towers of a link that carry Et leave in slot order
     for k in range(k0, k0 + count):
-        for link in (0, 1):
-            slots = sorted(rng.sample(range(len(towers[link])), 20))
-            for cycle, slot in enumerate(slots):
-                case.put(k, cycle, link, tower(slot, *falling_et(rng)))
+        case.patterns[k] = forward_crossing(rng, tables)
     for k in range(k0 + 6, k0 + count, 8):
         counter_reads(case, k)
     case.window = (k0, k0 + count - 1)
@@ -1647,6 +1698,194 @@ def resets(points=24, step_ns=1.0, spacing=8):
     return case
 
 
+# WITHIN THE RATE
+# Crossings of the workload generator at other seeds that are within the rate
+# and drop shares with release 1.0's held share, by seed and stream crossing
+OTHER_SEEDS = {12: (134,), 21: (216,), 29: (244, 249, 255, 314, 353)}
+SETTLE = 5    # crossings from the last one with towers to a rate read
+
+
+def three_columns(eta, phi):
+    return row(*(split(eta, phi + column, fraction)
+                 for column, fraction in enumerate((0x40, 0x80, 0x40))))
+
+
+def fill_to_rate(sent):
+    # Link 0 sends three shares a cycle to banks 1 to 7, from cycle 24 down to
+    # cycle 4. A share goes to the bank nearest to its rate that is not yet at
+    # it, and once all are, to the least loaded bank that still fits.
+    late = [[0] * 8 for _ in range(CYCLES)]
+    for cycle, banks in sent.items():
+        for bank in banks:
+            for earlier in range(cycle + 1):
+                late[earlier][bank] += 1
+
+    def room(bank, cycle):
+        return min(CYCLES - earlier - late[earlier][bank] for earlier in range(cycle + 1))
+
+    picks = {}
+    for cycle in range(CYCLES - 1, 3, -1):
+        chosen = []
+        for _ in range(3):
+            open_banks = [bank for bank in range(1, 8) if room(bank, CYCLES - 1) > 0]
+            if open_banks:
+                bank = min(open_banks, key=lambda b: (CYCLES - cycle - late[cycle][b], b))
+            else:
+                fitting = [bank for bank in range(1, 8) if room(bank, cycle) > 0 and bank not in chosen]
+                if not fitting:
+                    break
+                bank = min(fitting, key=lambda b: (late[0][b], b))
+            chosen.append(bank)
+            for earlier in range(cycle + 1):
+                late[earlier][bank] += 1
+        picks[cycle] = tuple(sorted(chosen))
+    return picks
+
+
+def rate_block(case, k, patterns, labels):
+    # Back-to-back crossings from k, then quiet ones until the counters settle
+    if isinstance(labels, str):
+        labels = [labels] * len(patterns)
+    for n, (pattern, label) in enumerate(zip(patterns, labels)):
+        case.patterns[k + n] = pattern
+        case.labels[k + n] = label
+    last = k + len(patterns) - 1
+    case.at(last + SETTLE, 8)
+    case.mark()
+    case.rate_counters()
+    return last + SETTLE
+
+
+def within_rate():
+    case = Case("within_rate", 22, 1900)
+    rng = case.rng
+
+    # HAND-MADE ROWS
+    # Slots 8 to 15 hold one cell of bank 0 to 7
+    fillers = [8 + bank for bank in range(8)]
+    for link in (0, 1):
+        for bank in range(8):
+            case.table(link, fillers[bank], row(split(8 + (bank >> 1), bank & 1)))
+    case.table(0, 1, three_columns(4, 1))                # banks 1, 0, 1
+    case.table(0, 2, three_columns(0, 0))                # banks 0, 1, 0
+    case.table(1, 2, three_columns(1, 0))                # banks 2, 3, 2
+    case.table(0, 3, row(split(2, 2)))                   # bank 4
+    case.table(1, 3, row(split(6, 4)))
+    case.table(0, 4, three_columns(6, 0))                # banks 4, 5, 4
+    case.table(1, 4, three_columns(2, 4))
+    case.table(0, 5, row(split(1, 1)))                   # bank 3
+    case.table(1, 5, row(split(5, 3)))
+    case.table(0, 6, row(split(13, 3, 0x80), split(13, 4, 0x80)))    # banks 3, 2
+    case.table(1, 6, row(split(17, 5, 0x80), split(17, 6, 0x80)))
+    case.table(0, 7, row(split(0, 0), split(0, 2), split(0, 4)))     # bank 0 three times
+    case.table(1, 7, row(split(4, 0), split(4, 2), split(4, 4)))
+
+    # Link 0 rows that load banks 1 to 7 to the rate beside the S3 pattern
+    sent = {cycle: [0] * 6 for cycle in range(4)}
+    for cycle in range(4, 24):
+        sent[cycle] = [1 + (cycle - 4) % 7]
+    loads = fill_to_rate(sent)
+    load_slots = {}
+    for banks in loads.values():
+        if banks and banks not in load_slots:
+            load_slots[banks] = 16 + len(load_slots)
+            parts = [256 // len(banks)] * len(banks)
+            parts[len(banks) // 2] += 256 - sum(parts)
+            case.table(0, load_slots[banks],
+                       row(*(split(12 + (bank >> 1), (bank & 1) + 2 * n, part)
+                             for n, (bank, part) in enumerate(zip(banks, parts)))))
+    k = case.init(threshold=100)
+
+    def blank():
+        return [[None, None] for _ in range(CYCLES)]
+
+    def send(pattern, cycle, link, slot):
+        pattern[cycle][link] = tower(slot, *random_et(rng))
+
+    # W2: a held share for bank 1, then a tower for banks 0, 1 and 0, which
+    # sets a link that issues from its oldest group a cycle late from cycle
+    # 15 on. Bank 4 has no spare cycle: 9 shares from towers in cycles 16 to
+    # 19, the first on link 0.
+    others = [fillers[bank] for bank in (0, 1, 2, 3, 5, 6, 7)]
+    pattern = blank()
+    for cycle in range(14):
+        send(pattern, cycle, 0, others[cycle % 7])
+    for cycle in range(17):
+        send(pattern, cycle, 1, others[(cycle + 3) % 7])
+    send(pattern, 14, 0, 1)
+    send(pattern, 15, 0, 2)
+    for cycle in range(16, 20):
+        send(pattern, cycle, 0, 3)
+    send(pattern, 17, 1, 3)
+    send(pattern, 18, 1, 4)
+    send(pattern, 19, 1, 4)
+    k = rate_block(case, k, [pattern], "W2, held share")
+
+    # Twelve towers for banks 0, 1 and 0 on link 0 and for banks 2, 3 and 2 on
+    # link 1 keep a link that issues in tower order busy to cycle 29. The
+    # tower for banks 4, 5 and 4 in cycle 20 is then its third group.
+    pattern = blank()
+    for cycle in range(12):
+        send(pattern, cycle, 0, 2)
+        send(pattern, cycle, 1, 2)
+    send(pattern, 20, 0, 4)
+    send(pattern, 20, 1, 4)
+    k = rate_block(case, k, [pattern], "two oldest groups")
+
+    # S2: bank 3 takes one share from every cycle, the one of cycle 24 too,
+    # in three back-to-back crossings
+    patterns = []
+    for n in range(3):
+        pattern = blank()
+        for cycle in range(CYCLES):
+            send(pattern, cycle, cycle % 2, 5 if cycle % 4 < 2 else 6)
+            send(pattern, cycle, 1 - cycle % 2, fillers[(0, 1, 2, 4, 5, 6, 7)[(cycle + n) % 7]])
+        patterns.append(pattern)
+    k = rate_block(case, k, patterns, "S2, bank 3 without a spare cycle")
+
+    # S3: both links name bank 0 three times in cycles 0 to 3, link 1 sends
+    # one-share towers to banks 1 to 7 in cycles 4 to 23, and link 0 loads
+    # banks 1 to 7 to the rate. It runs alone, then after a crossing that
+    # sends 150 shares to bank 0.
+    def loaded():
+        pattern = blank()
+        for cycle in range(4):
+            send(pattern, cycle, 0, 7)
+            send(pattern, cycle, 1, 7)
+        for cycle in range(4, 24):
+            send(pattern, cycle, 1, fillers[1 + (cycle - 4) % 7])
+        for cycle, banks in loads.items():
+            if banks:
+                send(pattern, cycle, 0, load_slots[banks])
+        return pattern
+
+    alone = loaded()
+    k = rate_block(case, k, [alone], "S3")
+    flood = blank()
+    for cycle in range(CYCLES):
+        send(flood, cycle, 0, 7)
+        send(flood, cycle, 1, 7)
+    case.same_as = {k + 1: k - SETTLE}
+    k = rate_block(case, k, [flood, [list(pair) for pair in alone]],
+                   ["150 shares to bank 0", "S3 after an overflow"])
+
+    # The generator of the sustained workload at other seeds, each crossing
+    # with its own seed's tables
+    for seed, picked in OTHER_SEEDS.items():
+        seed_rng = random.Random(seed)
+        tables = forward_tables(seed_rng, f"seed {seed}")
+        stream = [forward_crossing(seed_rng, tables) for _ in range(max(picked) + 1)]
+        case.mark()
+        case.load_tables(tables)
+        k = case.now() + 1
+        for index in picked:
+            if jet_model.over_rate(tables, stream[index], SPLITS) is not None:
+                raise RuntimeError(f"within_rate: seed {seed} crossing {index} is over the rate")
+            k = rate_block(case, k, [stream[index]], f"seed {seed}, crossing {index}")
+    case.final_counters(k)
+    return case
+
+
 CASES = {
     "workload": workload,
     "balanced": balanced,
@@ -1659,6 +1898,7 @@ CASES = {
     "core_reset": core_reset,
     "fabric_reset": fabric_reset,
     "resets": resets,
+    "within_rate": within_rate,
 }
 
 # Runs whose every crossing must be free of drops
@@ -1681,7 +1921,8 @@ def main():
             print(f"{name}: most shares per bank in a crossing {summary['bank_loads']}, "
                   f"{summary['over_rate']} crossings over the rate")
             for k, drops, loads in summary["within_rate_drops"]:
-                print(f"{name}: crossing {k - case.window[0]} of the stream (case crossing {k}) "
+                origin = case.labels.get(k, f"crossing {k - case.window[0]} of the stream")
+                print(f"{name}: case crossing {k} ({origin}) "
                       f"is within the rate and drops {drops}, shares per bank {loads}")
         if name in DROP_FREE and summary["drops"]:
             raise RuntimeError(f"{name}: the model drops {summary['drops']} shares")
@@ -1691,6 +1932,9 @@ def main():
         for k, count in getattr(case, "drop_counts", {}).items():
             if records[k][2] != count:
                 raise RuntimeError(f"{name}: crossing {k} drops {records[k][2]} shares, not {count}")
+        for k, earlier in getattr(case, "same_as", {}).items():
+            if records[k][1:3] != records[earlier][1:3]:
+                raise RuntimeError(f"{name}: crossing {k} differs from crossing {earlier}")
 
 
 if __name__ == "__main__":
