@@ -519,6 +519,97 @@ def check_rate():
     yield "26 from cycle 0", over_rate([table, table], with_towers(towers(0, 12))), (0, 0, 26)
 
 
+def bank_split(bank, addr=0, fraction=0):
+    return split_code(*cell_of(bank, addr), fraction)
+
+
+def check_w2():
+    # Link 0 names bank 1 twice, then banks 0, 1 and 0, and keeps a tower in
+    # every cycle to 19. Bank 4 gets 9 shares from cycles 16 to 24, one of them
+    # from link 0's tower of cycle 16, so it has no spare cycle.
+    link0 = blank_table()
+    link0[1] = table_row([bank_split(1, 0), bank_split(2, 0), bank_split(1, 1)])
+    link0[2] = table_row([bank_split(0, 0), bank_split(1, 2), bank_split(0, 1)])
+    link0[3] = table_row([bank_split(6, 0)])
+    link0[4] = table_row([bank_split(4, 0)])
+    link1 = blank_table()
+    link1[4] = table_row([bank_split(4, 1)])
+    towers = [(0, 0, tower_word(1, 100, 10)), (1, 0, tower_word(2, 100, 10)),
+              (16, 0, tower_word(4, 100, 10))]
+    towers += [(cycle, 0, tower_word(3, 100, 10)) for cycle in list(range(2, 16)) + [17, 18, 19]]
+    towers += [(cycle, 1, tower_word(4, 100 + cycle, 10)) for cycle in range(17, 25)]
+    crossing = with_towers(towers)
+    result = run_crossings([link0, link1], [crossing], splits=3)[0]
+    late_bank = [result["long"][eta][phi] for eta, phi in (cell_of(4, 0), cell_of(4, 1))]
+    yield "late bank", (over_rate([link0, link1], crossing, 3), result["drops"], result["served"], late_bank), \
+        (None, 0, 32, [100, 964])
+
+
+def check_s2():
+    # Bank 3 takes a share from link 1 in cycles 0 to 23 and from link 0 in
+    # cycle 24, so it serves in every cycle 7 to 31. Link 0's tower of cycle 22
+    # names bank 5 three times.
+    link0 = blank_table()
+    link0[5] = table_row([bank_split(5, 0), bank_split(5, 1), bank_split(5, 2)])
+    link0[6] = table_row([bank_split(6, 0)])
+    link0[7] = table_row([bank_split(3, 1)])
+    link1 = blank_table()
+    link1[7] = table_row([bank_split(3, 0)])
+    towers = [(22, 0, tower_word(5, 100, 10)), (23, 0, tower_word(6, 100, 10)), (24, 0, tower_word(7, 100, 10))]
+    towers += [(cycle, 1, tower_word(7, 10, 1)) for cycle in range(24)]
+    crossing = with_towers(towers)
+    results = run_crossings([link0, link1], [crossing] * 3, splits=3)
+    eta, phi = cell_of(3, 1)
+    yield "rate", over_rate([link0, link1], crossing, 3), None
+    yield "back to back", [(result["drops"], result["served"], result["long"][eta][phi]) for result in results], \
+        [(0, 29, 100)] * 3
+
+
+def check_s3():
+    # Both links name bank 0 three times in cycles 0 to 3 (24 shares), and
+    # banks 1 to 6 take one share a cycle in cycles 4 to 24, their limit. The
+    # overflow before it sends 120 shares to bank 0 in cycles 0 to 19.
+    table = blank_table()
+    table[1] = table_row([bank_split(0, 0), bank_split(0, 1), bank_split(0, 2)])
+    link0 = list(table)
+    link0[2] = table_row([bank_split(1, 0), bank_split(2, 0), bank_split(3, 0)])
+    link1 = list(table)
+    link1[2] = table_row([bank_split(4, 0), bank_split(5, 0), bank_split(6, 0)])
+    tables = [link0, link1]
+    burst = with_towers([(cycle, link, tower_word(1 if cycle < 4 else 2, 100, 10))
+                         for cycle in range(CYCLES) for link in (0, 1)])
+    overflow = hot_bank_crossing(1, range(20))
+    hot_cells = [cell_of(0, addr) for addr in range(3)]
+
+    def summary(result):
+        return (result["drops"], result["served"], result["max_bank_queue"],
+                [result["long"][eta][phi] for eta, phi in hot_cells])
+
+    alone = run_crossings(tables, [burst], splits=3)[0]
+    yield "rate", over_rate(tables, burst, 3), None
+    yield "alone", summary(alone), (0, 150, 21, [800, 800, 800])
+    after = run_crossings(tables, [overflow, burst], splits=3)
+    yield "after an overflow", [summary(result) for result in after], \
+        [(95, 25, 24, [900, 800, 800]), (0, 150, 21, [800, 800, 800])]
+
+
+def check_s4():
+    # Link 0 names bank 0 three times in cycles 0 to 9, link 1 once. The write
+    # order fills the queue in cycle 13, and the queue order decides what is
+    # summed: towers 0 to 5 of both links and split 0 of link 0's tower 6.
+    link0 = blank_table()
+    link0[1] = table_row([bank_split(0, 0), bank_split(0, 1), bank_split(0, 2)])
+    link1 = blank_table()
+    link1[1] = table_row([bank_split(0, 3)])
+    crossing = with_towers([(cycle, link, tower_word(1, 1 << cycle, 0))
+                            for cycle in range(10) for link in (0, 1)])
+    result = run_crossings([link0, link1], [crossing], splits=3)[0]
+    yield "rate", over_rate([link0, link1], crossing, 3), (0, 0, 40)
+    yield "summed", (result["drops"], result["served"],
+                     [result["long"][eta][phi] for eta, phi in map(cell_of, [0] * 4, range(4))]), \
+        (15, 25, [127, 63, 63, 63])
+
+
 CHECKS = [
     ("isolated tower", check_isolated),
     ("tower over four cells", check_spread),
@@ -535,6 +626,10 @@ CHECKS = [
     ("flush with next crossing queued", check_flush),
     ("leftovers at the window end", check_leftovers),
     ("rate with late towers", check_rate),
+    ("W2 held share pattern", check_w2),
+    ("S2 tower in cycle 24", check_s2),
+    ("S3 burst to one bank", check_s3),
+    ("S4 over the rate", check_s4),
 ]
 
 
