@@ -11,10 +11,9 @@ ADDRESSES = 25
 LINKS = 2
 MAX_SPLITS = 4
 CYCLES = 25
-ARRIVAL_DELAY = 5
-TOWER_FLUSH_CYCLE = 30
+ARRIVAL_DELAY = 6
 BANK_FLUSH_CYCLE = 31
-FIRST_SERVICE = 7
+BANK_DEPTH = 24
 LAST_JET_CYCLE = 74
 JETS = 6
 ET_LIMIT = 4095
@@ -73,12 +72,9 @@ def empty_grid():
 
 # SHARE PATH
 class SharePath:
-    def __init__(self, tower_depth=20, bank_depth=16):
-        self.tower_depth = tower_depth
+    def __init__(self, bank_depth=BANK_DEPTH):
         self.bank_depth = bank_depth
         self.cycle = 0
-        self.towers = [deque() for _ in range(LINKS)]  # [crossing, pending shares]
-        self.held = [None] * LINKS  # (crossing, share) issued in the next cycle
         self.banks = [deque() for _ in range(BANKS)]  # (crossing, bank, addr, long, short)
         self.arriving = {}
         self.drops = {}
@@ -90,19 +86,12 @@ class SharePath:
         self.drops.setdefault(crossing, 0)
         self.served.setdefault(crossing, 0)
         if shares:
-            group = (link, crossing, list(shares))
-            self.arriving.setdefault(cycle + ARRIVAL_DELAY, []).append(group)
+            self.arriving.setdefault(cycle + ARRIVAL_DELAY, []).append((link, crossing, list(shares)))
 
     def drop(self, crossing, count=1):
         self.drops[crossing] = self.drops.get(crossing, 0) + count
 
-    def issue(self, crossing, share):
-        if len(self.banks[share[0]]) < self.bank_depth:
-            self.banks[share[0]].append((crossing,) + tuple(share))
-        else:
-            self.drop(crossing)
-
-    def step(self, flush_banks=None, flush_towers=None):
+    def step(self, flush_banks=None):
         served = []
 
         # a. service
@@ -112,69 +101,27 @@ class SharePath:
                 self.served[share[0]] = self.served.get(share[0], 0) + 1
                 served.append(share)
 
-        # b. bank queue flush
+        # b. bank flush
         if flush_banks is not None:
             for bank in range(BANKS):
                 kept = deque(share for share in self.banks[bank] if share[0] != flush_banks)
                 self.drop(flush_banks, len(self.banks[bank]) - len(kept))
                 self.banks[bank] = kept
 
-        # c. crossbar, link 0 first
-        for link, queue in enumerate(self.towers):
-            issued = set()
-            if self.held[link] is not None:
-                crossing, share = self.held[link]
-                self.held[link] = None
-                issued.add(share[0])
-                self.issue(crossing, share)
-            if not queue:
-                continue
-            crossing, pending = queue[0]
-            remaining = []
-            for share in pending:
-                bank = share[0]
-                if bank in issued:
-                    remaining.append(share)
-                    continue
-                issued.add(bank)
-                self.issue(crossing, share)
-            if len(remaining) == 1:
-                self.held[link] = (crossing, remaining[0])
-                remaining = []
-            if remaining:
-                queue[0] = [crossing, remaining]
-            else:
-                queue.popleft()
-
-        # d. tower flush
-        if flush_towers is not None:
-            for link in range(LINKS):
-                kept = deque()
-                for group in self.towers[link]:
-                    if group[0] == flush_towers:
-                        self.drop(flush_towers, len(group[1]))
-                    else:
-                        kept.append(group)
-                self.towers[link] = kept
-                if self.held[link] is not None and self.held[link][0] == flush_towers:
-                    self.drop(flush_towers)
-                    self.held[link] = None
-
-        # e. arrival
-        for link, crossing, shares in self.arriving.pop(self.cycle, []):
-            if len(self.towers[link]) < self.tower_depth:
-                self.towers[link].append([crossing, shares])
-            else:
-                self.drop(crossing, len(shares))
+        # c. write, link 0 then link 1, each in split order
+        for link, crossing, shares in sorted(self.arriving.pop(self.cycle, []), key=lambda group: group[0]):
+            for share in shares:
+                queue = self.banks[share[0]]
+                if len(queue) < self.bank_depth:
+                    queue.append((crossing,) + tuple(share))
+                else:
+                    self.drop(crossing)
 
         self.cycle += 1
         return served
 
     def bank_occupancy(self):
         return max(len(queue) for queue in self.banks)
-
-    def tower_occupancy(self):
-        return max(len(queue) for queue in self.towers)
 
 
 def over_rate(tables, crossing, splits=4):
@@ -204,8 +151,7 @@ def run_share_path(path, tables, crossings, splits=4):
     count = len(crossings)
     if not count:
         return []
-    results = [{"long": empty_grid(), "short": empty_grid(), "max_bank_queue": 0,
-                "max_tower_queue": 0} for _ in range(count)]
+    results = [{"long": empty_grid(), "short": empty_grid(), "max_bank_queue": 0} for _ in range(count)]
     for crossing in crossings:
         if len(crossing) != CYCLES:
             raise ValueError(f"a crossing has {len(crossing)} cycles, not {CYCLES}")
@@ -222,21 +168,17 @@ def run_share_path(path, tables, crossings, splits=4):
         flush_banks = None
         if cycle >= BANK_FLUSH_CYCLE and (cycle - BANK_FLUSH_CYCLE) % CYCLES == 0:
             flush_banks = (cycle - BANK_FLUSH_CYCLE) // CYCLES
-        flush_towers = None
-        if cycle >= TOWER_FLUSH_CYCLE and (cycle - TOWER_FLUSH_CYCLE) % CYCLES == 0:
-            flush_towers = (cycle - TOWER_FLUSH_CYCLE) // CYCLES
 
-        for owner, bank, addr, long_share, short_share in path.step(flush_banks, flush_towers):
+        for owner, bank, addr, long_share, short_share in path.step(flush_banks):
             eta, phi = cell_of(bank, addr)
             results[owner]["long"][eta][phi] += long_share
             results[owner]["short"][eta][phi] += short_share
 
-        # Occupancy after the cycle goes to the crossing whose shares are
-        # served in it (cycles 7 to 31); the first cycles go to crossing 0.
-        window = min(max((cycle - FIRST_SERVICE) // CYCLES, 0), count - 1)
+        # After the write of cycle 6 + j the queues hold only shares of the
+        # crossing that writes in it, because the one before was flushed.
+        window = min(max((cycle - ARRIVAL_DELAY) // CYCLES, 0), count - 1)
         result = results[window]
         result["max_bank_queue"] = max(result["max_bank_queue"], path.bank_occupancy())
-        result["max_tower_queue"] = max(result["max_tower_queue"], path.tower_occupancy())
 
     for crossing, result in enumerate(results):
         result["drops"] = path.drops.get(crossing, 0)
@@ -291,11 +233,10 @@ def find_jets(long_grid, short_grid, threshold, scale):
 
 
 # CROSSINGS
-def run_crossings(tables, crossings, threshold=0, scale=3, splits=4,
-                  tower_depth=20, bank_depth=16):
+def run_crossings(tables, crossings, threshold=0, scale=3, splits=4, bank_depth=BANK_DEPTH):
     thresholds = per_crossing(threshold, len(crossings), "threshold")
     scales = per_crossing(scale, len(crossings), "scale")
-    path = SharePath(tower_depth, bank_depth)
+    path = SharePath(bank_depth)
     results = run_share_path(path, tables, crossings, splits)
     for result, crossing_threshold, crossing_scale in zip(results, thresholds, scales):
         result["jets"] = find_jets(result["long"], result["short"],
@@ -419,7 +360,7 @@ def check_hot_bank():
     table = blank_table()
     table[1] = table_row([split_code(0, 0)])
     crossing = hot_bank_crossing(1, range(12))
-    for depth, drops, peak in ((16, 0, 13), (12, 1, 12), (8, 5, 8)):
+    for depth, drops, peak in ((24, 0, 13), (12, 1, 12), (8, 5, 8)):
         result = run_crossings([table, table], [crossing], bank_depth=depth)[0]
         yield f"depth {depth}", \
             (result["drops"], result["served"], result["max_bank_queue"], result["long"][0][0]), \
@@ -431,31 +372,28 @@ def check_overflow():
     table[1] = table_row([split_code(0, 0)] * 4)
     crossing = hot_bank_crossing(1, range(20), long_et=8191, short_et=8191)
     result = run_crossings([table, table], [crossing])[0]
-    yield "counts", (result["drops"], result["served"], result["max_bank_queue"],
-                     result["max_tower_queue"]), (135, 25, 16, 15)
+    yield "counts", (result["drops"], result["served"], result["max_bank_queue"]), (135, 25, 24)
     yield "cell", result["long"][0][0], 25 * 8191
     yield "jets", result["jets"], [jet_word(2, 0, 4095, 4095)] + zeros(5)
 
 
-def check_tower_queue():
-    # Slot 1 names bank 0 four times and holds the head for four cycles, slot 2
-    # names banks 0 to 3 and leaves in one
+def check_four_shares():
+    # Slot 1 names bank 0 four times, slot 2 banks 0 to 3
     table = blank_table()
     table[1] = table_row([split_code(0, 0), split_code(0, 2), split_code(0, 4), split_code(0, 6)])
     table[2] = table_row([split_code(4, 2), split_code(4, 3), split_code(5, 2), split_code(5, 3)])
     towers = [(cycle, 0, tower_word(1, 80, 8)) for cycle in range(4)]
     towers += [(cycle, 0, tower_word(2, 80, 8)) for cycle in range(4, 12)]
     crossing = with_towers(towers)
-    for depth, drops, peak in ((20, 0, 9), (9, 0, 9), (8, 4, 8)):
-        result = run_crossings([table, blank_table()], [crossing], tower_depth=depth)[0]
-        yield f"depth {depth}", \
-            (result["drops"], result["served"], result["max_tower_queue"], result["max_bank_queue"]), \
-            (drops, 48 - drops, peak, 1)
+    for depth, drops, peak in ((24, 0, 13), (13, 0, 13), (12, 1, 12)):
+        result = run_crossings([table, blank_table()], [crossing], bank_depth=depth)[0]
+        yield f"depth {depth}", (result["drops"], result["served"], result["max_bank_queue"]), \
+            (drops, 48 - drops, peak)
 
 
-def check_held_share():
-    # A tower in cycle 23 issues in cycle 29 and its held share in cycle 30; one
-    # in cycle 24 parks its held share in cycle 30, where the tower flush drops it
+def check_late_tower():
+    # Two shares for bank 0 from a tower in cycle 23 are served in cycles 30
+    # and 31. From cycle 24 the second is still queued at the bank flush.
     table = blank_table()
     table[1] = table_row([split_code(0, 0, 0x80), split_code(0, 2, 0x80)])
     for cycle, drops in ((23, 0), (24, 1)):
@@ -483,8 +421,8 @@ def check_flush():
 
 
 def check_leftovers():
-    # Leftovers are flushed from the tower queues in cycle 30 and from the bank
-    # queues in cycle 31, so they never refuse the next crossing's first towers.
+    # Leftovers leave the bank queues in cycle 31 before the next crossing's
+    # first writes, so they never refuse them.
     table = blank_table()
     table[1] = table_row([split_code(0, 0)] * 4)
     table[2] = table_row([split_code(0, 0)])
@@ -493,13 +431,14 @@ def check_leftovers():
                         + [(cycle, 0, tower_word(1, 100, 10)) for cycle in range(20)])
     second = with_towers([(0, 1, tower_word(2, 7, 3))])
     results = run_crossings([table, table], [first, second])
-    yield "bank queue", (results[0]["drops"], results[1]["drops"], results[1]["served"]), (75, 0, 1)
+    yield "both links", (results[0]["drops"], results[1]["drops"], results[1]["served"],
+                         results[1]["max_bank_queue"]), (75, 0, 1, 1)
 
     first = with_towers([(cycle, 0, tower_word(1, 100, 10)) for cycle in range(25)])
     second = with_towers([(0, 0, tower_word(3, 7, 3)), (1, 0, tower_word(3, 9, 4))])
     results = run_crossings([table, table], [first, second])
-    yield "tower queue", (results[0]["drops"], results[0]["max_tower_queue"], results[1]["drops"],
-                          results[1]["served"], results[1]["long"][19][9]), (75, 19, 0, 2, 16)
+    yield "link 0 in every cycle", (results[0]["drops"], results[0]["max_bank_queue"], results[1]["drops"],
+                                    results[1]["served"], results[1]["long"][19][9]), (75, 24, 0, 2, 16)
 
 
 def check_rate():
@@ -621,12 +560,12 @@ CHECKS = [
     ("one bank twice", check_bank_twice),
     ("24 shares to one bank", check_hot_bank),
     ("160 shares to one bank", check_overflow),
-    ("tower queue", check_tower_queue),
-    ("held share at the tower flush", check_held_share),
+    ("one bank four times", check_four_shares),
+    ("two shares of a late tower", check_late_tower),
     ("flush with next crossing queued", check_flush),
     ("leftovers at the window end", check_leftovers),
     ("rate with late towers", check_rate),
-    ("W2 held share pattern", check_w2),
+    ("W2 repeated banks before a late bank", check_w2),
     ("S2 tower in cycle 24", check_s2),
     ("S3 burst to one bank", check_s3),
     ("S4 over the rate", check_s4),
