@@ -36,7 +36,7 @@ class LanePath:
     def drop(self, crossing, count=1):
         self.drops[crossing] += count
 
-    def step(self, flush_banks=None, flush_towers=None):
+    def step(self, flush_banks=None):
         served = []
 
         # round-robin grant per bank, the grant is the service
@@ -80,9 +80,6 @@ class LanePath:
 
     def bank_occupancy(self):
         return max(len(queue) for queue in self.lanes)
-
-    def tower_occupancy(self):
-        return 0
 
 
 # TABLES AND TRAFFIC
@@ -136,7 +133,7 @@ def hot_crossing(slot, cycles, links):
 def run(path, tables, crossings):
     results = run_share_path(path, tables, crossings)
     return tuple(" ".join(str(result[key]) for result in results)
-                 for key in ("drops", "max_bank_queue", "max_tower_queue"))
+                 for key in ("drops", "max_bank_queue"))
 
 
 def main():
@@ -145,41 +142,33 @@ def main():
     assert load == [20] * BANKS, load
 
     rows = []
-    rows.append(("balanced, same eta order", "bank 16, tower 20",
-                 *run(SharePath(), tables, [eta_order()] * CROSSINGS)))
+    rows.append(("balanced, same eta order", "bank 24", *run(SharePath(), tables, [eta_order()] * CROSSINGS)))
     for seed in RANDOM_SEEDS:
         rng = random.Random(seed)
         crossings = [random_order(rng) for _ in range(CROSSINGS)]
-        rows.append((f"balanced, random order, seed {seed}", "bank 16, tower 20",
-                     *run(SharePath(), tables, crossings)))
+        rows.append((f"balanced, random order, seed {seed}", "bank 24", *run(SharePath(), tables, crossings)))
 
     overflow = hot_crossing(HOT_SLOT, range(TOWERS), (0, 1))
-    rows.append(("160 shares to bank 0, then balanced", "bank 16, tower 20",
+    rows.append(("160 shares to bank 0, then balanced", "bank 24",
                  *run(SharePath(), tables, [overflow] + [eta_order()] * (CROSSINGS - 1))))
-    for depth in (16, 12):
-        rows.append(("160 shares to bank 0, then balanced", f"bank 16, tower {depth}",
-                     *run(SharePath(tower_depth=depth), tables,
-                          [overflow] + [eta_order()] * (CROSSINGS - 1))))
     leftover = hot_crossing(HOT_SLOT, range(CYCLES), (0,))
-    for depth in (20, 21):
-        rows.append(("link 0 to bank 0 in 25 cycles, then balanced", f"bank 16, tower {depth}",
-                     *run(SharePath(tower_depth=depth), tables,
-                          [leftover] + [eta_order()] * (CROSSINGS - 1))))
+    rows.append(("link 0 to bank 0 in 25 cycles, then balanced", "bank 24",
+                 *run(SharePath(), tables, [leftover] + [eta_order()] * (CROSSINGS - 1))))
 
-    drops, lane, _ = run(LanePath(), tables, [eta_order()] * CROSSINGS)
-    rows.append(("per-lane round robin, same eta order", "lane 16", drops, lane, "-"))
+    rows.append(("per-lane round robin, same eta order", "lane 16",
+                 *run(LanePath(), tables, [eta_order()] * CROSSINGS)))
     for seed in RANDOM_SEEDS:
         rng = random.Random(seed)
-        drops, lane, _ = run(LanePath(), tables, [random_order(rng) for _ in range(CROSSINGS)])
-        rows.append((f"per-lane round robin, random order, seed {seed}", "lane 16", drops, lane, "-"))
+        rows.append((f"per-lane round robin, random order, seed {seed}", "lane 16",
+                     *run(LanePath(), tables, [random_order(rng) for _ in range(CROSSINGS)])))
 
     hot = hot_crossing(SINGLE_SLOT, range(12), (0, 1))
-    for depth in (8, 12, 16):
-        rows.append(("24 shares to bank 0 in 12 cycles", f"bank {depth}, tower 20",
+    for depth in (8, 12, 24):
+        rows.append(("24 shares to bank 0 in 12 cycles", f"bank {depth}",
                      *run(SharePath(bank_depth=depth), tables, [hot])))
 
-    header = ("case", "queues", "drops", "bank queue", "tower queue")
-    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(5)]
+    header = ("case", "queues", "drops", "bank queue")
+    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
     for row in [header] + rows:
         print("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
 
