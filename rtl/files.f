@@ -5,7 +5,6 @@ rtl/bank_ram.sv
 rtl/table_ram.sv
 rtl/bx_timer.sv
 rtl/split_unit.sv
-rtl/tower_queue.sv
 rtl/share_queue.sv
 rtl/share_xbar.sv
 rtl/accum_bank.sv

@@ -1,4 +1,4 @@
-// Crossbar from the two links' tower queues to the eight bank share queues, with the drop count.
+// Crossbar that writes every arriving share into its bank's queue, with the drop count.
 module share_xbar #(
     parameter int SPLITS = 4
 ) (
@@ -37,63 +37,79 @@ module share_xbar #(
     output logic [7:0]              drop_count
 );
 
-    // TOWER QUEUES
-    logic [7:0]       issue0_valid;
-    logic [3:0]       issue0_epoch;
-    logic [7:0][4:0]  issue0_addr;
-    logic [7:0][12:0] issue0_long;
-    logic [7:0][12:0] issue0_short;
-    logic [7:0]       issue1_valid;
-    logic [3:0]       issue1_epoch;
-    logic [7:0][4:0]  issue1_addr;
-    logic [7:0][12:0] issue1_long;
-    logic [7:0][12:0] issue1_short;
+    // LANES
+    // Lane i carries split i of link 0, and lane SPLITS + i split i of link
+    // 1, which is also the write order of one cycle.
+    localparam int LANES = 2 * SPLITS;
 
-    tower_queue #(
-        .SPLITS (SPLITS)
-    ) u_link0 (
-        .clk         (clk),
-        .rst         (rst),
-        .test_en     (test_en),
-        .flush       (flush),
-        .grp_valid   (l0_grp_valid),
-        .grp_epoch   (l0_grp_epoch),
-        .share_valid (l0_share_valid),
-        .share_bank  (l0_share_bank),
-        .share_addr  (l0_share_addr),
-        .share_long  (l0_share_long),
-        .share_short (l0_share_short),
-        .issue_valid (issue0_valid),
-        .issue_epoch (issue0_epoch),
-        .issue_addr  (issue0_addr),
-        .issue_long  (issue0_long),
-        .issue_short (issue0_short)
-    );
+    logic [LANES-1:0]       lane_valid;
+    logic [LANES-1:0][2:0]  lane_bank;
+    logic [LANES-1:0]       lane_parity;
+    logic [LANES-1:0][4:0]  lane_addr;
+    logic [LANES-1:0][12:0] lane_long;
+    logic [LANES-1:0][12:0] lane_short;
 
-    tower_queue #(
-        .SPLITS (SPLITS)
-    ) u_link1 (
-        .clk         (clk),
-        .rst         (rst),
-        .test_en     (test_en),
-        .flush       (flush),
-        .grp_valid   (l1_grp_valid),
-        .grp_epoch   (l1_grp_epoch),
-        .share_valid (l1_share_valid),
-        .share_bank  (l1_share_bank),
-        .share_addr  (l1_share_addr),
-        .share_long  (l1_share_long),
-        .share_short (l1_share_short),
-        .issue_valid (issue1_valid),
-        .issue_epoch (issue1_epoch),
-        .issue_addr  (issue1_addr),
-        .issue_long  (issue1_long),
-        .issue_short (issue1_short)
-    );
+    always_comb begin
+        for (int i = 0; i < SPLITS; i++) begin
+            lane_valid[i] = l0_grp_valid & l0_share_valid[i];
+            lane_bank[i] = l0_share_bank[i];
+            lane_parity[i] = l0_grp_epoch[0];
+            lane_addr[i] = l0_share_addr[i];
+            lane_long[i] = l0_share_long[i];
+            lane_short[i] = l0_share_short[i];
+            lane_valid[SPLITS + i] = l1_grp_valid & l1_share_valid[i];
+            lane_bank[SPLITS + i] = l1_share_bank[i];
+            lane_parity[SPLITS + i] = l1_grp_epoch[0];
+            lane_addr[SPLITS + i] = l1_share_addr[i];
+            lane_long[SPLITS + i] = l1_share_long[i];
+            lane_short[SPLITS + i] = l1_share_short[i];
+        end
+    end
+
+    // WRITE RANK
+    // A lane's rank is the number of earlier lanes of this cycle that name
+    // the same bank, so it serves every bank queue.
+    logic [LANES-1:0][2:0] lane_rank;
+
+    always_comb begin
+        for (int i = 0; i < LANES; i++) begin
+            lane_rank[i] = 3'd0;
+            for (int j = 0; j < i; j++) begin
+                lane_rank[i] = lane_rank[i] + 3'(lane_valid[j] & (lane_bank[j] == lane_bank[i]));
+            end
+        end
+    end
+
+    // EPOCH OF EACH PARITY
+    // Entries keep only the epoch's low bit. The queues never hold shares of
+    // two crossings of one parity, because a crossing's shares are flushed
+    // 25 cycles before the next crossing of its parity arrives.
+    logic [1:0][3:0] parity_epoch;
+
+    for (genvar p = 0; p < 2; p++) begin : g_parity
+        logic       load;
+        logic       epoch_clock;
+        logic [3:0] stored;
+
+        assign load = (l0_grp_valid & (l0_grp_epoch[0] == p[0])) | (l1_grp_valid & (l1_grp_epoch[0] == p[0]));
+
+        clock_gate u_gate (
+            .clk     (clk),
+            .en      (load),
+            .test_en (test_en),
+            .gclk    (epoch_clock)
+        );
+
+        always_ff @(posedge epoch_clock) begin
+            stored <= l0_grp_valid ? l0_grp_epoch : l1_grp_epoch;
+        end
+
+        assign parity_epoch[p] = stored;
+    end
 
     // BANK FLUSH
-    // One cycle after the tower flush, so that the last shares of the closing
-    // crossing issued in cycle 30 can still be served in cycle 31.
+    // Cycle 31 of the crossing, one cycle after the timer's flush, so that
+    // the crossing's last share is served before its leftovers leave.
     logic bank_flush;
     logic flush_parity;
 
@@ -116,21 +132,28 @@ module share_xbar #(
     logic [7:0] serve_parity;
 
     for (genvar k = 0; k < 8; k++) begin : g_bank
-        share_queue u_queue (
+        logic [LANES-1:0] hit;
+
+        always_comb begin
+            for (int i = 0; i < LANES; i++) begin
+                hit[i] = lane_valid[i] & (lane_bank[i] == 3'(k));
+            end
+        end
+
+        share_queue #(
+            .LANES (LANES)
+        ) u_queue (
             .clk          (clk),
             .rst          (rst),
             .test_en      (test_en),
             .flush        (bank_flush),
-            .write0_valid (issue0_valid[k]),
-            .write0_epoch (issue0_epoch),
-            .write0_addr  (issue0_addr[k]),
-            .write0_long  (issue0_long[k]),
-            .write0_short (issue0_short[k]),
-            .write1_valid (issue1_valid[k]),
-            .write1_epoch (issue1_epoch),
-            .write1_addr  (issue1_addr[k]),
-            .write1_long  (issue1_long[k]),
-            .write1_short (issue1_short[k]),
+            .write_hit    (hit),
+            .write_rank   (lane_rank),
+            .lane_parity  (lane_parity),
+            .lane_addr    (lane_addr),
+            .lane_long    (lane_long),
+            .lane_short   (lane_short),
+            .parity_epoch (parity_epoch),
             .out_valid    (bank_valid[k]),
             .out_epoch    (bank_epoch[k]),
             .out_addr     (bank_addr[k]),
@@ -142,8 +165,8 @@ module share_xbar #(
     end
 
     // DROP COUNT
-    // Every share of a crossing that reaches the crossbar input is either
-    // served or dropped by its bank flush, so the drop count is the shares
+    // Every share of a crossing that reaches the crossbar input is served,
+    // refused by a full queue or flushed, so the drop count is the shares
     // that entered less the shares served. One count runs per epoch parity
     // because the next crossing's shares enter in the bank flush cycle. A
     // share counts as served in the cycle its queue serves it, which lets the
