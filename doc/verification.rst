@@ -32,15 +32,16 @@ A run ends with ``BENCH PASS`` when nothing failed.
 Runs
 ----
 
-The runs are listed in ``tb/runs.txt`` and in ``design.json``. All eleven
-pass on the RTL, and on the synthesized and the routed netlist from three
-random start states and from all ones, in the sign-off runs of both revisions
-made by ``make signoff`` from a clean checkout at ``7a5869e`` (``bench`` 15 of
-15 items and ``gatesim`` 22 of 22 items in either run). The eleven RTL runs
-took 0.61 s and 0.49 s of simulation in the runs of revisions A and B
-(``rtl_simulation_s``). Revision A's report was read for these figures before
-a later run emptied its folder, and its log shows the same verdicts, workload
-figures and mutant survivors.
+The runs are listed in ``tb/runs.txt`` and in ``design.json``. The eleven
+runs of release 1.0 passed on the RTL, and on the synthesized and the routed
+netlist from three random start states and from all ones, in the sign-off runs
+of both revisions made by ``make signoff`` from a clean checkout at
+``7a5869e`` (``bench`` 15 of 15 items and ``gatesim`` 22 of 22 items in either
+run). The eleven RTL runs took 0.61 s and 0.49 s of simulation in the runs of
+revisions A and B (``rtl_simulation_s``). Revision A's report was read for
+these figures before a later run emptied its folder, and its log shows the same
+verdicts, workload figures and mutant survivors. Release 1.1 added
+``within_rate`` and the S4 crossings of ``overflow`` (see Rate check).
 
 .. list-table::
    :header-rows: 1
@@ -65,10 +66,14 @@ figures and mutant survivors.
        towers, and crossings started by the block without ``tower_bx``.
      - R1
    * - ``overflow``
-     - Crossings with every share aimed at bank 3 between normal ones. The drop
+     - Crossings with every share aimed at bank 3 between normal ones. The S4
+       crossing, once after a normal crossing and once right after one aimed
+       at bank 3, each followed by a normal crossing: link 0 sends towers in
+       cycles 0 to 9 that name bank 0 in three cells, link 1 ten one-share
+       towers to a fourth cell of bank 0 (40 shares, 15 dropped). The drop
        count and overflow state are read in every crossing, and the rate check
        follows the last one.
-     - R6
+     - R6, S4
    * - ``queues``
      - 24 shares for one bank in cycles 0 to 11, towers that name one bank
        twice, late towers followed by early ones for the same cells while the
@@ -122,6 +127,29 @@ figures and mutant survivors.
        the core is in reset, and a core reset in each 1 ns step of a
        configuration copy and a readback. Random start state.
      - R5, R8
+   * - ``within_rate``
+     - Crossings within the rate that release 1.0's share path drops: seven of
+       the workload's generator at other seeds with their own tables, the W2
+       case, a case that defeats a crossbar issuing from the two oldest
+       groups, a bank without a spare cycle in three back-to-back crossings,
+       and bank 0 named three times by both links in cycles 0 to 3 with the
+       other banks at the rate, alone and after an overflow. Counters after
+       each case and the rate check.
+     - W2, S2, S3
+
+On the RTL of release 1.1 (commit ``be249e6``), with every case regenerated
+from the model of release 1.1, all twelve runs pass::
+
+    python3 tests/make_cases.py
+    signoff run signoff/jet_finder.toml --only design,bench -j 4 --out build/cases11/bench11
+
+    PASS  design       14 of 14 items passed, 24 s
+    PASS  bench        16 of 16 items passed, 33 s
+
+The twelve runs took 0.45 s of simulation (``rtl_simulation_s``), and the
+bench check took 33 s with its build. The workload figures are unchanged: no
+drops, 74 cycles of latency and 25 cycles a crossing. Coverage, mutants and
+the gate-level runs were not run on release 1.1 with these cases.
 
 Drops within the rate in ``workload`` would not fail the run but the sign-off
 goal ``bench_overflows_within_rate``, so coverage, mutants and power are still
@@ -210,11 +238,11 @@ Rate check
 The interface specification (Share path rules) defines the rate by the window
 that is left to each bank. A crossing is within the rate when, for every bank
 and every cycle c from 0 to 24, the towers of cycles c to 24 send that bank at
-most 25 - c shares. A crossing within the rate whose towers arrive in cycles 0
-to 19 must drop nothing. The held share of each link keeps a tower that names
-one bank twice from stalling the link. The one known exception is a held share
-that takes a bank which the next group also names, while that group names
-another bank twice (review finding W2).
+most 25 - c shares. A crossing within the rate must drop nothing, for towers
+in any cycles 0 to 24. Release 1.0 had one known exception, a held share that
+takes a bank which the next group also names while that group names another
+bank twice (review finding W2). Release 1.1 writes every share into its bank
+queue on arrival and has no held share.
 
 The case generator applies this definition with the reference model and sets
 record word 15 of every crossing that is over the rate. After the last
@@ -223,12 +251,36 @@ flagged crossings and compares them with ``OVERFLOW_COUNT``, and their model
 drop counts with ``DROPS_TOTAL``. An excess fails ``balanced`` and
 ``overflow`` at the end of the run, and in ``workload`` it is the figure
 ``overflows_within_rate``. The rate check of ``overflow`` came with commit
-``5b2182b``. It is the run in which the flags matter, because its four
-crossings aimed at bank 3 are over the rate and drop shares. With word 15
-cleared in its case file (generator changed in a scratch copy), the bench
-fails as it must::
+``5b2182b``. It is the run in which the flags matter, because its six
+crossings over the rate (four aimed at bank 3 and the two S4 crossings) drop
+shares. With word 15 cleared in a scratch copy of its case file, the bench
+fails as it must on the RTL of release 1.1::
 
-    BENCH FAIL overflow: 4 crossings within the rate dropped 380 shares (core cycle 1145, step 1, time 1143209)
+    BENCH FAIL overflow: 6 crossings within the rate dropped 410 shares (core cycle 1195, step 1, time 1193109)
+
+The crossings aimed at bank 3 have the same jets under the share path rules
+of releases 1.0 and 1.1. The S4 crossing does not (review finding S4). Its 40
+shares go to bank 0 in cycles 0 to 9, three a cycle from link 0 in three cells
+and one from link 1 in a fourth. Release 1.0 sums link 1's ten towers and link
+0's first five. Release 1.1 writes every share on arrival, link 0 first, so
+the full queue keeps towers 0 to 5 of both links and split 0 of link 0's tower
+6. Both drop 15 shares. The towers that both rules sum carry 600 and 300 (long
+and short Et), those that only one rule sums carry 4000 and 2000, and link 0's
+towers 7 to 9, which neither sums, carry 8000 and 8000, so every jet moves.
+We built the case once more with the model of release 1.0
+(``model/jet_model.py`` of ``1cdf741`` in a scratch folder). Of the 38
+crossings, only the two S4 crossings differ, in 5 of their 6 jet words each
+(10 words in the run), and no drop count differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - jet words 0 to 5 of either S4 crossing
+   * - release 1.0
+     - ``30b09584 10b09584 349924c9 901770bb 501770bb 00000000``
+   * - release 1.1
+     - ``10721390 3052d296 9036b1b5 5036b1b5 341c20e1 00000000``
 
 In the sign-off runs at ``7a5869e`` the goals passed on both revisions (4 of 4
 items on revision A, 5 of 5 on revision B), and revision B's report gives
@@ -260,6 +312,32 @@ model of release 1.0, the S2 crossings drop nothing, and the other 11
 crossings drop 64 shares::
 
     BENCH FAIL within_rate: 11 crossings within the rate dropped 64 shares (core cycle 5545, step 16, time 5534409)
+
+On the RTL of release 1.1 the run passes (see Runs). We also ran the cases of
+release 1.1 once on the RTL of release 1.0, from a scratch copy of its
+``rtl/`` at ``1cdf741``::
+
+    verilator --binary --timing -Wno-fatal -j 4 --top-module jet_finder_tb -Mdir build/cases11/obj10 \
+        build/cases11/rtl10/rtl/*.sv build/cases11/rtl10/rtl/models/*.v tb/models/*.v tb/jet_finder_tb.sv
+    build/cases11/obj10/Vjet_finder_tb +test=overflow +period_ns=0.998
+
+Ten runs pass. ``overflow`` fails on the jets of both S4 crossings, whose first
+words are release 1.0's, while its drop counts and rate check agree.
+``within_rate`` fails on drops within the rate in the W2 case (crossing 3),
+the two-oldest-groups case (8) and the S3 case alone (20), with the jets and
+counter reads of those crossings. It then stops at the bench's limit of 10
+errors, before the later cases::
+
+    BENCH FAIL overflow: crossing 8 jet word 0: expected 10721390, seen 30b09584 (core cycle 624, step 0, time 623251)
+    BENCH FAIL overflow: crossing 15 jet word 0: expected 10721390, seen 30b09584 (core cycle 799, step 0, time 797901)
+    BENCH FAIL overflow: 2 errors
+
+    RATE MISS crossing 3: 1 more crossings within the rate dropped shares (OVERFLOW_COUNT 1, 0 crossings over the rate)
+    RATE MISS crossing 3: 1 more shares dropped within the rate (DROPS_TOTAL 1, 0 from crossings over the rate)
+    RATE MISS crossing 8: 1 more crossings within the rate dropped shares (OVERFLOW_COUNT 2, 0 crossings over the rate)
+    RATE MISS crossing 8: 2 more shares dropped within the rate (DROPS_TOTAL 3, 0 from crossings over the rate)
+    RATE MISS crossing 20: 1 more crossings within the rate dropped shares (OVERFLOW_COUNT 3, 0 crossings over the rate)
+    BENCH FAIL within_rate: 11 errors
 
 Crossbar unit bench
 -------------------

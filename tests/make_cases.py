@@ -626,7 +626,7 @@ class Case:
         records = []
         total = overflow = 0
         epoch_rise = self.core_resets[0][3]
-        summary = {"drops": 0, "overflows": 0, "max_bank_queue": 0, "max_tower_queue": 0,
+        summary = {"drops": 0, "overflows": 0, "max_bank_queue": 0,
                    "bank_loads": [0] * 8, "over_rate": 0, "within_rate_drops": []}
         for k in range(count):
             start = cycle_of(k)
@@ -650,7 +650,6 @@ class Case:
             summary["drops"] += drops
             summary["overflows"] += 1 if drops else 0
             summary["max_bank_queue"] = max(summary["max_bank_queue"], result["max_bank_queue"])
-            summary["max_tower_queue"] = max(summary["max_tower_queue"], result["max_tower_queue"])
             alternatives = []
             for jets, (low, high) in sorted(groups.items(), key=lambda item: item[1]):
                 if jets not in jet_index:
@@ -886,15 +885,42 @@ def random_order(count=24):
     return case
 
 
+# Link 0 sends towers in cycles 0 to 9 that name bank 0 in three cells, link 1
+# ten one-share towers to a fourth cell of bank 0: 40 shares, of which the
+# write order keeps towers 0 to 5 of both links and split 0 of link 0's tower
+# 6. Et is small on the towers that the share paths of releases 1.0 and 1.1
+# both sum and large on the others, so the jets show which shares were kept.
+S4_CELLS = ((0, 0), (8, 0), (16, 0))
+S4_LINK1_CELL = (4, 4)
+S4_ET = ([(600, 300)] * 5 + [(4000, 2000)] * 2 + [(8000, 8000)] * 3,
+         [(600, 300)] * 6 + [(4000, 2000)] * 4)
+
+
+def s4_crossing(case, k):
+    for link in (0, 1):
+        for cycle, (long_et, short_et) in enumerate(S4_ET[link]):
+            case.put(k, cycle, link, tower(21, long_et, short_et))
+
+
 def overflow():
     case = balanced_case("overflow", 13, 600, hot=True)
+    case.table(0, 21, row(*(split(eta, phi) for eta, phi in S4_CELLS)))
+    case.table(1, 21, row(split(*S4_LINK1_CELL)))
     k0 = case.init()
-    sequence = "nnnonnnnooonnnn"
+
+    # n: balanced, o: 160 shares to bank 3, s: the S4 crossing
+    sequence = "nnnonsnnnooosnnnn"
     for n, kind in enumerate(sequence):
         if kind == "o":
             hot_crossing(case, k0 + n)
+        elif kind == "s":
+            s4_crossing(case, k0 + n)
         else:
             balanced_crossing(case, k0 + n)
+    case.drop_free = [k0 + n for n, kind in enumerate(sequence) if kind == "n"]
+    case.drop_counts = {k0 + n: 15 for n, kind in enumerate(sequence) if kind == "s"}
+    first, second = [k0 + n for n, kind in enumerate(sequence) if kind == "s"]
+    case.same_as = {second: first}
 
     # Read in every crossing, so that each drop count can be seen in time
     for n in range(1, len(sequence) + 4):
@@ -1916,7 +1942,7 @@ def main():
         summary, records = case.finish()
         print(f"{name}: {len(records)} crossings, {len(case.ops)} ops, "
               f"{summary['drops']} drops in {summary['overflows']} crossings, "
-              f"bank queue {summary['max_bank_queue']}, tower queue {summary['max_tower_queue']}")
+              f"bank queue {summary['max_bank_queue']}")
         if case.rate:
             print(f"{name}: most shares per bank in a crossing {summary['bank_loads']}, "
                   f"{summary['over_rate']} crossings over the rate")
