@@ -342,38 +342,214 @@ errors, before the later cases::
 Crossbar unit bench
 -------------------
 
-``tb/unit/share_xbar_tb.sv`` drives ``share_xbar`` alone with 270 crossings
-of random and fixed traffic in two runs, the first cut by a core reset, and
-checks every bank output and drop count against its own cycle model of the
-share path rule. The crossing kinds with fixed banks must also drop the number
-of shares that the reference model gives for them. Two kinds cover the held
-share:
+``tb/unit/share_xbar_tb.sv`` drives ``share_xbar`` alone and checks it
+against its own cycle model of the share path rule (interface specification,
+Share path rules). The model has one queue of 24 shares per bank. In each
+cycle every non-empty queue serves its oldest share, the queues drop crossing
+n's leftovers in its cycle 31, and the shares at the crossbar input are
+appended in the order link 0 split 0 to SPLITS - 1, then link 1, or refused
+when their queue is full. The bench drives the timer's flush in cycle 30, as
+the timer does. One seed plays 370 crossings in two runs of 190 and 180, and
+a core reset cuts the first run in cycle 13 of its next crossing. Inputs that
+carry no share are random: the epoch of a link without a group, the bank,
+address and Et of an invalid split, and the flush epoch outside the flush.
+
+In every cycle the bench compares valid, epoch, address, long and short Et of
+all eight bank outputs, and ``drop_valid``, with the model, and it compares
+every drop count. Two further checks do not rest on the model:
+
+* A crossing within the rate must drop nothing. The bench applies the rate
+  definition to the shares that it sent.
+* A crossing of a kind with fixed banks must drop the number of shares in the
+  table below, in the model and in the RTL. We counted these by hand from the
+  rule, and the reference model's ``SharePath`` gives the same figures for one
+  crossing of each kind at 16 crossing numbers, alone and after a flood of
+  one bank.
+
+The random kinds of release 1.0 remain (random, heavy, hot banks, towers that
+name one bank two or three times, balanced tables in the same and in shuffled
+eta order, late towers, and link 1 stopping early while link 0 floods a bank).
+The kinds with fixed banks are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - kind
+     - traffic
+     - drops (SPLITS 3, 4)
+   * - one bank
+     - every tower of both links names one bank with every split
+     - 125, 175
+   * - link flood
+     - the same on link 0 alone
+     - 50, 75
+   * - bank fill
+     - link 0 in cycles 0 to 19 and link 1 in cycles 0 to 5, one bank
+     - 53, 79
+   * - all lanes
+     - in every cycle every lane names one bank, bank n + 3c, so each bank
+       takes a burst of 2 x SPLITS every eight cycles and the last bursts
+       overrun the window
+     - 15, 28
+   * - full refusal
+     - every lane names one bank in cycles 0 to 5, 7, 10, 14 and 19, so the
+       full queue takes 1 to 5 of a cycle's writes and refuses the last ranked
+     - 35, 55
+   * - wrap
+     - one bank takes 6 shares in each of cycles 0 to 2, then 5 in every fifth
+       cycle, with the queue between 15 and 20 deep. The bursts move the tail
+       by five positions, so they start in every column and cross position 23
+     - 18, 18
+   * - window end
+     - towers in cycles 23 and 24 that name one bank twice
+     - 3, 3
+   * - backlog (S3)
+     - both links name the bank that the crossing before flooded three times
+       in cycles 0 to 3 (24 shares, a backlog of 21), then every other lane
+       sends one share a cycle to its own bank, which loads six (SPLITS 3) or
+       seven banks exactly to the rate
+     - 0, 0
+   * - no spare cycle (S2)
+     - bank 3 takes every lane in cycle 0 and one share a cycle from cycle
+       2 x SPLITS to 24, so it serves in every cycle 7 to 31, the cycle 24
+       share in cycle 31. Eight such crossings run back to back
+     - 0, 0
+   * - follow
+     - the bank that the crossing before flooded, with every lane in cycles 0
+       and 1, which reach the crossbar in the flush cycle
+     - 0, 0
+   * - one-row towers, balanced
+     - towers over three columns, and the balanced table with both links in
+       the same order or with each link on its own banks
+     - 0, 0
+
+Flooding crossings are followed by follow or backlog crossings, so that the
+next crossing's first writes meet a full queue in its flush cycle. A run fails
+unless its traffic reached all of the following: refused and flushed shares,
+writes of one cycle that take 1 to 5 places of a full queue and refuse the
+rest, a cycle in which one bank takes every lane, writes that cross the last
+column and position 23, flush cycles whose writes would have been refused
+without the flush, a cycle 24 share served in cycle 31, a backlog of 21 within
+the rate, four crossings within the rate after one that dropped, and every
+kind.
+
+The shares that a queue can still serve in their window set how deep it can be
+seen to be. A share written in cycle 6 + j has at most 2 x SPLITS x (j + 1) -
+j - 1 shares ahead of it and must be served by cycle 31. So no share deeper
+than position 21 (22 at SPLITS 4) is ever served. The outputs of a 24-deep
+queue are therefore those of a 21-deep (22-deep) one, and a share refused by a
+full queue cannot be told apart from one flushed later. We confirmed this with
+the bench. With its model's depth set to 21 or 22 (22 at SPLITS 4) it passes
+seeds 1 to 3 against the RTL, and with 20 (21 at SPLITS 4) it fails all of
+them.
+
+Results on the RTL of commit ``be249e6``, seeds 1 to 6 at SPLITS 3 and 4: all
+twelve runs pass, and each checks the drop counts of all 370 crossings. No run
+took more than 0.1 s.
 
 .. list-table::
    :header-rows: 1
 
-   * - kind
-     - traffic
-     - drops
-   * - one-row towers
-     - 20 towers per link, each with splits 0 and 2 in one bank and split 1 in
-       its phi neighbour, consecutive towers in different eta rows
-     - 0 (44 without the held share)
-   * - window end
-     - towers in cycles 23 and 24 that name one bank twice, as in ``queues``,
-       followed by a crossing that needs the bank of the flushed held share
-       in cycles 0 and 1
-     - 3 (6 without the held share)
+   * - figure, seed 1
+     - SPLITS 3
+     - SPLITS 4
+   * - crossings within the rate (all with no drop), seeds 1 to 6
+     - 152 to 165
+     - 144 to 158
+   * - shares served, refused, flushed
+     - 32,101, 3,843, 3,766
+     - 39,422, 6,846, 5,355
+   * - cycles whose writes cross the last column, position 23
+     - 2,153, 516
+     - 2,146, 717
+   * - cycles with every lane on one bank
+     - 895
+     - 731
+   * - cycles that take 1, 2, 3, 4, 5 places and refuse the rest
+     - 1,087, 37, 40, 52, 14
+     - 1,396, 54, 60, 35, 16
+   * - flush cycles with writes to the flushed queue, of them needing the
+       flush for room
+     - 186, 33
+     - 308, 50
+   * - cycle 24 shares served in cycle 31
+     - 556
+     - 575
+   * - crossings within the rate after one that dropped
+     - 54
+     - 58
 
-A run fails unless its traffic reached a held share issued while the next
-group issues to other banks, a held share on a bank that the next group wants,
-a held share issued with the tower queue empty (its epoch is checked like that
-of every share), a held share dropped by the tower flush, and a group with
-three shares for one bank. Seeds 1 to 6 pass at SPLITS 3 and 4 on the RTL of
-commit ``1f476fc``, and the same bench fails on the crossbar before the held
-share. A copy of the bench that printed its groups was replayed through
-``SharePath`` for seeds 1 to 3 at both SPLITS values, and all 1,620 drop
-counts agreed.
+Mutants of the crossbar
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/share_xbar_mutants.tsv`` lists one-line changes of
+``share_queue`` and of the new parts of ``share_xbar``, each with the line
+as it stands and the line that replaces it. ``scripts/xbar_mutants.py`` copies
+the crossbar and the bench into a folder of its own for each mutant, applies
+the change there and never to ``rtl/``, builds the bench at SPLITS 3 and 4 and
+runs seeds 1 to 3 at each width. A mutant is caught when a run ends with the
+bench's FAIL line. The script first requires the unchanged crossbar to pass.
+It exits 1 when a mutant survives, when a listed line is not found exactly once,
+or when a build or a run ends without a verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mutants
+     - caught
+   * - write rank
+     - idle lanes counted, lane 0 not counted
+     - 2 of 2
+   * - column select
+     - rank taken as the column, tail column given the next row's rank
+     - 2 of 2
+   * - column row
+     - no wrap to row 0, no next row
+     - 2 of 2
+   * - room and refusal
+     - room one too large, no room from the flush, one extra column written
+     - 3 of 3
+   * - accepted count
+     - never all lanes, flush ignored
+     - 2 of 2
+   * - pointer wrap
+     - tail column late, tail row early, head column early, head row without
+       wrap
+     - 4 of 4
+   * - head advance
+     - head moves with the queue empty
+     - 1 of 1
+   * - flush
+     - head kept, count kept, queue flush in cycle 30
+     - 3 of 3
+   * - parity epoch
+     - parity 0's epoch for every share, link 0's epoch stored, epoch loaded
+       from link 0 only, link 1's shares given link 0's parity
+     - 4 of 4
+   * - drop count
+     - inverted flush parity, shares served of either parity, both parities
+       cleared, count taken before the flush cycle
+     - 4 of 4
+
+All 27 are caught. The runs of seeds 1 to 3 catch each of them at both widths,
+except the two row mutants without wrap (``column_row_no_wrap``,
+``head_row_no_wrap``), which only SPLITS 4 catches. At SPLITS 3 the queue has
+four rows, so a 2-bit row pointer wraps by itself. The queue flush in cycle 30
+(``flush_in_cycle_30``) is the S2 case: it drops the last share of the
+no-spare-cycle crossings, which are within the rate.
+
+The first list also held the room computed before the service
+(``room_before_service``), which survived. It is the queue one entry
+shallower, which the depth argument above shows cannot be seen, so we replaced
+it with the room one too large. With a scratch list that held only that
+change, the script printed::
+
+    room_before_service  survived  -               -
+    caught 0 of 1
+
+and exited 1.
 
 Mutation
 --------
@@ -452,9 +628,14 @@ The crossbar unit bench, from the repository root (``-GSPLITS=4`` for the
 other width)::
 
     verilator --binary --timing -Wno-fatal -j 4 --top-module share_xbar_tb -GSPLITS=3 \
-        -Mdir build/unit/xbar3 tb/unit/share_xbar_tb.sv rtl/share_xbar.sv rtl/tower_queue.sv \
-        rtl/share_queue.sv rtl/clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v
-    build/unit/xbar3/Vshare_xbar_tb +seed=1
+        -Mdir build/unit11/xbar3 tb/unit/share_xbar_tb.sv rtl/share_xbar.sv rtl/share_queue.sv \
+        rtl/clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v
+    build/unit11/xbar3/Vshare_xbar_tb +seed=1
+
+Its mutants, in ``build/unit11/mutants`` (two jobs of two build threads, 10
+minutes; ``--only NAME`` for single mutants, exit 1 when one survives)::
+
+    python3 scripts/xbar_mutants.py
 
 One run by hand, from the repository root::
 

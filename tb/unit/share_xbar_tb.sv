@@ -1,10 +1,10 @@
 // Unit testbench of the share crossbar against a cycle model of the share path rule.
 module share_xbar_tb;
 
-    parameter int SPLITS = 4;
+    parameter int SPLITS = 3;
 
-    localparam int TOWER_DEPTH = 20;
-    localparam int BANK_DEPTH = 16;
+    localparam int LANES = 2 * SPLITS;
+    localparam int DEPTH = 24;
     localparam int FIRST_CROSSING = 20;
 
     // TRAFFIC KINDS
@@ -23,15 +23,30 @@ module share_xbar_tb;
     localparam int FOLLOW = 13;
     localparam int ROW_TOWERS = 14;
     localparam int WINDOW_END = 15;
+    localparam int ALL_LANES = 16;
+    localparam int FULL_REFUSE = 17;
+    localparam int WRAP = 18;
+    localparam int BACKLOG = 19;
+    localparam int NO_SPARE = 20;
+    localparam int KINDS = 21;
 
-    // Drops of the kinds with fixed banks, from the reference model's
-    // run_crossings on one crossing of the same towers and banks at SPLITS 3
-    // and 4. Under the earlier crossbar rule, without the held share, the
-    // model gave the same first three and 44 and 6 for the last two.
-    localparam int ONE_BANK_DROPS = (SPLITS == 4) ? 175 : 125;
-    localparam int LINK_FLOOD_DROPS = (SPLITS == 4) ? 75 : 50;
-    localparam int BANK_FILL_DROPS = (SPLITS == 4) ? 79 : 53;
-    localparam int ROW_TOWERS_DROPS = 0;
+    // Drops of the kinds with fixed banks, counted by hand from the rule. The
+    // reference model's SharePath gives the same for one crossing of each
+    // kind, alone and after a flood. A bank that is busy in every cycle 7 to
+    // 31 of a crossing serves 25 of its shares and drops the others, whether
+    // refused or flushed.
+    localparam int ONE_BANK_DROPS = (SPLITS == 4) ? 175 : 125;    // 50 towers
+    localparam int LINK_FLOOD_DROPS = (SPLITS == 4) ? 75 : 50;    // 25 towers
+    localparam int BANK_FILL_DROPS = (SPLITS == 4) ? 79 : 53;     // 26 towers
+    localparam int FULL_REFUSE_DROPS = (SPLITS == 4) ? 55 : 35;   // 10 cycles of all lanes
+    localparam int WRAP_DROPS = 18;                               // 43 shares
+    // Every bank of ALL_LANES takes 2 x SPLITS shares every eight cycles and
+    // drains them before the next burst. Its last burst, in tower cycle 24 down
+    // to 17, has 1 to 8 service cycles left: 5 + 0 + 0 + 0 + 1 + 2 + 3 + 4
+    // shares lost at SPLITS 3, and 7 + 0 + 1 + 2 + 3 + 4 + 5 + 6 at SPLITS 4.
+    localparam int ALL_LANES_DROPS = (SPLITS == 4) ? 28 : 15;
+    // Link 0's cycle 24 tower leaves two shares for its bank with one service
+    // cycle, and link 1 leaves four shares for one bank with two.
     localparam int WINDOW_END_DROPS = 3;
 
     logic clk = 1'b0;
@@ -98,83 +113,82 @@ module share_xbar_tb;
 
     // MODEL STATE
     typedef struct packed {
-        logic        pending;
+        logic        valid;
         logic [2:0]  bank;
         logic [4:0]  addr;
         logic [12:0] long_et;
         logic [12:0] short_et;
-    } model_share_t;
+    } share_t;
 
     typedef struct packed {
-        logic [15:0]               crossing;
-        logic [3:0]                epoch;
-        model_share_t [SPLITS-1:0] share;
-    } model_group_t;
+        logic [15:0]         crossing;
+        logic [4:0]          tower_cycle;
+        logic [3:0]          epoch;
+        share_t [SPLITS-1:0] share;
+    } group_t;
 
     typedef struct packed {
         logic [15:0] crossing;
+        logic [4:0]  tower_cycle;
         logic [3:0]  epoch;
         logic [4:0]  addr;
         logic [12:0] long_et;
         logic [12:0] short_et;
-    } bank_entry_t;
+    } entry_t;
 
-    typedef struct packed {
-        logic        valid;
-        logic [2:0]  bank;
-        bank_entry_t entry;
-    } held_share_t;
+    entry_t bank_queue [8][$];
+    int     tail [8];      // writes taken since the reset, modulo DEPTH
+    int     drops [int];
+    int     kind_of [int];
+    int     load [int];    // shares by crossing, bank and tower cycle
+    int     deepest [int]; // longest queue of a crossing after its writes
 
-    model_group_t tower_queue [2][$];
-    held_share_t  held [2];
-    bank_entry_t  bank_queue [8][$];
-    int           drops [int];
-    int           kind_of [int];
-
-    bit           expect_valid [8];
-    bank_entry_t  expect_entry [8];
-    bit           expect_drop_valid;
-    int           expect_drop_count;
-    int           expect_drop_crossing;
+    bit     expect_valid [8];
+    entry_t expect_entry [8];
+    bit     expect_drop_valid;
+    int     expect_drop_count;
+    int     expect_drop_crossing;
 
     // COVERAGE OF THE RULE
-    int tower_full_drops = 0;
-    int bank_full_drops = 0;
-    int tower_flush_drops = 0;
-    int bank_flush_drops = 0;
-    int same_bank_holds = 0;
+    int refused_shares = 0;
+    int flushed_shares = 0;
+    int partial_refusals [LANES];  // cycles that take this many writes and refuse the rest
+    int all_lanes_cycles = 0;
+    int column_wraps = 0;
+    int position_wraps = 0;
+    int flush_writes = 0;
+    int flush_room = 0;
+    int last_cycle_served = 0;
     int three_for_one_bank = 0;
-    int held_made = 0;
-    int held_with_group = 0;
-    int held_takes_bank = 0;
-    int held_alone = 0;
-    int held_flush_drops = 0;
-    int next_after_tower_flush = 0;
-    int next_kept_at_bank_flush = 0;
-    int max_crossing_drops = 0;
+    int deep_within_rate = 0;
+    int after_overflow = 0;
+    int within_rate_crossings = 0;
     int zero_drop_crossings = 0;
-    int follow_crossings = 0;
-    int row_crossings = 0;
-    int flood_crossings = 0;
+    int kind_checked [KINDS];
     int served_shares = 0;
+    int checked_drops = 0;
+    int max_crossing_drops = 0;
     int errors = 0;
-    int checked_flushes = 0;
 
     // TIMELINE
     // A tower at crossing cycle c reaches the crossbar input in cycle c + 6.
-    // Crossing n's tower flush comes in its cycle 30, its bank flush in cycle
-    // 31, and its drop count in cycle 32.
+    // The timer's flush comes in cycle 30, the bank flush in cycle 31 and the
+    // drop count in cycle 32.
     int run_start;
     int run_first;
     int run_count;
     int run_stop;
     int cycle;
 
-    function automatic int crossing_at(input int tower_cycle);
-        if (tower_cycle < run_start || tower_cycle >= run_start + 25 * run_count) begin
+    function automatic int crossing_at(input int at);
+        if (at < run_start || at >= run_start + 25 * run_count) begin
             return -1;
         end
-        return run_first + (tower_cycle - run_start) / 25;
+        return run_first + (at - run_start) / 25;
+    endfunction
+
+    function automatic int crossing_start(input int n);
+        return run_start + 25 * (n - run_first);
     endfunction
 
     // TRAFFIC
@@ -205,14 +219,77 @@ module share_xbar_tb;
         return 3'(2 * eta_row + phi_col);
     endfunction
 
+    // Kinds aimed at the bank queues, lane by lane in write order
+    function automatic bit lane_share(input int kind, input int n, input int c, input int lane,
+                                      output logic [2:0] bank);
+        int base;
+        int spread;
+        int own;
+        int other;
+        bit valid;
+        valid = 1'b0;
+        bank = 3'(n);
+        case (kind)
+            ALL_LANES: begin
+                valid = 1'b1;
+                bank = 3'(n + 3 * c);
+            end
+            FULL_REFUSE: begin
+                // Full after cycle 4, then gaps of 0 to 4 cycles, so that the
+                // bursts find room for 1 to 5 shares
+                valid = c inside {0, 1, 2, 3, 4, 5, 7, 10, 14, 19};
+            end
+            WRAP: begin
+                // 18 shares fill the queue to 16, then bursts of five every
+                // five cycles keep it between 15 and 20 and move the tail by
+                // five positions, so the bursts start in every column
+                valid = (c < 3 && lane < 6) || (c % 5 == 3 && lane < 5);
+            end
+            BACKLOG: begin
+                // Cycles 0 to 3 name the bank that the crossing before used
+                // three times per tower (24 shares, a backlog of 21). Then each
+                // other bank takes one share per cycle, exactly the rate.
+                base = n + 7;
+                spread = (LANES < 7) ? LANES : 7;
+                if (c < 4) begin
+                    valid = lane % SPLITS < 3;
+                    bank = 3'(base);
+                end else begin
+                    valid = lane < spread;
+                    bank = 3'(base + 1 + (lane + c) % spread);
+                end
+            end
+            NO_SPARE: begin
+                // Bank 3 takes every lane in cycle 0 and one lane from cycle
+                // 2 x SPLITS on, so it serves in every cycle 7 to 31 and the
+                // cycle 24 share in cycle 31. The other lanes give each other
+                // bank at most one share per cycle.
+                own = (c >= LANES) ? c % LANES : -1;
+                if (c == 0 || lane == own) begin
+                    valid = 1'b1;
+                    bank = 3'd3;
+                end else begin
+                    other = (own >= 0 && lane > own) ? lane - 1 : lane;
+                    valid = other < 7;
+                    bank = 3'(4 + (other + c) % 7);
+                end
+            end
+            default: begin
+                valid = 1'b0;
+            end
+        endcase
+        return valid;
+    endfunction
+
     function automatic bit make_group(input int kind, input int n, input int c, input int link,
-                                      output model_group_t group);
+                                      output group_t group);
         bit made;
         int hot_bank;
         int row_bank;
+        logic [2:0] lane_bank;
         made = 1'b0;
-        group = '0;
         group.crossing = 16'(n);
+        group.tower_cycle = 5'(c);
         group.epoch = 4'(n % 16);
         hot_bank = n % 8;
         for (int i = 0; i < SPLITS; i++) begin
@@ -220,13 +297,13 @@ module share_xbar_tb;
             group.share[i].long_et = 13'($urandom);
             group.share[i].short_et = 13'($urandom);
             group.share[i].bank = 3'($urandom);
-            group.share[i].pending = 1'b1;
+            group.share[i].valid = 1'b1;
         end
         case (kind)
             RANDOM: begin
                 made = $urandom_range(99, 0) < 60;
                 for (int i = 0; i < SPLITS; i++) begin
-                    group.share[i].pending = $urandom_range(99, 0) < 80;
+                    group.share[i].valid = $urandom_range(99, 0) < 80;
                 end
             end
             HEAVY: begin
@@ -278,31 +355,27 @@ module share_xbar_tb;
                 made = 1'b1;
                 for (int i = 0; i < SPLITS; i++) begin
                     group.share[i].bank = 3'(hot_bank);
-                    group.share[i].pending = 1'b1;
                 end
             end
             EARLY_DROP: begin
-                // Link 1 fills the bank queue to a level set by the crossing
-                // and then goes quiet, so the queue still holds leftovers when
-                // the next crossing's first shares for it are issued.
+                // Link 1 stops at a cycle set by the crossing while link 0
+                // floods bank 5, which still holds leftovers at the flush
                 made = link == 0 || c < 10 + n % 7;
                 for (int i = 0; i < SPLITS; i++) begin
                     group.share[i].bank = 3'd5;
-                    group.share[i].pending = link == 0 || i == 0;
+                    group.share[i].valid = link == 0 || i == 0;
                 end
             end
             LINK_FLOOD: begin
                 made = link == 0;
                 for (int i = 0; i < SPLITS; i++) begin
                     group.share[i].bank = 3'(hot_bank);
-                    group.share[i].pending = 1'b1;
                 end
             end
             BANK_FILL: begin
                 made = (link == 0 && c < 20) || (link == 1 && c < 6);
                 for (int i = 0; i < SPLITS; i++) begin
                     group.share[i].bank = 3'(hot_bank);
-                    group.share[i].pending = 1'b1;
                 end
             end
             FOLLOW: begin
@@ -310,26 +383,20 @@ module share_xbar_tb;
                 made = c < 2;
                 for (int i = 0; i < SPLITS; i++) begin
                     group.share[i].bank = 3'((n + 7) % 8);
-                    group.share[i].pending = 1'b1;
                 end
             end
             ROW_TOWERS: begin
                 // One-row towers over three columns: splits 0 and 2 in one
-                // bank, split 1 in its phi neighbour. Consecutive towers of a
-                // link lie in different eta rows, so only the held share
-                // keeps a link at one tower per cycle.
+                // bank, split 1 in its phi neighbour
                 made = c < 20;
                 row_bank = 2 * ((c + 2 * link + n) % 4) + (c / 4 + link + n) % 2;
                 for (int i = 0; i < SPLITS; i++) begin
-                    group.share[i].pending = i < 3;
+                    group.share[i].valid = i < 3;
                     group.share[i].bank = 3'((i == 1) ? row_bank ^ 1 : row_bank);
                 end
             end
             WINDOW_END: begin
-                // Towers in cycles 23 and 24 that name one bank twice. On link
-                // 0 the second tower's held share is dropped by the tower
-                // flush. On link 1 the first tower's held share takes the bank
-                // that the second wants twice, so that group is flushed.
+                // Towers in cycles 23 and 24 that name one bank twice
                 made = c >= 23;
                 if (link == 0) begin
                     row_bank = (c == 23) ? hot_bank + 2 : hot_bank;
@@ -337,40 +404,65 @@ module share_xbar_tb;
                     row_bank = hot_bank + 4;
                 end
                 for (int i = 0; i < SPLITS; i++) begin
-                    group.share[i].pending = i < 3;
+                    group.share[i].valid = i < 3;
                     group.share[i].bank = 3'((i == 1) ? row_bank + 1 : row_bank);
+                end
+            end
+            ALL_LANES, FULL_REFUSE, WRAP, BACKLOG, NO_SPARE: begin
+                made = 1'b1;
+                for (int i = 0; i < SPLITS; i++) begin
+                    group.share[i].valid = lane_share(kind, n, c, link * SPLITS + i, lane_bank);
+                    group.share[i].bank = group.share[i].valid ? lane_bank : group.share[i].bank;
                 end
             end
             default: begin
                 made = 1'b0;
             end
         endcase
-        for (int i = 0; i < SPLITS; i++) begin
-            if (!group.share[i].pending) begin
-                group.share[i] = '0;
-            end
-        end
+
+        // A tower without a share makes no group
         if (made) begin
             made = 1'b0;
             for (int i = 0; i < SPLITS; i++) begin
-                made = made | group.share[i].pending;
+                made = made | group.share[i].valid;
+            end
+        end
+        if (!made) begin
+            for (int i = 0; i < SPLITS; i++) begin
+                group.share[i].valid = 1'b0;
             end
         end
         return made;
     endfunction
 
     // INPUT DRIVE
-    bit           arrive_valid [2];
-    model_group_t arrive_group [2];
+    // Fields that carry no share (a group epoch without a group, the bank and
+    // data of an invalid split, the flush epoch outside the flush) are random.
+    bit     arrive_valid [2];
+    group_t arrive_group [2];
 
     task automatic drive_inputs();
         for (int l = 0; l < 2; l++) begin
             int n;
+            int c;
             arrive_valid[l] = 1'b0;
-            arrive_group[l] = '0;
             n = crossing_at(cycle - 6);
+            c = (cycle - 6 - run_start) % 25;
             if (n >= 0 && !rst && cycle < run_stop) begin
-                arrive_valid[l] = make_group(kind_of[n], n, (cycle - 6 - run_start) % 25, l, arrive_group[l]);
+                arrive_valid[l] = make_group(kind_of[n], n, c, l, arrive_group[l]);
+            end else begin
+                void'(make_group(0, 0, 0, l, arrive_group[l]));
+            end
+            if (!arrive_valid[l]) begin
+                arrive_group[l].epoch = 4'($urandom);
+            end else begin
+                for (int i = 0; i < SPLITS; i++) begin
+                    if (arrive_group[l].share[i].valid) begin
+                        int key;
+                        key = n * 200 + 25 * int'(arrive_group[l].share[i].bank) + c;
+                        load[key] = load.exists(key) ? load[key] + 1 : 1;
+                    end
+                end
             end
         end
         l0_grp_valid = arrive_valid[0];
@@ -378,12 +470,12 @@ module share_xbar_tb;
         l0_grp_epoch = arrive_group[0].epoch;
         l1_grp_epoch = arrive_group[1].epoch;
         for (int i = 0; i < SPLITS; i++) begin
-            l0_share_valid[i] = arrive_group[0].share[i].pending;
+            l0_share_valid[i] = arrive_group[0].share[i].valid;
             l0_share_bank[i] = arrive_group[0].share[i].bank;
             l0_share_addr[i] = arrive_group[0].share[i].addr;
             l0_share_long[i] = arrive_group[0].share[i].long_et;
             l0_share_short[i] = arrive_group[0].share[i].short_et;
-            l1_share_valid[i] = arrive_group[1].share[i].pending;
+            l1_share_valid[i] = arrive_group[1].share[i].valid;
             l1_share_bank[i] = arrive_group[1].share[i].bank;
             l1_share_addr[i] = arrive_group[1].share[i].addr;
             l1_share_long[i] = arrive_group[1].share[i].long_et;
@@ -397,11 +489,30 @@ module share_xbar_tb;
         end
     endtask
 
-    // RULE MODEL
-    // One call per cycle. The groups at the crossbar input arrived in step e
-    // of the previous cycle, which is taken first.
-    bit tower_flushed [2];
+    // RATE
+    // For every bank and every tower cycle c, the towers of cycles c to 24
+    // send at most 25 - c shares.
+    function automatic bit within_rate(input int n);
+        for (int k = 0; k < 8; k++) begin
+            int sum;
+            sum = 0;
+            for (int c = 24; c >= 0; c--) begin
+                int key;
+                key = n * 200 + 25 * k + c;
+                if (load.exists(key)) begin
+                    sum += load[key];
+                end
+                if (sum > 25 - c) begin
+                    return 1'b0;
+                end
+            end
+        end
+        return 1'b1;
+    endfunction
 
+    // RULE MODEL
+    // One call per cycle, with this cycle's crossbar input: service, then the
+    // bank flush, then the writes in lane order.
     function automatic void count_drop(input int n);
         if (!drops.exists(n)) begin
             drops[n] = 0;
@@ -409,198 +520,130 @@ module share_xbar_tb;
         drops[n] = drops[n] + 1;
     endfunction
 
-    function automatic void issue_share(input logic [2:0] bank, input bank_entry_t entry, input bit [7:0] bank_flushed);
-        if (bank_queue[bank].size() < BANK_DEPTH) begin
-            bank_queue[bank].push_back(entry);
-            if (bank_flushed[bank]) begin
-                next_kept_at_bank_flush++;
-            end
-        end else begin
-            count_drop(int'(entry.crossing));
-            bank_full_drops++;
-        end
-    endfunction
-
     task automatic model_step();
         int n;
-        bit [7:0] bank_flushed;
-
-        // e. arrival
-        for (int l = 0; l < 2; l++) begin
-            if (arrive_valid[l]) begin
-                if (tower_flushed[l]) begin
-                    next_after_tower_flush++;
-                end
-                if (tower_queue[l].size() < TOWER_DEPTH) begin
-                    tower_queue[l].push_back(arrive_group[l]);
-                end else begin
-                    for (int i = 0; i < SPLITS; i++) begin
-                        if (arrive_group[l].share[i].pending) begin
-                            count_drop(int'(arrive_group[l].crossing));
-                            tower_full_drops++;
-                        end
-                    end
-                end
-            end
-            tower_flushed[l] = 1'b0;
-        end
+        int left [8];
+        bit flushed [8];
+        int writes [8];
+        int taken [8];
+        int start [8];
 
         // a. service
         for (int k = 0; k < 8; k++) begin
             expect_valid[k] = bank_queue[k].size() > 0;
             if (expect_valid[k]) begin
+                int offset;
                 expect_entry[k] = bank_queue[k].pop_front();
+                offset = cycle - crossing_start(int'(expect_entry[k].crossing));
+                if (offset < 7 || offset > 31) begin
+                    $display("ERROR cycle %0d model serves a share of crossing %0d in its cycle %0d", cycle,
+                             expect_entry[k].crossing, offset);
+                    errors++;
+                end
+                if (offset == 31 && expect_entry[k].tower_cycle == 5'd24) begin
+                    last_cycle_served++;
+                end
             end
+            left[k] = bank_queue[k].size();
+            flushed[k] = 1'b0;
         end
 
         // b. bank flush
         n = crossing_at(cycle - 31);
         expect_drop_valid = n >= 0 && (cycle - 31 - run_start) % 25 == 0;
-        bank_flushed = '0;
         if (expect_drop_valid) begin
             for (int k = 0; k < 8; k++) begin
-                bank_entry_t kept [$];
                 for (int j = 0; j < bank_queue[k].size(); j++) begin
-                    if (int'(bank_queue[k][j].crossing) == n) begin
-                        count_drop(n);
-                        bank_flush_drops++;
-                        bank_flushed[k] = 1'b1;
-                    end else begin
-                        kept.push_back(bank_queue[k][j]);
+                    if (int'(bank_queue[k][j].crossing) != n) begin
+                        $display("ERROR cycle %0d model queue %0d holds crossing %0d at the flush of %0d", cycle, k,
+                                 bank_queue[k][j].crossing, n);
+                        errors++;
                     end
+                    count_drop(n);
+                    flushed_shares++;
+                    flushed[k] = 1'b1;
                 end
-                bank_queue[k] = kept;
+                bank_queue[k].delete();
             end
             expect_drop_count = drops.exists(n) ? drops[n] : 0;
             expect_drop_crossing = n;
         end
 
-        // c. crossbar, link 0 first
+        // c. write, link 0 then link 1, each in split order
+        for (int k = 0; k < 8; k++) begin
+            writes[k] = 0;
+            taken[k] = 0;
+            start[k] = tail[k];
+        end
         for (int l = 0; l < 2; l++) begin
-            bit [7:0] taken;
-            bit held_issued;
-            bit group_issued;
-            bit held_wanted;
-            bit queue_empty;
-            int held_bank;
-            taken = '0;
-            queue_empty = tower_queue[l].size() == 0;
-            held_issued = 1'b0;
-            group_issued = 1'b0;
-            held_wanted = 1'b0;
-            held_bank = 0;
-            if (held[l].valid) begin
-                held_issued = 1'b1;
-                held_bank = int'(held[l].bank);
-                taken[held[l].bank] = 1'b1;
-                issue_share(held[l].bank, held[l].entry, bank_flushed);
-                held[l].valid = 1'b0;
-            end
-            if (tower_queue[l].size() > 0) begin
-                model_group_t group;
-                int left;
-                int last;
-                int per_bank [8];
-                group = tower_queue[l][0];
-                left = 0;
-                last = 0;
-                per_bank = '{default: 0};
+            int per_bank [8];
+            per_bank = '{default: 0};
+            if (arrive_valid[l]) begin
                 for (int i = 0; i < SPLITS; i++) begin
-                    if (group.share[i].pending) begin
-                        per_bank[group.share[i].bank]++;
-                        if (per_bank[group.share[i].bank] == 3) begin
+                    if (arrive_group[l].share[i].valid) begin
+                        entry_t entry;
+                        int k;
+                        k = int'(arrive_group[l].share[i].bank);
+                        per_bank[k]++;
+                        if (per_bank[k] == 3) begin
                             three_for_one_bank++;
                         end
-                        if (held_issued && int'(group.share[i].bank) == held_bank) begin
-                            held_wanted = 1'b1;
-                        end
-                        if (taken[group.share[i].bank]) begin
-                            left++;
-                            last = i;
+                        entry.crossing = arrive_group[l].crossing;
+                        entry.tower_cycle = arrive_group[l].tower_cycle;
+                        entry.epoch = arrive_group[l].epoch;
+                        entry.addr = arrive_group[l].share[i].addr;
+                        entry.long_et = arrive_group[l].share[i].long_et;
+                        entry.short_et = arrive_group[l].share[i].short_et;
+                        writes[k]++;
+                        if (bank_queue[k].size() < DEPTH) begin
+                            bank_queue[k].push_back(entry);
+                            taken[k]++;
                         end else begin
-                            bank_entry_t entry;
-                            taken[group.share[i].bank] = 1'b1;
-                            group.share[i].pending = 1'b0;
-                            group_issued = 1'b1;
-                            entry.crossing = group.crossing;
-                            entry.epoch = group.epoch;
-                            entry.addr = group.share[i].addr;
-                            entry.long_et = group.share[i].long_et;
-                            entry.short_et = group.share[i].short_et;
-                            issue_share(group.share[i].bank, entry, bank_flushed);
+                            count_drop(int'(entry.crossing));
+                            refused_shares++;
                         end
                     end
-                end
-                if (left == 1) begin
-                    held_made++;
-                    held[l].valid = 1'b1;
-                    held[l].bank = group.share[last].bank;
-                    held[l].entry.crossing = group.crossing;
-                    held[l].entry.epoch = group.epoch;
-                    held[l].entry.addr = group.share[last].addr;
-                    held[l].entry.long_et = group.share[last].long_et;
-                    held[l].entry.short_et = group.share[last].short_et;
-                    void'(tower_queue[l].pop_front());
-                end else if (left > 1) begin
-                    same_bank_holds++;
-                    tower_queue[l][0] = group;
-                end else begin
-                    void'(tower_queue[l].pop_front());
-                end
-            end
-            if (held_issued) begin
-                if (group_issued) begin
-                    held_with_group++;
-                end
-                if (held_wanted) begin
-                    held_takes_bank++;
-                end
-                if (queue_empty) begin
-                    held_alone++;
                 end
             end
         end
 
-        // d. tower flush
-        if (flush) begin
-            n = crossing_at(cycle - 30);
-            for (int l = 0; l < 2; l++) begin
-                model_group_t kept [$];
-                for (int g = 0; g < tower_queue[l].size(); g++) begin
-                    if (int'(tower_queue[l][g].crossing) == n) begin
-                        for (int i = 0; i < SPLITS; i++) begin
-                            if (tower_queue[l][g].share[i].pending) begin
-                                count_drop(n);
-                                tower_flush_drops++;
-                                tower_flushed[l] = 1'b1;
-                            end
-                        end
-                    end else begin
-                        kept.push_back(tower_queue[l][g]);
-                    end
+        // Positions of the writes, for coverage of the write columns
+        for (int k = 0; k < 8; k++) begin
+            if (taken[k] > 0 && taken[k] < writes[k]) begin
+                partial_refusals[taken[k]]++;
+            end
+            if (taken[k] == LANES) begin
+                all_lanes_cycles++;
+            end
+            if (taken[k] >= 2 && start[k] % LANES + taken[k] > LANES) begin
+                column_wraps++;
+            end
+            if (taken[k] >= 2 && start[k] + taken[k] > DEPTH) begin
+                position_wraps++;
+            end
+            if (flushed[k] && taken[k] > 0) begin
+                flush_writes++;
+                if (left[k] + writes[k] > DEPTH) begin
+                    flush_room++;
                 end
-                tower_queue[l] = kept;
-                if (held[l].valid && int'(held[l].entry.crossing) == n) begin
-                    count_drop(n);
-                    tower_flush_drops++;
-                    held_flush_drops++;
-                    tower_flushed[l] = 1'b1;
-                    held[l].valid = 1'b0;
+            end
+            tail[k] = (tail[k] + taken[k]) % DEPTH;
+            if (bank_queue[k].size() > 0) begin
+                int m;
+                m = int'(bank_queue[k][0].crossing);
+                if (!deepest.exists(m) || deepest[m] < bank_queue[k].size()) begin
+                    deepest[m] = bank_queue[k].size();
                 end
             end
         end
     endtask
 
     task automatic model_reset();
-        for (int l = 0; l < 2; l++) begin
-            tower_queue[l].delete();
-            held[l] = '0;
-        end
         for (int k = 0; k < 8; k++) begin
             bank_queue[k].delete();
             expect_valid[k] = 1'b0;
+            tail[k] = 0;
         end
-        tower_flushed = '{1'b0, 1'b0};
         expect_drop_valid = 1'b0;
     endtask
 
@@ -609,15 +652,66 @@ module share_xbar_tb;
     // number of shares whatever comes before them.
     function automatic int fixed_drops(input int kind);
         case (kind)
-            BALANCED_SAME, BALANCED_SPLIT, FOLLOW: return 0;
+            BALANCED_SAME, BALANCED_SPLIT, FOLLOW, ROW_TOWERS, BACKLOG, NO_SPARE: return 0;
             ONE_BANK: return ONE_BANK_DROPS;
             LINK_FLOOD: return LINK_FLOOD_DROPS;
             BANK_FILL: return BANK_FILL_DROPS;
-            ROW_TOWERS: return ROW_TOWERS_DROPS;
             WINDOW_END: return WINDOW_END_DROPS;
+            ALL_LANES: return ALL_LANES_DROPS;
+            FULL_REFUSE: return FULL_REFUSE_DROPS;
+            WRAP: return WRAP_DROPS;
             default: return -1;
         endcase
     endfunction
+
+    task automatic check_drops();
+        int n;
+        int kind;
+        bit rate_met;
+        n = expect_drop_crossing;
+        kind = kind_of[n];
+        rate_met = within_rate(n);
+        checked_drops++;
+        kind_checked[kind]++;
+        if (expect_drop_count > max_crossing_drops) begin
+            max_crossing_drops = expect_drop_count;
+        end
+        if (int'(drop_count) !== expect_drop_count) begin
+            $display("ERROR crossing %0d of kind %0d drop count %0d, expected %0d", n, kind, drop_count,
+                     expect_drop_count);
+            errors++;
+        end
+
+        // Fixed figures
+        if (fixed_drops(kind) >= 0 && (expect_drop_count != fixed_drops(kind) || int'(drop_count) != fixed_drops(kind))) begin
+            $display("ERROR crossing %0d of kind %0d dropped %0d shares (model %0d), expected %0d", n, kind,
+                     drop_count, expect_drop_count, fixed_drops(kind));
+            errors++;
+        end
+        if (fixed_drops(kind) == 0 && !rate_met) begin
+            $display("ERROR crossing %0d of kind %0d is over the rate", n, kind);
+            errors++;
+        end
+
+        // Within the rate nothing is dropped
+        if (rate_met) begin
+            within_rate_crossings++;
+            if (expect_drop_count != 0 || drop_count != 8'd0) begin
+                $display("ERROR crossing %0d of kind %0d is within the rate and dropped %0d shares (model %0d)", n,
+                         kind, drop_count, expect_drop_count);
+                errors++;
+            end
+            if (deepest.exists(n) && deepest[n] >= 21) begin
+                deep_within_rate++;
+            end
+            if (n > run_first && drops.exists(n - 1) && drops[n - 1] > 0) begin
+                after_overflow++;
+            end
+        end
+        if (expect_drop_count == 0) begin
+            zero_drop_crossings++;
+        end
+    endtask
 
     task automatic check_outputs();
         for (int k = 0; k < 8; k++) begin
@@ -639,53 +733,24 @@ module share_xbar_tb;
             $display("ERROR cycle %0d drop_valid %b, expected %b", cycle, drop_valid, expect_drop_valid);
             errors++;
         end else if (expect_drop_valid) begin
-            checked_flushes++;
-            if (expect_drop_count > max_crossing_drops) begin
-                max_crossing_drops = expect_drop_count;
-            end
-            if (int'(drop_count) !== expect_drop_count) begin
-                $display("ERROR crossing %0d drop count %0d, expected %0d", expect_drop_crossing, drop_count,
-                         expect_drop_count);
-                errors++;
-            end
-            if (fixed_drops(kind_of[expect_drop_crossing]) >= 0) begin
-                if (expect_drop_count != fixed_drops(kind_of[expect_drop_crossing])
-                    || int'(drop_count) != fixed_drops(kind_of[expect_drop_crossing])) begin
-                    $display("ERROR crossing %0d of kind %0d dropped %0d shares (model %0d), expected %0d",
-                             expect_drop_crossing, kind_of[expect_drop_crossing], drop_count, expect_drop_count,
-                             fixed_drops(kind_of[expect_drop_crossing]));
-                    errors++;
-                end
-                if (expect_drop_count == 0) begin
-                    zero_drop_crossings++;
-                end
-                if (kind_of[expect_drop_crossing] == FOLLOW && expect_drop_crossing > run_first
-                    && kind_of[expect_drop_crossing - 1] inside {ONE_BANK, LINK_FLOOD, BANK_FILL, WINDOW_END}) begin
-                    follow_crossings++;
-                end
-                if (kind_of[expect_drop_crossing] inside {ONE_BANK, LINK_FLOOD, BANK_FILL, WINDOW_END}) begin
-                    flood_crossings++;
-                end
-                if (kind_of[expect_drop_crossing] == ROW_TOWERS) begin
-                    row_crossings++;
-                end
-            end
+            check_drops();
         end
     endtask
 
     // SCHEDULE
-    // Crossing kinds in order. Each flooding crossing of slots 12 and 14 is
-    // followed by one whose first towers need the flooded bank in cycles 0
-    // and 1. In slot 14 that bank is the one whose held share was flushed.
-    int mixed_kind [12] = '{RANDOM, HEAVY, HOT, CONFLICT, BALANCED_SHUFFLED, LATE, ONE_BANK, EARLY_DROP,
-                            LINK_FLOOD, BANK_FILL, ROW_TOWERS, WINDOW_END};
-    int flood_kind [3] = '{ONE_BANK, LINK_FLOOD, BANK_FILL};
+    // Crossing kinds in slots of eight. A crossing of FOLLOW or BACKLOG needs
+    // the bank that the flood before it left full, in the flush cycle.
+    int mixed_kind [20] = '{RANDOM, HEAVY, HOT, CONFLICT, BALANCED_SAME, BALANCED_SPLIT, BALANCED_SHUFFLED, LATE,
+                            ONE_BANK, EARLY_DROP, LINK_FLOOD, BANK_FILL, FOLLOW, ROW_TOWERS, WINDOW_END, ALL_LANES,
+                            FULL_REFUSE, WRAP, BACKLOG, NO_SPARE};
+    int flood_kind [6] = '{ONE_BANK, LINK_FLOOD, BANK_FILL, ALL_LANES, FULL_REFUSE, WRAP};
+    int queue_kind [4] = '{ALL_LANES, FULL_REFUSE, WRAP, NO_SPARE};
 
-    task automatic plan_run(input int first, input int count, input int seed_kind);
+    task automatic plan_run(input int first, input int count, input int offset);
         for (int n = first; n < first + count; n++) begin
-            int slot;
-            slot = (n - first) / 8;
-            case ((slot + seed_kind) % 15)
+            bit odd;
+            odd = (n - first) % 2 == 1;
+            case (((n - first) / 8 + offset) % 21)
                 0: kind_of[n] = RANDOM;
                 1: kind_of[n] = BALANCED_SAME;
                 2: kind_of[n] = HEAVY;
@@ -694,13 +759,19 @@ module share_xbar_tb;
                 5: kind_of[n] = CONFLICT;
                 6: kind_of[n] = BALANCED_SHUFFLED;
                 7: kind_of[n] = LATE;
-                8: kind_of[n] = mixed_kind[$urandom_range(11, 0)];
+                8: kind_of[n] = mixed_kind[$urandom_range(19, 0)];
                 9: kind_of[n] = ONE_BANK;
                 10: kind_of[n] = EARLY_DROP;
                 11: kind_of[n] = ((n % 2) == 0) ? HEAVY : RANDOM;
-                12: kind_of[n] = ((n - first) % 2 == 1) ? FOLLOW : flood_kind[$urandom_range(2, 0)];
+                12: kind_of[n] = odd ? FOLLOW : flood_kind[$urandom_range(5, 0)];
                 13: kind_of[n] = ROW_TOWERS;
-                default: kind_of[n] = ((n - first) % 2 == 1) ? FOLLOW : WINDOW_END;
+                14: kind_of[n] = odd ? FOLLOW : WINDOW_END;
+                15: kind_of[n] = ALL_LANES;
+                16: kind_of[n] = odd ? BACKLOG : FULL_REFUSE;
+                17: kind_of[n] = odd ? BACKLOG : flood_kind[$urandom_range(5, 0)];
+                18: kind_of[n] = NO_SPARE;
+                19: kind_of[n] = WRAP;
+                default: kind_of[n] = odd ? FOLLOW : queue_kind[$urandom_range(3, 0)];
             endcase
         end
     endtask
@@ -726,67 +797,73 @@ module share_xbar_tb;
     initial begin
         int seed;
         int reset_cycle;
+        bit missed;
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;
         end
         void'($urandom(seed));
+        partial_refusals = '{default: 0};
+        kind_checked = '{default: 0};
         cycle = 0;
         model_reset();
         l0_grp_valid = 1'b0;
-        l0_grp_epoch = 4'd0;
-        l0_share_valid = '0;
-        l0_share_bank = '0;
-        l0_share_addr = '0;
-        l0_share_long = '0;
-        l0_share_short = '0;
         l1_grp_valid = 1'b0;
-        l1_grp_epoch = 4'd0;
+        l0_share_valid = '0;
         l1_share_valid = '0;
-        l1_share_bank = '0;
-        l1_share_addr = '0;
-        l1_share_long = '0;
-        l1_share_short = '0;
         flush = 1'b0;
-        flush_epoch = 4'd0;
 
-        // First run, cut by a reset in the middle of a crossing
+        // First run, cut by a core reset in the middle of a crossing
         run_start = FIRST_CROSSING;
         run_first = 0;
-        run_count = 160;
+        run_count = 200;
         plan_run(run_first, run_count, 0);
-        reset_cycle = run_start + 25 * 150 + 13;
+        reset_cycle = run_start + 25 * 190 + 13;
         reset_from = reset_cycle;
         reset_to = reset_cycle + 16;
         run_stop = reset_cycle;
         repeat (4) @(negedge clk);
         rst = 1'b0;
-        cycle = 0;
         run_cycles(reset_to);
 
         // Second run after the reset
         run_start = reset_cycle + 16 + 3;
         run_first = 1000;
-        run_count = 120;
+        run_count = 180;
         run_stop = run_start + 25 * run_count + 40;
-        plan_run(run_first, run_count, 5);
+        plan_run(run_first, run_count, seed % 21);
         run_cycles(run_stop + 5);
 
-        $display("served %0d shares, %0d drop counts checked, %0d zero-drop crossings", served_shares,
-                 checked_flushes, zero_drop_crossings);
-        $display("drops: tower queue full %0d, bank queue full %0d, tower flush %0d, bank flush %0d, largest crossing %0d",
-                 tower_full_drops, bank_full_drops, tower_flush_drops, bank_flush_drops, max_crossing_drops);
-        $display("same-bank holds %0d, arrivals after a tower flush %0d, shares kept at a bank flush %0d",
-                 same_bank_holds, next_after_tower_flush, next_kept_at_bank_flush);
-        $display("held shares %0d: with the next group %0d, on a bank it wants %0d, alone %0d, flushed %0d; three for one bank %0d",
-                 held_made, held_with_group, held_takes_bank, held_alone, held_flush_drops, three_for_one_bank);
-        $display("flooding crossings %0d, each followed by a crossing with zero drops %0d, one-row crossings %0d",
-                 flood_crossings, follow_crossings, row_crossings);
-        // A tower queue holds at most 19 groups within one window, so the
-        // full-queue drop is not reachable and is not required here.
-        if (bank_full_drops == 0 || tower_flush_drops == 0 || bank_flush_drops == 0 || same_bank_holds == 0
-            || next_after_tower_flush == 0 || next_kept_at_bank_flush == 0 || zero_drop_crossings < 10
-            || follow_crossings < 4 || held_with_group == 0 || held_takes_bank == 0 || held_alone == 0
-            || held_flush_drops == 0 || three_for_one_bank == 0 || row_crossings < 4) begin
+        $display("crossings checked %0d, within the rate %0d, with no drop %0d, largest drop count %0d", checked_drops,
+                 within_rate_crossings, zero_drop_crossings, max_crossing_drops);
+        $display("shares served %0d, refused %0d, flushed %0d", served_shares, refused_shares, flushed_shares);
+        $display("writes over the last column %0d, over position 23 %0d, all lanes to one bank %0d", column_wraps,
+                 position_wraps, all_lanes_cycles);
+        $write("cycles that take 1 to %0d writes and refuse the rest:", LANES - 1);
+        for (int m = 1; m < LANES; m++) begin
+            $write(" %0d", partial_refusals[m]);
+        end
+        $display("");
+        $display("flush cycles with writes to the flushed queue %0d, of them refused without the flush %0d",
+                 flush_writes, flush_room);
+        $display("cycle 24 shares served in cycle 31 %0d, backlogs of 21 within the rate %0d", last_cycle_served,
+                 deep_within_rate);
+        $display("crossings within the rate after an overflow %0d, a link with three shares for one bank %0d",
+                 after_overflow, three_for_one_bank);
+
+        missed = refused_shares == 0 || flushed_shares == 0 || column_wraps == 0 || position_wraps == 0
+                 || all_lanes_cycles == 0 || flush_writes == 0 || flush_room == 0 || last_cycle_served == 0
+                 || deep_within_rate == 0 || after_overflow < 4 || zero_drop_crossings < 10
+                 || three_for_one_bank == 0;
+        for (int m = 1; m < 6; m++) begin
+            missed = missed || partial_refusals[m] == 0;
+        end
+        for (int kind = 1; kind < KINDS; kind++) begin
+            if (kind_checked[kind] == 0) begin
+                $display("ERROR no crossing of kind %0d was checked", kind);
+                missed = 1'b1;
+            end
+        end
+        if (missed) begin
             $display("ERROR traffic did not reach every case of the rule");
             errors++;
         end
