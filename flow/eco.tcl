@@ -7,11 +7,12 @@ read_spef $build_dir/detail_route.spef
 set block [ord::get_db_block]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO routed slack: setup %.1f ps, hold %.1f ps, targets %.1f and %.1f ps" \
-    $setup_slack $hold_slack $eco_setup_margin $eco_hold_margin]
+set slew_violations [sta::max_slew_violation_count]
+puts [format "ECO routed slack: setup %.1f ps, hold %.1f ps, targets %.1f and %.1f ps, %d slew violations" \
+    $setup_slack $hold_slack $eco_setup_margin $eco_hold_margin $slew_violations]
 
 # A routed layout that meets both targets passes through unchanged
-if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $slew_violations == 0} {
     puts "ECO nothing to repair"
     # A copy keeps its source's time, which make would take as out of date
     foreach {from to} {detail_route.odb eco.odb detail_route.spef eco.spef
@@ -77,6 +78,24 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     }
 }
 puts "ECO $inserted hold buffers"
+
+# A delay cell that hold repair left far from its load can pass the slew
+# limit once routed. Such a net gets a buffer at its driver, which only
+# adds hold delay.
+set slew_buffers 0
+foreach inst [get_cells -hierarchical hold*] {
+    set pin [get_pins [get_full_name $inst]/Y]
+    if {[get_property $pin slew_max] <= $eco_slew_limit} {
+        continue
+    }
+    set location [[sta::sta_to_db_pin $pin] getAvgXY]
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell $eco_slew_buffer \
+        -buffer_name eco_slew -net_name eco_slew \
+        -location [list [microns [lindex $location 1]] [microns [lindex $location 2]]]
+    incr slew_buffers
+}
+puts "ECO $slew_buffers slew buffers"
+
 detailed_placement
 check_placement -verbose
 
@@ -127,3 +146,4 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef
 write_summary eco {SS FF} "extracted"
+puts "ECO slew violations after the edit: [sta::max_slew_violation_count]"

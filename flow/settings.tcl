@@ -123,6 +123,7 @@ set extraction_rules $platform/rcx_patterns.rules
 set port_buffer BUFx4_ASAP7_75t_R
 set setup_margin 10
 set hold_margin 10
+set port_hold_margin 20         ;# more on the functional ports, for integration
 set hold_buffer_percent 30
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set slew_margin 10
@@ -137,6 +138,8 @@ set eco_hold_margin 0
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_rounds 4
 set eco_hold_setup_reserve 60   ;# setup slack that an endpoint needs for a buffer
+set eco_slew_buffer BUFx4_ASAP7_75t_R
+set eco_slew_limit 320          ;# the kit's default maximum transition
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
     set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 }
