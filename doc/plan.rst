@@ -29,7 +29,7 @@ Units
      - input register, table lookup (``u_table``), 2 x SPLITS multipliers, share register, readback port
    * - ``u_xbar``
      - ``share_xbar``
-     - tower queue and held share per link, crossbar, share queue per bank, window flush, drop count
+     - crossbar that writes every share into its bank's queue on arrival, share queue per bank, window flush, drop count
    * - ``u_bank0`` to ``u_bank7``
      - ``accum_bank``
      - read-modify-write of the active set (``u_set0``, ``u_set1``) with forwarding, stream read and scrub of the idle set
@@ -113,7 +113,7 @@ during cycle k.
      - 4, 5
    * - share register (group ready for the crossbar)
      - 6
-   * - bank share queue (crossbar write at the end of cycle 6)
+   * - bank share queue (written by the crossbar at the end of cycle 6)
      - 7
    * - bank share register (served at the end of cycle 7), SRAM read address
      - 8
@@ -137,18 +137,35 @@ during cycle k.
 The last jet of a crossing leaves in cycle 74, six cycles inside the budget of
 80.
 
-In the share path rule of ``doc/interface.rst``, a group "arrives" in cycle
-c + 5, is issued in cycle c + 6 (from the share register, or from the tower
-queue when older groups wait) and is "served" in cycle c + 7, when the bank
-queue head moves into the bank share register. A group left with one pending
-share after its issue (a bank that it names twice, or the bank that the held
-share took) leaves that share in the link's held share register, which issues
-it first in the next cycle. Crossing n's groups and held shares still waiting
-after the crossbar step of its cycle 30 are flushed from the share registers,
-held share registers and tower queues, and its shares still queued after the
-service of its cycle 31 are flushed from the bank queues, because neither could be served
-in the window any more. The next crossing's first groups arrive in those
-cycles and find the space free.
+In the share path rule of ``doc/interface.rst``, a group reaches the
+crossbar in cycle c + 6 from the share register, and each of its shares is
+written into its bank's queue at the end of that cycle. It is "served" in
+cycle c + 7 at the earliest, when the bank queue head moves into the bank
+share register. Crossing n's shares still queued after the service of its
+cycle 31 are flushed, because they can no longer be served in the window. The
+next crossing's first group is written in that same cycle and finds the
+space free.
+
+Share queue
+~~~~~~~~~~~
+
+Each bank queue holds 24 shares in 2 x SPLITS write columns, six columns of
+four rows at SPLITS = 3. Position p of the queue lies in column p mod 6, so
+the writes of one cycle, which go to consecutive positions from the tail,
+always land in different columns:
+
+* The crossbar ranks the lanes of one cycle (link 0 splits 0 to 2, then link
+  1 splits 0 to 2). A lane's rank is the number of earlier lanes that name the
+  same bank, and it is shared by all eight queues.
+* Column c of bank k takes the lane that names bank k with rank (c - tail) mod
+  6. Each column has one 6:1 select, and each entry is written through its
+  own clock gate, so no stored share sits behind a wide multiplexer.
+* Writes of rank below the room (24 less the shares left after service) are
+  taken. The number taken selects the next tail and count among values
+  prepared from the registers, which keeps the ranks off the pointer update.
+* An entry keeps the epoch's low bit. The crossbar holds the epoch of each
+  parity, and the bank share register takes the full epoch from it, because a
+  queue never holds shares of two crossings of one parity.
 
 Sets and epochs
 ~~~~~~~~~~~~~~~
@@ -480,10 +497,10 @@ Sizes and margins
   threshold.
 * Drop count: at most 2 links x 25 towers x 4 shares = 200 per crossing, so 8
   bits.
-* Bank queue: 25 shares arriving two a cycle leave a backlog of 13 at worst.
-  The queue is 16 deep (``runs/queue_model.rst``).
-* Tower queue: 20 groups, one crossing of one link. With the flush in cycle
-  30 it never holds more than 19 in a window.
+* Bank queue: within the rate a bank queue holds at most 21 shares at
+  SPLITS = 3 (towers in cycles 0 to 3 that name one bank three times on both
+  links: 24 shares in, 3 served), and 22 at SPLITS = 4. The queue is 24 deep,
+  a multiple of both lane counts (``doc/interface.rst``, Share path rules).
 * Latency: 74 cycles from cycle 0 to the last jet word, against 80.
 * Setup margin on SRAM paths: the macros' late delay is raised to the planned
   400 ps read at SS in every constraint file, 182 ps more than the typical
@@ -554,3 +571,15 @@ the bank flush. Each link's tower queue now has a held share register
 (finding W1 in ``doc/design_review.rst``). The netlist of both revisions is
 synthesized from the RTL with this change, and the freeze holds again from the
 commit that records it here.
+
+Release 1.1 changed the share path after release 1.0 was signed off. The
+held share still let a crossing within the rate drop a share (finding W2):
+a link issued only from its oldest group and its held share, so a bank with a
+free entry could wait behind another bank's conflict. The workload's
+generator at other seeds dropped shares in 7 of 25,200 crossings within the
+rate, and the review of the change added cases S1 to S4. Every share is now
+written into its bank's queue on arrival, and the tower queues and held
+shares are gone (``runs/release_1_1.rst``). The change stays inside
+``share_xbar`` and ``share_queue``. The ports, the register map, the service
+window, the latency of 74 cycles and both outlines are those of release 1.0.
+The freeze holds again from the commit that records it here.

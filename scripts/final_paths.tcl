@@ -171,8 +171,10 @@ if {$mode eq "func"} {
     report_group "split multipliers" max ss \
         [list -from [registers_matching {^u_split}] -to [registers_matching {^u_split}]]
     report_group "box-sum column adders" max ss [list -to [registers_matching {^u_box\.column_sum}]]
-    report_group "crossbar arbitration, tower queue to bank queue" max ss \
-        [list -from [registers_matching {^u_xbar\.u_link}] -to [registers_matching {^u_xbar\.g_bank}]]
+    report_group "crossbar write, share registers to bank queues" max ss \
+        [list -from [registers_matching {^u_split[01]\.(grp_|share_)}] -to [registers_matching {^u_xbar\.}]]
+    report_group "crossbar pointers and service, bank queues to bank queues" max ss \
+        [list -from [registers_matching {^u_xbar\.}] -to [registers_matching {^u_xbar\.}]]
     report_group "tower input ports (450 ps budget)" max ss [list -from $tower_inputs]
     report_group "jet output ports (500 ps budget)" max ss [list -to $jet_outputs]
     report_group "AHB-Lite input ports (1600 ps budget)" max ss [list -from $ahb_inputs]
