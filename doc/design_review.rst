@@ -205,11 +205,12 @@ of the sustained workload at other seeds.
        seeds (25,200 crossings) gives 7 such crossings, none at the seed of the
        sustained workload.
      - medium
-     - Open, stated as the one exception in the share path rules. In the
-       model, a crossbar that issues from the two oldest groups of a link
-       drops in none of the 25,200 crossings, but needs the second group's
-       data on the issue path, and a hand-made case still defeats it.
-     - reference model at other seeds (not a bench run)
+     - Closed in release 1.1 at its cause: every share is written into its
+       bank's queue on arrival, with no tower queue and no held share (below).
+       A crossbar that issues from the two oldest groups was rejected, since a
+       hand-made case defeats it too.
+     - ``within_rate`` (the W2 case, the 7 crossings regenerated from their
+       seeds, the two-group case), model study at 1,015 seeds
    * - W3
      - The rate counted only a bank's shares. A bank with 25 shares, the first
        from a tower in cycle 1, can serve only 24 of them in cycles 8 to 31,
@@ -220,3 +221,71 @@ of the sustained workload at other seeds.
        25 - c a bank. The workload's figure ``overflows_within_rate`` counts
        against this definition.
      - ``workload`` (sign-off goal ``bench_overflows_within_rate``)
+
+Release 1.1 share path
+----------------------
+
+The change that closes W2 was reviewed before its RTL, given the
+requirements, the plan with its release 1.1 section and the released design.
+The first draft left the structure open between a per-bank pick over each
+link's stored shares and bank queues with several write ports, and kept
+release 1.0's rules over the rate. Each case below held and the plan was
+changed. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - run
+   * - S1
+     - Neither named structure fits the outline. Revision B had about 8 um2
+       to spare. A per-bank oldest-first pick needs a 75:1 multiplexer of 31
+       bits per bank and link (about 30,000 cells), and naive six-port bank
+       queues 21 deep with a 6:1 select on every entry bit about 29,000,
+       against about 21,000 for release 1.0's queues.
+     - high
+     - Bank queues of 24 entries written on arrival through six interleaved
+       write columns, one 6:1 select a column bit, no link storage. The trial
+       synthesis gave 18,433 cells against 22,583 for the crossbar, and
+       revision B routes at 50.76%.
+     - trial synthesis and placement in ``runs/release_1_1.rst``,
+       ``check-layout`` on both revisions
+   * - S2
+     - Per-bank selection cannot be pipelined. A cycle-24 share for a bank
+       with no spare cycle must enter its queue in cycle 30 and be served in
+       cycle 31; a registered grant serves it after the flush, and moving the
+       flushes a cycle later wipes the next crossing's cycle-0 shares.
+     - high
+     - No selection: shares enter their bank queue in their arrival cycle.
+     - ``within_rate`` (bank 3 one share from every cycle 0 to 24, three
+       crossings back to back), model self-test, crossbar unit bench, both
+       routed netlists in the sign-off's gate-level runs
+   * - S3
+     - Storage freed in order overflows within the rate. Both links send
+       cycle 0 to 3 towers naming bank 0 three times (24 shares) and link 1
+       one-share towers to banks 1 to 7 in cycles 4 to 23; an in-order store
+       of 20 groups refuses the cycle-23 group.
+     - medium
+     - No link storage. The rule states "no refusal at arrival within the
+       rate" as a premise, which the depth of 24 meets (largest backlog 21 at
+       SPLITS = 3), and crossing n's leftovers leave before crossing n + 1's
+       first shares are written.
+     - ``within_rate`` (the pattern alone and after an overflowing crossing),
+       model self-test and study, crossbar unit bench
+   * - S4
+     - Crossings over the rate cannot keep release 1.0's rules. With link 0
+       sending three shares to bank 0 in cycles 0 to 9 and link 1 ten
+       one-share towers to bank 0, both rules drop 15 shares but sum
+       different ones.
+     - medium
+     - The share path rules of release 1.1 state the write order within a
+       cycle and between the links, where a share over the rate is dropped
+       and the flush. The model, the unit bench and the overflow case follow
+       them.
+     - ``overflow`` (S4 crossing, jets differ from release 1.0's in 10
+       words), model self-test, crossbar unit bench
+
