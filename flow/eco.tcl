@@ -4,6 +4,10 @@ load_clocked_stage detail_route {SS FF} flow $repair_dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $build_dir/detail_route.spef
 
+# The port paths' hold is judged with the extra margin of repair, because
+# their clock skew to the mean arrival moves once the tree is routed.
+set_port_min_delays [expr {-$port_hold_margin}]
+
 set block [ord::get_db_block]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -78,6 +82,7 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     }
 }
 puts "ECO $inserted hold buffers"
+set_port_min_delays 0
 
 # A delay cell that hold repair left far from its load can pass the slew
 # limit once routed. Such a net gets a buffer at its driver, which only

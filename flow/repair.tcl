@@ -64,18 +64,8 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
 # Hold repair sees the functional ports' minimum delays earlier by
 # port_hold_margin, so that the port paths keep that much more hold slack
-# for the chip's own port timing. The constraints' minimum delays are put
-# back after the repair.
-set core [at_mean_arrival clk]
-set fabric [at_mean_arrival hclk]
-set port_groups [list \
-    input $core [get_ports {tower_bx tower0_valid tower1_valid tower0_data[*] tower1_data[*]}] \
-    output $core [get_ports {jet_valid jet_data[*]}] \
-    input $fabric [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}] \
-    output $fabric [get_ports {hreadyout hresp hrdata[*]}]]
-foreach {direction clock ports} $port_groups {
-    set_${direction}_delay {*}$clock -min [expr {-$port_hold_margin}] $ports
-}
+# for the chip's own port timing.
+set_port_min_delays [expr {-$port_hold_margin}]
 
 # The kit's delay cells are barred with the weak cells, but give more hold
 # delay for their area than buffers, so hold repair alone may use them.
@@ -83,9 +73,7 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $hold_delay_cells]
 
-foreach {direction clock ports} $port_groups {
-    set_${direction}_delay {*}$clock -min 0 $ports
-}
+set_port_min_delays 0
 
 # LEGALIZATION
 detailed_placement

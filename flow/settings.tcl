@@ -213,6 +213,18 @@ proc load_clocked_stage {stage corners {mode flow} {dont_use {}}} {
     set_propagated_clock [all_clocks]
 }
 
+# Minimum delays of the functional ports, given relative to the
+# constraints' own. Repair and the ECO set them to -port_hold_margin while
+# they mend hold, and back to 0 after.
+proc set_port_min_delays {delay} {
+    set core [at_mean_arrival clk]
+    set fabric [at_mean_arrival hclk]
+    set_input_delay {*}$core -min $delay [get_ports {tower_bx tower0_valid tower1_valid tower0_data[*] tower1_data[*]}]
+    set_output_delay {*}$core -min $delay [get_ports {jet_valid jet_data[*]}]
+    set_input_delay {*}$fabric -min $delay [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+    set_output_delay {*}$fabric -min $delay [get_ports {hreadyout hresp hrdata[*]}]
+}
+
 proc save_stage {stage} {
     write_db $::build_dir/$stage.odb
 }
