@@ -75,19 +75,13 @@ verdicts, workload figures and mutant survivors. Release 1.1 added
        follows the last one.
      - R6, S4
    * - ``queues``
-     - 24 shares for one bank in cycles 0 to 11, towers that name one bank
-       twice, late towers followed by early ones for the same cells while the
-       scrub lands, one cell from both links, a full tower queue, a full bank
-       queue. Both tower queues deep at once: twelve groups of two shares per
-       link, which pass through the first eight buffer entries and are all
-       served, then sixteen groups of three shares, which hold more than ten
-       groups per queue. Held shares at the window end, from towers in cycles
-       23 and 24 that each name one bank twice. Link 0 loses the second
-       tower's held share to the tower flush. On link 1 the first tower's held
-       share takes the bank that the second group wants twice, and that group
-       loses both shares. The same rows follow in cycle 0 of the next crossing.
-       A crossing of one-row towers over three columns on both links, which
-       drops nothing (44 shares without the held share).
+     - The limits of the bank queues (table below): deep backlogs that are
+       all served, towers that name one bank two or three times, floods that
+       fill a queue to 24 so that shares are refused at the write and
+       flushed, shares left to the bank flush in cycle 31 while the next
+       crossing writes into the same banks, and late towers followed by early
+       ones for the same cells while the scrub lands. Counters every third
+       crossing.
      - R2, R6, C1, C2, W1
    * - ``jets``
      - Isolated towers, towers at the grid and owned-column edges, equal totals
@@ -137,6 +131,83 @@ verdicts, workload figures and mutant survivors. Release 1.1 added
        each case and the rate check.
      - W2, S2, S3
 
+The crossings of ``queues`` were written for the tower queues and held shares
+of release 1.0 and are kept as they were. Under the share path rules of
+release 1.1 they load the bank queues as in the table below, with balanced
+crossings between them (3 shares deep at most, no drop). The bench checks the
+jets of every crossing against the model and reads the drop counters every
+third crossing. The case generator stops with an error unless the model
+drops nothing in every row with 0 below and exactly 3 shares at the window
+end. The figures are the model's, from the case generator at ``fcc3d01``, and
+we split the drops into refused and flushed shares with a scratch copy of
+``SharePath`` that counts the two kinds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 20 16
+
+   * - crossing
+     - shares
+     - dropped (refused, flushed)
+     - deepest bank queue
+   * - 24 shares for bank 5, two a cycle in cycles 0 to 11 (C2)
+     - 24
+     - 0
+     - 13
+   * - four towers on link 0 that name bank 4 twice, then 16 ordinary towers
+     - 60
+     - 0
+     - 5
+   * - late towers followed by early ones for the same cells, four crossings
+     - 118, 118, 118, 6
+     - 0
+     - 3
+   * - one cell of bank 0 from both links in cycles 20, 22 and 24, over the
+       rate (two shares from cycle 24)
+     - 6
+     - 1 (0, 1)
+     - 2
+   * - link 0 names bank 2 three times in every cycle 0 to 24, link 1 sends
+       13 one-share towers to other banks
+     - 88
+     - 50 (27, 23)
+     - 24
+   * - twelve towers a link in cycles 0 to 11 that name one bank twice
+       (bank 2 on link 0, bank 7 on link 1), all served
+     - 72
+     - 0
+     - 13
+   * - sixteen towers a link in cycles 0 to 15 that name the same banks three
+       times
+     - 96
+     - 46 (18, 28)
+     - 24
+   * - 40 shares for bank 5, two a cycle in cycles 0 to 19
+     - 40
+     - 15 (0, 15)
+     - 21
+   * - towers in cycles 23 and 24 that each name one bank twice (banks 0, 1
+       and 0, then 2, 3 and 2 on link 0, banks 5, 4 and 5 twice on link 1).
+       The flush in cycle 31 takes one share of bank 2 and two of bank 5
+     - 12
+     - 3 (0, 3)
+     - 3
+   * - the same rows as the tower of cycle 24 in cycle 0 of the next
+       crossing, written in the flush cycle into the flushed banks
+     - 6
+     - 0
+     - 2
+   * - one-row towers over three columns on both links in cycles 0 to 19,
+       each naming one bank twice (the towers of W1)
+     - 120
+     - 0
+     - 2
+
+The run's 115 drops in 5 crossings and its deepest queue match the summary
+line that the generator prints for it::
+
+    queues: 40 crossings, 246 ops, 115 drops in 5 crossings, bank queue 24
+
 On the RTL of release 1.1 (commit ``be249e6``), with every case regenerated
 from the model of release 1.1, all twelve runs pass::
 
@@ -148,34 +219,60 @@ from the model of release 1.1, all twelve runs pass::
 
 The twelve runs took 0.45 s of simulation (``rtl_simulation_s``), and the
 bench check took 33 s with its build. The workload figures are unchanged: no
-drops, 74 cycles of latency and 25 cycles a crossing. Coverage, mutants and
-the gate-level runs were not run on release 1.1 with these cases.
+drops, 74 cycles of latency and 25 cycles a crossing. At ``fcc3d01``, whose
+RTL, bench and cases are those of ``c634404``, we ran the same check again in
+a clean export and then the coverage check::
+
+    signoff run signoff/jet_finder.toml --only design,bench -j 4 --out build/verif_doc/bench
+    signoff run signoff/jet_finder.toml --only coverage -j 4 --out build/verif_doc/coverage
+
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        16 of 16 items passed, 12 s
+    PASS  coverage     3 of 3 items passed, 14 s
+
+Mutants and the gate-level runs of release 1.1 come with its sign-off run,
+which is in progress.
 
 Drops within the rate in ``workload`` would not fail the run but the sign-off
 goal ``bench_overflows_within_rate``, so coverage, mutants and power are still
-judged on passing runs. Both runs measured this coverage of the RTL, against
-at least 90% each:
+judged on passing runs. Coverage of the RTL, against at least 90% each, in
+release 1.0's sign-off runs of both revisions at ``7a5869e`` and in the
+coverage check of release 1.1 at ``fcc3d01``:
 
 .. list-table::
    :header-rows: 1
 
    * - measure
-     - covered
+     - release 1.0
+     - release 1.1
    * - lines
      - 99.79% (951 of 953)
+     - 99.79% (930 of 932)
    * - branches
      - 98.68% (300 of 304)
+     - 98.96% (285 of 288)
 
-The two lines not covered are the hold state of ``regs_fabric`` under the
-fabric reset (``S_HOLD``). The uncovered branches are those two lines and the
-wrap of a tower queue's buffer head to entry 0.
+In both releases the two lines not covered are the hold state of
+``regs_fabric`` under the fabric reset (``S_HOLD``). The three branches that
+release 1.1 leaves uncovered lie on the same two lines. Release 1.0 also left
+the wrap of a tower queue's buffer head to entry 0 uncovered, and release 1.1
+has no tower queue.
 
 Workload figures
 ----------------
 
-``scripts/bench_figures.py`` collects the FIGURE lines of ``workload`` on the
-RTL and on both netlists from a sign-off output folder. On the folder of
-revision B's sign-off run at ``7a5869e`` it prints::
+On the RTL of release 1.1 the bench check at ``fcc3d01`` (see Runs) recorded
+these figures of ``workload``::
+
+    figures: bench_overflow_crossings=0 bench_overflows_within_rate=0 bench_dropped_shares=0
+      bench_latency_cycles=74 bench_cycles_per_crossing=25 bench_steady_from_ns=1027
+      bench_steady_to_ns=11057
+
+They are the figures of release 1.0, which its sign-off runs at ``7a5869e``
+also measured on both netlists. The netlist figures of release 1.1 come with
+its sign-off run. ``scripts/bench_figures.py`` collects the FIGURE lines of
+``workload`` on the RTL and on both netlists from a sign-off output folder. On
+the folder of release 1.0's revision B run at ``7a5869e`` it prints::
 
     figure                   rtl  synth seed1  synth seed2  synth seed3  synth ones  final seed1  final seed2  final seed3  final ones
     overflow_crossings         0            0            0            0           0            0            0            0           0
@@ -196,8 +293,10 @@ are the same::
       bench_latency_cycles=74 bench_cycles_per_crossing=25 bench_steady_from_ns=1027
       bench_steady_to_ns=11057 ...
 
-``balanced`` passes in all nine logs of revision B's folder, with 74 cycles of
-latency, and revision A's ``gatesim`` check passed it from every start state.
+In the same runs ``balanced`` passes in all nine logs of revision B's folder,
+with 74 cycles of latency, and revision A's ``gatesim`` check passed it from
+every start state. The table below holds for release 1.0 on the RTL and both
+netlists and for release 1.1 on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +309,7 @@ latency, and revision A's ``gatesim`` check passed it from every start state.
      - 0 (no crossing is over the rate)
    * - ``overflows_within_rate``
      - 0
-     - 0 (sign-off goal, passed in both runs)
+     - 0 (sign-off goal, passed in both runs of release 1.0)
    * - ``dropped_shares``
      - 0
      -
@@ -224,13 +323,23 @@ latency, and revision A's ``gatesim`` check passed it from every start state.
      - 1027, 11057
      -
 
-The case generator (``python3 tests/make_cases.py workload balanced`` at
-``7a5869e``, which rewrites the committed case files unchanged) reports the
-stream's load. The most shares that one bank gets in any crossing are 19, 17,
-14, 19, 16, 19, 18 and 21 for banks 0 to 7, and no crossing is over the rate.
-The model's queues reach 5 shares in a bank queue and 3 groups in a tower
-queue. In ``balanced`` every crossing gives the banks 14, 16, 16, 14, 18, 12,
-17 and 13 shares, and nothing is dropped.
+The case generator reports the stream's load. In a clean export of
+``fcc3d01``, where it rewrote the committed case files unchanged, it printed::
+
+    python3 tests/make_cases.py workload balanced
+
+    workload: 415 crossings, 541 ops, 0 drops in 0 crossings, bank queue 6
+    workload: most shares per bank in a crossing [19, 17, 14, 19, 16, 19, 18, 21], 0 crossings over the rate
+    balanced: 215 crossings, 241 ops, 0 drops in 0 crossings, bank queue 3
+    balanced: most shares per bank in a crossing [14, 16, 16, 14, 18, 12, 17, 13], 0 crossings over the rate
+
+The lists give the most shares that each of banks 0 to 7 gets in any
+crossing. Every crossing of ``balanced`` sends the same slots in the same
+cycles, so there they are the load of each crossing. No crossing of either
+run is over the rate or drops a share. Every share now enters its bank queue
+on arrival, and on the workload the deepest bank queue holds 6 shares, where
+the model of release 1.0 reached 5 shares in a bank queue and 3 groups in a
+tower queue.
 
 Rate check
 ~~~~~~~~~~
@@ -239,10 +348,22 @@ The interface specification (Share path rules) defines the rate by the window
 that is left to each bank. A crossing is within the rate when, for every bank
 and every cycle c from 0 to 24, the towers of cycles c to 24 send that bank at
 most 25 - c shares. A crossing within the rate must drop nothing, for towers
-in any cycles 0 to 24. Release 1.0 had one known exception, a held share that
-takes a bank which the next group also names while that group names another
-bank twice (review finding W2). Release 1.1 writes every share into its bank
-queue on arrival and has no held share.
+in any cycles 0 to 24. Release 1.1 meets this by writing every share into its
+bank queue in its arrival cycle, with no tower queue and no held share.
+
+Release 1.0 missed the rule twice, and the two findings explain the runs that
+check it. Both are closed by the share path of release 1.1:
+
+* W1 was found at ``e0c7cc7``, where the workload dropped one share in each
+  of 3 crossings within the rate. One-row towers over three columns named one bank
+  twice and held their link's tower queue for a cycle each, so the last shares
+  of both links reached one bank too late for the bank flush. The held share
+  (commit ``1f476fc``) removed these drops. ``workload`` is still the stream
+  that found them, and ``queues`` keeps a crossing of such towers.
+* W2 remained with the held share, which could still take a bank that the
+  next group also named while that group named another bank twice. The link
+  then issued every later group a cycle late. The workload's generator dropped a share this way
+  in 7 of 25,200 crossings at 63 seeds. ``within_rate`` replays them.
 
 The case generator applies this definition with the reference model and sets
 record word 15 of every crossing that is over the rate. After the last
@@ -282,15 +403,11 @@ crossings, only the two S4 crossings differ, in 5 of their 6 jet words each
    * - release 1.1
      - ``10721390 3052d296 9036b1b5 5036b1b5 341c20e1 00000000``
 
-In the sign-off runs at ``7a5869e`` the goals passed on both revisions (4 of 4
-items on revision A, 5 of 5 on revision B), and revision B's report gives
-``bench_overflows_within_rate`` as "0 (at most 0)".
-
-At ``e0c7cc7`` the workload dropped one share in each of 3 crossings within
-the rate (review finding W1). One-row towers over three columns named one bank
-twice and held their link's tower queue for a cycle each, so the last shares
-of both links reached one bank too late for the bank flush. The held share
-(commit ``1f476fc``) removed these drops.
+In release 1.0's sign-off runs at ``7a5869e`` the goals passed on both
+revisions (4 of 4 items on revision A, 5 of 5 on revision B), and revision B's
+report gives ``bench_overflows_within_rate`` as "0 (at most 0)". On release
+1.1 the goals check has not been run yet. Its bench check at ``fcc3d01`` gives
+the figure as 0 (Workload figures).
 
 Run ``within_rate`` holds crossings that are within the rate and that a share
 path can drop when shares wait behind other banks' conflicts. These are the 7
@@ -555,11 +672,14 @@ Mutation
 --------
 
 The sign-off mutation run draws 30 mutants over all modules and 20 more in
-control logic. One of the first draw was proved to change no output and was
-replaced (``buffer_tail`` compare in ``tower_queue``). The sign-off runs of
-both revisions at ``7a5869e`` gave the same counts and listed the same three
-survivors (mutant numbers as in ``mutants/mutants.csv`` of the sign-off
-output):
+control logic. The counts and survivors below are release 1.0's, from the
+sign-off runs of both revisions at ``7a5869e``. Release 1.1's sign-off run is
+in progress, and since the draw is made on the changed RTL, its mutant
+numbers need not match these. Both runs of release 1.0 gave the same counts
+and listed the same three survivors (mutant numbers as in
+``mutants/mutants.csv`` of the sign-off output). One mutant of the first draw
+was proved to change no output and was replaced (a ``buffer_tail`` compare in
+``tower_queue``, a module that release 1.1 removed):
 
 .. list-table::
    :header-rows: 1
@@ -579,8 +699,8 @@ output):
 
 These are the three survivors of the runs at ``e0c7cc7``, each with the same
 change. The draw changed with the held-share RTL, so the readback request
-mutant is now 95 instead of 94. None of them changes behaviour that can be
-seen at the ports.
+mutant became 95 instead of 94. None of them changes behaviour that can be
+seen at the ports, and none lies in the share path that release 1.1 changed.
 
 * 15, ``read_enable`` of the link 1 table stuck at 1. The row register takes
   the table output in every cycle, and each use of it (a lookup or a readback)
@@ -597,15 +717,17 @@ seen at the ports.
   when the core is not yet waiting for a row. The link 1 readbacks from the
   release on in ``readback`` end as without the mutant.
 
-Three survivors of a run before ``e0c7cc7`` are caught by new stimulus, and
+Three survivors of a run before ``e0c7cc7`` were caught by new stimulus, and
 the runs at ``7a5869e`` drew them again. The spurious write after reset in
 bank 4 (92) keeps the sweep from address 0 of the set it writes, and the reset
 that cuts the first accepted crossing in ``core_reset`` leaves a cell there
-that the next crossing of epoch 0 reads. Entry 7 of the link 1 tower queue
-(105) is caught by the twelve two-share groups in ``queues``. The threshold
-totals in ``jets`` catch the stuck threshold bit (24). We also checked them
-with each of the 44 single stuck bits of the threshold register in
-``local_max`` forced in a copy of the RTL, and ``jets`` failed on every one.
+that the next crossing of epoch 0 reads. The threshold totals in ``jets``
+catch the stuck threshold bit (24). We also checked them with each of the 44
+single stuck bits of the threshold register in ``local_max`` forced in a copy
+of the RTL, and ``jets`` failed on every one. The third, entry 7 of the link 1
+tower queue (105), was caught by the twelve towers in ``queues`` that name
+one bank twice. That entry is gone in release 1.1, where the crossbar's own
+mutants (Mutants of the crossbar) cover the bank queues.
 
 Running
 -------
