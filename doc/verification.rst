@@ -127,8 +127,10 @@ verdicts, workload figures and mutant survivors. Release 1.1 added
        case, a case that defeats a crossbar issuing from the two oldest
        groups, a bank without a spare cycle in three back-to-back crossings,
        and bank 0 named three times by both links in cycles 0 to 3 with the
-       other banks at the rate, alone and after an overflow. Counters after
-       each case and the rate check.
+       other banks at the rate, alone and after an overflow. Bursts of 1 to 6
+       shares into one bank in one cycle, in every bank and at every tail
+       column of its queue (48 crossings, see Mutation). Counters after each
+       case and the rate check.
      - W2, S2, S3
 
 The crossings of ``queues`` were written for the tower queues and held shares
@@ -672,50 +674,114 @@ Mutation
 --------
 
 The sign-off mutation run draws 30 mutants over all modules and 20 more in
-control logic. The counts and survivors below are release 1.0's, from the
-sign-off runs of both revisions at ``7a5869e``. Release 1.1's sign-off run is
-in progress, and since the draw is made on the changed RTL, its mutant
-numbers need not match these. Both runs of release 1.0 gave the same counts
-and listed the same three survivors (mutant numbers as in
-``mutants/mutants.csv`` of the sign-off output). One mutant of the first draw
-was proved to change no output and was replaced (a ``buffer_tail`` compare in
-``tower_queue``, a module that release 1.1 removed):
+control logic. The draw is made on the RTL, so release 1.1 has its own mutant
+numbers (as in ``mutants/mutants.csv`` of the sign-off output). Release 1.0's
+counts are from the sign-off runs of both revisions at ``7a5869e``. For
+release 1.1 we ran the check on its RTL (``be249e6``), first with the cases
+as they were and then with the burst crossings below added to
+``within_rate``, each time with the command below and its own output folder.
+The RTL was the same, so both runs drew the same mutants::
+
+    signoff run signoff/jet_finder.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mutants11/function
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - caught
-     - survived
+     - release 1.0
+     - release 1.1, before the bursts
+     - release 1.1, with the bursts
      - required
    * - all modules
-     - 28 of 30
-     - 15, 29
+     - 28 of 30 (survivors 15, 29)
+     - 27 of 30 (survivors 0, 14, 28)
+     - 27 of 30 (survivors 0, 14, 28)
      - 26
    * - control logic
-     - 19 of 20
-     - 95
+     - 19 of 20 (survivor 95)
+     - 18 of 20 (survivors 93, 96)
+     - 19 of 20 (survivor 93)
      - 14
 
-These are the three survivors of the runs at ``e0c7cc7``, each with the same
-change. The draw changed with the held-share RTL, so the readback request
-mutant became 95 instead of 94. None of them changes behaviour that can be
-seen at the ports, and none lies in the share path that release 1.1 changed.
+In each release one drawn mutant was proved to change no output and was
+replaced. In release 1.0 it was a ``buffer_tail`` compare in
+``tower_queue``, a module that release 1.1 removed. In release 1.1 it is 98,
+the last-row compare of the head row in bank 2 stuck at 0, which changes
+nothing because the 2-bit row pointer wraps from row 3 to row 0 by itself.
 
-* 15, ``read_enable`` of the link 1 table stuck at 1. The row register takes
+Survivors 14, 28 and 93 of release 1.1 make the same changes as 15, 29 and 95
+of release 1.0. None of them changes behaviour that can be seen at the ports:
+
+* 14, ``read_enable`` of the link 1 table stuck at 1. The row register takes
   the table output in every cycle, and each use of it (a lookup or a readback)
   takes the word read at the edge before, which was enabled. An extra read only
   changes the output after the row register has taken it, so it costs power
   and nothing else.
-* 29, the sweep of set 1 in bank 1 writes the scrub word. Its tag is the last
+* 28, the sweep of set 1 in bank 1 writes the scrub word. Its tag is the last
   streamed epoch instead of 14, and its Et is zero like the sweep word. A word
   with zero Et adds nothing whether its tag matches or not, so no sum changes.
-* 95, reset value of the link 1 readback request inverted. The request is high
+* 93, reset value of the link 1 readback request inverted. The request is high
   during the core reset and in the first cycle after it, so the split unit reads
   row 0 and reports it two cycles later. The core's request synchronizer is held
   in the same reset, so the earliest real request is taken at that same edge,
   when the core is not yet waiting for a row. The link 1 readbacks from the
   release on in ``readback`` end as without the mutant.
+
+Survivor 0 is equivalent, although the check could not prove it in its time
+and so lists it as a survivor. It sets bit 0 of the tail column to 1 in
+``c >= int'(tail_column)`` (``share_queue``, line 82) in bank 3, and only the
+compare of column 1 takes that bit, which becomes
+``1 >= {tail_column[2:1], 1}``. For tail columns 0 and 1 both forms are true.
+For 2 to 7, bits 2 and 1 are not both zero, so the tail column is at least 2
+and the forced value at least 3, and both forms are false. The compare is the
+same for all eight values of the 3-bit tail column, so no test can catch the
+mutant.
+
+Survivor 96 inverted ``int'(tail_column) + m >= LANES`` (``share_queue``, line
+139) for m = 3 in bank 1, the next tail after exactly three writes into bank 1
+in one cycle. The tail then moves to a wrong column or row, the later shares
+of that crossing are written there, and the head serves other entries in their
+place. No run wrote three shares into bank 1 in one cycle with more writes of
+the same crossing after them. The case generator now adds 48 burst crossings
+to ``within_rate``:
+
+* Each crossing writes only into one bank, in cycles 0 to 6. It writes 1 to
+  6 shares in cycles 0 to 5, in an order rotated by the bank number, and 2
+  in cycle 6. Link 0's tower names the bank up to three times and link 1's
+  tower gives the rest.
+* Six rounds of one crossing per bank run back to back. A crossing writes 23
+  shares, so the bank's tail column moves back by one from each round to the
+  next, and every count meets every tail column once with later writes behind
+  it, whatever column the earlier cases left. Rotating the counts from round to
+  round cannot do this, because they add up to 21, which is 3 modulo 6. The
+  generator stops with an error if a pair of count and column is missing.
+* Every share of a crossing lies in the 5 x 5 box around eta 10 + bank / 2 and
+  phi 2 + bank % 2, and every tower has its own Et (200 to 2799 long, 100 to
+  2799 short), so a share served from a wrong entry moves the sum of the
+  crossing's highest jet. Box sums stay below the saturation of the jet word.
+* The crossings are within the rate. The deepest queue holds 17 shares, the
+  last share is served in cycle 29 and the model drops nothing, which the
+  generator also checks.
+
+With the bursts the check catches 96 in ``within_rate``, in the crossings of
+bank 1 in rounds 1, 3 and 5, and every run still passes without a mutant. No
+new survivor appeared, and every other mutant kept its verdict::
+
+    BENCH FAIL within_rate: crossing 32 jet word 0: expected 516f76fa, seen 517b1711 (core cycle 1474, step 5, time 1471551)
+    BENCH FAIL within_rate: crossing 48 jet word 0: expected 5161f87b, seen 5157484e (core cycle 1874, step 5, time 1870751)
+    BENCH FAIL within_rate: crossing 64 jet word 0: expected 5182a7a6, seen 5187d85c (core cycle 2274, step 5, time 2269951)
+
+We also checked the whole family of this mutant with a scratch copy of the RTL,
+in which plusargs invert the condition for one count m in one bank. Before the
+bursts 19 of the 48 pairs of bank and count survived all twelve runs, among
+them m = 5 in every bank. With the bursts ``within_rate`` catches all 48.
+Narrower versions that invert it at one tail column only are caught in 202 of
+288 cases. Where the column plus m is 6 or 7, the wrong tail is column 6 or 7
+of the same row. The next writes then land where the right tail would put
+them, except a sixth write from column 7, and the error shows only once a
+flush moves the head there, so 80 of these 88 versions survive. The other 6
+survivors first act on the last write of a crossing, where a wrong tail only
+moves the start of the queue after the flush.
 
 Three survivors of a run before ``e0c7cc7`` were caught by new stimulus, and
 the runs at ``7a5869e`` drew them again. The spurious write after reset in

@@ -1730,9 +1730,21 @@ def resets(points=24, step_ns=1.0, spacing=8):
 OTHER_SEEDS = {12: (134,), 21: (216,), 29: (244, 249, 255, 314, 353)}
 SETTLE = 5    # crossings from the last one with towers to a rate read
 
+# Shares written into one bank in cycles 0 to 6 of a crossing. Each crossing
+# writes 23, so the bank's tail column moves back by one from each round to the
+# next, and over six rounds every count of 1 to 6 meets every column, with
+# later writes of the same crossing behind it.
+BURST_COUNTS = (1, 2, 3, 4, 5, 6, 2)
+BURST_ROUNDS = 6
+
 
 def three_columns(eta, phi):
     return row(*(split(eta, phi + column, fraction)
+                 for column, fraction in enumerate((0x40, 0x80, 0x40))))
+
+
+def three_columns_apart(eta, phi):
+    return row(*(split(eta, phi + 2 * column, fraction)
                  for column, fraction in enumerate((0x40, 0x80, 0x40))))
 
 
@@ -1766,6 +1778,31 @@ def fill_to_rate(sent):
                 late[earlier][bank] += 1
         picks[cycle] = tuple(sorted(chosen))
     return picks
+
+
+def check_bursts(case, patterns, banks):
+    # The bank's tail column is the count of its writes modulo 6, so positions
+    # relative to the first crossing hold wherever earlier cases left it
+    tables = case.table_version(0)
+    written = dict.fromkeys(range(8), 0)
+    met = {bank: set() for bank in range(8)}
+    for pattern, bank in zip(patterns, banks):
+        counts = []
+        for pair in pattern:
+            shares = [share for link, word in enumerate(pair) if word is not None
+                      for share in jet_model.tower_shares(word, tables[link][word >> 26], SPLITS)]
+            if any(share[0] != bank for share in shares):
+                raise RuntimeError(f"{case.name}: a burst crossing of bank {bank} writes another bank")
+            counts.append(len(shares))
+        for cycle, count in enumerate(counts):
+            if count and any(counts[cycle + 1:]):
+                met[bank].add((count, written[bank] % 6))
+            written[bank] += count
+    for bank in range(8):
+        missing = {(count, column) for count in range(1, 7) for column in range(6)} - met[bank]
+        if missing:
+            raise RuntimeError(f"{case.name}: bank {bank} never writes {sorted(missing)[0]} "
+                               f"(count, tail column) with writes behind it")
 
 
 def rate_block(case, k, patterns, labels):
@@ -1805,6 +1842,18 @@ def within_rate():
     case.table(1, 6, row(split(17, 5, 0x80), split(17, 6, 0x80)))
     case.table(0, 7, row(split(0, 0), split(0, 2), split(0, 4)))     # bank 0 three times
     case.table(1, 7, row(split(4, 0), split(4, 2), split(4, 4)))
+
+    # Rows that name one bank two or three times, all inside the 5 x 5 box
+    # around eta 10 + bank / 2, phi 2 + bank % 2, so every share of a burst
+    # crossing adds to one jet. The fillers give one share.
+    burst_slots = []
+    for bank in range(8):
+        eta, phi = 8 + (bank >> 1), bank & 1
+        burst_slots.append({1: fillers[bank], 2: 27 + 2 * bank, 3: 28 + 2 * bank})
+        case.table(0, 27 + 2 * bank, row(split(eta, phi + 2, 0x80), split(eta, phi + 4, 0x80)))
+        case.table(0, 28 + 2 * bank, three_columns_apart(eta, phi))
+        case.table(1, 27 + 2 * bank, row(split(eta + 4, phi, 0x80), split(eta + 4, phi + 4, 0x80)))
+        case.table(1, 28 + 2 * bank, three_columns_apart(eta + 4, phi))
 
     # Link 0 rows that load banks 1 to 7 to the rate beside the S3 pattern
     sent = {cycle: [0] * 6 for cycle in range(4)}
@@ -1894,6 +1943,30 @@ def within_rate():
     case.same_as = {k + 1: k - SETTLE}
     k = rate_block(case, k, [flood, [list(pair) for pair in alone]],
                    ["150 shares to bank 0", "S3 after an overflow"])
+
+    # Bursts of 1 to 6 shares into one bank in one cycle, link 0 first. Each
+    # round has one crossing per bank, and each bank keeps its own rotation of
+    # the counts. Every tower has its own Et, so that a share served from a
+    # wrong queue entry moves the jet.
+    patterns = []
+    labels = []
+    banks = []
+    for round_index in range(BURST_ROUNDS):
+        for bank in range(8):
+            counts = BURST_COUNTS[bank % 6:6] + BURST_COUNTS[:bank % 6] + BURST_COUNTS[6:]
+            ets = iter(zip(rng.sample(range(200, 2800), 2 * len(counts)),
+                           rng.sample(range(100, 2800), 2 * len(counts))))
+            pattern = blank()
+            for cycle, count in enumerate(counts):
+                for link, part in enumerate((min(count, 3), count - min(count, 3))):
+                    if part:
+                        pattern[cycle][link] = tower(burst_slots[bank][part], *next(ets))
+            patterns.append(pattern)
+            labels.append(f"bursts into bank {bank}, round {round_index}")
+            banks.append(bank)
+    check_bursts(case, patterns, banks)
+    case.drop_free = list(range(k, k + len(patterns)))
+    k = rate_block(case, k, patterns, labels)
 
     # The generator of the sustained workload at other seeds, each crossing
     # with its own seed's tables
