@@ -234,7 +234,7 @@ reset, active high and synchronous. Cycle numbers are those of the timeline.
        configuration copy
    * - ``flush``, ``flush_epoch[3:0]``
      - out
-     - cycle 30 of an accepted crossing (the tower flush), and its epoch;
+     - cycle 30 of an accepted crossing, and its epoch;
        ``share_xbar`` derives the bank flush of cycle 31 from it
    * - ``sweep_we``, ``sweep_addr[4:0]``
      - out

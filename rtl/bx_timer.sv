@@ -123,8 +123,8 @@ module bx_timer (
     end
 
     // FLUSH
-    // Cycle 30 of the closing crossing, its tower flush. The crossbar makes the
-    // bank flush of cycle 31 from this pulse.
+    // Cycle 30 of the closing crossing. The crossbar makes the bank flush of
+    // cycle 31 from this pulse.
     always_ff @(posedge clk) begin
         if (rst) begin
             flush <= 1'b0;

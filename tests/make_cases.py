@@ -1017,7 +1017,8 @@ def queues():
         case.put(k, cycle, 1, tower(24, 2000 + cycle, 20))
     k += 2
 
-    # A tower queue that fills: every tower needs four crossbar cycles
+    # Bank 2 named three times in every cycle by link 0: its queue fills,
+    # refuses and is flushed
     for cycle in range(25):
         case.put(k, cycle, 0, tower(23, rng.randrange(8192), rng.randrange(8192)))
         if cycle % 2 == 0:
@@ -1027,10 +1028,9 @@ def queues():
         balanced_crossing(case, k)
         k += 1
 
-    # Both tower queues deep at once. With two shares per group the queue
-    # passes through every buffer entry up to the eighth, and all twelve
-    # groups are still served in the window. With three shares per group it
-    # holds more than ten groups, and the last ones are flushed.
+    # Towers that name one bank twice on both links. Twelve a link are all
+    # served in the window; sixteen that name the banks three times overflow
+    # and lose their last shares.
     for cycle in range(12):
         for link in (0, 1):
             case.put(k, cycle, link, tower(36, rng.randrange(100, 800), rng.randrange(0, 400)))
@@ -1052,12 +1052,9 @@ def queues():
         balanced_crossing(case, k)
         k += 1
 
-    # Held shares at the tower flush. On link 0 the tower of cycle 23 issues
-    # in cycle 29 and its held share (bank 0) in cycle 30, beside the first two
-    # shares of the tower of cycle 24, whose held share (bank 2) is dropped by
-    # the flush. On link 1 both towers name bank 5 twice, so the held share
-    # takes the bank that the second group wants and that group loses two
-    # shares. The next crossing sends the same rows in cycle 0.
+    # Late towers that name one bank twice. The bank flush of cycle 31 takes
+    # one share of bank 2 and two of bank 5. The next crossing sends the same
+    # rows in cycle 0, written into those banks in the flush cycle.
     for link in (0, 1):
         case.put(k, 23, link, tower(38, *random_et(rng)))
         case.put(k, 24, link, tower(39, *random_et(rng)))
@@ -1070,9 +1067,8 @@ def queues():
 
     # One-row towers over three columns on both links in cycles 0 to 19.
     # Consecutive towers of a link, and the two towers of a cycle, lie in
-    # different eta rows modulo 4, so with the held share every link issues
-    # one tower per cycle and no bank gets two shares in a cycle. Without it
-    # every tower would hold its link for two cycles.
+    # different eta rows modulo 4, so no bank gets two shares of both links
+    # in one cycle. These towers made release 1.0's links stall (W1).
     for cycle in range(20):
         case.put(k, cycle, 0, tower(40 + cycle % 8, *random_et(rng)))
         case.put(k, cycle, 1, tower(40 + (cycle + 2) % 8, *random_et(rng)))
