@@ -161,3 +161,30 @@ standard-cell area without macros, after placement or routing.
      - 0
      - 12,555 with taps
      - ``held_share.rst``, ``signoff.rst``
+   * - Release 1.1 share path, first layout of revision A (trial)
+     - global route
+     - +39.1
+     - 0
+     - not recorded
+     - 0
+     - not run
+     - not recorded (66,548 cells, 46.02%)
+     - ``release_1_1.rst``
+   * - A9, release 1.1 share path, port hold margin and slew ECO (``15ab033``)
+     - final, sign-off
+     - +53.8 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 11,479 with taps
+     - ``release_1_1.rst``, ``signoff.rst``
+   * - B5, revision B of A9
+     - final, sign-off
+     - +49.1 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 11,426 with taps
+     - ``release_1_1.rst``, ``signoff.rst``

@@ -1,6 +1,125 @@
 Whole sign-off runs
 ===================
 
+Release 1.1
+-----------
+
+Runs on the layouts of ``15ab033``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the sign-off command on both revisions as the flow built them at
+``15ab033``, revision A (``signoff/jet_finder.toml``) first and then
+revision B (``signoff/jet_finder_revb.toml``), each with ``--record``, and
+then the project's own checks on each layout. Each run took about 16
+minutes. Both were signed off, and ``record`` wrote their 20 figures to
+``runs/signoff.csv`` (committed at ``e787eaf``)::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS jet_finder-reva: 29 passed; not applicable: frozen, antenna,
+          levels, faults, record
+
+    PASS  frozen       5 of 5 items passed, 227 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS jet_finder-revb: 30 passed; not applicable: antenna, levels,
+          faults, record
+
+The figures lines, shortened::
+
+    figures: ... synth_cells=57235 die_area_um2=30583 core_area_um2=29788 cell_area_um2=11479
+      wire_length_um=5.0216e+05 power_mw=133.09 period_ns=0.998 setup_slack_ns=0.053793
+      hold_slack_ns=0.008274 ...
+    figures: ... synth_cells=57235 die_area_um2=27658 core_area_um2=26888 cell_area_um2=11426
+      wire_length_um=5.8109e+05 power_mw=133.61 period_ns=0.998 setup_slack_ns=0.049139
+      hold_slack_ns=0.009255 ...
+
+Both runs used the bench cases as they stood before ``c851ecb``, which
+added 48 burst crossings to ``within_rate``. So ``bench`` and ``gatesim``
+ran ``within_rate`` without the bursts, and ``mutants`` caught 27 of 30 over
+all modules (survivors 0, 14 and 28) and 18 of 20 in control logic
+(survivors 93 and 96, one more proved equivalent). With the bursts the same
+draw gives 27 of 30 and 19 of 20, because ``within_rate`` then catches 96
+(``doc/verification.rst``, Mutation). The clean-checkout run below is the
+first whole run with the bursts.
+
+The project's own checks on the same layouts passed on both revisions
+(``make check-layout``, ``scan-flush``, ``clock-report``, ``vt-share`` and
+``check-views``)::
+
+    PASS utilization: 46.0%, at most the planned 50%           (revision A)
+    PASS utilization: 50.8%, at most the planned 55%           (revision B)
+    SCAN FLUSH PASS: 8 chains                                  (both revisions)
+    PASS SLVT share 6.7%, at most 28.0%                        (revision A)
+    PASS SLVT share 7.6%, at most 28.0%                        (revision B)
+    PASS timing: 16 of 16 rows within 5.0 ps                   (both revisions)
+
+``make check-layout-fails`` caught the pin moved by one track and the pin on
+M6 on both revisions, ``make scan-flush-broken`` caught the cut chain 3, and
+``make clock-report-fails`` failed on its lowered limits as it must
+(``FAIL clk insertion 266.9 ps over 200.0 ps`` on revision A). The four-state
+reset check (``make xcheck``) and ``make check-views-fails`` were not run on
+these layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - setup slack, hold slack (worst over modes and corners)
+     - +53.8 ps, +8.3 ps
+     - +49.1 ps, +9.3 ps
+   * - clock latency, register skew, port skew
+     - 241 ps, 24.9 ps, 14.2 ps
+     - 233 ps, 27.7 ps, 14.4 ps
+   * - clock slew at TT
+     - 25.4 ps (limit 60)
+     - 25.6 ps
+   * - ``clk`` insertion and skew at SS (flow clock report)
+     - 266.9 ps, 36.6 ps
+     - 265.2 ps, 43.0 ps
+   * - power on the workload's steady window, of it in the register files
+     - 133.1 mW, 104.1 mW
+     - 133.6 mW, 104.1 mW
+   * - static IR drop
+     - 0.76% (5.31 mV)
+     - 0.76% (5.32 mV)
+   * - placed cells, synthesized cells
+     - 66,641, 57,235
+     - 65,982, 57,235
+   * - utilization, die area
+     - 46.04%, 30,583 um2
+     - 50.77%, 27,658 um2
+   * - wire length
+     - 502,160 um
+     - 581,091 um
+   * - router violations, DRC markers outside the stock rules
+     - 0, 0 (93,939 in the 14 stock rules)
+     - 0, 0 (85,851 in the stock rules)
+   * - lines, branches covered; mutants caught
+     - 99.79%, 98.96%; 27 of 30 and 18 of 20
+     - the same
+   * - bench items, gate-level items
+     - 16 of 16, 24 of 24
+     - the same
+   * - workload: latency, cycles a crossing, overflow crossings, dropped shares
+     - 74, 25, 0, 0
+     - 74, 25, 0, 0
+
+What the command left unchecked or estimated is as in release 1.0 (below),
+except that ``rtl`` now rests 90 of 52,307 compare points (box-sum column
+sums) on 20,000 random cycles, and ``drc`` ran on 65 of 325 windows
+(revision A) and 60 of 300 (revision B).
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+``make signoff`` from a clean checkout of ``987cf34``, with the burst
+crossings in ``within_rate``: CLEANRUN
+
+Release 1.0
+-----------
+
 We ran ``make signoff NUM_THREADS=8`` from a fresh clone of commit
 ``2ea1a5e`` with an empty ``build/``. It synthesized the RTL, built both
 revisions to GDS and their hand-off views, ran the sign-off command on
@@ -18,7 +137,7 @@ the clean-checkout run at ``7a5869e`` wrote with ``--record``, and found all
 Liberty views equal to the rebuilt ones.
 
 Verdicts
---------
+~~~~~~~~
 
 Both revisions are signed off::
 
@@ -45,7 +164,7 @@ revisions, ``make scan-flush-broken`` and ``make clock-report-fails`` failed
 as they must, and ``make xcheck-fails-unreset`` saw the unknown outputs.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +231,7 @@ The hold margin at FF is thin on revision A (+4.0 ps). A chip's flat timing
 usually reads hold a few picoseconds worse than the block alone.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 Both configurations were then run with the release bars (``signoff run
 CONFIG --release -j 8``) on the same build, one after the other, in 39
@@ -129,7 +248,7 @@ found every figure equal::
           faults
 
 Earlier whole runs
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout
 of ``7a5869e`` built the same layouts and gave ``SIGNOFF PASS`` on both
@@ -145,7 +264,7 @@ The release runs on that build at ``bad8718`` gave ``SIGNOFF PASS`` on both
 (30 and 31 checks, ``record`` 22 of 22).
 
 Runs before the held share
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The whole runs at ``e0c7cc7`` (layouts of ``07aec6e``) ended in
 ``SIGNOFF OPEN`` on both revisions: every check passed but ``goals``, whose
@@ -156,7 +275,7 @@ first whole run with it, in the working tree at ``5915604``, failed only the
 die-area goals of both revisions, before the flow kept the frozen outline.
 
 Earlier runs
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 Both revisions first passed the whole command at ``308ede9``, on layouts with
 chains stitched by location and logic rebuilt by setup repair, with the
