@@ -516,14 +516,16 @@ synthesized one (scan flops, hold buffers, the clock tree and repair), so the
 growth factor g is 1.27 and the target u is 0.50 for revision A.
 
 Revision A's core was frozen with the RTL at 452 rows (244.08 x 122.04 um),
-because the die area is a locked limit. The netlist with the held share asks
-for 454 rows by the formula, and the flow keeps the frozen 452.
+because the die area is a locked limit. The netlist with the held share asked
+for 454 rows by the formula, and the smaller netlist of release 1.1 asks for
+fewer. The flow keeps the frozen 452 for both.
 
-The measured figures below are of the routed layouts that ``make signoff``
-built from a clean checkout at ``7a5869e``: core and die from their DEF,
-routed utilization and cells from the flow's final summary of the ``func``
-mode, and the SLVT share from the ``make vt-share`` lines of the same run.
-Revision B's sign-off run in it gives the same utilization and cell count.
+The measured figures below are of the routed layouts of release 1.1, built
+at ``15ab033``, on which the sign-off runs of both revisions passed
+(``runs/signoff.rst``): core and die from their DEF, routed utilization and
+cells from the flow's final summary of the ``func`` mode, and the SLVT share
+from the ``make vt-share`` lines of the project's own checks on the same
+layouts. The sign-off runs give the same utilization and cell counts.
 
 .. list-table::
    :header-rows: 1
@@ -538,20 +540,29 @@ Revision B's sign-off run in it gives the same utilization and cell count.
      - 246.24 x 124.20
      - 246.24 x 112.32
    * - routed utilization (cells, taps and macros over the core)
-     - 49.62%
-     - 54.97%
+     - 46.04%
+     - 50.77%
    * - cells (SLVT share)
-     - 71,608 (7.5%)
-     - 71,367 (6.5%)
+     - 66,641 (6.7%)
+     - 65,982 (7.6%)
 
-Revision B keeps revision A's core origin and width. Its rows are revision A's
-rows times u_A / 0.55, rounded up so that the same cells and macros do not
-exceed 55%: 452 x 0.4962 / 0.55 = 407.8, so 408 rows (110.16 um). The
-full-width north strip that it gives up is the other 44 rows, 11.88 um or
-9.7% of H_A. The west, east and south pins lie in the lower 85% of revision
-A's height and keep their exact positions. The AHB-Lite pins follow the new
-north edge in the same order, and no macro moves. Both revisions are built
-from the same netlist.
+Release 1.0's netlist filled the same cores to 49.62% and 54.97% with 71,608
+and 71,367 cells. The bank queues of release 1.1 save about 4,200 synthesized
+cells, so both revisions now keep more than 3.9 points of utilization below
+their limits.
+
+Revision B keeps revision A's core origin and width. Its rows were set at
+release 1.0 as revision A's rows times u_A / 0.55, rounded up so that the same
+cells and macros do not exceed 55%: 452 x 0.4962 / 0.55 = 407.8, so 408 rows
+(110.16 um). Both revisions now keep release 1.0's rows (``frozen_rows`` and
+``frozen_rows_revb`` in ``flow/settings.tcl``), because chip integration holds
+release 1.0's outlines and pins. For release 1.1 the same formula gives
+revision B 379 rows (452 x 0.4604 / 0.55 = 378.4), and the flow only reports
+that count. The full-width north strip that revision B gives up is
+the other 44 rows, 11.88 um or 9.7% of H_A. The west, east and south pins lie
+in the lower 85% of revision A's height and keep their exact positions. The
+AHB-Lite pins follow the new north edge in the same order, and no macro
+moves. Both revisions are built from the same netlist.
 
 RTL freeze
 ----------

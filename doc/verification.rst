@@ -220,7 +220,9 @@ from the model of release 1.1, all twelve runs pass::
     PASS  bench        16 of 16 items passed, 33 s
 
 The twelve runs took 0.45 s of simulation (``rtl_simulation_s``), and the
-bench check took 33 s with its build. The workload figures are unchanged: no
+bench check took 33 s with its build. With the 48 burst crossings that
+``c851ecb`` added to ``within_rate`` they took 0.50 s in the mutant check
+with the bursts (see Mutation). The workload figures are unchanged: no
 drops, 74 cycles of latency and 25 cycles a crossing. At ``fcc3d01``, whose
 RTL, bench and cases are those of ``c634404``, we ran the same check again in
 a clean export and then the coverage check::
@@ -232,8 +234,14 @@ a clean export and then the coverage check::
     PASS  bench        16 of 16 items passed, 12 s
     PASS  coverage     3 of 3 items passed, 14 s
 
-Mutants and the gate-level runs of release 1.1 come with its sign-off run,
-which is in progress.
+The sign-off runs of both revisions on the layouts of ``15ab033``
+(``runs/signoff.rst``) passed all twelve runs on the RTL (``bench`` 16 of 16
+items) and on the synthesized and routed netlists from three random start
+states and from all ones (``gatesim`` 24 of 24 items on either revision).
+They used the cases from before ``c851ecb``, so their ``within_rate`` had no
+burst crossings, and their mutant counts are those before the bursts (see
+Mutation). The first whole run with the bursts is the clean-checkout run of
+``987cf34``: CLEANRUN
 
 Drops within the rate in ``workload`` would not fail the run but the sign-off
 goal ``bench_overflows_within_rate``, so coverage, mutants and power are still
@@ -421,13 +429,18 @@ hand-made case that defeats a crossbar issuing from the two oldest groups, a
 bank with no spare cycle that takes a share from the tower of cycle 24 in
 three back-to-back crossings (S2), and both links naming bank 0 three times in
 cycles 0 to 3 with banks 1 to 7 loaded to the rate (S3), alone and right after
-a crossing of 150 shares to bank 0. Each case is followed by quiet crossings
-and then by reads of ``OVERFLOW_COUNT`` and ``DROPS_TOTAL``, which the
-generator places where no crossing with towers is being counted. The bench
-prints a ``RATE MISS`` line for each read that finds new drops within the
-rate, and fails at the end of the run. On the RTL of release 1.0 (commit
-``685a80e``) the run fails as intended. Its jets and counters agree with the
-model of release 1.0, the S2 crossings drop nothing, and the other 11
+a crossing of 150 shares to bank 0. Since ``c851ecb`` the run also holds 48
+burst crossings, which write 1 to 6 shares into one bank in one cycle at every
+tail column of its queue (see Mutation). They are within the rate, run back to
+back as one case, and aim at the bank queue's tail pointer rather than at
+shares that wait. Each case is followed by quiet crossings and then by reads
+of ``OVERFLOW_COUNT`` and ``DROPS_TOTAL``, which the generator places where no
+crossing with towers is being counted. The bench prints a ``RATE MISS`` line
+for each read that finds new drops within the rate, and fails at the end of
+the run. The runs on the RTL of release 1.0 below were made before the burst
+crossings, and the bursts were not run on it. On the RTL of release 1.0
+(commit ``685a80e``) the run fails as intended. Its jets and counters agree
+with the model of release 1.0, the S2 crossings drop nothing, and the other 11
 crossings drop 64 shares::
 
     BENCH FAIL within_rate: 11 crossings within the rate dropped 64 shares (core cycle 5545, step 16, time 5534409)
