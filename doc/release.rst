@@ -1,5 +1,188 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 delivers ``jet_finder`` in the same two revisions as release 1.0,
+revision A with the planned floorplan and revision B with the north strip
+ceded to the neighbour, now with a share path in which a crossing within the
+rate drops nothing. It is built from commit ``CLEANRUN``, whose ``make
+signoff`` from a clean checkout rebuilds every view of both revisions. The
+figures below come from the sign-off runs of both revisions on the layouts
+built at ``15ab033`` and from our own checks on the same layouts.
+The commits after ``15ab033`` change comments, tests and documents, and the
+synthesized netlist comes out byte for byte the same (``runs/release_1_1.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+* The share path, in ``share_xbar`` and ``share_queue``. Every share is
+  written into its bank's queue in its arrival cycle, each bank has one queue
+  of 24 shares, and the tower queues and held shares of release 1.0 are gone.
+  Review finding W2, a crossing within the rate that drops a share, is closed
+  at its cause. The drop count also counts a share refused by a full queue. In
+  a crossing over the rate a bank sums the first shares that it receives in
+  write order, so such a crossing can give other jets than in release 1.0 with
+  the same drop count (``doc/interface.rst``, Share path rules).
+* The netlist. It has 57,235 cells and 16,752 flip-flops after synthesis,
+  against 61,440 and 19,536. The routed layouts place 66,641 cells (A) and
+  65,982 (B), against 71,608 and 71,367, at 46.04% and 50.77% utilization,
+  against 49.62% and 54.97%.
+* Scan. The eight chains hold 2,094 flip-flops each, against 2,442, with two
+  lockup latches instead of four. Chains 1 and 2 no longer hold fabric
+  flip-flops. Test patterns must be generated again.
+* The flow. Hold repair and the ECO give the functional ports 20 ps of hold
+  margin beyond the constraints, because a port's clock skew to the mean
+  arrival moves once the tree is routed. The ECO also buffers each hold delay
+  cell that drives past the 320 ps slew limit once routed.
+* The timing models, rebuilt from the new layouts. They have the same pins
+  and arcs with new figures, except that ``scan_in[1]`` and ``scan_in[2]`` are
+  now checked against ``clk`` instead of ``hclk``. ``scan_out[7]`` is driven
+  by the register of ``jet_data[2]``, which the models state with a
+  ``same_signal`` attribute.
+
+Unchanged for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Ports, pin positions and pin layers of both revisions. The LEF abstracts are
+  byte for byte those of release 1.0 (``git diff 1cdf741 --
+  views/*/jet_finder.lef`` is empty), and ``make check-layout`` finds the die
+  and all 208 signal pins and both supply pins of each routed layout equal to
+  release 1.0's pin reference (``views/README.rst``, Pin reference).
+* Outlines: 246.24 x 124.20 um (A) and 246.24 x 112.32 um (B). Revision B
+  keeps release 1.0's 408 rows, so its utilization is now well under 55%.
+* The register map, including the ``ID`` value, the clocks, resets, modes,
+  port budgets and constraints.
+* The latency of 74 cycles from the first tower to the last jet word, and 25
+  cycles a crossing.
+* The supply pins and the power grid.
+
+The timing models changed with the layouts. The view check compares them
+with the flat routed block under the block's port budgets. On
+the layouts built at ``15ab033`` all 16 rows of each revision agree within
+0.5 ps, against a tolerance of 5 ps. Worst slack of each port group (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - check
+     - A, flat block
+     - A, model
+     - B, flat block
+     - B, model
+   * - tower inputs
+     - setup at SS
+     - 277.4
+     - 277.4
+     - 278.8
+     - 278.8
+   * - jet outputs
+     - setup at SS
+     - 208.7
+     - 208.3
+     - 211.7
+     - 211.3
+   * - AHB-Lite inputs
+     - setup at SS
+     - 1405.4
+     - 1405.4
+     - 1413.6
+     - 1413.4
+   * - AHB-Lite outputs
+     - setup at SS
+     - 1963.5
+     - 1963.4
+     - 1938.6
+     - 1939.0
+   * - tower inputs
+     - hold at FF
+     - 32.3
+     - 32.3
+     - 37.8
+     - 37.6
+   * - jet outputs
+     - hold at FF
+     - 40.5
+     - 40.4
+     - 44.5
+     - 44.5
+   * - AHB-Lite inputs
+     - hold at FF
+     - 16.7
+     - 16.7
+     - 15.1
+     - 15.1
+   * - AHB-Lite outputs
+     - hold at FF
+     - 69.6
+     - 69.7
+     - 61.4
+     - 61.4
+
+In release 1.0 the AHB-Lite inputs had +4.0 ps of hold at FF on revision A in
+its sign-off run.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision A
+     - revision B
+   * - ``make signoff`` from a clean checkout at ``CLEANRUN``
+     - CLEANRUN
+     - CLEANRUN
+   * - own checks in the same ``make signoff``
+     - CLEANRUN
+     - CLEANRUN
+   * - ``signoff run`` on the layouts built at ``15ab033``
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - own checks on the same layouts
+     - floorplan and pins against release 1.0, scan flush, clock report, SLVT
+       share, view check: all pass
+     - all pass
+
+Revision B's configuration adds the ``frozen`` check, which passed with no
+change of ports, logic, pins or pin order against revision A. The runs at
+``15ab033`` wrote their figures into ``runs/signoff.csv``. The failing copies
+of the view check and the four-state reset check were not run on those
+layouts.
+
+Workload
+~~~~~~~~
+
+In the sign-off runs at ``15ab033`` the RTL and both routed netlists give the
+same figures on the sustained workload: no overflow crossing, no dropped
+share, 74 cycles from the first tower to the last jet word and 25 cycles a
+crossing. The power over the steady window is 133.1 mW on revision A and
+133.6 mW on revision B, of which 104.1 mW is in the register files (an
+estimate). Every bench run, ``within_rate`` among them, passes on the RTL and
+on both routed netlists.
+
+Known limits and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every figure that involves the register files rests on their typical-only
+  views, derated to the planned 400 ps read at SS, and is an estimate.
+* Hold at FF has +8.3 ps (A) and +9.3 ps (B) of margin, on scan paths inside
+  the block. A chip's flat timing usually reads hold a few picoseconds worse
+  than the block alone.
+* The placed design has 66,641 cells on revision A against the planned
+  50,000.
+* A timer that reads the inputs of a gate on one net as switching together
+  found revision A's AHB-Lite inputs 15.8 ps slower at SS on release 1.0's
+  layouts. This was not measured again on release 1.1's.
+* The sign-off ``rtl`` check rests 90 of 52,307 compare points on random
+  cycles, ``drc`` runs on 65 of 325 windows (A) and 60 of 300 (B), and ``lvs``
+  traces metal to cell pins without a device-level deck.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 delivers ``jet_finder`` in two revisions of one frozen netlist:
 revision A with the planned floorplan, and revision B with the north strip
@@ -19,7 +202,7 @@ This release writes the models as the sign-off timer reads the block
 (``runs/closure.rst``, Hand-off view check).
 
 Views
------
+~~~~~
 
 ``make handoff`` builds each revision's views into
 ``build/handoff/REVISION/``. The LEF abstracts and timing models are also
@@ -56,7 +239,7 @@ How to use them, pins, clocks, resets, test and power are in
 ``doc/integration.rst``.
 
 Sign-off verdicts
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +262,7 @@ Both revisions are held to the same locked limits, each with its own outline
 goal, and revision B's frozen check passes against revision A's routed layout.
 
 Workload
---------
+~~~~~~~~
 
 On the sustained workload (400 back-to-back crossings of the irregular
 forward geometry, both links full), the RTL and both routed netlists give the
@@ -90,7 +273,7 @@ revision A and 133.3 mW on revision B, of which 104.1 mW is in the register
 files (an estimate).
 
 Open
-----
+~~~~
 
 * The held share can still cost a group a cycle, when it takes a bank that the
   next group needs while that group names another bank twice. A crossing
@@ -99,7 +282,7 @@ Open
   seeds dropped in 7 of 25,200 crossings (``runs/queue_model.rst``).
 
 Known limits and estimates
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Every figure that involves the register files rests on their typical-only
   views, derated to the planned 400 ps read at SS, and is an estimate: the
