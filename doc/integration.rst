@@ -30,23 +30,24 @@ change. Use revision A unless that floorplan is approved, and revision B once
 it is.
 
 Revision B cedes a full-width strip at the north edge to the neighbour. The
-strip is 11.88 um high (44 rows), which brings the routed utilization to
-54.97%, within the 55% of the specification. No macro lies in the strip, and
-no macro moves. The AHB-Lite pins follow the north edge down in the same order
-and at the same x positions. The west, east and south pins keep exactly the
+strip is 11.88 um high (44 rows), which brought release 1.0's routed
+utilization to 54.97%, within the 55% of the specification. Release 1.1 keeps
+both outlines of release 1.0, so its smaller netlist routes at 50.77% in
+revision B. No macro lies in the strip, and no macro moves. The AHB-Lite pins
+follow the north edge down in the same order and at the same x positions. The west, east and south pins keep exactly the
 positions of revision A, so the tower links, the jet link, the test ports and
 the core clock connect in the same places in both revisions, and an instance
 can change revision without moving its links. Revision B also keeps revision
 A's logic and scan chains flop for flop, so both revisions take the same test
 patterns.
 
-``make signoff`` from a clean checkout at ``2ea1a5e`` built both layouts from
-the RTL and ran the sign-off command and our own checks on them. Both
-sign-off runs ended in ``SIGNOFF PASS``, and every own check passed. Every
-figure in these notes comes from that run unless it says otherwise. Its
-layouts are byte for byte those of the earlier clean-checkout run at
-``7a5869e``, and every item of both sign-off reports reads as in the release
-runs on that earlier build.
+The figures in these notes are those of release 1.1 (``doc/release.rst``).
+Unless a figure says otherwise, it comes from the sign-off runs of both
+revisions on the layouts built at commit ``15ab033``, which ended in
+``SIGNOFF PASS``, or from our own checks on the same layouts. Later commits
+change comments, tests and documents only, and the synthesized netlist comes
+out byte for byte the same. The die and every pin of both revisions are those
+of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -65,46 +66,50 @@ runs on that earlier build.
      - 244.08 x 110.16 (408 rows)
      - routed DEF of each revision (``doc/plan.rst``, Outline)
    * - utilization (cells, taps and macros over the core)
-     - 49.62%
-     - 54.97%
+     - 46.04%
+     - 50.77%
      - final summary of the flow, ``func`` mode
    * - placed cells
-     - 71,608
-     - 71,367
+     - 66,641
+     - 65,982
      - final summary of the flow, ``func`` mode
    * - setup slack, worst over modes and corners
-     - +45.0 ps
-     - +53.9 ps
-     - sign-off runs at ``2ea1a5e``
+     - +53.8 ps
+     - +49.1 ps
+     - sign-off runs at ``15ab033``
    * - hold slack, worst over modes and corners
-     - +4.0 ps
-     - +8.5 ps
-     - sign-off runs at ``2ea1a5e``
+     - +8.3 ps
+     - +9.3 ps
+     - sign-off runs at ``15ab033``
    * - sustained workload, 400 crossings
      - 0 crossings with an overflow, 0 dropped shares, 25 cycles per crossing
      - the same
-     - ``workload`` run of the testbench in the sign-off runs at ``2ea1a5e``
+     - ``workload`` run of the testbench in the sign-off runs at ``15ab033``
    * - latency, first tower to last jet
      - 74 cycles
      - 74 cycles
-     - every testbench run in the sign-off runs at ``2ea1a5e``
+     - every testbench run in the sign-off runs at ``15ab033``
    * - verdict
      - ``SIGNOFF PASS jet_finder-reva: 29 passed; not applicable: frozen,
        antenna, levels, faults, record``
      - ``SIGNOFF PASS jet_finder-revb: 30 passed; not applicable: antenna,
        levels, faults, record``
-     - ``make signoff`` from a clean checkout at ``2ea1a5e``
-       (``runs/signoff.rst``)
+     - sign-off runs on the layouts built at ``15ab033``
+       (``runs/release_1_1.rst``)
    * - ports, logic and pins against revision A
      - reference
      - ``frozen`` check passed: 0 changes of ports, logic, pins and pin
        order, with the 88 AHB-Lite pins excepted from the pin shapes
-     - sign-off run of revision B at ``2ea1a5e``
+     - sign-off run of revision B at ``15ab033``
    * - west, east and south pins, macros
      - reference
      - 120 of 120 pins identical, 88 north pins in order, 0 of 18 macros
        moved
-     - ``make check-layout VARIANT=revb`` in the same run
+     - ``make check-layout VARIANT=revb`` on the same layouts
+   * - die and pins against release 1.0
+     - die, 208 of 208 signal pins and both supply pins equal
+     - the same
+     - ``make check-layout`` on the same layouts
 
 Revision B's configuration (``signoff/jet_finder_revb.toml``) adds the
 ``frozen`` check to those of revision A, which is why its run counts 30
@@ -142,8 +147,11 @@ Views
 
 The LEF and Liberty files of both revisions are also committed under
 ``views/reva/`` and ``views/revb/``, so that the chip can read them without
-building the block. The ``rebuilt`` check of the sign-off runs at ``2ea1a5e``
-found the committed files equal to those rebuilt from the layouts.
+building the block. The ``rebuilt`` check of the sign-off runs at ``15ab033``
+found the committed files equal to those rebuilt from the layouts. The LEF
+abstracts are byte for byte those of release 1.0. The timing models of release
+1.1 have new figures, and ``scan_in[1]`` and ``scan_in[2]`` are checked
+against ``clk`` instead of ``hclk`` (``doc/release.rst``, Release 1.1).
 
 ``make check-views`` compares the abstract with the routed DEF and the timing
 model with the flat block, timed under the block's port budgets. Both checks
@@ -151,7 +159,7 @@ pass on both revisions, with every timing row within 0.5 ps of the flat block
 against a tolerance of 5 ps.
 
 .. list-table:: Setup slack of the AHB-Lite inputs (ps), ``make check-views``
-   in ``make signoff`` from a clean checkout at ``2ea1a5e``
+   on the layouts built at ``15ab033``
    :header-rows: 1
 
    * - revision
@@ -161,30 +169,31 @@ against a tolerance of 5 ps.
      - difference
    * - A
      - SS
-     - 1432.0
-     - 1432.1
-     - 0.0
+     - 1405.4
+     - 1405.4
+     - -0.0
    * - A
      - FF
-     - 1906.8
-     - 1906.7
-     - -0.0
-   * - B
-     - SS
-     - 1502.2
-     - 1502.2
+     - 1895.8
+     - 1895.8
      - 0.0
    * - B
+     - SS
+     - 1413.6
+     - 1413.4
+     - -0.2
+   * - B
      - FF
-     - 1947.9
-     - 1947.9
-     - -0.0
+     - 1906.5
+     - 1906.3
+     - -0.2
 
 The models time the inputs of a gate one at a time, as the sign-off timer
 does. Where one signal drives two inputs of a gate (``AO32x1`` with B1 and B2
 on one net, on the ``hsel`` and ``haddr`` paths), a timer that reads them as
-switching together is slower. Read that way, revision A's AHB-Lite inputs have
-15.8 ps less setup slack at SS, against 1.4 ns of slack.
+switching together is slower. Read that way, revision A's AHB-Lite inputs had
+15.8 ps less setup slack at SS on the layouts of release 1.0, against 1.4 ns
+of slack. We did not measure it again on release 1.1's layouts.
 
 The timing model covers the ``func`` mode only. The chip times the shift and
 capture modes on the routed netlist with its parasitics and the SDC of the
@@ -247,6 +256,13 @@ south to north or from west to east. Bits of a bus in consecutive slots on one
 layer are grouped, and the range names the bit in the first slot, then the
 bit in the last slot.
 
+The pins of both revisions are exactly those of release 1.0.
+``make check-layout`` compares each routed DEF in DEF units with the die and
+pins of release 1.0 in ``views/release_1_0_pins.csv``, which
+``scripts/pin_reference.py`` wrote from release 1.0's LEF abstracts, and found
+every pin equal in direction, layer and shape on the layouts built at
+``15ab033``.
+
 The tables are generated from the routed DEF of each revision by
 ``scripts/pin_tables.py``, which stops on any pin that it cannot read or
 place on exactly one edge. After a new layout they are written again with::
@@ -274,9 +290,9 @@ each on its own copy of the nearest leaf driver, so they are clocked with the
 flip-flops around them. A tree of their own would clock them well ahead of
 the flip-flops and cost hold buffers on every register file input. The bank register files read and write on ``clk``, and the
 tables read on ``clk`` and write on ``hclk``. In both revisions the latest
-``clk`` sink at every corner is the write clock pin of a bank register file
-(``u_bank2.u_set0`` in A, ``u_bank4.u_set1`` in B), and the latest ``hclk``
-sink is the write clock pin of a table (link 0 in A, link 1 in B).
+``clk`` sink at every corner is a clock pin of a bank register file (bank 0 in
+A, bank 1 in B), and the latest ``hclk`` sink is the write clock pin of the
+link 0 table.
 
 The specification limits the core tree to 350 ps of insertion delay and 80 ps
 of skew at every corner, so that the chip can balance each wedge with its
@@ -288,12 +304,10 @@ balanced to the revision that it carries.
 Insertion delay is the midpoint of the early and late arrival at each sink,
 which takes the 5% OCV derates back out, and skew is the latest sink minus the
 earliest. The routed figures use extracted parasitics in the ``func`` mode.
-The shift and capture modes give the same figures at each corner. The last two
-columns are the clock tree stage, with wires estimated from the placement.
+The shift and capture modes give the same figures at each corner.
 
 .. list-table:: ``clk`` insertion delay (ps), clock reports of the routed
-   layouts (``make clock-report``) and of their clock tree stage, ``make
-   signoff`` from a clean checkout at ``2ea1a5e``
+   layouts built at ``15ab033`` (``make clock-report``)
    :header-rows: 1
 
    * - revision
@@ -302,60 +316,45 @@ columns are the clock tree stage, with wires estimated from the placement.
      - mean
      - latest
      - skew
-     - latest at the tree stage
-     - skew at the tree stage
    * - A
      - SS
-     - 228.9
-     - 243.3
-     - 267.9
-     - 39.0
-     - 280.9
-     - 38.9
+     - 230.3
+     - 242.0
+     - 266.9
+     - 36.6
    * - A
      - TT
-     - 172.5
-     - 181.9
-     - 199.2
-     - 26.7
-     - 208.5
-     - 28.5
-   * - A
-     - FF
-     - 137.7
-     - 148.0
-     - 161.5
-     - 23.7
-     - 168.4
-     - 24.4
-   * - B
-     - SS
-     - 226.6
-     - 237.5
-     - 264.5
-     - 37.9
-     - 273.8
-     - 37.7
-   * - B
-     - TT
-     - 167.9
-     - 177.1
-     - 197.1
-     - 29.3
-     - 203.8
-     - 30.5
-   * - B
-     - FF
-     - 133.9
-     - 144.2
-     - 160.7
+     - 175.0
+     - 183.4
+     - 201.8
      - 26.8
-     - 165.5
-     - 27.6
+   * - A
+     - FF
+     - 142.9
+     - 151.0
+     - 166.4
+     - 23.5
+   * - B
+     - SS
+     - 222.2
+     - 234.8
+     - 265.2
+     - 43.0
+   * - B
+     - TT
+     - 163.3
+     - 173.7
+     - 198.0
+     - 34.7
+   * - B
+     - FF
+     - 128.6
+     - 140.2
+     - 161.3
+     - 32.8
 
 .. list-table:: ``hclk`` insertion delay (ps), clock reports of the routed
-   layouts (``make clock-report``), ``make signoff`` from a clean checkout at
-   ``2ea1a5e``
+   layouts built at ``15ab033`` (``make clock-report``)
    :header-rows: 1
 
    * - revision
@@ -366,68 +365,100 @@ columns are the clock tree stage, with wires estimated from the placement.
      - skew
    * - A
      - SS
-     - 146.2
-     - 159.7
-     - 177.1
-     - 30.9
+     - 140.0
+     - 146.1
+     - 166.5
+     - 26.5
    * - A
      - TT
-     - 115.1
-     - 124.5
-     - 138.6
-     - 23.5
+     - 107.9
+     - 111.9
+     - 128.4
+     - 20.5
    * - A
      - FF
-     - 97.5
-     - 104.9
-     - 117.1
-     - 19.6
+     - 89.7
+     - 92.9
+     - 107.1
+     - 17.3
    * - B
      - SS
-     - 146.4
-     - 160.9
-     - 173.6
-     - 27.2
+     - 136.1
+     - 150.0
+     - 164.0
+     - 27.9
    * - B
      - TT
-     - 112.6
-     - 121.8
-     - 133.9
-     - 21.3
+     - 104.1
+     - 114.7
+     - 127.4
+     - 23.3
    * - B
      - FF
-     - 94.0
-     - 100.1
-     - 111.7
-     - 17.7
+     - 86.6
+     - 95.0
+     - 106.9
+     - 20.3
 
-The sign-off runs at ``2ea1a5e`` measured their own clock figures: a mean
-``clk`` latency at SS of 241 ps in revision A and 236 ps in revision B,
-register skew of 28.1 ps and 27.2 ps, and at most 14.5 ps (A, at SS) and
-9.8 ps (B, at FF) of skew between the ``clk`` port registers, where 49.9 ps
-is allowed. The worst clock slew at TT was 25.3 ps and 26.8 ps, against a
-limit of 60 ps.
+The sign-off runs at ``15ab033`` measured their own clock figures: a mean
+``clk`` latency at SS of 241 ps in revision A and 233 ps in revision B,
+register skew of 24.9 ps and 27.7 ps, and at most 10.8 ps (A) and 7.2 ps (B)
+of skew between the 113 ``clk`` port registers of the ``func`` mode, both at
+SS, where 49.9 ps is allowed. The worst clock slew at TT was 25.4 ps and
+25.6 ps, against a limit of 60 ps.
 
 Hold at the fast corner
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The hold margin at FF is thin. Both sign-off runs at ``2ea1a5e`` find their
-worst hold slack over modes and corners at FF. In revision A it is +4.0 ps on
-an AHB-Lite data input into the fabric registers (``hwdata[13]`` to
-``u_regs.u_fabric.stage_data[13]``). In revision B it is +8.5 ps between two
-core registers (``u_bank5.write_short[14]`` to the scan input of
-``u_xbar.g_bank[2].u_queue.g_entry[12].stored[20]``), and its worst AHB-Lite
-input reads +12.4 ps (``hwdata[11]`` to ``u_regs.u_fabric.stage_data[11]``).
-The flow's own reports give +8.6 ps and +8.8 ps on these two AHB-Lite paths.
-They are timed with a minimum input delay of 0 from the mean ``hclk`` arrival
-and the input driver named under Port timing.
+The hold margin at FF is thin inside the block. Both sign-off runs at
+``15ab033`` find their worst hold slack over modes and corners at FF, on a
+scan path, in all three modes. In revision A it is +8.3 ps between two
+entries of a bank queue (``u_xbar.g_bank[7].u_queue.g_row[3].g_column[1].stored[29]``
+to the scan input of ``u_xbar.g_bank[7].u_queue.g_row[2].g_column[1].stored[29]``).
+In revision B it is +9.3 ps between two box-sum registers
+(``u_box.row_sum[320]`` to the scan input of ``u_box.row_sum[154]``).
+
+The ports have more. Hold repair and the ECO give the functional ports 20 ps
+of hold margin beyond the constraints (``runs/release_1_1.rst``, Port hold).
+The view check times the flat routed block under the block's port budgets,
+with a minimum delay of 0 from the mean clock arrival and the input driver
+named under Port timing:
+
+.. list-table:: Worst hold slack at FF of each port group (ps), flat block in
+   ``make check-views`` on the layouts built at ``15ab033``
+   :header-rows: 1
+
+   * - port group
+     - revision A
+     - revision B
+     - worst port (A, B)
+   * - tower inputs
+     - +32.3
+     - +37.8
+     - ``tower_bx``, ``tower_bx``
+   * - jet outputs
+     - +40.5
+     - +44.5
+     - ``jet_data[11]``, ``jet_data[25]``
+   * - AHB-Lite inputs
+     - +16.7
+     - +15.1
+     - ``hwdata[30]``, ``hwdata[31]``
+   * - AHB-Lite outputs
+     - +69.6
+     - +61.4
+     - ``hreadyout``, ``hreadyout``
+
+In release 1.0 revision A had +4.0 ps on an AHB-Lite data input. The
+AHB-Lite inputs still come out 3 to 5 ps under the 20 ps that the ECO aimed
+at. The ECO judged them before its own wires were routed and extracted, and
+the difference was not traced further.
 
 The chip's flat timing is typically a few ps worse for hold than the block
 alone, so margins of this size can be used up at the chip level. The chip
 should time hold at FF on the flat netlist with the block's SPEF, not on the
 model alone, and keep the minimum delay outside the block at 0 or more from
-the mean clock arrival on the AHB-Lite inputs and on the tower inputs, whose
-worst hold at FF is +21.5 ps (A) and +13.5 ps (B) in the sign-off runs.
+the mean clock arrival on the AHB-Lite inputs and on the tower inputs.
 
 Resets
 ------
@@ -521,8 +552,7 @@ to half a period apart. The latch adds no shift cycle, so a chain shifts in as
 many cycles as it has flip-flops.
 
 .. list-table:: Scan chains of the routed layouts, the same in both revisions
-   (``make check-layout`` in ``make signoff`` from a clean checkout at
-   ``2ea1a5e``)
+   (``make check-layout`` on the layouts built at ``15ab033``)
    :header-rows: 1
 
    * - chain
@@ -530,46 +560,47 @@ many cycles as it has flip-flops.
      - ``hclk`` flip-flops
      - lockup latches
    * - 0
-     - 2,442
-     - 182
+     - 2,094
+     - 354
      - 1
    * - 1
-     - 2,442
-     - 156
-     - 1
+     - 2,094
+     - 0
+     - 0
    * - 2
-     - 2,442
-     - 16
-     - 1
+     - 2,094
+     - 0
+     - 0
    * - 3
-     - 2,442
+     - 2,094
      - 0
      - 0
    * - 4
-     - 2,442
+     - 2,094
      - 3
      - 1
    * - 5
-     - 2,442
+     - 2,094
      - 0
      - 0
    * - 6
-     - 2,442
+     - 2,094
      - 0
      - 0
    * - 7
-     - 2,442
+     - 2,094
      - 0
      - 0
    * - all
-     - 19,536
+     - 16,752
      - 357
-     - 4
+     - 2
 
 ``make scan-flush`` shifts a random sequence through every chain of the routed
 netlist and compares each ``scan_out`` with its ``scan_in``. It passed on the
-routed netlists of both revisions in the same run (``SCAN FLUSH PASS: 8
-chains``).
+routed netlists of both revisions built at ``15ab033`` (``SCAN FLUSH PASS: 8
+chains``). The chains of release 1.0 were 2,442 flip-flops long, with four
+lockup latches, so test patterns of release 1.0 do not apply.
 
 Power
 -----
@@ -586,7 +617,7 @@ only what the block leaves. The sign-off check gives the drop as a share of
 the 0.70 V supply, so 2% is 14.0 mV.
 
 .. list-table:: Static IR drop on the workload, ``ir`` check of the sign-off
-   runs at ``2ea1a5e``
+   runs at ``15ab033``
    :header-rows: 1
 
    * - revision
@@ -612,18 +643,18 @@ therefore not plan to use all of what is left.
 The power is taken on the sustained workload of 400 crossings (the
 testbench's ``workload`` run, ``func`` mode, TT corner), with the activity of
 its steady window from 1,027 to 11,057 ns, after the tables and the
-configuration are loaded. One instance draws 132.6 mW in revision A and
-133.3 mW in revision B, of which 104.1 mW is charged to the register files by
-their typical views (``power`` check of the sign-off runs at ``2ea1a5e``).
+configuration are loaded. One instance draws 133.1 mW in revision A and
+133.6 mW in revision B, of which 104.1 mW is charged to the register files by
+their typical views (``power`` check of the sign-off runs at ``15ab033``).
 The six instances draw about 0.80 W, an estimate like the figures it comes
 from.
 
 Routing over the block
 ----------------------
 
-Signals are routed on M1 to M7 only. The sign-off runs at ``2ea1a5e``
+Signals are routed on M1 to M7 only. The sign-off runs at ``15ab033``
 measured no wire above M7 in either revision, and ``make check-layout`` found
-no pin or net above M7 on the layouts in the same run. The block's grid
+no pin or net above M7 on the same layouts. The block's grid
 uses M1 and M2 rails, M5 and M6 straps, sparse vertical M7 straps that join
 M6 to M8, horizontal M8 straps and vertical M9 straps, all over the whole
 core (``flow/pdn.tcl``). The upper straps come in pairs, ``VSS`` then ``VDD``
@@ -676,9 +707,10 @@ the views and are estimates:
 
 * the setup and hold slack of every path that starts or ends at a register
   file, the bank's add-and-forward loop and the table reads among them. The
-  worst slacks under Revisions lie in the box sums, at the AHB-Lite inputs
-  and in the crossbar, and do not involve the register files, but the bank
-  loop follows with +59.4 ps (A) and +60.9 ps (B) at SS in the sign-off runs
+  worst slacks under Revisions lie in the box sums and the bank queues and do
+  not involve the register files, but the bank loop follows with +64.3 ps (A)
+  and +49.0 ps (B) at SS in the final path reports of the layouts built at
+  ``15ab033``
 * the clock insertion delay and skew at the register files' clock pins, whose
   loads come from the typical view
 * the power on the workload, of which the register files are most, and the
