@@ -59,9 +59,9 @@ Unchanged for integration
 * The supply pins and the power grid.
 
 The timing models changed with the layouts. The view check compares them
-with the flat routed block under the block's port budgets. On
-the layouts built at ``15ab033`` all 16 rows of each revision agree within
-0.5 ps, against a tolerance of 5 ps. Worst slack of each port group (ps):
+with the flat routed block under the block's port budgets. On the layouts
+built at ``15ab033`` all 16 rows of each revision agree within 0.5 ps,
+against a tolerance of 5 ps. Worst slack of each port group (ps):
 
 .. list-table::
    :header-rows: 1
