@@ -7,10 +7,12 @@ Release 1.1
 Release 1.1 delivers ``jet_finder`` in the same two revisions as release 1.0,
 revision A with the planned floorplan and revision B with the north strip
 ceded to the neighbour, now with a share path in which a crossing within the
-rate drops nothing. It is built from commit ``CLEANRUN``, whose ``make
-signoff`` from a clean checkout rebuilds every view of both revisions. The
-figures below come from the sign-off runs of both revisions on the layouts
-built at ``15ab033`` and from our own checks on the same layouts.
+rate drops nothing. It is built from commit ``987cf34``, whose ``make
+signoff`` from a clean checkout rebuilt every view of both revisions and
+signed both off. Its layouts, netlists, GDS and timing models are byte for
+byte those built at ``15ab033``, so the figures below, from the sign-off runs
+of both revisions on the layouts of ``15ab033`` and our own checks on them,
+are also those of the clean-checkout run, whose figures lines are equal.
 The commits after ``15ab033`` change comments, tests and documents, and the
 synthesized netlist comes out byte for byte the same (``runs/release_1_1.rst``).
 
@@ -133,12 +135,15 @@ Sign-off verdicts
    * - run
      - revision A
      - revision B
-   * - ``make signoff`` from a clean checkout at ``CLEANRUN``
-     - CLEANRUN
-     - CLEANRUN
+   * - ``make signoff`` from a clean checkout at ``987cf34`` (52 minutes on
+       8 threads of a 15-core machine)
+     - ``SIGNOFF PASS``, 30 passed, record 22 of 22
+     - ``SIGNOFF PASS``, 31 passed, record 22 of 22
    * - own checks in the same ``make signoff``
-     - CLEANRUN
-     - CLEANRUN
+     - floorplan and pins against release 1.0, scan flush, clock report,
+       SLVT share, view check, reset check, and the failing copies of each:
+       all pass
+     - all pass
    * - ``signoff run`` on the layouts built at ``15ab033``
      - ``SIGNOFF PASS``, 29 passed
      - ``SIGNOFF PASS``, 30 passed

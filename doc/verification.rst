@@ -240,8 +240,10 @@ items) and on the synthesized and routed netlists from three random start
 states and from all ones (``gatesim`` 24 of 24 items on either revision).
 They used the cases from before ``c851ecb``, so their ``within_rate`` had no
 burst crossings, and their mutant counts are those before the bursts (see
-Mutation). The first whole run with the bursts is the clean-checkout run of
-``987cf34``: CLEANRUN
+Mutation). The first whole runs with the bursts are those of ``make signoff``
+from a clean checkout of ``987cf34``: ``bench`` 16 of 16 and ``gatesim`` 24
+of 24 items on both revisions, and mutants 27 of 30 and 19 of 20 caught,
+with survivors 0, 14, 28 and 93 (96 caught by ``within_rate``).
 
 Drops within the rate in ``workload`` would not fail the run but the sign-off
 goal ``bench_overflows_within_rate``, so coverage, mutants and power are still

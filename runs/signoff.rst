@@ -114,8 +114,32 @@ sums) on 20,000 random cycles, and ``drc`` ran on 65 of 325 windows
 Clean checkout
 ~~~~~~~~~~~~~~
 
-``make signoff`` from a clean checkout of ``987cf34``, with the burst
-crossings in ``within_rate``: CLEANRUN
+We ran ``make signoff NUM_THREADS=8`` from a fresh clone of ``987cf34``, with
+the burst crossings in ``within_rate``, on a 15-core machine. It took 3,119 s
+and ended with exit 0. The layouts, netlists and GDS of both revisions are
+byte for byte those built at ``15ab033``, and the figures lines equal those
+of the runs above::
+
+    SIGNOFF PASS jet_finder-reva: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS jet_finder-revb: 31 passed; not applicable: antenna, levels, faults
+
+``record`` found all 22 figures of each revision equal to ``runs/signoff.csv``.
+The mutant check caught 27 of 30 and 19 of 20 on both revisions, with
+survivors 0, 14, 28 and 93. Every own check passed, and each failing copy
+failed::
+
+    check-layout-fails reva: tower0_data[5] moved by one track and jet_data[0] on M6 were both caught
+    SCAN FLUSH PASS: 8 chains
+    scan-flush-broken: chain 3 cut and caught
+    PASS SLVT share 6.7%, at most 28.0%
+    PASS release 1.0 kept pins: 120 of 120 west, east and south pins where revision A has them
+    PASS timing: 16 of 16 rows within 5.0 ps
+    check-views-fails reva: the shifted arc and the moved pin were both caught
+    XCHECK PASS: control outputs known in 400 cycles after reset
+    XCHECK FAIL: 400 cycles with an unknown control output
+
+The last line is ``make xcheck-fails-unreset``, the copy without reset,
+which must fail. The lines of revision B's own checks are alike.
 
 Release 1.0
 -----------
