@@ -122,7 +122,9 @@ or the run record that covers each case.
      - high
      - Each link has a tower queue of 20 groups. Its leftovers are flushed in
        cycle 30 of the crossing and the bank queues' in cycle 31, and every
-       share lost there counts as dropped.
+       share lost there counts as dropped. Release 1.1 writes every share into
+       its bank queue on arrival, with no tower queue, and keeps the bank
+       flush of cycle 31 and the count.
      - ``queues``
    * - C2
      - Eight-deep bank queues dropped 5 shares of a crossing whose 24 shares
@@ -130,7 +132,8 @@ or the run record that covers each case.
        25-cycle window.
      - high
      - Bank queues are 16 deep (the worst backlog of 25 shares arriving two a
-       cycle is 13).
+       cycle is 13). In release 1.1 they are 24 deep, since up to six shares
+       can arrive in a cycle (S1, S3).
      - ``queues``; ``runs/queue_model.rst``
    * - C3
      - An AHB write in the first cycle after ``hresetn`` rose got OKAY while
