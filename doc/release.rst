@@ -285,6 +285,7 @@ Open
   within the rate can then drop a share (``doc/interface.rst``, Share path
   rules). The workload drops nothing, and the workload's generator at other
   seeds dropped in 7 of 25,200 crossings (``runs/queue_model.rst``).
+  Release 1.1 closes this item.
 
 Known limits and estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
