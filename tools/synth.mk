@@ -50,6 +50,9 @@ equiv_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
 # symbolic link (build/ is one), so it runs in the real folder with its
 # inputs in in/. The scan outputs come off both designs, and scan_en is held
 # at 0, which compares scan flops and clock gates in functional mode.
+# An x of the RTL is a don't-care. A bank queue reads its entries by a 3-bit
+# column whose codes 6 and 7 never occur after reset, so the RTL gives x there
+# while synthesis picks a value; with x held strict no relation was found.
 equiv: $(SYNTH_NETLIST)
 	@test -f $(NETLIST) || { echo "equiv: no netlist $(NETLIST)"; exit 1; }
 	rm -rf $(OUT)/in $(OUT)/report.json $(OUT)/eqcheck.log
@@ -68,7 +71,7 @@ equiv: $(SYNTH_NETLIST)
 	  echo "liberty_files: $(call equiv_list,$(EQUIV_LIBS))"; \
 	  echo "ignored_cells: $(call equiv_list,$(EQUIV_PHYSICAL))"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'hclk']"; \
 	  echo "constants: {scan_en: 0}"; \
