@@ -126,6 +126,10 @@ against a tolerance of 5 ps. Worst slack of each port group (ps):
 In release 1.0 the AHB-Lite inputs had +4.0 ps of hold at FF on revision A in
 its sign-off run.
 
+The commits after ``987cf34`` change documents, ``runs/`` and the settings of
+the equivalence job that CI runs (an x of the RTL counts as a don't-care,
+``tools/README.rst``), none of which is an input of ``make signoff``.
+
 Sign-off verdicts
 ~~~~~~~~~~~~~~~~~
 
@@ -144,6 +148,9 @@ Sign-off verdicts
        SLVT share, view check, reset check, and the failing copies of each:
        all pass
      - all pass
+   * - ``signoff run --release`` on the build of that run
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
    * - ``signoff run`` on the layouts built at ``15ab033``
      - ``SIGNOFF PASS``, 29 passed
      - ``SIGNOFF PASS``, 30 passed
