@@ -236,5 +236,10 @@ Not checked
   refusal as written because the drop count is defined by it.
 * The mutant check leaves survivor 0 of the draw, ``tail_column[0]`` stuck at
   1 in the column-rank compare of column 1, which is equivalent
-  (``1 >= tail`` equals ``1 >= (tail | 1)``), and survivor 96, the next tail
-  after exactly three writes to bank 1, which needs a better test.
+  (``1 >= tail`` equals ``1 >= (tail | 1)``). Survivor 96, the next tail
+  after exactly three writes to bank 1, got a better test: 48 burst crossings
+  in ``within_rate`` (``c851ecb``) catch it.
+* The equivalence job of CI gave no answer on the new netlist with an x of
+  the RTL held strict, because the queues' 3-bit column has two unused codes
+  at which the RTL reads x. It now takes an RTL x as a don't-care
+  (``tools/README.rst``, Equivalence) and proves the placed netlist equal.

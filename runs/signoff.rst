@@ -141,6 +141,11 @@ failed::
 The last line is ``make xcheck-fails-unreset``, the copy without reset,
 which must fail. The lines of revision B's own checks are alike.
 
+``signoff run --release`` on the same build, one revision after the other::
+
+    SIGNOFF PASS jet_finder-reva: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS jet_finder-revb: 31 passed; not applicable: antenna, levels, faults
+
 Release 1.0
 -----------
 
