@@ -69,6 +69,42 @@ vt-share: $(VT_DESIGN)
 
 .PHONY: all check-floorplan check-layout check-layout-fails vt-share
 
+# RELEASE 1.2 ECO SOURCES
+# The frozen design stays as it is, so make still rebuilds release 1.1. The
+# patches in eco/ apply to a copy of its sources, bench, cases, model and
+# constraints, where the cases are built again from the patched model. A
+# patch that no longer applies exactly stops the build.
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb tests model constraints design.json
+ECO_SOURCE_INPUTS = $(ECO_PATCHES) scripts/relocate_design.py \
+	$(filter-out tests/cases/%,$(shell find $(ECO_COPIED) -type f | LC_ALL=C sort))
+
+$(ECO_DIR)/source.sha256: eco-source-hash-check
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SOURCE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha256
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patches in eco/"; exit 1; }
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	rm -f $(ECO_SOURCE)/tests/cases/*.hex
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $$patch \
+			|| { echo "eco-source: $$patch does not apply"; exit 1; }; \
+	done
+	cd $(ECO_SOURCE) && python3 tests/make_cases.py > make_cases.log
+	python3 scripts/relocate_design.py $@ $(ECO_SOURCE)
+
+eco-source-hash-check:
+
+eco-source: $(ECO_SOURCE)/design.json
+
+.PHONY: eco-source eco-source-hash-check
+
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, then the flow through placement
 # with its own checks, the equivalence of the placed netlist with the RTL,

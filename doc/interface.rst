@@ -174,11 +174,23 @@ Jet word (``jet_data``):
    * - ``[26:24]``
      - owned phi column, 0 to 5 (phi of the centre minus 2)
    * - ``[23:12]``
-     - long Et: min(4095, long box sum >> S)
+     - long Et: min(4095, (L + r) >> S)
    * - ``[11:0]``
-     - short Et: min(4095, short box sum >> S)
+     - short Et: min(4095, (H + r) >> S)
 
-S is the ``SCALE`` register. An empty place is the all-zero word.
+L and H are the long and short box sums of the jet, S is the ``SCALE``
+register, and r = 2^(S-1) for S from 1 to 15 and r = 0 for S = 0. Each field
+is the box sum divided by 2^S and rounded to nearest, with halves rounded up,
+and S = 0 passes the sum unchanged. The same value is the truncated quotient
+L >> S plus bit S-1 of L. A field whose rounded value is above 4095 reads
+4095, so a sum that truncates to 4095 and rounds up stays at 4095, and one
+that truncates to 4094 and rounds up reads 4095. The widest box sum
+(1,638,200) plus 2^14 fits in 21 bits, so the addition never wraps. An empty
+place is the all-zero word.
+
+Release 1.1 and earlier truncate instead: long Et = min(4095, L >> S) and
+short Et = min(4095, H >> S). Software tells the two apart by the version
+field of ``ID`` (1 for truncation, 2 for rounding).
 
 Crossings
 ---------
@@ -324,8 +336,8 @@ AHB-Lite, 32-bit word accesses only. Addresses are byte addresses.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4A460001
-     - block identifier and version
+     - 0x4A460002
+     - block identifier ``[31:16]`` and version ``[15:0]``
    * - 0x004
      - ``STATUS``
      - RO, W1C
