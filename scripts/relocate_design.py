@@ -31,9 +31,9 @@ def main():
     bench["data"] = [relocate(name, args.folder) for name in bench["data"]]
     cases = f"+cases={args.folder}/tests/cases/"
     bench["plusargs"] = [f"{plusargs} {cases}" for plusargs in bench["plusargs"]]
-    for key in ("spec", "model"):
-        if design.get(key):
-            design[key] = relocate(design[key], args.folder)
+    # The specification under doc/ is not copied: it describes the patched design
+    if design.get("model"):
+        design["model"] = relocate(design["model"], args.folder)
     design["flow"]["sdc"] = [relocate(name, args.folder) for name in design["flow"]["sdc"]]
 
     with open(args.design, "w") as handle:

@@ -1,5 +1,6 @@
 include = ["signoff/jet_finder.limits.toml", "signoff/jet_finder_common.toml"]
 name = "jet_finder-$variant"
+design = "design.json"
 
 [vars]
 variant = "reva"

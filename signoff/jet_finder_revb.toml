@@ -1,5 +1,6 @@
 include = ["signoff/jet_finder.limits.toml", "signoff/jet_finder_common.toml"]
 name = "jet_finder-revb"
+design = "design.json"
 
 [files]
 synth = "build/synth/jet_finder.v"
