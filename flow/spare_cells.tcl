@@ -1,0 +1,89 @@
+# SPARE CELLS
+# Creates the spare cells and tie cells of a spare cell map for one revision
+# (reva or revb) as PLACED instances at the map's target points, ties every
+# input of a spare to its cluster's tie cell, and returns the new instance
+# names. Legalization, supplies, routing and fill are left to the caller.
+proc add_spare_cells {table variant} {
+    if {$variant ni {reva revb}} {
+        error "spare cells: unknown variant $variant"
+    }
+    set side [string index $variant end]
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+
+    # Map rows, after the generated first line and the header
+    set stream [open $table]
+    set lines [split [string trim [read $stream]] \n]
+    close $stream
+    set header [split [lindex $lines 1] ,]
+    foreach column [list cluster instance master tie ${side}_x_um ${side}_y_um] {
+        if {[lsearch -exact $header $column] < 0} {
+            error "spare cells: $table has no column $column"
+        }
+    }
+    set rows {}
+    foreach line [lrange $lines 2 end] {
+        set row [dict create]
+        foreach column $header value [split $line ,] {
+            dict set row $column $value
+        }
+        lappend rows $row
+    }
+
+    # Cells at their target points, snapped to the site grid
+    set site_width [dbu $::site_width]
+    set row_height [dbu $::row_height]
+    set core [$block getCoreArea]
+    set added {}
+    foreach row $rows {
+        set name [dict get $row instance]
+        if {![string match spare_* $name]} {
+            error "spare cells: $name does not start with spare_"
+        }
+        if {[$block findInst $name] ne "NULL"} {
+            error "spare cells: $name is already in the design"
+        }
+        set master [$db findMaster [dict get $row master]]
+        if {$master eq "NULL"} {
+            error "spare cells: no master [dict get $row master] for $name"
+        }
+        set x [dbu [dict get $row ${side}_x_um]]
+        set y [dbu [dict get $row ${side}_y_um]]
+        set x [expr {[$core xMin] + $site_width * round(double($x - [$core xMin]) / $site_width)}]
+        set y [expr {[$core yMin] + $row_height * round(double($y - [$core yMin]) / $row_height)}]
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient R0
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend added $name
+    }
+
+    # Tie nets, one for each tie cell, named after it
+    foreach row $rows {
+        set tie [dict get $row tie]
+        if {$tie eq ""} {
+            continue
+        }
+        set net [$block findNet ${tie}_net]
+        if {$net eq "NULL"} {
+            set driver [$block findInst $tie]
+            if {$driver eq "NULL" || $tie ni $added} {
+                error "spare cells: tie cell $tie of [dict get $row instance] is not in the map"
+            }
+            set net [odb::dbNet_create $block ${tie}_net]
+            foreach iterm [$driver getITerms] {
+                if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                    $iterm connect $net
+                }
+            }
+        }
+        set inst [$block findInst [dict get $row instance]]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+                $iterm connect $net
+            }
+        }
+    }
+    return $added
+}
