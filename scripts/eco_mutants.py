@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+SOURCE = "build/eco/source"
+MUTATED_FILES = ("rtl/jet_select.sv", "rtl/regs_fabric.sv")
+RUN_SECONDS = 120
+BUILD_SECONDS = 900
+
+# The sign-off command's bench build, as its own command file shows it
+VERILATOR_OPTIONS = ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+                     "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
+                     "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique"]
+
+
+def read_list(path, runs):
+    mutants = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 5:
+                sys.exit(f"{path}:{number}: expected 5 tab-separated fields, found {len(fields)}")
+            name, source, original, mutated, tests = fields
+            if source not in MUTATED_FILES:
+                sys.exit(f"{path}:{number}: {source} is not a file of the change")
+            if original.strip() == mutated.strip():
+                sys.exit(f"{path}:{number}: {name} changes nothing")
+            tests = tests.split(",")
+            unknown = [test for test in tests if test not in runs]
+            if unknown:
+                sys.exit(f"{path}:{number}: no bench run {', '.join(unknown)}")
+            mutants.append((name, source, original.strip(), mutated.strip(), tests))
+    names = [mutant[0] for mutant in mutants]
+    if len(set(names)) != len(names):
+        sys.exit(f"{path}: a mutant name is used twice")
+    return mutants
+
+
+def bench_runs(design):
+    # Run name from +test=, with the plusargs of the copy and the first clock's period last
+    period = design["clocks"][0]["period_ns"]
+    runs = {}
+    for entry in design["bench"]["plusargs"]:
+        match = re.search(r"\+test=(\S+)", entry)
+        if not match:
+            sys.exit(f"bench plusargs without +test=: {entry}")
+        runs[match.group(1)] = ["+verilator+seed+1"] + entry.split() + [f"+period_ns={period:g}"]
+    return runs
+
+
+def apply(folder, source, original, mutated):
+    path = os.path.join(folder, source)
+    with open(path) as handle:
+        lines = handle.readlines()
+    found = [index for index, line in enumerate(lines) if line.strip() == original]
+    if len(found) != 1:
+        return f"line found {len(found)} times in {source}"
+    index = found[0]
+    indent = lines[index][: len(lines[index]) - len(lines[index].lstrip())]
+    lines[index] = indent + mutated + "\n"
+    with open(path, "w") as handle:
+        handle.writelines(lines)
+    return None
+
+
+def build(folder, design, threads):
+    # The copy's RTL comes from the mutant's folder, macro models and bench from the copy
+    rtl = [os.path.join(folder, "rtl", os.path.relpath(name, os.path.join(SOURCE, "rtl")))
+           for name in design["files"]]
+    models = sorted(os.path.join(SOURCE, "rtl", "models", name)
+                    for name in os.listdir(os.path.join(SOURCE, "rtl", "models")))
+    command = ["verilator"] + VERILATOR_OPTIONS + ["-j", str(threads), "--top-module", design["bench"]["top"],
+                                                   "-Mdir", os.path.join(folder, "obj")]
+    command += models + rtl + design["bench"]["files"]
+    log = os.path.join(folder, "build.log")
+    with open(log, "w") as handle:
+        handle.write(" ".join(command) + "\n")
+        handle.flush()
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=BUILD_SECONDS)
+        except subprocess.TimeoutExpired:
+            return None, "build timed out"
+    if result.returncode != 0:
+        return None, f"build failed, see {log}"
+    return os.path.join(folder, "obj", "V" + design["bench"]["top"]), None
+
+
+# A run passes with BENCH PASS as its last line, fails with the bench's own
+# FAIL line, or cannot be judged.
+def run(binary, plusargs, log):
+    with open(log, "w") as handle:
+        handle.write(" ".join([binary] + plusargs) + "\n")
+        handle.flush()
+        try:
+            subprocess.run([binary] + plusargs, stdout=handle, stderr=subprocess.STDOUT, timeout=RUN_SECONDS)
+        except subprocess.TimeoutExpired:
+            return "error", "timed out"
+    with open(log, errors="replace") as handle:
+        lines = [line.rstrip() for line in handle if line.strip()]
+    failures = [line for line in lines if line.startswith("BENCH FAIL")]
+    printed = [line for line in lines if line.startswith("BENCH ")]
+    if failures:
+        return "fail", failures[0]
+    if printed and printed[-1] == "BENCH PASS":
+        return "pass", ""
+    return "error", "no verdict"
+
+
+def judge(name, source, original, mutated, tests, design, runs, args):
+    folder = os.path.abspath(os.path.join(args.out, name))
+    shutil.rmtree(folder, ignore_errors=True)
+    shutil.copytree(os.path.join(SOURCE, "rtl"), os.path.join(folder, "rtl"))
+    if source:
+        problem = apply(folder, source, original, mutated)
+        if problem:
+            return name, "error", problem, {}
+    binary, problem = build(folder, design, args.threads)
+    if problem:
+        return name, "error", problem, {}
+    results = {}
+    for test in tests:
+        verdict, line = run(binary, runs[test], os.path.join(folder, f"{test}.log"))
+        results[test] = (verdict, line)
+        if verdict == "error":
+            return name, "error", f"run {test}: {line}", results
+    caught = any(verdict == "fail" for verdict, _ in results.values())
+    return name, "caught" if caught else "survived", "", results
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Bench runs of the patched copy on one-line mutants of the change.")
+    parser.add_argument("--list", default="eco/mutants.tsv")
+    parser.add_argument("--out", default="build/eco_verif/mutants")
+    parser.add_argument("--only", help="comma-separated mutant names")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--threads", type=int, default=2, help="build threads of each job")
+    args = parser.parse_args()
+
+    design_path = os.path.join(SOURCE, "design.json")
+    if not os.path.isfile("eco/rtl.patch"):
+        sys.exit("run from the repository root")
+    if not os.path.isfile(design_path):
+        sys.exit(f"{design_path} is missing: run make eco-source first")
+    with open(design_path) as handle:
+        design = json.load(handle)
+    runs = bench_runs(design)
+    mutants = read_list(args.list, runs)
+    if args.only:
+        wanted = args.only.split(",")
+        unknown = [name for name in wanted if name not in [mutant[0] for mutant in mutants]]
+        if unknown:
+            sys.exit(f"not in {args.list}: {', '.join(unknown)}")
+        mutants = [mutant for mutant in mutants if mutant[0] in wanted]
+    os.makedirs(args.out, exist_ok=True)
+
+    # Every listed run must pass on the copy as it is, or it judges nothing
+    tests = sorted({test for mutant in mutants for test in mutant[4]})
+    name, verdict, problem, results = judge("original", None, None, None, tests, design, runs, args)
+    if verdict != "survived":
+        print(f"original: the bench does not pass on the patched copy ({problem or results})")
+        return 2
+    print(f"original: {', '.join(tests)} pass on the patched copy")
+
+    verdicts = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(judge, *mutant, design, runs, args) for mutant in mutants]
+        for future in concurrent.futures.as_completed(futures):
+            name, verdict, problem, results = future.result()
+            verdicts[name] = (verdict, problem, results)
+
+    width = max(len(mutant[0]) for mutant in mutants)
+    for name, _, _, _, tests in mutants:
+        verdict, problem, results = verdicts[name]
+        failing = [test for test in tests if results.get(test, ("", ""))[0] == "fail"]
+        print(f"{name:<{width}}  {verdict:<8}  {','.join(failing) or '-':<10}  {problem}".rstrip())
+        for test in failing:
+            print(f"{'':<{width}}    {results[test][1]}")
+    caught = sum(1 for verdict, _, _ in verdicts.values() if verdict == "caught")
+    errors = sum(1 for verdict, _, _ in verdicts.values() if verdict == "error")
+    print(f"caught {caught} of {len(mutants)}" + (f", {errors} without a verdict" if errors else ""))
+    return 0 if caught == len(mutants) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
