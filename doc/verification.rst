@@ -845,3 +845,342 @@ One run by hand, from the repository root::
     verilator --binary --timing -Wno-fatal -j 2 --top-module jet_finder_tb -Mdir build/bench/obj \
         rtl/*.sv rtl/models/*.v tb/models/*.v tb/jet_finder_tb.sv
     build/bench/obj/Vjet_finder_tb +test=jets +period_ns=0.998
+
+Release 1.2
+-----------
+
+Release 1.2 rounds the Et fields of the jet word to nearest, with halves
+rounded up and the rounded value saturating at 4095, and moves the version
+field of ``ID`` to 2 (interface specification, sections Data formats and
+Registers). The bench, cases and model of release 1.1 stay as they are.
+``eco/model.patch`` and ``eco/tests.patch`` change the copy that ``make
+eco-source`` builds under ``build/eco/source``, beside the RTL patch:
+
+* The model forms each field as min(4095, (box + r) >> S) and holds
+  ``ID_VALUE`` (0x4A460002), which the case generator uses for every ``ID``
+  read. Its self-test checks S = 0, halves and one below them at S = 1, 3 and
+  15, 4095 reached from a truncated 4095 and 4094, and the widest box sum of
+  the specification at S = 0 and 15. All 53 checks pass. With the fields
+  truncated again 11 of them fail, and with the saturation dropped 7 fail.
+* The bench reads its cases from the folder that ``+cases=`` names, and from
+  ``tests/cases/`` without it, so the copy's runs read the copy's cases.
+* Every case of the copy takes its jets from the patched model, so all twelve
+  runs check the rounding on their own traffic. ``jets`` also gets the
+  rounding crossings below, and ``ahb`` reads 0x4A460002.
+* The unit benches of the jet path and of the register block expect the
+  rounded fields and the new ID. The jet path bench adds one crossing with
+  fields that truncate to 4095 and 4094 and round up, and fails unless some
+  field was rounded up, which we saw fail with that count forced to 0.
+
+Rounding crossings
+~~~~~~~~~~~~~~~~~~
+
+The rounding crossings put their towers on the eight cells of ``BLOCK``, so
+the jet at eta 6, phi 4 carries exactly the chosen box sums. Three-cell
+towers with fraction code 0 add three times their Et, and a one-cell tower
+sent first makes up the sums modulo 3. The generator runs each crossing
+through the model and stops with an error unless the box sums come out exact
+and nothing is dropped.
+
+``SCALE`` is written under traffic four times, to 3, 0, 1 and 15, with
+``THRESHOLD`` 0. In the ten crossings after each write either scale may
+still apply, and the bench accepts the old or the new jets but never the old
+after the new. The crossings of that scale then repeat with the new scale
+alone, which the generator checks for each of them. They are crossings
+128 to 183 of ``jets``, 16 of them with one configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - S
+     - long box
+     - short box
+     - fields
+     - case
+   * - 3
+     - 8,004
+     - 5,603
+     - 1001, 700
+     - half a step above rounds up, one below rounds down
+   * - 3
+     - 7,203
+     - 4,804
+     - 900, 601
+     - the same on the other field
+   * - 3
+     - 4
+     - 3
+     - 1, 0
+     - half of the first step
+   * - 3
+     - 32,764
+     - 32,756
+     - 4095, 4095
+     - truncates to 4095 and rounds up, truncates to 4094 and rounds up
+   * - 3
+     - 32,755
+     - 32,767
+     - 4094, 4095
+     - truncates to 4094 and rounds down, 4095 with the round bit set
+   * - 0
+     - 1,001
+     - 4,095
+     - 1001, 4095
+     - the sum unchanged
+   * - 0
+     - 4,096
+     - 3
+     - 4095, 3
+     - saturation
+   * - 0
+     - 1,228,650
+     - 1,228,650
+     - 4095, 4095
+     - widest box
+   * - 1
+     - 2,469
+     - 1,554
+     - 1235, 777
+     - half rounds up, whole step unchanged
+   * - 1
+     - 1,110
+     - 667
+     - 555, 334
+     - the same on the other field
+   * - 1
+     - 8,191
+     - 8,189
+     - 4095, 4095
+     - truncates to 4095 and rounds up, truncates to 4094 and rounds up
+   * - 1
+     - 8,188
+     - 8,191
+     - 4094, 4095
+     - 4094 with no round bit
+   * - 15
+     - 1,196,032
+     - 671,743
+     - 37, 20
+     - half rounds up, one below rounds down
+   * - 15
+     - 180,223
+     - 16,384
+     - 5, 1
+     - one below rounds down, half of the first step
+   * - 15
+     - 1,228,650
+     - 1,228,650
+     - 37, 37
+     - widest box
+   * - 15
+     - 1,228,650
+     - 16,383
+     - 37, 0
+     - widest box against one below the first half
+
+The widest box sum of the specification (1,638,200) is 200 shares of 8191,
+25 in each bank. With three splits a tower, one crossing brings at most 50
+towers and 150 shares, so the widest box that this design can make is
+150 x 8191 = 1,228,650. Its round bit at S = 15 is 0, and the crossing of
+1,196,032 gives the rounding up near it. The model checks 1,638,200 itself.
+
+Runs
+~~~~
+
+On the copy built from ``520a91c``, all twelve runs pass::
+
+    make eco-source
+    signoff run signoff/jet_finder_eco.toml --only design,bench -j 4 --out build/eco_verif/bench12
+
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        16 of 16 items passed, 16 s
+
+The twelve runs took 0.51 s of simulation (``rtl_simulation_s``), and the
+workload figures are those of release 1.1 (no drops, 74 cycles of latency,
+25 cycles a crossing, power window 1,027 to 11,057 ns). ``jets`` now checks
+218 jet groups.
+
+Each release fails on the other's cases. We ran the sign-off bench check
+with scratch configurations and design files under ``build/eco_verif/cross``
+(not committed), which differ from the copy's only in the RTL files: the
+cases and bench of release 1.2 on the RTL of release 1.1
+(``cases12_rtl11``), and the committed bench and ``tests/cases`` on the
+patched RTL (``cases11_rtl12``)::
+
+    signoff run build/eco_verif/cross/cases12_rtl11.toml --only design,bench -j 4 --out build/eco_verif/cross/cases12_rtl11
+    signoff run build/eco_verif/cross/cases11_rtl12.toml --only design,bench -j 4 --out build/eco_verif/cross/cases11_rtl12
+
+Both fail all twelve runs (``bench`` 0 of 12 items). Every run but ``ahb``
+first fails at a jet word of its first crossings with a field one apart, and
+``ahb`` fails at its first ``ID`` read. Some of the first lines, release
+1.2's cases on release 1.1's RTL::
+
+    BENCH FAIL workload: crossing 3 jet word 0: expected 2d30613d, seen 2d30513c (core cycle 1099, step 0, time 1097301)
+    BENCH FAIL jets: crossing 4 jet word 0: expected 5417705e, seen 5417705d (core cycle 949, step 0, time 947601)
+    BENCH FAIL ahb: read 000 (op 101): read 4a460001, expected 4a460002 under ffffffff (core cycle 515, step 1, time 513900)
+    BENCH FAIL within_rate: crossing 3 jet word 1: expected 107d35b8, seen 107d25b8 (core cycle 750, step 0, time 748999)
+
+and release 1.1's cases on the patched RTL::
+
+    BENCH FAIL workload: crossing 3 jet word 0: expected 2d30513c, seen 2d30613d (core cycle 1099, step 0, time 1097301)
+    BENCH FAIL jets: crossing 4 jet word 0: expected 5417705d, seen 5417705e (core cycle 949, step 0, time 947601)
+    BENCH FAIL ahb: read 000 (op 101): read 4a460002, expected 4a460001 under ffffffff (core cycle 515, step 1, time 513900)
+    BENCH FAIL within_rate: crossing 3 jet word 1: expected 107d25b8, seen 107d35b8 (core cycle 750, step 0, time 748999)
+
+A run stops after ten errors, so these runs end before the rounding
+crossings of ``jets``. To see those fail on their own we built a scratch
+``jets`` case that holds only the rounding crossings (under
+``build/eco_verif/rounding_only``) and ran it on the bench built for
+``cases12_rtl11``. It fails in ten of its crossings 3 to 14, for example::
+
+    BENCH FAIL jets: crossing 3 jet word 0: expected 323e92bc, seen 323e82bc (core cycle 924, step 0, time 922651)
+    BENCH FAIL jets: crossing 6 jet word 0: expected 32ffffff, seen 32fffffe (core cycle 999, step 0, time 997501)
+
+Coverage and mutation
+~~~~~~~~~~~~~~~~~~~~~
+
+The function checks on the same copy::
+
+    signoff run signoff/jet_finder_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/eco_verif/function
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  coverage     3 of 3 items passed, 12 s
+    PASS  bench        16 of 16 items passed, 19 s
+    PASS  mutants      2 of 2 items passed, 145 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - lines
+     - 99.79% (930 of 932)
+     - 99.786% (934 of 936)
+   * - branches
+     - 98.96% (285 of 288)
+     - 98.958% (285 of 288)
+   * - mutants, all modules
+     - 27 of 30 (survivors 0, 14, 28)
+     - 27 of 30 (survivors 0, 14, 28)
+   * - mutants, control logic
+     - 19 of 20 (survivor 93)
+     - 19 of 20 (survivor 93)
+
+The new lines of the rounding function are covered. The two lines
+not covered are still the hold state of ``regs_fabric`` under the fabric
+reset, and the survivors and the proved mutant (98) are those of release 1.1,
+for the reasons given under Mutation. Drawn mutant 2 falls in the new logic
+(bit 1 of the scale stuck at 0 in the round bit index) and is caught by
+``random_order``.
+
+Mutants of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+``eco/mutants.tsv`` lists one-line changes of the rounding function and the
+jet word in the patched ``jet_select`` and of ``ID_VALUE`` in the patched
+``regs_fabric``, each with the runs that should catch it.
+``scripts/eco_mutants.py`` copies the RTL of the patched copy into a folder of
+its own for each mutant, applies the change there, builds the bench with the
+options of the sign-off bench check and runs the listed runs on the copy's
+cases. It first requires the unchanged copy to pass them, and exits 1 when a
+mutant survives or a run ends without a verdict::
+
+    make eco-source
+    python3 scripts/eco_mutants.py
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mutants
+     - caught
+   * - round bit
+     - bit S taken, bit S - 2 taken, bit 0 of the quotient taken, any bit
+       below S set (rounding up instead of to nearest)
+     - 4 of 4 in ``jets``
+   * - scale guard
+     - increment at every S from 1 (r = 2^S), increment at S = 0 too,
+       no rounding at S = 1
+     - 3 of 3 in ``jets``
+   * - increment
+     - no increment (truncation), increment of the unshifted sum
+     - 2 of 2 in ``jets``
+   * - saturation
+     - none, tested before the increment, bit 12 left out of the test
+     - 3 of 3 in ``jets``
+   * - one field
+     - round bit cleared in the long or the short sum only
+     - 2 of 2 in ``jets``
+   * - ``ID``
+     - version 1, version bits 0, 1 and 2 inverted
+     - 4 of 4 in ``ahb``
+
+All 18 are caught (``caught 18 of 18``). We also ran the 14 rounding
+mutants' benches on the scratch case that holds only the rounding crossings,
+and each of them fails there as well. The saturation tested before the
+increment is the one that only the rounding crossings catch, at the box that
+truncates to 4095 and rounds up::
+
+    BENCH FAIL jets: crossing 131 jet word 0: expected 00000000, seen 32000fff (core cycle 4124, step 0, time 4116251)
+
+The first list also held the scale guard removed
+(``round_up = value[shift - 4'd1];``), which survived. With a scratch list
+that held only that change the script printed ``caught 0 of 1`` and exited 1.
+This mutant is equivalent, so we left it out of the list. At S = 0 the 4-bit
+index 0 - 1 wraps to 15, so the mutant adds bit 15 of the sum. A sum with
+bit 15 set is at least 32,768 and saturates either way. The one value for
+which the increment could carry out of 21 bits is 2^21 - 1, far above the
+widest box sum. For S from 1 to 15 the guard is true, and the line is the
+same as before.
+
+Unit benches
+~~~~~~~~~~~~
+
+We ran the two unit benches that check the Et fields or ``ID``, from the
+repository root, on the RTL and benches of the copy (the other unit benches
+cover files that the patches leave as they are):
+
+.. code-block:: sh
+
+    S=build/eco/source
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module jets_tb \
+        --timescale 1ns/1ps --unroll-count 4 -Mdir build/eco_verif/unit/jets12 \
+        $S/rtl/clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v $S/rtl/box_sum.sv \
+        $S/rtl/local_max.sv $S/rtl/jet_select.sv $S/tb/unit/jets_tb.sv
+    build/eco_verif/unit/jets12/Vjets_tb
+    verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+        -Wno-LATCH -Wno-ZERODLY -Wno-TIMESCALEMOD --top-module ahb_regs_tb -Mdir build/eco_verif/unit/ahb12 \
+        tb/models/*.v $S/rtl/clock_gate.sv $S/rtl/sync_cell.sv $S/rtl/reset_sync.sv \
+        $S/rtl/regs_fabric.sv $S/rtl/regs_core.sv $S/rtl/ahb_regs.sv $S/tb/unit/ahb_regs_tb.sv
+    build/eco_verif/unit/ahb12/Vahb_regs_tb
+
+The register bench was also built with ``--x-assign unique --x-initial
+unique`` and run from random start states with seeds 1 to 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - patched bench, patched RTL
+     - patched bench, RTL of release 1.1
+     - bench of release 1.1, patched RTL
+   * - ``jets_tb``
+     - PASS, 357 words with the round bit of the long sum set
+     - 445 errors, ``word 0 is 1007d03e, expected 1007d03f``
+     - 443 errors, ``word 0 is 1007d03f, expected 1007d03e``
+   * - ``ahb_regs_tb``
+     - PASSED, and from random starts with seeds 1 to 4
+     - 25 errors, ``read ID: ID 4a460001``
+     - 25 errors, ``read ID: ID 4a460002``
+
+Not run
+~~~~~~~
+
+* Gate-level runs, equivalence and every layout check of release 1.2: the
+  ECO netlists and layouts do not exist yet.
+* Box sums above 1,228,650, which this design cannot make. The model alone
+  checks the specification's widest sum.
+* The unit benches of the crossbar, the banks, the split unit and the
+  crossing timer, whose RTL the patches do not change.
