@@ -9,6 +9,9 @@ VARIANT ?= reva
 LAYOUT_DIR ?= $(BUILD_DIR)/layout/$(VARIANT)
 REFERENCE_DIR ?= $(BUILD_DIR)/layout/reva
 LAYOUT_PICTURE := doc/layout_placed.png
+# Release 1.2 is an ECO on release 1.1's layouts, built under its own folder
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_SOURCE := $(ECO_DIR)/source
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
@@ -74,8 +77,6 @@ vt-share: $(VT_DESIGN)
 # patches in eco/ apply to a copy of its sources, bench, cases, model and
 # constraints, where the cases are built again from the patched model. A
 # patch that no longer applies exactly stops the build.
-ECO_DIR := $(BUILD_DIR)/eco
-ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb tests model constraints design.json
 ECO_SOURCE_INPUTS = $(ECO_PATCHES) scripts/relocate_design.py \
