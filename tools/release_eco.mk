@@ -93,6 +93,52 @@ eco-layout: $(ECO_FINAL)
 		$(foreach mode,$(FINAL_MODES),$(ECO_LAYOUT_DIR)/reports/final_$(mode)_summary.rpt) \
 		$(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(ECO_LAYOUT_DIR)/reports/clock_$(mode)_$(corner).rpt))
 
+# The frozen table of the revision's sign-off configuration, from the cells
+# that the edit removed
+$(ECO_LAYOUT_DIR)/frozen.toml: $(ECO_LAYOUT_DIR)/final.def scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(ECO_LAYOUT_DIR)/removed_cells.txt --start $(LAYOUT_DIR)/final.def \
+		--variant $(VARIANT) --output $@
+
+eco-layout: $(ECO_LAYOUT_DIR)/frozen.toml
 endif
 
-.PHONY: eco-layout
+# HAND-OFF VIEWS OF RELEASE 1.2
+# The frozen flow's hand-off rules on the ECO layouts. The LEF abstracts
+# must come out as release 1.1's, the timing models are rebuilt.
+ECO_HANDOFF_DIR = $(ECO_DIR)/handoff/$(VARIANT)
+ECO_HANDOFF_VARS = HANDOFF_LAYOUT=$(CURDIR)/$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	HANDOFF_WORK=$(ECO_DIR)/work_handoff/$(VARIANT)
+ECO_VIEWS_DIR := views/release_1_2
+
+eco-handoff:
+	$(foreach revision,$(HANDOFF_REVISIONS),$(MAKE) handoff-revision VARIANT=$(revision) \
+		$(subst $(VARIANT),$(revision),$(ECO_HANDOFF_VARS)) &&) true
+
+eco-views: eco-handoff
+	$(foreach revision,$(HANDOFF_REVISIONS),mkdir -p $(ECO_VIEWS_DIR)/$(revision) && \
+		cp $(foreach corner,$(HANDOFF_CORNERS),$(ECO_DIR)/handoff/$(revision)/jet_finder_$(corner).lib) $(ECO_VIEWS_DIR)/$(revision)/ &&) true
+
+eco-check-views:
+	@status=0; for revision in $(HANDOFF_REVISIONS); do \
+		$(MAKE) check-views-revision VARIANT=$$revision HANDOFF_LAYOUT=$(CURDIR)/$(ECO_DIR)/layout/$$revision \
+			HANDOFF_DIR=$(ECO_DIR)/handoff/$$revision HANDOFF_WORK=$(ECO_DIR)/work_handoff/$$revision || status=1; \
+	done; exit $$status
+
+eco-check-views-fails:
+	@status=0; for revision in $(HANDOFF_REVISIONS); do \
+		$(MAKE) check-views-fails-revision VARIANT=$$revision HANDOFF_LAYOUT=$(CURDIR)/$(ECO_DIR)/layout/$$revision \
+			HANDOFF_DIR=$(ECO_DIR)/handoff/$$revision HANDOFF_WORK=$(ECO_DIR)/work_handoff/$$revision || status=1; \
+	done; exit $$status
+
+# OWN CHECKS ON THE ECO LAYOUTS
+# The frozen flow's checks of one revision, on its ECO folder
+eco-own-checks:
+	$(ECO_MAKE) $(OWN_CHECKS) NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_DIR=$(ECO_DIR)/scan_flush/$(VARIANT) \
+		PIN_CHECK_DIR=$(ECO_DIR)/pins/$(VARIANT) REFERENCE_DIR=$(ECO_DIR)/layout/reva
+	$(MAKE) vt-share VT_DESIGN=$(ECO_LAYOUT_DIR)/final.def
+
+# The four-state reset check on the patched sources
+eco-xcheck:
+	$(MAKE) xcheck xcheck-fails-unreset XCHECK_ROOT=$(ECO_SOURCE) XCHECK_DIR=$(ECO_DIR)/xcheck
+
+.PHONY: eco-layout eco-handoff eco-views eco-check-views eco-check-views-fails eco-own-checks eco-xcheck

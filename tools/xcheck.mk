@@ -1,10 +1,12 @@
 # FOUR-STATE RESET CHECK
 # Poppy runs the RTL from an all-unknown start in four states: after both
 # resets at their minimum length, no control output may be unknown.
+# XCHECK_ROOT is the folder of the sources, the repository or a patched copy.
 XCHECK_DIR ?= build/xcheck
-XCHECK_SOURCES := $(shell grep -v -e '^[[:space:]]*\#' -e '^[[:space:]]*$$' rtl/files.f) \
+XCHECK_ROOT ?= .
+XCHECK_SOURCES = $(addprefix $(XCHECK_ROOT)/,$(shell grep -v -e '^[[:space:]]*\#' -e '^[[:space:]]*$$' $(XCHECK_ROOT)/rtl/files.f) \
 	rtl/models/fakeregfile_64x64.v rtl/models/fakeregfile_32x46.v \
-	tb/models/ICGx1_ASAP7_75t_R.v tb/models/INVx1_ASAP7_75t_R.v tb/models/AOI22x1_ASAP7_75t_R.v tb/reset_xcheck_tb.sv
+	tb/models/ICGx1_ASAP7_75t_R.v tb/models/INVx1_ASAP7_75t_R.v tb/models/AOI22x1_ASAP7_75t_R.v tb/reset_xcheck_tb.sv)
 
 xcheck: $(XCHECK_SOURCES)
 	@mkdir -p $(XCHECK_DIR)
