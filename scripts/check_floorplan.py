@@ -31,6 +31,7 @@ EDGE_PORTS = {
 
 ASYNC_PORTS = {"rst_n", "hresetn"}
 FILL = re.compile(r"^(FILLER|DECAP)")
+SPARE = re.compile(r"^spare_")
 PLANNED_UTILIZATION = {"reva": 0.50, "revb": 0.55}
 # Timing repair may take a scan hop through a pair of inverters, so the
 # chain trace passes inverters as well as buffers
@@ -529,7 +530,11 @@ def main():
             net = net_of.get((owner, "CLK" if match.group(1) == "ICG" else "A"))
         return None
 
-    flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    # Spare flops have their clock and inputs tied and stay off the chains,
+    # so they are counted apart from the chained flops
+    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    spares = {name for name in scan_flops if SPARE.match(name)}
+    flops = scan_flops - spares
     plain = [name for name, c in components.items() if re.match(r"DFF|DHL|DLL", c["master"])
              and not name.startswith("scan_lockup")]
     report.check("scan flops", not plain and flops,
@@ -584,7 +589,7 @@ def main():
                         links.append(("PIN", pin))
                     continue
                 master = components[owner]["master"]
-                if pin == "SI" and owner in flops:
+                if pin == "SI" and owner in scan_flops:
                     links.append((owner, pin))
                 elif pin == "D" and master.startswith("DLL"):
                     links.append((owner, pin))
@@ -636,6 +641,15 @@ def main():
         print(f"INFO chain {chain}: {length} flops, "
               f"{sum(1 for k, o in order if k == 'flop' and domain.get(o) == 'hclk')} on hclk, "
               f"{sum(1 for k, o in order if k == 'lockup')} lockup")
+
+    # SPARE FLOPS
+    tied = []
+    for flop in sorted(spares):
+        found = driver(net_of.get((flop, "CLK")))
+        if found and found[0] != "PIN" and components[found[0]]["master"].startswith("TIE"):
+            tied.append(flop)
+    report.check("spare flops", len(tied) == len(spares) and not spares & visited,
+                 f"{len(spares)} spare flops, {len(tied)} with a tied clock, {len(spares & visited)} on a chain")
 
     missing = flops - visited
     report.check("scan chain count", len(lengths) == count == 8, f"{len(lengths)} chains, 8 required")

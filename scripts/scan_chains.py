@@ -10,6 +10,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 LOCKUP = re.compile(r"^DLL")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+SPARE = re.compile(r"^spare_")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -166,10 +167,15 @@ def trace(netlist, count):
             problems.append(f"chain {chain} ends at {end}")
         chains.append((cells, inversions))
 
+    # Spare flops are tied off and stay out of the chains
     flops = {instance for instance, master in netlist.masters.items() if SCAN_FLOP.match(master)}
-    unchained = flops - visited
+    spares = {instance for instance in flops if SPARE.match(instance)}
+    unchained = flops - spares - visited
     if unchained:
         problems.append(f"{len(unchained)} scan flops on no chain, first {sorted(unchained)[0]}")
+    chained_spares = spares & visited
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flops on a chain, first {sorted(chained_spares)[0]}")
     return chains, problems
 
 
@@ -195,6 +201,9 @@ def main():
               f"{inversions} inverting stages, output {polarity}")
     total = sum(row[1] for row in rows)
     print(f"{total} scan flops on {len(chains)} chains")
+    spares = [instance for instance, master in netlist.masters.items()
+              if SCAN_FLOP.match(master) and SPARE.match(instance)]
+    print(f"{len(spares)} spare flops (spare_*), kept off the chains")
 
     for problem in problems:
         print(f"ERROR {problem}")
