@@ -31,13 +31,14 @@ FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 
 def read_lef(paths):
-    """Cell widths by master name."""
-    widths = {}
+    """Width and height of every cell and macro by master name."""
+    sizes = {}
     for path in paths:
         text = open(path).read()
         for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
-            widths[name] = float(re.search(r"SIZE ([\d.]+) BY", body).group(1))
-    return widths
+            match = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            sizes[name] = (float(match.group(1)), float(match.group(2)))
+    return sizes
 
 
 def read_def(path):
@@ -69,7 +70,7 @@ def read_def(path):
 class Floor:
     """Row intervals that can take a spare cluster, clear of macros, halos, blockages and the pin band."""
 
-    def __init__(self, rows, keepouts, blockages, heights, row_height):
+    def __init__(self, rows, keepouts, blockages, sizes, row_height):
         self.row_height = row_height
         self.x1 = min(row[1] for row in rows)
         self.x2 = max(row[2] for row in rows)
@@ -77,7 +78,7 @@ class Floor:
         self.y2 = max(row[0] for row in rows) + row_height
         boxes = list(blockages)
         for name, master, x, y, orient, halo in keepouts:
-            width, height = heights[master]
+            width, height = sizes[master]
             if orient in ("E", "W", "FE", "FW"):
                 width, height = height, width
             boxes.append((x - halo[0], y - halo[1], x + width + halo[2], y + height + halo[3]))
@@ -149,24 +150,21 @@ def main():
     parser.add_argument("--output", default="eco/spare_cells.csv")
     args = parser.parse_args()
 
-    widths = read_lef(args.lef)
-    heights = {}
-    for path in args.lef:
-        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", open(path).read(), re.S | re.M):
-            match = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
-            heights[name] = (float(match.group(1)), float(match.group(2)))
+    sizes = read_lef(args.lef)
+    widths = {name: size[0] for name, size in sizes.items()}
     site_width, row_height = 0.054, 0.27
 
     floors, placed = {}, {}
     for variant, path in (("reva", args.reva), ("revb", args.revb)):
         rows, keepouts, blockages, cells = read_def(path)
-        floors[variant] = Floor(rows, keepouts, blockages, heights, row_height)
+        floors[variant] = Floor(rows, keepouts, blockages, sizes, row_height)
         placed[variant] = cells
         print(f"{variant}: {cells} placed cells, core {floors[variant].x2 - floors[variant].x1:.2f} x "
               f"{floors[variant].y2 - floors[variant].y1:.2f} um, {len(keepouts)} macros")
 
     # COUNT AND PITCH
-    # Square pitch on revision A's 2:1 core: rows x (2 rows) clusters.
+    # One pitch in x and y on revision A's core, so there are as many more
+    # columns than rows as the core is wider than high
     per_cluster = len(MIX) + 1
     clusters = SPARE_SHARE * placed["reva"] / per_cluster
     floor_a = floors["reva"]
@@ -196,7 +194,7 @@ def main():
                 for role, master, cell_x, cell_y in cluster_cells(widths, corner_x, corner_y, row_height):
                     table.append((variant, name, f"spare_{name}_{role}", master,
                                   "" if role == TIE[0] else f"spare_{name}_{TIE[0]}", cell_x, cell_y, moved))
-        print(f"{variant}: {len(moves)} clusters moved off a macro, halo or blockage: {', '.join(moves)}")
+        print(f"{variant}: {len(moves)} clusters moved off a macro, halo, blockage or pin band: {', '.join(moves)}")
 
     points = {}
     for variant, cluster, instance, master, tie, x, y, moved in table:
