@@ -59,6 +59,7 @@ proc add_spare_cells {table variant} {
     }
 
     # Tie nets, one for each tie cell, named after it
+    set tie_nets {}
     foreach row $rows {
         set tie [dict get $row tie]
         if {$tie eq ""} {
@@ -71,6 +72,7 @@ proc add_spare_cells {table variant} {
                 error "spare cells: tie cell $tie of [dict get $row instance] is not in the map"
             }
             set net [odb::dbNet_create $block ${tie}_net]
+            lappend tie_nets $net
             foreach iterm [$driver getITerms] {
                 if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
                     $iterm connect $net
@@ -84,6 +86,18 @@ proc add_spare_cells {table variant} {
                 $iterm connect $net
             }
         }
+    }
+
+    # Repair must neither size the spares nor buffer their tie nets. The flops
+    # stay free, because a dont_touch flop stops the clock tree builder.
+    foreach name $added {
+        set inst [$block findInst $name]
+        if {![[$inst getMaster] isSequential]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach net $tie_nets {
+        $net setDoNotTouch 1
     }
     return $added
 }
