@@ -323,19 +323,6 @@ for {set round 0} {$round < 20} {incr round} {
     }
 }
 
-# SPARE CELLS
-set spares {}
-if {$spare_table ne ""} {
-    source flow/spare_cells.tcl
-    set spares [add_spare_cells $spare_table $variant]
-    foreach name $spares {
-        foreach net [signal_nets [$block findInst $name]] {
-            dict set touched $net 1
-        }
-    }
-    puts "ECO added [llength $spares] spare and tie cells"
-}
-
 # LEGALIZE THE NEW CELLS
 # Every release 1.1 cell is locked, so only the new ones move to free sites.
 proc legalize_new_cells {} {
@@ -404,6 +391,21 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
+# SPARE CELLS
+# Added after the repair, which would otherwise give every tied input a
+# tie cell of its own.
+set spares {}
+if {$spare_table ne ""} {
+    source flow/spare_cells.tcl
+    set spares [add_spare_cells $spare_table $variant]
+    foreach name $spares {
+        foreach net [signal_nets [$block findInst $name]] {
+            dict set touched $net 1
+        }
+    }
+    puts "ECO added [llength $spares] spare and tie cells"
+}
+
 legalize_new_cells
 check_placement -verbose
 

@@ -54,6 +54,8 @@ foreach cell [all_registers -cells] {
 # the rising edge, which takes the 5% derates back out.
 set latency [dict create]
 set unreached {}
+set spare_clocked {}
+set spare_tied 0
 foreach pin $sinks {
     sta::redirect_string_begin
     report_arrival $pin
@@ -64,6 +66,15 @@ foreach pin $sinks {
             dict lappend latency $clock [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
             set found 1
         }
+    }
+    # Spare flops have their clock tied off until a metal-only change uses them
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+        if {$found} {
+            lappend spare_clocked [get_full_name $pin]
+        } else {
+            incr spare_tied
+        }
+        continue
     }
     if {!$found} {
         lappend unreached [get_full_name $pin]
@@ -107,8 +118,12 @@ dict for {clock pair} $extremes {
     puts $report [format "%-6s earliest %7.1f ps  %s" $clock {*}$first]
     puts $report [format "%-6s latest   %7.1f ps  %s" $clock {*}$last]
 }
+puts $report "spare flops with a tied clock: $spare_tied"
 if {[llength $unreached] > 0} {
     lappend failures "[llength $unreached] clock pins get no clock edge, first [lindex $unreached 0]"
+}
+if {[llength $spare_clocked] > 0} {
+    lappend failures "[llength $spare_clocked] spare flops get a clock edge, first [lindex $spare_clocked 0]"
 }
 puts $report ""
 if {[llength $failures] > 0} {
