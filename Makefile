@@ -110,6 +110,8 @@ eco-source: $(ECO_SOURCE)/design.json
 # Function checks of the sign-off command, then the flow through placement
 # with its own checks, the equivalence of the placed netlist with the RTL,
 # the early sign-off run on the placed layout and the four-state reset check.
+# Last, the release 1.2 patches are applied to a copy and its bench runs, so
+# that the patches stay applicable.
 CI_DIR := $(BUILD_DIR)/ci
 PLACED_DEF ?= $(LAYOUT_DIR)/jet_finder_placed.def
 
@@ -119,21 +121,54 @@ ci:
 	signoff run signoff/jet_finder.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_DIR)/function
 	$(MAKE) synth place check-placed check-floorplan equiv xcheck xcheck-fails-unreset
 	signoff run signoff/jet_finder.toml --early $(PLACED_DEF) -j $(NUM_THREADS) --out $(CI_DIR)/early
+	$(MAKE) eco-source
+	signoff run signoff/jet_finder_eco.toml --only lock,design,bench -j $(NUM_THREADS) --out $(CI_DIR)/eco_function
 
 .PHONY: ci
 
 # SIGN-OFF
-# Rebuilds both revisions and their hand-off views from the committed files,
-# runs the sign-off command on each revision's configuration, one at a time,
-# and then the project's own checks on each routed layout: scan flush (and
-# its failing copy), clock insertion and skew at every corner and mode (and a
-# run that must fail), the SLVT share, the floorplan, utilization and pin
-# check, the hand-off view check (and its failing copies), and the
-# four-state reset check. A failed build stops it. A failed check does not
-# stop the checks after it, and the run fails at the end with the list.
+# Release 1.2 is what ships: both revisions of release 1.1 rebuilt from the
+# committed files, the functional ECO on each, and their hand-off views. The
+# sign-off command then runs on each revision's ECO configuration, one at a
+# time, and on revision B's logic against revision A's. The project's own
+# checks follow on each ECO layout: the floorplan, utilization and pin check
+# (and its failing copies), scan flush (and its failing copy), clock
+# insertion and skew at every corner and mode (and a run that must fail),
+# the SLVT share, the hand-off view check (and its failing copies), and the
+# four-state reset check on the patched sources. A failed build stops it. A
+# failed check does not stop the checks after it, and the run fails at the
+# end with the list.
 OWN_CHECKS := check-layout check-layout-fails scan-flush scan-flush-broken clock-report clock-report-fails
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := \
+
+# $(1) build steps, $(2) checks
+define signoff_steps
+	$(1)
+	@failed=0; \
+	for step in $(2); do \
+		echo "== $$step"; \
+		sh -c "$$step" || { echo "FAILED: $$step"; failed=$$((failed + 1)); }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "make signoff: $$failed steps failed"; exit 1; fi
+endef
+
+SIGNOFF_BUILD := $(MAKE) synth && $(MAKE) final VARIANT=reva && $(MAKE) final VARIANT=revb
+SIGNOFF_ECO_STEPS := \
+	"signoff run signoff/jet_finder_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)" \
+	"signoff run signoff/jet_finder_eco_revb.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)" \
+	"signoff run signoff/jet_finder_eco_revb_logic.toml --only frozen -j $(NUM_THREADS)" \
+	"$(MAKE) eco-own-checks VARIANT=reva" \
+	"$(MAKE) eco-own-checks VARIANT=revb" \
+	"$(MAKE) eco-check-views" \
+	"$(MAKE) eco-check-views-fails" \
+	"$(MAKE) eco-xcheck"
+
+signoff:
+	$(call signoff_steps,$(SIGNOFF_BUILD) && $(MAKE) eco-layout VARIANT=reva && $(MAKE) eco-layout VARIANT=revb \
+		&& $(MAKE) eco-handoff,$(SIGNOFF_ECO_STEPS))
+
+# Release 1.1's own sign-off, on the frozen layouts and their views
+SIGNOFF_1_1_STEPS := \
 	"signoff run signoff/jet_finder.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)" \
 	"signoff run signoff/jet_finder_revb.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)" \
 	"$(MAKE) $(OWN_CHECKS) VARIANT=reva NETLIST=$(BUILD_DIR)/layout/reva/final.v" \
@@ -144,20 +179,14 @@ SIGNOFF_STEPS := \
 	"$(MAKE) check-views-fails" \
 	"$(MAKE) xcheck xcheck-fails-unreset"
 
-signoff:
-	$(MAKE) synth
-	$(MAKE) final VARIANT=reva
-	$(MAKE) final VARIANT=revb
-	$(MAKE) handoff
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "== $$step"; \
-		sh -c "$$step" || { echo "FAILED: $$step"; failed=$$((failed + 1)); }; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "make signoff: $$failed steps failed"; exit 1; fi
+signoff-1.1:
+	$(call signoff_steps,$(SIGNOFF_BUILD) && $(MAKE) handoff,$(SIGNOFF_1_1_STEPS))
 
 # The release runs every check with the release bars, and nothing may be open
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-.PHONY: signoff release
+release-1.1:
+	$(MAKE) signoff-1.1 SIGNOFF_FLAGS=--release
+
+.PHONY: signoff signoff-1.1 release release-1.1
