@@ -99,7 +99,8 @@ $(ECO_LAYOUT_DIR)/frozen.toml: $(ECO_LAYOUT_DIR)/final.def scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py $(ECO_LAYOUT_DIR)/removed_cells.txt --start $(LAYOUT_DIR)/final.def \
 		--variant $(VARIANT) --output $@
 
-eco-layout: $(ECO_LAYOUT_DIR)/frozen.toml
+# The whole patched design is the sign-off reference of the layout
+eco-layout: $(ECO_LAYOUT_DIR)/frozen.toml $(ECO_SYNTH_DIR)/jet_finder.v
 endif
 
 # HAND-OFF VIEWS OF RELEASE 1.2
