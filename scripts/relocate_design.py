@@ -34,7 +34,8 @@ def main():
     # The specification under doc/ is not copied: it describes the patched design
     if design.get("model"):
         design["model"] = relocate(design["model"], args.folder)
-    design["flow"]["sdc"] = [relocate(name, args.folder) for name in design["flow"]["sdc"]]
+    # The constraints are not patched, and sign-off times every mode with the
+    # repository's own, so the flow keeps naming them
 
     with open(args.design, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -18,3 +18,10 @@ built = "build/handoff/reva/jet_finder.lef"
 [[rebuilt]]
 committed = "views/reva/jet_finder_*.lib"
 built = "build/handoff/reva/jet_finder_*.lib"
+
+# POWER
+# Activity of the sustained stream alone, without the resets and table loads
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

@@ -135,13 +135,6 @@ scheme = "qualified"
 from = ["u_regs.u_fabric.rb_row", "u_regs.u_fabric.rb_link"]
 reason = "readback link and row held in the fabric while rb_req is raised, taken by the core after its synchronized request"
 
-# POWER
-# Activity of the sustained stream alone, without the resets and table loads
-[power]
-workload = "test=workload"
-from_ns = "steady_from_ns"
-to_ns = "steady_to_ns"
-
 # SUSTAINED WORKLOAD
 # No crossing of the workload gives a bank more than 25 shares, so none may
 # drop a share

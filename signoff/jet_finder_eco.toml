@@ -22,3 +22,11 @@ built = "build/eco/handoff/reva/jet_finder_*.lib"
 [[rebuilt]]
 committed = "signoff/jet_finder_eco_frozen_reva.toml"
 built = "build/eco/layout/reva/frozen.toml"
+
+# POWER
+# Activity of the sustained stream alone, without the resets and table loads.
+# The patched bench's runs are named with the copy's case folder.
+[power]
+workload = "test=workload,cases="
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

@@ -27,3 +27,11 @@ built = "build/eco/layout/revb/frozen.toml"
 [[goal]]
 figure = "die_area_um2"
 max = 27700
+
+# POWER
+# Activity of the sustained stream alone, without the resets and table loads.
+# The patched bench's runs are named with the copy's case folder.
+[power]
+workload = "test=workload,cases="
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

@@ -15,3 +15,11 @@ start = "build/eco/layout/reva/final.def"
 keep = ["ports", "logic", "pins", "pin_order"]
 except = ["hclk", "hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hresp", "hrdata*"]
 reason = "the north edge moves down with the ceded strip, and the AHB-Lite pins follow it in the same order"
+
+# POWER
+# Activity of the sustained stream alone, without the resets and table loads.
+# The patched bench's runs are named with the copy's case folder.
+[power]
+workload = "test=workload,cases="
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

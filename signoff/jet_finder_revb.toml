@@ -27,3 +27,10 @@ reason = "the north edge moves down with the ceded strip, and the AHB-Lite pins 
 [[goal]]
 figure = "die_area_um2"
 max = 27700
+
+# POWER
+# Activity of the sustained stream alone, without the resets and table loads
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
