@@ -594,3 +594,312 @@ shares are gone (``runs/release_1_1.rst``). The change stays inside
 ``share_xbar`` and ``share_queue``. The ports, the register map, the service
 window, the latency of 74 cycles and both outlines are those of release 1.0.
 The freeze holds again from the commit that records it here.
+
+Release 1.2
+-----------
+
+Release 1.2 is made on the routed and signed-off databases of release 1.1,
+as the last change that may touch the base layers before tapeout. It carries
+one functional change, rounding of the jet word's Et fields, and the spare
+cells that later metal-only changes will use. The frozen design (1.1's RTL,
+scripts and constraints) stays as it is, so make still rebuilds release 1.1
+byte for byte. The RTL, model and test changes are patches in ``eco/`` that
+make applies to a copy under ``build/eco/source``.
+
+Rounding
+~~~~~~~~
+
+The fields were L >> S and H >> S, which drops the S low bits of the box
+sum. Over box sums whose low bits are evenly spread, truncation reads low by
+(2^S - 1)/2 counts of the box sum on average, 3.5 counts at the reset value
+S = 3. A sum of jet Et over the jets of all wedges (the trigger's HT) adds
+that bias once per jet, so the six jets of one wedge read 21 counts low at
+S = 3.
+
+Rounding to nearest with halves up gives (L + r) >> S with r = 2^(S-1) for
+S from 1 to 15 and r = 0 for S = 0. Of the 2^S residues, the lower half
+rounds down by 0 to 2^(S-1) - 1 counts and the upper half up by 2^(S-1) to 1
+count, so the mean error is +1/2 count for every S from 1 to 15, against
+-(2^S - 1)/2 for truncation. S = 0 stays exact.
+
+The widest box sum is 1,638,200, and 1,638,200 + 2^14 = 1,654,584 is below
+2^21, so a 21-bit sum never wraps. The RTL forms the same value as the
+truncated quotient L >> S plus bit S-1 of L: a 16-to-1 select of the round
+bit and an increment for each field. Whenever a bit is shifted out the
+quotient is below 2^20, so the increment cannot carry out of 21 bits
+either. The saturation to 4095 follows the increment, so a field that
+truncates to 4095 and rounds up stays at 4095, and one that truncates to
+4094 and rounds up reads 4095. The ``ID`` version field moves from 1 to 2.
+Nothing else at the ports changes, and no register is added, so the latency
+(last jet word in cycle 74) and the scan chains are release 1.1's.
+
+The edit
+~~~~~~~~
+
+Two cones change. The jet word's formatting cone runs from ``jet_select``'s
+send registers (``send_long``, ``send_short``, ``send_scale``) to the D pins
+of ``jet_data[23:0]`` on ``clk``. Synthesis folded the ``ID`` constant into
+the D logic of ``hrdata[0]`` and ``hrdata[1]`` on ``hclk``, so there is no tie
+cell to swap, and those two cones are the second site.
+
+The new logic of both sites is synthesized alone, in its unit (``jet_select``
+and ``ahb_regs``), and the fan-in cones of the changed registers are cut out
+of the unit netlists at their register boundary. The ECO stage finds the old
+cones by query in each revision's own database, because the two revisions'
+release 1.1 netlists differ by repair buffers and sizes. The cells that feed
+nothing but the changed registers are removed, the new cells go to free
+sites next to their cone with every release 1.1 cell locked, and only the
+touched nets are rerouted. Timing is repaired by sizing and buffering on
+those nets alone, with hold and slew judged as in release 1.1's timing ECO.
+
+The estimate was 150 to 250 cells for the jet word and a few for the two
+read-data bits. The cut cones hold 245 and 89 cells. The read-data cone is
+larger than its change because the cut repeats the address decode that the
+other 30 read-data bits share.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 is the last change to the base layers, so its ECO stage also
+places spare cells for later fixes in the metal layers alone. The spares form
+clusters on one grid over the standard-cell area of each revision. Both
+revisions get the same clusters under the same names, and none of them moves
+a release 1.1 cell. The map is ``eco/spare_cells.csv``, written by
+``scripts/spare_map.py`` from the two release 1.1 layouts.
+
+Mix
+^^^
+
+We size the spares from the change that release 1.2 makes. The rounding
+change is about 150 to 250 cells in the formatting cone of the jet word plus
+the two ``hrdata`` bits: for each Et field a 16:1 select of the round bit, a
+21-bit increment and a saturation at 4095. A later fix of logic like this
+(a wrong round bit, one saturation, one read-data bit) is a few tens of
+gates at one site, made of the same functions. One cluster therefore holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - cell
+     - serves
+   * - 2
+     - NAND2x1
+     - general logic, carry terms
+   * - 2
+     - NOR2x1
+     - general logic, zero and saturation tests
+   * - 2
+     - INVx1
+     - polarity, the multiplexer select
+   * - 1 each
+     - AOI22x1, OAI22x1
+     - select and merge terms
+   * - 1
+     - XOR2x1
+     - one bit of an increment or a compare
+   * - 2
+     - BUFx2
+     - a longer reach, or a hold delay
+   * - 1
+     - AO22x1
+     - 2:1 multiplexer with one inverter on the select
+   * - 1
+     - SDFHx1
+     - one register bit
+   * - 1
+     - TIELOx1
+     - ties every input of the cluster
+
+The kit has no MUX2 cell, so AO22 takes that place. Every cell is RVT and
+none is one of the weak ``*xp*`` cells that the flow does not use. A cluster
+is 13 spare gates and one tie cell, 1.59 um2 of cell area.
+
+Count and pitch
+^^^^^^^^^^^^^^^
+
+The plan asks for about 1% of the placed cells. Revision A has 66,641, so 1%
+is 666 cells or 47.6 clusters. We use one pitch in x and y on revision A's
+2:1 core, which gives 5 rows of 10 clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - core (um)
+     - 244.08 x 122.04
+     - 244.08 x 110.16
+   * - clusters
+     - 50 (10 x 5)
+     - 50 (10 x 5)
+   * - spare cells
+     - 700 (650 gates, 50 tie cells)
+     - 700
+   * - share of placed cells
+     - 1.05% of 66,641
+     - 1.06% of 65,982
+   * - pitch (um)
+     - 24.41 x 24.41
+     - 24.41 x 22.03
+   * - cell area added
+     - 79.5 um2
+     - 79.5 um2
+   * - utilization, 1.1 and with spares
+     - 46.0% and 46.3%
+     - 50.8% and 51.1%
+
+With this pitch every site of the core is within about 12 um in x and in y of
+a grid point. An edit site then has four clusters around it, with 52
+spare gates and 4 flops, which is about a quarter of the rounding change.
+The formatting cone near the east edge has the ten clusters of columns 8 and
+9 within one pitch.
+
+Grid rule
+^^^^^^^^^
+
+The rule is the same for both revisions and uses each revision's own core
+(x1, y1, width W, height H):
+
+- Cluster ``rJcI`` (row J from 0 to 4, column I from 0 to 9) is centred at
+  x1 + (I + 0.5) W / 10, y1 + (J + 0.5) H / 5.
+- Its footprint is 5.4 um wide and four rows high. It must lie on rows,
+  outside every macro with its 2 um halo, outside every placement blockage,
+  and at least 4.32 um from every core edge, where the pins and their port
+  buffers sit.
+- A footprint that breaks this moves to the nearest footprint that keeps it,
+  by the distance between the centres, site by site and row by row.
+
+Revision B keeps revision A's macros and is lower, so its rows 1 and 3 meet
+other macros than revision A's. 13 clusters move on each revision, by 0.5 to
+10.9 um. The cells of a cluster are dealt over its four rows with one cell
+width between them, and the ECO stage legalizes them into free sites with
+every release 1.1 cell locked.
+
+Cells are named ``spare_rJcI_ROLE`` (``nand0``, ``nand1``, ``nor0``,
+``nor1``, ``inv0``, ``inv1``, ``aoi22``, ``oai22``, ``xor``, ``buf0``,
+``buf1``, ``mux``, ``flop``). The tie cell is ``spare_rJcI_tie`` and drives
+``spare_rJcI_tie_net``, which reaches every input of the cluster, the flop's
+CLK, D, SE and SI included. Every output is left open. The flops are on no
+scan chain, and the project's scan and floorplan checks count them on a line
+of their own.
+
+Trial of one cluster
+^^^^^^^^^^^^^^^^^^^^
+
+Before the map was made, one cluster with its flop was added to a copy of
+revision A's release 1.1 database, legalized with every other instance
+locked, and only its tie net was routed. No release 1.1 cell moved and no
+release 1.1 net changed. The layout was then run through the sign-off
+structure, equivalence and timing checks (``--only structure,equiv,timing``),
+with an ``[[allow]]`` of ``constant_output`` on ``spare_*``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - on the spare cells
+   * - structure
+     - FAIL, 6 of 7
+     - 0 unlisted constant outputs, and the ``[[allow]]`` failed as a name
+       that matches no finding
+   * - structure, without the ``[[allow]]``
+     - PASS, 7 of 7
+     - nothing
+   * - equiv
+     - PASS, 6 of 6
+     - 16,752 of 16,752 registers proved, the spare flop not among them
+   * - timing (parasitics, electrical, corners, slack, clocks, sdc,
+       constrained, exceptions)
+     - PASS
+     - 0 register clock pins without a clock, 0 unconstrained endpoints,
+       0 registers clocked in no mode, setup +53.8 ps and hold +8.3 ps as in
+       release 1.1
+
+The command raises nothing on a spare whose outputs are open, although the
+review expected a ``constant_output`` finding (E2). Its output
+drives no net, so it is no constant output. The tied flop drives nothing, and
+the checks count exactly what they count on release 1.1 (16,752 registers
+compared, 16,772 clock pins in the tree) and find no register without a
+clock. The flop therefore stays in the mix. Because a name under ``[[allow]]`` that matches nothing
+fails the structure check, the release 1.2 configurations carry no
+``[[allow]]`` for the spares. The project's own scan chain script and
+floorplan check failed on the trial layout before they learned to count
+``spare_*`` flops apart (1 scan flop on no chain, and a flop not clocked from
+``clk`` or ``hclk``), and they pass on it now.
+
+Whole map
+^^^^^^^^^
+
+The same steps on copies of both revisions with the whole map gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - spare and tie cells placed
+     - 700
+     - 700
+   * - largest move in legalization
+     - 2.5 um
+     - 2.6 um
+   * - release 1.1 cells moved
+     - 0
+     - 0
+   * - release 1.1 nets with new wires (connections unchanged)
+     - 56
+     - 85
+   * - router violations
+     - 0
+     - 0
+   * - floorplan check
+     - pass, 50 spare flops with a tied clock, 46.3%
+     - pass, 50 spare flops with a tied clock, 51.1%
+
+The router moves some neighbouring wires to fit the 50 tie nets, so the
+targets for rerouted nets below allow for neighbours. On revision A the whole map also passed structure,
+equivalence and timing without any ``[[allow]]`` (setup +53.8 ps, hold
++8.3 ps).
+
+Targets of the edit
+~~~~~~~~~~~~~~~~~~~
+
+Each revision's release 1.2 configuration holds its ECO layout to its own
+release 1.1 layout and bounds the edit with figures of the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+   * - cells moved, cells resized
+     - 0
+     - no release 1.1 cell may move or change size
+   * - cells removed
+     - 250
+     - the truncating cone of 24 bits (a 16-to-1 select and a saturation
+       term per bit, about 170 cells), its repair buffers, and the few
+       read-data cells that only ``hrdata[1:0]`` use
+   * - cells added
+     - 1,100
+     - 400 cells of new logic and repair (the two cut cones hold 334) and
+       the 700 spare and tie cells
+   * - nets rerouted
+     - 1,200
+     - the edit touches about 570 nets (the new logic's nets, the register
+       and port nets it reads, the D nets of the 26 changed registers and
+       the 50 tie nets), and the router lays some neighbours again to make
+       room, so twice that
+
+Budget
+~~~~~~
+
+Both revisions stay on release 1.0's outlines and pins. The utilization of
+cells, taps and macros over the core rises from 46.04% to 46.35% on A and from
+50.77% to 51.12% on B, against 50% and 55%. The LEF abstracts come out byte
+for byte as release 1.1's, and the timing models are rebuilt.
