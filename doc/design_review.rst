@@ -292,3 +292,71 @@ changed. No requirement was eased.
      - ``overflow`` (S4 crossing, jets differ from release 1.0's in 10
        words), model self-test, crossbar unit bench
 
+
+Release 1.2 ECO and spare cells
+-------------------------------
+
+The ECO and the spare cells of release 1.2 were reviewed before any layout
+work, given the requirements, the plan with its release 1.2 section and the
+released design. The review checked the rounding rule and found it sound (the
+round-bit form equals (L + r) >> S, S = 0 truncates, S = 15 fits 21 bits, a
+field at 4095 stays there, an empty place still formats to zero). Each case
+below held and the plan was changed. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - run
+   * - E1
+     - A spare scan flop with tied D, SI, SE and clock sits on no chain. The
+       project's scan chain script exits 1 on a flop on no chain, the
+       floorplan check fails scan coverage and flop clocks, and the sign-off
+       command may take an unclocked register as an unconstrained endpoint.
+     - high
+     - The scan chain script, the floorplan check and the clock report count
+       ``spare_*`` flops on a line of their own, and still fail on an
+       ordinary flop left off a chain. One cluster went through the sign-off
+       structure, equivalence and timing checks first: no unconstrained
+       endpoint, no unclocked register and no unmatched register, so the mix
+       keeps its flop.
+     - one-cluster trial (``doc/plan.rst``, Spare cells), ``scan-flush`` and
+       ``check-layout`` on both ECO layouts, the spoiled chain copy
+   * - E2
+     - Every spare gate's output is constant by construction, and replaced
+       cells left tied off keep their release 1.1 names, so the structure
+       check could fail ``constant_output``.
+     - medium
+     - Replaced cells are removed, not left as dead logic. The trial showed
+       that the structure check finds no constant output on a spare whose
+       output drives no net, and an ``[[allow]]`` that matches nothing fails
+       that check, so the configurations carry none.
+     - sign-off ``structure`` on both ECO layouts
+   * - E3
+     - The two revisions' release 1.1 netlists differ by repair buffers and
+       sizes, so one list of removed cells fails B's exception or leaves B's
+       buffers dangling. A spare grid derived from each die gives B other
+       names, and B's only ``[frozen]`` table, now against its own release
+       1.1 layout, no longer holds B's logic to A's.
+     - medium
+     - Each cone is found by query in each revision's database (202 cells
+       removed on A, 201 on B), and each revision has its own generated
+       exception. One grid rule gives both revisions the same 50 clusters
+       under the same names. B's logic is held to A's ECO layout by the
+       command's ``[frozen]`` logic check in a configuration of its own.
+     - both ``[frozen]`` comparisons of revision B (placement against its
+       release 1.1 layout, logic against A's ECO layout)
+   * - E4
+     - ``ID`` is no tie cell. The constant is folded into the D logic of
+       ``hrdata[0]`` and ``hrdata[1]``, so an edit confined to the jet word
+       leaves ``ID`` at 0x4A460001 and equivalence with the patched RTL
+       fails on ``hrdata[1:0]``.
+     - medium
+     - Two edit sites: the jet word's formatting cone on ``clk`` and the
+       ``hrdata[1:0]`` cones on ``hclk``.
+     - sign-off ``equiv`` and ``rtl`` on both ECO layouts, the ``ahb`` run
+       reading the new ``ID``

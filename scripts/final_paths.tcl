@@ -171,6 +171,9 @@ if {$mode eq "func"} {
     report_group "split multipliers" max ss \
         [list -from [registers_matching {^u_split}] -to [registers_matching {^u_split}]]
     report_group "box-sum column adders" max ss [list -to [registers_matching {^u_box\.column_sum}]]
+    report_group "jet word formatting, send registers to the Et bits of jet_data" max ss \
+        [list -from [registers_matching {^u_select\.send_}] \
+            -to [registers_matching {^u_select\.jet_data\\?\[([0-9]|1[0-9]|2[0-3])\\?\]}]]
     report_group "crossbar write, share registers to bank queues" max ss \
         [list -from [registers_matching {^u_split[01]\.(grp_|share_)}] -to [registers_matching {^u_xbar\.}]]
     report_group "crossbar pointers and service, bank queues to bank queues" max ss \
