@@ -59,6 +59,15 @@ doc/congestion_reva.png: $(REVA_LAYOUT)/reports/congestion_gcells.csv $(REVA_LAY
 		> $(REVA_LAYOUT)/reports/picture_congestion.log 2>&1 || { tail -n 20 $(REVA_LAYOUT)/reports/picture_congestion.log; exit 1; }
 	@grep '^PICTURE' $(REVA_LAYOUT)/reports/picture_congestion.log
 
+# RELEASE 1.2
+# The ECO layouts with the new logic and the spare cells marked
+ECO_PICTURES := doc/eco_reva.png doc/eco_revb.png
+
+doc/eco_%.png: $(ECO_DIR)/layout/%/final.def scripts/picture_layout.py
+	$(call layout_picture,$<,1600,eco,$(ECO_DIR)/layout/$*/reports/picture_eco.log)
+
+eco-pictures: $(ECO_PICTURES)
+
 pictures: $(PICTURES)
 
-.PHONY: pictures
+.PHONY: pictures eco-pictures
