@@ -4,8 +4,9 @@ import sys
 import pya
 
 # Variables come from klayout -rd NAME=VALUE
-# def_file, lef_files, image_file, width, style (full or small)
+# def_file, lef_files, image_file, width, style (full, small or eco)
 small = style == "small"
+eco = style == "eco"
 
 # READER
 # Signal wires and the supply grid go to layers of their own, so that each
@@ -45,10 +46,15 @@ top = layout.top_cell()
 # placed by the instance's transformation. Banks are labelled by bank and
 # set, the tables by link.
 sizes = {}
+cell_sizes = {}
 for lef in lefdef.lef_files:
     with open(lef) as text:
-        for master, size_x, size_y in re.findall(r"MACRO\s+(fakeregfile\S+).*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", text.read(), re.S):
-            sizes[master] = pya.DBox(0, 0, float(size_x), float(size_y))
+        for master, size_x, size_y in re.findall(r"MACRO\s+(\S+)\s.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", text.read(), re.S):
+            box = pya.DBox(0, 0, float(size_x), float(size_y))
+            if master.startswith("fakeregfile"):
+                sizes[master] = box
+            else:
+                cell_sizes[master] = box
 
 outline = layout.layer(pya.LayerInfo("MACRO"))
 names = layout.layer(pya.LayerInfo("NAME"))
@@ -80,6 +86,25 @@ for instance in top.each_inst():
 if macros == 0:
     print("PICTURE no register file found in the DEF")
     sys.exit(1)
+
+# ECO CELLS
+# The release 1.2 picture marks the new logic of the functional ECO and
+# the spare cells by their names. The release 1.1 timing ECO's buffers
+# (eco_hold, eco_slew) are not marked.
+marked = {"ECO": 0, "SPARE": 0}
+if eco:
+    for instance in top.each_inst():
+        name = instance.property("NAME") or ""
+        new_logic = name.startswith(("eco_jet_", "eco_id_", "eco_rounding_"))
+        kind = "ECO" if new_logic else "SPARE" if name.startswith("spare_") else ""
+        if not kind or instance.cell.name not in cell_sizes:
+            continue
+        box = cell_sizes[instance.cell.name].transformed(instance.dcplx_trans)
+        top.shapes(layout.layer(pya.LayerInfo(kind))).insert(box.enlarged(0.3, 0.3))
+        marked[kind] += 1
+    if marked["ECO"] == 0 or marked["SPARE"] == 0:
+        print(f"PICTURE no ECO or spare cells found in the DEF: {marked}")
+        sys.exit(1)
 
 # The die comes from the DEF header, since the drawn shapes can stop short
 # of its edge
@@ -117,6 +142,10 @@ grid_styles = {
 # or legend, which would not be legible at its size
 if small:
     grid_styles = {"M7": (0x7f7f7f, 0)}
+# The ECO picture shows the marked cells over the macros, without wires
+if eco:
+    signal_colours = {}
+    grid_styles = {}
 
 view = pya.LayoutView()
 index = view.show_layout(layout, False)
@@ -155,6 +184,8 @@ for layer, (colour, dither) in grid_styles.items():
 for layer in ("M4.PIN", "M5.PIN"):
     add_layer(layer, 0xd62728, 0)
 add_layer("MACRO", 0x0039a6, 1, line_width=4)
+add_layer("ECO", 0xd62728, 0)
+add_layer("SPARE", 0x2ca02c, 0)
 add_layer("NAME_GROUND", 0xffffff, 0)
 add_layer("NAME", 0x0039a6, 0)
 add_layer("DIE", 0x000000, 1)
@@ -167,6 +198,8 @@ else:
     entries = [(name, name) for name in signal_colours]
     entries += [(name + ".GRID", name + " grid") for name in grid_styles]
     entries += [("MACRO", "register file")]
+    if eco:
+        entries += [("ECO", "new logic of the ECO"), ("SPARE", "spare cells")]
 legend = layout.layer(pya.LayerInfo("LEGEND"))
 layers["LEGEND"] = pya.LayerInfo("LEGEND")
 generator = pya.TextGenerator.default_generator()
@@ -188,4 +221,5 @@ box = top.dbbox()
 image_width = int(width)
 image_height = int(round(image_width * box.height() / box.width()))
 view.save_image_with_options(image_file, image_width, image_height, 0, 1, 0, box.enlarged(0.5, 0.5), False)
-print(f"PICTURE {image_file} {image_width} x {image_height} px, {macros} register files outlined")
+print(f"PICTURE {image_file} {image_width} x {image_height} px, {macros} register files outlined"
+      + (f", {marked['ECO']} ECO cells and {marked['SPARE']} spare cells marked" if eco else ""))
