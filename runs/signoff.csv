@@ -39,3 +39,43 @@ jet_finder-revb,setup_slack_ns,0.049139
 jet_finder-revb,synth_cells,57235
 jet_finder-revb,timed_endpoints,104631
 jet_finder-revb,wire_length_um,581091
+jet_finder_eco-reva,bench_cycles_per_crossing,25
+jet_finder_eco-reva,bench_dropped_shares,0
+jet_finder_eco-reva,bench_latency_cycles,74
+jet_finder_eco-reva,bench_overflow_crossings,0
+jet_finder_eco-reva,bench_overflows_within_rate,0
+jet_finder_eco-reva,bench_steady_from_ns,1027
+jet_finder_eco-reva,bench_steady_to_ns,11057
+jet_finder_eco-reva,cell_area_um2,11571.2
+jet_finder_eco-reva,core_area_um2,29787.5
+jet_finder_eco-reva,die_area_um2,30583
+jet_finder_eco-reva,excepted_endpoints,1234
+jet_finder_eco-reva,exceptions,12
+jet_finder_eco-reva,hold_slack_ns,0.008274
+jet_finder_eco-reva,max_delays_ns,10.998
+jet_finder_eco-reva,period_ns,0.998
+jet_finder_eco-reva,power_mw,133.094
+jet_finder_eco-reva,setup_slack_ns,0.053805
+jet_finder_eco-reva,synth_cells,57608
+jet_finder_eco-reva,timed_endpoints,104631
+jet_finder_eco-reva,wire_length_um,504777
+jet_finder_eco-revb,bench_cycles_per_crossing,25
+jet_finder_eco-revb,bench_dropped_shares,0
+jet_finder_eco-revb,bench_latency_cycles,74
+jet_finder_eco-revb,bench_overflow_crossings,0
+jet_finder_eco-revb,bench_overflows_within_rate,0
+jet_finder_eco-revb,bench_steady_from_ns,1027
+jet_finder_eco-revb,bench_steady_to_ns,11057
+jet_finder_eco-revb,cell_area_um2,11518.3
+jet_finder_eco-revb,core_area_um2,26887.9
+jet_finder_eco-revb,die_area_um2,27657.7
+jet_finder_eco-revb,excepted_endpoints,1234
+jet_finder_eco-revb,exceptions,12
+jet_finder_eco-revb,hold_slack_ns,0.009262
+jet_finder_eco-revb,max_delays_ns,10.998
+jet_finder_eco-revb,period_ns,0.998
+jet_finder_eco-revb,power_mw,133.616
+jet_finder_eco-revb,setup_slack_ns,0.049139
+jet_finder_eco-revb,synth_cells,57608
+jet_finder_eco-revb,timed_endpoints,104631
+jet_finder_eco-revb,wire_length_um,583910
