@@ -1,6 +1,220 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 delivers ``jet_finder`` in the same two revisions as release
+1.1, with the Et fields of the jet word rounded to nearest instead of
+truncated, and with spare cells for later fixes in the metal layers. It is
+made as an ECO on the routed layouts of release 1.1, not as a rebuild. The
+ECO stage (``flow/functional_eco.tcl``) replaces the logic in front of the 26
+changed registers in each revision's own database, moves and resizes no
+release 1.1 cell, and places the spare cells in free sites. The frozen RTL,
+scripts and constraints of release 1.1 stay as they are, and the changes to
+the RTL, model and tests are patches in ``eco/``.
+
+Release 1.2 is built by ``make signoff`` from a clean checkout. It builds
+release 1.1, applies the ECO to both revisions, builds their views, runs the
+sign-off command on both ECO layouts and on revision B's logic against
+revision A's, and then our own checks. ``make signoff-1.1`` keeps release
+1.1's own sign-off, and ``make release`` and ``make release-1.1`` run the
+same with the release bars. The figures below come from the sign-off runs of
+both ECO layouts (8 threads) and from our own checks on the same layouts
+(``runs/signoff.rst``, Release 1.2).
+
+What changed
+~~~~~~~~~~~~
+
+* The jet word. The long field is min(4095, (L + r) >> S) and the short
+  field min(4095, (H + r) >> S), with r = 2^(S-1) for S from 1 to 15 and
+  r = 0 for S = 0 (``doc/interface.rst``, Data formats). A field therefore
+  reads release 1.1's value or one count more, by bit S-1 of the box sum,
+  and a field at 4095 stays there. At S = 0 nothing changes. The fields of
+  release 1.1 read low by (2^S - 1)/2 counts of the box sum on average
+  (3.5 at the reset value S = 3), and those of release 1.2 read high by 1/2
+  count at every S from 1 to 15. A merger or trigger sum that corrected for
+  the truncation should drop that correction.
+* ``ID`` reads 0x4A460002 (release 1.1 0x4A460001). Software that checks
+  the version field must accept 2.
+* The timing models, rebuilt from the ECO layouts and committed in
+  ``views/release_1_2/reva`` and ``views/release_1_2/revb``. They have the
+  pins, arcs and timing types of release 1.1's models with new figures.
+* Spare cells. Each revision carries 50 clusters of 13 spare gates and one
+  tie cell, 700 cells in all, under the same names in both revisions
+  (``eco/spare_cells.csv``). Every spare input is tied, every output is open
+  and the spare flops are on no chain. How to use them is in
+  ``doc/integration.rst`` (Spare cells).
+* The cells. The ECO removed 202 cells on revision A and 201 on B, and added
+  1,038 and 1,039 (334 of new logic, 4 and 5 repair buffers, 700 spare and
+  tie cells). The routed layouts now place 67,477 cells (A) and 66,820 (B).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A, 1.1 to 1.2
+     - revision B, 1.1 to 1.2
+     - run
+   * - utilization (cells, taps and macros over the core)
+     - 46.04% to 46.35%
+     - 50.77% to 51.12%
+     - final summary of the flow, ``func`` mode
+   * - placed cells
+     - 66,641 to 67,477
+     - 65,982 to 66,820
+     - final summary of the flow, ``func`` mode
+   * - SLVT share
+     - 6.7% to 6.6%
+     - 7.6% to 7.5%
+     - ``make vt-share``
+   * - jet word formatting cone, setup at SS
+     - +219.4 ps to +95.5 ps
+     - +205.0 ps to +83.0 ps
+     - functional ECO report
+   * - cells moved, resized (sign-off ``goals``, bound 0)
+     - 0, 0
+     - 0, 0
+     - sign-off runs of the ECO layouts
+
+Unchanged for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Ports, pin positions and pin layers. The LEF abstracts of both revisions
+  are byte for byte those of release 1.1, which are those of release 1.0, so
+  ``views/reva`` and ``views/revb`` keep them. The sign-off ``rebuilt``
+  check proved the abstracts rebuilt from the ECO layouts equal to them, and
+  ``make check-layout`` found the die, all 208 signal pins and both supply
+  pins of each ECO layout equal to release 1.0's pin reference.
+* Outlines: 246.24 x 124.20 um (A) and 246.24 x 112.32 um (B).
+* The register map except ``ID``, the clocks, resets, modes, port budgets and
+  constraints.
+* The latency of 74 cycles from the first tower to the last jet word, and 25
+  cycles a crossing. No register was added.
+* The scan chains: eight chains of 2,094 flip-flops with two lockup latches,
+  flop for flop those of release 1.1. The logic in front of the 26 changed
+  registers is new, so test patterns are generated from the release 1.2
+  netlist.
+* The supply pins and the power grid.
+
+The view check of the ECO layouts (``make eco-check-views``) found all 16
+rows of each revision within 0.5 ps of the flat block, against a tolerance
+of 5 ps, and both abstracts equal to the routed DEF. Worst slack of each port
+group (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - check
+     - A, flat block
+     - A, model
+     - B, flat block
+     - B, model
+   * - tower inputs
+     - setup at SS
+     - 277.3
+     - 277.4
+     - 278.7
+     - 278.7
+   * - jet outputs
+     - setup at SS
+     - 208.3
+     - 208.0
+     - 206.6
+     - 206.3
+   * - AHB-Lite inputs
+     - setup at SS
+     - 1426.3
+     - 1426.2
+     - 1426.4
+     - 1426.3
+   * - AHB-Lite outputs
+     - setup at SS
+     - 1963.4
+     - 1963.3
+     - 1934.6
+     - 1935.1
+   * - tower inputs
+     - hold at FF
+     - 32.4
+     - 32.4
+     - 37.7
+     - 37.6
+   * - jet outputs
+     - hold at FF
+     - 40.2
+     - 40.1
+     - 44.6
+     - 44.6
+   * - AHB-Lite inputs
+     - hold at FF
+     - 16.5
+     - 16.5
+     - 14.7
+     - 14.7
+   * - AHB-Lite outputs
+     - hold at FF
+     - 73.7
+     - 73.7
+     - 66.1
+     - 66.1
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision A
+     - revision B
+   * - ``signoff run`` on the ECO layouts (``signoff/jet_finder_eco.toml``,
+       ``signoff/jet_finder_eco_revb.toml``)
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - own checks on the same layouts
+     - floorplan and pins against release 1.0, scan flush, clock report,
+       SLVT share, view check, and the failing copies of each: all pass
+     - all pass
+   * - four-state reset check on the patched sources
+     - pass, and the copy without reset fails
+     - the same sources
+
+Each ECO configuration holds its layout to its own release 1.1 layout
+(placement, pins, pin order, outline and ports, with the removed cells as
+the exception) and bounds the edit. Revision B's logic is held to revision
+A's ECO layout by ``signoff/jet_finder_eco_revb_logic.toml``, run with
+``--only frozen``. It passed on the first ECO layouts, made before the spare
+cells were added, and has not been run on the delivered ones
+(``runs/signoff.rst``, Release 1.2).
+
+Workload
+~~~~~~~~
+
+In the sign-off runs of the ECO layouts the RTL of release 1.2 and both
+routed netlists give release 1.1's figures on the sustained workload: no
+overflow crossing, no dropped share, 74 cycles from the first tower to the
+last jet word and 25 cycles a crossing. The power over the steady window is
+133.1 mW on revision A and 133.6 mW on revision B, of which 104.1 mW is in
+the register files (an estimate). Every bench run passes on the patched RTL
+and on both routed netlists, and the jets run checks the rounding at S = 0,
+1, 3 and 15 (``doc/verification.rst``, Release 1.2).
+
+Known limits and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every figure that involves the register files rests on their typical-only
+  views, derated to the planned 400 ps read at SS, and is an estimate.
+* Hold at FF has +8.3 ps (A) and +9.3 ps (B) of margin in the sign-off
+  runs. A chip's flat timing usually reads hold a few picoseconds worse than
+  the block alone.
+* The sign-off ``rtl`` check rests 81 of 52,307 compare points on random
+  cycles, ``drc`` runs on 65 of 325 windows (A) and 60 of 300 (B), and ``lvs``
+  traces metal to cell pins without a device-level deck.
+* A timer that reads the inputs of a gate on one net as switching together
+  was not run on the layouts of release 1.1 or 1.2.
+
 Release 1.1
 -----------
 
