@@ -188,3 +188,21 @@ standard-cell area without macros, after placement or routing.
      - 0
      - 11,426 with taps
      - ``release_1_1.rst``, ``signoff.rst``
+   * - Release 1.2 functional ECO on A9 (rounded jet Et, ``ID`` 0x4A460002, 700 spare and tie cells)
+     - final, sign-off
+     - +45.2, +53.8 (sign-off)
+     - 0
+     - +8.8, +8.3 (sign-off)
+     - not reported (incremental global route)
+     - 0
+     - 11,571 with taps (sign-off)
+     - ``release_1_2.rst``, ``signoff.rst``
+   * - Release 1.2 functional ECO on B5
+     - final, sign-off
+     - +42.1, +49.1 (sign-off)
+     - 0
+     - +9.6, +9.3 (sign-off)
+     - not reported (incremental global route)
+     - 0
+     - 11,518 with taps (sign-off)
+     - ``release_1_2.rst``, ``signoff.rst``
