@@ -1,6 +1,155 @@
 Whole sign-off runs
 ===================
 
+Release 1.2
+-----------
+
+Runs on the ECO layouts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the sign-off command on the ECO layouts of both revisions as ``make
+eco-layout`` built them, revision A (``signoff/jet_finder_eco.toml``) first
+and then revision B (``signoff/jet_finder_eco_revb.toml``), each as a whole
+run on 8 threads with ``--record``, and then our own checks on each layout.
+Each configuration holds its ECO layout to its own release 1.1 layout and
+bounds the edit (``doc/plan.rst``, Release 1.2). Both were signed off, and
+``goals`` found every bound of the edit met. ``make signoff`` runs the same
+configurations and checks from a clean checkout, after it has built release
+1.1 and the ECO layouts.
+
+Revision A, 16 minutes::
+
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 208 s
+            note: placement: frozen.except allows 202 changes
+    PASS  equiv        6 of 6 items passed, 333 s
+    PASS  rtl          7 of 7 items passed, 490 s
+            note: not a full proof: 81 of 52307 compare points rest on 20000 random cycles (...)
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS jet_finder_eco-reva: 30 passed; not applicable: antenna, levels, faults, record
+
+Revision B, 15 minutes::
+
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 187 s
+            note: placement: frozen.except allows 201 changes
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS jet_finder_eco-revb: 30 passed; not applicable: antenna, levels, faults, record
+
+The figures lines, shortened::
+
+    figures: ... synth_cells=57608 die_area_um2=30583 core_area_um2=29788 cell_area_um2=11571
+      wire_length_um=5.0478e+05 power_mw=133.09 period_ns=0.998 setup_slack_ns=0.053805
+      hold_slack_ns=0.008274 ...
+    figures: ... synth_cells=57608 die_area_um2=27658 core_area_um2=26888 cell_area_um2=11518
+      wire_length_um=5.8391e+05 power_mw=133.62 period_ns=0.998 setup_slack_ns=0.049139
+      hold_slack_ns=0.009262 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - setup slack, hold slack (worst over modes and corners)
+     - +53.8 ps, +8.3 ps
+     - +49.1 ps, +9.3 ps
+   * - clock latency, register skew, port skew
+     - 241 ps, 25.2 ps, 14.2 ps
+     - 233 ps, 27.6 ps, 14.4 ps
+   * - clock slew at TT
+     - 25.4 ps (limit 60)
+     - 25.8 ps
+   * - power on the workload's steady window, of it in the register files
+     - 133.1 mW, 104.1 mW
+     - 133.6 mW, 104.1 mW
+   * - static IR drop
+     - 0.76% (5.31 mV)
+     - 0.76% (5.32 mV)
+   * - placed cells, synthesized cells
+     - 67,477, 57,608
+     - 66,820, 57,608
+   * - utilization, die area
+     - 46.35%, 30,583 um2
+     - 51.12%, 27,658 um2
+   * - wire length
+     - 504,777 um
+     - 583,910 um
+   * - cells moved, resized, removed, added; nets rerouted
+     - 0, 0, 202, 1,038; 829
+     - 0, 0, 201, 1,039; 860
+   * - router violations, DRC markers outside the stock rules
+     - 0, 0 (94,203 in the 14 stock rules)
+     - 0, 0 (85,956 in the stock rules)
+   * - lines, branches covered; mutants caught
+     - 99.79%, 98.96%; 27 of 30 and 19 of 20
+     - the same
+   * - workload: latency, cycles a crossing, overflow crossings, dropped shares
+     - 74, 25, 0, 0
+     - 74, 25, 0, 0
+
+The synthesized cell count is that of the whole patched design, which is
+the reference of the ``equiv`` and ``rtl`` checks. The layouts are release
+1.1's with the ECO, so their placed cells are 1.1's less the removed cells
+plus the added ones. Against the bounds of the edit (0 moved or resized, at
+most 250 removed, 1,100 added and 1,200 nets rerouted), the tightest is the
+added cells, because the 700 spare and tie cells take most of it.
+
+What the command left unchecked or estimated is as in release 1.1, except
+that ``rtl`` now rests 81 of 52,307 compare points (box-sum column sums) on
+20,000 random cycles. ``drc`` ran on 65 of 325 windows (revision A) and 60 of
+300 (revision B).
+
+Revision B's logic against revision A
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/jet_finder_eco_revb_logic.toml`` holds revision B's ECO layout
+to revision A's (ports, logic, pins and pin order, with the AHB-Lite pins of
+the north edge excepted), run with ``--only frozen``. ``make signoff`` runs it
+after the two configurations above. We ran it on the first ECO layouts, made
+before the spare cells were added, where it passed::
+
+    PASS  frozen       5 of 5 items passed, 119 s
+            note: pins: frozen.except allows 88 changes
+    SIGNOFF PARTIAL jet_finder_eco-revb-logic (not signed off): 1 passed; ...
+
+It has not been run on the delivered ECO layouts with their spare cells, so
+revision B's logic against revision A's is not yet shown for them.
+
+Own checks
+~~~~~~~~~~
+
+Our own checks passed on both ECO layouts (``make eco-own-checks``,
+``eco-check-views`` and ``eco-xcheck``), and each failing copy failed::
+
+    PASS utilization: 46.3%, at most the planned 50%                   (revision A)
+    PASS utilization: 51.1%, at most the planned 55%                   (revision B)
+    PASS spare flops: 50 spare flops, 50 with a tied clock, 0 on a chain  (both revisions)
+    PASS release 1.0 kept pins: 120 of 120 west, east and south pins where revision A has them  (revision B)
+    check-layout-fails reva: tower0_data[5] moved by one track and jet_data[0] on M6 were both caught
+    check-layout-fails revb: tower0_data[5] moved by one track and jet_data[0] on M6 were both caught
+    16752 scan flops on 8 chains
+    50 spare flops (spare_*), kept off the chains
+    SCAN FLUSH PASS: 8 chains                                          (both revisions)
+    scan-flush-broken: chain 3 cut and caught                          (both revisions)
+    spare flops with a tied clock: 50                                  (clock report, every mode and corner)
+    FAIL clk insertion 266.9 ps over 200.0 ps                          (clock-report-fails, revision A)
+    PASS SLVT share 6.6%, at most 28.0%                                (revision A)
+    PASS SLVT share 7.5%, at most 28.0%                                (revision B)
+    PASS timing: 16 of 16 rows within 5.0 ps                           (both revisions)
+    check-views-fails reva: the shifted arc and the moved pin were both caught
+    check-views-fails revb: the shifted arc and the moved pin were both caught
+    XCHECK PASS: control outputs known in 400 cycles after reset
+    XCHECK FAIL: 400 cycles with an unknown control output
+
+The four-state reset check ran on the patched sources under
+``build/eco/source``, and its last line is the copy without reset, which
+must fail. The clock report of each ECO layout gives the same ``clk``
+insertion and skew at SS as release 1.1's, 266.9 ps and 36.6 ps on revision
+A and 265.2 ps and 43.0 ps on revision B.
+
 Release 1.1
 -----------
 
