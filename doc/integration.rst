@@ -13,8 +13,8 @@ south edge. Ports, formats, registers and behaviour are specified in
 ``doc/interface.rst``.
 
 The six instances are identical and take the same views. The ``ID`` register
-reads 0x4A460001 in every instance, so software tells the wedges apart by
-their bus addresses only.
+reads 0x4A460002 in every instance of release 1.2, so software tells the
+wedges apart by their bus addresses only.
 
 Every figure below names the run that made it. Figures that rest on the
 register files' typical-only views are estimates (see Estimates).
@@ -41,13 +41,17 @@ can change revision without moving its links. Revision B also keeps revision
 A's logic and scan chains flop for flop, so both revisions take the same test
 patterns.
 
-The figures in these notes are those of release 1.1 (``doc/release.rst``).
-Unless a figure says otherwise, it comes from the sign-off runs of both
-revisions on the layouts built at commit ``15ab033``, which ended in
-``SIGNOFF PASS``, or from our own checks on the same layouts. Later commits
-change comments, tests and documents only, and the synthesized netlist comes
-out byte for byte the same. The die and every pin of both revisions are those
-of release 1.0.
+Release 1.2 is release 1.1's two layouts with a functional ECO. The jet
+word's Et fields round to nearest, ``ID`` reads 0x4A460002, and both
+revisions carry the same 50 clusters of spare cells (see Spare cells). The
+ECO moved and resized no release 1.1 cell, and the die and every pin of both
+revisions are still those of release 1.0 (``doc/release.rst``, Release 1.2).
+
+The table gives release 1.2's figures, each with the run that made it. They
+come from the sign-off runs of both ECO layouts
+(``signoff/jet_finder_eco.toml`` and ``signoff/jet_finder_eco_revb.toml``)
+and from our own checks on the same layouts. Figures in the later sections that name the layouts built at commit
+``15ab033`` are release 1.1's, measured before the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -66,61 +70,80 @@ of release 1.0.
      - 244.08 x 110.16 (408 rows)
      - routed DEF of each revision (``doc/plan.rst``, Outline)
    * - utilization (cells, taps and macros over the core)
-     - 46.04%
-     - 50.77%
-     - final summary of the flow, ``func`` mode
+     - 46.35% (46.04% in release 1.1)
+     - 51.12% (50.77%)
+     - final summary of the flow on the ECO layouts, ``func`` mode
    * - placed cells
-     - 66,641
-     - 65,982
-     - final summary of the flow, ``func`` mode
+     - 67,477, of them 700 spare and tie cells
+     - 66,820, of them 700 spare and tie cells
+     - final summary of the flow on the ECO layouts, functional ECO report
    * - setup slack, worst over modes and corners
      - +53.8 ps
      - +49.1 ps
-     - sign-off runs at ``15ab033``
+     - sign-off runs of the ECO layouts
    * - hold slack, worst over modes and corners
      - +8.3 ps
      - +9.3 ps
-     - sign-off runs at ``15ab033``
+     - sign-off runs of the ECO layouts
+   * - jet word formatting cone, setup at SS
+     - +95.5 ps (+219.4 ps in release 1.1)
+     - +83.0 ps (+205.0 ps)
+     - functional ECO report
+   * - AHB-Lite input hold at FF, flat block
+     - +16.5 ps (+16.7 ps)
+     - +14.7 ps (+15.1 ps)
+     - ``make eco-check-views``
    * - sustained workload, 400 crossings
      - 0 crossings with an overflow, 0 dropped shares, 25 cycles per crossing
      - the same
-     - ``workload`` run of the testbench in the sign-off runs at ``15ab033``
+     - ``workload`` run of the testbench in the sign-off runs of the ECO
+       layouts
    * - latency, first tower to last jet
      - 74 cycles
      - 74 cycles
-     - every testbench run in the sign-off runs at ``15ab033``
+     - every testbench run in the sign-off runs of the ECO layouts
    * - verdict
-     - ``SIGNOFF PASS jet_finder-reva: 29 passed; not applicable: frozen,
+     - ``SIGNOFF PASS jet_finder_eco-reva: 30 passed; not applicable:
        antenna, levels, faults, record``
-     - ``SIGNOFF PASS jet_finder-revb: 30 passed; not applicable: antenna,
-       levels, faults, record``
-     - sign-off runs on the layouts built at ``15ab033``
-       (``runs/release_1_1.rst``)
+     - ``SIGNOFF PASS jet_finder_eco-revb: 30 passed; not applicable:
+       antenna, levels, faults, record``
+     - sign-off runs of the ECO layouts (``runs/signoff.rst``, Release 1.2)
+   * - edit against the revision's own release 1.1 layout
+     - 0 cells moved, 0 resized, 202 removed, 1,038 added, 829 nets
+       rerouted
+     - 0 cells moved, 0 resized, 201 removed, 1,039 added, 860 nets
+       rerouted
+     - sign-off ``frozen`` and ``goals`` of the same runs
    * - ports, logic and pins against revision A
      - reference
-     - ``frozen`` check passed: 0 changes of ports, logic, pins and pin
-       order, with the 88 AHB-Lite pins excepted from the pin shapes
-     - sign-off run of revision B at ``15ab033``
+     - ``frozen`` check of ``signoff/jet_finder_eco_revb_logic.toml`` passed
+       on the ECO layouts before the spare cells were added, not yet run on
+       the delivered ones
+     - ``signoff run ... --only frozen`` (``runs/signoff.rst``, Release 1.2)
    * - west, east and south pins, macros
      - reference
      - 120 of 120 pins identical, 88 north pins in order, 0 of 18 macros
        moved
-     - ``make check-layout VARIANT=revb`` on the same layouts
+     - ``make check-layout VARIANT=revb`` on the ECO layouts
    * - die and pins against release 1.0
      - die, 208 of 208 signal pins and both supply pins equal
      - the same
-     - ``make check-layout`` on the same layouts
+     - ``make check-layout`` on the ECO layouts
 
-Revision B's configuration (``signoff/jet_finder_revb.toml``) adds the
-``frozen`` check to those of revision A, which is why its run counts 30
-passed checks against 29. The figures of both runs are in
-``runs/signoff.csv``.
+Each ECO configuration holds its layout to its own release 1.1 layout, with
+the removed cells as the only exception, and bounds the edit (no cell moved
+or resized, at most 250 cells removed, 1,100 added and 1,200 nets rerouted).
+Revision B's logic is held to revision A's ECO layout by a configuration of
+its own (``signoff/jet_finder_eco_revb_logic.toml``, run with ``--only
+frozen``). The figures of both ECO runs are in ``runs/signoff.csv``.
 
 Views
 -----
 
 ``make handoff`` builds the views of a revision from its routed layout into
-``build/handoff/REVISION/`` (``reva`` or ``revb``).
+``build/handoff/REVISION/`` (``reva`` or ``revb``), and ``make eco-handoff``
+builds those of release 1.2 from the ECO layouts into
+``build/eco/handoff/REVISION/``.
 
 .. list-table::
    :header-rows: 1
@@ -145,21 +168,41 @@ Views
        ``jet_finder_capture.sdc``
      - constraints of each mode, standalone
 
-The LEF and Liberty files of both revisions are also committed under
-``views/reva/`` and ``views/revb/``, so that the chip can read them without
-building the block. The ``rebuilt`` check of the sign-off runs at ``15ab033``
-found the committed files equal to those rebuilt from the layouts. The LEF
-abstracts are byte for byte those of release 1.0. The timing models of release
-1.1 have new figures, and ``scan_in[1]`` and ``scan_in[2]`` are checked
-against ``clk`` instead of ``hclk`` (``doc/release.rst``, Release 1.1).
+The chip reads the committed views without building the block:
 
-``make check-views`` compares the abstract with the routed DEF and the timing
-model with the flat block, timed under the block's port budgets. Both checks
-pass on both revisions, with every timing row within 0.5 ps of the flat block
-against a tolerance of 5 ps.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
 
-.. list-table:: Setup slack of the AHB-Lite inputs (ps), ``make check-views``
-   on the layouts built at ``15ab033``
+   * - view
+     - revision A
+     - revision B
+   * - LEF abstract (releases 1.0, 1.1 and 1.2)
+     - ``views/reva/jet_finder.lef``
+     - ``views/revb/jet_finder.lef``
+   * - timing models of release 1.2
+     - ``views/release_1_2/reva/``
+     - ``views/release_1_2/revb/``
+   * - timing models of release 1.1
+     - ``views/reva/``
+     - ``views/revb/``
+
+The abstracts rebuilt from the ECO layouts are byte for byte those of
+release 1.1, which are those of release 1.0, so the abstracts stay where
+they were. The timing models of release 1.2 have the pins, arcs and timing
+types of release 1.1's, with new figures. The ``rebuilt`` check of the
+sign-off runs of the ECO layouts found the committed abstracts and release
+1.2 models equal to those rebuilt from the ECO layouts.
+
+``make eco-check-views`` compares the abstract with the routed DEF and the
+timing model with the flat block, timed under the block's port budgets, on
+the ECO layouts (``make check-views`` does the same on release 1.1's). Both
+checks pass on both revisions, with every timing row within 0.5 ps of the
+flat block against a tolerance of 5 ps, and ``make eco-check-views-fails``
+caught the shifted arc and the moved pin on both.
+
+.. list-table:: Setup slack of the AHB-Lite inputs (ps), ``make
+   eco-check-views`` on the ECO layouts
    :header-rows: 1
 
    * - revision
@@ -169,31 +212,31 @@ against a tolerance of 5 ps.
      - difference
    * - A
      - SS
-     - 1405.4
-     - 1405.4
-     - -0.0
+     - 1426.3
+     - 1426.2
+     - -0.1
    * - A
      - FF
-     - 1895.8
-     - 1895.8
-     - 0.0
+     - 1905.1
+     - 1905.2
+     - 0.1
    * - B
      - SS
-     - 1413.6
-     - 1413.4
-     - -0.2
+     - 1426.4
+     - 1426.3
+     - -0.1
    * - B
      - FF
-     - 1906.5
-     - 1906.3
-     - -0.2
+     - 1910.0
+     - 1909.9
+     - -0.1
 
 The models time the inputs of a gate one at a time, as the sign-off timer
 does. Where one signal drives two inputs of a gate (``AO32x1`` with B1 and B2
 on one net, on the ``hsel`` and ``haddr`` paths), a timer that reads them as
 switching together is slower. Read that way, revision A's AHB-Lite inputs had
 15.8 ps less setup slack at SS on the layouts of release 1.0, against 1.4 ns
-of slack. We did not measure it again on release 1.1's layouts.
+of slack. We did not measure it again on the layouts of release 1.1 or 1.2.
 
 The timing model covers the ``func`` mode only. The chip times the shift and
 capture modes on the routed netlist with its parasitics and the SDC of the
@@ -695,6 +738,89 @@ west) and M9 (north to south) only in these channels, at the kit's spacing
 from the straps and where the abstract leaves them open. A chip supply strap
 that crosses the block on M8 or M9 must lie on the block's straps of the same
 net.
+
+Spare cells
+-----------
+
+Release 1.2 is the last change to the base layers, so both revisions carry
+spare cells for later fixes made in the metal and via layers alone. There
+are 50 clusters on one 10 by 5 grid over each revision's core, with the same
+names in both revisions. A cluster holds 13 spare gates and one tie cell, all
+RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - cell
+     - use
+   * - ``nand0``, ``nand1``
+     - ``NAND2x1``
+     - two-input NAND, or an inverter with both inputs joined
+   * - ``nor0``, ``nor1``
+     - ``NOR2x1``
+     - two-input NOR
+   * - ``inv0``, ``inv1``
+     - ``INVx1``
+     - inverter, or the select inverter of the multiplexer
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1``
+     - and-or and or-and with inverted output
+   * - ``xor``
+     - ``XOR2x1``
+     - one bit of an increment or a compare
+   * - ``buf0``, ``buf1``
+     - ``BUFx2``
+     - a longer reach, or a hold delay
+   * - ``mux``
+     - ``AO22x1``
+     - 2:1 multiplexer with ``inv0`` or ``inv1`` on the select, since the
+       kit has no MUX2
+   * - ``flop``
+     - ``SDFHx1``
+     - one register bit
+   * - ``tie``
+     - ``TIELOx1``
+     - drives the cluster's tie net
+
+A cell is named ``spare_rJcI_ROLE`` and the tie net ``spare_rJcI_tie_net``,
+with row J from 0 (south) to 4 and column I from 0 (west) to 9.
+``eco/spare_cells.csv`` lists every cell with its cluster and its target
+point on each revision. The placed position is a few sites away and is read
+from the layout.
+
+In the delivered layouts every spare input, the flop's CLK, D, SE and SI
+included, is on its cluster's tie net, and every output is open. The spare
+flops are on no scan chain. The spare gates, tie cells and tie nets are
+dont_touch in the database, so that timing repair leaves them alone. The
+flops are not, because a dont_touch flop stops the clock tree builder. Our
+floorplan check and clock report count the 50 spare flops on a line of their
+own, and the floorplan check passes only while each has a tied clock and sits
+on no chain (``PASS spare flops: 50 spare flops, 50 with a tied clock, 0 on a
+chain`` on both ECO layouts).
+
+A metal-only change that uses a spare should:
+
+* take the cluster nearest to the edit site, from the map's target points
+  or a query of the placed ``spare_*`` cells;
+* clear dont_touch on the cells and the tie net that it changes, because the
+  database refuses to reconnect a dont_touch instance;
+* move each used input from the tie net to its new net and connect the
+  output to its loads. Unused inputs stay tied low, which suits ``NOR2``,
+  ``AOI22``, ``OAI22`` and ``AO22``, while a ``NAND2`` used for one signal
+  takes it on both inputs;
+* keep the tie cell while any input of its cluster is still tied;
+* for the flop, move CLK from the tie net to a leaf of the ``clk`` or
+  ``hclk`` tree and D to its data, and keep SE and SI tied. The flop is then
+  off the chains, so the change either stitches a chain through it or
+  renames it, because the floorplan check holds every ``spare_*`` flop to a
+  tied clock;
+* remove and route again the wires of the touched nets only, and hold the
+  layout to the release 1.2 database with the sign-off ``[frozen]`` kind
+  ``base_layers``.
+
+A spare gate that is used keeps its name and is no longer constant, while
+the map still lists it, so each change records the spares that it took.
 
 Estimates
 ---------
