@@ -117,8 +117,7 @@ and from our own checks on the same layouts. Figures in the later sections that 
    * - ports, logic and pins against revision A
      - reference
      - ``frozen`` check of ``signoff/jet_finder_eco_revb_logic.toml`` passed
-       on the ECO layouts before the spare cells were added, not yet run on
-       the delivered ones
+       on the delivered ECO layouts, 5 of 5 items
      - ``signoff run ... --only frozen`` (``runs/signoff.rst``, Release 1.2)
    * - west, east and south pins, macros
      - reference

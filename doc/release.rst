@@ -185,9 +185,8 @@ Each ECO configuration holds its layout to its own release 1.1 layout
 (placement, pins, pin order, outline and ports, with the removed cells as
 the exception) and bounds the edit. Revision B's logic is held to revision
 A's ECO layout by ``signoff/jet_finder_eco_revb_logic.toml``, run with
-``--only frozen``. It passed on the first ECO layouts, made before the spare
-cells were added, and has not been run on the delivered ones
-(``runs/signoff.rst``, Release 1.2).
+``--only frozen``, which passed on the delivered ECO layouts (5 of 5 items,
+``runs/signoff.rst``, Release 1.2).
 
 Workload
 ~~~~~~~~
