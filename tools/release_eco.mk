@@ -111,7 +111,9 @@ ECO_HANDOFF_VARS = HANDOFF_LAYOUT=$(CURDIR)/$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_
 	HANDOFF_WORK=$(ECO_DIR)/work_handoff/$(VARIANT)
 ECO_VIEWS_DIR := views/release_1_2
 
+# The hand-off sessions share one lock file with the frozen flow's
 eco-handoff:
+	@mkdir -p $(BUILD_DIR)/work_handoff
 	$(foreach revision,$(HANDOFF_REVISIONS),$(MAKE) handoff-revision VARIANT=$(revision) \
 		$(subst $(VARIANT),$(revision),$(ECO_HANDOFF_VARS)) &&) true
 
