@@ -14,7 +14,9 @@ release 1.1 cell, and places the spare cells in free sites. The frozen RTL,
 scripts and constraints of release 1.1 stay as they are, and the changes to
 the RTL, model and tests are patches in ``eco/``.
 
-Release 1.2 is built by ``make signoff`` from a clean checkout. It builds
+Release 1.2 is built by ``make signoff`` from a clean checkout of
+``d99e88c``, which took 60 minutes (3,577 s) on 8 threads of a 15-core
+machine and exited 0. It builds
 release 1.1, applies the ECO to both revisions, builds their views, runs the
 sign-off command on both ECO layouts and on revision B's logic against
 revision A's, and then our own checks. ``make signoff-1.1`` keeps release
@@ -93,7 +95,7 @@ Unchanged for integration
   cycles a crossing. No register was added.
 * The scan chains: eight chains of 2,094 flip-flops with two lockup latches,
   flop for flop those of release 1.1. The logic in front of the 26 changed
-  registers is new, so test patterns are generated from the release 1.2
+  registers is new, so test patterns must be generated again from the release 1.2
   netlist.
 * The supply pins and the power grid.
 
@@ -169,7 +171,12 @@ Sign-off verdicts
    * - run
      - revision A
      - revision B
-   * - ``signoff run`` on the ECO layouts (``signoff/jet_finder_eco.toml``,
+   * - ``make signoff`` from a clean checkout at ``d99e88c`` (60 minutes on
+       8 threads of a 15-core machine)
+     - ``SIGNOFF PASS``, 31 passed, record 20 of 20
+     - ``SIGNOFF PASS``, 31 passed, record 20 of 20
+   * - ``signoff run`` on the ECO layouts with ``--record``, before the clean
+       checkout (``signoff/jet_finder_eco.toml``,
        ``signoff/jet_finder_eco_revb.toml``)
      - ``SIGNOFF PASS``, 30 passed
      - ``SIGNOFF PASS``, 30 passed

@@ -17,6 +17,29 @@ bounds the edit (``doc/plan.rst``, Release 1.2). Both were signed off, and
 configurations and checks from a clean checkout, after it has built release
 1.1 and the ECO layouts.
 
+``make signoff NUM_THREADS=8`` from a fresh clone of ``d99e88c`` took 3,577 s
+(60 minutes) on a 15-core machine and exited 0. Its release 1.1 layouts (DEF,
+netlist, GDS and SPEF of both revisions) and synthesized netlist are byte for
+byte those of release 1.1's clean-checkout run at ``987cf34``, and its ECO
+layouts byte for byte those of the runs below. Its verdicts::
+
+    == signoff run signoff/jet_finder_eco.toml -j 8
+    SIGNOFF PASS jet_finder_eco-reva: 31 passed; not applicable: antenna, levels, faults
+    == signoff run signoff/jet_finder_eco_revb.toml -j 8
+    SIGNOFF PASS jet_finder_eco-revb: 31 passed; not applicable: antenna, levels, faults
+    == signoff run signoff/jet_finder_eco_revb_logic.toml --only frozen -j 8
+    SIGNOFF PARTIAL jet_finder_eco-revb-logic (not signed off): 1 passed; ...
+    == make eco-own-checks VARIANT=reva
+    == make eco-own-checks VARIANT=revb
+    == make eco-check-views
+    == make eco-check-views-fails
+    == make eco-xcheck
+    real	59m37.121s
+
+The record check of both runs found all 20 recorded figures equal to
+``runs/signoff.csv``. Every own check passed and every failing copy failed as
+it must.
+
 Revision A, 16 minutes::
 
     PASS  rebuilt      5 of 5 items passed, 0 s
