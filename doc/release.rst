@@ -175,6 +175,9 @@ Sign-off verdicts
        8 threads of a 15-core machine)
      - ``SIGNOFF PASS``, 31 passed, record 20 of 20
      - ``SIGNOFF PASS``, 31 passed, record 20 of 20
+   * - ``signoff run --release`` on the same build
+     - ``SIGNOFF PASS``, 31 passed
+     - ``SIGNOFF PASS``, 31 passed
    * - ``signoff run`` on the ECO layouts with ``--record``, before the clean
        checkout (``signoff/jet_finder_eco.toml``,
        ``signoff/jet_finder_eco_revb.toml``)

@@ -38,7 +38,11 @@ layouts byte for byte those of the runs below. Its verdicts::
 
 The record check of both runs found all 20 recorded figures equal to
 ``runs/signoff.csv``. Every own check passed and every failing copy failed as
-it must.
+it must. ``signoff run --release`` of both configurations on the same build
+then gave::
+
+    SIGNOFF PASS jet_finder_eco-reva: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS jet_finder_eco-revb: 31 passed; not applicable: antenna, levels, faults
 
 Revision A, 16 minutes::
 
