@@ -173,8 +173,8 @@ Sign-off verdicts
      - revision B
    * - ``make signoff`` from a clean checkout at ``d99e88c`` (60 minutes on
        8 threads of a 15-core machine)
-     - ``SIGNOFF PASS``, 31 passed, record 20 of 20
-     - ``SIGNOFF PASS``, 31 passed, record 20 of 20
+     - ``SIGNOFF PASS``, 31 passed, record 22 of 22
+     - ``SIGNOFF PASS``, 31 passed, record 22 of 22
    * - ``signoff run --release`` on the same build
      - ``SIGNOFF PASS``, 31 passed
      - ``SIGNOFF PASS``, 31 passed
@@ -190,6 +190,12 @@ Sign-off verdicts
    * - four-state reset check on the patched sources
      - pass, and the copy without reset fails
      - the same sources
+
+The record check has 22 items: the 20 figures of each configuration in
+``runs/signoff.csv`` and two items of its own, that every measured figure is
+listed and every listed figure measured. This table first said "record 20
+of 20", which counted the figures, where the run's log of ``d99e88c``
+printed "22 of 22 items passed" on both revisions.
 
 Each ECO configuration holds its layout to its own release 1.1 layout
 (placement, pins, pin order, outline and ports, with the removed cells as
