@@ -69,7 +69,7 @@ ECO_LAYOUT_DIR := $(ECO_DIR)/layout/$(VARIANT)
 ECO_FINAL := $(addprefix $(ECO_LAYOUT_DIR)/,final.odb final.def final.v final.spef reports/utilization.txt)
 ECO_MAKE = $(MAKE) VARIANT=$(VARIANT) LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(addprefix -o ,$(ECO_FINAL))
 
-ifeq ($(filter $(ECO_DIR)/%,$(LAYOUT_DIR)),)
+ifeq ($(filter $(ECO_DIR)/% $(METAL_DIR)/%,$(LAYOUT_DIR)),)
 SPARE_TABLE := eco/spare_cells.csv
 ECO_LAYOUT_INPUTS := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(ECO_CONES) $(wildcard $(SPARE_TABLE)) \
 	$(LAYOUT_SDC) $(LAYOUT_SHARED) flow/functional_eco.tcl $(wildcard flow/spare_cells.tcl)
