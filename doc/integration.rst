@@ -788,8 +788,10 @@ with row J from 0 (south) to 4 and column I from 0 (west) to 9.
 point on each revision. The placed position is a few sites away and is read
 from the layout.
 
-In the delivered layouts every spare input, the flop's CLK, D, SE and SI
-included, is on its cluster's tie net, and every output is open. The spare
+In the release 1.2 layouts every spare input, the flop's CLK, D, SE and SI
+included, is on its cluster's tie net, and every output is open. Release 1.3
+uses eleven of the spare gates (see Spares used by release 1.3), and every
+other spare is as release 1.2 left it. The spare
 flops are on no scan chain. The spare gates, tie cells and tie nets are
 dont_touch in the database, so that timing repair leaves them alone. The
 flops are not, because a dont_touch flop stops the clock tree builder. Our
@@ -805,9 +807,13 @@ A metal-only change that uses a spare should:
 * clear dont_touch on the cells and the tie net that it changes, because the
   database refuses to reconnect a dont_touch instance;
 * move each used input from the tie net to its new net and connect the
-  output to its loads. Unused inputs stay tied low, which suits ``NOR2``,
-  ``AOI22``, ``OAI22`` and ``AO22``, while a ``NAND2`` used for one signal
-  takes it on both inputs;
+  output to its loads. The clusters have only tie-low cells, so an input
+  left tied holds a 0. That suits ``NOR2`` and a pair of ``AOI22`` or
+  ``AO22``. A ``NAND2`` used for one signal takes it on both inputs. An
+  ``OAI22`` input left over joins the live input of its pair, because a
+  whole pair on tie-low makes the cell a constant 1. No spare may be used
+  to make a constant 1 for another gate, since it would be a driven
+  constant in the logic;
 * keep the tie cell while any input of its cluster is still tied;
 * for the flop, move CLK from the tie net to a leaf of the ``clk`` or
   ``hclk`` tree and D to its data, and keep SE and SI tied. The flop is then
@@ -820,6 +826,54 @@ A metal-only change that uses a spare should:
 
 A spare gate that is used keeps its name and is no longer constant, while
 the map still lists it, so each change records the spares that it took.
+
+Spares used by release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 took eleven gates from clusters r4c1 and r3c1, the nearest to
+``hrdata[0]`` and ``hrdata[4]``, under the same names on both revisions.
+``eco/release_1_3/spare_use.csv`` lists each gate with its pins and nets, and
+``eco/release_1_3/spare_left.csv`` the spares of each kind that are left. Both
+tables are written by ``scripts/spare_use.py``. No flop, buffer or tie cell
+was used, and no input of a used gate is left on a tie net: the two OAI22
+cells serve as NAND2 and the AOI22 as a NOR2 with each input on both pins
+of its pair, and the AO22 takes the old D on both A pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - placed
+     - used by 1.3
+     - left
+   * - ``NAND2x1``
+     - 100
+     - 4
+     - 96
+   * - ``NOR2x1``
+     - 100
+     - 2
+     - 98
+   * - ``INVx1``
+     - 100
+     - 1
+     - 99
+   * - ``AOI22x1``
+     - 50
+     - 1
+     - 49
+   * - ``OAI22x1``
+     - 50
+     - 2
+     - 48
+   * - ``AO22x1``
+     - 50
+     - 1
+     - 49
+   * - ``XOR2x1``, ``BUFx2``, ``SDFHx1``
+     - 50, 100, 50
+     - 0
+     - all
 
 Estimates
 ---------

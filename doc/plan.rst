@@ -903,3 +903,135 @@ Both revisions stay on release 1.0's outlines and pins. The utilization of
 cells, taps and macros over the core rises from 46.04% to 46.35% on A and from
 50.77% to 51.12% on B, against 50% and 55%. The LEF abstracts come out byte
 for byte as release 1.1's, and the timing models are rebuilt.
+
+Release 1.3
+-----------
+
+Release 1.3 is the first metal-only change. It is made on the routed and
+signed-off release 1.2 database of each revision with the spare cells that
+release 1.2 placed. Every cell keeps its master, place and orientation, and
+the taps and fillers stay, so only the metal and via masks are made again.
+The patches of 1.3 are in ``eco/release_1_3/``, where release 1.2's rules do
+not read them. Make applies release 1.2's patches and then 1.3's to a second
+copy under ``build/metal/source``, which has its own synthesis, so release
+1.1 and release 1.2 still rebuild byte for byte.
+
+The change
+~~~~~~~~~~
+
+``STATUS`` gains bit 4, ``drops_last``: 1 when the ``DROPS_LAST`` value of the
+same snapshot is not zero. Bit 0 is sticky from the core reset, and reading
+``STATUS`` and then ``DROPS_LAST`` takes two transfers that can see two
+snapshots. Bit 4 gives ``overflow``, ``core_ready`` and ``drops_last`` of one
+snapshot in one read. The bit is ``snap_valid & (snap_drops_last != 0)``, so
+like bits 0 and 1 it reads zero after a fabric reset and while the core is
+in reset, until the next snapshot. ``ID`` moves to 0x4A460003, which changes
+bit 0 only. Ports, the jet word, latency and scan chains are release 1.2's.
+
+Edit sites
+~~~~~~~~~~
+
+Both sites are read-data registers on ``hclk``, whose D logic synthesis
+built from the register constants and selects. ``hrdata`` is reset by the
+fabric reset, loaded with ``read_value`` by an accepted register read,
+loaded with the table word at the end of a readback, and held otherwise.
+An OR term on D must therefore act only when the RTL loads ``read_value``.
+With ``load_read`` the register-read load (not in fabric reset, an accepted
+transfer, a register read) and ``phase_addr`` the address of the transfer in
+its address phase (``haddr``, or ``held_addr`` for a transfer held through a
+fabric reset):
+
+- ``hrdata[0]`` gets ``load_read & (phase_addr[4:2] == 0)``
+- ``hrdata[4]`` gets ``load_read & (phase_addr[4:2] == 1) & snap_valid &
+  (snap_drops_last != 0)``
+
+The old value of both bits is 0 in exactly those cycles (``ID`` bit 0 of
+version 2, ``STATUS`` bit 4 of release 1.2), so OR-ing the terms on D gives
+the new function. A select taken from ``held_addr`` alone would be one
+transfer late, since ``held_addr`` loads at the same edge as ``hrdata``.
+
+``scripts/metal_sites.py`` finds the nets by their function. It simulates
+the revision's release 1.2 netlist on random words with register outputs,
+ports and the fabric reset cut, and compares every net in the fan-in of
+the 32 read-data registers with these functions written from the RTL. The
+bus inputs are biased towards word reads of the first 32 bytes, so that
+about 500 of 16,384 words are register reads. Both revisions have:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - net (A and B)
+     - driver
+   * - not (``load_read`` and ``phase_addr[4:2] == 0``)
+     - ``_059046_``
+     - OR4x1 ``_099331_``
+   * - not (``load_read`` and ``phase_addr[4:2] == 1``)
+     - ``_059039_``
+     - OR2x2 ``_099324_``
+   * - not ``snap_valid``
+     - ``_016682_``
+     - the register's QN
+   * - not ``snap_drops_last[i]``
+     - ``_015854_`` to ``_015861_``
+     - the registers' QN
+
+No net holds the OR of ``snap_drops_last``, so the spares build it. The
+random words only nominate nets. The sign-off equivalence check of the
+metal-only netlist against the 1.3 RTL decides.
+
+The spares have only tie-low cells, and a spare that drives a constant into
+the logic would be a constant output. No constant source is built: an OAI22
+used as a NAND2 takes each input on both pins of its pair, an AOI22 used as
+a NOR2 likewise, and the AO22 that merges the old D takes it on both A pins.
+The edit (``eco/release_1_3/edit.csv``) is eleven gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - site
+     - gates
+     - function
+   * - ``hrdata[0]``
+     - INV, NAND2
+     - ``D = NAND(NOT old, _059046_)`` = old OR (load and select 0)
+   * - ``hrdata[4]``
+     - 5 NAND2, 3 NOR2, AO22
+     - any drop from four NAND2 and two NOR2 on the QN nets and a NAND2,
+       the read and valid term from a NOR2, and ``D = AO22(old, old,
+       term, any)``
+
+``scripts/spare_use.py`` gives each gate the nearest spare of its kind, by
+the distance from the cluster to the gate's register summed over both
+revisions, so that both revisions use the same spare names. The ``hrdata[0]``
+gates come from cluster r4c1 and the ``hrdata[4]`` gates from r3c1 and
+r4c1, 4 to 23 um from their registers.
+
+Targets of the edit
+~~~~~~~~~~~~~~~~~~~
+
+Each revision's release 1.3 configuration holds its layout to its own
+release 1.2 layout (base layers, ports, pins, pin order and outline) and
+bounds the edit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+   * - cells added, removed, moved, resized
+     - 0
+     - a metal-only change
+   * - nets rerouted
+     - 170
+     - the edit touches 26 nets (11 new, the 11 nets that the spares read,
+       the two old D nets and the two tie nets). In release 1.2 the spare
+       map's tie nets, reconnections inside a cluster like these, moved 2.1
+       (A) and 2.7 (B) neighbouring nets each. Twice the larger ratio gives
+       26 x (1 + 2 x 2.7) = 166.
+
+Timing at 4 ns is not at risk: the nearest clusters are 4 to 23 um from the
+registers, and the edit only adds delay to cones with +48 and +41 ps of
+hold at FF. Utilization does not change. The LEF abstracts stay release
+1.1's, and the timing models are rebuilt.
