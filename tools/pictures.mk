@@ -22,12 +22,12 @@ $(REVB_LAYOUT)/final.def:
 	$(MAKE) VARIANT=revb LAYOUT_DIR=$(REVB_LAYOUT) final
 endif
 
-# $(1) DEF, $(2) width in pixels, $(3) style, $(4) log
+# $(1) DEF, $(2) width in pixels, $(3) style, $(4) log, $(5) options of the style
 define layout_picture
 	@mkdir -p $(dir $(4))
 	@echo "picture: $@"
 	@klayout -zz -r scripts/picture_layout.py -rd def_file=$(1) -rd image_file=$@ -rd width=$(2) \
-		-rd style=$(3) -rd "lef_files=$(PICTURE_LEFS)" > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }
+		-rd style=$(3) -rd "lef_files=$(PICTURE_LEFS)" $(5) > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }
 	@grep '^PICTURE' $(4)
 endef
 
@@ -68,6 +68,21 @@ doc/eco_%.png: $(ECO_DIR)/layout/%/final.def scripts/picture_layout.py
 
 eco-pictures: $(ECO_PICTURES)
 
+# RELEASE 1.3
+# A window around the metal-only edit: the used spares, the two read-data
+# registers and the wires of the touched nets
+METAL_PICTURES := doc/metal_reva.png doc/metal_revb.png
+METAL_REGISTERS := u_regs.u_fabric.hrdata[0]$$_SDFFE_PP0P_ u_regs.u_fabric.hrdata[4]$$_SDFFE_PP0P_
+METAL_TITLE_reva := Release 1.3 metal-only edit, revision A
+METAL_TITLE_revb := Release 1.3 metal-only edit, revision B
+
+doc/metal_%.png: $(METAL_DIR)/layout/%/final.def $(METAL_DIR)/layout/%/used_spares.txt \
+		$(METAL_DIR)/layout/%/touched_nets.txt scripts/picture_layout.py
+	$(call layout_picture,$<,1600,metal,$(METAL_DIR)/layout/$*/reports/picture_metal.log,-rd marked_file=$(word 2,$^) \
+		-rd nets_file=$(word 3,$^) -rd 'registers=$(METAL_REGISTERS)' -rd "title=$(METAL_TITLE_$*)")
+
+metal-pictures: $(METAL_PICTURES)
+
 pictures: $(PICTURES)
 
-.PHONY: pictures eco-pictures
+.PHONY: pictures eco-pictures metal-pictures

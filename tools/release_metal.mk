@@ -70,7 +70,9 @@ METAL_LAYOUT_INPUTS := $(METAL_START_DIR)/final.odb $(METAL_START_DIR)/final.spe
 $(METAL_LAYOUT_DIR)/hash/metal_eco.sha256: $(METAL_LAYOUT_INPUTS) layout-hash-check
 	$(layout_hash)
 
-$(METAL_LAYOUT_DIR)/metal_eco.odb $(METAL_FINAL) &: $(METAL_LAYOUT_DIR)/hash/metal_eco.sha256
+METAL_LISTS := $(addprefix $(METAL_LAYOUT_DIR)/,used_spares.txt touched_nets.txt new_nets.txt)
+
+$(METAL_LAYOUT_DIR)/metal_eco.odb $(METAL_FINAL) $(METAL_LISTS) &: $(METAL_LAYOUT_DIR)/hash/metal_eco.sha256
 	@mkdir -p $(METAL_LAYOUT_DIR)/logs $(METAL_LAYOUT_DIR)/reports
 	@echo "layout: metal_eco $(VARIANT)"
 	@start=$$(date +%s); \
