@@ -189,8 +189,8 @@ that truncates to 4094 and rounds up reads 4095. The widest box sum
 place is the all-zero word.
 
 Release 1.1 and earlier truncate instead: long Et = min(4095, L >> S) and
-short Et = min(4095, H >> S). Software tells the two apart by the version
-field of ``ID`` (1 for truncation, 2 for rounding).
+short Et = min(4095, H >> S). Software tells them apart by the version field
+of ``ID`` (Releases).
 
 Crossings
 ---------
@@ -336,7 +336,7 @@ AHB-Lite, 32-bit word accesses only. Addresses are byte addresses.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4A460002
+     - 0x4A460003
      - block identifier ``[31:16]`` and version ``[15:0]``
    * - 0x004
      - ``STATUS``
@@ -409,6 +409,11 @@ Unused bits read as zero and ignore writes. ``STATUS``:
      - ``core_in_reset``
      - RO
      - the core is in reset
+   * - 4
+     - ``drops_last``
+     - RO
+     - the ``DROPS_LAST`` value of the same snapshot is not zero, so the last
+       finished crossing dropped shares
    * - 8
      - ``bus_error``
      - W1C
@@ -418,10 +423,41 @@ Unused bits read as zero and ignore writes. ``STATUS``:
      - W1C
      - a table readback ended with ERROR
 
-Bits 0 and 1 and the four counters come from a snapshot of the core state that
-the fabric refreshes continually (within 20 ``hclk`` cycles). All of them
-come from the same snapshot. After a fabric reset, and while the core is in
-reset, they read zero until the next snapshot arrives. Bits 8 and 9 are set by the fabric and cleared by writing 1.
+Bits 0, 1 and 4 and the four counters come from a snapshot of the core state
+that the fabric refreshes continually (within 20 ``hclk`` cycles). All of
+them come from the same snapshot. After a fabric reset, and while the core is
+in reset, they read zero until the next snapshot arrives. Bits 8 and 9 are set by the fabric and cleared by writing 1.
+
+The three snapshot bits of one ``STATUS`` read always come from one snapshot,
+so bit 4 is 1 exactly when ``DROPS_LAST`` of that snapshot is not zero. Bit 0
+is sticky from the core reset, while bit 4 clears with the first later
+crossing that drops nothing. Reading ``STATUS`` and then ``DROPS_LAST`` takes
+two transfers, which can see two snapshots, so such a pair need not agree.
+
+Releases
+~~~~~~~~
+
+The version field of ``ID`` names the release whose registers and jet word
+the block has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID``
+     - release
+     - change
+   * - 0x4A460001
+     - 1.0 and 1.1
+     - jet word Et fields truncate
+   * - 0x4A460002
+     - 1.2
+     - jet word Et fields round to nearest
+   * - 0x4A460003
+     - 1.3
+     - ``STATUS`` bit 4 (``drops_last``)
+
+Before release 1.3, ``STATUS`` bit 4 is unused and reads 0 at all times, so
+software that reads bit 4 must check the version first.
 
 Transfers
 ~~~~~~~~~
@@ -429,6 +465,10 @@ Transfers
 A transfer starts in an address phase with ``hsel``, ``hready`` and
 ``htrans[1]`` high. ``htrans`` IDLE and BUSY get a zero-wait OKAY and do
 nothing.
+
+``hrdata`` reads zero from a fabric reset on. It is loaded by an accepted
+register read and by a readback that ends with OKAY, and it keeps its word
+through IDLE, BUSY, ERROR and write transfers.
 
 .. list-table::
    :header-rows: 1

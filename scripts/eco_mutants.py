@@ -9,7 +9,6 @@ import shutil
 import subprocess
 import sys
 
-SOURCE = "build/eco/source"
 MUTATED_FILES = ("rtl/jet_select.sv", "rtl/regs_fabric.sv")
 RUN_SECONDS = 120
 BUILD_SECONDS = 900
@@ -73,12 +72,12 @@ def apply(folder, source, original, mutated):
     return None
 
 
-def build(folder, design, threads):
+def build(folder, source, design, threads):
     # The copy's RTL comes from the mutant's folder, macro models and bench from the copy
-    rtl = [os.path.join(folder, "rtl", os.path.relpath(name, os.path.join(SOURCE, "rtl")))
+    rtl = [os.path.join(folder, "rtl", os.path.relpath(name, os.path.join(source, "rtl")))
            for name in design["files"]]
-    models = sorted(os.path.join(SOURCE, "rtl", "models", name)
-                    for name in os.listdir(os.path.join(SOURCE, "rtl", "models")))
+    models = sorted(os.path.join(source, "rtl", "models", name)
+                    for name in os.listdir(os.path.join(source, "rtl", "models")))
     command = ["verilator"] + VERILATOR_OPTIONS + ["-j", str(threads), "--top-module", design["bench"]["top"],
                                                    "-Mdir", os.path.join(folder, "obj")]
     command += models + rtl + design["bench"]["files"]
@@ -119,12 +118,12 @@ def run(binary, plusargs, log):
 def judge(name, source, original, mutated, tests, design, runs, args):
     folder = os.path.abspath(os.path.join(args.out, name))
     shutil.rmtree(folder, ignore_errors=True)
-    shutil.copytree(os.path.join(SOURCE, "rtl"), os.path.join(folder, "rtl"))
+    shutil.copytree(os.path.join(args.source, "rtl"), os.path.join(folder, "rtl"))
     if source:
         problem = apply(folder, source, original, mutated)
         if problem:
             return name, "error", problem, {}
-    binary, problem = build(folder, design, args.threads)
+    binary, problem = build(folder, args.source, design, args.threads)
     if problem:
         return name, "error", problem, {}
     results = {}
@@ -140,17 +139,18 @@ def judge(name, source, original, mutated, tests, design, runs, args):
 def main():
     parser = argparse.ArgumentParser(description="Bench runs of the patched copy on one-line mutants of the change.")
     parser.add_argument("--list", default="eco/mutants.tsv")
+    parser.add_argument("--source", default="build/eco/source", help="patched copy that the list mutates")
     parser.add_argument("--out", default="build/eco_verif/mutants")
     parser.add_argument("--only", help="comma-separated mutant names")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--threads", type=int, default=2, help="build threads of each job")
     args = parser.parse_args()
 
-    design_path = os.path.join(SOURCE, "design.json")
+    design_path = os.path.join(args.source, "design.json")
     if not os.path.isfile("eco/rtl.patch"):
         sys.exit("run from the repository root")
     if not os.path.isfile(design_path):
-        sys.exit(f"{design_path} is missing: run make eco-source first")
+        sys.exit(f"{design_path} is missing: build the patched copy first (make eco-source or make metal-source)")
     with open(design_path) as handle:
         design = json.load(handle)
     runs = bench_runs(design)
