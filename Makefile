@@ -12,6 +12,9 @@ LAYOUT_PICTURE := doc/layout_placed.png
 # Release 1.2 is an ECO on release 1.1's layouts, built under its own folder
 ECO_DIR := $(BUILD_DIR)/eco
 ECO_SOURCE := $(ECO_DIR)/source
+# Release 1.3 is a metal-only change on release 1.2's layouts
+METAL_DIR := $(BUILD_DIR)/metal
+METAL_SOURCE := $(METAL_DIR)/source
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
@@ -106,12 +109,78 @@ eco-source: $(ECO_SOURCE)/design.json
 
 .PHONY: eco-source eco-source-hash-check
 
+# RELEASE 1.3 SOURCES
+# The metal-only change of release 1.3 has its own patches in a folder that
+# the rules above do not read, so the release 1.2 copy and everything built
+# from it stay as they are. They go on top of release 1.2's patches in a
+# second copy.
+METAL_PATCHES := $(sort $(wildcard eco/release_1_3/*.patch))
+METAL_SOURCE_INPUTS = $(ECO_SOURCE_INPUTS) $(METAL_PATCHES)
+
+$(METAL_DIR)/source.sha256: eco-source-hash-check
+	@mkdir -p $(@D)
+	@sha256sum $(METAL_SOURCE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(METAL_SOURCE)/design.json: $(METAL_DIR)/source.sha256
+	@test -n "$(METAL_PATCHES)" || { echo "metal-source: no patches in eco/release_1_3/"; exit 1; }
+	rm -rf $(METAL_SOURCE)
+	mkdir -p $(METAL_SOURCE)
+	cp -r $(ECO_COPIED) $(METAL_SOURCE)/
+	rm -f $(METAL_SOURCE)/tests/cases/*.hex
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do \
+		patch -d $(METAL_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $$patch \
+			|| { echo "metal-source: $$patch does not apply"; exit 1; }; \
+	done
+	cd $(METAL_SOURCE) && python3 tests/make_cases.py > make_cases.log
+	python3 scripts/relocate_design.py $@ $(METAL_SOURCE)
+
+metal-source: $(METAL_SOURCE)/design.json
+
+.PHONY: metal-source
+
+# RELEASE 1.3 MASKS
+# Release 1.3 may change only the metal and via masks. Its GDS is compared
+# flattened with release 1.2's, layer by layer, and the layers that differ
+# are the masks to be made again. The release 1.2 GDS is read as it stands,
+# so that no rule here builds the ECO again.
+PYTHON_EXE ?= python3
+ASAP7_LAYER_MAP := $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+METAL_MASKS := (M[1-9]|V[0-8])\..*
+METAL_MASK_DIR = $(METAL_DIR)/masks/$(VARIANT)
+MASK_COMPARE = $(PYTHON_EXE) scripts/gds_layers.py --layer-map $(ASAP7_LAYER_MAP) --allow '$(METAL_MASKS)' --threads $(NUM_THREADS)
+
+metal-gds-layers: scripts/gds_layers.py
+	@mkdir -p $(METAL_MASK_DIR)
+	$(MASK_COMPARE) $(ECO_DIR)/layout/$(VARIANT)/final.gds $(METAL_DIR)/layout/$(VARIANT)/final.gds \
+		--report $(METAL_MASK_DIR)/masks.txt
+
+# A copy of the release 1.3 GDS with one spare cell moved by one placement
+# site must fail on the base layers of that cell
+MASK_MOVED_CELL := spare_r2c5_nand0
+MASK_MOVE_X := 0.054
+
+metal-gds-layers-fails: scripts/gds_layers.py scripts/gds_move_cell.py
+	@mkdir -p $(METAL_MASK_DIR)
+	$(PYTHON_EXE) scripts/gds_move_cell.py $(METAL_DIR)/layout/$(VARIANT)/final.gds $(METAL_MASK_DIR)/moved.gds \
+		--def $(METAL_DIR)/layout/$(VARIANT)/final.def --instance $(MASK_MOVED_CELL) --dx $(MASK_MOVE_X)
+	@if $(MASK_COMPARE) $(ECO_DIR)/layout/$(VARIANT)/final.gds $(METAL_MASK_DIR)/moved.gds \
+			--report $(METAL_MASK_DIR)/moved.txt > /dev/null; then \
+		echo "metal-gds-layers-fails: $(MASK_MOVED_CELL) moved by one site passed"; exit 1; fi
+	@grep -e '^FAIL: layers outside the allowed set differ: ' $(METAL_MASK_DIR)/moved.txt \
+		|| { tail -n 1 $(METAL_MASK_DIR)/moved.txt; echo "metal-gds-layers-fails: the comparison failed for another reason"; exit 1; }
+	@rm -f $(METAL_MASK_DIR)/moved.gds
+	@echo "metal-gds-layers-fails $(VARIANT): $(MASK_MOVED_CELL) moved by one site was caught"
+
+.PHONY: metal-gds-layers metal-gds-layers-fails
+
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, then the flow through placement
 # with its own checks, the equivalence of the placed netlist with the RTL,
 # the early sign-off run on the placed layout and the four-state reset check.
-# Last, the release 1.2 patches are applied to a copy and its bench runs, so
-# that the patches stay applicable.
+# Last, the release 1.2 patches are applied to a copy and its bench runs,
+# and the same for release 1.3's patches on top of them, so that the patches
+# stay applicable.
 CI_DIR := $(BUILD_DIR)/ci
 PLACED_DEF ?= $(LAYOUT_DIR)/jet_finder_placed.def
 
@@ -123,21 +192,25 @@ ci:
 	signoff run signoff/jet_finder.toml --early $(PLACED_DEF) -j $(NUM_THREADS) --out $(CI_DIR)/early
 	$(MAKE) eco-source
 	signoff run signoff/jet_finder_eco.toml --only lock,design,bench -j $(NUM_THREADS) --out $(CI_DIR)/eco_function
+	$(MAKE) metal-source
+	signoff run signoff/jet_finder_metal.toml --only lock,design,bench -j $(NUM_THREADS) --out $(CI_DIR)/metal_function
 
 .PHONY: ci
 
 # SIGN-OFF
-# Release 1.2 is what ships: both revisions of release 1.1 rebuilt from the
-# committed files, the functional ECO on each, and their hand-off views. The
-# sign-off command then runs on each revision's ECO configuration, one at a
+# Release 1.3 is what ships: both revisions of release 1.1 rebuilt from the
+# committed files, release 1.2's functional ECO on each, the metal-only
+# change on each release 1.2 layout, and their hand-off views. The sign-off
+# command then runs on each revision's metal-only configuration, one at a
 # time, and on revision B's logic against revision A's. The project's own
-# checks follow on each ECO layout: the floorplan, utilization and pin check
-# (and its failing copies), scan flush (and its failing copy), clock
-# insertion and skew at every corner and mode (and a run that must fail),
-# the SLVT share, the hand-off view check (and its failing copies), and the
-# four-state reset check on the patched sources. A failed build stops it. A
-# failed check does not stop the checks after it, and the run fails at the
-# end with the list.
+# checks follow on each metal-only layout: the floorplan, utilization and
+# pin check (and its failing copies), scan flush (and its failing copy),
+# clock insertion and skew at every corner and mode (and a run that must
+# fail), the SLVT share, the hand-off view check (and its failing copies),
+# the four-state reset check on the patched sources, and the layer by layer
+# comparison of each GDS with its release 1.2 GDS (and a copy with one cell
+# moved, which must fail). A failed build stops it. A failed check does not
+# stop the checks after it, and the run fails at the end with the list.
 OWN_CHECKS := check-layout check-layout-fails scan-flush scan-flush-broken clock-report clock-report-fails
 SIGNOFF_FLAGS ?=
 
@@ -153,6 +226,25 @@ define signoff_steps
 endef
 
 SIGNOFF_BUILD := $(MAKE) synth && $(MAKE) final VARIANT=reva && $(MAKE) final VARIANT=revb
+SIGNOFF_ECO_BUILD := $(SIGNOFF_BUILD) && $(MAKE) eco-layout VARIANT=reva && $(MAKE) eco-layout VARIANT=revb
+SIGNOFF_METAL_STEPS := \
+	"signoff run signoff/jet_finder_metal.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)" \
+	"signoff run signoff/jet_finder_metal_revb.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)" \
+	"signoff run signoff/jet_finder_metal_revb_logic.toml --only frozen -j $(NUM_THREADS)" \
+	"$(MAKE) metal-own-checks VARIANT=reva" \
+	"$(MAKE) metal-own-checks VARIANT=revb" \
+	"$(MAKE) metal-check-views" \
+	"$(MAKE) metal-check-views-fails" \
+	"$(MAKE) metal-xcheck" \
+	"$(MAKE) metal-gds-layers VARIANT=reva" \
+	"$(MAKE) metal-gds-layers VARIANT=revb" \
+	"$(MAKE) metal-gds-layers-fails VARIANT=reva"
+
+signoff:
+	$(call signoff_steps,$(SIGNOFF_ECO_BUILD) && $(MAKE) metal-layout VARIANT=reva && $(MAKE) metal-layout VARIANT=revb \
+		&& $(MAKE) metal-handoff,$(SIGNOFF_METAL_STEPS))
+
+# Release 1.2's own sign-off, on its ECO layouts and their views
 SIGNOFF_ECO_STEPS := \
 	"signoff run signoff/jet_finder_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)" \
 	"signoff run signoff/jet_finder_eco_revb.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)" \
@@ -163,9 +255,8 @@ SIGNOFF_ECO_STEPS := \
 	"$(MAKE) eco-check-views-fails" \
 	"$(MAKE) eco-xcheck"
 
-signoff:
-	$(call signoff_steps,$(SIGNOFF_BUILD) && $(MAKE) eco-layout VARIANT=reva && $(MAKE) eco-layout VARIANT=revb \
-		&& $(MAKE) eco-handoff,$(SIGNOFF_ECO_STEPS))
+signoff-1.2:
+	$(call signoff_steps,$(SIGNOFF_ECO_BUILD) && $(MAKE) eco-handoff,$(SIGNOFF_ECO_STEPS))
 
 # Release 1.1's own sign-off, on the frozen layouts and their views
 SIGNOFF_1_1_STEPS := \
@@ -186,7 +277,10 @@ signoff-1.1:
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
+release-1.2:
+	$(MAKE) signoff-1.2 SIGNOFF_FLAGS=--release
+
 release-1.1:
 	$(MAKE) signoff-1.1 SIGNOFF_FLAGS=--release
 
-.PHONY: signoff signoff-1.1 release release-1.1
+.PHONY: signoff signoff-1.2 signoff-1.1 release release-1.2 release-1.1

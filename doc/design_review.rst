@@ -360,3 +360,74 @@ below held and the plan was changed. No requirement was eased.
        ``hrdata[1:0]`` cones on ``hclk``.
      - sign-off ``equiv`` and ``rtl`` on both ECO layouts, the ``ahb`` run
        reading the new ``ID``
+
+Release 1.3 metal-only change
+-----------------------------
+
+The metal-only change of release 1.3 was reviewed before its layout work,
+given the requirements, the plan with its release 1.3 section and the
+release 1.2 design. The review found the ``ID`` change confined to bit 0, the
+OR on D of the right polarity, the snapshot coherence claim and the timing
+at 4 ns sound. Each case below held and the plan was changed. No requirement
+was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - run
+   * - M1
+     - ``hrdata`` is reset, loaded by a register read, loaded by a readback
+       and held otherwise, so an OR of the plain select on D also acts in
+       the other cycles: ``hresetn`` low with ``haddr`` at 0x000, a
+       ``THRESHOLD`` read and then an IDLE cycle at 0x000, a byte read of
+       0x000 that gets ERROR, a readback that ends while an ``ID`` read
+       waits. Bit 4 without ``snap_valid`` reads a stale count after a
+       fabric reset.
+     - high
+     - The OR terms carry the register-read load and the select of
+       ``phase_addr``, and bit 4 also ``snap_valid``. The load and select
+       nets are found by their function (``scripts/metal_sites.py``).
+     - bench runs ``ahb``, ``fabric_reset`` and ``overflow`` on the patched
+       RTL, and sign-off ``equiv`` and ``gatesim`` on both metal-only layouts
+   * - M2
+     - No registered read address: a select from ``held_addr`` is one
+       transfer late, and one from the ``haddr`` pins misses the transfer
+       held through a fabric reset.
+     - high
+     - The selects come from the net whose function is the read load with
+       ``phase_addr[4:2]`` (``haddr``, or ``held_addr`` while a held
+       transfer is released).
+     - bench runs ``ahb`` (``STATUS``, ``ID``, ``THRESHOLD`` back to back)
+       and ``fabric_reset`` (an ``ID`` read held through a fabric reset), own
+       mutants of both wrong selects
+   * - M3
+     - 1.3's patches among 1.2's would change release 1.2's copy, so the
+       whole 1.2 build would run again and mix the releases.
+     - high
+     - 1.3's patches live in ``eco/release_1_3/`` and go on top of 1.2's in
+       a second copy with its own synthesis. The metal-only stage reads the
+       release 1.2 layout, and ``make signoff-1.2`` keeps 1.2's sign-off.
+     - ``make signoff`` from a clean checkout, with release 1.1 and 1.2
+       rebuilt byte for byte
+   * - M4
+     - The spares have only tie-low cells, so a spare used to give a 1 is a
+       driven constant, and an OAI22 with a whole pair on tie-low is itself
+       a constant 1.
+     - medium
+     - No constant source: every input of a used spare carries a signal,
+       an OAI22 and an AOI22 take each input on both pins of a pair, and
+       the AO22 takes the old D on both A pins.
+     - sign-off ``structure`` on both metal-only layouts with no new
+       allowance
+   * - M5
+     - A rerouted-net bound of 1.5 times the touched nets, taken from 1.2's
+       whole ECO, is too tight for reconnections inside a cluster.
+     - medium
+     - The bound is derived before the run from the 26 touched nets and the
+       in-cluster ratio of 2.7 neighbours a net, doubled: 170.
+     - sign-off ``goals`` on both revisions

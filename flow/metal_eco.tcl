@@ -344,4 +344,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $filler_masters $build_dir/final.v
 file copy -force $build_dir/metal_eco.spef $build_dir/final.spef
+# No cell changes, so the utilization is release 1.2's. The copy gets a new
+# date, because make judges the stage's outputs by date.
 file copy -force $start_dir/reports/utilization.txt $build_dir/reports/utilization.txt
+file mtime $build_dir/reports/utilization.txt [clock seconds]
