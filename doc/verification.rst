@@ -1184,3 +1184,361 @@ Not run
   checks the specification's widest sum.
 * The unit benches of the crossbar, the banks, the split unit and the
   crossing timer, whose RTL the patches do not change.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``STATUS`` bit 4, ``drops_last``, which is 1 when
+``DROPS_LAST`` of the same snapshot is not zero, and moves ``ID`` to
+0x4A460003 (interface specification, sections Registers, Releases and
+Transfers). It is a metal-only change on the spare cells (plan, Release 1.3).
+``eco/release_1_3/model.patch`` and ``eco/release_1_3/tests.patch`` go on top
+of release 1.2's patches in the copy that ``make metal-source`` builds under
+``build/metal/source``, beside the RTL patch:
+
+* The model holds ``ID_VALUE`` (0x4A460003) and forms the ``STATUS`` word
+  from one snapshot, with bits 0, 1 and 4 at zero when there is no snapshot
+  since the fabric reset or the core is in reset. The self-test group
+  ``status word`` checks a drop count with each of its eight bits set alone,
+  no drops with and without ``core_ready``, a count of 255, no snapshot, a
+  core in reset (0x0C), the sticky bits and ``ID``. The self-test
+  (``python3 build/metal/source/model/jet_model.py --selftest``) gives
+  ``60 checks, 0 failed``. A scratch copy that tests the count against 0x7E
+  fails ``status word: drops in the last crossing`` (``60 checks, 1 failed``).
+* The case generator checks bit 4 in every ``STATUS`` read where the drop
+  count of the snapshot is settled, and a settled read can be asked to check
+  the whole word, with bit 0 also taken from the crossings. It keeps the word
+  that ``hrdata`` holds, so IDLE, BUSY and ERROR transfers can be checked
+  against it, and a fabric reset can park ``haddr`` at a chosen address until
+  the next transfer.
+* The top bench drives the parked address, fails when ``hrdata`` is not 0
+  from the fourth ``hclk`` of every fabric reset on, and compares ``hrdata``
+  of IDLE, BUSY and ERROR transfers with the held word.
+* The register unit bench expects the new ``ID``, compares bit 4 in every
+  settled ``STATUS`` read and adds its own test of bit 4, held read data and
+  both resets (Unit bench below).
+
+Status cases
+~~~~~~~~~~~~
+
+The new cases sit in four runs. Besides bit 4 itself, they cover every cycle
+in which an OR term on the D pins of ``hrdata[0]`` and ``hrdata[4]`` could act
+wrongly: a fabric reset, a transfer that loads nothing, a readback that ends
+next to a register read, and a select taken one transfer late or from the
+wrong address:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - checked
+   * - ``overflow``
+     - six crossings that each drop exactly 1 share, then six without drops,
+       and the same for 2, 4, 8, 16, 32 and 64 shares
+     - whole ``STATUS`` (0x00000013, then 0x00000003) and ``DROPS_LAST``
+       after each group
+   * - ``overflow``
+     - 16 crossings that drop 64 shares, then ``STATUS``, ``ID`` and
+       ``THRESHOLD`` back to back
+     - whole words, bit 4 set in ``STATUS`` only
+   * - ``overflow``
+     - IDLE and BUSY at 0x004 and a byte and a halfword read of 0x004
+       (ERROR) after a ``THRESHOLD`` read of 0, then a ``SCALE`` read and a
+       word read of 0x006 (ERROR)
+     - ``hrdata`` holds 0, then 3, while bit 4 is set
+   * - ``overflow``
+     - a table readback that ends while a ``STATUS`` read waits
+     - the table word with bits 0 and 4 clear, then the whole ``STATUS``
+   * - ``ahb``
+     - a ``THRESHOLD`` read, then IDLE and BUSY at 0x000, a byte read of
+       0x000 and a word read of 0x001 (ERROR)
+     - ``hrdata`` holds 0x2AA
+   * - ``ahb``
+     - ``STATUS``, ``ID``, ``THRESHOLD``, ``ID``, ``THRESHOLD`` back to back
+     - each read takes its own address
+   * - ``ahb``
+     - a table readback that ends while an ``ID`` read waits
+     - the table word, then 0x4A460003
+   * - ``core_reset``
+     - eight crossings that drop shares, and a core reset that falls once
+       the last count is final
+     - ``STATUS`` exactly 0x0000000C and ``DROPS_LAST`` 0 during the reset,
+       whole ``STATUS`` with bit 4 clear once the core is ready
+   * - ``fabric_reset``
+     - a fabric reset with ``haddr`` parked at 0x000, then an IDLE transfer
+     - ``hrdata`` 0 through the reset and after it
+   * - ``fabric_reset``
+     - an ``ID`` read as the first transfer after a fabric reset, which the
+       fabric takes from ``held_addr``, then ``THRESHOLD`` and ``ID``
+     - 0x4A460003, 0 and 0x4A460003
+   * - ``fabric_reset``
+     - 20 crossings that drop shares, and a fabric reset between them
+     - whole ``STATUS`` with bit 4 set before, exactly 0x00000004 as the
+       first read after the reset, bit 4 set again once the snapshot is back
+
+Over the twelve cases, 68 ``STATUS`` reads go through the generator's status
+read (46 in release 1.2), as counted from the generator's own list in a
+scratch script. 66 of them check bit 4, 34 as whole words and 32
+with the other core bits masked. The other 2 fall close to a reset in
+``core_reset`` and ``fabric_reset``, where the snapshot may or may not be
+back, so they leave bit 4 out of the mask. Release 1.2's cases held 13 whole
+``STATUS`` words of this kind. Two more whole words come on top, during the
+core reset (0x0000000C) and as the first read after the fabric reset
+(0x00000004).
+
+Drop counts near a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generator's ``killed()`` became ``counted()``. The old rule treated every
+crossing whose last jet cycle came after a core reset fell as cut, and so
+not counted. The drop count of a crossing is final a few cycles after its
+flush (cycle 32), so a core reset that falls later than 8 cycles after the
+flush (cycle 40 of the crossing) leaves the drops counted, although the jets
+are cut. The
+reset in ``core_reset`` that follows crossings with drops needs this rule.
+The cases of release 1.1 and 1.2 do not depend on it: we ran both generators
+with the new rule into a scratch folder, and all twelve case files of each
+came out byte for byte as committed.
+
+Runs
+~~~~
+
+On the copy built from the committed patches, all twelve runs pass::
+
+    make metal-source
+    signoff run signoff/jet_finder_metal.toml --only lock,design,bench -j 4 --out build/r13_bench/bench
+    signoff run signoff/jet_finder_metal.toml --only coverage -j 4 --out build/r13_bench/coverage
+    signoff run signoff/jet_finder_metal.toml --only mutants -j 4 --out build/r13_bench/mutants
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 25 s
+    PASS  bench        16 of 16 items passed, 34 s
+    PASS  coverage     3 of 3 items passed, 33 s
+    PASS  mutants      2 of 2 items passed, 185 s
+
+The workload figures are those of release 1.2 (no drops, 74 cycles of
+latency, 25 cycles a crossing, power window 1,027 to 11,057 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - lines
+     - 99.786% (934 of 936)
+     - 99.786% (934 of 936)
+   * - branches
+     - 98.958% (285 of 288)
+     - 98.958% (285 of 288)
+   * - mutants, all modules
+     - 27 of 30 (survivors 0, 14, 28)
+     - 27 of 30 (survivors 0, 14, 28)
+   * - mutants, control logic
+     - 19 of 20 (survivor 93)
+     - 19 of 20 (survivor 93)
+
+The lines not covered are still 211 and 212 of ``regs_fabric``, the hold
+state under the fabric reset. The survivors lie in ``share_queue``,
+``table_ram``, ``accum_bank`` and ``regs_core``, outside the change, and are
+those of release 1.2 (Mutation).
+
+Each release fails on the other's cases. As for release 1.2, we ran the
+sign-off bench check with scratch configurations and design files outside
+the repository that differ from the copy's only in the RTL files
+(``cross_rtl12`` holds release 1.3's cases and bench with release 1.2's RTL,
+``cross_rtl13`` the reverse)::
+
+    signoff run build/r13_bench/cross_rtl12.toml --only lock,design,bench -j 4 --out build/r13_bench/cross12
+    signoff run build/r13_bench/cross_rtl13.toml --only lock,design,bench -j 4 --out build/r13_bench/cross13
+
+Release 1.3's cases on release 1.2's RTL give ``bench`` 12 of 16 items and
+``SIGNOFF FAIL``::
+
+    BENCH FAIL overflow: read 004 (op 159): read 00000003, expected 00000013 under ffffffff (core cycle 1177, step 1, time 1174600)
+    BENCH FAIL ahb: read 000 (op 101): read 4a460002, expected 4a460003 under ffffffff (core cycle 515, step 1, time 513900)
+    BENCH FAIL core_reset: read 000 (op 118): read 4a460002, expected 4a460003 under ffffffff (core cycle 1238, step 2, time 1235700)
+    BENCH FAIL fabric_reset: read 000 (op 308): read 4a460002, expected 4a460003 under ffffffff (core cycle 4975, step 15, time 4964900)
+
+Release 1.2's cases on release 1.3's RTL give ``bench`` 14 of 16 items and
+``SIGNOFF FAIL``::
+
+    BENCH FAIL ahb: read 000 (op 101): read 4a460003, expected 4a460002 under ffffffff (core cycle 515, step 1, time 513900)
+    BENCH FAIL core_reset: read 000 (op 118): read 4a460003, expected 4a460002 under ffffffff (core cycle 1238, step 2, time 1235700)
+
+Every failure of that run is an ``ID`` read (3 in ``ahb``, 1 in
+``core_reset``). Release 1.2's status reads expect bit 4 at 0, and they pass,
+so none of them falls after a crossing with drops.
+
+Mutants of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+``eco/release_1_3/mutants.tsv`` lists one-line changes of ``regs_fabric`` in
+the copy, each with the runs that should catch it. ``scripts/eco_mutants.py``
+takes the list and the copy as options::
+
+    make metal-source
+    python3 scripts/eco_mutants.py --list eco/release_1_3/mutants.tsv --source build/metal/source \
+        --out build/r13_bench/own_mutants --jobs 2 --threads 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mutants
+     - caught
+   * - ``ID``
+     - version 2, version bit 1 or bit 2 inverted
+     - 3 of 3 in ``ahb``
+   * - snapshot valid
+     - bit 4 without ``snap_valid``
+     - 1 of 1 in ``core_reset`` and ``fabric_reset``
+   * - drop count
+     - bits 0 to 6 of ``snap_drops_last`` each left out of the OR
+     - 7 of 7 in ``overflow``
+   * - bit 4 function
+     - stuck at 0, stuck at 1 (``snap_valid`` alone), taken from the
+       overflow flag, taken from drop bit 0 alone
+     - 4 of 4 in ``overflow``
+   * - place
+     - moved to bit 5, added to ``ID``, added to ``THRESHOLD``
+     - 3 of 3 in ``overflow``
+   * - select
+     - bit 4 selected from ``held_addr`` (one transfer late), ``ID`` bit 0
+       from ``held_addr``, ``THRESHOLD`` bit 0 set after an ``ID`` read,
+       ``ID`` bit 0 from ``haddr`` alone
+     - 4 of 4 in ``overflow``, ``ahb`` and ``fabric_reset``
+   * - load
+     - the fabric reset loads bit 0 when ``haddr`` is 0x000, a readback gains
+       bit 0 or bit 4, the held word gains bit 0 or bit 4
+     - 5 of 5 in ``ahb``, ``overflow`` and ``fabric_reset``
+
+All 27 are caught (``caught 27 of 27``), in 3 min 18 s. Some of the first
+lines::
+
+    BENCH FAIL core_reset: read 004 (op 160): read 0000001c, expected 0000000c under ffffffff (core cycle 3210, step 9, time 3203700)
+    BENCH FAIL fabric_reset: read 004 (op 327): read 00000014, expected 00000004 under ffffffff (core cycle 5484, step 16, time 5472900)
+    BENCH FAIL fabric_reset: read 000 (op 317): read 4a460002, expected 4a460003 under ffffffff (core cycle 5051, step 15, time 5040900)
+    BENCH FAIL fabric_reset: hrdata 00000001 during the fabric reset, expected 00000000 (core cycle 3079, step 8, time 3072900)
+    BENCH FAIL overflow: read 004 (op 211) with htrans 0: hrdata 00000010, expected the held word 00000000 (core cycle 3289, step 8, time 3282600)
+
+The first two are bit 4 without ``snap_valid``, during a core reset and as
+the first read after a fabric reset. The others are ``ID`` bit 0 from
+``haddr`` alone, the reset load and the held word that gains bit 4.
+
+Release 1.2's own list still passes on its copy::
+
+    python3 scripts/eco_mutants.py --out build/r13_bench/eco12_mutants
+
+    caught 18 of 18
+
+Drop bit 7 is the one mutant of the OR that the top bench cannot catch. It
+needs a crossing that drops exactly 128 shares, or at least a count with only
+bit 7 set among the bits that matter. With three splits a tower a crossing
+brings at most 150 shares, of which 25 are served by a bank, so at most 125
+shares drop in one crossing and bit 7 of the count is never set. The mutant
+is equivalent at the top level, so it is not in the list. Only the unit
+bench catches it (below).
+
+Unit bench
+~~~~~~~~~~
+
+The register unit bench gets a test of its own for bit 4. It forces one
+crossing with each of the counts 1, 2, 4 ... 128 and reads ``STATUS`` after
+it, with bit 4 set, then a crossing without drops and bit 4 clear. It reads
+``STATUS``, ``ID``, ``THRESHOLD``, ``STATUS``, ``DROPS_LAST``, ``ID`` and
+``SCALE`` back to back, checks that ``hrdata`` keeps its word through IDLE,
+BUSY and ERROR transfers at the ``ID`` and ``STATUS`` addresses, ends a
+readback while an ``ID`` or a ``STATUS`` read waits, holds a ``STATUS`` read
+through a fabric reset (exactly 0x00000004), parks ``haddr`` at 0x000 through
+a fabric reset, and reads ``STATUS`` during a core reset that follows drops
+(0x0C with the sticky bits). It also fails when ``hrdata`` is not 0 from the
+fourth ``hclk`` of every fabric reset on. It was built as under Release 1.2,
+on the RTL and bench of the copy:
+
+.. code-block:: sh
+
+    S=build/metal/source
+    verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+        -Wno-LATCH -Wno-ZERODLY -Wno-TIMESCALEMOD --top-module ahb_regs_tb -Mdir build/r13_bench/unit13 \
+        tb/models/*.v $S/rtl/clock_gate.sv $S/rtl/sync_cell.sv $S/rtl/reset_sync.sv \
+        $S/rtl/regs_fabric.sv $S/rtl/regs_core.sv $S/rtl/ahb_regs.sv $S/tb/unit/ahb_regs_tb.sv
+    build/r13_bench/unit13/Vahb_regs_tb
+
+It was also built with ``--x-assign unique --x-initial unique`` and run from
+random start states with seeds 1 to 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - patched bench, patched RTL
+     - patched bench, RTL of release 1.2
+     - bench of release 1.2, patched RTL
+   * - ``ahb_regs_tb``
+     - PASSED, 59,717 checks, and from random starts with seeds 1 to 4
+     - 41 errors, ``read ID: ID 4a460002``
+     - 31 errors, ``read ID: ID 4a460003``
+
+With a scratch script that builds the bench on a copy of the RTL for each
+mutant, the bench fails on each of the 27 mutants of the list and on drop
+bit 7 left out::
+
+    FAIL 49693.770 ns: STATUS 00000003 after 128 drops
+
+The unit bench of the jet path is not run again, since the patches of 1.3
+do not change its RTL.
+
+Gate level
+~~~~~~~~~~
+
+The sign-off run of revision A's metal-only layout
+(``signoff run signoff/jet_finder_metal.toml``) passed every check of the
+function on the patched RTL and on both netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - items
+     - what passed
+   * - ``gatesim``
+     - 24 of 24
+     - the twelve runs on the synthesised and on the final netlist, each from
+       seeds 1 to 3 and from all ones
+   * - ``equiv``
+     - 6 of 6
+     - 67 outputs, 16,752 register next states and 1,984 macro inputs proved
+       equal to the synthesised netlist (``scan_en`` = 0)
+   * - ``rtl``
+     - 7 of 7
+     - the same against the RTL, with 91 of 52,307 compare points resting on
+       64 random runs of 20,000 cycles
+   * - ``bench``
+     - 16 of 16
+     - the twelve runs on the RTL
+   * - ``coverage``
+     - 3 of 3
+     - 99.786% of lines, 98.958% of branches
+   * - ``mutants``
+     - 2 of 2
+     - 27 of 30 and 19 of 20
+
+The nets that the edit reads were nominated by random simulation of the
+release 1.2 netlist (``scripts/metal_sites.py``), which cannot prove a net
+right. The sign-off equivalence check decided it: every register's next
+state of the metal-only netlist, ``hrdata[0]`` and ``hrdata[4]`` among them,
+was proved equal to the synthesised netlist of the patched RTL. That run's
+verdict was still ``FAIL``, on ``record`` alone (``runs/signoff.csv has no
+row for jet_finder_metal-reva``), because the run was not yet recorded.
+
+Revision B: see the sign-off record.
+
+Not run
+~~~~~~~
+
+* Drop bit 7 left out of the OR at the top level, which no crossing of this
+  design can show. The unit bench alone catches it.
+* The gate-level figures of revision B (see the sign-off record).
+* The unit benches whose RTL the patches do not change.
