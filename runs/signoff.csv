@@ -79,3 +79,43 @@ jet_finder_eco-revb,setup_slack_ns,0.049139
 jet_finder_eco-revb,synth_cells,57608
 jet_finder_eco-revb,timed_endpoints,104631
 jet_finder_eco-revb,wire_length_um,583910
+jet_finder_metal-reva,bench_cycles_per_crossing,25
+jet_finder_metal-reva,bench_dropped_shares,0
+jet_finder_metal-reva,bench_latency_cycles,74
+jet_finder_metal-reva,bench_overflow_crossings,0
+jet_finder_metal-reva,bench_overflows_within_rate,0
+jet_finder_metal-reva,bench_steady_from_ns,1027
+jet_finder_metal-reva,bench_steady_to_ns,11057
+jet_finder_metal-reva,cell_area_um2,11571.2
+jet_finder_metal-reva,core_area_um2,29787.5
+jet_finder_metal-reva,die_area_um2,30583
+jet_finder_metal-reva,excepted_endpoints,1234
+jet_finder_metal-reva,exceptions,12
+jet_finder_metal-reva,hold_slack_ns,0.008274
+jet_finder_metal-reva,max_delays_ns,10.998
+jet_finder_metal-reva,period_ns,0.998
+jet_finder_metal-reva,power_mw,133.094
+jet_finder_metal-reva,setup_slack_ns,0.053805
+jet_finder_metal-reva,synth_cells,57168
+jet_finder_metal-reva,timed_endpoints,104631
+jet_finder_metal-reva,wire_length_um,505045
+jet_finder_metal-revb,bench_cycles_per_crossing,25
+jet_finder_metal-revb,bench_dropped_shares,0
+jet_finder_metal-revb,bench_latency_cycles,74
+jet_finder_metal-revb,bench_overflow_crossings,0
+jet_finder_metal-revb,bench_overflows_within_rate,0
+jet_finder_metal-revb,bench_steady_from_ns,1027
+jet_finder_metal-revb,bench_steady_to_ns,11057
+jet_finder_metal-revb,cell_area_um2,11518.3
+jet_finder_metal-revb,core_area_um2,26887.9
+jet_finder_metal-revb,die_area_um2,27657.7
+jet_finder_metal-revb,excepted_endpoints,1234
+jet_finder_metal-revb,exceptions,12
+jet_finder_metal-revb,hold_slack_ns,0.009262
+jet_finder_metal-revb,max_delays_ns,10.998
+jet_finder_metal-revb,period_ns,0.998
+jet_finder_metal-revb,power_mw,133.617
+jet_finder_metal-revb,setup_slack_ns,0.049139
+jet_finder_metal-revb,synth_cells,57168
+jet_finder_metal-revb,timed_endpoints,104631
+jet_finder_metal-revb,wire_length_um,584199
