@@ -47,10 +47,17 @@ revisions carry the same 50 clusters of spare cells (see Spare cells). The
 ECO moved and resized no release 1.1 cell, and the die and every pin of both
 revisions are still those of release 1.0 (``doc/release.rst``, Release 1.2).
 
-The table gives release 1.2's figures, each with the run that made it. They
-come from the sign-off runs of both ECO layouts
-(``signoff/jet_finder_eco.toml`` and ``signoff/jet_finder_eco_revb.toml``)
-and from our own checks on the same layouts. Figures in the later sections that name the layouts built at commit
+Release 1.3 is release 1.2's two layouts with a metal-only change:
+``STATUS`` gains bit 4 (``drops_last``) and ``ID`` reads 0x4A460003. Eleven
+spare gates were connected in the metal layers, and every cell, tap and
+filler stayed where release 1.2 put it, so only the metal and via masks
+change (``doc/release.rst``, Release 1.3).
+
+The table gives release 1.3's figures, each with the run that made it. They
+come from the clean-checkout ``make signoff`` at ``d0a8a7b``: the sign-off
+runs of both metal-only layouts (``signoff/jet_finder_metal.toml`` and
+``signoff/jet_finder_metal_revb.toml``) and our own checks on the same
+layouts. Figures in the later sections that name the layouts built at commit
 ``15ab033`` are release 1.1's, measured before the ECO.
 
 .. list-table::
@@ -72,69 +79,86 @@ and from our own checks on the same layouts. Figures in the later sections that 
    * - utilization (cells, taps and macros over the core)
      - 46.35% (46.04% in release 1.1)
      - 51.12% (50.77%)
-     - final summary of the flow on the ECO layouts, ``func`` mode
+     - final summary of the flow on the ECO layouts, ``func`` mode; no cell
+       changed in release 1.3
    * - placed cells
-     - 67,477, of them 700 spare and tie cells
-     - 66,820, of them 700 spare and tie cells
-     - final summary of the flow on the ECO layouts, functional ECO report
+     - 67,477, of them 700 spare and tie cells (11 spare gates in use)
+     - 66,820, of them 700 spare and tie cells (11 spare gates in use)
+     - final summary of the flow on the ECO layouts, functional ECO report,
+       ``eco/release_1_3/spare_use.csv``
    * - setup slack, worst over modes and corners
      - +53.8 ps
      - +49.1 ps
-     - sign-off runs of the ECO layouts
+     - sign-off runs of the metal-only layouts
    * - hold slack, worst over modes and corners
      - +8.3 ps
      - +9.3 ps
-     - sign-off runs of the ECO layouts
+     - sign-off runs of the metal-only layouts
+   * - ``hrdata[0]``, ``hrdata[4]`` at 4 ns: setup at SS, hold at FF
+     - +406.2, +71.4 ps; +540.7, +79.4 ps
+     - +403.3, +57.3 ps; +540.1, +84.1 ps
+     - metal-only stage report
    * - jet word formatting cone, setup at SS
      - +95.5 ps (+219.4 ps in release 1.1)
      - +83.0 ps (+205.0 ps)
      - functional ECO report
    * - AHB-Lite input hold at FF, flat block
-     - +16.5 ps (+16.7 ps)
+     - +16.5 ps (+16.7 ps in release 1.1)
      - +14.7 ps (+15.1 ps)
-     - ``make eco-check-views``
+     - ``make metal-check-views``
    * - sustained workload, 400 crossings
      - 0 crossings with an overflow, 0 dropped shares, 25 cycles per crossing
      - the same
-     - ``workload`` run of the testbench in the sign-off runs of the ECO
-       layouts
+     - ``workload`` run of the testbench in the sign-off runs of the
+       metal-only layouts
    * - latency, first tower to last jet
      - 74 cycles
      - 74 cycles
-     - every testbench run in the sign-off runs of the ECO layouts
+     - every testbench run in the sign-off runs of the metal-only layouts
    * - verdict
-     - ``SIGNOFF PASS jet_finder_eco-reva: 30 passed; not applicable:
-       antenna, levels, faults, record``
-     - ``SIGNOFF PASS jet_finder_eco-revb: 30 passed; not applicable:
-       antenna, levels, faults, record``
-     - sign-off runs of the ECO layouts (``runs/signoff.rst``, Release 1.2)
-   * - edit against the revision's own release 1.1 layout
+     - ``SIGNOFF PASS jet_finder_metal-reva: 31 passed; not applicable:
+       antenna, levels, faults``
+     - ``SIGNOFF PASS jet_finder_metal-revb: 31 passed; not applicable:
+       antenna, levels, faults``
+     - sign-off runs of the metal-only layouts (``runs/signoff.rst``,
+       Release 1.3)
+   * - edit against the revision's own release 1.2 layout
+     - 0 cells added, removed, moved or resized, base layers unchanged, 26
+       nets rerouted
+     - the same, 26 nets rerouted
+     - sign-off ``frozen`` and ``goals`` of the same runs
+   * - GDS layers that differ from release 1.2's
+     - M2 to M7, V1 to V6
+     - M2 to M6, V1 to V5
+     - ``make metal-gds-layers``
+   * - release 1.2's edit against release 1.1
      - 0 cells moved, 0 resized, 202 removed, 1,038 added, 829 nets
        rerouted
      - 0 cells moved, 0 resized, 201 removed, 1,039 added, 860 nets
        rerouted
-     - sign-off ``frozen`` and ``goals`` of the same runs
+     - sign-off runs of the ECO layouts (``runs/signoff.rst``, Release 1.2)
    * - ports, logic and pins against revision A
      - reference
-     - ``frozen`` check of ``signoff/jet_finder_eco_revb_logic.toml`` passed
-       on the delivered ECO layouts, 5 of 5 items
-     - ``signoff run ... --only frozen`` (``runs/signoff.rst``, Release 1.2)
+     - ``frozen`` check of ``signoff/jet_finder_metal_revb_logic.toml`` passed
+       on the metal-only layouts, 5 of 5 items
+     - ``signoff run ... --only frozen`` (``runs/signoff.rst``, Release 1.3)
    * - west, east and south pins, macros
      - reference
      - 120 of 120 pins identical, 88 north pins in order, 0 of 18 macros
        moved
-     - ``make check-layout VARIANT=revb`` on the ECO layouts
+     - ``make check-layout VARIANT=revb`` on the metal-only layouts
    * - die and pins against release 1.0
      - die, 208 of 208 signal pins and both supply pins equal
      - the same
-     - ``make check-layout`` on the ECO layouts
+     - ``make check-layout`` on the metal-only layouts
 
-Each ECO configuration holds its layout to its own release 1.1 layout, with
-the removed cells as the only exception, and bounds the edit (no cell moved
-or resized, at most 250 cells removed, 1,100 added and 1,200 nets rerouted).
-Revision B's logic is held to revision A's ECO layout by a configuration of
-its own (``signoff/jet_finder_eco_revb_logic.toml``, run with ``--only
-frozen``). The figures of both ECO runs are in ``runs/signoff.csv``.
+Each metal-only configuration holds its layout to its own release 1.2
+layout (base layers, ports, pins, pin order and outline) and bounds the edit
+(no cell added, removed, moved or resized, at most 170 nets rerouted).
+Revision B's logic is held to revision A's metal-only layout by a
+configuration of its own (``signoff/jet_finder_metal_revb_logic.toml``, run
+with ``--only frozen``). The figures of both runs are in
+``runs/signoff.csv``.
 
 Views
 -----

@@ -1,6 +1,164 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 delivers ``jet_finder`` in the same two revisions as release
+1.2, with ``STATUS`` bit 4 (``drops_last``) and ``ID`` 0x4A460003. It is the
+first metal-only change: it is made on each revision's routed release 1.2
+database with release 1.2's spare cells, by ``flow/metal_eco.tcl``. Every
+cell keeps its master, place and orientation, the taps and fillers stay,
+and only the wires and vias of 26 nets changed, so only metal and via masks
+are made again. The patches of the RTL, model and tests are in
+``eco/release_1_3/`` and go on top of release 1.2's.
+
+Release 1.3 is built by ``make signoff`` from a clean checkout of
+``d0a8a7b``, which took 69 minutes (4,122 s) on 8 threads of a 15-core machine and
+exited 0. It builds release 1.1, applies release 1.2's ECO and then the
+metal-only change to both revisions, builds their views, runs the sign-off
+command on both metal-only layouts and on revision B's logic against
+revision A's, and then our own checks. ``make signoff-1.2`` and ``make
+signoff-1.1`` keep the sign-offs of the earlier releases. The figures below
+come from that run and from the metal-only stage's own report
+(``runs/release_1_3.rst``, ``runs/signoff.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+* ``STATUS`` bit 4, ``drops_last`` (RO): 1 when ``DROPS_LAST`` of the same
+  snapshot is not zero. Like bits 0 and 1 it reads zero after a fabric reset
+  and while the core is in reset, until the next snapshot. One ``STATUS``
+  read now gives ``overflow``, ``core_ready`` and ``drops_last`` of one
+  snapshot (``doc/interface.rst``, Registers).
+* ``ID`` reads 0x4A460003 (release 1.2 0x4A460002). Software that reads
+  bit 4 must check the version first, since earlier releases read it as 0.
+* The timing models, rebuilt from the metal-only layouts and committed in
+  ``views/release_1_3/reva`` and ``views/release_1_3/revb``.
+* The masks. The GDS of each revision differs from release 1.2's only on
+  metal and via layers: M2 to M7 and V1 to V6 on revision A, M2 to M6 and V1
+  to V5 on revision B (``make metal-gds-layers``). No base layer, M1 or V0
+  differs.
+* Eleven spare gates are now logic: ``spare_r4c1_inv0``, ``nand0``,
+  ``nand1``, ``oai22`` and ``spare_r3c1_nand0``, ``nand1``, ``oai22``,
+  ``nor0``, ``nor1``, ``aoi22``, ``mux`` on both revisions
+  (``eco/release_1_3/spare_use.csv``). What is left of each kind is in
+  ``eco/release_1_3/spare_left.csv`` and ``doc/integration.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+     - run
+   * - cells added, removed, moved, resized (bound 0)
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+     - sign-off ``goals``, ``frozen`` (base layers)
+   * - nets rerouted (bound 170)
+     - 26
+     - 26
+     - sign-off ``goals``
+   * - ``hrdata[0]`` setup at SS, 1.2 to 1.3
+     - +484.1 to +406.2 ps
+     - +460.5 to +403.3 ps
+     - metal-only stage
+   * - ``hrdata[0]`` hold at FF, 1.2 to 1.3
+     - +48.0 to +71.4 ps
+     - +41.0 to +57.3 ps
+     - metal-only stage
+   * - ``hrdata[4]`` setup at SS, 1.2 to 1.3
+     - +601.8 to +540.7 ps
+     - +625.1 to +540.1 ps
+     - metal-only stage
+   * - ``hrdata[4]`` hold at FF, 1.2 to 1.3
+     - +65.0 to +79.4 ps
+     - +62.7 to +84.1 ps
+     - metal-only stage
+   * - block setup at SS, hold at FF
+     - +53.8 ps, +8.3 ps (as 1.2)
+     - +49.1 ps, +9.3 ps (as 1.2)
+     - sign-off ``slack``
+
+Unchanged for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Ports, pin positions and pin layers. The LEF abstracts of both revisions
+  are byte for byte those of releases 1.2, 1.1 and 1.0 in ``views/reva`` and
+  ``views/revb``, and the sign-off ``rebuilt`` check proved the abstracts
+  rebuilt from the metal-only layouts equal to them.
+* The cells, their places and orientations, the taps and fillers, the
+  outlines (246.24 x 124.20 um and 246.24 x 112.32 um) and the utilization
+  (46.35% and 51.12%).
+* The register map except ``ID`` and ``STATUS`` bit 4, the clocks, resets,
+  modes, port budgets and constraints.
+* The latency of 74 cycles from the first tower to the last jet word, and 25
+  cycles a crossing. No register was added or used.
+* The scan chains: eight chains of 2,094 flip-flops with two lockup latches,
+  flop for flop those of release 1.2. The D logic of ``hrdata[0]`` and
+  ``hrdata[4]`` is new, so test patterns must be generated again from the
+  release 1.3 netlist.
+* The supply pins and the power grid.
+
+The view check of the metal-only layouts (``make metal-check-views``) found
+all 16 rows of each revision within 0.5 ps of the flat block, against a
+tolerance of 5 ps, and both abstracts equal to the routed DEF. The new terms
+lie behind ``haddr``, so the setup of the AHB-Lite inputs at SS fell from
+1426.3 to 1392.9 ps (A) and from 1426.4 to 1353.6 ps (B), at a 4 ns clock.
+Every other port group is within 0.2 ps of release 1.2's, and the hold of the
+AHB-Lite inputs at FF is unchanged at 16.5 ps (A) and 14.7 ps (B) in the
+view check's convention (``runs/release_1_2.rst``, AHB-Lite input hold,
+gives the reason for the gap to 20 ps).
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision A
+     - revision B
+   * - ``make signoff`` from a clean checkout at ``d0a8a7b`` (69 minutes
+       on 8 threads of a 15-core machine)
+     - ``SIGNOFF PASS``, 31 passed, record 22 of 22
+     - ``SIGNOFF PASS``, 31 passed, record 22 of 22
+   * - ``signoff run --release`` on the same build
+     - RELA
+     - RELB
+   * - ``signoff run`` on the metal-only layouts with ``--record``, before
+       the clean checkout (``signoff/jet_finder_metal.toml``,
+       ``signoff/jet_finder_metal_revb.toml``)
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - own checks on the same layouts
+     - floorplan and pins against release 1.0, scan flush, clock report,
+       SLVT share, view check, GDS layers against release 1.2, and the
+       failing copies of each: all pass
+     - all pass
+   * - four-state reset check on the 1.3 sources
+     - pass, and the copy without reset fails
+     - the same sources
+
+Each metal-only configuration holds its layout to its own release 1.2
+layout (base layers, ports, pins, pin order and outline) and bounds the
+edit. Revision B's logic is held to revision A's metal-only layout by
+``signoff/jet_finder_metal_revb_logic.toml``, run with ``--only frozen``.
+
+Known limits and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every figure that involves the register files rests on their typical-only
+  views and is an estimate, as in release 1.2.
+* Hold at FF has +8.3 ps (A) and +9.3 ps (B) of margin, unchanged.
+* The sign-off ``rtl`` check rests 91 of 52,307 compare points on random
+  cycles, none in the fabric registers, ``drc`` runs on sampled windows, and
+  ``lvs`` traces metal to cell pins without a device-level deck.
+* The top-level bench cannot give a crossing with exactly 128 drops, so
+  ``drops_last`` bit 7 is checked by the unit bench of the register block
+  alone.
+
 Release 1.2
 -----------
 

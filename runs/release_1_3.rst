@@ -1,5 +1,5 @@
 Release 1.3: STATUS.drops_last as a metal-only change
-====================================================
+=====================================================
 
 Bit 0 of ``STATUS`` is sticky from the core reset, and a ``STATUS`` read
 followed by a ``DROPS_LAST`` read can see two snapshots, so software could
@@ -183,5 +183,50 @@ Masks
 ``scripts/gds_layers.py`` compared each revision's GDS with its release 1.2
 GDS after flattening, layer by layer, with only the metal and via layers
 allowed to differ. On revision B it passed with M2 to M6 and V1 to V5
-differing, in 91 s. No base layer and neither M1 nor V0 differs, so the
-masks to be made again are those of M2 to M6 and V1 to V5 at most.
+differing, in 91 s. On revision A it passed with M2 to M7 and V1 to V6
+differing. No base layer and neither M1 nor V0 differs on either revision,
+so the masks to be made again are those of M2 to M7 and V1 to V6 (A) and M2
+to M6 and V1 to V5 (B).
+A copy of revision A's 1.3 GDS with ``spare_r2c5_nand0`` moved by one site
+failed it on the base layers of that cell::
+
+    FAIL: layers outside the allowed set differ: well.drawing (1/0), well.pin (1/251), fin.drawing (2/0),
+      P_SUB.pin (3/251), Gate.drawing (7/0), GCut.drawing (10/0), Active.drawing (11/0), Nselect.drawing (12/0),
+      Pselect.drawing (13/0), LIG.drawing (16/0), LISD.drawing (17/0), SDT.drawing (88/0), BOUNDARY.drawing (100/0)
+
+Sign-off
+--------
+
+``make signoff NUM_THREADS=8`` from a clean checkout of ``d0a8a7b`` rebuilt
+release 1.1 and release 1.2 byte for byte, made the same metal-only layouts
+byte for byte, and gave ``SIGNOFF PASS`` on both (31 checks each, ``record``
+22 of 22) with every own check passing, in 69 minutes
+(``runs/signoff.rst``, Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - revision A, 1.2 to 1.3
+     - revision B, 1.2 to 1.3
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted (bound 170)
+     - 26
+     - 26
+   * - setup at SS, hold at FF
+     - +53.8, +8.3 ps, unchanged
+     - +49.1, +9.3 ps, unchanged
+   * - wire length
+     - 504,777 to 505,045 um
+     - 583,910 to 584,199 um
+   * - AHB-Lite input setup at SS (view check)
+     - 1426.3 to 1392.9 ps
+     - 1426.4 to 1353.6 ps
+
+Not run: a timer that reads the inputs of a gate on one net as switching
+together (the OAI22, AOI22 and AO22 cells take one signal on two pins); the
+top-level bench cannot reach a ``DROPS_LAST`` of exactly 128, so
+``drops_last`` bit 7 rests on the register block's unit bench and on the
+sign-off equivalence check.

@@ -206,3 +206,21 @@ standard-cell area without macros, after placement or routing.
      - 0
      - 11,518 with taps (sign-off)
      - ``release_1_2.rst``, ``signoff.rst``
+   * - Release 1.3 metal-only change on A (``STATUS`` bit 4, ``ID`` 0x4A460003, 11 spares)
+     - final, sign-off
+     - +53.8 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - not reported (incremental global route)
+     - 0
+     - 11,571 with taps (sign-off), unchanged
+     - ``release_1_3.rst``, ``signoff.rst``
+   * - Release 1.3 metal-only change on B
+     - final, sign-off
+     - +49.1 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - not reported (incremental global route)
+     - 0
+     - 11,518 with taps (sign-off), unchanged
+     - ``release_1_3.rst``, ``signoff.rst``

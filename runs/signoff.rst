@@ -1,6 +1,83 @@
 Whole sign-off runs
 ===================
 
+Release 1.3
+-----------
+
+Runs on the metal-only layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the sign-off command on the metal-only layouts of both revisions as
+``make metal-layout`` built them, each as a whole run on 8 threads. The
+first run of revision A passed every check but ``record``, which found no
+row for the new configuration. The runs with ``--record``, revision B and
+then revision A, were both signed off (30 checks each, ``record`` not
+applicable) and wrote their figures to ``runs/signoff.csv``. Each
+configuration holds its layout to its own release 1.2 layout with the
+``[frozen]`` kind ``base_layers`` and bounds the edit (``doc/plan.rst``,
+Release 1.3).
+
+``make signoff NUM_THREADS=8`` from a fresh clone of ``d0a8a7b`` took 4,122 s
+(69 minutes) on a 15-core machine and exited 0. Its release 1.1 layouts (DEF,
+netlist, GDS and SPEF of both revisions), its release 1.2 ECO layouts and both
+synthesized netlists are byte for byte those of release 1.2's clean-checkout
+run at ``d99e88c``, and its metal-only layouts (DEF, netlist and GDS) byte for
+byte those of the runs above. Its verdicts::
+
+    == signoff run signoff/jet_finder_metal.toml -j 8
+    SIGNOFF PASS jet_finder_metal-reva: 31 passed; not applicable: antenna, levels, faults
+    == signoff run signoff/jet_finder_metal_revb.toml -j 8
+    SIGNOFF PASS jet_finder_metal-revb: 31 passed; not applicable: antenna, levels, faults
+    == signoff run signoff/jet_finder_metal_revb_logic.toml --only frozen -j 8
+    SIGNOFF PARTIAL jet_finder_metal-revb-logic (not signed off): 1 passed; ...
+    == make metal-own-checks VARIANT=reva
+    == make metal-own-checks VARIANT=revb
+    == make metal-check-views
+    == make metal-check-views-fails
+    == make metal-xcheck
+    == make metal-gds-layers VARIANT=reva
+    == make metal-gds-layers VARIANT=revb
+    == make metal-gds-layers-fails VARIANT=reva
+    EXIT 0 4122 s
+
+Revision A::
+
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  structure    7 of 7 items passed, 89 s
+    PASS  bench        16 of 16 items passed, 143 s
+    PASS  frozen       5 of 5 items passed, 227 s
+    PASS  equiv        6 of 6 items passed, 280 s
+    PASS  rtl          7 of 7 items passed, 794 s
+            note: not a full proof: 91 of 52307 compare points rest on 20000 random cycles (...)
+    PASS  gatesim      24 of 24 items passed, 901 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+
+Revision B::
+
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 215 s
+    PASS  equiv        6 of 6 items passed, 530 s
+    PASS  gatesim      24 of 24 items passed, 842 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+
+``goals`` read ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` as 0 and ``nets_rerouted`` as 26 on both revisions. The
+figures lines are those of release 1.2 but for ``synth_cells``, which is
+57,168 for the 1.3 RTL, and the wire length (505,045 um on A, 584,199 um on
+B). The 91 compare points of ``rtl`` are in the box sums (71), the crossbar
+(18) and the jet lists (2), none in the fabric registers. ``equiv`` proved
+every register, ``hrdata`` among them.
+
+Our own checks on the same layouts all passed, and each failing copy failed
+as it must. The GDS comparison with release 1.2::
+
+    PASS: differing layers, all allowed: M2.drawing (20/0), V1.drawing (21/0), ... M6.drawing (60/0), V6.drawing (65/0), M7.drawing (70/0)
+    PASS: differing layers, all allowed: M2.drawing (20/0), V1.drawing (21/0), ... V5.drawing (55/0), M6.drawing (60/0)
+    FAIL: layers outside the allowed set differ: well.drawing (1/0), well.pin (1/251), fin.drawing (2/0), ...
+    metal-gds-layers-fails reva: spare_r2c5_nand0 moved by one site was caught
+
 Release 1.2
 -----------
 
