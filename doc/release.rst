@@ -125,8 +125,8 @@ Sign-off verdicts
      - ``SIGNOFF PASS``, 31 passed, record 22 of 22
      - ``SIGNOFF PASS``, 31 passed, record 22 of 22
    * - ``signoff run --release`` on the same build
-     - RELA
-     - RELB
+     - ``SIGNOFF PASS``, 31 passed
+     - ``SIGNOFF PASS``, 31 passed
    * - ``signoff run`` on the metal-only layouts with ``--record``, before
        the clean checkout (``signoff/jet_finder_metal.toml``,
        ``signoff/jet_finder_metal_revb.toml``)

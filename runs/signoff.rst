@@ -78,6 +78,12 @@ as it must. The GDS comparison with release 1.2::
     FAIL: layers outside the allowed set differ: well.drawing (1/0), well.pin (1/251), fin.drawing (2/0), ...
     metal-gds-layers-fails reva: spare_r2c5_nand0 moved by one site was caught
 
+``signoff run --release`` of both configurations on the same build then
+gave::
+
+    SIGNOFF PASS jet_finder_metal-reva: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS jet_finder_metal-revb: 31 passed; not applicable: antenna, levels, faults
+
 Release 1.2
 -----------
 
