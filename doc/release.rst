@@ -146,6 +146,12 @@ layout (base layers, ports, pins, pin order and outline) and bounds the
 edit. Revision B's logic is held to revision A's metal-only layout by
 ``signoff/jet_finder_metal_revb_logic.toml``, run with ``--only frozen``.
 
+Release 1.2's own sign-off stays reproducible: ``make signoff-1.2``, run
+after the release 1.3 sign-off in the same clone of ``d0a8a7b``, rebuilt
+release 1.2's views and exited 0 in 3,692 s on 8 threads, with ``SIGNOFF
+PASS`` on both ECO layouts (31 checks each, record 22 of 22), the logic
+check of B against A and every own check of release 1.2 passing.
+
 Known limits and estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

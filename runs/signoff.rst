@@ -84,6 +84,20 @@ gave::
     SIGNOFF PASS jet_finder_metal-reva: 31 passed; not applicable: antenna, levels, faults
     SIGNOFF PASS jet_finder_metal-revb: 31 passed; not applicable: antenna, levels, faults
 
+``make signoff-1.2 NUM_THREADS=8`` in the same clone then signed off release
+1.2 again, on the ECO layouts that the run had rebuilt, and exited 0 in 3,692
+s::
+
+    SIGNOFF PASS jet_finder_eco-reva: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS jet_finder_eco-revb: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PARTIAL jet_finder_eco-revb-logic (not signed off): 1 passed; ...
+    == make eco-own-checks VARIANT=reva
+    == make eco-own-checks VARIANT=revb
+    == make eco-check-views
+    == make eco-check-views-fails
+    == make eco-xcheck
+    EXIT 0 3692 s
+
 Release 1.2
 -----------
 
