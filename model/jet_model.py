@@ -21,6 +21,18 @@ CELL_BITS = 21
 THRESHOLD_BITS = 22
 NO_SPLIT = 0x1F00  # address 31: the split makes no share
 
+# REGISTERS
+ID_VALUE = 0x4A460003  # version 3: STATUS bit 4, drops_last
+
+# STATUS bits
+ST_OVERFLOW = 1 << 0
+ST_CORE_READY = 1 << 1
+ST_CFG_PENDING = 1 << 2
+ST_CORE_IN_RESET = 1 << 3
+ST_DROPS_LAST = 1 << 4
+ST_BUS_ERROR = 1 << 8
+ST_READBACK_ERROR = 1 << 9
+
 
 # FORMATS
 def tower_shares(word, row, splits=4):
@@ -64,6 +76,27 @@ def tower_word(slot, long_et, short_et):
 
 def jet_word(eta, column, long_et, short_et):
     return (eta << 27) | (column << 24) | (long_et << 12) | short_et
+
+
+def scaled_et(box, scale):
+    # Halves round up, and the rounded value saturates
+    half = (1 << scale) >> 1
+    return min(ET_LIMIT, (box + half) >> scale)
+
+
+def status_word(snapshot, cfg_pending=False, core_in_reset=False, bus_error=False, readback_error=False):
+    # Bits 0, 1 and 4 come from one snapshot, {"overflow", "ready", "drops_last"}, or
+    # None when there is none since the last fabric reset or while the core is in reset
+    word = 0
+    if snapshot is not None and not core_in_reset:
+        word |= ST_OVERFLOW if snapshot["overflow"] else 0
+        word |= ST_CORE_READY if snapshot["ready"] else 0
+        word |= ST_DROPS_LAST if snapshot["drops_last"] & 0xFF else 0
+    word |= ST_CFG_PENDING if cfg_pending else 0
+    word |= ST_CORE_IN_RESET if core_in_reset else 0
+    word |= ST_BUS_ERROR if bus_error else 0
+    word |= ST_READBACK_ERROR if readback_error else 0
+    return word
 
 
 def empty_grid():
@@ -226,8 +259,8 @@ def find_jets(long_grid, short_grid, threshold, scale):
 
     jets.sort(key=rank, reverse=True)
     words = [jet_word(eta, phi - 2,
-                      min(ET_LIMIT, long_box[eta, phi] >> scale),
-                      min(ET_LIMIT, short_box[eta, phi] >> scale))
+                      scaled_et(long_box[eta, phi], scale),
+                      scaled_et(short_box[eta, phi], scale))
              for eta, phi in jets[:JETS]]
     return words + [0] * (JETS - len(words))
 
@@ -320,19 +353,54 @@ def check_ties():
 
 def check_saturation():
     grids = one_cell(10, 5, 40000, 32759)
-    yield "4095", find_jets(*grids, 0, 3), [jet_word(12, 5, 4095, 4094)] + zeros(5)
+    yield "4095", find_jets(*grids, 0, 3), [jet_word(12, 5, 4095, 4095)] + zeros(5)
 
 
 def check_scale():
     grids = one_cell(10, 5, 1000, 300)
     yield "0", find_jets(*grids, 0, 0), [jet_word(12, 5, 1000, 300)] + zeros(5)
-    yield "3", find_jets(*grids, 0, 3), [jet_word(12, 5, 125, 37)] + zeros(5)
+    yield "3", find_jets(*grids, 0, 3), [jet_word(12, 5, 125, 38)] + zeros(5)
     yield "15", find_jets(*grids, 0, 15), [jet_word(12, 5, 0, 0)] + zeros(5)
+
+
+def check_rounding():
+    yield "S = 0", [scaled_et(box, 0) for box in (0, 1, 1001, 4095, 4096, 32768 + 5)], \
+        [0, 1, 1001, 4095, 4095, 4095]
+    for scale in (1, 3, 15):
+        step = 1 << scale
+        half = step >> 1
+        yield f"S = {scale} halves", [scaled_et(box, scale) for box in (37 * step + half, 37 * step + half - 1,
+                                                                          half, half - 1)], [38, 37, 1, 0]
+
+    # Truncated to 4095 and rounded up, truncated to 4094 and rounded up or down
+    yield "4095 rounded up", [scaled_et(box, 3) for box in (4095 * 8 + 4, 4094 * 8 + 4, 4094 * 8 + 3)], \
+        [4095, 4095, 4094]
+    yield "4095 rounded up at S = 1", [scaled_et(box, 1) for box in (8191, 8189, 8188)], [4095, 4095, 4094]
+    yield "jet word", find_jets(*one_cell(10, 5, 4095 * 8 + 4, 4094 * 8 + 4), 0, 3), \
+        [jet_word(12, 5, 4095, 4095)] + zeros(5)
+    yield "jet word halves", find_jets(*one_cell(10, 5, 8004, 5603), 0, 3), \
+        [jet_word(12, 5, 1001, 700)] + zeros(5)
+
+    # Widest box sum of the specification, and of SPLITS 3 (150 shares of 8191)
+    yield "widest", [scaled_et(1638200, 0), scaled_et(1638200, 15), scaled_et(1228650, 15)], [4095, 50, 37]
+
+
+def check_status():
+    def snapshot(drops_last, overflow=True, ready=True):
+        return {"overflow": overflow, "ready": ready, "drops_last": drops_last}
+
+    yield "drops in the last crossing", [status_word(snapshot(1 << bit)) for bit in range(8)], [0x13] * 8
+    yield "none in the last crossing", [status_word(snapshot(0)), status_word(snapshot(0, False))], [0x03, 0x02]
+    yield "most drops", status_word(snapshot(255)), 0x13
+    yield "no snapshot", [status_word(None), status_word(None, cfg_pending=True)], [0x00, 0x04]
+    yield "core in reset", status_word(snapshot(7), cfg_pending=True, core_in_reset=True), 0x0C
+    yield "sticky bits", status_word(snapshot(9, False), bus_error=True, readback_error=True), 0x312
+    yield "ID", ID_VALUE, 0x4A460003
 
 
 def check_threshold():
     grids = one_cell(10, 5, 1000, 300)
-    yield "below", find_jets(*grids, 1299, 3), [jet_word(12, 5, 125, 37)] + zeros(5)
+    yield "below", find_jets(*grids, 1299, 3), [jet_word(12, 5, 125, 38)] + zeros(5)
     yield "equal", find_jets(*grids, 1300, 3), zeros(6)
 
 
@@ -556,6 +624,8 @@ CHECKS = [
     ("tie rule", check_ties),
     ("saturation", check_saturation),
     ("scale", check_scale),
+    ("rounding", check_rounding),
+    ("status word", check_status),
     ("threshold", check_threshold),
     ("one bank twice", check_bank_twice),
     ("24 shares to one bank", check_hot_bank),

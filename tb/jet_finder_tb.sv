@@ -113,6 +113,7 @@ module jet_finder_tb;
     // CASE DATA
     logic [31:0] mem [0:MEM_WORDS-1];
     string test_name = "";
+    string case_dir;
     int crossing_count = 0;
     int crossing_base = 0;
     int pattern_base = 0;
@@ -452,6 +453,8 @@ module jet_finder_tb;
     bit wait_checked = 1'b0;
     bit poll_busy = 1'b0;
     int poll_tries = 0;
+    bit park_on = 1'b0;                  // haddr held at park_addr between transfers
+    logic [11:0] park_addr = 12'h0;
 
     function automatic logic [31:0] op_word(int index, int field);
         return mem[program_base + OP_WORDS * index + field];
@@ -471,12 +474,13 @@ module jet_finder_tb;
         hsel <= 1'b0;
         htrans <= 2'b00;
         hwrite <= 1'b0;
-        haddr <= 12'(32'h5A5 + hclk_count);
+        haddr <= park_on ? park_addr : 12'(32'h5A5 + hclk_count);
     endtask
 
     task automatic present(int index);
         logic [31:0] word;
         word = op_word(index, 0);
+        park_on = 1'b0;
         hsel <= !word[13];
         haddr <= op_word(index, 1)[11:0];
         htrans <= word[12:11];
@@ -517,6 +521,9 @@ module jet_finder_tb;
             drive_idle();
             if (hclk_count - fabric_fall_hclk > RESET_ACTS && !ready)
                 fail("hreadyout low during the fabric reset");
+            if (hclk_count - fabric_fall_hclk > RESET_ACTS && read_data !== 32'h0)
+                fail($sformatf("hrdata %08h during the fabric reset, expected 00000000%s", read_data,
+                               park_on ? $sformatf(" (haddr parked at %03h)", park_addr) : ""));
         end else begin
             // DATA PHASE
             if (dp_valid) begin
@@ -581,6 +588,7 @@ module jet_finder_tb;
                         if (poll_busy) begin
                             blocked = 1'b1;
                         end else begin
+                            park_on = 1'b0;
                             hsel <= 1'b1;
                             haddr <= op_word(pc, 1)[11:0];
                             htrans <= 2'b10;
@@ -634,6 +642,11 @@ module jet_finder_tb;
                         pc++;
                     end
                     OP_FABRIC_RESET: begin
+                        // Bit 31 of the address word parks haddr through the reset
+                        if (op_word(pc, 1)[31]) begin
+                            park_on = 1'b1;
+                            park_addr = op_word(pc, 1)[11:0];
+                        end
                         fabric_reset(real'(op_word(pc, 2)) / 1000.0, int'(op_word(pc, 4)));
                         pc++;
                     end
@@ -684,10 +697,13 @@ module jet_finder_tb;
         mask = op_word(index, 3);
         is_read = op_code(index) != OP_WRITE;
 
-        // IDLE and BUSY get a zero-wait OKAY
+        // IDLE and BUSY get a zero-wait OKAY, and hrdata keeps the word of the last load
         if (word[12:11] == 2'b00 || word[12:11] == 2'b01) begin
             if (response || dp_cycles != 1)
                 fail($sformatf("%s with htrans %0d: not a zero-wait OKAY", op_name(index), word[12:11]));
+            if (check == CHECK_EQUAL && data !== expected)
+                fail($sformatf("%s with htrans %0d: hrdata %08h, expected the held word %08h",
+                               op_name(index), word[12:11], data, expected));
             return;
         end
 
@@ -715,6 +731,9 @@ module jet_finder_tb;
                 fail($sformatf("%s: ERROR, expected OKAY", op_name(index)));
             if (exact && dp_cycles != 2)
                 fail($sformatf("%s: ERROR took %0d cycles", op_name(index), dp_cycles));
+            if (expected_response == RESP_ERROR && check == CHECK_EQUAL && data !== expected)
+                fail($sformatf("%s: ERROR with hrdata %08h, expected the held word %08h",
+                               op_name(index), data, expected));
             return;
         end
         if (expected_response == RESP_ERROR)
@@ -968,9 +987,11 @@ module jet_finder_tb;
             $display("BENCH FAIL no +test= given");
             $finish;
         end
-        $readmemh({"tests/cases/", test_name, ".hex"}, mem);
+        if (!$value$plusargs("cases=%s", case_dir))
+            case_dir = "tests/cases/";
+        $readmemh({case_dir, test_name, ".hex"}, mem);
         if (mem[0] !== MAGIC) begin
-            $display("BENCH FAIL %s: tests/cases/%s.hex missing or unreadable", test_name, test_name);
+            $display("BENCH FAIL %s: %s%s.hex missing or unreadable", test_name, case_dir, test_name);
             $finish;
         end
         crossing_count = int'(mem[1]);

@@ -44,13 +44,14 @@ DROPS_TOTAL = 0x014
 OVERFLOW_COUNT = 0x018
 CROSSINGS = 0x01C
 TABLE_BASE = (0x400, 0x600)
-ID_VALUE = 0x4A460001
+ID_VALUE = jet_model.ID_VALUE
 RESET_CONFIG = (0, 3)
 
 ST_OVERFLOW = 1 << 0
 ST_READY = 1 << 1
 ST_PENDING = 1 << 2
 ST_IN_RESET = 1 << 3
+ST_DROPS_LAST = 1 << 4
 ST_BUS_ERROR = 1 << 8
 ST_RB_ERROR = 1 << 9
 
@@ -209,6 +210,11 @@ class Case:
         self.labels = {}
         self.marks = 0
         self.loaded = False
+        self.exact = set()                 # crossings that must see one configuration
+        self.held = 0                      # word that hrdata holds, ("op", index) once patched, or None
+        self.held_reads = []               # (op, op whose word it must hold)
+        self.status_reads = []
+        self.reset_ops = {"core": [-1], "fabric": [-1]}   # op of each reset, in order
 
     # TIME
     # The master presents a transfer when it reaches it and the address phase
@@ -318,15 +324,21 @@ class Case:
         self.config_events.append((end_lo - HCLK, end_hi, end_hi, len(self.configs) - 1))
 
     def read(self, addr, expect=0, mask=MASK32, size=2, trans=NONSEQ, sel=True, check=None,
-             other=None, resp=None, exact=True, may_abort=False, figure=0, rate=False, stall=0):
+             other=None, resp=None, exact=True, may_abort=False, figure=0, rate=False, stall=0,
+             held=False):
+        # With held, an IDLE, BUSY or ERROR transfer checks that hrdata keeps its word
         response = self.transfer_response(addr, False, size, trans, sel)
+        if held and (response == OKAY or not sel):
+            raise RuntimeError(f"{self.name}: a held-word check needs a selected IDLE, BUSY or ERROR transfer")
         if response is None:
-            self.op(OP_READ, addr, size=size, trans=trans, sel=sel, exact=sel, stall=stall)
+            self.op(OP_READ, addr, self.held_word() if held else 0, size=size, trans=trans, sel=sel,
+                    exact=sel, stall=stall, check=CHECK_EQUAL if held else CHECK_NONE)
             self.transfer(1 if sel else 0, hold=stall)
             return None
         if response == ERROR:
             self.status_sticky |= ST_BUS_ERROR
-            self.op(OP_READ, addr, size=size, trans=trans, resp=ERROR, exact=True, stall=stall)
+            self.op(OP_READ, addr, self.held_word() if held else 0, size=size, trans=trans, resp=ERROR,
+                    exact=True, stall=stall, check=CHECK_EQUAL if held else CHECK_NONE)
             self.transfer(2, hold=stall)
             return None
         if check is None:
@@ -334,16 +346,39 @@ class Case:
         self.op(OP_READ, addr, expect, mask, other or 0, size=size, trans=trans,
                 resp=OKAY if resp is None else resp, exact=exact, may_abort=may_abort,
                 check=check, figure=figure, rate=rate, stall=stall)
+        known = check == CHECK_EQUAL and mask == MASK32 and not may_abort and resp in (None, OKAY)
+        self.held = (expect & MASK32) if known else None
         end_lo, end_hi = self.transfer(1, hold=stall)
         if check in (CHECK_DROPS_LAST, CHECK_DROPS_TOTAL, CHECK_OVERFLOW_COUNT,
                      CHECK_OVERFLOW_FLAG, CHECK_CROSSINGS):
             self.window_reads.append((end_lo, end_hi, check))
         return end_lo, end_hi
 
-    def read_status(self, core_bits=0, core_mask=0):
+    def held_word(self):
+        # The word is patched in later when it comes from a deferred read
+        if self.held is None:
+            raise RuntimeError(f"{self.name}: the word that hrdata holds is not known here")
+        if isinstance(self.held, tuple):
+            self.held_reads.append((len(self.ops), self.held[1]))
+            return 0
+        return self.held
+
+    def read_status(self, core_bits=0, core_mask=0, settled=False):
+        # Bit 4 is checked wherever the snapshot's drop count is settled. With
+        # settled, the whole word is checked: core_bits give bits 1 to 3, and
+        # overflow and drops_last come from the crossings.
         known = (ST_BUS_ERROR | ST_RB_ERROR) & ~self.sticky_unknown
-        return self.read(STATUS, core_bits | (self.status_sticky & known),
-                  core_mask | known | 0xFFFFFCF0)
+        index = len(self.ops)
+        if settled:
+            if self.sticky_unknown:
+                raise RuntimeError(f"{self.name}: whole STATUS read with unknown sticky bits")
+            end = self.read(STATUS, core_bits | self.status_sticky, MASK32)
+            self.held = ("op", index)
+        else:
+            end = self.read(STATUS, core_bits | (self.status_sticky & known),
+                            core_mask | known | 0xFFFFFCE0)
+        self.status_reads.append((index, end[0], end[1], settled))
+        return end
 
     def read_table(self, link, row_index, resp=OKAY, may_abort=False, words=(False, True)):
         value = self.tables[link][row_index]
@@ -355,18 +390,28 @@ class Case:
         for high in words:
             addr = TABLE_BASE[link] + 8 * row_index + (4 if high else 0)
             word = (value >> 32) if high else value & MASK32
-            self.op(OP_READ, addr, word, MASK32, size=2, resp=resp, exact=False,
-                    may_abort=may_abort, check=CHECK_EQUAL)
+            if resp == ERROR:
+                # hrdata keeps its word
+                held = self.held is not None
+                self.op(OP_READ, addr, self.held_word() if held else 0, MASK32, size=2, resp=resp,
+                        exact=False, may_abort=may_abort, check=CHECK_EQUAL if held else CHECK_NONE)
+            else:
+                self.op(OP_READ, addr, word, MASK32, size=2, resp=resp, exact=False,
+                        may_abort=may_abort, check=CHECK_EQUAL)
             if resp == ERROR:
                 self.status_sticky |= ST_BUS_ERROR | ST_RB_ERROR
             elif resp == EITHER or may_abort:
                 self.sticky_unknown |= ST_BUS_ERROR | ST_RB_ERROR
+                self.held = None
+            else:
+                self.held = word
             self.transfer(2, READBACK_HCLK)
 
     def poll(self, addr, expect, mask, tries=60, bound=None):
         # The bound is what the specification allows for the awaited event, in
         # hclk cycles; the tries only stop a hung run.
         self.op(OP_POLL, addr, expect, mask, tries)
+        self.held = None
         end_lo, end_hi = self.transfer(1, 2 * tries + 2 if bound is None else bound + 2)
         self.fetch = [end_lo, end_hi]
 
@@ -387,13 +432,18 @@ class Case:
         self.fetch = [max(self.fetch[0], self.done[0]), max(self.fetch[1], self.done[1])]
 
     def core_reset(self, delay_ns=0.5, length=CORE_RESET_MIN):
+        self.reset_ops["core"].append(len(self.ops))
         self.op(OP_CORE_RESET, data=int(delay_ns * 1000), aux=length)
         fall_lo = self.fetch[0] + delay_ns / PERIOD_NS
         fall_hi = self.fetch[1] + delay_ns / PERIOD_NS + 1
         self.core_resets.append((fall_lo, fall_hi, fall_lo + length, fall_hi + length + 1))
 
-    def fabric_reset(self, delay_ns=0.5, length=FABRIC_RESET_MIN):
-        self.op(OP_FABRIC_RESET, data=int(delay_ns * 1000), aux=length)
+    def fabric_reset(self, delay_ns=0.5, length=FABRIC_RESET_MIN, park=None):
+        # park holds haddr at that address from here to the next transfer
+        self.reset_ops["fabric"].append(len(self.ops))
+        self.op(OP_FABRIC_RESET, addr=0 if park is None else (1 << 31) | park,
+                data=int(delay_ns * 1000), aux=length)
+        self.held = 0
         fall_lo = self.fetch[0] + delay_ns / PERIOD_NS
         fall_hi = self.fetch[1] + delay_ns / PERIOD_NS + 1
         rise_hi = fall_hi + length * HCLK + 1
@@ -470,6 +520,7 @@ class Case:
             end_lo, end_hi = self.read(addr, 0, check=CHECK_ONE_OF, other=0)
         else:
             end_lo, end_hi = self.read(addr, 0, figure=figure, rate=rate)
+            self.held = ("op", index)
         self.deferred.append((index, addr, end_lo, end_hi))
         if rate:
             # The bench takes the counters since the last core reset as those of the whole run
@@ -485,6 +536,7 @@ class Case:
     def poll_counter(self, addr, tries=15):
         index = len(self.ops)
         self.poll(addr, 0, MASK32, tries, bound=SNAPSHOT_AGE / HCLK + 2)
+        self.held = ("op", index)
         self.deferred.append((index, addr, self.done[1], self.done[1]))
 
     def final_counters(self, k_last, figures=False, rate=False):
@@ -546,12 +598,14 @@ class Case:
                 possible.append(config_id)
         return [definite] + sorted(set(possible))
 
-    def killed(self, k):
+    def counted(self, k):
+        # A core reset that falls once the drop count is final leaves it counted,
+        # although the crossing's jets are cut
         start = cycle_of(k)
         for fall_lo, fall_hi, rise_lo, rise_hi in self.core_resets[1:]:
-            if fall_lo <= start + LAST_JET and rise_hi + 3 >= start:
-                return True
-        return False
+            if fall_lo <= cycle_of(k, FLUSH + 8) and rise_hi + 3 >= start:
+                return False
+        return True
 
     def finish(self):
         self.op(OP_END)
@@ -562,6 +616,9 @@ class Case:
 
         # Configurations that may hold at each crossing, and the runs that give them
         config_sets = [self.possible_configs(k) for k in range(count)]
+        for k in sorted(self.exact):
+            if len(config_sets[k]) != 1:
+                raise RuntimeError(f"{self.name}: crossing {k} may see configurations {config_sets[k]}")
         width = max(len(configs) for configs in config_sets)
         crossings = self.crossing_list(count)
 
@@ -617,7 +674,7 @@ class Case:
                 chained = results[version_of[k]][k][config_id]
                 if (alone["jets"], alone["drops"]) != (chained["jets"], chained["drops"]):
                     raise RuntimeError(f"{self.name}: crossing {k} depends on the crossing before it")
-                if self.killed(k) and chained["drops"]:
+                if not self.counted(k) and chained["drops"]:
                     raise RuntimeError(f"{self.name}: crossing {k} may be cut by a reset and drops shares")
 
         # Per crossing: alternatives, drops and counters since the last core reset
@@ -644,7 +701,7 @@ class Case:
                 raise RuntimeError(f"{self.name}: crossing {k} has {len(groups)} possible jet sets")
             result = per_config[config_sets[k][0]]
             drops = result["drops"]
-            if not self.killed(k):
+            if self.counted(k):
                 total += drops
                 overflow += 1 if drops else 0
             summary["drops"] += drops
@@ -673,6 +730,10 @@ class Case:
 
         self.check_windows(records)
         self.patch_counters(records)
+        self.patch_status(records)
+        for index, source in self.held_reads:
+            word, addr, data, mask, aux = self.ops[index]
+            self.ops[index] = (word, addr, self.ops[source][2], mask, aux)
         watchdog_ns = int((end_cycle + 2000) * PERIOD_NS * 1.5)
         self.write_hex(records, jet_sets, end_cycle, watchdog_ns)
         return summary, records
@@ -718,6 +779,41 @@ class Case:
                 data = value
             else:
                 data = value
+            self.ops[index] = (word, op_addr, data, mask, aux)
+
+    def snapshot_values(self, records, index, lo, hi, field):
+        # Values of a snapshot field that read op index, ending between lo and
+        # hi, may see: the last count that was final a snapshot age before,
+        # every count that may land since, and zero near an earlier reset of
+        # either domain
+        start = lo - SNAPSHOT_AGE
+        before = [record for record in records if cycle_of(record[0], FLUSH + 4) <= start]
+        values = {before[-1][field] if before else 0}
+        values |= {record[field] for record in records
+                   if cycle_of(record[0], FLUSH + 4) > start and cycle_of(record[0], FLUSH) <= hi}
+        for op, (fall_lo, fall_hi, rise_lo, rise_hi) in zip(self.reset_ops["core"], self.core_resets):
+            if op < index and rise_hi + READY_SLACK + SNAPSHOT_AGE + 2 * CYCLES >= start:
+                values.add(0)
+                values |= {record[field] for record in records
+                           if fall_lo - 4 * CYCLES - SNAPSHOT_AGE <= cycle_of(record[0], FLUSH) <= hi}
+        for op, (fall_lo, fall_hi, rise_lo, rise_hi) in zip(self.reset_ops["fabric"], self.fabric_resets):
+            if op < index and rise_hi + SNAPSHOT_AGE + 2 * HCLK >= start:
+                values.add(0)
+        return values
+
+    def patch_status(self, records):
+        for index, lo, hi, settled in self.status_reads:
+            word, op_addr, data, mask, aux = self.ops[index]
+            drops = {value != 0 for value in self.snapshot_values(records, index, lo, hi, 2)}
+            if settled:
+                overflow = {value != 0 for value in self.snapshot_values(records, index, lo, hi, 4)}
+                if len(drops) != 1 or len(overflow) != 1:
+                    raise RuntimeError(f"{self.name}: whole STATUS read at {lo:.0f} is not settled")
+                data &= ~(ST_OVERFLOW | ST_DROPS_LAST)
+                data |= ST_OVERFLOW if overflow.pop() else 0
+            if len(drops) == 1:
+                data = (data & ~ST_DROPS_LAST) | (ST_DROPS_LAST if drops.pop() else 0)
+                mask |= ST_DROPS_LAST
             self.ops[index] = (word, op_addr, data, mask, aux)
 
     def write_hex(self, records, jet_sets, end_cycle, watchdog_ns):
@@ -902,10 +998,80 @@ def s4_crossing(case, k):
             case.put(k, cycle, link, tower(21, long_et, short_et))
 
 
+# Drop counts with one bit set. 128 would need more shares of one bank than
+# three splits a tower give in a crossing (at most 150, of which 25 are served).
+DROP_BITS = [1 << bit for bit in range(7)]
+DROPS_BLOCK = 6
+ONE_SHARE_SLOT = 22
+
+
+def drops_pattern(case, count):
+    # Link 0 sends towers of the hot row and link 1 one-share towers, both to
+    # bank 3 from cycle 0, as many as give the count
+    tables = [[value or 0 for value in case.tables[link]] for link in (0, 1)]
+    for hot in range(CYCLES + 1):
+        for single in range(CYCLES + 1):
+            slots = [(cycle, 0, 20) for cycle in range(hot)] + [(cycle, 1, ONE_SHARE_SLOT) for cycle in range(single)]
+            towers = [(cycle, link, tower(slot, 100, 10)) for cycle, link, slot in slots]
+            result = jet_model.run_crossings(tables, [jet_model.with_towers(towers)], splits=SPLITS)[0]
+            if result["drops"] == count:
+                return [(cycle, link, tower(slot, *random_et(case.rng))) for cycle, link, slot in slots]
+    raise RuntimeError(f"{case.name}: no crossing drops {count} shares")
+
+
+def drops_last_blocks(case, k):
+    # Runs of crossings that drop the same count, each followed by a run
+    # without drops, so that STATUS is read whole once the snapshot settles
+    for count in DROP_BITS:
+        pattern = drops_pattern(case, count)
+        for n in range(DROPS_BLOCK):
+            case.fill(k + n, pattern)
+            case.drop_counts[k + n] = count
+        case.at(k + DROPS_BLOCK - 1, 12)
+        case.mark()
+        case.read_status(ST_READY, settled=True)
+        case.read_counter(DROPS_LAST)
+        k += DROPS_BLOCK
+        for n in range(DROPS_BLOCK):
+            balanced_crossing(case, k + n)
+            case.drop_free.append(k + n)
+        case.at(k + DROPS_BLOCK - 1, 12)
+        case.read_status(ST_READY, settled=True)
+        case.read_counter(DROPS_LAST)
+        k += DROPS_BLOCK
+
+    # Read data is held between loads, also when an IDLE, BUSY or ERROR
+    # transfer presents the STATUS address while bit 4 is set, and a
+    # readback may end while a STATUS read waits
+    pattern = drops_pattern(case, 64)
+    for n in range(16):
+        case.fill(k + n, pattern)
+        case.drop_counts[k + n] = 64
+    case.at(k + DROPS_BLOCK - 1, 12)
+    case.mark()
+    case.read_status(ST_READY, settled=True)
+    case.read(ID, ID_VALUE)
+    case.read(THRESHOLD, 0)
+    case.read(STATUS, trans=IDLE, held=True)
+    case.read(STATUS, trans=BUSY, held=True)
+    case.read(STATUS, size=0, held=True)
+    case.read(STATUS, size=1, held=True)
+    case.read(SCALE, 3)
+    case.read(STATUS + 2, held=True)
+    row_index = next(index for index in range(20) if (case.tables[0][index] >> 32) & (1 << 0 | ST_DROPS_LAST) == 0)
+    readback_then(case, 0, row_index, lambda: case.read_status(ST_READY, settled=True))
+    case.write(STATUS, ST_BUS_ERROR)
+    case.read_status(ST_READY, settled=True)
+    case.read(THRESHOLD, 0)
+    return k + 16
+
+
 def overflow():
     case = balanced_case("overflow", 13, 600, hot=True)
     case.table(0, 21, row(*(split(eta, phi) for eta, phi in S4_CELLS)))
     case.table(1, 21, row(split(*S4_LINK1_CELL)))
+    for link in (0, 1):
+        case.table(link, ONE_SHARE_SLOT, row(split(1, 1)))
     k0 = case.init()
 
     # n: balanced, o: 160 shares to bank 3, s: the S4 crossing
@@ -936,7 +1102,8 @@ def overflow():
 
     # The overflow flag is read-only: writing 1 to it changes nothing
     case.write(STATUS, ST_OVERFLOW)
-    case.final_counters(k0 + len(sequence) + 5, rate=True)
+    k = drops_last_blocks(case, k0 + len(sequence) + 6)
+    case.final_counters(k, rate=True)
     return case
 
 
@@ -1097,6 +1264,21 @@ PLATEAUS = [(10, 4), (6, 0), (14, 6), (3, 5), (18, 3), (0, 2)]
 BLOCK = [(4, 2), (4, 3), (5, 2), (5, 3), (6, 2), (6, 3), (7, 2), (7, 3)]
 THRESHOLDS = [0x155555, 0x0AAAAA, 0x200080]
 
+# Box sums (long, short) at each scale S for the rounding of the jet word:
+# half a step above a multiple of 2^S and one below it, fields that truncate
+# to 4095 or 4094 and round up, and the widest box that 3 splits a tower can
+# make (150 shares of 8191)
+WIDEST_BOX = 2 * CYCLES * SPLITS * 8191
+ROUNDING = {
+    3: [(1000 * 8 + 4, 700 * 8 + 3), (900 * 8 + 3, 600 * 8 + 4), (4, 3),
+        (4095 * 8 + 4, 4094 * 8 + 4), (4094 * 8 + 3, 4095 * 8 + 7)],
+    0: [(1001, 4095), (4096, 3), (WIDEST_BOX, WIDEST_BOX)],
+    1: [(1234 * 2 + 1, 777 * 2), (555 * 2, 333 * 2 + 1), (4095 * 2 + 1, 4094 * 2 + 1),
+        (4094 * 2, 4095 * 2 + 1)],
+    15: [(36 * 32768 + 16384, 20 * 32768 + 16383), (5 * 32768 + 16383, 16384),
+         (WIDEST_BOX, WIDEST_BOX), (WIDEST_BOX, 16383)],
+}
+
 
 def block_crossing(total):
     # Every split has code 0, so a three-cell tower adds 3 x (long + short)
@@ -1118,6 +1300,38 @@ def block_crossing(total):
         if slot == 40:
             slot += index % 8
         pattern.append((cycle, link, tower(slot, long_et, short_et)))
+    return pattern
+
+
+def box_crossing(long_sum, short_sum):
+    # A one-cell tower makes up the sums modulo 3, then three-cell towers of
+    # BLOCK add three times their Et. It comes first so that the bank that it
+    # adds a share to takes no second share in the last cycles.
+    long_part, long_rest = divmod(long_sum, 3)
+    short_part, short_rest = divmod(short_sum, 3)
+    count = max(-(-long_part // 8191), -(-short_part // 8191))
+    towers = []
+    if long_rest or short_rest:
+        towers.append((48, long_rest, short_rest))
+    for n in range(count):
+        long_et = long_part // count + (1 if n < long_part % count else 0)
+        short_et = short_part // count + (1 if n < short_part % count else 0)
+        towers.append((40 + len(towers) % 8, long_et, short_et))
+    if len(towers) > 2 * CYCLES:
+        raise RuntimeError(f"box sums {long_sum}, {short_sum} need too many towers")
+    pattern = [(index // 2, index % 2, tower(slot, long_et, short_et))
+               for index, (slot, long_et, short_et) in enumerate(towers)]
+
+    # The jet of the block must carry exactly these box sums
+    tables = [[jet_model.table_row([])] * 64 for _ in range(2)]
+    for link in (0, 1):
+        for index in range(8):
+            tables[link][40 + index] = row(*(split(*BLOCK[(3 * index + n) % 8]) for n in range(3)))
+        tables[link][48] = row(split(*BLOCK[0]))
+    result = jet_model.run_crossings(tables, [jet_model.with_towers(pattern)], splits=SPLITS)[0]
+    sums = (jet_model.box_sum(result["long"], 6, 4), jet_model.box_sum(result["short"], 6, 4))
+    if sums != (long_sum, short_sum) or result["drops"]:
+        raise RuntimeError(f"box sums {long_sum}, {short_sum} come out as {sums} with {result['drops']} drops")
     return pattern
 
 
@@ -1244,6 +1458,22 @@ def jets():
         for n in range(settle + 3):
             case.fill(k, block_crossing(threshold + n % 2))
             k += 1
+
+    # Rounding at S = 3, 0, 1 and 15. Each scale change is written under
+    # traffic, and its last crossings must see the new scale alone.
+    for stage, scale in enumerate(ROUNDING):
+        case.at(k, 4)
+        if stage == 0:
+            case.write(THRESHOLD, 0)
+        case.write(SCALE, scale)
+        case.read_status(ST_PENDING, ST_PENDING)
+        case.poll_pending()
+        sums = ROUNDING[scale]
+        for n in range(settle + len(sums)):
+            case.fill(k, box_crossing(*sums[n % len(sums)]))
+            if n >= settle:
+                case.exact.add(k)
+            k += 1
     case.final_counters(k - 1)
     return case
 
@@ -1295,6 +1525,23 @@ def ahb():
     case.write(SCALE, 7)
     case.read(THRESHOLD, 0x2AA)
     case.read(SCALE, 7)
+
+    # Read data is held between loads, also when an IDLE, BUSY or ERROR
+    # transfer presents the ID address, and reads of STATUS, ID and THRESHOLD
+    # back to back each take their own address
+    case.mark()
+    case.read(THRESHOLD, 0x2AA)
+    case.read(ID, trans=IDLE, held=True)
+    case.read(ID, trans=BUSY, held=True)
+    case.read(ID, size=0, held=True)
+    case.read(ID + 1, held=True)
+    case.read(THRESHOLD, 0x2AA)
+    case.read_status()
+    case.read(ID, ID_VALUE)
+    case.read(THRESHOLD, 0x2AA)
+    case.read(ID, ID_VALUE)
+    case.read(THRESHOLD, 0x2AA)
+    case.write(STATUS, ST_BUS_ERROR)
 
     # ERROR responses
     case.at(case.now() + 1)
@@ -1356,7 +1603,7 @@ def ahb():
     case.at(k)
     case.mark()
     case.write(TABLE_BASE[0] + 8 * 30, new[0] & MASK32)
-    case.read_table(0, 30)
+    readback_then(case, 0, 30, lambda: case.read(ID, ID_VALUE))
     for n in range(1, 5):
         balanced_crossing(case, k + n)
         case.patterns[k + n][21][0] = tower(30, rng.randrange(4096), rng.randrange(4096))
@@ -1403,6 +1650,15 @@ def ahb():
     case.read(THRESHOLD, 6000)
     case.final_counters(k + pattern_count - 1)
     return case
+
+
+def readback_then(case, link, row_index, next_read):
+    # The readback ends while the next read waits in its address phase, so
+    # the word must come back with the bits of the next register clear
+    case.read_table(link, row_index)
+    if case.held & (1 << 0 | ST_DROPS_LAST):
+        raise RuntimeError(f"{case.name}: row {link}/{row_index} ends in a word with bit 0 or 4 set")
+    next_read()
 
 
 def readback():
@@ -1579,6 +1835,30 @@ def core_reset():
         case.mark()
         case.core_reset(0.3, CORE_RESET_MIN)
     k += 11
+
+    # Bit 4 reads zero while the core is in reset, after crossings that
+    # dropped shares. The reset falls once the last count is final.
+    case.at(k, 4)
+    case.mark()
+    case.write(STATUS, ST_BUS_ERROR | ST_RB_ERROR)
+    case.poll_pending()
+    k = case.now() + 1
+    for n in range(8):
+        hot_crossing(case, k + n)
+    case.at(k + 5, 12)
+    case.mark()
+    case.read_status(ST_READY, settled=True)
+    case.at(k + 7, FLUSH + 14)
+    case.core_reset(0.5, 150)
+    case.poll(STATUS, ST_IN_RESET, ST_IN_RESET | ST_READY, tries=8, bound=8)
+    case.read(STATUS, ST_IN_RESET | ST_PENDING | case.status_sticky)
+    case.read(DROPS_LAST, 0)
+    case.poll_ready()
+    case.at(k + 30, 12)
+    case.read_status(ST_READY, settled=True)
+    case.read(DROPS_LAST, 0)
+    k += 31
+
     steady(case, k0 + 4, k + 2, pattern)
     case.final_counters(k + 2)
     return case
@@ -1643,6 +1923,42 @@ def fabric_reset(points=10):
         case.read_counter(DROPS_TOTAL)
         case.read(CROSSINGS, check=CHECK_CROSSINGS)
         k = case.now() + 1
+
+    # hrdata stays zero through a reset with haddr parked at ID, and an ID
+    # read held through the reset takes its own address
+    case.at(k, 12)
+    case.mark()
+    case.read(ID, ID_VALUE)
+    case.drain()
+    case.fabric_reset(0.5, FABRIC_RESET_MIN, park=ID)
+    case.wait_fabric()
+    case.idle(4)
+    case.read(CROSSINGS, trans=IDLE, held=True)
+    case.drain()
+    case.fabric_reset(0.5, FABRIC_RESET_MIN)
+    case.wait_fabric()
+    case.read(ID, ID_VALUE, exact=False)
+    case.read(THRESHOLD, 0)
+    case.read(ID, ID_VALUE)
+
+    # Bit 4 reads zero from a fabric reset to the next snapshot, while the
+    # last crossing has dropped shares
+    case.poll_pending()
+    k = case.now() + 2
+    for n in range(20):
+        hot_crossing(case, k + n)
+    case.at(k + 5, 12)
+    case.mark()
+    case.read_status(ST_READY, settled=True)
+    case.drain()
+    case.fabric_reset(0.5, FABRIC_RESET_MIN)
+    case.wait_fabric()
+    case.read(STATUS, ST_PENDING, exact=False)
+    case.poll_pending()
+    case.at(k + 18, 12)
+    case.read_status(ST_READY, settled=True)
+    k += 20
+
     k += settle
     steady(case, k0 + 4, k + 4, pattern)
     case.final_counters(k + 2)

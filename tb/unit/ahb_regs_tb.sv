@@ -19,7 +19,7 @@ module ahb_regs_tb;
     localparam logic [11:0] A_OVERFLOW_COUNT = 12'h018;
     localparam logic [11:0] A_CROSSINGS = 12'h01C;
 
-    localparam logic [31:0] ID_VALUE = 32'h4A46_0001;
+    localparam logic [31:0] ID_VALUE = 32'h4A46_0003;
     localparam real CLK_PERIOD = 0.998;
     localparam real HCLK_PERIOD = 4.0;
 
@@ -176,6 +176,7 @@ module ahb_regs_tb;
     // one drop count per crossing while drops are enabled.
     int apply_phase = 0;
     bit drops_on = 1'b0;
+    int forced_drops = -1;                // drop count of the next crossing, once
 
     always @(posedge clk) begin
         apply_phase <= (apply_phase == 24) ? 0 : apply_phase + 1;
@@ -185,6 +186,10 @@ module ahb_regs_tb;
         if (drops_on && core_ready && !rst && apply_phase == 12) begin
             drop_valid <= 1'b1;
             drop_count <= (random32() % 3 == 0) ? 8'(random32()) : 8'd0;
+        end else if (forced_drops >= 0 && core_ready && !rst && apply_phase == 12) begin
+            drop_valid <= 1'b1;
+            drop_count <= 8'(forced_drops);
+            forced_drops = -1;
         end
     end
 
@@ -315,6 +320,7 @@ module ahb_regs_tb;
     // reset while the port is still low, as a master whose own synchronizer
     // resolved a cycle earlier would.
     bit master_early = 1'b0;
+    logic [11:0] idle_addr = 12'h3F0;    // haddr between transfers
 
     // One bus cycle per hclk: outputs are sampled mid-cycle, inputs change just after the edge
     initial begin
@@ -359,7 +365,7 @@ module ahb_regs_tb;
                 hsel = 1'b0;
                 htrans = TRANS_IDLE;
                 hwrite = 1'b0;
-                haddr = 12'h3F0;
+                haddr = idle_addr;
             end
             if (data_busy && data_xfer.write) begin
                 hwdata = data_xfer.wdata;
@@ -418,6 +424,9 @@ module ahb_regs_tb;
         end
         if (!hresetn && $realtime - hresetn_fell > 4 * HCLK_PERIOD && $realtime - last_request > 4 * HCLK_PERIOD) begin
             check(hreadyout == 1'b1, "hreadyout high during fabric reset");
+        end
+        if (!hresetn && $realtime - hresetn_fell > 3 * HCLK_PERIOD) begin
+            check(hrdata === 32'd0, $sformatf("hrdata %h during fabric reset, haddr %h", hrdata, haddr));
         end
         // From a random start state the table may be written before the first reset arrives
         if (prev_hrst_seen) begin
@@ -606,7 +615,7 @@ module ahb_regs_tb;
         end else begin
             case (x.addr[4:2])
                 3'd0: check(r.rdata == ID_VALUE, $sformatf("%s: ID %h", what, r.rdata));
-                3'd1: check(r.rdata[31:4] == {22'd0, exp_readback_error, exp_bus_error, 4'd0},
+                3'd1: check(r.rdata[31:5] == {22'd0, exp_readback_error, exp_bus_error, 3'd0},
                             $sformatf("%s: STATUS %h, sticky bits %b%b", what, r.rdata, exp_readback_error, exp_bus_error));
                 3'd2: check(r.rdata == {10'd0, exp_threshold}, $sformatf("%s: THRESHOLD %h, expected %h", what, r.rdata, exp_threshold));
                 3'd3: check(r.rdata == {28'd0, exp_scale}, $sformatf("%s: SCALE %h, expected %h", what, r.rdata, exp_scale));
@@ -697,6 +706,20 @@ module ahb_regs_tb;
               $sformatf("%s: core configuration %h, expected %h", what, {cfg_threshold, cfg_scale}, {exp_threshold, exp_scale}));
     endtask
 
+    // STATUS with the core ready, configured and its snapshot settled
+    function automatic logic [31:0] settled_status();
+        return {22'd0, exp_readback_error, exp_bus_error, 3'd0, exp_drops_last != 8'd0, 3'b001, exp_overflow};
+    endfunction
+
+    // One crossing with this drop count, then time for the snapshot to settle
+    task automatic crossing_drops(input int count);
+        forced_drops = count;
+        while (forced_drops >= 0) begin
+            @(posedge clk);
+        end
+        wait_hclk(30);
+    endtask
+
     // STATUS, counters and the sticky bits once every crossing has settled
     task automatic expect_settled_status(input string what);
         logic [31:0] value;
@@ -705,8 +728,7 @@ module ahb_regs_tb;
         drops_on = 1'b0;
         wait_hclk(60);
         read_reg(A_STATUS, value);
-        check(value == {22'd0, exp_readback_error, exp_bus_error, 4'd0, 1'b0, 1'b0, 1'b1, exp_overflow},
-              $sformatf("%s: STATUS %h", what, value));
+        check(value == settled_status(), $sformatf("%s: STATUS %h, expected %h", what, value, settled_status()));
         read_reg(A_DROPS_LAST, value);
         check(value == {24'd0, exp_drops_last}, $sformatf("%s: DROPS_LAST %h, expected %h", what, value, exp_drops_last));
         read_reg(A_DROPS_TOTAL, value);
@@ -1088,7 +1110,7 @@ module ahb_regs_tb;
         rst_n = 1'b0;
         wait_hclk(10);
         read_reg(A_STATUS, value);
-        check(value[3:0] == 4'b1100, $sformatf("STATUS during a core reset: %h", value));
+        check(value == {22'd0, exp_readback_error, exp_bus_error, 8'h0C}, $sformatf("STATUS during a core reset: %h", value));
         read_reg(A_CROSSINGS, value);
         check(value == 32'd0, $sformatf("CROSSINGS during a core reset: %h", value));
         write_reg(A_THRESHOLD, 32'h2_2222, "write during a core reset");
@@ -1244,6 +1266,114 @@ module ahb_regs_tb;
         clear_sticky();
     endtask
 
+    // STATUS bit 4 from each bit of the drop count, held read data next to
+    // the ID and STATUS addresses, and bit 4 around both resets
+    task automatic test_drops_last();
+        logic [31:0] value;
+        logic [31:0] held;
+        logic [63:0] row_data;
+        result_t     r;
+        drops_on = 1'b0;
+        wait_hclk(40);
+        expect_core_config("before the drop counts");
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            crossing_drops(1 << bit_index);
+            read_reg(A_STATUS, value);
+            check(value == settled_status() && value[4], $sformatf("STATUS %h after %0d drops", value, 1 << bit_index));
+            read_reg(A_DROPS_LAST, value);
+            check(value == 32'(1 << bit_index), $sformatf("DROPS_LAST %h", value));
+            crossing_drops(0);
+            read_reg(A_STATUS, value);
+            check(value == settled_status() && !value[4], $sformatf("STATUS %h after a crossing without drops", value));
+        end
+
+        // Back to back, and hrdata held through IDLE, BUSY and ERROR transfers
+        write_reg(A_THRESHOLD, 32'h2AA, "threshold with bits 0 and 4 clear");
+        expect_core_config("threshold with bits 0 and 4 clear");
+        crossing_drops(8'h41);
+        issue(make_xfer(1'b0, A_STATUS, 0));
+        issue(make_xfer(1'b0, A_ID, 0));
+        issue(make_xfer(1'b0, A_THRESHOLD, 0));
+        issue(make_xfer(1'b0, A_STATUS, 0));
+        issue(make_xfer(1'b0, A_DROPS_LAST, 0));
+        issue(make_xfer(1'b0, A_ID, 0));
+        issue(make_xfer(1'b0, A_SCALE, 0));
+        for (int i = 0; i < 7; i++) begin
+            collect(r);
+            model_transfer(r.xfer, r, "back to back around STATUS and ID");
+            case (r.xfer.addr)
+                A_STATUS: check(r.rdata == settled_status(), $sformatf("back-to-back STATUS %h", r.rdata));
+                A_THRESHOLD: check(r.rdata == 32'h2AA, $sformatf("back-to-back THRESHOLD %h", r.rdata));
+                A_DROPS_LAST: check(r.rdata == 32'h41, $sformatf("back-to-back DROPS_LAST %h", r.rdata));
+                default: ;
+            endcase
+        end
+        for (int i = 0; i < 6; i++) begin
+            read_reg(A_THRESHOLD, held);
+            case (i)
+                0: transfer(make_xfer(1'b0, A_ID, 0, SIZE_WORD, TRANS_IDLE), r);
+                1: transfer(make_xfer(1'b0, A_STATUS, 0, SIZE_WORD, TRANS_IDLE), r);
+                2: transfer(make_xfer(1'b0, A_ID, 0, SIZE_WORD, TRANS_BUSY), r);
+                3: transfer(make_xfer(1'b0, A_ID, 0, 3'b000), r);
+                4: transfer(make_xfer(1'b0, A_STATUS, 0, 3'b001), r);
+                default: transfer(make_xfer(1'b0, A_STATUS + 12'd2, 0), r);
+            endcase
+            model_transfer(r.xfer, r, "transfer that loads no read data");
+            check(r.rdata == held, $sformatf("hrdata %h after a transfer that loads nothing, held %h (case %0d)", r.rdata, held, i));
+        end
+        clear_sticky();
+
+        // A readback that ends while a read of ID or STATUS waits
+        row_data = 64'h5A5A_A5A0_3C3C_C3C2 & ~64'h0000_0011_0000_0011;
+        write_row(0, 50, row_data);
+        for (int high = 0; high < 2; high++) begin
+            issue(make_xfer(1'b0, table_address(0, 50, high), 0));
+            issue(make_xfer(1'b0, high != 0 ? A_STATUS : A_ID, 0));
+            collect(r);
+            check(!r.error && r.rdata == (high != 0 ? row_data[63:32] : row_data[31:0]),
+                  $sformatf("readback %h before a waiting read of %h", r.rdata, r.xfer.addr));
+            collect(r);
+            model_transfer(r.xfer, r, "read that waited for a readback");
+            if (high != 0) begin
+                check(r.rdata == settled_status(), $sformatf("STATUS %h after a readback", r.rdata));
+            end
+        end
+
+        // Zero from a fabric reset to the next snapshot: the first read is held through the reset
+        fabric_reset(4);
+        transfer(make_xfer(1'b0, A_STATUS, 0), r);
+        check(!r.aborted && !r.error && r.waits >= 1 && r.rdata == 32'h0000_0004,
+              $sformatf("STATUS held through a fabric reset: %h (waits %0d)", r.rdata, r.waits));
+        expect_core_config("after a fabric reset with drops");
+        wait_hclk(30);
+        read_reg(A_STATUS, value);
+        check(value == settled_status() && value[4], $sformatf("STATUS %h once the snapshot is back", value));
+
+        // hrdata stays zero through a fabric reset with haddr parked at ID
+        idle_addr = A_ID;
+        wait_hclk(2);
+        fabric_reset(4);
+        wait_hclk(4);
+        transfer(make_xfer(1'b0, A_CROSSINGS, 0, SIZE_WORD, TRANS_IDLE), r);
+        check(r.rdata == 32'd0, $sformatf("hrdata %h after a fabric reset with haddr at ID", r.rdata));
+        idle_addr = 12'h3F0;
+        expect_core_config("after a fabric reset with haddr at ID");
+
+        // Zero while the core is in reset, and after it until a crossing drops
+        wait_hclk(30);
+        rst_n = 1'b0;
+        wait_hclk(10);
+        read_reg(A_STATUS, value);
+        check(value == {22'd0, exp_readback_error, exp_bus_error, 8'h0C}, $sformatf("STATUS %h during a core reset after drops", value));
+        read_reg(A_DROPS_LAST, value);
+        check(value == 32'd0, $sformatf("DROPS_LAST %h during a core reset", value));
+        rst_n = 1'b1;
+        expect_core_config("after a core reset with drops");
+        wait_hclk(30);
+        read_reg(A_STATUS, value);
+        check(value == settled_status() && !value[4], $sformatf("STATUS %h after a core reset", value));
+    endtask
+
     // Assertion and release each take two clocks, and test mode passes the port through
     task automatic test_reset_sync();
         int edges;
@@ -1330,6 +1460,7 @@ module ahb_regs_tb;
         test_status_resets();
         test_readback_resets();
         test_both_resets();
+        test_drops_last();
         test_reset_sync();
         wait_hclk(10);
         check(expected_table_writes.size() == 0, "no table write left expected");

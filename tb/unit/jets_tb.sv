@@ -236,9 +236,9 @@ module jets_tb;
     endfunction
 
     function automatic int saturate(int value, int shift);
-        int shifted;
-        shifted = value >>> shift;
-        return (shifted > 4095) ? 4095 : shifted;
+        int rounded;
+        rounded = (value + ((1 << shift) >>> 1)) >>> shift;
+        return (rounded > 4095) ? 4095 : rounded;
     endfunction
 
     int cover_single = 0;
@@ -249,6 +249,7 @@ module jets_tb;
     int cover_threshold = 0;
     int cover_saturated = 0;
     int cover_scaled = 0;
+    int cover_rounded = 0;
 
     function automatic void model_crossing(int x);
         int jet_eta [120];
@@ -342,6 +343,8 @@ module jets_tb;
                     cover_saturated++;
                 if (scale[x] > 0 && expected[x][place][23:0] != 24'd0)
                     cover_scaled++;
+                if (scale[x] > 0 && (model_long[jet_eta[place]][jet_phi[place]] >>> (scale[x] - 1)) % 2 == 1)
+                    cover_rounded++;
             end else begin
                 expected[x][place] = 32'd0;
             end
@@ -465,6 +468,9 @@ module jets_tb;
         x = open_crossing("saturate", 0, 0, 0);
         add_cell(x, 4, 4, 4096, 4095);
         add_cell(x, 12, 2, 4095, 4096);
+        x = open_crossing("round", 0, 0, 3);
+        add_cell(x, 4, 4, 4095 * 8 + 4, 4094 * 8 + 4);
+        add_cell(x, 12, 2, 4094 * 8 + 3, 1000 * 8 + 4);
 
         // gaps between crossings
         x = open_crossing("gap", 1, 0, 3);
@@ -648,10 +654,11 @@ module jets_tb;
                  words_nonzero, resets, gaps);
         $display("cover: single %0d, spread %0d, tie at phi 1/2 %0d, tie at phi 7/8 %0d, more than six %0d",
                  cover_single, cover_spread, cover_tie_left, cover_tie_right, cover_many);
-        $display("cover: below threshold %0d, saturated %0d, scaled %0d, rows 17-19 back to back %0d",
-                 cover_threshold, cover_saturated, cover_scaled, late_pairs);
+        $display("cover: below threshold %0d, saturated %0d, scaled %0d, rounded up %0d, rows 17-19 back to back %0d",
+                 cover_threshold, cover_saturated, cover_scaled, cover_rounded, late_pairs);
         if (cover_single == 0 || cover_spread == 0 || cover_tie_left == 0 || cover_tie_right == 0 || cover_many == 0
-            || cover_threshold == 0 || cover_saturated == 0 || cover_scaled == 0 || late_pairs == 0 || gaps == 0
+            || cover_threshold == 0 || cover_saturated == 0 || cover_scaled == 0 || cover_rounded == 0
+            || late_pairs == 0 || gaps == 0
             || resets < 2)
             $fatal(1, "a case was not covered");
         if (errors != 0)
