@@ -249,8 +249,10 @@ cycles from the first tower. ``jet_valid`` is low in every other cycle.
 Share path rules
 ~~~~~~~~~~~~~~~~
 
-Shares reach the accumulators through one share queue per bank. No share
-waits anywhere else, and the outcome (which shares are summed and which are
+Shares reach the accumulators through one share queue per bank. The banks'
+memories and their clocking are internal. Release 1.4 clocks them only in
+cycles that read or write them, which changes nothing seen at the ports or in
+the registers. No share waits anywhere else, and the outcome (which shares are summed and which are
 dropped) is defined by this cycle rule. Here T_n is the absolute cycle of
 crossing n's cycle 0.
 
@@ -453,11 +455,15 @@ the block has.
      - 1.2
      - jet word Et fields round to nearest
    * - 0x4A460003
-     - 1.3
+     - 1.3 and 1.4
      - ``STATUS`` bit 4 (``drops_last``)
 
 Before release 1.3, ``STATUS`` bit 4 is unused and reads 0 at all times, so
 software that reads bit 4 must check the version first.
+
+Release 1.4 lowers the power of the register files and keeps every port,
+register, field, reset value and timing of release 1.3, so ``ID`` stays
+0x4A460003.
 
 Transfers
 ~~~~~~~~~

@@ -86,6 +86,15 @@ returns the old word, so the logic forwards in-flight writes. Our behavioral
 models (``rtl/models``) follow these rules; the kit's own models have other
 ports and OR the written data into the array.
 
+From release 1.4 each macro clock pin has a clock gate of its own inside the
+wrapper. ``rclk`` is enabled by the read enable and ``wclk`` by the write
+enable of the same edge, and the test enable of every gate is ``scan_en``. A
+stopped ``rclk`` holds ``rdata_out`` as a low ``ren_in`` does, so the logic
+sees no new word in a cycle without a read. The two gates of a bank file
+may differ by their skew, so nothing may depend on the word that a read
+returns when a write of the same word comes at the same edge. The
+forwarding already takes the in-flight write in that case.
+
 The views are typical only (218 ps clock to output at TT). We plan the SS read
 at 400 ps, so every constraint file derates the macros' late cell delay by
 400 / 218, and logic after an SRAM output is limited to the add-and-forward step
@@ -181,8 +190,12 @@ zero.
   the same cycles, writes of the sums up to two cycles later (cycles 10 to 34).
 * Stream of crossing n: reads of address a in cycle 33 + a. The last writes of
   the window land in cycles 33 and 34 and the stream takes them by forwarding.
-* Scrub: the stream rewrites each word it read two cycles later (35 + a) with
-  zero Et and tag n.
+* Scrub: the stream rewrites a word it read two cycles later (35 + a) with
+  zero Et and tag n. Up to release 1.3 every word is scrubbed. From release
+  1.4 a word is scrubbed only when it can hold Et: the word read has a
+  non-zero Et field, whatever its tag, or a window write of crossing n was
+  forwarded into the stream read. A word with zero Et reads as zero under
+  any tag, so it is left as it is (Release 1.4).
 * The window of crossing n + 2 (same set) reads from cycle 58 of crossing n,
   while the scrubs of addresses 23 and 24 land in cycles 58 and 59. Its
   forwarding covers them, and its own first write comes no earlier than cycle
@@ -1035,3 +1048,100 @@ Timing at 4 ns is not at risk: the nearest clusters are 4 to 23 um from the
 registers, and the edit only adds delay to cones with +48 and +41 ps of
 hold at FF. Utilization does not change. The LEF abstracts stay release
 1.1's, and the timing models are rebuilt.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new base-layer release of both revisions that lowers the
+power. Ports, registers, ``ID`` (0x4A460003), the jet word, the latency of 74
+cycles, the outline and every pin stay release 1.3's. The patches of
+releases 1.2 and 1.3 are folded into ``rtl/``, ``model/``, ``tb/`` and
+``tests/``, and each earlier release is rebuilt from its own commit
+(``doc/release.rst``).
+
+Reason
+~~~~~~
+
+Release 1.3's sign-off charges about 104 of its 133 mW to the 18 register
+files, and about 93 mW of that to their clock pins. The kit's views charge
+every edge at ``rclk`` and ``wclk`` whatever the enables hold, and every file
+pin sees every edge. A bank file reads in about 35 of its 50 cycles and
+writes in about as many, because each stream reads and scrubs all 25 words.
+A table reads in 20 of 25 cycles and is written only by software. The
+figures, the enable counts of the workload and the prediction are in
+``runs/power_recovery.rst``.
+
+File clock gates
+~~~~~~~~~~~~~~~~
+
+``bank_ram`` and ``table_ram`` put a ``clock_gate`` on each macro clock pin
+(Memories). Each gate is one ICG with its enable from the port enable, which
+comes from registers through one or two gates and has most of the cycle.
+The change adds 36 gates.
+
+The clock tree holds the file pins at the depth of the registers, so the
+gates must not add a stage below it. The layout takes the gates off the
+clock nets before the tree is built and then hangs each one on the parent
+net of the leaf nearest its file's clock pin, where a leaf buffer would
+hang. Each gate stands beside its pin, found by query, and is sized up
+(ICGx8DC, 35 ps into the 25 fF pin at SS) so that the pin keeps release
+1.3's arrival and its slew stays under the 60 ps of sign-off at TT. Its
+enable is timed against the gate's own clock pin, one stage earlier in the
+tree. The bank loop, from a file's read word to the write registers, must
+see the file clock no later against its capture registers than in release
+1.3, and the file inputs must meet hold at FF. The clock report lists each
+file pin with its arrival, its slew and the spread between a bank file's
+two pins.
+
+Scrub rule
+~~~~~~~~~~
+
+Rewriting a word with zero Et changes nothing that can be read, so the
+stream skips it. A word is scrubbed when the word read has a non-zero Et
+field, whatever its tag, or when a window write of the streamed crossing was
+forwarded into the fetch. In the second case the file still holds the stale
+word, and the write lands after the read. The zero test is an OR over the 42
+Et bits of the fetched word, ahead of the ``scrub_valid`` register, so no
+register is added and the timeline and chains stay.
+
+A scrub on a tag match alone would not do. A ``tower_bx`` at another spacing
+can cut crossing a's stream short, or let it overlap the next window of the
+same set, where share reads and window writes take the ports. A word then
+keeps tag a and its Et. Release 1.3 clears it at the next stream of the set,
+because every stream scrubs every word, and the Et rule keeps that: the word
+has Et, so the next stream clears it. Under a tag rule it would stay until
+the epoch came round to a again sixteen crossings later, and the old sum
+would return as a jet of a crossing that the interface calls normal.
+
+The cases that cover the rule run in the bank's unit bench: a word written
+once and not again for sixteen crossings of its set reads zero, also when
+its last write was in flight at the stream read, and also after a
+``tower_bx`` that restarts a crossing in each of its 25 cycles. Mutants
+that never scrub, that scrub on a tag match and that ignore the forwarded
+write must each fail. On the workload the rule takes the scrub writes from
+25 a crossing to about 10.
+
+Same-edge rule
+~~~~~~~~~~~~~~
+
+With a gate on each pin, a read and a write of one word at one edge can
+see either word. The locked testbench must pass unchanged with the file
+models switched to return the new word at such an edge. If it did not, both
+pins of a file would take one gate.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare map of release 1.2 (``eco/spare_cells.csv``, 700 spare and tie
+cells in 50 clusters) goes in at its target points in both revisions after
+placement and before the clock tree, with the same names and mix, so that
+release 1.4 can take a metal-only change.
+
+Targets
+~~~~~~~
+
+Every target of the requirements holds as before on both revisions. On top
+of them the project sets ``power_mw`` to at most 100 mW on each revision, on
+the sustained workload's steady window, against a prediction of about 92 mW
+(A) and 93 mW (B). Utilization stays under 50% (A) and 55% (B); the change
+adds 36 gates and a few cells of scrub logic.
