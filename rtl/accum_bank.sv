@@ -2,6 +2,7 @@
 module accum_bank (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
 
     input  logic        share_valid,
     input  logic [4:0]  share_addr,
@@ -194,10 +195,8 @@ module accum_bank (
     always_ff @(posedge clk) begin
         if (rst) begin
             fetch_valid <= 1'b0;
-            scrub_valid <= 1'b0;
         end else begin
             fetch_valid <= stream_rd;
-            scrub_valid <= fetch_valid;
         end
     end
 
@@ -232,6 +231,23 @@ module accum_bank (
     always_ff @(posedge clk) begin
         stream_long <= fetch_long;
         stream_short <= fetch_short;
+    end
+
+    // SCRUB
+    // A word is scrubbed when it can hold Et: its Et field is not zero, or a
+    // window write of the streamed crossing is still in flight to it. The tag
+    // is not enough, because a stream cut short by a tower_bx leaves words
+    // with an old tag and Et, which the next stream of the set must clear.
+    logic fetch_holds_et;
+
+    assign fetch_holds_et = (fetch_word[41:0] != 42'd0) | fetch_hit_write | fetch_hit_written;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            scrub_valid <= 1'b0;
+        end else begin
+            scrub_valid <= fetch_valid & fetch_holds_et;
+        end
     end
 
     // WRITE PORTS
@@ -284,6 +300,7 @@ module accum_bank (
     // SETS
     bank_ram u_set0 (
         .clk           (clk),
+        .test_en       (scan_en),
         .read_enable   (read_enable0),
         .read_address  (read_address0),
         .read_data     (read_data0),
@@ -294,6 +311,7 @@ module accum_bank (
 
     bank_ram u_set1 (
         .clk           (clk),
+        .test_en       (scan_en),
         .read_enable   (read_enable1),
         .read_address  (read_address1),
         .read_data     (read_data1),

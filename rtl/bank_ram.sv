@@ -1,6 +1,11 @@
 // Accumulator bank memory on one clock, written in whole words.
+// Each clock pin has a gate of its own, enabled by its port's enable of the
+// same edge, so the file is clocked only on an edge that reads or writes.
+// A read and a write of one word at one edge may then see the two gates'
+// skew, and the logic never relies on the word read at such an edge.
 module bank_ram (
     input  logic        clk,
+    input  logic        test_en,
     input  logic        read_enable,
     input  logic [4:0]  read_address,
     output logic [45:0] read_data,
@@ -8,6 +13,23 @@ module bank_ram (
     input  logic [4:0]  write_address,
     input  logic [45:0] write_data
 );
+
+    logic read_clk;
+    logic write_clk;
+
+    clock_gate u_read_gate (
+        .clk     (clk),
+        .en      (read_enable),
+        .test_en (test_en),
+        .gclk    (read_clk)
+    );
+
+    clock_gate u_write_gate (
+        .clk     (clk),
+        .en      (write_enable),
+        .test_en (test_en),
+        .gclk    (write_clk)
+    );
 
     fakeregfile_32x46 u_mem (
         .rdata_out (read_data),
@@ -17,8 +39,8 @@ module bank_ram (
         .waddr_in  (write_address),
         .wen_in    (write_enable),
         .wmask_in  ({46{1'b1}}),
-        .rclk      (clk),
-        .wclk      (clk)
+        .rclk      (read_clk),
+        .wclk      (write_clk)
     );
 
 endmodule

@@ -132,6 +132,7 @@ module jet_finder #(
     ) u_split0 (
         .clk         (clk),
         .rst         (rst),
+        .scan_en     (scan_en),
         .tower_valid (tower0_valid),
         .tower_data  (tower0_data),
         .in_epoch    (in_epoch),
@@ -158,6 +159,7 @@ module jet_finder #(
     ) u_split1 (
         .clk         (clk),
         .rst         (rst),
+        .scan_en     (scan_en),
         .tower_valid (tower1_valid),
         .tower_data  (tower1_data),
         .in_epoch    (in_epoch),
@@ -226,6 +228,7 @@ module jet_finder #(
     accum_bank u_bank0 (
         .clk          (clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .share_valid  (bank_valid[0]),
         .share_addr   (bank_addr[0]),
         .share_epoch  (bank_epoch[0]),
@@ -243,6 +246,7 @@ module jet_finder #(
     accum_bank u_bank1 (
         .clk          (clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .share_valid  (bank_valid[1]),
         .share_addr   (bank_addr[1]),
         .share_epoch  (bank_epoch[1]),
@@ -260,6 +264,7 @@ module jet_finder #(
     accum_bank u_bank2 (
         .clk          (clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .share_valid  (bank_valid[2]),
         .share_addr   (bank_addr[2]),
         .share_epoch  (bank_epoch[2]),
@@ -277,6 +282,7 @@ module jet_finder #(
     accum_bank u_bank3 (
         .clk          (clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .share_valid  (bank_valid[3]),
         .share_addr   (bank_addr[3]),
         .share_epoch  (bank_epoch[3]),
@@ -294,6 +300,7 @@ module jet_finder #(
     accum_bank u_bank4 (
         .clk          (clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .share_valid  (bank_valid[4]),
         .share_addr   (bank_addr[4]),
         .share_epoch  (bank_epoch[4]),
@@ -311,6 +318,7 @@ module jet_finder #(
     accum_bank u_bank5 (
         .clk          (clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .share_valid  (bank_valid[5]),
         .share_addr   (bank_addr[5]),
         .share_epoch  (bank_epoch[5]),
@@ -328,6 +336,7 @@ module jet_finder #(
     accum_bank u_bank6 (
         .clk          (clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .share_valid  (bank_valid[6]),
         .share_addr   (bank_addr[6]),
         .share_epoch  (bank_epoch[6]),
@@ -345,6 +354,7 @@ module jet_finder #(
     accum_bank u_bank7 (
         .clk          (clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .share_valid  (bank_valid[7]),
         .share_addr   (bank_addr[7]),
         .share_epoch  (bank_epoch[7]),

@@ -4,6 +4,7 @@ module split_unit #(
 ) (
     input  logic                    clk,
     input  logic                    rst,
+    input  logic                    scan_en,
 
     input  logic                    tower_valid,
     input  logic [31:0]             tower_data,
@@ -58,6 +59,7 @@ module split_unit #(
 
     table_ram u_table (
         .clk           (clk),
+        .test_en       (scan_en),
         .read_enable   (read_enable),
         .read_address  (read_address),
         .read_data     (read_data),
