@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-# RELEASE 1.1 DATABASE
+# START DATABASE
 # The edit starts from the routed and signed-off layout of the same revision.
 set start_dir $::env(ECO_START_DIR)
 set cone_files $::env(ECO_CONES)
@@ -94,7 +94,7 @@ proc cone_slack {label} {
 }
 
 # SLACK BEFORE THE EDIT
-# With the release 1.1 wires extracted
+# With the start layout's wires extracted
 cone_slack before
 
 # CONES IN THIS DATABASE
@@ -324,7 +324,8 @@ for {set round 0} {$round < 20} {incr round} {
 }
 
 # LEGALIZE THE NEW CELLS
-# Every release 1.1 cell is locked, so only the new ones move to free sites.
+# Every cell of the start layout is locked, so only the new ones move to
+# free sites.
 proc legalize_new_cells {} {
     set block [ord::get_db_block]
     set status [dict create]
@@ -354,18 +355,24 @@ foreach net [$block getNets] {
         $net setDoNotTouch 1
     }
 }
-# The new jet word logic has a longer path than the truncation it
-# replaces. It is sized to the release 1.1 layouts' worst setup slack at SS,
+# A setup margin can hold the new logic to the start layout's worst slack,
 # so that the edit does not set the block's worst path.
-set rounding_setup_margin 50
+set cone_setup_margin 0
+if {[info exists ::env(ECO_CONE_SETUP_MARGIN)]} {
+    set cone_setup_margin $::env(ECO_CONE_SETUP_MARGIN)
+}
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $rounding_setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $cone_setup_margin -skip_pin_swap
 
 # Hold as in the timing ECO: a delay buffer in front of each target below
 # the target slack, ports with their extra margin
 set_port_min_delays [expr {-$port_hold_margin}]
 set target_pins [concat {*}[lmap site [dict keys $sites] {target_pins [dict get $sites $site targets]}]]
+set hold_name eco_hold
+if {[info exists ::env(ECO_HOLD_NAME)]} {
+    set hold_name $::env(ECO_HOLD_NAME)
+}
 set hold_buffers 0
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     set paths [find_timing_paths -to [get_pins $target_pins] -path_delay min -slack_max $eco_hold_margin \
@@ -377,7 +384,7 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
         set pin [get_property $path endpoint]
         set location [[sta::sta_to_db_pin $pin] getAvgXY]
         insert_buffer -load_pins [list $pin] -buffer_cell $eco_hold_buffer \
-            -buffer_name eco_rounding_hold -net_name eco_rounding_hold \
+            -buffer_name $hold_name -net_name $hold_name \
             -location [list [microns [lindex $location 1]] [microns [lindex $location 2]]]
         incr hold_buffers
     }
@@ -440,10 +447,10 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $moved] > 0} {
-    error "functional ECO: [llength $moved] release 1.1 cells moved: [lrange $moved 0 9]"
+    error "functional ECO: [llength $moved] cells of the start layout moved: [lrange $moved 0 9]"
 }
 if {[llength $resized] > 0} {
-    error "functional ECO: [llength $resized] release 1.1 cells resized: [lrange $resized 0 9]"
+    error "functional ECO: [llength $resized] cells of the start layout resized: [lrange $resized 0 9]"
 }
 
 # TOUCHED NETS

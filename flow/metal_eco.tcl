@@ -1,8 +1,9 @@
 source flow/settings.tcl
 
-# RELEASE 1.2 DATABASE
-# The edit starts from the routed and signed-off release 1.2 layout of the
-# same revision. Only connections, wires and vias change.
+# START DATABASE
+# The edit starts from the routed and signed-off layout of the same
+# revision, which holds the spare cells. Only connections, wires and vias
+# change.
 set start_dir $::env(ECO_START_DIR)
 set sites_file $::env(METAL_SITES)
 set spare_use_file $::env(SPARE_USE)
@@ -34,11 +35,17 @@ proc signal_nets {inst} {
 }
 
 # EDIT SITES
-# The read-data registers whose D logic gains an OR term, and the new net
-# that each one reads after the edit
-set targets {
-    id     {u_regs.u_fabric.hrdata[0]$_SDFFE_PP0P_ id_data_old id_data}
-    status {u_regs.u_fabric.hrdata[4]$_SDFFE_PP0P_ status_data_old status_data}
+# Each word SITE=REGISTER:OLD:NEW names a register whose D pin leaves its
+# net, which the edit then calls OLD, for the net NEW of the new gates.
+set targets [dict create]
+foreach word $::env(METAL_TARGETS) {
+    if {![regexp {^([^=]+)=(.+):([^:]+):([^:]+)$} $word - site register old_role new_role]} {
+        error "metal ECO: target $word is not SITE=REGISTER:OLD:NEW"
+    }
+    dict set targets $site [list $register $old_role $new_role]
+}
+if {[dict size $targets] == 0} {
+    error "metal ECO: no targets"
 }
 
 # Nets that the new terms read, found by their logic function in this
@@ -75,7 +82,7 @@ dict for {site target} $targets {
 }
 
 # SLACK BEFORE THE EDIT
-# With the release 1.2 wires extracted
+# With the start layout's wires extracted
 set endpoints [get_pins [lmap {site target} $targets {string cat [lindex $target 0] /D}]]
 proc site_slack {label} {
     dict for {site target} $::targets {
@@ -162,8 +169,8 @@ foreach row $spare_rows {
         error "metal ECO: $name is not a [dict get $row master]"
     }
     set tie_net [$block findNet [dict get $row tie]_net]
-    # Release 1.2 marked the spares and their tie nets dont_touch against
-    # repair. The marks come back once the spare is connected.
+    # The spares and their tie nets were marked dont_touch against repair
+    # when they were placed. The marks come back once the spare is connected.
     $inst setDoNotTouch 0
     $tie_net setDoNotTouch 0
     foreach connection [split [dict get $row pins] " "] {
@@ -344,7 +351,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $filler_masters $build_dir/final.v
 file copy -force $build_dir/metal_eco.spef $build_dir/final.spef
-# No cell changes, so the utilization is release 1.2's. The copy gets a new
+# No cell changes, so the utilization is the start layout's. The copy gets a new
 # date, because make judges the stage's outputs by date.
 file copy -force $start_dir/reports/utilization.txt $build_dir/reports/utilization.txt
 file mtime $build_dir/reports/utilization.txt [clock seconds]
