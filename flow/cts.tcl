@@ -7,12 +7,13 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
-# MACRO CLOCK PINS
-# The tree builder would give the register files a tree of their own and
-# clock them well ahead of the registers, which costs hold buffers on every
-# RAM input. Their clock pins leave the clock nets here and join the
-# register tree once it is built.
-set macro_pins [dict create]
+# FILE CLOCK GATES
+# Each register file clock pin has a clock gate of its own. The tree builder
+# would take the gates as sinks and hang the files a gate's delay below the
+# registers, which breaks the bank loop at the slow corner and the file
+# inputs' hold at the fast one. So the gates leave the clock port nets here
+# and join the register tree once it is built.
+set file_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -22,15 +23,27 @@ foreach inst [$block getInsts] {
             continue
         }
         set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-        set port [lindex [[$iterm getNet] getBTerms] 0]
-        if {$port eq ""} {
-            error "[get_full_name $pin] is not on a clock port net"
+        set gated [$iterm getNet]
+        set gate ""
+        foreach other [$gated getITerms] {
+            if {[$other isOutputSignal]} {
+                set gate [$other getInst]
+            } elseif {$other ne $iterm} {
+                error "[get_full_name $pin] shares its clock net with [[$other getInst] getName]"
+            }
         }
-        dict lappend macro_pins [list $inst [$port getName]] $iterm
-        $iterm disconnect
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "[get_full_name $pin] is not driven by a clock gate"
+        }
+        set port [lindex [[[$gate findITerm CLK] getNet] getBTerms] 0]
+        if {$port eq ""} {
+            error "clock gate [$gate getName] of [get_full_name $pin] is not on a clock port net"
+        }
+        lappend file_gates [list $gate [$port getName] $iterm]
+        [$gate findITerm CLK] disconnect
     }
 }
-puts "CTS [dict size $macro_pins] macro clock groups taken off the clock nets"
+puts "CTS [llength $file_gates] file clock gates taken off the clock nets"
 
 # TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -81,11 +94,13 @@ foreach port {clk hclk} {
     puts "CTS $port has [llength [dict get $leaves $port]] leaf nets"
 }
 
-# MACRO CLOCK BUFFERS
-# Two RAM clock pins load a leaf as much as 100 registers, which would make
-# that leaf and its registers late. So each RAM gets a buffer of its own, a
-# copy of the nearest leaf driver on the same parent net, placed beside the
-# RAM's clock pins. The RAM then sits at the depth of the registers.
+# FILE CLOCK GATES ON THE TREE
+# Each gate takes its clock from the parent net of a leaf near its file's
+# pin, as a leaf driver would, and stands beside that pin outside the halo.
+# Sized up, it drives the one file pin faster than a leaf buffer drives its
+# registers. Leaves sit at two depths of the tree, so of the leaves within
+# a few microns of the nearest one the gate takes the earliest parent, which
+# keeps the file pin from landing a stage late against the bank registers.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -95,46 +110,67 @@ proc driver_of {net} {
     error "net [$net getName] has no driver"
 }
 
-dict for {key iterms} $macro_pins {
-    lassign $key inst port
-    lassign [[lindex $iterms 0] getAvgXY] found x y
-    set best ""
-    set best_distance 0
+proc net_arrival {net} {
+    set driver [driver_of $net]
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    sta::redirect_string_begin
+    report_arrival $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\((clk|hclk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_reach [dbu $file_gate_reach]
+set gate_master [[ord::get_db] findMaster $file_gate_cell]
+if {$gate_master eq "NULL"} {
+    error "no master $file_gate_cell"
+}
+foreach entry $file_gates {
+    lassign $entry gate port iterm
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set near {}
     foreach net [dict get $leaves $port] {
         lassign [[driver_of $net] getAvgXY] found leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
+        lappend near [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net]
     }
-    if {$best eq ""} {
+    if {[llength $near] == 0} {
         error "$port has no leaf for [$inst getName]"
     }
-    set leaf_driver [[driver_of $best] getInst]
-    set parent [[$leaf_driver findITerm A] getNet]
-    set name "[string map {. _} [$inst getName]]_${port}"
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_buffer]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
+    set near [lsort -integer -index 0 $near]
+    set nearest [lindex $near 0 0]
+    set best ""
+    foreach candidate $near {
+        lassign $candidate distance net
+        if {$distance > $nearest + $leaf_reach} {
+            break
+        }
+        set parent [[[driver_of $net] getInst] findITerm A]
+        set arrival [net_arrival [$parent getNet]]
+        if {$best eq "" || $arrival < [lindex $best 0]} {
+            set best [list $arrival $net $distance [$parent getNet]]
+        }
     }
+    lassign $best arrival leaf distance parent
+    $gate swapMaster $gate_master
+    [$gate findITerm CLK] connect $parent
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
 
-    # beside the pins, outside the halo
     set box [$inst getBBox]
     set gap [dbu [expr {$macro_halo + 0.5}]]
     if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-        set buffer_x [expr {[$box xMin] - $gap - [[$leaf_driver getMaster] getWidth]}]
+        set gate_x [expr {[$box xMin] - $gap - [$gate_master getWidth]}]
     } else {
-        set buffer_x [expr {[$box xMax] + $gap}]
+        set gate_x [expr {[$box xMax] + $gap}]
     }
-    $buffer setLocation $buffer_x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "CTS %s on its own %s beside leaf %s (%.1f um away)" [$inst getName] \
-        [[$leaf_driver getMaster] getName] [$best getName] [microns $best_distance]]
+    $gate setLocation $gate_x $y
+    $gate setPlacementStatus PLACED
+    puts [format "CTS %s/%s gated by %s on the parent of leaf %s (%.1f um away, parent at %.1f ps)" \
+        [$inst getName] [[$iterm getMTerm] getName] [$gate getName] [$leaf getName] [microns $distance] $arrival]
 }
 
 # SMALL CLOCKS

@@ -105,6 +105,7 @@ set supply_pin_layer M9
 set signal_layers M2-M7           ;# M1 holds the cell pins and rails
 set clock_layers M5-M6            ;# trunk nets, the leaves route as signals
 set place_density 0.60
+set spare_table eco/spare_cells.csv
 
 # CLOCK TREE (ps)
 set clock_root_buffer BUFx24_ASAP7_75t_L
@@ -113,6 +114,8 @@ set clock_max_skew 40
 set clock_max_sink_slew 70       ;# sign-off holds 60 ps at the typical corner
 set clock_cluster_size 30
 set clock_ndr root_only
+set file_gate_cell ICGx8DC_ASAP7_75t_L  ;# 35 ps at SS into a 25 fF file pin, less than a leaf buffer
+set file_gate_reach 20.0         ;# um beyond the nearest leaf for an earlier parent
 
 # ROUTING
 set routing_adjustments {}      ;# layer and share of its capacity held back
@@ -133,7 +136,7 @@ set cap_margin 10
 # The routed layout is repaired where its extracted slack is below these.
 # ECO_SETUP_MARGIN and ECO_HOLD_MARGIN raise them, to run the edit on a
 # layout that already meets timing.
-set eco_setup_margin 0
+set eco_setup_margin 40          ;# the bank write loops came out of routing at +22 ps at SS
 set eco_hold_margin 0
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_rounds 4
