@@ -11,6 +11,10 @@ set max_skew 80.0
 if {[info exists ::env(CLOCK_MAX_SKEW)]} {
     set max_skew $::env(CLOCK_MAX_SKEW)
 }
+set max_file_slew 60.0          ;# clock pin slew at the typical corner
+if {[info exists ::env(CLOCK_MAX_FILE_SLEW)]} {
+    set max_file_slew $::env(CLOCK_MAX_FILE_SLEW)
+}
 
 # DESIGN
 foreach lib [corner_libs $corner] {
@@ -119,6 +123,57 @@ dict for {clock pair} $extremes {
     puts $report [format "%-6s latest   %7.1f ps  %s" $clock {*}$last]
 }
 puts $report "spare flops with a tied clock: $spare_tied"
+
+# REGISTER FILE CLOCK PINS
+# Each file pin has a gate of its own. Its arrival against the registers
+# sets the bank loop and the file inputs' hold, and the spread between a
+# bank file's two pins is the skew that a read and a write of one word see.
+puts $report ""
+puts $report [format "%-28s %6s %6s %9s %9s %10s" "register file" pin clock "arrival" "slew ps" "spread ps"]
+set file_pins 0
+foreach cell [lsort [lmap cell [all_registers -cells] {get_full_name $cell}]] {
+    set cell [get_cells $cell]
+    if {![string match fakeregfile* [get_property [get_lib_cells -of_objects $cell] name]]} {
+        continue
+    }
+    set arrivals [dict create]
+    foreach pin_name {rclk wclk} {
+        set pin [get_pins [get_full_name $cell]/$pin_name]
+        set arrival ""
+        dict for {clock entries} $latency {
+            foreach entry $entries {
+                if {[lindex $entry 1] eq [get_full_name $pin]} {
+                    set arrival [lindex $entry 0]
+                    dict set arrivals $pin_name [list $clock $arrival]
+                }
+            }
+        }
+        set slew [get_property $pin slew_max_rise]
+        if {$arrival eq ""} {
+            lappend failures "[get_full_name $pin] gets no clock edge"
+            continue
+        }
+        incr file_pins
+        set spread ""
+        if {$pin_name eq "wclk" && [dict exists $arrivals rclk]} {
+            lassign [dict get $arrivals rclk] read_clock read_arrival
+            if {$read_clock eq [lindex [dict get $arrivals wclk] 0]} {
+                set spread [format "%.1f" [expr {abs($arrival - $read_arrival)}]]
+            } else {
+                set spread "other clock"
+            }
+        }
+        puts $report [format "%-28s %6s %6s %9.1f %9.1f %10s" [get_full_name $cell] $pin_name \
+            [lindex [dict get $arrivals $pin_name] 0] $arrival $slew $spread]
+        if {$corner eq "TT" && $slew > $max_file_slew} {
+            lappend failures [format "%s slew %.1f ps over %.1f ps" [get_full_name $pin] $slew $max_file_slew]
+        }
+    }
+}
+puts $report "register file clock pins: $file_pins"
+if {$file_pins != 36} {
+    lappend failures "$file_pins register file clock pins reached, not 36"
+}
 if {[llength $unreached] > 0} {
     lappend failures "[llength $unreached] clock pins get no clock edge, first [lindex $unreached 0]"
 }
