@@ -141,3 +141,10 @@ reason = "readback link and row held in the fabric while rb_req is raised, taken
 [[goal]]
 figure = "bench_overflows_within_rate"
 max = 0
+
+# POWER
+# Release 1.4 gates the register-file clocks, and its own target is 100 mW on
+# the sustained workload's steady window (release 1.3: 133.1 and 133.6 mW)
+[[goal]]
+figure = "power_mw"
+max = 100
