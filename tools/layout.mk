@@ -73,7 +73,8 @@ $(LAYOUT_DIR)/hash/scan_stitch.sha256: $(LAYOUT_DIR)/global_place.odb $(LAYOUT_S
 $(SCAN_STITCH_OUTPUTS) &: $(LAYOUT_DIR)/hash/scan_stitch.sha256
 	$(call layout_run,scan_stitch,scan_stitch)
 
-$(LAYOUT_DIR)/hash/place.sha256: $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/detail_place.tcl layout-hash-check
+$(LAYOUT_DIR)/hash/place.sha256: $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/detail_place.tcl \
+		flow/spare_cells.tcl eco/spare_cells.csv layout-hash-check
 	$(layout_hash)
 $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/jet_finder_placed.def $(LAYOUT_DIR)/jet_finder_placed.v &: $(LAYOUT_DIR)/hash/place.sha256
 	$(call layout_run,place,detail_place)
