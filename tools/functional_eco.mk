@@ -156,7 +156,7 @@ eco-check-views eco-check-views-fails:
 eco-own-checks:
 	$(ECO_MAKE) $(OWN_CHECKS) NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_DIR=$(ECO_OUT)/scan_flush/$(VARIANT) \
 		PIN_CHECK_DIR=$(ECO_OUT)/pins/$(VARIANT) REFERENCE_DIR=$(ECO_OUT)/layout/reva
-	$(MAKE) vt-share VT_DESIGN=$(ECO_LAYOUT_DIR)/final.def
+	$(ECO_MAKE) vt-share VT_DESIGN=$(ECO_LAYOUT_DIR)/final.def
 
 # The four-state reset check on the edited sources
 eco-xcheck:

@@ -177,7 +177,7 @@ metal-check-views metal-check-views-fails:
 metal-own-checks:
 	$(METAL_MAKE) $(OWN_CHECKS) NETLIST=$(METAL_LAYOUT_DIR)/final.v SCAN_DIR=$(METAL_OUT)/scan_flush/$(VARIANT) \
 		PIN_CHECK_DIR=$(METAL_OUT)/pins/$(VARIANT) REFERENCE_DIR=$(METAL_OUT)/layout/reva
-	$(MAKE) vt-share VT_DESIGN=$(METAL_LAYOUT_DIR)/final.def
+	$(METAL_MAKE) vt-share VT_DESIGN=$(METAL_LAYOUT_DIR)/final.def
 
 # The four-state reset check on the edited sources
 metal-xcheck:
