@@ -9,9 +9,16 @@ import shutil
 import subprocess
 import sys
 
-MUTATED_FILES = ("rtl/jet_select.sv", "rtl/regs_fabric.sv")
 RUN_SECONDS = 120
 BUILD_SECONDS = 900
+
+# Unit bench runs that a list may name beside the top bench's: top module and plusargs
+UNIT_RUNS = {
+    "bank_restart": ("bank_restart_tb", ["+seed=1"]),
+    "bank_restart_outputs": ("bank_restart_tb", ["+seed=1", "+outputs_only"]),
+    "accum_bank": ("accum_bank_tb", ["+seed=1"]),
+    "ram_gates": ("ram_gates_tb", ["+seed=1"]),
+}
 
 # The sign-off command's bench build, as its own command file shows it
 VERILATOR_OPTIONS = ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
@@ -19,7 +26,7 @@ VERILATOR_OPTIONS = ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fat
                      "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique"]
 
 
-def read_list(path, runs):
+def read_list(path, runs, rtl_files):
     mutants = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -30,8 +37,8 @@ def read_list(path, runs):
             if len(fields) != 5:
                 sys.exit(f"{path}:{number}: expected 5 tab-separated fields, found {len(fields)}")
             name, source, original, mutated, tests = fields
-            if source not in MUTATED_FILES:
-                sys.exit(f"{path}:{number}: {source} is not a file of the change")
+            if source not in rtl_files:
+                sys.exit(f"{path}:{number}: {source} is not an RTL file of the design")
             if original.strip() == mutated.strip():
                 sys.exit(f"{path}:{number}: {name} changes nothing")
             tests = tests.split(",")
@@ -53,7 +60,9 @@ def bench_runs(design):
         match = re.search(r"\+test=(\S+)", entry)
         if not match:
             sys.exit(f"bench plusargs without +test=: {entry}")
-        runs[match.group(1)] = ["+verilator+seed+1"] + entry.split() + [f"+period_ns={period:g}"]
+        runs[match.group(1)] = (design["bench"]["top"], ["+verilator+seed+1"] + entry.split() + [f"+period_ns={period:g}"])
+    for name, (top, plusargs) in UNIT_RUNS.items():
+        runs[name] = (top, plusargs)
     return runs
 
 
@@ -72,16 +81,23 @@ def apply(folder, source, original, mutated):
     return None
 
 
-def build(folder, source, design, threads):
-    # The copy's RTL comes from the mutant's folder, macro models and bench from the copy
+def build(folder, source, design, top, threads):
+    # The copy's RTL comes from the mutant's folder, macro models and benches from the copy
     rtl = [os.path.join(folder, "rtl", os.path.relpath(name, os.path.join(source, "rtl")))
            for name in design["files"]]
     models = sorted(os.path.join(source, "rtl", "models", name)
                     for name in os.listdir(os.path.join(source, "rtl", "models")))
-    command = ["verilator"] + VERILATOR_OPTIONS + ["-j", str(threads), "--top-module", design["bench"]["top"],
-                                                   "-Mdir", os.path.join(folder, "obj")]
-    command += models + rtl + design["bench"]["files"]
-    log = os.path.join(folder, "build.log")
+    if top == design["bench"]["top"]:
+        bench = [os.path.join(source, name) for name in design["bench"]["files"]]
+    else:
+        cells = sorted(os.path.join(source, "tb", "models", name)
+                       for name in os.listdir(os.path.join(source, "tb", "models")))
+        bench = cells + [os.path.join(source, "tb", "unit", f"{top}.sv")]
+    objects = os.path.join(folder, f"obj_{top}")
+    command = ["verilator"] + VERILATOR_OPTIONS + ["-Wno-MULTITOP", "-j", str(threads), "--top-module", top,
+                                                   "-Mdir", objects]
+    command += models + rtl + bench
+    log = os.path.join(folder, f"build_{top}.log")
     with open(log, "w") as handle:
         handle.write(" ".join(command) + "\n")
         handle.flush()
@@ -91,21 +107,31 @@ def build(folder, source, design, threads):
             return None, "build timed out"
     if result.returncode != 0:
         return None, f"build failed, see {log}"
-    return os.path.join(folder, "obj", "V" + design["bench"]["top"]), None
+    return os.path.join(objects, "V" + top), None
 
 
-# A run passes with BENCH PASS as its last line, fails with the bench's own
-# FAIL line, or cannot be judged.
-def run(binary, plusargs, log):
+# A top bench run passes with BENCH PASS as its last line, fails with the
+# bench's own FAIL line, or cannot be judged. A unit bench run passes when it
+# exits 0 with PASS on its last line, and fails on its own FAIL line.
+def run(binary, plusargs, log, unit):
     with open(log, "w") as handle:
         handle.write(" ".join([binary] + plusargs) + "\n")
         handle.flush()
         try:
-            subprocess.run([binary] + plusargs, stdout=handle, stderr=subprocess.STDOUT, timeout=RUN_SECONDS)
+            result = subprocess.run([binary] + plusargs, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=RUN_SECONDS)
         except subprocess.TimeoutExpired:
             return "error", "timed out"
     with open(log, errors="replace") as handle:
-        lines = [line.rstrip() for line in handle if line.strip()]
+        lines = [line.rstrip() for line in handle if line.strip()][1:]
+    if unit:
+        own = [line for line in lines if not line.startswith("- ")]
+        failures = [line for line in own if "FAIL" in line]
+        if result.returncode == 0 and own and "PASS" in own[-1] and not failures:
+            return "pass", ""
+        if failures:
+            return "fail", own[0]
+        return "error", f"exit {result.returncode}, no verdict"
     failures = [line for line in lines if line.startswith("BENCH FAIL")]
     printed = [line for line in lines if line.startswith("BENCH ")]
     if failures:
@@ -123,12 +149,16 @@ def judge(name, source, original, mutated, tests, design, runs, args):
         problem = apply(folder, source, original, mutated)
         if problem:
             return name, "error", problem, {}
-    binary, problem = build(folder, args.source, design, args.threads)
-    if problem:
-        return name, "error", problem, {}
+    binaries = {}
+    for top in sorted({runs[test][0] for test in tests}):
+        binaries[top], problem = build(folder, args.source, design, top, args.threads)
+        if problem:
+            return name, "error", problem, {}
     results = {}
     for test in tests:
-        verdict, line = run(binary, runs[test], os.path.join(folder, f"{test}.log"))
+        top, plusargs = runs[test]
+        unit = top != design["bench"]["top"]
+        verdict, line = run(binaries[top], plusargs, os.path.join(folder, f"{test}.log"), unit)
         results[test] = (verdict, line)
         if verdict == "error":
             return name, "error", f"run {test}: {line}", results
@@ -137,24 +167,24 @@ def judge(name, source, original, mutated, tests, design, runs, args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Bench runs of the patched copy on one-line mutants of the change.")
-    parser.add_argument("--list", default="eco/mutants.tsv")
-    parser.add_argument("--source", default="build/eco/source", help="patched copy that the list mutates")
-    parser.add_argument("--out", default="build/eco_verif/mutants")
+    parser = argparse.ArgumentParser(description="Bench runs of a copy of the RTL on one-line mutants.")
+    parser.add_argument("--list", default="tests/mutants/release_1_4.tsv")
+    parser.add_argument("--source", default=".", help="sources that the list mutates: the working tree or a copy")
+    parser.add_argument("--out", default="build/mutants")
     parser.add_argument("--only", help="comma-separated mutant names")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--threads", type=int, default=2, help="build threads of each job")
     args = parser.parse_args()
 
     design_path = os.path.join(args.source, "design.json")
-    if not os.path.isfile("eco/rtl.patch"):
+    if not os.path.isfile("design.json"):
         sys.exit("run from the repository root")
     if not os.path.isfile(design_path):
-        sys.exit(f"{design_path} is missing: build the patched copy first (make eco-source or make metal-source)")
+        sys.exit(f"{design_path} is missing")
     with open(design_path) as handle:
         design = json.load(handle)
     runs = bench_runs(design)
-    mutants = read_list(args.list, runs)
+    mutants = read_list(args.list, runs, [name for name in design["files"] if name.startswith("rtl/")])
     if args.only:
         wanted = args.only.split(",")
         unknown = [name for name in wanted if name not in [mutant[0] for mutant in mutants]]
@@ -167,9 +197,9 @@ def main():
     tests = sorted({test for mutant in mutants for test in mutant[4]})
     name, verdict, problem, results = judge("original", None, None, None, tests, design, runs, args)
     if verdict != "survived":
-        print(f"original: the bench does not pass on the patched copy ({problem or results})")
+        print(f"original: the runs do not pass on the unchanged sources ({problem or results})")
         return 2
-    print(f"original: {', '.join(tests)} pass on the patched copy")
+    print(f"original: {', '.join(tests)} pass on the unchanged sources")
 
     verdicts = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:

@@ -74,6 +74,7 @@ module accum_bank_tb;
     accum_bank u_bank (
         .clk          (clk),
         .rst          (rst),
+        .scan_en      (1'b0),
         .share_valid  (share_valid),
         .share_addr   (share_addr),
         .share_epoch  (share_epoch),
@@ -133,6 +134,21 @@ module accum_bank_tb;
     int scrub_overlap [3];
     int full_cell = 0;
     int checked_after_reset = 0;
+
+    // After a whole stream, no word of the set holds Et unless the next
+    // window of the set has written it
+    int scrub_checks = 0;
+
+    task automatic check_scrubbed(input int index);
+        bit [45:0] word;
+        for (int a = 0; a < 25; a++) begin
+            word = crossing_epoch[index][0] ? u_bank.u_set1.u_mem.memory[a] : u_bank.u_set0.u_mem.memory[a];
+            check(word[41:0] == 42'd0 || word[45:42] == crossing_epoch[index + 2],
+                  $sformatf("word %0d holds Et %0h under tag %0d after the stream of crossing %0d",
+                            a, word[41:0], word[45:42], index));
+        end
+        scrub_checks++;
+    endtask
 
     task automatic accept_crossing(input int start);
         if (accepting) begin
@@ -374,6 +390,14 @@ module accum_bank_tb;
                     checked_after_reset++;
                 end
             end
+
+            // Scrubs of each whole stream have landed 63 cycles after its
+            // crossing's cycle 0
+            for (int i = 0; i + 2 < crossings; i++) begin
+                if (crossing_live[i] && crossing_live[i + 2] && crossing_start[i] + 63 == now) begin
+                    check_scrubbed(i);
+                end
+            end
         end
 
         // Hazard coverage
@@ -388,11 +412,13 @@ module accum_bank_tb;
         check(full_cell >= 50, "no crossing with 25 full shares to one cell");
         check(checked_after_reset >= 250, "too few tiles checked after the core reset");
         check(crossings > AGE_LAST + 2, "the long pause of addresses 0 to 4 did not end");
+        check(scrub_checks >= 100, "too few streams checked for their scrubs");
 
         $display("accum_bank: same cell 1/2/3 cycles apart %0d/%0d/%0d, hand-over %0d, stream forward %0d/%0d/%0d, scrub overlap %0d/%0d/%0d",
                  same_cell[1], same_cell[2], same_cell[3], hand_over,
                  stream_forward[0], stream_forward[1], stream_forward[2],
                  scrub_overlap[0], scrub_overlap[1], scrub_overlap[2]);
+        $display("accum_bank: %0d streams checked for their scrubs", scrub_checks);
         $display("accum_bank: %0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
             $fatal(1, "accum_bank: FAIL");
