@@ -59,30 +59,6 @@ doc/congestion_reva.png: $(REVA_LAYOUT)/reports/congestion_gcells.csv $(REVA_LAY
 		> $(REVA_LAYOUT)/reports/picture_congestion.log 2>&1 || { tail -n 20 $(REVA_LAYOUT)/reports/picture_congestion.log; exit 1; }
 	@grep '^PICTURE' $(REVA_LAYOUT)/reports/picture_congestion.log
 
-# RELEASE 1.2
-# The ECO layouts with the new logic and the spare cells marked
-ECO_PICTURES := doc/eco_reva.png doc/eco_revb.png
-
-doc/eco_%.png: $(ECO_DIR)/layout/%/final.def scripts/picture_layout.py
-	$(call layout_picture,$<,1600,eco,$(ECO_DIR)/layout/$*/reports/picture_eco.log)
-
-eco-pictures: $(ECO_PICTURES)
-
-# RELEASE 1.3
-# A window around the metal-only edit: the used spares, the two read-data
-# registers and the wires of the touched nets
-METAL_PICTURES := doc/metal_reva.png doc/metal_revb.png
-METAL_REGISTERS := u_regs.u_fabric.hrdata[0]$$_SDFFE_PP0P_ u_regs.u_fabric.hrdata[4]$$_SDFFE_PP0P_
-METAL_TITLE_reva := Release 1.3 metal-only edit, revision A
-METAL_TITLE_revb := Release 1.3 metal-only edit, revision B
-
-doc/metal_%.png: $(METAL_DIR)/layout/%/final.def $(METAL_DIR)/layout/%/used_spares.txt \
-		$(METAL_DIR)/layout/%/touched_nets.txt scripts/picture_layout.py
-	$(call layout_picture,$<,1600,metal,$(METAL_DIR)/layout/$*/reports/picture_metal.log,-rd marked_file=$(word 2,$^) \
-		-rd nets_file=$(word 3,$^) -rd 'registers=$(METAL_REGISTERS)' -rd "title=$(METAL_TITLE_$*)")
-
-metal-pictures: $(METAL_PICTURES)
-
 pictures: $(PICTURES)
 
-.PHONY: pictures eco-pictures metal-pictures
+.PHONY: pictures
