@@ -70,8 +70,8 @@ vt-share: $(VT_DESIGN)
 .PHONY: all check-floorplan check-layout check-layout-fails vt-share
 
 # CONTINUOUS INTEGRATION
-# Function checks of the sign-off command, then the flow through placement
-# with its own checks, the equivalence of the placed netlist with the RTL,
+# Function checks of the sign-off command and the unit benches, then the
+# flow through placement with its own checks, the equivalence of the placed netlist with the RTL,
 # the early sign-off run on the placed layout and the four-state reset check.
 CI_DIR := $(BUILD_DIR)/ci
 PLACED_DEF ?= $(LAYOUT_DIR)/jet_finder_placed.def
@@ -80,6 +80,7 @@ ci:
 	@mkdir -p $(CI_DIR)
 	python3 model/jet_model.py --selftest
 	signoff run signoff/jet_finder.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_DIR)/function
+	$(MAKE) units
 	$(MAKE) synth place check-placed check-floorplan equiv xcheck xcheck-fails-unreset
 	signoff run signoff/jet_finder.toml --early $(PLACED_DEF) -j $(NUM_THREADS) --out $(CI_DIR)/early
 
@@ -93,9 +94,10 @@ ci:
 # floorplan, utilization and pin check (and its failing copies), scan flush
 # (and its failing copy), clock insertion and skew at every corner and mode
 # (and a run that must fail), the SLVT share, the hand-off view check (and
-# its failing copies) and the four-state reset check. A failed build stops
-# it. A failed check does not stop the checks after it, and the run fails at
-# the end with the list.
+# its failing copies), the four-state reset check, the unit benches and the
+# top bench on register-file models that return the new word at a shared
+# edge. A failed build stops it. A failed check does not stop the checks
+# after it, and the run fails at the end with the list.
 OWN_CHECKS := check-layout check-layout-fails scan-flush scan-flush-broken clock-report clock-report-fails
 SIGNOFF_FLAGS ?=
 
@@ -120,7 +122,9 @@ SIGNOFF_STEPS := \
 	"$(MAKE) vt-share VARIANT=revb VT_DESIGN=$(BUILD_DIR)/layout/revb/final.def" \
 	"$(MAKE) check-views" \
 	"$(MAKE) check-views-fails" \
-	"$(MAKE) xcheck xcheck-fails-unreset"
+	"$(MAKE) xcheck xcheck-fails-unreset" \
+	"$(MAKE) units" \
+	"$(MAKE) same-edge-bench"
 
 signoff:
 	$(call signoff_steps,$(SIGNOFF_BUILD),$(SIGNOFF_STEPS))
