@@ -4,11 +4,29 @@ set stage $::env(STAGE)
 set failures {}
 
 # TIMING SETUP
-# Every endpoint constrained, every register clocked, no combinational loop
+# Every endpoint constrained, every register clocked, no combinational loop.
+# The spare flops keep their clock tied until a metal-only change uses them,
+# so they are the only unclocked registers allowed.
 load_stage $stage flow
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
-    lappend failures "check_setup found unconstrained endpoints, unclocked registers or loops"
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks]} {
+    lappend failures "check_setup found unconstrained endpoints or loops"
 }
+sta::redirect_string_begin
+set clocked [check_setup -verbose -no_clock]
+set unclocked_text [sta::redirect_string_end]
+set spare_unclocked 0
+foreach line [split $unclocked_text \n] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match "Warning:*" $pin]} {
+        continue
+    }
+    if {[string match spare_*_flop/CLK $pin]} {
+        incr spare_unclocked
+    } else {
+        lappend failures "register pin $pin has no clock"
+    }
+}
+puts "unclocked spare flops: $spare_unclocked"
 
 # CONSTRAINTS OF THE SIGN-OFF MODES
 # Each is read once more on top, so that a name that matches nothing in any

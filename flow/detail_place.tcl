@@ -16,6 +16,7 @@ repair_design
 # can be made in metal alone. Its inputs are tied, so repair leaves it be.
 set spares [add_spare_cells $spare_table $variant]
 puts "PLACE added [llength $spares] spare and tie cells"
+global_connect
 detailed_placement
 check_placement -verbose
 
