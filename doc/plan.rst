@@ -617,7 +617,7 @@ one functional change, rounding of the jet word's Et fields, and the spare
 cells that later metal-only changes will use. The frozen design (1.1's RTL,
 scripts and constraints) stays as it is, so make still rebuilds release 1.1
 byte for byte. The RTL, model and test changes are patches in ``eco/`` that
-make applies to a copy under ``build/eco/source``.
+make applies to a copy under ``build/eco/source``, at release 1.2's commit.
 
 Rounding
 ~~~~~~~~
@@ -927,7 +927,9 @@ the taps and fillers stay, so only the metal and via masks are made again.
 The patches of 1.3 are in ``eco/release_1_3/``, where release 1.2's rules do
 not read them. Make applies release 1.2's patches and then 1.3's to a second
 copy under ``build/metal/source``, which has its own synthesis, so release
-1.1 and release 1.2 still rebuild byte for byte.
+1.1 and release 1.2 still rebuild byte for byte. These folders and rules are
+those of release 1.3's commit. Release 1.4 folded the patches into the
+sources.
 
 The change
 ~~~~~~~~~~
@@ -1082,8 +1084,9 @@ The change adds 36 gates.
 The clock tree holds the file pins at the depth of the registers, so the
 gates must not add a stage below it. The layout takes the gates off the
 clock nets before the tree is built and then hangs each one on the parent
-net of the leaf nearest its file's clock pin, where a leaf buffer would
-hang. Each gate stands beside its pin, found by query, and is sized up
+net of a leaf near its file's clock pin, where a leaf buffer would hang.
+The leaves sit at two depths of the tree, so of the leaves within 20 um of
+the nearest one the gate takes the parent that the clock reaches first. Each gate stands beside its pin, found by query, and is sized up
 (ICGx8DC, 35 ps into the 25 fF pin at SS) so that the pin keeps release
 1.3's arrival and its slew stays under the 60 ps of sign-off at TT. Its
 enable is timed against the gate's own clock pin, one stage earlier in the
