@@ -412,8 +412,11 @@ was eased.
      - 1.3's patches live in ``eco/release_1_3/`` and go on top of 1.2's in
        a second copy with its own synthesis. The metal-only stage reads the
        release 1.2 layout, and ``make signoff-1.2`` keeps 1.2's sign-off.
-     - ``make signoff`` from a clean checkout, with release 1.1 and 1.2
-       rebuilt byte for byte
+       This held until release 1.4, which folds both patches into the
+       sources and rebuilds each earlier release from its own commit
+       (``doc/release.rst``, Rebuilding earlier releases).
+     - ``make signoff`` from a clean checkout of ``d0a8a7b``, with release
+       1.1 and 1.2 rebuilt byte for byte
    * - M4
      - The spares have only tie-low cells, so a spare used to give a 1 is a
        driven constant, and an OAI22 with a whole pair on tie-low is itself
@@ -431,3 +434,78 @@ was eased.
      - The bound is derived before the run from the 26 touched nets and the
        in-cluster ratio of 2.7 neighbours a net, doubled: 170.
      - sign-off ``goals`` on both revisions
+
+Release 1.4 power recovery
+--------------------------
+
+The gated register file clocks and the Et scrub rule of release 1.4 were
+reviewed before their RTL and layout work, given the requirements, the plan
+with its release 1.4 section and the release 1.3 design. The review found the
+power arithmetic sound (2.69 mW for each file clock pin, about 104 mW in the
+files, a prediction of about 92 mW on A and 93 mW on B), and also the
+forwarding of writes that land at the stream read's edge or the next, the
+sweep after a core reset, the gate enables from registers, a stopped clock
+holding the read word, the gates open in scan shift and the utilization.
+Each case below held and the plan was changed. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - run
+   * - P1
+     - The tree gives each file its own copy of the nearest leaf buffer, so
+       the file pins sit at register depth, and the bank loop from a file's
+       read word to the write registers has +49 ps at SS on revision B with
+       the file clock 57 ps after the capture register. A gate of the
+       smallest size on the 25 fF file pin adds about 170 ps at SS with a
+       330 to 380 ps edge (the plan's estimate): the loop falls to about -135 ps, the insertion,
+       skew and clock slew limits break, and the file inputs (about 15 ps of
+       hold at FF) lose their hold. The tree script also stops on a file pin
+       that is not on a clock port net, as every gated pin will be.
+     - high
+     - Each gate is taken off the clock net before the tree is built and
+       then hung on the parent net of a leaf near its file's pin, the
+       earliest parent within 20 um beyond the nearest leaf. It is an
+       ICGx8DC placed beside the pin, so the pin keeps release 1.3's arrival
+       and its slew stays within the limit. The file clock is no later
+       against the bank's capture registers than in release 1.3.
+     - ``runs/power_recovery.rst`` (Release 1.4 as laid out): one-gate
+       delays at SS (ICGx1 140.8 ps, ICGx8DC 34.6 ps on 25 fF); file clock
+       against the capture registers and the bank loop at SS, file-input
+       hold at FF, before and after, on both revisions; the file pins of
+       ``make clock-report``; sign-off ``slack`` and ``clocks`` on both
+       revisions in the clean-checkout ``make signoff`` of ``3d3de42``
+   * - P2
+     - A scrub on a tag match alone loses release 1.3's recovery. Crossing a
+       writes word w of one set. A ``tower_bx`` at another spacing cuts a's
+       stream short, or lets it overlap the next window of the same set,
+       where share reads and window writes take the ports, so w keeps tag a
+       with non-zero Et. Release 1.3 clears w at the next stream of its set.
+       Under a tag rule w is never scrubbed, and sixteen crossings later the
+       old sum returns as a jet of a crossing that the interface calls
+       normal.
+     - high
+     - A streamed word is scrubbed when the word read has a non-zero Et
+       field, whatever its tag, or when a window write of the streamed
+       crossing was forwarded into the fetch. The zero test is an OR over
+       the 42 Et bits before the ``scrub_valid`` register.
+     - bank unit bench ``bank_restart`` (a ``tower_bx`` that restarts a
+       crossing in each of its cycles 1 to 24, words in flight at their
+       stream read, a core reset in a stream; ``make units``, also in the
+       clean-checkout ``make signoff`` of ``3d3de42``); mutants that
+       never scrub, scrub on a tag match or ignore the forwarded write, all
+       caught (``make mutants-release_1_4``, ``doc/verification.rst``,
+       Release 1.4)
+
+The review left three points unchecked. The tree step never sees a gated net
+with one sink, because the gates leave the clock nets before the tree is
+built. The sign-off ``crossings`` check passed on revision A, with a note that
+it cannot see inside the table file, which takes two clocks. The sign-off
+mutant draw on logic whose only effect is power gave survivor 14, the table's
+read enable stuck at 1 at the file, which changes nothing that can be read
+(``doc/verification.rst``, Release 1.4).

@@ -13,8 +13,8 @@ south edge. Ports, formats, registers and behaviour are specified in
 ``doc/interface.rst``.
 
 The six instances are identical and take the same views. The ``ID`` register
-reads 0x4A460002 in every instance of release 1.2, so software tells the
-wedges apart by their bus addresses only.
+reads 0x4A460003 in every instance of release 1.4, as in release 1.3, so
+software tells the wedges apart by their bus addresses only.
 
 Every figure below names the run that made it. Figures that rest on the
 register files' typical-only views are estimates (see Estimates).
@@ -31,34 +31,32 @@ it is.
 
 Revision B cedes a full-width strip at the north edge to the neighbour. The
 strip is 11.88 um high (44 rows), which brought release 1.0's routed
-utilization to 54.97%, within the 55% of the specification. Release 1.1 keeps
-both outlines of release 1.0, so its smaller netlist routes at 50.77% in
-revision B. No macro lies in the strip, and no macro moves. The AHB-Lite pins
-follow the north edge down in the same order and at the same x positions. The west, east and south pins keep exactly the
+utilization to 54.97%, within the 55% of the specification. Release 1.4
+routes at 51.28% in revision B. No macro lies in the strip, and no macro
+moves. The AHB-Lite pins follow the north edge down in the same order and at
+the same x positions. The west, east and south pins keep exactly the
 positions of revision A, so the tower links, the jet link, the test ports and
 the core clock connect in the same places in both revisions, and an instance
 can change revision without moving its links. Revision B also keeps revision
 A's logic and scan chains flop for flop, so both revisions take the same test
 patterns.
 
-Release 1.2 is release 1.1's two layouts with a functional ECO. The jet
-word's Et fields round to nearest, ``ID`` reads 0x4A460002, and both
-revisions carry the same 50 clusters of spare cells (see Spare cells). The
-ECO moved and resized no release 1.1 cell, and the die and every pin of both
-revisions are still those of release 1.0 (``doc/release.rst``, Release 1.2).
+Release 1.4 is a new base-layer release of both revisions. Each register
+file clock pin has a clock gate of its own (see Clocks), and a bank skips the
+scrub of a streamed word that holds no Et. Ports, pins, the outline, the
+register map and the latency are release 1.3's, and the power on the
+workload falls from about 133 mW to about 92 mW. All masks are new, the scan
+chains were stitched again, and the timing models are rebuilt
+(``doc/release.rst``, Release 1.4).
 
-Release 1.3 is release 1.2's two layouts with a metal-only change:
-``STATUS`` gains bit 4 (``drops_last``) and ``ID`` reads 0x4A460003. Eleven
-spare gates were connected in the metal layers, and every cell, tap and
-filler stayed where release 1.2 put it, so only the metal and via masks
-change (``doc/release.rst``, Release 1.3).
-
-The table gives release 1.3's figures, each with the run that made it. They
-come from the clean-checkout ``make signoff`` at ``d0a8a7b``: the sign-off
-runs of both metal-only layouts (``signoff/jet_finder_metal.toml`` and
-``signoff/jet_finder_metal_revb.toml``) and our own checks on the same
-layouts. Figures in the later sections that name the layouts built at commit
-``15ab033`` are release 1.1's, measured before the ECO.
+The sign-off configurations are ``signoff/jet_finder.toml`` (revision A) and
+``signoff/jet_finder_revb.toml`` (revision B). Revision B's configuration
+also holds its ports, logic, pins and pin order to revision A's layout
+(``[frozen]``). Release 1.4's figures below come from ``make signoff
+NUM_THREADS=8`` in a fresh clone of the release commit ``3d3de42`` (the
+clean-checkout run): the sign-off runs of both revisions and our own checks
+on the same layouts. Its final DEFs are byte for byte those of the working
+build, and its figures equal the working build's.
 
 .. list-table::
    :header-rows: 1
@@ -77,96 +75,58 @@ layouts. Figures in the later sections that name the layouts built at commit
      - 244.08 x 110.16 (408 rows)
      - routed DEF of each revision (``doc/plan.rst``, Outline)
    * - utilization (cells, taps and macros over the core)
-     - 46.35% (46.04% in release 1.1)
-     - 51.12% (50.77%)
-     - final summary of the flow on the ECO layouts, ``func`` mode; no cell
-       changed in release 1.3
+     - 46.39%
+     - 51.28%
+     - final summary of the flow, ``func`` mode
    * - placed cells
-     - 67,477, of them 700 spare and tie cells (11 spare gates in use)
-     - 66,820, of them 700 spare and tie cells (11 spare gates in use)
-     - final summary of the flow on the ECO layouts, functional ECO report,
-       ``eco/release_1_3/spare_use.csv``
+     - 67,539, of them 700 spare and tie cells, none used
+     - 66,962, of them the same 700 spare and tie cells, none used
+     - final summary of the flow, ``make check-layout``
    * - setup slack, worst over modes and corners
-     - +53.8 ps
-     - +49.1 ps
-     - sign-off runs of the metal-only layouts
+     - +45.8 ps
+     - +50.5 ps
+     - sign-off runs
    * - hold slack, worst over modes and corners
-     - +8.3 ps
-     - +9.3 ps
-     - sign-off runs of the metal-only layouts
-   * - ``hrdata[0]``, ``hrdata[4]`` at 4 ns: setup at SS, hold at FF
-     - +406.2, +71.4 ps; +540.7, +79.4 ps
-     - +403.3, +57.3 ps; +540.1, +84.1 ps
-     - metal-only stage report
-   * - jet word formatting cone, setup at SS
-     - +95.5 ps (+219.4 ps in release 1.1)
-     - +83.0 ps (+205.0 ps)
-     - functional ECO report
-   * - AHB-Lite input hold at FF, flat block
-     - +16.5 ps (+16.7 ps in release 1.1)
-     - +14.7 ps (+15.1 ps)
-     - ``make metal-check-views``
+     - +8.8 ps
+     - +6.1 ps
+     - sign-off runs
+   * - power on the workload's steady window
+     - 92.3 mW, 63.1 mW of it in the register files
+     - 92.5 mW, 63.1 mW of it in the register files
+     - sign-off ``power``
    * - sustained workload, 400 crossings
      - 0 crossings with an overflow, 0 dropped shares, 25 cycles per crossing
      - the same
-     - ``workload`` run of the testbench in the sign-off runs of the
-       metal-only layouts
+     - ``workload`` run of the testbench in the sign-off runs
    * - latency, first tower to last jet
      - 74 cycles
      - 74 cycles
-     - every testbench run in the sign-off runs of the metal-only layouts
+     - every testbench run in the sign-off runs
    * - verdict
-     - ``SIGNOFF PASS jet_finder_metal-reva: 31 passed; not applicable:
-       antenna, levels, faults``
-     - ``SIGNOFF PASS jet_finder_metal-revb: 31 passed; not applicable:
-       antenna, levels, faults``
-     - sign-off runs of the metal-only layouts (``runs/signoff.rst``,
-       Release 1.3)
-   * - edit against the revision's own release 1.2 layout
-     - 0 cells added, removed, moved or resized, base layers unchanged, 26
-       nets rerouted
-     - the same, 26 nets rerouted
-     - sign-off ``frozen`` and ``goals`` of the same runs
-   * - GDS layers that differ from release 1.2's
-     - M2 to M7, V1 to V6
-     - M2 to M6, V1 to V5
-     - ``make metal-gds-layers``
-   * - release 1.2's edit against release 1.1
-     - 0 cells moved, 0 resized, 202 removed, 1,038 added, 829 nets
-       rerouted
-     - 0 cells moved, 0 resized, 201 removed, 1,039 added, 860 nets
-       rerouted
-     - sign-off runs of the ECO layouts (``runs/signoff.rst``, Release 1.2)
+     - ``SIGNOFF PASS jet_finder-reva: 30 passed; not applicable: frozen,
+       antenna, levels, faults``, ``record`` 22 of 22 figures equal
+     - ``SIGNOFF PASS jet_finder-revb: 31 passed; not applicable: antenna,
+       levels, faults``, ``record`` 22 of 22 figures equal
+     - clean-checkout sign-off runs (``runs/signoff.rst``)
    * - ports, logic and pins against revision A
      - reference
-     - ``frozen`` check of ``signoff/jet_finder_metal_revb_logic.toml`` passed
-       on the metal-only layouts, 5 of 5 items
-     - ``signoff run ... --only frozen`` (``runs/signoff.rst``, Release 1.3)
+     - ``frozen`` passed, 5 of 5 items
+     - sign-off run of revision B
    * - west, east and south pins, macros
      - reference
      - 120 of 120 pins identical, 88 north pins in order, 0 of 18 macros
        moved
-     - ``make check-layout VARIANT=revb`` on the metal-only layouts
+     - ``make check-layout VARIANT=revb``
    * - die and pins against release 1.0
      - die, 208 of 208 signal pins and both supply pins equal
      - the same
-     - ``make check-layout`` on the metal-only layouts
-
-Each metal-only configuration holds its layout to its own release 1.2
-layout (base layers, ports, pins, pin order and outline) and bounds the edit
-(no cell added, removed, moved or resized, at most 170 nets rerouted).
-Revision B's logic is held to revision A's metal-only layout by a
-configuration of its own (``signoff/jet_finder_metal_revb_logic.toml``, run
-with ``--only frozen``). The figures of both runs are in
-``runs/signoff.csv``.
+     - ``make check-layout``
 
 Views
 -----
 
 ``make handoff`` builds the views of a revision from its routed layout into
-``build/handoff/REVISION/`` (``reva`` or ``revb``), and ``make eco-handoff``
-builds those of release 1.2 from the ECO layouts into
-``build/eco/handoff/REVISION/``.
+``build/handoff/REVISION/`` (``reva`` or ``revb``).
 
 .. list-table::
    :header-rows: 1
@@ -200,66 +160,36 @@ The chip reads the committed views without building the block:
    * - view
      - revision A
      - revision B
-   * - LEF abstract (releases 1.0, 1.1 and 1.2)
+   * - LEF abstract (releases 1.0 to 1.4)
      - ``views/reva/jet_finder.lef``
      - ``views/revb/jet_finder.lef``
-   * - timing models of release 1.2
-     - ``views/release_1_2/reva/``
-     - ``views/release_1_2/revb/``
-   * - timing models of release 1.1
+   * - timing models of release 1.4
      - ``views/reva/``
      - ``views/revb/``
 
-The abstracts rebuilt from the ECO layouts are byte for byte those of
-release 1.1, which are those of release 1.0, so the abstracts stay where
-they were. The timing models of release 1.2 have the pins, arcs and timing
-types of release 1.1's, with new figures. The ``rebuilt`` check of the
-sign-off runs of the ECO layouts found the committed abstracts and release
-1.2 models equal to those rebuilt from the ECO layouts.
+The abstracts rebuilt from the release 1.4 layouts are byte for byte those
+of release 1.1, which are those of release 1.0, and the sign-off ``rebuilt``
+check holds the committed abstracts and models to the rebuilt ones. The
+timing models of release 1.4 have the pins of release 1.3's. Two arcs
+changed with the new scan chains: ``scan_in[2]`` is checked against ``hclk``
+instead of ``clk``, and ``scan_out[7]`` no longer carries a ``same_signal``
+attribute. The models of earlier releases are kept at their release commits
+(``doc/release.rst``, Rebuilding earlier releases).
 
-``make eco-check-views`` compares the abstract with the routed DEF and the
-timing model with the flat block, timed under the block's port budgets, on
-the ECO layouts (``make check-views`` does the same on release 1.1's). Both
-checks pass on both revisions, with every timing row within 0.5 ps of the
-flat block against a tolerance of 5 ps, and ``make eco-check-views-fails``
-caught the shifted arc and the moved pin on both.
-
-.. list-table:: Setup slack of the AHB-Lite inputs (ps), ``make
-   eco-check-views`` on the ECO layouts
-   :header-rows: 1
-
-   * - revision
-     - corner
-     - flat block
-     - model
-     - difference
-   * - A
-     - SS
-     - 1426.3
-     - 1426.2
-     - -0.1
-   * - A
-     - FF
-     - 1905.1
-     - 1905.2
-     - 0.1
-   * - B
-     - SS
-     - 1426.4
-     - 1426.3
-     - -0.1
-   * - B
-     - FF
-     - 1910.0
-     - 1909.9
-     - -0.1
+``make check-views`` compares the abstract with the routed DEF and the
+timing model with the flat block, timed under the block's port budgets, and
+``make check-views-fails`` shows that it fails on a spoiled copy of each
+(``views/README.rst``). In the clean-checkout run of release 1.4
+every timing row of both revisions agreed within 0.4 ps of the flat block,
+against a tolerance of 5 ps, and each abstract matched its routed DEF (210
+pins with equal layers and shapes).
 
 The models time the inputs of a gate one at a time, as the sign-off timer
 does. Where one signal drives two inputs of a gate (``AO32x1`` with B1 and B2
 on one net, on the ``hsel`` and ``haddr`` paths), a timer that reads them as
 switching together is slower. Read that way, revision A's AHB-Lite inputs had
 15.8 ps less setup slack at SS on the layouts of release 1.0, against 1.4 ns
-of slack. We did not measure it again on the layouts of release 1.1 or 1.2.
+of slack. We did not measure it again on later layouts.
 
 The timing model covers the ``func`` mode only. The chip times the shift and
 capture modes on the routed netlist with its parasitics and the SDC of the
@@ -275,8 +205,8 @@ The budgets of the tower links, the jet link and AHB-Lite are the
 specification's, those of the test ports are ours, and the SDC of every mode
 holds them all. Each budget is the delay outside the block, counted from the
 mean clock arrival at the block's registers (see Clocks), and every minimum
-delay is 0. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
-10 fF.
+delay is 0. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
+drives 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +240,36 @@ delay is 0. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output dr
      - static
      - none, set before the clocks start
 
+``make check-views`` times the flat routed block under these budgets. The
+worst setup slack of each group at SS reads as below, and the timing models
+agree with the flat block within 0.4 ps on every row of both corners. Hold at
+FF is under Hold at the fast corner.
+
+.. list-table:: Worst setup slack at SS of each port group (ps), flat block in
+   ``make check-views`` in the clean-checkout run of release 1.4
+   :header-rows: 1
+
+   * - port group
+     - revision A
+     - revision B
+     - worst port (A, B)
+   * - tower inputs
+     - +298.7
+     - +278.6
+     - ``tower0_data[20]``, ``tower1_data[8]``
+   * - jet outputs
+     - +260.5
+     - +245.4
+     - ``jet_data[1]``, ``jet_valid``
+   * - AHB-Lite inputs
+     - +1397.8
+     - +1412.9
+     - ``haddr[3]``, ``haddr[3]``
+   * - AHB-Lite outputs
+     - +1907.1
+     - +1915.6
+     - ``hrdata[15]``, ``hrdata[25]``
+
 Pins
 ----
 
@@ -326,8 +286,8 @@ The pins of both revisions are exactly those of release 1.0.
 ``make check-layout`` compares each routed DEF in DEF units with the die and
 pins of release 1.0 in ``views/release_1_0_pins.csv``, which
 ``scripts/pin_reference.py`` wrote from release 1.0's LEF abstracts, and found
-every pin equal in direction, layer and shape on the layouts built at
-``15ab033``.
+every pin equal in direction, layer and shape on the release 1.4 layouts
+of the clean-checkout run.
 
 The tables are generated from the routed DEF of each revision by
 ``scripts/pin_tables.py``, which stops on any pin that it cannot read or
@@ -351,14 +311,14 @@ Clocks
 
 ``clk`` enters near the middle of the south edge and ``hclk`` near the middle
 of the north edge, and each has one tree inside the block. The 18 register
-files have no tree of their own. Their clock pins hang on the register tree,
-each on its own copy of the nearest leaf driver, so they are clocked with the
-flip-flops around them. A tree of their own would clock them well ahead of
-the flip-flops and cost hold buffers on every register file input. The bank register files read and write on ``clk``, and the
-tables read on ``clk`` and write on ``hclk``. In both revisions the latest
-``clk`` sink at every corner is a clock pin of a bank register file (bank 0 in
-A, bank 1 in B), and the latest ``hclk`` sink is the write clock pin of the
-link 0 table.
+files have no tree of their own. Each file clock pin has a clock gate of its
+own, an ICGx8DC placed beside the pin and hung on the parent net of a leaf
+near the file, where a leaf buffer would hang, so the files are clocked with
+the flip-flops around them. The bank register files read and write on
+``clk``, and the tables read on ``clk`` and write on ``hclk``. In both
+revisions the latest ``clk`` sink at SS is a clock pin of a bank register file
+(bank 0 in A, bank 5 in B), and the latest ``hclk`` sink is the write clock
+pin of the link 0 table.
 
 The specification limits the core tree to 350 ps of insertion delay and 80 ps
 of skew at every corner, so that the chip can balance each wedge with its
@@ -372,8 +332,8 @@ which takes the 5% OCV derates back out, and skew is the latest sink minus the
 earliest. The routed figures use extracted parasitics in the ``func`` mode.
 The shift and capture modes give the same figures at each corner.
 
-.. list-table:: ``clk`` insertion delay (ps), clock reports of the routed
-   layouts built at ``15ab033`` (``make clock-report``)
+.. list-table:: ``clk`` insertion delay (ps), clock reports of the release 1.4
+   layouts in the clean-checkout run (``make clock-report``)
    :header-rows: 1
 
    * - revision
@@ -384,43 +344,43 @@ The shift and capture modes give the same figures at each corner.
      - skew
    * - A
      - SS
-     - 230.3
-     - 242.0
-     - 266.9
-     - 36.6
+     - 214.9
+     - 223.8
+     - 253.4
+     - 38.5
    * - A
      - TT
-     - 175.0
-     - 183.4
-     - 201.8
-     - 26.8
+     - 159.4
+     - 166.8
+     - 188.7
+     - 29.3
    * - A
      - FF
-     - 142.9
-     - 151.0
-     - 166.4
-     - 23.5
+     - 127.8
+     - 135.3
+     - 153.5
+     - 25.6
    * - B
      - SS
-     - 222.2
+     - 223.5
      - 234.8
-     - 265.2
-     - 43.0
+     - 264.7
+     - 41.2
    * - B
      - TT
-     - 163.3
-     - 173.7
-     - 198.0
-     - 34.7
+     - 163.4
+     - 175.6
+     - 200.3
+     - 36.9
    * - B
      - FF
-     - 128.6
-     - 140.2
-     - 161.3
-     - 32.8
+     - 130.6
+     - 143.2
+     - 165.9
+     - 35.3
 
-.. list-table:: ``hclk`` insertion delay (ps), clock reports of the routed
-   layouts built at ``15ab033`` (``make clock-report``)
+.. list-table:: ``hclk`` insertion delay (ps), clock reports of the release
+   1.4 layouts in the clean-checkout run (``make clock-report``)
    :header-rows: 1
 
    * - revision
@@ -431,67 +391,115 @@ The shift and capture modes give the same figures at each corner.
      - skew
    * - A
      - SS
-     - 140.0
-     - 146.1
-     - 166.5
-     - 26.5
+     - 138.4
+     - 158.6
+     - 180.2
+     - 41.8
    * - A
      - TT
-     - 107.9
-     - 111.9
-     - 128.4
-     - 20.5
+     - 108.0
+     - 123.4
+     - 140.0
+     - 32.0
    * - A
      - FF
-     - 89.7
-     - 92.9
-     - 107.1
-     - 17.3
+     - 90.5
+     - 103.5
+     - 117.6
+     - 27.1
    * - B
      - SS
-     - 136.1
-     - 150.0
-     - 164.0
-     - 27.9
+     - 134.2
+     - 146.0
+     - 163.4
+     - 29.2
    * - B
      - TT
-     - 104.1
-     - 114.7
-     - 127.4
-     - 23.3
+     - 102.4
+     - 110.9
+     - 123.5
+     - 21.1
    * - B
      - FF
-     - 86.6
-     - 95.0
-     - 106.9
-     - 20.3
+     - 84.8
+     - 91.8
+     - 101.6
+     - 16.8
 
-The sign-off runs at ``15ab033`` measured their own clock figures: a mean
-``clk`` latency at SS of 241 ps in revision A and 233 ps in revision B,
-register skew of 24.9 ps and 27.7 ps, and at most 10.8 ps (A) and 7.2 ps (B)
-of skew between the 113 ``clk`` port registers of the ``func`` mode, both at
-SS, where 49.9 ps is allowed. The worst clock slew at TT was 25.4 ps and
-25.6 ps, against a limit of 60 ps.
+Against release 1.3 the mean ``clk`` arrival at SS fell from 242.0 to 223.8 ps
+on revision A and stayed at 234.8 ps on B, so a chip that balanced release
+1.3's revision A must balance again. The sign-off run of revision A measured
+its own clock figures: a mean ``clk`` latency at SS of 222.3 ps, register skew
+of 34.3 ps, 25.9 ps of skew between the ``clk`` port registers of the ``func``
+mode at SS, where 49.9 ps is allowed, and a worst clock slew of 25.8 ps
+against a limit of 60 ps. The run of revision B measured 233.0 ps, 36.4 ps,
+25.0 ps and 25.3 ps.
+
+Gated register file clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins changes with the gates, and the chip needs no setting
+for them. A file's clock runs only in cycles in which the block reads or
+writes it, and a stopped clock holds the file's read word, as a low read
+enable did before. ``scan_en`` is the test enable of every gate, so every
+file clock runs during shift. In capture the gates follow their enables,
+as in ``func`` mode.
+
+The gates sit inside the block's tree, so the insertion delays above include
+them. The clock report lists every file clock pin with its arrival and slew
+and the spread between a bank file's two pins:
+
+.. list-table:: Register file clock pins (ps), clock reports of the release
+   1.4 layouts in the clean-checkout run
+   :header-rows: 1
+
+   * - figure
+     - A, SS
+     - A, TT
+     - B, SS
+     - B, TT
+   * - arrival of the 34 file pins on ``clk``
+     - 231.8 to 253.4
+     - 171.2 to 188.7
+     - 240.1 to 264.7
+     - 178.2 to 200.3
+   * - worst file pin slew (limit 60 ps at TT)
+     - 34.6
+     - 23.6
+     - 34.9
+     - 23.7
+   * - largest spread between a bank file's two pins
+     - 9.8
+     - 6.5
+     - 15.6
+     - 14.3
+
+The power of the files now follows the traffic (see Power).
 
 Hold at the fast corner
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The hold margin at FF is thin inside the block. Both sign-off runs at
-``15ab033`` find their worst hold slack over modes and corners at FF, on a
-scan path, in all three modes. In revision A it is +8.3 ps between two
-entries of a bank queue (``u_xbar.g_bank[7].u_queue.g_row[3].g_column[1].stored[29]``
-to the scan input of ``u_xbar.g_bank[7].u_queue.g_row[2].g_column[1].stored[29]``).
-In revision B it is +9.3 ps between two box-sum registers
-(``u_box.row_sum[320]`` to the scan input of ``u_box.row_sum[154]``).
+The hold margin at FF is thin inside the block. The clean-checkout sign-off
+run of revision A finds its worst hold slack over modes and corners at FF,
+on a scan path: +8.8 ps between two entries of a bank queue
+(``u_xbar.g_bank[6].u_queue.g_row[0].g_column[0].stored[25]`` to the scan
+input of ``u_xbar.g_bank[6].u_queue.g_row[0].g_column[1].stored[25]``). In
+revision B it is +6.1 ps from the scan input port ``scan_in[4]`` to the scan
+input of ``u_fabric_reset.u_sync.q``, the first flip-flop of chain 4, timed
+against ``hclk`` under the scan ports' budget (see Port timing). The register
+file inputs, whose clocks are now gated, hold at FF with +17.0 ps (A) and
++18.5 ps (B), against +15.6 and +14.9 ps in release 1.3
+(``scripts/file_paths.tcl``, an estimate).
 
-The ports have more. Hold repair and the ECO give the functional ports 20 ps
-of hold margin beyond the constraints (``runs/release_1_1.rst``, Port hold).
-The view check times the flat routed block under the block's port budgets,
-with a minimum delay of 0 from the mean clock arrival and the input driver
-named under Port timing:
+The functional ports have more. Hold repair gives them 20 ps of hold
+margin beyond the constraints (``runs/release_1_1.rst``, Port hold). The view
+check times the flat routed block under the block's port budgets, with a
+minimum delay of 0 from the mean clock arrival and the input driver named
+under Port timing. The timing models agree with it within 0.4 ps on every
+row.
 
 .. list-table:: Worst hold slack at FF of each port group (ps), flat block in
-   ``make check-views`` on the layouts built at ``15ab033``
+   ``make check-views`` in the clean-checkout run of release 1.4
    :header-rows: 1
 
    * - port group
@@ -499,26 +507,26 @@ named under Port timing:
      - revision B
      - worst port (A, B)
    * - tower inputs
-     - +32.3
-     - +37.8
-     - ``tower_bx``, ``tower_bx``
+     - +37.2
+     - +35.3
+     - ``tower0_data[21]``, ``tower1_data[19]``
    * - jet outputs
-     - +40.5
-     - +44.5
-     - ``jet_data[11]``, ``jet_data[25]``
+     - +42.3
+     - +40.1
+     - ``jet_data[0]``, ``jet_data[3]``
    * - AHB-Lite inputs
-     - +16.7
-     - +15.1
-     - ``hwdata[30]``, ``hwdata[31]``
+     - +14.1
+     - +24.5
+     - ``hwdata[31]``, ``hwdata[31]``
    * - AHB-Lite outputs
-     - +69.6
-     - +61.4
-     - ``hreadyout``, ``hreadyout``
+     - +63.7
+     - +68.6
+     - ``hreadyout``, ``hresp``
 
-In release 1.0 revision A had +4.0 ps on an AHB-Lite data input. The
-AHB-Lite inputs still come out 3 to 5 ps under the 20 ps that the ECO aimed
-at. The ECO judged them before its own wires were routed and extracted, and
-the difference was not traced further.
+On release 1.1's layouts the same check read +16.7 ps (A) and +15.1 ps (B)
+on the AHB-Lite inputs, and in release 1.0 revision A had +4.0 ps there.
+Revision A's AHB-Lite inputs come out 5.9 ps under the 20 ps that hold repair
+aims at, and the difference was not traced further.
 
 The chip's flat timing is typically a few ps worse for hold than the block
 alone, so margins of this size can be used up at the chip level. The chip
@@ -598,7 +606,8 @@ Test
      - 10 ns
 
 ``test_mode`` is static and is set before the clocks start. ``scan_en`` is
-also the test enable of every clock gate, so every gate is open during shift.
+also the test enable of every clock gate, the 36 register file gates among
+them, so every gate is open during shift.
 In test mode the reset synchronizers are bypassed by a gate built from kit
 cells, and ``rst_n`` and ``hresetn`` reset their domains directly. The tester
 therefore controls reset during capture, and drives both reset ports like the
@@ -618,7 +627,7 @@ to half a period apart. The latch adds no shift cycle, so a chain shifts in as
 many cycles as it has flip-flops.
 
 .. list-table:: Scan chains of the routed layouts, the same in both revisions
-   (``make check-layout`` on the layouts built at ``15ab033``)
+   (``make check-layout`` in the clean-checkout run of release 1.4)
    :header-rows: 1
 
    * - chain
@@ -627,7 +636,7 @@ many cycles as it has flip-flops.
      - lockup latches
    * - 0
      - 2,094
-     - 354
+     - 353
      - 1
    * - 1
      - 2,094
@@ -635,8 +644,8 @@ many cycles as it has flip-flops.
      - 0
    * - 2
      - 2,094
-     - 0
-     - 0
+     - 1
+     - 1
    * - 3
      - 2,094
      - 0
@@ -660,13 +669,16 @@ many cycles as it has flip-flops.
    * - all
      - 16,752
      - 357
-     - 2
+     - 3
 
 ``make scan-flush`` shifts a random sequence through every chain of the routed
 netlist and compares each ``scan_out`` with its ``scan_in``. It passed on the
-routed netlists of both revisions built at ``15ab033`` (``SCAN FLUSH PASS: 8
-chains``). The chains of release 1.0 were 2,442 flip-flops long, with four
-lockup latches, so test patterns of release 1.0 do not apply.
+routed netlist of revision A of release 1.4 (``SCAN FLUSH PASS: 8 chains``)
+and on that of revision B. The chains were stitched again from the new
+placement. They keep their count and length, but their order differs from
+release 1.3's, and chain 2 now starts with a fabric flip-flop (``hresp``) and
+a third lockup latch, so test patterns of release 1.3 and earlier do not
+apply.
 
 Power
 -----
@@ -683,7 +695,7 @@ only what the block leaves. The sign-off check gives the drop as a share of
 the 0.70 V supply, so 2% is 14.0 mV.
 
 .. list-table:: Static IR drop on the workload, ``ir`` check of the sign-off
-   runs at ``15ab033``
+   runs of release 1.4 in the clean-checkout run
    :header-rows: 1
 
    * - revision
@@ -692,35 +704,43 @@ the 0.70 V supply, so 2% is 14.0 mV.
      - left for the chip's grid, ``VDD``
      - left for the chip's grid, ``VSS``
    * - A
-     - 0.65% (4.54 mV)
-     - 0.76% (5.31 mV)
-     - 1.35% (9.5 mV)
-     - 1.24% (8.7 mV)
+     - 0.40% (2.81 mV)
+     - 0.47% (3.30 mV)
+     - 1.60% (11.2 mV)
+     - 1.53% (10.7 mV)
    * - B
-     - 0.65% (4.54 mV)
-     - 0.76% (5.32 mV)
-     - 1.35% (9.5 mV)
-     - 1.24% (8.7 mV)
+     - 0.40% (2.81 mV)
+     - 0.47% (3.30 mV)
+     - 1.60% (11.2 mV)
+     - 1.53% (10.7 mV)
 
 The block's drop is an estimate, because it takes the specification's
 0.5 mW for each bank register file and 0.3 mW for each table. The chip should
-therefore not plan to use all of what is left.
+therefore not plan to use all of what is left. Release 1.3 dropped 0.65% and
+0.76% on both revisions, and the drop fell with the power.
 
 The power is taken on the sustained workload of 400 crossings (the
 testbench's ``workload`` run, ``func`` mode, TT corner), with the activity of
 its steady window from 1,027 to 11,057 ns, after the tables and the
-configuration are loaded. One instance draws 133.1 mW in revision A and
-133.6 mW in revision B, of which 104.1 mW is charged to the register files by
-their typical views (``power`` check of the sign-off runs at ``15ab033``).
-The six instances draw about 0.80 W, an estimate like the figures it comes
-from.
+configuration are loaded. One instance draws 92.3 mW in revision A and
+92.5 mW in revision B, of which 63.1 mW is charged to the register
+files by their typical views (``power`` check of the sign-off runs), against
+133.1 and 133.6 mW in release 1.3. The six instances draw about 0.55 W, an
+estimate like the figures it comes from.
+
+With the gated clocks a register file is charged only in the cycles in which
+it reads or writes, so the files' power now follows the traffic. On the
+workload a bank file reads in about 35 and writes in about 20 of every 50
+cycles. Traffic that fills the banks more often draws more. A gate can
+only take clock edges away, so release 1.3's figures bound the files' power,
+and a chip that plans its supply for other traffic should take them.
 
 Routing over the block
 ----------------------
 
-Signals are routed on M1 to M7 only. The sign-off runs at ``15ab033``
-measured no wire above M7 in either revision, and ``make check-layout`` found
-no pin or net above M7 on the same layouts. The block's grid
+Signals are routed on M1 to M7 only. The sign-off runs of release 1.4
+measured no wire above M7 in either revision, and ``make check-layout``
+found no pin or net above M7 on both layouts. The block's grid
 uses M1 and M2 rails, M5 and M6 straps, sparse vertical M7 straps that join
 M6 to M8, horizontal M8 straps and vertical M9 straps, all over the whole
 core (``flow/pdn.tcl``). The upper straps come in pairs, ``VSS`` then ``VDD``
@@ -765,11 +785,13 @@ net.
 Spare cells
 -----------
 
-Release 1.2 is the last change to the base layers, so both revisions carry
-spare cells for later fixes made in the metal and via layers alone. There
-are 50 clusters on one 10 by 5 grid over each revision's core, with the same
-names in both revisions. A cluster holds 13 spare gates and one tie cell, all
-RVT:
+Both revisions carry spare cells for later fixes made in the metal and via
+layers alone. Release 1.2 brought them in, and release 1.4 places the same map
+again in both revisions after placement and before the clock tree, with the
+same names and mix. None of them is used in release 1.4, so all 700 are spare.
+There are 50 clusters on one 10 by 5 grid over each revision's core, with the
+same names in both revisions. A cluster holds 13 spare gates and one tie cell,
+all RVT:
 
 .. list-table::
    :header-rows: 1
@@ -812,17 +834,16 @@ with row J from 0 (south) to 4 and column I from 0 (west) to 9.
 point on each revision. The placed position is a few sites away and is read
 from the layout.
 
-In the release 1.2 layouts every spare input, the flop's CLK, D, SE and SI
-included, is on its cluster's tie net, and every output is open. Release 1.3
-uses eleven of the spare gates (see Spares used by release 1.3), and every
-other spare is as release 1.2 left it. The spare
-flops are on no scan chain. The spare gates, tie cells and tie nets are
-dont_touch in the database, so that timing repair leaves them alone. The
-flops are not, because a dont_touch flop stops the clock tree builder. Our
-floorplan check and clock report count the 50 spare flops on a line of their
-own, and the floorplan check passes only while each has a tied clock and sits
-on no chain (``PASS spare flops: 50 spare flops, 50 with a tied clock, 0 on a
-chain`` on both ECO layouts).
+In the release 1.4 layouts every spare input, the flop's CLK, D, SE and SI
+included, is on its cluster's tie net, and every output is open. The eleven
+gates that release 1.3 connected in its own layouts are spare again, because
+release 1.4 is laid out anew. The spare flops are on no scan chain. The spare
+gates, tie cells and tie nets are dont_touch in the database, so that timing
+repair leaves them alone. The flops are not, because a dont_touch flop stops
+the clock tree builder. Our floorplan check and clock report count the 50
+spare flops on a line of their own, and the floorplan check passes only while
+each has a tied clock and sits on no chain (``PASS spare flops: 50 spare
+flops, 50 with a tied clock, 0 on a chain`` on both release 1.4 layouts).
 
 A metal-only change that uses a spare should:
 
@@ -845,59 +866,34 @@ A metal-only change that uses a spare should:
   renames it, because the floorplan check holds every ``spare_*`` flop to a
   tied clock;
 * remove and route again the wires of the touched nets only, and hold the
-  layout to the release 1.2 database with the sign-off ``[frozen]`` kind
+  layout to the release 1.4 database with the sign-off ``[frozen]`` kind
   ``base_layers``.
 
 A spare gate that is used keeps its name and is no longer constant, while
 the map still lists it, so each change records the spares that it took.
 
-Spares used by release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+The metal-only ECO stage (``tools/README.rst``, ECO tools) makes such a
+change from an edit description, as release 1.3's was made.
 
-Release 1.3 took eleven gates from clusters r4c1 and r3c1, the nearest to
-``hrdata[0]`` and ``hrdata[4]``, under the same names on both revisions.
-``eco/release_1_3/spare_use.csv`` lists each gate with its pins and nets, and
-``eco/release_1_3/spare_left.csv`` the spares of each kind that are left. Both
-tables are written by ``scripts/spare_use.py``. No flop, buffer or tie cell
-was used, and no input of a used gate is left on a tie net: the two OAI22
-cells serve as NAND2 and the AOI22 as a NOR2 with each input on both pins
-of its pair, and the AO22 takes the old D on both A pins.
-
-.. list-table::
+.. list-table:: Spare cells of each revision in release 1.4
    :header-rows: 1
 
    * - cell
      - placed
-     - used by 1.3
+     - used
      - left
-   * - ``NAND2x1``
-     - 100
-     - 4
-     - 96
-   * - ``NOR2x1``
-     - 100
-     - 2
-     - 98
-   * - ``INVx1``
-     - 100
-     - 1
-     - 99
-   * - ``AOI22x1``
-     - 50
-     - 1
-     - 49
-   * - ``OAI22x1``
-     - 50
-     - 2
-     - 48
-   * - ``AO22x1``
-     - 50
-     - 1
-     - 49
-   * - ``XOR2x1``, ``BUFx2``, ``SDFHx1``
-     - 50, 100, 50
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``
+     - 100 each
      - 0
-     - all
+     - 100 each
+   * - ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``XOR2x1``, ``SDFHx1``
+     - 50 each
+     - 0
+     - 50 each
+   * - ``TIELOx1``
+     - 50
+     - 0
+     - 50
 
 Estimates
 ---------
@@ -911,11 +907,12 @@ the views and are estimates:
 * the setup and hold slack of every path that starts or ends at a register
   file, the bank's add-and-forward loop and the table reads among them. The
   worst slacks under Revisions lie in the box sums and the bank queues and do
-  not involve the register files, but the bank loop follows with +64.3 ps (A)
-  and +49.0 ps (B) at SS in the final path reports of the layouts built at
-  ``15ab033``
-* the clock insertion delay and skew at the register files' clock pins, whose
-  loads come from the typical view
+  not involve the register files, but the bank loop follows with +65.2 ps (A)
+  and +53.3 ps (B) at SS (``scripts/file_paths.tcl`` on the release 1.4
+  layouts)
+* the clock insertion delay, skew and slew at the register files' clock
+  pins, whose loads come from the typical view and which the file clock
+  gates now drive
 * the power on the workload, of which the register files are most, and the
   static IR drop
 * DRC and LVS, which take the register files as black boxes with only their

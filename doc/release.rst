@@ -1,6 +1,274 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 delivers ``jet_finder`` in the same two revisions as release 1.3
+at about 92 mW on the sustained workload, against 133 mW. It is a new
+base-layer release: both revisions are synthesized, placed and routed again
+from the release 1.4 RTL on release 1.3's floorplan, macro places and power
+grid, so every mask is new. Ports, pins, the outline, the register map,
+``ID`` (0x4A460003), the jet word and the latency stay release 1.3's. The
+patches of releases 1.2 and 1.3 are folded into ``rtl/``, ``model/``,
+``tb/`` and ``tests/``, and each earlier release is rebuilt from its own
+commit (Rebuilding earlier releases, below).
+
+Release 1.4 is built by ``make signoff`` from a clean checkout of
+``3d3de42``. The figures below come from that run (``make signoff
+NUM_THREADS=8`` in a fresh clone, see Sign-off verdicts): the sign-off runs of
+both revisions, our own checks and the layout's reports
+(``runs/power_recovery.rst``, Release 1.4 as laid out). They equal the
+figures of the working build's record runs.
+
+What changed
+~~~~~~~~~~~~
+
+* Power. Each register file clock pin has its own clock gate, enabled by the
+  read or write enable of the same edge, with ``scan_en`` as its test
+  enable, so a file is charged only on the cycles it reads or writes. A bank
+  scrubs a streamed word only when its Et field is not zero or a window
+  write was forwarded into the fetch. Neither change can be seen at the
+  ports.
+* The timing models, rebuilt from the new layouts and committed in
+  ``views/reva`` and ``views/revb``. They keep the pins of release 1.3's
+  models. ``scan_in[2]`` is now checked against ``hclk``, because chain 2
+  now starts with a fabric flip-flop, and ``scan_out[7]`` no longer carries
+  a ``same_signal`` attribute.
+* The masks. Both revisions are placed and routed anew, so every mask is
+  made again.
+* The order of the scan chains. They were stitched again from the new
+  placement, with three lockup latches instead of two, so test patterns
+  must be generated again from the release 1.4 netlist.
+* The spare cells of release 1.2 (``eco/spare_cells.csv``, 700 cells in 50
+  clusters, the same names on both revisions) are placed again before the
+  clock tree. None is used, so the gates that release 1.3 took are spare
+  again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A, 1.3 to 1.4
+     - revision B, 1.3 to 1.4
+     - run
+   * - ``power_mw`` on the workload's steady window (goal 100 mW)
+     - 133.1 to 92.3 mW
+     - 133.6 to 92.5 mW
+     - sign-off ``power``
+   * - ``macro_power_mw`` (the 18 register files)
+     - 104.1 to 63.1 mW
+     - 104.1 to 63.1 mW
+     - sign-off ``power``
+   * - ``clock_power_mw``
+     - 7.2 to 7.4 mW
+     - 7.4 to 7.2 mW
+     - sign-off ``power``
+   * - block setup at SS, hold at FF
+     - +53.8, +8.3 to +45.8, +8.8 ps
+     - +49.1, +9.3 to +50.5, +6.1 ps
+     - sign-off ``slack``
+   * - bank file clock after its capture registers, worst
+     - 65.7 to 64.7 ps
+     - 67.9 to 62.2 ps
+     - ``scripts/file_paths.tcl`` at SS
+   * - utilization
+     - 46.35% to 46.39%
+     - 51.12% to 51.28%
+     - final summary of the flow, ``func`` mode
+   * - placed cells
+     - 67,477 to 67,539
+     - 66,820 to 66,962
+     - final summary of the flow, ``func`` mode
+   * - static IR drop, worse rail
+     - 0.76% to 0.47%
+     - 0.76% to 0.47%
+     - sign-off ``ir``
+
+Unchanged for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Ports, pin positions and pin layers. The LEF abstracts rebuilt by the
+  clean-checkout run are byte for byte those of release 1.1 and release 1.0
+  (equal md5 sums of ``build/handoff/REVISION/jet_finder.lef`` and
+  ``views/REVISION/jet_finder.lef`` at ``987cf34`` and ``2ea1a5e``),
+  and ``make check-layout`` found the die, all 208 signal pins and both
+  supply pins of each layout equal to release 1.0's pin reference.
+* The outlines (246.24 x 124.20 um and 246.24 x 112.32 um), the supply pins
+  and the power grid.
+* The register map, ``ID`` and ``STATUS`` of release 1.3, the clocks,
+  resets, modes, port budgets and constraints.
+* The latency of 74 cycles from the first tower to the last jet word, and 25
+  cycles a crossing. No register was added on the data path.
+* Eight chains on the same scan ports, 2,094 flops each, re-stitched from
+  the new placement (the order is new, see above).
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+The release commit is ``3d3de42``. The commits after it change only
+documents, none of them an input of ``make signoff``. ``git clone`` of it
+into a fresh folder (no ``build/`` folder beforehand, no link), then ``make
+signoff NUM_THREADS=8``, exited 0 in 3,658 s (61 minutes) on 8 threads of a
+15-core machine. The same command at ``08f0d89``, where release 1.3 was
+reproduced, took 74 minutes (4,414 s) at 8 threads on a 15-core machine.
+Both final DEFs of the clean build are byte for byte those of the working
+build (equal md5 sums), and each revision's LEF abstract and three timing
+models are byte for byte those committed in ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision A
+     - revision B
+   * - ``make signoff NUM_THREADS=8`` from a clean checkout of ``3d3de42``,
+       sign-off runs
+     - ``SIGNOFF PASS jet_finder-reva: 30 passed``, with ``record`` 22 of
+       22 figures equal (``frozen``, ``antenna``, ``levels`` and ``faults``
+       not applicable)
+     - ``SIGNOFF PASS jet_finder-revb: 31 passed``, with ``frozen`` 5 of 5
+       against revision A and ``record`` 22 of 22 (``antenna``, ``levels``
+       and ``faults`` not applicable)
+   * - the same run, own checks
+     - Floorplan and pins against release 1.0, scan flush and clock report
+       pass, and each failing copy fails (one pin moved by a track and one
+       put on M6, chain 3 cut). SLVT share 7.1%, utilization 46.4%.
+     - The same. SLVT share 6.1%, utilization 51.3%.
+   * - the same run, ``make check-views`` and ``make check-views-fails``
+     - 16 of 16 rows within 5.0 ps, abstract equal to the routed DEF,
+       shifted arc and moved pin caught
+     - the same
+   * - the same run, ``make xcheck xcheck-fails-unreset``, ``make units``,
+       ``make same-edge-bench``
+     - ``XCHECK PASS``, and the copy without resets failed. ``units: 14
+       passed, 0 failed``. ``lock``, ``design`` and ``bench`` 16 of 16 on
+       the same-edge models, 6,758 bank meetings.
+     - (one RTL for both)
+   * - ``signoff run --release`` in the same clone
+     - ``SIGNOFF PASS``, 30 passed, record 22 of 22
+     - ``SIGNOFF PASS``, 31 passed, ``frozen`` 5 of 5, record 22 of 22
+   * - ``signoff run`` on the working build's layouts
+       (``signoff/jet_finder.toml``, ``signoff/jet_finder_revb.toml``)
+     - 29 passed, ``record`` failed on three figures (below)
+     - not run, its first run was the one below
+   * - ``signoff run --record`` on the working build's layouts
+     - ``SIGNOFF PASS``, 29 passed, figures written to
+       ``runs/signoff.csv``
+     - ``SIGNOFF PASS``, 30 passed, figures written to
+       ``runs/signoff.csv``
+
+In the working build, the first run of revision A failed only ``record``,
+whose recorded figures were still those of the earlier release:
+``power_mw`` 92.252 against 133.09, ``wire_length_um`` 483,670 against
+502,160 and ``excepted_endpoints`` 1240 against 1234. Every other check passed, the
+``power`` goal of 100 mW among them. The run with ``--record`` on the same
+layout gave ``SIGNOFF PASS jet_finder-reva: 29 passed`` and wrote revision
+A's figures, so both revisions' records are release 1.4's. The record runs
+leave ``record`` out of their count, and the clean-checkout runs count it as
+passed, hence 30 and 31 checks against 29 and 30. Revision B's configuration
+holds its ports, logic and pins to revision A's (``[frozen]``).
+
+CI (``.ci/run``, which runs ``make ci``) now also runs the unit benches. Its
+placed design check first failed on the spare cells. The spares were not yet
+joined to the supply nets at placement, which left 1,400 supply pins off
+their nets, and the 50 spare flip-flops counted as unclocked registers. The
+placement stage now connects the supplies after the spares are in, and the
+check allows the 50 spare flip-flops, whose clock stays tied, as the only
+unclocked registers (``2fe4f69``). A copy with the clock of one functional
+flip-flop cut still fails the check, which names the pin. Revision A's final
+DEF and netlist came out byte for byte as before (equal md5 sums, a rebuild
+on 4 threads against the build on 8). ``.ci/run`` in a clean clone of
+``2fe4f69`` with an empty ``HOME`` then passed every step on 8 threads and
+exited 0 in 443 s: ``units: 14 passed, 0 failed``, the placed design check,
+the equivalence check of the placed netlist, ``XCHECK PASS`` with its
+failing copy, and the early sign-off run.
+
+Known limits and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every figure that involves the register files rests on their typical-only
+  views and is an estimate, the power above among them (63 of the 92 mW).
+* Hold at FF has +8.8 ps (A) and +6.1 ps (B) of margin, both on scan paths.
+  Revision B's runs from the scan input port ``scan_in[4]`` to the first
+  flip-flop of chain 4.
+* The sign-off ``rtl`` check rests 94 of 52,343 compare points on random
+  cycles (revision A), ``drc`` runs on sampled windows, and ``lvs`` traces
+  metal to cell pins without a device-level deck.
+* The sign-off mutant draw catches 26 of 30 (release 1.3: 27 of 30).
+  Survivor 25, ``fetch_hit_written`` inverted in the scrub condition, is a
+  weakness of the locked bench, which cannot see it because the next stream
+  of the set clears the word. The unit benches' file-word check catches it
+  (``doc/verification.rst``, Release 1.4).
+
+Rebuilding earlier releases
+---------------------------
+
+The head no longer holds the patches, configurations and make targets that
+built releases 1.1 to 1.3 from one tree. Each earlier release is built from
+its release commit, in a work tree outside the project folder with a build
+folder of its own, by that commit's ``make signoff``, which signs off that
+release. ``make release`` at the same commit runs the sign-off command's
+release bars.
+
+.. code-block:: sh
+
+    # release 1.3
+    git worktree add /tmp/jf-1.3 d0a8a7b && cd /tmp/jf-1.3
+    mkdir -p /var/tmp/jf-1.3-build && ln -s /var/tmp/jf-1.3-build build
+    make signoff NUM_THREADS=8
+
+    # release 1.2
+    git worktree add /tmp/jf-1.2 d99e88c && cd /tmp/jf-1.2
+    mkdir -p /var/tmp/jf-1.2-build && ln -s /var/tmp/jf-1.2-build build
+    make signoff NUM_THREADS=8
+
+    # release 1.1
+    git worktree add /tmp/jf-1.1 987cf34 && cd /tmp/jf-1.1
+    mkdir -p /var/tmp/jf-1.1-build && ln -s /var/tmp/jf-1.1-build build
+    make signoff NUM_THREADS=8
+
+    # release 1.0
+    git worktree add /tmp/jf-1.0 2ea1a5e && cd /tmp/jf-1.0
+    mkdir -p /var/tmp/jf-1.0-build && ln -s /var/tmp/jf-1.0-build build
+    make signoff NUM_THREADS=8
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - what that commit's ``make signoff`` builds and signs off
+   * - 1.3
+     - ``d0a8a7b``
+     - release 1.1's layouts, release 1.2's ECO on them, the metal-only
+       change on those, their views and both metal-only configurations
+       (``make signoff-1.2`` and ``make signoff-1.1`` there keep the
+       earlier sign-offs)
+   * - 1.2
+     - ``d99e88c``
+     - release 1.1's layouts, the functional ECO on them, their views and
+       both ECO configurations (``make signoff-1.1`` there keeps release
+       1.1's)
+   * - 1.1
+     - ``987cf34``
+     - both layouts and their views
+   * - 1.0
+     - ``2ea1a5e``
+     - both layouts and their views
+
+These commands were not run for release 1.4. The bench has been locked
+since release 1.4, and the sign-off ``lock`` check compares the bench of the
+commit it runs in with today's locked bench, which is release 1.3's, folded.
+At an earlier commit it therefore fails: ``signoff lock`` in a clone of
+``d0a8a7b`` gave ``LOCK FAIL, 14 of 19 locked files are missing or
+changed``. Every other check of that release is as recorded in its section
+below. Only the ``lock`` check of the old commit fails, against the present
+lock.
+
+The names of files and make targets in the sections below are those of each
+release's commit.
+
 Release 1.3
 -----------
 
@@ -10,15 +278,16 @@ first metal-only change: it is made on each revision's routed release 1.2
 database with release 1.2's spare cells, by ``flow/metal_eco.tcl``. Every
 cell keeps its master, place and orientation, the taps and fillers stay,
 and only the wires and vias of 26 nets changed, so only metal and via masks
-are made again. The patches of the RTL, model and tests are in
-``eco/release_1_3/`` and go on top of release 1.2's.
+are made again. At ``d0a8a7b`` the patches of the RTL, model and tests were
+in ``eco/release_1_3/`` and went on top of release 1.2's. Release 1.4 folds
+both into the sources.
 
-Release 1.3 is built by ``make signoff`` from a clean checkout of
-``d0a8a7b``, which took 69 minutes (4,122 s) on 8 threads of a 15-core machine and
-exited 0. It builds release 1.1, applies release 1.2's ECO and then the
-metal-only change to both revisions, builds their views, runs the sign-off
-command on both metal-only layouts and on revision B's logic against
-revision A's, and then our own checks. ``make signoff-1.2`` and ``make
+Release 1.3 is built by ``make signoff`` from a clean checkout of ``d0a8a7b``,
+which took 69 minutes (4,122 s) on 8 threads of a 15-core machine and exited
+0. It builds release 1.1, applies release 1.2's ECO and then the metal-only
+change to both revisions, builds their views, runs the sign-off command on
+both metal-only layouts and on revision B's logic against revision A's, and
+then our own checks. At that commit ``make signoff-1.2`` and ``make
 signoff-1.1`` keep the sign-offs of the earlier releases. The figures below
 come from that run and from the metal-only stage's own report
 (``runs/release_1_3.rst``, ``runs/signoff.rst``).
@@ -34,7 +303,7 @@ What changed
 * ``ID`` reads 0x4A460003 (release 1.2 0x4A460002). Software that reads
   bit 4 must check the version first, since earlier releases read it as 0.
 * The timing models, rebuilt from the metal-only layouts and committed in
-  ``views/release_1_3/reva`` and ``views/release_1_3/revb``.
+  ``views/release_1_3/reva`` and ``views/release_1_3/revb`` at ``d0a8a7b``.
 * The masks. The GDS of each revision differs from release 1.2's only on
   metal and via layers: M2 to M7 and V1 to V6 on revision A, M2 to M6 and V1
   to V5 on revision B (``make metal-gds-layers``). No base layer, M1 or V0
@@ -42,8 +311,9 @@ What changed
 * Eleven spare gates are now logic: ``spare_r4c1_inv0``, ``nand0``,
   ``nand1``, ``oai22`` and ``spare_r3c1_nand0``, ``nand1``, ``oai22``,
   ``nor0``, ``nor1``, ``aoi22``, ``mux`` on both revisions
-  (``eco/release_1_3/spare_use.csv``). What is left of each kind is in
-  ``eco/release_1_3/spare_left.csv`` and ``doc/integration.rst``.
+  (``eco/release_1_3/spare_use.csv`` at ``d0a8a7b``). What was left of each
+  kind is in ``eco/release_1_3/spare_left.csv`` at the same commit. Release
+  1.4 is laid out anew, so its spares are all unused.
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +416,8 @@ layout (base layers, ports, pins, pin order and outline) and bounds the
 edit. Revision B's logic is held to revision A's metal-only layout by
 ``signoff/jet_finder_metal_revb_logic.toml``, run with ``--only frozen``.
 
-Release 1.2's own sign-off stays reproducible: ``make signoff-1.2``, run
-after the release 1.3 sign-off in the same clone of ``d0a8a7b``, rebuilt
+Release 1.2's own sign-off stayed reproducible at ``d0a8a7b``. ``make
+signoff-1.2``, run after the release 1.3 sign-off in the same clone, rebuilt
 release 1.2's views and exited 0 in 3,692 s on 8 threads, with ``SIGNOFF
 PASS`` on both ECO layouts (31 checks each, record 22 of 22), the logic
 check of B against A and every own check of release 1.2 passing.
@@ -176,18 +446,17 @@ ECO stage (``flow/functional_eco.tcl``) replaces the logic in front of the 26
 changed registers in each revision's own database, moves and resizes no
 release 1.1 cell, and places the spare cells in free sites. The frozen RTL,
 scripts and constraints of release 1.1 stay as they are, and the changes to
-the RTL, model and tests are patches in ``eco/``.
+the RTL, model and tests were patches in ``eco/`` at ``d99e88c``.
 
-Release 1.2 is built by ``make signoff`` from a clean checkout of
-``d99e88c``, which took 60 minutes (3,577 s) on 8 threads of a 15-core
-machine and exited 0. It builds
-release 1.1, applies the ECO to both revisions, builds their views, runs the
-sign-off command on both ECO layouts and on revision B's logic against
-revision A's, and then our own checks. ``make signoff-1.1`` keeps release
-1.1's own sign-off, and ``make release`` and ``make release-1.1`` run the
-same with the release bars. The figures below come from the sign-off runs of
-both ECO layouts (8 threads) and from our own checks on the same layouts
-(``runs/signoff.rst``, Release 1.2).
+Release 1.2 is built by ``make signoff`` from a clean checkout of ``d99e88c``,
+which took 60 minutes (3,577 s) on 8 threads of a 15-core machine and exited
+0. It builds release 1.1, applies the ECO to both revisions, builds their
+views, runs the sign-off command on both ECO layouts and on revision B's logic
+against revision A's, and then our own checks. At that commit ``make
+signoff-1.1`` keeps release 1.1's own sign-off, and ``make release`` and
+``make release-1.1`` run the same with the release bars. The figures below
+come from the sign-off runs of both ECO layouts (8 threads) and from our own
+checks on the same layouts (``runs/signoff.rst``, Release 1.2).
 
 What changed
 ~~~~~~~~~~~~
@@ -204,8 +473,9 @@ What changed
 * ``ID`` reads 0x4A460002 (release 1.1 0x4A460001). Software that checks
   the version field must accept 2.
 * The timing models, rebuilt from the ECO layouts and committed in
-  ``views/release_1_2/reva`` and ``views/release_1_2/revb``. They have the
-  pins, arcs and timing types of release 1.1's models with new figures.
+  ``views/release_1_2/reva`` and ``views/release_1_2/revb`` at ``d99e88c``.
+  They have the pins, arcs and timing types of release 1.1's models with new
+  figures.
 * Spare cells. Each revision carries 50 clusters of 13 spare gates and one
   tie cell, 700 cells in all, under the same names in both revisions
   (``eco/spare_cells.csv``). Every spare input is tied, every output is open

@@ -852,9 +852,12 @@ Release 1.2
 Release 1.2 rounds the Et fields of the jet word to nearest, with halves
 rounded up and the rounded value saturating at 4095, and moves the version
 field of ``ID`` to 2 (interface specification, sections Data formats and
-Registers). The bench, cases and model of release 1.1 stay as they are.
-``eco/model.patch`` and ``eco/tests.patch`` change the copy that ``make
-eco-source`` builds under ``build/eco/source``, beside the RTL patch:
+Registers). The bench, cases and model of release 1.1 stay as they are. The
+files, targets and configurations named in this section are those of the
+release commit ``d99e88c``, except where a command is given for the head, and
+release 1.4 folds the patches into the sources. ``eco/model.patch`` and
+``eco/tests.patch`` change the copy that ``make eco-source`` builds under
+``build/eco/source``, beside the RTL patch:
 
 * The model forms each field as min(4095, (box + r) >> S) and holds
   ``ID_VALUE`` (0x4A460002), which the case generator uses for every ``ID``
@@ -1078,17 +1081,22 @@ for the reasons given under Mutation. Drawn mutant 2 falls in the new logic
 Mutants of the change
 ~~~~~~~~~~~~~~~~~~~~~
 
-``eco/mutants.tsv`` lists one-line changes of the rounding function and the
-jet word in the patched ``jet_select`` and of ``ID_VALUE`` in the patched
-``regs_fabric``, each with the runs that should catch it.
-``scripts/eco_mutants.py`` copies the RTL of the patched copy into a folder of
-its own for each mutant, applies the change there, builds the bench with the
-options of the sign-off bench check and runs the listed runs on the copy's
-cases. It first requires the unchanged copy to pass them, and exits 1 when a
-mutant survives or a run ends without a verdict::
+``eco/mutants.tsv`` (``tests/mutants/release_1_2.tsv`` since release 1.4)
+lists one-line changes of the rounding function and the jet word in the
+patched ``jet_select`` and of ``ID_VALUE`` in the patched ``regs_fabric``,
+each with the runs that should catch it. ``scripts/eco_mutants.py`` copies the
+RTL of the patched copy into a folder of its own for each mutant, applies the
+change there, builds the bench with the options of the sign-off bench check
+and runs the listed runs on the copy's cases. It first requires the unchanged
+copy to pass them, and exits 1 when a mutant survives or a run ends without a
+verdict. At ``d99e88c`` it ran as::
 
     make eco-source
     python3 scripts/eco_mutants.py
+
+At the head the patches are folded, and the list runs on the working tree
+with ``make mutants-release_1_2``. Its four ``ID`` mutants then find no line,
+because release 1.3 moved ``ID`` on (Release 1.4, Mutants of the change).
 
 .. list-table::
    :header-rows: 1
@@ -1192,6 +1200,8 @@ Release 1.3 adds ``STATUS`` bit 4, ``drops_last``, which is 1 when
 ``DROPS_LAST`` of the same snapshot is not zero, and moves ``ID`` to
 0x4A460003 (interface specification, sections Registers, Releases and
 Transfers). It is a metal-only change on the spare cells (plan, Release 1.3).
+The files, targets and configurations named in this section are those of
+the release commit ``d0a8a7b``, except where a command is given for the head.
 ``eco/release_1_3/model.patch`` and ``eco/release_1_3/tests.patch`` go on top
 of release 1.2's patches in the copy that ``make metal-source`` builds under
 ``build/metal/source``, beside the RTL patch:
@@ -1374,13 +1384,18 @@ so none of them falls after a crossing with drops.
 Mutants of the change
 ~~~~~~~~~~~~~~~~~~~~~
 
-``eco/release_1_3/mutants.tsv`` lists one-line changes of ``regs_fabric`` in
-the copy, each with the runs that should catch it. ``scripts/eco_mutants.py``
-takes the list and the copy as options::
+``eco/release_1_3/mutants.tsv`` (``tests/mutants/release_1_3.tsv`` since
+release 1.4) lists one-line changes of ``regs_fabric`` in the copy, each with
+the runs that should catch it. ``scripts/eco_mutants.py`` takes the list and
+the copy as options. At the head, where the patches are folded, the copy is
+the working tree::
 
-    make metal-source
-    python3 scripts/eco_mutants.py --list eco/release_1_3/mutants.tsv --source build/metal/source \
+    python3 scripts/eco_mutants.py --list tests/mutants/release_1_3.tsv --source . \
         --out build/r13_bench/own_mutants --jobs 2 --threads 2
+
+or ``make mutants-release_1_3``. At ``d0a8a7b`` the list was
+``eco/release_1_3/mutants.tsv`` and the source ``build/metal/source``, after
+``make metal-source``.
 
 .. list-table::
    :header-rows: 1
@@ -1427,7 +1442,7 @@ The first two are bit 4 without ``snap_valid``, during a core reset and as
 the first read after a fabric reset. The others are ``ID`` bit 0 from
 ``haddr`` alone, the reset load and the held word that gains bit 4.
 
-Release 1.2's own list still passes on its copy::
+Release 1.2's own list still passed on its copy at ``d0a8a7b``::
 
     python3 scripts/eco_mutants.py --out build/r13_bench/eco12_mutants
 
@@ -1542,3 +1557,218 @@ Not run
   design can show. The unit bench alone catches it.
 * The gate-level figures of revision B (see the sign-off record).
 * The unit benches whose RTL the patches do not change.
+
+Release 1.4
+-----------
+
+Release 1.4 gates each register file clock pin with the read or write enable
+of the same edge and scrubs a streamed word only when its Et field is not
+zero or a window write was forwarded into the fetch (plan, Release 1.4).
+Nothing changes at the ports, so the top-level bench, the case generator and
+the cases of release 1.3 stay as they are, and ``signoff lock`` holds them
+so. The patches of releases 1.2 and 1.3 were folded into ``rtl/``,
+``model/``, ``tb/`` and ``tests/`` first (834342c), and the folded sources
+equal release 1.3's patched copy file for file. The new cases are in the unit
+benches, and the top bench runs once more on file models that return the
+new word when a read and a write of one word meet at one edge.
+
+Scrub rule
+~~~~~~~~~~
+
+``tb/unit/bank_restart_tb.sv`` runs the crossing timer with one bank, with
+each share arriving 8 cycles after its tower. It checks every crossing that
+the interface calls normal (outputs, tile and timing), and after each whole
+stream it checks that no word of the set holds Et unless the next window of
+the set wrote it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it does
+     - seen
+   * - restart in cycle k, k = 1 to 24
+     - a ``tower_bx`` at another spacing cuts crossing X, so the stream of
+       X-1 is lost or overlaps the next window of its set, and X's own
+       stream too; X-1 and X each write up to 6 words once, and nothing
+       writes them again for 32 crossings (16 of each set)
+     - every restart cycle left 2 to 10 quiet words holding Et under their
+       writer's tag for a later stream to clear
+   * - ``tower_bx`` in phase
+     - ``tower_bx`` withheld for one crossing and sent again in phase, which
+       restarts nothing
+     - passes
+   * - write in flight
+     - four normal cases put a word's last write in flight at its stream
+       read (offsets 31 and 32, addresses 0 and 1)
+     - passes
+   * - core reset in a stream
+     - a core reset in the stream of an epoch-0 crossing
+     - 19 words held Et at the release, and the sweep cleared them
+
+Every case passes, with 79,818 checks. Quiet words were read 4,538 times and
+always read zero. The file-word check ran 1,061 times in ``bank_restart_tb``
+and 112 times in ``accum_bank_tb``.
+
+``tb/unit/ram_gates_tb.sv`` checks both file wrappers: each gated clock pin
+against its enable and ``test_en``, and the read word at writes of the same
+edge.
+
+Same-edge run
+~~~~~~~~~~~~~
+
+``tb/variants/`` holds copies of the two file models that return the new
+word when a read and a write of one word meet at one edge. ``make
+same-edge-bench`` runs the locked bench under the sign-off bench check with
+them, then repeats each run with the models' report on to count the
+meetings. ``lock``, ``design`` and ``bench`` pass, 16 of 16 items, and every
+run ends ``BENCH PASS``. The bank model returned the new word 6,757 times over
+11 runs (none in ``readback``). The table model never did, because the edges
+of ``clk`` at 0.998 ns and ``hclk`` at 4 ns never meet in the locked bench.
+``ram_gates_tb`` on the same models meets 784 times with the new word
+expected, and fails with the normal expectation
+(``unit-ram-gates-old-fails``), so the models really differ. The file read
+word at a same-edge write can therefore be either, and both pins of a file
+keep their own gate.
+
+The same target in the clean-checkout ``make signoff`` of ``3d3de42`` passed
+again, 16 of 16 items with every run ``BENCH PASS``, and counted 6,758 bank
+and 0 table meetings:
+
+============  ========  ==========  ============  ====  ========  ======
+ahb           balanced  core_reset  fabric_reset  jets  overflow  queues
+============  ========  ==========  ============  ====  ========  ======
+69            600       254         609           3321  625       161
+============  ========  ==========  ============  ====  ========  ======
+
+============  ========  ======  ===========  ========
+random_order  readback  resets  within_rate  workload
+============  ========  ======  ===========  ========
+51            0         509     138          421
+============  ========  ======  ===========  ========
+
+The earlier count of 6,757 is recorded only as a total, so the run that
+differs by one meeting is not known.
+
+Mutants of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/mutants/release_1_4.tsv`` lists 24 one-line changes with the runs
+that should catch each, and names the expected survivors with their reasons.
+``make mutants-release_1_4`` runs it on the working tree and ends with
+``caught 19 of 24``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mutants
+     - caught
+   * - scrub rule
+     - never scrub, scrub on a tag match, on a tag match or a forward, on Et
+       under a tag match, the forwarded write ignored (either or both
+       forwards), Et test of the long or the short field only, scrub outside
+       the stream
+     - 10 of 10 in ``bank_restart``, ``bank_restart_outputs`` and
+       ``accum_bank``
+   * - file clock gates
+     - read and write gate swapped, each gate always open, the table's write
+       gate on ``clk``, ``test_en`` tied low in ``clock_gate``
+     - 9 of 9 in ``ram_gates``
+   * - listed survivors
+     - Et test without bit 41, scrub every word, bank read gate always open
+       seen by the top and bank benches, table ``test_en`` tied low in
+       ``split_unit``, forwarded write ignored seen at the outputs only
+     - 0 of 5
+
+The survivors have their reasons in the list. Bit 41 is bit 20 of the long
+sum, which stays below 2^20, because a crossing adds at most 25 shares of
+8191 to a word. Scrubbing every word is release 1.3's rule and an open read
+gate costs power only, so neither changes what can be read, and
+``ram_gates`` catches the open read gate. No bench raises ``scan_en`` with
+the tables in place, and ``ram_gates`` drives the wrapper's ``test_en``
+itself. The ignored forward survives at the stream outputs because the next
+stream of the set clears the word, and the file-word check catches it. The
+three mutants of the review (never scrub, scrub on a tag match, forward
+ignored) each fail a case.
+
+At the head, release 1.3's list catches 27 of 27 on the folded sources
+(``make mutants-release_1_3``). Release 1.2's list catches its 14
+``jet_select`` mutants, and its four ``ID`` mutants report ``line found 0
+times``, because they look for the 0x4A460002 of release 1.2. They are left
+as they were, and release 1.3's list covers ``ID``.
+
+Runs
+~~~~
+
+::
+
+    make units
+    make mutants-release_1_4
+    make same-edge-bench
+    make xcheck xcheck-fails-unreset
+    signoff run signoff/jet_finder.toml --only lock,design,bench,coverage -j 4 --out build/r14_tests/signoff_function
+    signoff run signoff/jet_finder.toml --only mutants -j 4 --out build/r14_tests/signoff_mutants
+
+``make units`` gave ``units: 14 passed, 0 failed``: ``accum_bank``,
+``bank_restart``, ``ram_gates``, ``ahb_regs``, ``bx_timer``, ``jets``,
+``share_xbar`` and ``split_unit`` with 3 and 4 splits, ``ram_gates`` on the
+same-edge models, the run that must fail on them, and both bank benches on
+the same-edge models. The clean-checkout ``make signoff`` of ``3d3de42`` gave
+the same line. CI now runs ``make units`` too. The four-state reset
+check passed on the release 1.4 RTL (``XCHECK PASS: control outputs known in
+400 cycles after reset``), and its copy without resets failed as it must
+(``XCHECK FAIL: 400 cycles with an unknown control output``). The sign-off
+function checks passed (``bench`` 16 of 16 items, the workload figures of
+release 1.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - lines
+     - 99.786% (934 of 936)
+     - 99.787% (937 of 939)
+   * - branches
+     - 98.958% (285 of 288)
+     - 98.966% (287 of 290)
+   * - mutants, all modules
+     - 27 of 30 (survivors 0, 14, 28)
+     - 26 of 30 (survivors 0, 14, 25, 28)
+   * - mutants, control logic
+     - 19 of 20 (survivor 93)
+     - 19 of 20 (survivor 93)
+
+The lines not covered are still 211 and 212 of ``regs_fabric``. Survivor 25
+is new: ``fetch_hit_written`` inverted in the OR before ``scrub_valid``. It
+is a weakness of the locked bench, which cannot see it for the same reason
+as the ignored forward above, and the bank benches' file-word check catches
+it. Survivor 14 is now the
+table's read enable stuck at 1 at the file's ``ren_in``, which changes
+nothing because the clock gate still follows the real enable. Survivors 0,
+28 and 93 are those of release 1.3 (Mutation).
+
+Gate level
+~~~~~~~~~~
+
+``make signoff NUM_THREADS=8`` from a clean checkout of ``3d3de42`` signed
+off both revisions (``SIGNOFF PASS``, 30 and 31 checks passed) and passed
+every check of the function on the release 1.4 RTL and both netlists of each
+revision: ``gatesim`` 24 of 24, ``equiv`` 6 of 6, ``rtl`` 7 of 7 (94 of
+52,343 compare points on random cycles), ``bench`` 16 of 16, ``coverage`` 3
+of 3 and ``mutants`` 2 of 2, with the figures above. Revision B's ``frozen``
+check held its ports, logic and pins to revision A's layout (5 of 5 items).
+The working build's record runs had given the same verdicts and figures.
+
+Not run
+~~~~~~~
+
+* Each unit bench ran on seed 1 only.
+* ``split_unit_tb`` leaves the new ``scan_en`` port unconnected.
+* No bench checks the power saving of the Et rule itself. The power check of
+  sign-off measures it (``runs/power_recovery.rst``).
+* ``bank_restart_tb`` models the crossbar at one share a cycle for each bank,
+  with no queue backlog across a restart, and was not cross-checked against
+  a restart at the top level.

@@ -224,3 +224,92 @@ standard-cell area without macros, after placement or routing.
      - 0
      - 11,518 with taps (sign-off), unchanged
      - ``release_1_3.rst``, ``signoff.rst``
+   * - Release 1.4 on A, first trial: ICGx5 file gates on the nearest leaf's
+       parent (file clock up to 74.4 ps after its capture registers), routed
+       repair at 0 ps, 67,625 cells, 9.1% SLVT
+     - final
+     - +74.1
+     - 0
+     - +9.5
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``power_recovery.rst``
+   * - Release 1.4 on A, second trial: ICGx8DC on the nearest leaf's parent
+       (72.8 ps), worst setup in the box sums, 67,399 cells
+     - final
+     - +16.7
+     - 0
+     - +9.2
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``power_recovery.rst``
+   * - Release 1.4 on A, ICGx8DC on the earliest parent within 20 um (64.7 ps),
+       routed repair at 0 ps, worst setup on a bank write loop, 67,539 cells
+     - final
+     - +22.1
+     - 0
+     - +9.5
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``power_recovery.rst``
+   * - Release 1.4 on A (``e791983``, working build), routed repair to 40 ps
+     - final, sign-off
+     - +40.0, +45.8 (sign-off)
+     - 0
+     - +9.5, +8.8 (sign-off)
+     - 1 track
+     - 0
+     - 11,584 with taps (sign-off)
+     - ``power_recovery.rst``, ``signoff.rst``
+   * - Release 1.4 on B (``e791983``, working build)
+     - final, sign-off
+     - +40.5, +50.5 (sign-off)
+     - 0
+     - +7.8, +6.1 (sign-off)
+     - 15 tracks
+     - 0
+     - 11,561 with taps (sign-off)
+     - ``power_recovery.rst``, ``signoff.rst``
+   * - Release 1.4 on A, spares joined to the supply nets at placement
+       (``2fe4f69``), 4 threads against 8
+     - final
+     - final DEF and netlist byte for byte those of ``e791983``
+     - the same
+     - the same
+     - the same
+     - the same
+     - the same
+     - ``doc/release.rst`` (Release 1.4)
+   * - Release 1.4 on A from a clean checkout of ``3d3de42`` (``make signoff
+       NUM_THREADS=8``, both revisions in 3,658 s), final DEF byte for byte
+       that of the working build
+     - final, sign-off
+     - +45.8 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - as the working build
+     - 0
+     - 11,584 with taps (sign-off)
+     - ``signoff.rst``, ``doc/release.rst`` (Release 1.4)
+   * - Release 1.4 on B from the same clean checkout, final DEF byte for byte
+       that of the working build
+     - final, sign-off
+     - +50.5 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - as the working build
+     - 0
+     - 11,561 with taps (sign-off)
+     - ``signoff.rst``, ``doc/release.rst`` (Release 1.4)
+   * - Release 1.4 on A and B, ``signoff run --release`` in the same clone
+     - sign-off
+     - +45.8, +50.5
+     - 0
+     - +8.8, +6.1
+     - as the clean build
+     - 0
+     - 11,584, 11,561
+     - ``signoff.rst``

@@ -1,6 +1,90 @@
 Whole sign-off runs
 ===================
 
+Release 1.4
+-----------
+
+Runs on the working build
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.4 layouts of the working build were signed off by whole runs
+with ``--record``, 29 checks passed on revision A and 30 on revision B
+(``record`` not applicable), which wrote both revisions' figures to
+``runs/signoff.csv``. Revision A's first run, before the record, failed only
+``record`` (``doc/release.rst``, Release 1.4).
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+``git clone`` of ``3d3de42`` into a fresh folder, with no ``build/`` folder
+and no link, then ``make signoff NUM_THREADS=8``, exited 0 in 3,658 s (61
+minutes) on 8 threads of a 15-core machine (14:04:39 to 15:05:37 UTC).
+Release 1.3, reproduced at ``08f0d89``, took 74 minutes (4,414 s) the same
+way. Both final DEFs are byte for byte those of the working build (equal md5
+sums), and ``record`` found all 22 recorded figures of each revision equal.
+Its verdicts::
+
+    == signoff run signoff/jet_finder.toml -j 8
+    SIGNOFF PASS jet_finder-reva: 30 passed; not applicable: frozen, antenna, levels, faults
+    == signoff run signoff/jet_finder_revb.toml -j 8
+    SIGNOFF PASS jet_finder-revb: 31 passed; not applicable: antenna, levels, faults
+    ...
+    rc=0 3658 s
+
+Revision A::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 66 s
+    PASS  rtl          7 of 7 items passed, 454 s
+            note: not a full proof: 94 of 52343 compare points rest on 20000 random cycles (...)
+    PASS  power        4 of 4 items passed, 884 s
+    PASS  gatesim      24 of 24 items passed, 972 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    figures: ... wire_length_um=4.8367e+05 power_mw=92.252 period_ns=0.998 setup_slack_ns=0.045847 hold_slack_ns=0.008754 ...
+
+Revision B::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 245 s
+    PASS  power        4 of 4 items passed, 825 s
+    PASS  gatesim      24 of 24 items passed, 914 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    figures: ... wire_length_um=5.8544e+05 power_mw=92.529 period_ns=0.998 setup_slack_ns=0.050462 hold_slack_ns=0.006068 ...
+
+The ``mutants`` check of both revisions left survivors 0, 14, 25, 28 and 93
+(``doc/verification.rst``, Release 1.4).
+
+Our own checks in the same run all passed, and each failing copy failed as it
+must::
+
+    check-layout-fails reva: tower0_data[5] moved by one track and jet_data[0] on M6 were both caught
+    scan-flush-broken: chain 3 cut and caught
+    PASS SLVT share 7.1%, at most 28.0%
+    PASS SLVT share 6.1%, at most 28.0%
+    PASS timing: 16 of 16 rows within 5.0 ps
+    check-views-fails revb: the shifted arc and the moved pin were both caught
+    XCHECK PASS: control outputs known in 400 cycles after reset
+    XCHECK FAIL: 400 cycles with an unknown control output
+    units: 14 passed, 0 failed
+    run.test=jets: BENCH PASS, 3321 bank and 0 table meetings
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` of both configurations in the same clone, one
+after the other::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS jet_finder-reva: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  frozen       5 of 5 items passed, 249 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS jet_finder-revb: 31 passed; not applicable: antenna, levels, faults
+
+The figures of both runs are those of the clean-checkout run above.
+
 Release 1.3
 -----------
 
