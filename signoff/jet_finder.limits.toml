@@ -76,8 +76,9 @@ max = 80
 figure = "bench_cycles_per_crossing"
 max = 25
 
-# Outline at RTL freeze: revision A's 2:1 die at 50% utilization,
-# 246.24 x 124.20 um. Revision B cedes a north strip and is smaller.
+# Outline: revision A's 2:1 die at 50% utilization of the routed cells,
+# taps and macros, at most 438 rows of 0.27 um. Revision B cedes a north
+# strip and is smaller.
 [[goal]]
 figure = "die_area_um2"
-max = 30600
+max = 28750
