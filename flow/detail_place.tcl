@@ -11,10 +11,14 @@ estimate_parasitics -placement
 repair_design
 
 # SPARE CELLS
-# The spare map of release 1.2 goes in before the clock tree, on the same
-# grid and with the same names in both revisions, so that a later change
-# can be made in metal alone. Its inputs are tied, so repair leaves it be.
-set spares [add_spare_cells $spare_table $variant]
+# The spare map goes in before the clock tree, on a grid of this core and
+# with the same names in both revisions, so that a later change can be made
+# in metal alone. Its inputs are tied, so repair leaves it be.
+set spare_floor $build_dir/spare_floor.def
+set spare_places $build_dir/spare_places.csv
+write_def $spare_floor
+exec python3 scripts/spare_map.py place --map $spare_table --floor $spare_floor --output $spare_places >@ stdout 2>@ stderr
+set spares [add_spare_cells $spare_places $variant]
 puts "PLACE added [llength $spares] spare and tie cells"
 global_connect
 detailed_placement

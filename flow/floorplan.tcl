@@ -8,9 +8,6 @@ link_design $design
 read_constraints
 
 # OUTLINE
-# The core is sized from the routed cell area, estimated as the synthesized
-# area times cell_growth, because scan, hold buffers, the tree and repair are
-# still to come.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -25,10 +22,8 @@ foreach inst [$block getInsts] {
 }
 
 # Revision B keeps revision A's core origin and width and gives up a north
-# strip: the core height scales with revision A's routed utilization over
-# the utilization that revision B is held to, rounded up to whole rows.
-# Chip integration holds release 1.0's outline, so later netlists keep its
-# rows and the scaled count is only reported.
+# strip: its rows are revision A's rows times revision A's routed
+# utilization over revision B's target, rounded up.
 if {$variant eq "revb"} {
     set reference [open $reference_dir/pin_positions.txt]
     set reference_lines [split [read $reference] \n]
@@ -42,21 +37,15 @@ if {$variant eq "revb"} {
         }
     }
     set rows [expr {int(ceil($reference_rows * $reference_utilization / $utilization))}]
-    puts [format "OUTLINE revision A: %d rows at %.2f%% routed, revision B: %d rows for %.0f%%, %d rows frozen" \
-        $reference_rows [expr {100 * $reference_utilization}] $rows [expr {100 * $utilization}] $frozen_rows_revb]
-    set rows $frozen_rows_revb
+    puts [format "OUTLINE revision A: %d rows at %.2f%% routed, revision B: %d rows for %.0f%%" \
+        $reference_rows [expr {100 * $reference_utilization}] $rows [expr {100 * $utilization}]]
     set core_width $reference_width
     set core_height [expr {$rows * $row_height}]
     set core_area [expr {$core_width * $core_height}]
 } else {
-    set core_area [expr {($cell_growth * $cell_area + $macro_area) / $utilization}]
-
-    # Ten sites are exactly two rows, so whole rows give an exact 2:1 core.
-    # The outline was frozen with the RTL, and the die area is a locked
-    # limit, so later netlists keep the frozen rows.
+    # Ten sites are exactly two rows, so whole rows give an exact 2:1 core
+    set core_area [expr {$routed_occupancy / $utilization}]
     set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-    puts [format "OUTLINE %d rows for the planned utilization, %d rows frozen" $rows $frozen_rows]
-    set rows $frozen_rows
     set core_height [expr {$rows * $row_height}]
     set core_width [expr {$rows * $row_height * $aspect}]
 }
@@ -65,9 +54,11 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "OUTLINE synthesized cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 puts [format "OUTLINE core %.1f um2 asked, %.2f x %.2f um given (%d rows)" \
     $core_area $core_width $core_height $rows]
-puts [format "OUTLINE utilization now %.1f%%, planned after growth %.1f%%" \
-    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
-    [expr {100 * ($cell_growth * $cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "OUTLINE utilization now %.1f%%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+if {$variant eq "reva"} {
+    puts [format "OUTLINE %.2f%% at the routed occupancy of %.1f um2" \
+        [expr {100 * $routed_occupancy / ($core_width * $core_height)}] $routed_occupancy]
+}
 
 # Each tied input gets its own tie cell, placed with its load, instead of one
 # tie cell per value across the die

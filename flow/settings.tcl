@@ -69,16 +69,15 @@ set dont_use_cells {
 set repair_dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
 
 # FLOORPLAN
-# The first routed layout held 1.25 times the synthesized cell area, and
-# the taps take half a percent of the core on top
-set cell_growth 1.27            ;# scan, hold buffers, clock tree and repair
+# Revision A's core is sized from the routed occupancy (cells, taps, spares
+# and macros) of the last routed layout of this netlist, release 1.4's
+# revision A: 46.3887% of 244.08 x 122.04 um.
+set routed_occupancy 13818.0    ;# um2
 set utilization 0.50
 if {$variant eq "revb"} {
     set utilization 0.55         ;# revision B gives up a north strip
 }
 set aspect 2.0                  ;# core width over height
-set frozen_rows 452             ;# revision A's core at RTL freeze, 244.08 x 122.04 um
-set frozen_rows_revb 408        ;# revision B's core at release 1.0, 244.08 x 110.16 um
 set core_margin 1.08            ;# core to die, four rows and twenty sites
 set macro_free_top 0.15         ;# share of the core height without macros
 set pin_band 0.85               ;# west, east and south pins below this share

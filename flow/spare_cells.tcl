@@ -1,6 +1,6 @@
 # SPARE CELLS
-# Creates the spare cells and tie cells of a spare cell map for one revision
-# (reva or revb) as PLACED instances at the map's target points, ties every
+# Creates the spare cells and tie cells of a placed spare cell map (x_um and
+# y_um, or a_ and b_ columns for revision A and B) as PLACED instances, ties every
 # input of a spare to its cluster's tie cell, and returns the new instance
 # names. Legalization, supplies, routing and fill are left to the caller.
 proc add_spare_cells {table variant} {
@@ -16,7 +16,13 @@ proc add_spare_cells {table variant} {
     set lines [split [string trim [read $stream]] \n]
     close $stream
     set header [split [lindex $lines 1] ,]
-    foreach column [list cluster instance master tie ${side}_x_um ${side}_y_um] {
+    set x_column x_um
+    set y_column y_um
+    if {[lsearch -exact $header x_um] < 0} {
+        set x_column ${side}_x_um
+        set y_column ${side}_y_um
+    }
+    foreach column [list cluster instance master tie $x_column $y_column] {
         if {[lsearch -exact $header $column] < 0} {
             error "spare cells: $table has no column $column"
         }
@@ -47,8 +53,8 @@ proc add_spare_cells {table variant} {
         if {$master eq "NULL"} {
             error "spare cells: no master [dict get $row master] for $name"
         }
-        set x [dbu [dict get $row ${side}_x_um]]
-        set y [dbu [dict get $row ${side}_y_um]]
+        set x [dbu [dict get $row $x_column]]
+        set y [dbu [dict get $row $y_column]]
         set x [expr {[$core xMin] + $site_width * round(double($x - [$core xMin]) / $site_width)}]
         set y [expr {[$core yMin] + $row_height * round(double($y - [$core yMin]) / $row_height)}]
         set inst [odb::dbInst_create $block $master $name]
