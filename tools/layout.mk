@@ -74,7 +74,7 @@ $(SCAN_STITCH_OUTPUTS) &: $(LAYOUT_DIR)/hash/scan_stitch.sha256
 	$(call layout_run,scan_stitch,scan_stitch)
 
 $(LAYOUT_DIR)/hash/place.sha256: $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/detail_place.tcl \
-		flow/spare_cells.tcl eco/spare_cells.csv layout-hash-check
+		flow/spare_cells.tcl eco/spare_cells.csv scripts/spare_map.py layout-hash-check
 	$(layout_hash)
 $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/jet_finder_placed.def $(LAYOUT_DIR)/jet_finder_placed.v &: $(LAYOUT_DIR)/hash/place.sha256
 	$(call layout_run,place,detail_place)
@@ -116,6 +116,22 @@ $(LAYOUT_DIR)/hash/eco.sha256: $(LAYOUT_DIR)/detail_route.odb $(LAYOUT_DIR)/deta
 	$(layout_hash)
 $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.spef &: $(LAYOUT_DIR)/hash/eco.sha256
 	$(call layout_run,eco,eco)
+
+# MODE REPORTS BEFORE DETAILED ROUTING
+# Setup at SS and hold at FF in each sign-off mode from the globally routed
+# database, one corner a session
+MODE_REPORTS := $(foreach mode,func shift capture,$(LAYOUT_DIR)/reports/global_route_$(mode)_SS_setup.txt \
+	$(LAYOUT_DIR)/reports/global_route_$(mode)_FF_hold.txt)
+
+$(LAYOUT_DIR)/reports/global_route_%_SS_setup.txt: $(LAYOUT_DIR)/global_route.odb $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/mode_reports.tcl
+	$(call layout_run,mode_$*_SS,mode_reports,STAGE=global_route SDC_MODE=$* CORNER=SS)
+
+$(LAYOUT_DIR)/reports/global_route_%_FF_hold.txt: $(LAYOUT_DIR)/global_route.odb $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/mode_reports.tcl
+	$(call layout_run,mode_$*_FF,mode_reports,STAGE=global_route SDC_MODE=$* CORNER=FF)
+
+mode-reports: $(MODE_REPORTS)
+	@cat $^
+.PHONY: mode-reports
 
 # FINAL
 FINAL_OUTPUTS := $(addprefix $(LAYOUT_DIR)/,final.odb final.def final.v final.spef reports/utilization.txt)
