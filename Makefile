@@ -18,48 +18,56 @@ all: place
 -include tools/*.mk
 
 # CHECKS
-# Revision B is also held to revision A's pins and macros, and both revisions
-# to the die and pins of release 1.0, which chip integration holds
-RELEASE_PINS := views/release_1_0_pins.csv
+# Both revisions are held to the die and pins of release 2.0, which chip
+# integration holds, and to release 1.0's pin order along every edge.
+# Revision B is also held to revision A's pins and macros.
+RELEASE_PINS := views/release_2_0_pins.csv
+ORDER_PINS := views/release_1_0_pins.csv
 FLOORPLAN_REFERENCE := $(if $(filter revb,$(VARIANT)),--reference $(REFERENCE_DIR)/final.def)
-FLOORPLAN_ARGS = --variant $(VARIANT) $(FLOORPLAN_REFERENCE) --release-pins $(RELEASE_PINS)
+FLOORPLAN_ARGS = --variant $(VARIANT) $(FLOORPLAN_REFERENCE) --release-pins $(RELEASE_PINS) --order-pins $(ORDER_PINS)
 
-check-floorplan: $(LAYOUT_DIR)/jet_finder_placed.def $(RELEASE_PINS)
+# The placed layout has no clock tree or repair cells yet, so only the
+# routed one is held to the lower utilization bound
+check-floorplan: $(LAYOUT_DIR)/jet_finder_placed.def $(RELEASE_PINS) $(ORDER_PINS)
 	python3 scripts/check_floorplan.py $< $(FLOORPLAN_ARGS)
 
-check-layout: $(LAYOUT_DIR)/final.def $(RELEASE_PINS)
-	python3 scripts/check_floorplan.py $< $(FLOORPLAN_ARGS)
+check-layout: $(LAYOUT_DIR)/final.def $(RELEASE_PINS) $(ORDER_PINS)
+	python3 scripts/check_floorplan.py $< $(FLOORPLAN_ARGS) --routed
 
-# A copy of the routed DEF with one kept pin moved by one track, and another
-# with one kept pin on another layer, must each fail the pin checks on that
-# pin and no other check that passes on the layout itself
+# Copies of the routed DEF with one kept pin moved by one track, one kept pin
+# on another layer, and two neighbouring pins swapped must each fail the pin
+# checks on those pins and no other check that passes on the layout itself
 PIN_CHECK_DIR := $(BUILD_DIR)/pins/$(VARIANT)
 PIN_MOVED := tower0_data[5]
 PIN_RELAYERED := jet_data[0]
 PIN_OTHER_LAYER := M6
-PIN_CHECK_NAMES := -e '^FAIL release ' -e '^FAIL pin ' -e "^FAIL revision A's pins kept" -e '^FAIL north pin order'
+PIN_SWAPPED := tower0_data[5] tower0_data[6]
+PIN_CHECK_NAMES := -e '^FAIL release ' -e '^FAIL order ' -e '^FAIL pin ' -e "^FAIL revision A's pins kept" -e '^FAIL north pin order'
 
-# $(1) spoiled copy, $(2) its pin
+# $(1) spoiled copy, $(2) its pins, $(3) checks whose FAIL lines must name each pin
 define pin_check_fails
-	@if python3 scripts/check_floorplan.py $(PIN_CHECK_DIR)/$(1).def $(FLOORPLAN_ARGS) > $(PIN_CHECK_DIR)/$(1).txt; then \
-		echo "check-layout-fails: the check passed with $(2) $(1)"; exit 1; fi
+	@if python3 scripts/check_floorplan.py $(PIN_CHECK_DIR)/$(1).def $(FLOORPLAN_ARGS) --routed > $(PIN_CHECK_DIR)/$(1).txt; then \
+		echo "check-layout-fails: the check passed with the $(1) copy of $(2)"; exit 1; fi
 	@grep -e '^FAIL' $(PIN_CHECK_DIR)/$(1).txt
 	@others=$$(grep -e '^FAIL' $(PIN_CHECK_DIR)/$(1).txt | cut -d: -f1 | sort | comm -13 $(PIN_CHECK_DIR)/fails_good.txt - \
 		| grep -v $(PIN_CHECK_NAMES)); \
 		test -z "$$others" || { echo "check-layout-fails: $(1) copy also failed $$others"; exit 1; }
-	@grep -e '^FAIL release ' $(PIN_CHECK_DIR)/$(1).txt | grep -q -F '$(2)' \
-		|| { echo "check-layout-fails: the release pin check did not name $(2)"; exit 1; }
+	@$(foreach check,$(3),$(foreach pin,$(2),grep -e '^FAIL $(check) ' $(PIN_CHECK_DIR)/$(1).txt | grep -q -F '$(pin)' \
+		|| { echo "check-layout-fails: the $(check) check did not name $(pin) in the $(1) copy"; exit 1; };))
 endef
 
-check-layout-fails: $(LAYOUT_DIR)/final.def $(RELEASE_PINS) scripts/check_floorplan.py scripts/pin_reference.py
+check-layout-fails: $(LAYOUT_DIR)/final.def $(RELEASE_PINS) $(ORDER_PINS) scripts/check_floorplan.py scripts/pin_reference.py
 	@mkdir -p $(PIN_CHECK_DIR)
 	python3 scripts/pin_reference.py spoil $< $(PIN_CHECK_DIR)/moved.def --pin '$(PIN_MOVED)' --tracks 1
 	python3 scripts/pin_reference.py spoil $< $(PIN_CHECK_DIR)/relayered.def --pin '$(PIN_RELAYERED)' --layer $(PIN_OTHER_LAYER)
-	@python3 scripts/check_floorplan.py $< $(FLOORPLAN_ARGS) > $(PIN_CHECK_DIR)/good.txt || true
+	python3 scripts/pin_reference.py spoil $< $(PIN_CHECK_DIR)/swapped.def --pin '$(word 1,$(PIN_SWAPPED))' --swap '$(word 2,$(PIN_SWAPPED))'
+	@python3 scripts/check_floorplan.py $< $(FLOORPLAN_ARGS) --routed > $(PIN_CHECK_DIR)/good.txt || true
 	@grep -e '^FAIL' $(PIN_CHECK_DIR)/good.txt | cut -d: -f1 | sort > $(PIN_CHECK_DIR)/fails_good.txt || true
-	$(call pin_check_fails,moved,$(PIN_MOVED))
-	$(call pin_check_fails,relayered,$(PIN_RELAYERED))
-	@echo "check-layout-fails $(VARIANT): $(PIN_MOVED) moved by one track and $(PIN_RELAYERED) on $(PIN_OTHER_LAYER) were both caught"
+	$(call pin_check_fails,moved,$(PIN_MOVED),release)
+	$(call pin_check_fails,relayered,$(PIN_RELAYERED),release)
+	$(call pin_check_fails,swapped,$(PIN_SWAPPED),release order)
+	@echo "check-layout-fails $(VARIANT): $(PIN_MOVED) moved by one track, $(PIN_RELAYERED) on $(PIN_OTHER_LAYER)" \
+		"and $(word 1,$(PIN_SWAPPED)) swapped with $(word 2,$(PIN_SWAPPED)) were all caught"
 
 # SLVT SHARE
 VT_DESIGN ?= $(LAYOUT_DIR)/jet_finder_placed.def

@@ -33,6 +33,7 @@ ASYNC_PORTS = {"rst_n", "hresetn"}
 FILL = re.compile(r"^(FILLER|DECAP)")
 SPARE = re.compile(r"^spare_")
 PLANNED_UTILIZATION = {"reva": 0.50, "revb": 0.55}
+ROUTED_BAND = 0.005  # routed utilization lies at most this far below the plan
 # Timing repair may take a scan hop through a pair of inverters, so the
 # chain trace passes inverters as well as buffers
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
@@ -274,6 +275,74 @@ def check_release_pins(report, reference_path, def_file, variant):
                      + (f", slot {first[0] + 1} holds {first[1]}, not {first[2]}" if first else ""))
 
 
+def edge_orders(positions):
+    """Names on each edge in order along it, from (edge, centre, name) entries."""
+    orders = {edge: [] for edge in pin_tables.EDGES}
+    for edge, centre, name in sorted(positions, key=lambda entry: entry[1:]):
+        orders[edge].append((name, centre))
+    return orders
+
+
+def check_pin_order(report, order_path, def_file, variant):
+    """Hold each edge's pin order to the same revision's order in a release's table."""
+    try:
+        release, _, reference = read_release_pins(order_path)
+        if variant not in reference:
+            raise ValueError(f"{order_path} holds no pins of {variant}")
+        entries = []
+        for name, pin in reference[variant].items():
+            if pin["kind"] not in pin_tables.EDGES:
+                continue
+            low = min(rect[2] if pin["kind"] in ("west", "east") else rect[1] for rect in pin["rects"])
+            high = max(rect[4] if pin["kind"] in ("west", "east") else rect[3] for rect in pin["rects"])
+            entries.append((pin["kind"], (low + high) / 2, name))
+        wanted = edge_orders(entries)
+
+        units, die, pins = pin_tables.read_def(def_file)
+        entries = []
+        for pin in pins:
+            if pin.use in pin_tables.SUPPLY_USES:
+                continue
+            try:
+                pin_tables.place_on_edge(pin, die)
+            except pin_tables.DefError as error:
+                print(f"INFO order: {error}")
+                continue
+            entries.append((pin.edge, Decimal(pin_tables.along(pin)[0]) / units, pin.name))
+        found = edge_orders(entries)
+    except (OSError, ValueError, KeyError, TypeError, ArithmeticError, pin_tables.DefError) as error:
+        for edge in pin_tables.EDGES:
+            report.check(f"order {edge}", False, f"cannot compare: {error}")
+        return
+
+    counting = {"west": "y", "east": "y", "north": "x", "south": "x"}
+    for edge in pin_tables.EDGES:
+        mine, theirs = found[edge], wanted[edge]
+        names, reference_names = [name for name, _ in mine], [name for name, _ in theirs]
+        if not names or not reference_names:
+            report.check(f"order {edge}", False,
+                         f"{len(names)} pins here and {len(reference_names)} in release {release}, "
+                         f"an edge without pins cannot be compared")
+            continue
+        missing = [name for name in reference_names if name not in names]
+        extra = [name for name in names if name not in reference_names]
+        if missing or extra:
+            report.check(f"order {edge}", False,
+                         f"{len(names)} pins here, {len(reference_names)} in release {release}, "
+                         f"{len(missing)} missing here {missing[:3]}, {len(extra)} not on this edge "
+                         f"in release {release} {extra[:3]}")
+            continue
+        slot = next((index for index, (mine_name, their_name) in enumerate(zip(names, reference_names))
+                     if mine_name != their_name), None)
+        if slot is None:
+            report.check(f"order {edge}", True, f"{len(names)} pins in release {release}'s order")
+        else:
+            name, centre = mine[slot]
+            report.check(f"order {edge}", False,
+                         f"slot {slot + 1} of {len(names)} ({counting[edge]} = {centre:.3f} um) holds {name}, "
+                         f"release {release} has {reference_names[slot]} there")
+
+
 def layer_number(name):
     return int(re.match(r"M(\d+)$", name).group(1))
 
@@ -288,6 +357,10 @@ def main():
     parser.add_argument("--reference", help="revision A's DEF, which revision B is held to")
     parser.add_argument("--release-pins", default="views/release_1_0_pins.csv",
                         help="die and pins of the release that chip integration holds")
+    parser.add_argument("--order-pins", default="views/release_1_0_pins.csv",
+                        help="release table whose pin order along each edge is kept")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is the routed layout, held to the utilization band")
     args = parser.parse_args()
     if (args.variant == "revb") != (args.reference is not None):
         parser.error("revision B, and only revision B, is checked against --reference")
@@ -322,12 +395,22 @@ def main():
     print(f"INFO core {core_width:.2f} x {core_height:.2f} um, {core_area:.0f} um2")
     print(f"INFO cells {cell_area:.0f} um2 in {len(cells)} instances (taps {tap_area:.0f} um2), "
           f"macros {macro_area:.0f} um2")
-    print(f"INFO utilization {100 * (cell_area + macro_area) / core_area:.1f}% without taps, "
-          f"{100 * utilization:.1f}% with taps")
+    print(f"INFO utilization {100 * (cell_area + macro_area) / core_area:.2f}% without taps, "
+          f"{100 * utilization:.2f}% with taps")
     target = float(settings["utilization"])
     planned = PLANNED_UTILIZATION[args.variant]
-    report.check("utilization", utilization <= target + 1e-9 and abs(target - planned) < 1e-9,
-                 f"{100 * utilization:.1f}%, at most the planned {100 * planned:.0f}%")
+    in_plan = utilization <= target + 1e-9 and abs(target - planned) < 1e-9
+
+    # Repair, hold buffers and the clock tree add cells after placement, so
+    # only the routed layout is held to the lower bound
+    if args.routed:
+        wired = sum(1 for layers in routed_layers.values() if layers)
+        report.check("routed wiring", wired > 0, f"{wired} nets with wires in a layout checked as routed")
+        lowest = target - ROUTED_BAND
+        report.check("utilization", in_plan and utilization >= lowest - 1e-9,
+                     f"{100 * utilization:.2f}% routed, {100 * lowest:.2f}% to the planned {100 * planned:.2f}% required")
+    else:
+        report.check("utilization", in_plan, f"{100 * utilization:.2f}%, at most the planned {100 * planned:.2f}%")
 
     # Revision B keeps revision A's core origin and width and is lower, so
     # its pin band and macro zone are those of revision A's core.
@@ -481,6 +564,7 @@ def main():
 
     # RELEASE PINS
     check_release_pins(report, args.release_pins, args.def_file, args.variant)
+    check_pin_order(report, args.order_pins, args.def_file, args.variant)
 
     # ROUTING LAYERS
     limit = layer_number(top_layer)

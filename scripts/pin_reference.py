@@ -9,6 +9,8 @@ import subprocess
 import sys
 from decimal import Decimal, InvalidOperation
 
+import pin_tables
+
 REVISIONS = ("reva", "revb")
 VIEW = "views/{revision}/jet_finder.lef"
 KINDS = ("west", "north", "east", "south", "supply")
@@ -131,6 +133,14 @@ def rows_of(revision, size, pins):
     return rows
 
 
+def resolved(commit):
+    shown = subprocess.run(["git", "rev-parse", "--short=7", "--verify", "--quiet", f"{commit}^{{commit}}"],
+                           capture_output=True, text=True)
+    if shown.returncode != 0:
+        raise PinError(f"{commit} names no commit")
+    return shown.stdout.strip()
+
+
 def view_text(commit, path):
     shown = subprocess.run(["git", "show", f"{commit}:{path}"], capture_output=True, text=True)
     if shown.returncode != 0:
@@ -139,6 +149,11 @@ def view_text(commit, path):
 
 
 def write_reference(args):
+    # The first line names the release and the commit as a hash, which the pin
+    # check reads back, so a name such as HEAD is resolved here
+    if not re.fullmatch(r"\d+(\.\d+)*", args.release):
+        raise PinError(f"release {args.release}: a number such as 2.0 is expected")
+    args.commit = resolved(args.commit)
     command = shlex.join(["python3", "scripts/pin_reference.py"] + sys.argv[1:])
     views = " and ".join(VIEW.format(revision=revision) for revision in REVISIONS)
     stream = io.StringIO()
@@ -154,6 +169,8 @@ def write_reference(args):
             raise PinError(f"{args.commit}:{path}: {error}") from None
         table.writerows(rows_of(revision, size, pins))
         print(f"pin_reference: {revision} {microns(size[0])} x {microns(size[1])} um, {len(pins)} pins")
+        if subprocess.run(["git", "diff", "--quiet", args.commit, "--", path]).returncode != 0:
+            print(f"pin_reference: note that {path} in the working tree differs from commit {args.commit}'s")
 
     with open(args.output, "w") as output:
         output.write(stream.getvalue())
@@ -162,10 +179,14 @@ def write_reference(args):
 
 # SPOILED COPY
 # A copy of a layout's DEF with one pin moved along its edge by whole tracks
-# of its layer, or put on another layer, to show that the pin check fails.
+# of its layer, put on another layer, or swapped with its neighbour on the
+# edge, to show that the pin checks fail.
 def spoil(args):
     tracks, die = {}, None
-    in_pins, item, done = False, None, False
+    in_pins, item, name = False, None, None
+    wanted = {args.pin, args.swap} - {None}
+    swaps = swapped_places(args) if args.swap else {}
+    done = set()
     with open(args.def_file) as source, open(args.output, "w") as output:
         for line in source:
             words = line.split()
@@ -177,27 +198,64 @@ def spoil(args):
                 in_pins = True
             elif words[:2] == ["END", "PINS"]:
                 in_pins = False
-            elif words[:2] == ["-", args.pin] and in_pins and not done:
-                item = []
+            elif in_pins and item is None and words[:1] == ["-"] and words[1:2] and words[1] in wanted - done:
+                item, name = [], words[1]
             if item is None:
                 output.write(line)
                 continue
             item.append(line)
             if line.rstrip().endswith(";"):
-                output.writelines(change(item, args, tracks, die))
-                item, done = None, True
-    if not done:
-        raise PinError(f"no pin {args.pin} in {args.def_file}")
+                output.writelines(change(name, item, args, tracks, die, swaps))
+                item = None
+                done.add(name)
+    if wanted - done:
+        raise PinError(f"no pin {' or '.join(sorted(wanted - done))} in {args.def_file}")
 
 
-def change(item, args, tracks, die):
+def swapped_places(args):
+    """Each pin's new origin, the other's, for two like pins next to each other on one edge."""
+    if args.swap == args.pin:
+        raise PinError(f"pin {args.pin} cannot be swapped with itself")
+    _, die, pins = pin_tables.read_def(args.def_file)
+    signals = {pin.name: pin for pin in pins if pin.use not in pin_tables.SUPPLY_USES}
+    missing = [name for name in (args.pin, args.swap) if name not in signals]
+    if missing:
+        raise PinError(f"no signal pin {' or '.join(missing)} in {args.def_file}")
+    for pin in signals.values():
+        pin_tables.place_on_edge(pin, die)
+    first, second = signals[args.pin], signals[args.swap]
+    if first.edge != second.edge:
+        raise PinError(f"{first.name} is on the {first.edge} edge and {second.name} on the {second.edge} edge")
+
+    # A swap of unlike pins would also change their shapes
+    (_, origin_first, turn_first), (_, origin_second, turn_second) = (
+        pin.ports[0]["placement"] for pin in (first, second))
+    if (first.ports[0]["shapes"], turn_first) != (second.ports[0]["shapes"], turn_second):
+        raise PinError(f"{first.name} and {second.name} differ in shape or orientation")
+
+    low, high = sorted((pin_tables.along(first)[0], pin_tables.along(second)[0]))
+    between = sorted(pin.name for pin in signals.values()
+                     if pin.edge == first.edge and low < pin_tables.along(pin)[0] < high)
+    if between:
+        raise PinError(f"{first.name} and {second.name} are not neighbours, {', '.join(between[:3])} lie between")
+    return {first.name: origin_second, second.name: origin_first}
+
+
+def change(name, item, args, tracks, die, swaps):
     text = "".join(item)
     layers = re.findall(r"\+ LAYER (\S+)", text)
     places = re.findall(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \)", text)
     if len(set(layers)) != 1 or len(places) != 1:
-        raise PinError(f"pin {args.pin}: {len(set(layers))} layers and {len(places)} places, one of each handled")
+        raise PinError(f"pin {name}: {len(set(layers))} layers and {len(places)} places, one of each handled")
     layer = layers[0]
     x, y = (int(value) for value in places[0])
+
+    if args.swap:
+        moved = swaps[name]
+        print(f"spoil: {name} moved from ({x} {y}) to ({moved[0]} {moved[1]}), the place of "
+              f"{args.swap if name == args.pin else args.pin}")
+        return [re.sub(rf"\( {x} {y} \)", f"( {moved[0]} {moved[1]} )", line)
+                if re.search(r"\+ (FIXED|PLACED|COVER) ", line) else line for line in item]
 
     if args.layer:
         if args.layer == layer:
@@ -225,16 +283,17 @@ def main():
     parser = argparse.ArgumentParser(description="The pin reference of a release, and spoiled layout copies for its check.")
     commands = parser.add_subparsers(dest="command", required=True)
     write = commands.add_parser("write", help="die size and pins of a release's committed LEF abstracts")
-    write.add_argument("--commit", required=True, help="the release's commit")
+    write.add_argument("--commit", default="HEAD", help="the commit whose abstracts are read (default HEAD)")
     write.add_argument("--release", required=True, help="release name, as in the release notes")
     write.add_argument("--output", required=True)
-    spoiled = commands.add_parser("spoil", help="copy a DEF with one pin moved or on another layer")
+    spoiled = commands.add_parser("spoil", help="copy a DEF with one pin moved, on another layer or swapped")
     spoiled.add_argument("def_file")
     spoiled.add_argument("output")
     spoiled.add_argument("--pin", required=True)
     change_of = spoiled.add_mutually_exclusive_group(required=True)
     change_of.add_argument("--tracks", type=int, help="tracks to move the pin along its edge")
     change_of.add_argument("--layer", help="layer to put the pin on")
+    change_of.add_argument("--swap", metavar="PIN", help="neighbouring pin on the same edge to swap places with")
     args = parser.parse_args()
 
     try:
@@ -242,7 +301,7 @@ def main():
             write_reference(args)
         else:
             spoil(args)
-    except (PinError, OSError) as error:
+    except (PinError, pin_tables.DefError, OSError) as error:
         print(f"pin_reference: {error}", file=sys.stderr)
         sys.exit(1)
 
