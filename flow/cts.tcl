@@ -97,10 +97,12 @@ foreach port {clk hclk} {
 # FILE CLOCK GATES ON THE TREE
 # Each gate takes its clock from the parent net of a leaf near its file's
 # pin, as a leaf driver would, and stands beside that pin outside the halo.
-# Sized up, it drives the one file pin faster than a leaf buffer drives its
-# registers. Leaves sit at two depths of the tree, so of the leaves within
-# a few microns of the nearest one the gate takes the earliest parent, which
-# keeps the file pin from landing a stage late against the bank registers.
+# Of the leaves within a reach of the nearest one, the gate takes the parent
+# that reaches it first, counting the parent's wire from its driver to the
+# pin. Leaves sit at two depths of the tree, so this keeps the file pin from
+# landing a stage late against the bank registers. On the smaller outline
+# of release 2.0 the earliest parent alone was up to 68 um away, and its
+# wire cost the gate 25 ps and a 100 ps input slew.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -150,12 +152,15 @@ foreach entry $file_gates {
             break
         }
         set parent [[[driver_of $net] getInst] findITerm A]
+        lassign [[driver_of [$parent getNet]] getAvgXY] found source_x source_y
+        set wire [microns [expr {abs($x - $source_x) + abs($y - $source_y)}]]
         set arrival [net_arrival [$parent getNet]]
-        if {$best eq "" || $arrival < [lindex $best 0]} {
-            set best [list $arrival $net $distance [$parent getNet]]
+        set score [expr {$arrival + $file_gate_wire_delay * $wire}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+            set best [list $score $net $distance [$parent getNet] $arrival]
         }
     }
-    lassign $best arrival leaf distance parent
+    lassign $best score leaf distance parent arrival
     $gate swapMaster $gate_master
     [$gate findITerm CLK] connect $parent
     [[$gate findITerm GCLK] getNet] setSigType CLOCK
@@ -167,10 +172,13 @@ foreach entry $file_gates {
     } else {
         set gate_x [expr {[$box xMax] + $gap}]
     }
+    set source [driver_of $parent]
+    lassign [$source getAvgXY] found source_x source_y
     $gate setLocation $gate_x $y
     $gate setPlacementStatus PLACED
-    puts [format "CTS %s/%s gated by %s on the parent of leaf %s (%.1f um away, parent at %.1f ps)" \
-        [$inst getName] [[$iterm getMTerm] getName] [$gate getName] [$leaf getName] [microns $distance] $arrival]
+    puts [format "CTS %s/%s gated by %s on the parent of leaf %s (%.1f um away, parent at %.1f ps, %.1f um from the pin)" \
+        [$inst getName] [[$iterm getMTerm] getName] [$gate getName] [$leaf getName] [microns $distance] $arrival \
+        [microns [expr {abs($x - $source_x) + abs($y - $source_y)}]]]
 }
 
 # SMALL CLOCKS

@@ -114,7 +114,8 @@ set clock_max_sink_slew 70       ;# sign-off holds 60 ps at the typical corner
 set clock_cluster_size 30
 set clock_ndr root_only
 set file_gate_cell ICGx8DC_ASAP7_75t_L  ;# 35 ps at SS into a 25 fF file pin, less than a leaf buffer
-set file_gate_reach 20.0         ;# um beyond the nearest leaf for an earlier parent
+set file_gate_reach 40.0         ;# um beyond the nearest leaf for an earlier parent
+set file_gate_wire_delay 0.4     ;# ps per um of a parent's wire from its driver to the file pin
 
 # ROUTING
 set routing_adjustments {}      ;# layer and share of its capacity held back
