@@ -24,9 +24,11 @@ except = ["hclk", "hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "h
 reason = "the north edge moves down with the ceded strip, and the AHB-Lite pins follow it in the same order"
 
 # OUTLINE OF REVISION B
+# The die of ceil(436 x 0.50 / 0.55) = 397 rows on revision A's width, for
+# revision A's 436 rows: 237.60 x (397 x 0.27 + 2.16) um = 25,981.6 um2
 [[goal]]
 figure = "die_area_um2"
-max = 27700
+max = 25982
 
 # POWER
 # Activity of the sustained stream alone, without the resets and table loads
