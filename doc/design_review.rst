@@ -509,3 +509,84 @@ it cannot see inside the table file, which takes two clocks. The sign-off
 mutant draw on logic whose only effect is power gave survivor 14, the table's
 read enable stuck at 1 at the file, which changes nothing that can be read
 (``doc/verification.rst``, Release 1.4).
+
+Release 2.0 outline
+-------------------
+
+The new outline of release 2.0 was reviewed before its layout work, given
+the requirements, the plan with its release 2.0 section and the release 1.4
+design. The review worked through the outline in rows and sites, the locked
+die goal, revision B's rows, the pins on each edge, the macro channels, the
+power grid, the clock tree and the pin check. It found sound the occupancy of
+release 1.4 (46.39% of 29,787.5 um2, 13,818 um2), the exact 2:1 core of whole
+rows, the pins of each edge (67 west at about 1.4 um within the lower 85%,
+33 east, 88 north, 20 south), the macro channels, the strap pitches on the
+row and site grid, the spare cluster count, and the routing demand per core
+area against release 1.0's, which closed. Each case below held and the plan
+was changed. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - run
+   * - O1
+     - A core of 435 rows (234.90 x 117.45 um) holds release 1.4's
+       13,818 um2 at 50.09%. The utilization check
+       passes only at or below the target, so ``make check-layout`` fails
+       on the routed layout. The plan's "within half a point" did not say
+       on which side, and revision B's rows would follow from the wrong
+       figure.
+     - medium
+     - Rows are rounded up, as the floorplan script does: 436 rows,
+       235.44 x 117.72 um, 49.86%. The routed layout of revision A must end
+       at most at 50% and within half a point below it, and revision B at
+       most at 55% and within half a point below.
+     - the utilization check of ``make check-layout`` on both routed
+       layouts in the clean-checkout ``make signoff``
+   * - O2
+     - A locked die goal of 28,500 um2 admits at most 436 rows (28,484 um2),
+       so occupancy could grow only 0.29% over release 1.4's. A first routed
+       run that asks for 437 or 438 rows (28,613 or 28,742 um2) would fail a
+       limit that may not be relaxed.
+     - high
+     - The locked goal is the die of 438 rows, at most 28,750 um2, which
+       leaves 1.2% of occupancy growth at 50%.
+     - sign-off ``goals`` (``die_area_um2``) on both revisions
+   * - O3
+     - A fixed goal of 26,000 um2 for revision B fails inside revision A's
+       allowed band. With revision A at 435 rows and 50.38%, revision B
+       gets 399 rows and a die of 26,051 um2.
+     - medium
+     - Revision B's goal is the die of ceil(rows_A x 0.50 / 0.55) rows for
+       revision A's final rows, 397 rows and 25,982 um2 when revision A has
+       436, with the derivation beside the goal.
+     - sign-off ``goals`` (``die_area_um2``) on revision B
+   * - O4
+     - A pin check that compares only the order along each edge with
+       release 1.0 passes the copy with ``tower0_data[5]`` moved by one
+       track (0.048 um against a pitch of about 1.4 um) and names no pin in
+       the copy with ``jet_data[0]`` on M6, so ``make check-layout-fails``
+       no longer fails where it must.
+     - medium
+     - The reference is an exact pin table of release 2.0 (die, and every
+       pin's position, layer and shape), written from the committed
+       abstracts of release 2.0. The order against release 1.0 and revision
+       B's kept pins against revision A's are comparisons added to it.
+     - ``make check-layout`` and ``make check-layout-fails`` on both
+       revisions
+
+The review left congestion, setup and hold at FF on the new placement (the
+``scan_in[4]`` path among them), the file clocks against release 1.4, the
+power after the shrink, DRC and the ECO tools on the new outline unchecked.
+Global routing, the mode reports and the register file paths of the routed
+runs have since covered the first three (``doc/plan.rst``, Release 2.0). The
+file clocks led to a change: the first routed run left a file pin 70.1 ps
+after its bank registers on revision A, and the clock tree now weighs each
+parent's wire to the file pin. Power and DRC are left to the sign-off
+runs of both revisions, and the ECO tools to the first change made on the
+new outline.

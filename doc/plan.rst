@@ -522,23 +522,80 @@ Sizes and margins
 Outline
 -------
 
-The outline is sized from the routed cell area (review finding R12):
-core area = (g x synthesized cell area + macro area) / u, width twice the
-height. The first routed run gave a routed cell area of 1.25 times the
-synthesized one (scan flops, hold buffers, the clock tree and repair), so the
-growth factor g is 1.27 and the target u is 0.50 for revision A.
+Revision A's core is a 2:1 rectangle at the specified 50% utilization of the
+routed layout, counting standard cells, taps, spare cells and macros over
+the core area. We size it from the routed occupancy of the last routed layout
+of the same netlist (``routed_occupancy`` in ``flow/settings.tcl``):
 
-Revision A's core was frozen with the RTL at 452 rows (244.08 x 122.04 um),
-because the die area is a locked limit. The netlist with the held share asked
-for 454 rows by the formula, and the smaller netlist of release 1.1 asks for
-fewer. The flow keeps the frozen 452 for both.
+* core area = occupancy / 0.50, width twice the height
+* rows = ceil(sqrt(core area / 2) / 0.27), as ``flow/floorplan.tcl`` rounds
+  them. Ten sites are exactly two rows, so whole rows give an exact 2:1 core.
+* die = core plus the 1.08 um margin on every side
 
-The measured figures below are of the routed layouts of release 1.1, built
-at ``15ab033``, on which the sign-off runs of both revisions passed
-(``runs/signoff.rst``): core and die from their DEF, routed utilization and
-cells from the flow's final summary of the ``func`` mode, and the SLVT share
-from the ``make vt-share`` lines of the project's own checks on the same
-layouts. The sign-off runs give the same utilization and cell counts.
+Release 1.4's revision A occupies 46.3887% of its 244.08 x 122.04 um core,
+13,818.0 um2. The core area is then 27,636 um2 and the rows
+ceil(sqrt(13,818) / 0.27) = ceil(435.4) = 436, so the core is
+235.44 x 117.72 um (49.86% at that occupancy) and the die
+237.60 x 119.88 um (28,483.5 um2).
+
+The layout's own occupancy moves with the outline, because repair, hold
+buffers and the clock tree depend on the placement. The first routed run on a
+new outline is therefore measured. If its routed utilization lies outside
+49.5% to 50%, ``routed_occupancy`` takes that run's occupancy and the rows are
+derived again, once. The first routed run on 436 rows gave 49.92% with 67,814
+cells, so no second derivation was needed.
+
+Revision B keeps revision A's core origin and width and gives up a
+full-width north strip. Its rows are revision A's rows times revision A's
+routed utilization (``reports/utilization.txt`` of revision A's final
+layout) over 0.55, rounded up, so that the same cells and macros do not
+exceed 55%. With the final layout of revision A this is
+ceil(436 x 0.498593 / 0.55) = ceil(395.25) = 396 rows, a core of
+235.44 x 106.92 um and a die of 237.60 x 109.08 um (25,917.4 um2). The strip
+is the other 40 rows, 10.80 um or 9.2% of revision A's core height. The first
+routed run gave the same count (436 x 0.4992 / 0.55 = 395.7).
+
+The die goals follow from the rows. The locked goal is at most 28,750 um2,
+the die of 438 rows of revision A (238.68 x 120.42 um, 28,742 um2), which
+leaves room for 1.2% more occupancy than release 1.4's before the goal
+fails. Revision B's own configuration holds its die to that of
+ceil(rows_A x 0.50 / 0.55) rows on revision A's width. For 436 rows that is
+ceil(396.4) = 397 rows, 237.60 x (397 x 0.27 + 2.16) um = 25,981.6 um2, so
+the goal is at most 25,982 um2 (``signoff/jet_finder_revb.toml``). A fixed
+figure would fail for some utilization inside revision A's allowed band,
+while this one holds for every revision A that passes the utilization check.
+
+Utilization check
+~~~~~~~~~~~~~~~~~
+
+The project's floorplan check (``scripts/check_floorplan.py``) holds each
+revision's utilization to its target. The routed layout (``make
+check-layout``) must lie at most at the target and no more than half a point
+below it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - target
+     - routed utilization required
+   * - A
+     - 50%
+     - 49.50% to 50.00%
+   * - B
+     - 55%
+     - 54.50% to 55.00%
+
+The placed layout (``make check-floorplan``) is held only to the target,
+because repair, hold buffers and the tree are still to come.
+
+The figures below are those of the final layouts of release 2.0 in the
+working build: core and die from their DEF, routed utilization, cells and
+SLVT share from the flow's final summary of the ``func`` mode. The
+utilization check (``scripts/check_floorplan.py --routed`` on each final DEF)
+passed on both, with ``PASS utilization: 49.86% routed, 49.50% to the planned
+50.00% required`` on revision A and 54.84% against 54.50% to 55.00% on
+revision B.
 
 .. list-table::
    :header-rows: 1
@@ -547,35 +604,29 @@ layouts. The sign-off runs give the same utilization and cell counts.
      - revision A
      - revision B
    * - core (um)
-     - 244.08 x 122.04 (452 rows)
-     - 244.08 x 110.16 (408 rows)
+     - 235.44 x 117.72 (436 rows)
+     - 235.44 x 106.92 (396 rows)
    * - die (um)
-     - 246.24 x 124.20
-     - 246.24 x 112.32
+     - 237.60 x 119.88 (28,483.5 um2)
+     - 237.60 x 109.08 (25,917.4 um2)
    * - routed utilization (cells, taps and macros over the core)
-     - 46.04%
-     - 50.77%
+     - 49.86%
+     - 54.84%
    * - cells (SLVT share)
-     - 66,641 (6.7%)
-     - 65,982 (7.6%)
+     - 67,794 (6.3%)
+     - 67,443 (7.6%)
 
-Release 1.0's netlist filled the same cores to 49.62% and 54.97% with 71,608
-and 71,367 cells. The bank queues of release 1.1 save about 4,200 synthesized
-cells, so both revisions now keep more than 3.9 points of utilization below
-their limits.
+Earlier outlines
+~~~~~~~~~~~~~~~~
 
-Revision B keeps revision A's core origin and width. Its rows were set at
-release 1.0 as revision A's rows times u_A / 0.55, rounded up so that the same
-cells and macros do not exceed 55%: 452 x 0.4962 / 0.55 = 407.8, so 408 rows
-(110.16 um). Both revisions now keep release 1.0's rows (``frozen_rows`` and
-``frozen_rows_revb`` in ``flow/settings.tcl``), because chip integration holds
-release 1.0's outlines and pins. For release 1.1 the same formula gives
-revision B 379 rows (452 x 0.4604 / 0.55 = 378.4), and the flow only reports
-that count. The full-width north strip that revision B gives up is
-the other 44 rows, 11.88 um or 9.7% of H_A. The west, east and south pins lie
-in the lower 85% of revision A's height and keep their exact positions. The
-AHB-Lite pins follow the new north edge in the same order, and no macro
-moves. Both revisions are built from the same netlist.
+Releases 1.0 to 1.4 kept the outline that was frozen with the RTL. It was
+sized from the synthesized cell area times a growth factor of 1.27, taken
+from the first routed run (finding R12 in ``doc/design_review.rst``), which
+gave revision A 452 rows (244.08 x 122.04 um). Revision B's rows were
+452 x 0.4962 / 0.55 = 407.8, so 408 rows (110.16 um). Release 1.0 filled
+these cores to 49.62% and 54.97%. The bank queues of release 1.1 took about
+4,200 cells out, and release 1.4 filled only 46.39% and 51.28%. Release 2.0
+replaces that outline (Release 2.0, below).
 
 RTL freeze
 ----------
@@ -678,7 +729,9 @@ places spare cells for later fixes in the metal layers alone. The spares form
 clusters on one grid over the standard-cell area of each revision. Both
 revisions get the same clusters under the same names, and none of them moves
 a release 1.1 cell. The map is ``eco/spare_cells.csv``, written by
-``scripts/spare_map.py`` from the two release 1.1 layouts.
+``scripts/spare_map.py`` from the two release 1.1 layouts. From release 2.0
+the map holds only each cluster's place on the grid, and each layout sets
+its own target points at its place stage (Release 2.0, Floorplan).
 
 Mix
 ^^^
@@ -1088,9 +1141,10 @@ net of a leaf near its file's clock pin, where a leaf buffer would hang.
 The leaves sit at two depths of the tree, so of the leaves within 20 um of
 the nearest one the gate takes the parent that the clock reaches first. Each gate stands beside its pin, found by query, and is sized up
 (ICGx8DC, 35 ps into the 25 fF pin at SS) so that the pin keeps release
-1.3's arrival and its slew stays under the 60 ps of sign-off at TT. Its
-enable is timed against the gate's own clock pin, one stage earlier in the
-tree. The bank loop, from a file's read word to the write registers, must
+1.3's arrival and its slew stays under the 60 ps of sign-off at TT. From
+release 2.0 the choice of parent also counts the parent's wire to the pin
+(Release 2.0, Clock tree). Its enable is timed against the gate's own clock
+pin, one stage earlier in the tree. The bank loop, from a file's read word to the write registers, must
 see the file clock no later against its capture registers than in release
 1.3, and the file inputs must meet hold at FF. The clock report lists each
 file pin with its arrival, its slew and the spread between a bank file's
@@ -1148,3 +1202,274 @@ of them the project sets ``power_mw`` to at most 100 mW on each revision, on
 the sustained workload's steady window, against a prediction of about 92 mW
 (A) and 93 mW (B). Utilization stays under 50% (A) and 55% (B); the change
 adds 36 gates and a few cells of scrub logic.
+
+Release 2.0
+-----------
+
+Release 2.0 lays out both revisions again on the outline that the specified
+utilization gives. The RTL, the netlist and the testbench are release 1.4's.
+The synthesized netlist is byte for byte that of a clean build of release
+1.4's commit ``3d3de42`` (compared with ``cmp``). Ports, registers, ``ID``
+(0x4A460003), the function and the latency of 74 cycles stay release 1.4's.
+The die and every pin position change, so release 2.0 is a new major
+release for chip integration. Release 1.4 stays the release for a chip that
+keeps release 1.0's outline, and it is rebuilt from its own commit.
+
+Reason
+~~~~~~
+
+The requirements fix the outline as a 2:1 rectangle at 50% utilization, and
+revision B's north strip at the height that brings it to 55%. Release 1.0's
+outline met both at RTL freeze (49.62% and 54.97% routed). Release 1.1
+removed about 4,200 cells, and releases 1.1 to 1.4 kept release 1.0's outline
+and pins, so release 1.4 fills only 46.39% of revision A's core and 51.28% of
+revision B's. Revision A's die is 30,583 um2, where 50% asks for about
+28,400 um2.
+
+Outline
+~~~~~~~
+
+The outline is derived as in Outline above, from release 1.4's routed
+occupancy of 13,818 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A, 1.4
+     - A, 2.0
+     - B, 1.4
+     - B, 2.0
+   * - rows
+     - 452
+     - 436
+     - 408
+     - 396
+   * - core (um)
+     - 244.08 x 122.04
+     - 235.44 x 117.72
+     - 244.08 x 110.16
+     - 235.44 x 106.92
+   * - die (um)
+     - 246.24 x 124.20
+     - 237.60 x 119.88
+     - 246.24 x 112.32
+     - 237.60 x 109.08
+   * - die area (um2)
+     - 30,583
+     - 28,484
+     - 27,658
+     - 25,917
+   * - routed utilization
+     - 46.39%
+     - 49.86%
+     - 51.28%
+     - 54.84%
+   * - cells
+     - 67,539
+     - 67,794
+     - 66,962
+     - 67,443
+
+The locked die goal becomes at most 28,750 um2 and revision B's own goal at
+most 25,982 um2, both derived under Outline.
+
+Pins
+~~~~
+
+Every port stays on its edge and in release 1.0's order along it. The pins
+are placed again on the new edges by the rules of ``flow/floorplan.tcl``,
+which take their spacing from the outline:
+
+* west: the 67 tower link pins, link 0 beside table 0 and link 1 beside
+  table 1, between 2 um above the core's south edge and 2 um below 85% of its
+  height, 1.39 to 1.44 um apart
+* east: the 33 jet link pins between 15% and 70% of the core height
+* north: the 88 AHB-Lite pins over the middle half of the width, inputs west
+  of ``hclk`` and outputs east
+* south: each scan chain's two pins in its eighth of the width, and
+  ``scan_en``, ``test_mode``, ``clk`` and ``rst_n`` in the middle
+
+The west, east and south pins lie within the lower 85% of revision A's core,
+and revision B's strip takes only the top 9.2%, so revision B keeps all 120
+of them exactly. Revision B puts the AHB-Lite pins on its own north edge in
+the same order, and its sign-off configuration still holds its ports, logic,
+pins and pin order to revision A's.
+
+The pin check holds each layout to the exact pin table of release 2.0
+(``views/release_2_0_pins.csv``), which ``scripts/pin_reference.py`` writes
+from the committed abstracts of release 2.0. It holds the die and every
+pin's direction, layer and shape in DEF units. Two comparisons are added to
+it. The order of the pins along each edge must be release 1.0's
+(``views/release_1_0_pins.csv``), and revision B's west, east and south pins
+must be where revision A has them, with its north pins in revision A's
+order. ``make check-layout-fails`` spoils three copies of each routed layout:
+``tower0_data[5]`` moved by one M4 track (0.048 um), ``jet_data[0]`` put on
+M6, and ``tower0_data[5]`` swapped with ``tower0_data[6]``. Each copy must
+fail, and the failing lines must name the pin. The swapped copy must fail
+both the table and the order comparison.
+
+On the final layouts of the working build every edge of both revisions is in
+release 1.0's order (67 west, 88 north, 33 east and 20 south pins), and
+revision B keeps revision A's 120 west, east and south pins and the order of
+its 88 north pins (``scripts/check_floorplan.py`` with ``--order-pins
+views/release_1_0_pins.csv --routed`` on each final DEF).
+
+Floorplan
+~~~~~~~~~
+
+The arrangement is release 1.4's. The tables stand in the west band, the
+eight slices in two rows of four with the crossbar channel between the rows,
+box sum, local maximum and jet select in the east band, and ``ahb_regs``
+below the north strip. No macro lies in the top 15% of revision A's core.
+Macro places, the strap pitch of the power grid, the spare grid and the pin
+spacing are derived from the outline by the scripts and are not copied from
+release 1.4's coordinates. The slice pitch becomes 31.78 um (32.95 um in
+release 1.4) and the gap for the bank logic 15.30 um (16.47 um). The grid
+keeps its strap pitches, so the smaller core has 21 ``VDD`` and 22 ``VSS``
+M9 straps, one of each fewer than release 1.4.
+
+The spare map keeps its 50 clusters on a 10 x 5 grid, their names and their
+mix on both revisions. ``eco/spare_cells.csv`` now holds only each cell's
+cluster, grid row and column, master and tie, written by
+``scripts/spare_map.py map``. The target points are set at the place stage,
+after global placement and before detailed placement and the clock tree:
+the stage writes the placed floor as DEF, and ``scripts/spare_map.py place``
+puts each cluster on that core's own rows by the grid rule of release 1.2.
+Revision B's clusters therefore sit on revision B's rows. A map with
+coordinates would have to be written again for every outline.
+
+Clock tree
+~~~~~~~~~~
+
+Each register file gate is still hung on the parent net of a leaf near its
+file's pin and placed beside the pin outside the halo, as in release 1.4.
+The choice of parent changes. Of the leaves whose drivers lie no more than
+40 um farther from the file pin than the nearest one, the gate takes the
+parent net whose clock arrival plus 0.4 ps for each um of wire from the
+parent's driver to the file pin is least
+(``file_gate_reach`` and ``file_gate_wire_delay`` in ``flow/settings.tcl``).
+
+The earliest parent alone does not do on the smaller outline. It was up to
+68 um from the pin, and its wire cost the gate 25 ps and a 100 ps input
+slew, so the first routed run of revision A left a file pin 70.1 ps after its
+bank registers (64.7 ps in release 1.4). Three ways were tried on revision
+A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - result
+   * - beside the parent's driver
+     - file pin slew over 60 ps at TT, the clock report failed
+   * - halfway between the driver and the pin
+     - 72.9 ps
+   * - beside the pin, parent by arrival plus 0.4 ps/um within 40 um
+     - 56.6 ps, bank loop +79.0 ps
+
+On the final layouts the worst file pin follows its capture registers by
+57.3 ps (A) and 53.9 ps (B), against 64.7 and 62.2 ps in release 1.4
+(``scripts/file_paths.tcl`` at SS). File by file, 9 of 18 (A) and 8 of 18
+(B) lag more than their own release 1.4 figure, by up to 14.5 and 10.5 ps,
+because the worst capture register of each file changes with the placement.
+Every file stays below release 1.4's worst. The worst bank loop setup is
++56.6 ps (A) and +67.4 ps (B), against +65.2 and +53.3 ps, and the file
+inputs hold at FF with +17.3 and +20.8 ps, against +17.0 and +18.5 ps.
+
+Hazards
+~~~~~~~
+
+* The core loses 7% of its area with the same cells, so the routing demand
+  per track rises by about as much. The crossbar channel between the bank
+  rows and the gaps beside the macros are read first at global route, and
+  detailed routing starts only with no overflow. Release 1.0 routed and
+  closed this arrangement at 49.6% and 55.0% with 71,600 cells.
+* Hold at FF is already thin on revision B (+6.1 ps in release 1.4, from
+  ``scan_in[4]`` to its first flop), and shorter wires can thin it further.
+  ``make mode-reports`` therefore times setup at SS and hold at FF in every
+  mode from the globally routed database of each run.
+* The scan chains are stitched again from the new placement, so test
+  patterns are generated again.
+
+Both revisions route with no overflow. Revision A's first routes overflowed
+3,184 tracks, and the router's iterations cleared them. Its tightest gcell
+asks for 120% of what detailed routing can fill and 0.4% of the die lies
+above 100%, against 112% and 0.6% on revision B. Outside the register files
+no gcell reaches 90%, and the crossbar channel and the gaps beside the
+macros stay at 30% to 60%:
+
+.. list-table:: Gcell usage outside the register files at global route
+   :header-rows: 1
+
+   * - figure
+     - A, 1.4
+     - A, 2.0
+     - B, 1.4
+     - B, 2.0
+   * - mean
+     - 32.3%
+     - 34.2%
+     - 37.3%
+     - 38.9%
+   * - highest
+     - 81.9%
+     - 84.7%
+     - 85.9%
+     - 83.3%
+   * - gcells at 70% and over
+     - 149
+     - 156
+     - 480
+     - 370
+   * - gcells at 80% and over
+     - 2
+     - 1
+     - 26
+     - 6
+
+The wirelength at global route is 648,784 um on revision A and 734,608 um
+on revision B.
+
+.. list-table:: Slack from the globally routed database (ps), ``make
+   mode-reports``, and for release 1.4 the same script on its databases
+   :header-rows: 1
+
+   * - check
+     - A, 1.4
+     - A, 2.0
+     - B, 1.4
+     - B, 2.0
+   * - ``func`` setup at SS
+     - +18.3
+     - +34.3
+     - +15.9
+     - +28.3
+   * - ``func`` hold at FF
+     - +8.5
+     - +9.0
+     - +8.9
+     - +10.0
+   * - ``shift`` and ``capture`` hold at FF
+     - +8.0
+     - +9.2
+     - +5.7
+     - +8.4
+
+Setup in ``shift`` and ``capture`` has over 4.8 ns on both revisions of
+release 2.0 (+4831.4 ps on A, +4828.6 ps on B). The final layouts read
++41.2 ps of setup at SS and +9.7 ps of hold at FF on revision A, and +44.3
+and +7.7 ps on revision B (``func``, the flow's final reports). On revision
+A the ``clk`` tree at SS reaches its 16,429 sinks in 206.0 to 238.0 ps (skew
+32.0 ps), and on revision B in 212.3 to 242.2 ps (skew 29.9 ps).
+
+Sign-off
+~~~~~~~~
+
+Both revisions must reach SIGNOFF PASS at the locked limits from a clean
+checkout, with the power goal of at most 100 mW kept, the bank loop and the
+file-input hold met, ``clk`` insertion at most 350 ps and skew at most 80 ps
+at SS, and SLVT at most 28% of the cells. The sign-off goal
+``die_area_um2`` holds revision A to 28,750 um2 and revision B to
+25,982 um2. The hand-off views are built from the new layouts, and the pin
+table of release 2.0 is written from their committed abstracts.
