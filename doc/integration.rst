@@ -13,8 +13,8 @@ south edge. Ports, formats, registers and behaviour are specified in
 ``doc/interface.rst``.
 
 The six instances are identical and take the same views. The ``ID`` register
-reads 0x4A460003 in every instance of release 1.4, as in release 1.3, so
-software tells the wedges apart by their bus addresses only.
+reads 0x4A460003 in every instance of release 2.0, as in releases 1.3 and
+1.4, so software tells the wedges apart by their bus addresses only.
 
 Every figure below names the run that made it. Figures that rest on the
 register files' typical-only views are estimates (see Estimates).
@@ -29,30 +29,86 @@ still awaits the chip lead's approval. Revision A therefore ships without the
 change. Use revision A unless that floorplan is approved, and revision B once
 it is.
 
-Revision B cedes a full-width strip at the north edge to the neighbour. The
-strip is 11.88 um high (44 rows), which brought release 1.0's routed
-utilization to 54.97%, within the 55% of the specification. Release 1.4
-routes at 51.28% in revision B. No macro lies in the strip, and no macro
-moves. The AHB-Lite pins follow the north edge down in the same order and at
-the same x positions. The west, east and south pins keep exactly the
-positions of revision A, so the tower links, the jet link, the test ports and
-the core clock connect in the same places in both revisions, and an instance
-can change revision without moving its links. Revision B also keeps revision
+Revision B cedes a full-width strip at the north edge to the neighbour. In
+release 2.0 the strip is 10.80 um high (40 rows), which brings revision B's
+routed utilization to 54.84%, within the 55% of the specification. No macro
+lies in the strip, and no macro moves. The AHB-Lite pins follow the north
+edge down in the same order and at the same x positions. The west, east and
+south pins keep exactly the positions of revision A, so the tower links, the
+jet link, the test ports and the core clock connect in the same places in
+both revisions, and an instance can change revision without moving its
+links. Revision B also keeps revision
 A's logic and scan chains flop for flop, so both revisions take the same test
 patterns.
 
-Release 1.4 is a new base-layer release of both revisions. Each register
-file clock pin has a clock gate of its own (see Clocks), and a bank skips the
-scrub of a streamed word that holds no Et. Ports, pins, the outline, the
-register map and the latency are release 1.3's, and the power on the
-workload falls from about 133 mW to about 92 mW. All masks are new, the scan
-chains were stitched again, and the timing models are rebuilt
-(``doc/release.rst``, Release 1.4).
+Release 2.0 lays out both revisions again on the outline that the
+specification's 50% and 55% utilization gives, from release 1.4's netlist
+unchanged (``doc/plan.rst``, Release 2.0). For the chip it changes:
+
+* the die: 237.60 x 119.88 um for revision A and 237.60 x 109.08 um for
+  revision B, against 246.24 x 124.20 and 246.24 x 112.32 um in releases 1.0
+  to 1.4
+* every pin position. Each pin stays on its edge and in the same order along
+  it, and revision B keeps revision A's west, east and south pins. The exact
+  table is ``views/release_2_0_pins.csv`` (see Pins).
+* the LEF abstracts and timing models, built from the new layouts
+* every mask, because both revisions are placed and routed anew
+* the order of the scan chains, stitched again from the new placement, so
+  test patterns must be generated again (see Test)
+
+The ports, the register map, ``ID``, the function and the latency of 74
+cycles are release 1.4's. Release 1.4 stays the release for a chip that keeps
+release 1.0's outline and pins, and it is rebuilt from its own commit
+``3d3de42`` (``doc/release.rst``, Rebuilding earlier releases).
+
+The release 2.0 layouts of the working build read as below: core and die
+from the routed DEF, utilization and cells from the flow's final summary of
+the ``func`` mode, and the rest from ``scripts/check_floorplan.py`` on the
+final DEFs (``--routed``, with release 1.0's table for the pin order).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - item
+     - revision A
+     - revision B
+     - run
+   * - die (um)
+     - 237.60 x 119.88
+     - 237.60 x 109.08
+     - routed DEF
+   * - core (um)
+     - 235.44 x 117.72 (436 rows)
+     - 235.44 x 106.92 (396 rows)
+     - routed DEF (``doc/plan.rst``, Outline)
+   * - utilization (cells, taps and macros over the core)
+     - 49.86%
+     - 54.84%
+     - final summary of the flow, ``func`` mode
+   * - placed cells
+     - 67,794, of them 700 spare and tie cells, none used
+     - 67,443, of them the same 700 spare and tie cells, none used
+     - final summary of the flow, routed netlist
+   * - pin order along each edge against release 1.0
+     - 67 west, 88 north, 33 east, 20 south pins in order
+     - the same
+     - floorplan check
+   * - west, east and south pins, macros
+     - reference
+     - 120 of 120 pins where revision A has them, 88 north pins in revision
+       A's order, 0 of 18 macros moved
+     - floorplan check
+
+Release 1.4 is the previous base-layer release. Each register file clock
+pin has a clock gate of its own (see Clocks), and a bank skips the scrub of a
+streamed word that holds no Et. The figures in the sections below that name
+release 1.4's runs were measured on its layouts, on release 1.0's outline.
 
 The sign-off configurations are ``signoff/jet_finder.toml`` (revision A) and
 ``signoff/jet_finder_revb.toml`` (revision B). Revision B's configuration
 also holds its ports, logic, pins and pin order to revision A's layout
-(``[frozen]``). Release 1.4's figures below come from ``make signoff
+(``[frozen]``). Release 1.4's figures in the next table come from ``make signoff
 NUM_THREADS=8`` in a fresh clone of the release commit ``3d3de42`` (the
 clean-checkout run): the sign-off runs of both revisions and our own checks
 on the same layouts. Its final DEFs are byte for byte those of the working
@@ -69,11 +125,11 @@ build, and its figures equal the working build's.
    * - die (um)
      - 246.24 x 124.20
      - 246.24 x 112.32
-     - routed DEF of each revision (pin tables below)
+     - routed DEF of each revision
    * - core (um)
      - 244.08 x 122.04 (452 rows)
      - 244.08 x 110.16 (408 rows)
-     - routed DEF of each revision (``doc/plan.rst``, Outline)
+     - routed DEF of each revision (``doc/plan.rst``, Earlier outlines)
    * - utilization (cells, taps and macros over the core)
      - 46.39%
      - 51.28%
@@ -160,12 +216,16 @@ The chip reads the committed views without building the block:
    * - view
      - revision A
      - revision B
-   * - LEF abstract (releases 1.0 to 1.4)
-     - ``views/reva/jet_finder.lef``
-     - ``views/revb/jet_finder.lef``
-   * - timing models of release 1.4
+   * - LEF abstract and timing models of release 2.0
      - ``views/reva/``
      - ``views/revb/``
+   * - LEF abstract of releases 1.0 to 1.4, timing models of release 1.4
+     - ``views/reva/`` at ``3d3de42``
+     - ``views/revb/`` at ``3d3de42``
+
+Release 2.0's abstracts have the new die and pin positions. The pin names,
+directions, layers and shapes are those of releases 1.0 to 1.4, as the
+routed DEFs show.
 
 The abstracts rebuilt from the release 1.4 layouts are byte for byte those
 of release 1.1, which are those of release 1.0, and the sign-off ``rebuilt``
@@ -282,12 +342,21 @@ south to north or from west to east. Bits of a bus in consecutive slots on one
 layer are grouped, and the range names the bit in the first slot, then the
 bit in the last slot.
 
-The pins of both revisions are exactly those of release 1.0.
-``make check-layout`` compares each routed DEF in DEF units with the die and
-pins of release 1.0 in ``views/release_1_0_pins.csv``, which
-``scripts/pin_reference.py`` wrote from release 1.0's LEF abstracts, and found
-every pin equal in direction, layer and shape on the release 1.4 layouts
-of the clean-checkout run.
+Release 2.0 moves every pin against releases 1.0 to 1.4. Each pin stays on
+its edge and layer, with its shape, and in the same order along the edge,
+and the pins sit a little closer: 1.39 to 1.44 um apart within a tower link
+bus on the west edge (1.49 to 1.54 um before), 1.30 to 1.34 um within an
+AHB-Lite bus on the north edge (1.34 to 1.39 um) and 1.92 to 1.97 um within
+the jet bus on the east edge (2.02 to 2.06 um). Revision B keeps revision
+A's west, east and south pins exactly.
+
+The exact table of the die and pins of both revisions is
+``views/release_2_0_pins.csv``, which ``scripts/pin_reference.py`` writes
+from the committed abstracts of release 2.0 (``views/README.rst``). ``make
+check-layout`` compares each routed DEF with it in DEF units, and the order
+of the pins along each edge with release 1.0's table
+(``views/release_1_0_pins.csv``). On the final layouts of the working build
+every edge of both revisions keeps release 1.0's order.
 
 The tables are generated from the routed DEF of each revision by
 ``scripts/pin_tables.py``, which stops on any pin that it cannot read or
@@ -626,8 +695,8 @@ the last fabric bit while ``hclk`` is high, so the two clock edges may be up
 to half a period apart. The latch adds no shift cycle, so a chain shifts in as
 many cycles as it has flip-flops.
 
-.. list-table:: Scan chains of the routed layouts, the same in both revisions
-   (``make check-layout`` in the clean-checkout run of release 1.4)
+.. list-table:: Scan chains of the routed layouts of release 2.0, the same in
+   both revisions (scan chain report of the flow)
    :header-rows: 1
 
    * - chain
@@ -636,24 +705,24 @@ many cycles as it has flip-flops.
      - lockup latches
    * - 0
      - 2,094
-     - 353
+     - 351
      - 1
    * - 1
      - 2,094
-     - 0
-     - 0
+     - 2
+     - 1
    * - 2
      - 2,094
      - 1
      - 1
    * - 3
      - 2,094
-     - 0
-     - 0
-   * - 4
-     - 2,094
      - 3
      - 1
+   * - 4
+     - 2,094
+     - 0
+     - 0
    * - 5
      - 2,094
      - 0
@@ -669,23 +738,27 @@ many cycles as it has flip-flops.
    * - all
      - 16,752
      - 357
-     - 3
+     - 4
+
+The chains of release 2.0 were stitched again from the new placement. They
+keep their count and length, but their order differs from release 1.4's, and
+chains 0 to 3 now start with fabric flip-flops, each with a lockup latch.
+Chain 4 no longer holds a fabric flip-flop. Test patterns of release 1.4 and
+earlier therefore do not apply, and patterns are generated again from the
+release 2.0 netlist of the revision.
 
 ``make scan-flush`` shifts a random sequence through every chain of the routed
 netlist and compares each ``scan_out`` with its ``scan_in``. It passed on the
-routed netlist of revision A of release 1.4 (``SCAN FLUSH PASS: 8 chains``)
-and on that of revision B. The chains were stitched again from the new
-placement. They keep their count and length, but their order differs from
-release 1.3's, and chain 2 now starts with a fabric flip-flop (``hresp``) and
-a third lockup latch, so test patterns of release 1.3 and earlier do not
-apply.
+routed netlists of both revisions of release 1.4 (``SCAN FLUSH PASS: 8
+chains`` on revision A).
 
 Power
 -----
 
 The supply pins are the block's M9 straps, vertical, 1.6 um wide, every
-10.8 um, over the full core height. ``VDD`` has 22 straps and ``VSS`` 23 in
-both revisions (tables under Pins). The chip's grid connects to every strap
+10.8 um, over the full core height. In release 2.0 ``VDD`` has 21 straps and
+``VSS`` 22 in both revisions, one of each fewer than in releases 1.0 to 1.4
+(routed DEF, tables under Pins). The chip's grid connects to every strap
 from above. The block's drop below assumes ideal supplies at all of them.
 
 The specification allows a static IR drop of 2% on each rail, from the chip's
@@ -739,8 +812,8 @@ Routing over the block
 ----------------------
 
 Signals are routed on M1 to M7 only. The sign-off runs of release 1.4
-measured no wire above M7 in either revision, and ``make check-layout``
-found no pin or net above M7 on both layouts. The block's grid
+measured no wire above M7 in either revision, and the floorplan check finds
+no pin or net above M7 on both layouts of release 1.4 and of release 2.0. The block's grid
 uses M1 and M2 rails, M5 and M6 straps, sparse vertical M7 straps that join
 M6 to M8, horizontal M8 straps and vertical M9 straps, all over the whole
 core (``flow/pdn.tcl``). The upper straps come in pairs, ``VSS`` then ``VDD``
@@ -754,25 +827,25 @@ going north or east, as the routed DEF of each revision shows.
      - width (um)
      - pitch (um)
      - first pair, ``VSS`` and ``VDD`` (um)
-     - straps of each net, A and B
+     - straps in release 2.0
    * - M7
      - vertical
      - 0.544
      - 5.4
      - x = 3.780 and 4.868
-     - 45 and 45
+     - 44 ``VSS`` and 43 ``VDD`` in both
    * - M8
      - horizontal
      - 1.6
      - 10.8
      - y = 5.080 and 8.280
-     - 11 and 10
+     - 11 (A) and 10 (B) of each net
    * - M9
      - vertical
      - 1.6
      - 10.8
      - x = 7.080 and 10.280
-     - 23 ``VSS`` and 22 ``VDD`` in both
+     - 22 ``VSS`` and 21 ``VDD`` in both
 
 The chip must not route over the block on M1 to M7. On M8 and M9 each pair of
 straps covers 4.8 um of every 10.8 um pitch, which leaves a channel of 6.0 um
@@ -786,9 +859,10 @@ Spare cells
 -----------
 
 Both revisions carry spare cells for later fixes made in the metal and via
-layers alone. Release 1.2 brought them in, and release 1.4 places the same map
-again in both revisions after placement and before the clock tree, with the
-same names and mix. None of them is used in release 1.4, so all 700 are spare.
+layers alone. Release 1.2 brought them in, and releases 1.4 and 2.0 place the
+same map again in both revisions after global placement and before the clock
+tree, with the same names and mix. None of them is used in release 2.0, so
+all 700 are spare.
 There are 50 clusters on one 10 by 5 grid over each revision's core, with the
 same names in both revisions. A cluster holds 13 spare gates and one tie cell,
 all RVT:
@@ -830,20 +904,25 @@ all RVT:
 
 A cell is named ``spare_rJcI_ROLE`` and the tie net ``spare_rJcI_tie_net``,
 with row J from 0 (south) to 4 and column I from 0 (west) to 9.
-``eco/spare_cells.csv`` lists every cell with its cluster and its target
-point on each revision. The placed position is a few sites away and is read
-from the layout.
+``eco/spare_cells.csv`` lists every cell with its cluster and the cluster's
+grid row and column. From release 2.0 the place stage sets each cluster's
+target point on the revision's own core (``scripts/spare_map.py place``), 23.54
+um apart in x on both revisions and 23.54 um (A) and 21.38 um (B) apart in y.
+13 clusters on each revision move off a macro, its halo or the pin band, by
+up to 6.8 um (A) and 10.0 um (B). The placed position is a few sites from the
+target point and is read from the layout.
 
-In the release 1.4 layouts every spare input, the flop's CLK, D, SE and SI
-included, is on its cluster's tie net, and every output is open. The eleven
-gates that release 1.3 connected in its own layouts are spare again, because
-release 1.4 is laid out anew. The spare flops are on no scan chain. The spare
+In the release 2.0 layouts every spare input, the flop's CLK, D, SE and SI
+included, is on its cluster's tie net, and every output is open (routed
+netlist of each revision). The eleven gates that release 1.3 connected in its
+own layouts have been spare since release 1.4, which was laid out anew. The spare flops are on no scan chain. The spare
 gates, tie cells and tie nets are dont_touch in the database, so that timing
 repair leaves them alone. The flops are not, because a dont_touch flop stops
 the clock tree builder. Our floorplan check and clock report count the 50
 spare flops on a line of their own, and the floorplan check passes only while
 each has a tied clock and sits on no chain (``PASS spare flops: 50 spare
-flops, 50 with a tied clock, 0 on a chain`` on both release 1.4 layouts).
+flops, 50 with a tied clock, 0 on a chain`` on both release 1.4 and both
+release 2.0 layouts).
 
 A metal-only change that uses a spare should:
 
@@ -866,7 +945,7 @@ A metal-only change that uses a spare should:
   renames it, because the floorplan check holds every ``spare_*`` flop to a
   tied clock;
 * remove and route again the wires of the touched nets only, and hold the
-  layout to the release 1.4 database with the sign-off ``[frozen]`` kind
+  layout to the release 2.0 database with the sign-off ``[frozen]`` kind
   ``base_layers``.
 
 A spare gate that is used keeps its name and is no longer constant, while
@@ -875,7 +954,7 @@ the map still lists it, so each change records the spares that it took.
 The metal-only ECO stage (``tools/README.rst``, ECO tools) makes such a
 change from an edit description, as release 1.3's was made.
 
-.. list-table:: Spare cells of each revision in release 1.4
+.. list-table:: Spare cells of each revision in release 2.0
    :header-rows: 1
 
    * - cell
