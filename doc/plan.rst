@@ -1257,7 +1257,7 @@ occupancy of 13,818 um2:
      - 237.60 x 109.08
    * - die area (um2)
      - 30,583
-     - 28,484
+     - 28,483
      - 27,658
      - 25,917
    * - routed utilization
