@@ -549,7 +549,7 @@ was changed. No requirement was eased.
      - the utilization check of ``make check-layout`` on both routed
        layouts in the clean-checkout ``make signoff``
    * - O2
-     - A locked die goal of 28,500 um2 admits at most 436 rows (28,484 um2),
+     - A locked die goal of 28,500 um2 admits at most 436 rows (28,483 um2),
        so occupancy could grow only 0.29% over release 1.4's. A first routed
        run that asks for 437 or 438 rows (28,613 or 28,742 um2) would fail a
        limit that may not be relaxed.
