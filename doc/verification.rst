@@ -1780,7 +1780,7 @@ Release 2.0 changes the layout only. The RTL, the model, the benches and the
 cases are release 1.4's, and the synthesized netlist is byte for byte release
 1.4's, so the function is verified as in Release 1.4 above. The sign-off runs
 of the 2.0 layouts repeat the function checks on the new netlists: ``bench``
-16 of 16, ``gatesim`` on both routed netlists, ``equiv`` and ``rtl`` against
+16 of 16, ``gatesim`` on each revision's routed netlist, ``equiv`` and ``rtl`` against
 the RTL, coverage 99.787% of lines and 98.966% of branches, and the mutant
 draw 26 of 30 and 19 of 20 with release 1.4's survivors (0, 14, 25, 28 and
 93) on both revisions (``runs/signoff.rst``, Release 2.0). The scan chains

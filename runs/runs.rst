@@ -313,3 +313,51 @@ standard-cell area without macros, after placement or routing.
      - 0
      - 11,584, 11,561
      - ``signoff.rst``
+   * - Release 2.0, first routed run of A on the 436-row outline (file gates
+       on the earliest leaf parent)
+     - final
+     - +41.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 49.92% utilization, 67,814 cells
+     - ``release_2_0.rst``
+   * - Release 2.0, first routed run of B (396 rows)
+     - final
+     - +41.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 54.89% utilization, 67,617 cells
+     - ``release_2_0.rst``
+   * - Release 2.0 trials on A: file gate beside its parent's driver, halfway,
+       and at the pin with the parent chosen by arrival plus wire
+     - final
+     - +92.4, +44.4, +40.5
+     - 0
+     - +10.1, +9.3, +9.5
+     - 0
+     - 0
+     - 49.91% utilization (first two)
+     - ``release_2_0.rst``
+   * - Release 2.0 on A, working build (``94e0850`` flow), ``signoff run
+       --record``
+     - final, sign-off
+     - +47.5 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 11,588 with taps (sign-off), 49.86% utilization
+     - ``release_2_0.rst``, ``signoff.rst``
+   * - Release 2.0 on B, working build, ``signoff run --record``
+     - final, sign-off
+     - +51.6 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 11,581 with taps (sign-off), 54.84% utilization
+     - ``release_2_0.rst``, ``signoff.rst``

@@ -1,6 +1,35 @@
 Whole sign-off runs
 ===================
 
+Release 2.0
+-----------
+
+Runs on the working build
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 2.0 layouts of the working build were signed off by whole runs
+with ``--record`` on 8 cores, one after the other, which wrote both
+revisions' figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS jet_finder-reva: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS jet_finder-revb: 30 passed; not applicable: antenna, levels, faults, record
+
+Revision B::
+
+    PASS  frozen       5 of 5 items passed, 177 s
+    PASS  bench        16 of 16 items passed, 182 s
+    PASS  rtl          7 of 7 items passed, 399 s
+            note: not a full proof: 84 of 52344 compare points rest on 20000 random cycles (...)
+    PASS  power        4 of 4 items passed, 742 s
+    PASS  drc          3 of 3 items passed, 795 s
+    PASS  mutants      2 of 2 items passed, 821 s
+    PASS  ir           2 of 2 items passed, 876 s
+    PASS  goals        6 of 6 items passed, 0 s
+
+The goals include the die: 28,483 um2 against 28,750 on revision A, and
+25,917 um2 against 25,982 on revision B. The mutant draw leaves the
+survivors of release 1.4 (0, 14, 25, 28 and 93) on both revisions.
+
 Release 1.4
 -----------
 
