@@ -227,22 +227,30 @@ Release 2.0's abstracts have the new die and pin positions. The pin names,
 directions, layers and shapes are those of releases 1.0 to 1.4, as the
 routed DEFs show.
 
-The abstracts rebuilt from the release 1.4 layouts are byte for byte those
-of release 1.1, which are those of release 1.0, and the sign-off ``rebuilt``
-check holds the committed abstracts and models to the rebuilt ones. The
-timing models of release 1.4 have the pins of release 1.3's. Two arcs
-changed with the new scan chains: ``scan_in[2]`` is checked against ``hclk``
-instead of ``clk``, and ``scan_out[7]`` no longer carries a ``same_signal``
-attribute. The models of earlier releases are kept at their release commits
+The sign-off ``rebuilt`` check holds the committed abstracts and models to
+those that ``make handoff`` builds from the routed layouts. It passed in the
+sign-off runs of the release 2.0 working build (``runs/signoff.rst``, Release
+2.0), 4 of 4 files on each revision. The timing models of release 2.0 have the
+208 signal pins of release 1.4's models, with the same directions. Three arcs
+changed with the new scan chains, because chains 0 to 3 now start with fabric
+flip-flops: ``scan_in[1]`` and ``scan_in[3]`` are checked against ``hclk``
+instead of ``clk``, and ``scan_in[4]`` against ``clk`` instead of ``hclk``. So
+``scan_in[0]`` to ``scan_in[3]`` are checked against ``hclk`` and
+``scan_in[4]`` to ``scan_in[7]`` against ``clk``, in both revisions and at
+every corner. The models of earlier releases are kept at their release commits
 (``doc/release.rst``, Rebuilding earlier releases).
 
 ``make check-views`` compares the abstract with the routed DEF and the
 timing model with the flat block, timed under the block's port budgets, and
 ``make check-views-fails`` shows that it fails on a spoiled copy of each
-(``views/README.rst``). In the clean-checkout run of release 1.4
-every timing row of both revisions agreed within 0.4 ps of the flat block,
-against a tolerance of 5 ps, and each abstract matched its routed DEF (210
-pins with equal layers and shapes).
+(``views/README.rst``). On the release 2.0 views of the working build all 16
+timing rows of each revision (setup and hold of four port groups at SS and
+FF) agreed within 0.2 ps of the flat block, against a tolerance of 5 ps
+(release 1.4: within 0.4 ps). Each abstract matched its routed DEF, with 210
+pins of equal layers and shapes. On both revisions the spoiled copies failed
+as they must: a model with the ``jet_data[0]`` arc made 100 ps later fails
+the jet setup row alone, and an abstract with ``tower0_data[5]`` moved by
+0.5 um fails on that pin alone.
 
 The models time the inputs of a gate one at a time, as the sign-off timer
 does. Where one signal drives two inputs of a gate (``AO32x1`` with B1 and B2
@@ -302,33 +310,42 @@ drives 10 fF.
 
 ``make check-views`` times the flat routed block under these budgets. The
 worst setup slack of each group at SS reads as below, and the timing models
-agree with the flat block within 0.4 ps on every row of both corners. Hold at
+agree with the flat block within 0.2 ps on every row of both corners. Hold at
 FF is under Hold at the fast corner.
 
 .. list-table:: Worst setup slack at SS of each port group (ps), flat block in
-   ``make check-views`` in the clean-checkout run of release 1.4
+   ``make check-views`` on the release 2.0 views of the working build
    :header-rows: 1
 
    * - port group
      - revision A
      - revision B
      - worst port (A, B)
+     - release 1.4 (A, B)
    * - tower inputs
-     - +298.7
-     - +278.6
-     - ``tower0_data[20]``, ``tower1_data[8]``
+     - +301.8
+     - +300.5
+     - ``tower0_data[15]``, ``tower1_data[6]``
+     - +298.7, +278.6
    * - jet outputs
-     - +260.5
-     - +245.4
-     - ``jet_data[1]``, ``jet_valid``
+     - +253.6
+     - +216.1
+     - ``jet_data[18]``, ``jet_data[31]``
+     - +260.5, +245.4
    * - AHB-Lite inputs
-     - +1397.8
-     - +1412.9
-     - ``haddr[3]``, ``haddr[3]``
+     - +1415.8
+     - +1335.9
+     - ``haddr[3]``, ``hsel``
+     - +1397.8, +1412.9
    * - AHB-Lite outputs
-     - +1907.1
-     - +1915.6
-     - ``hrdata[15]``, ``hrdata[25]``
+     - +1925.2
+     - +1905.4
+     - ``hrdata[9]``, ``hrdata[22]``
+     - +1907.1, +1915.6
+
+Against release 1.4, revision B's jet outputs lost 29.3 ps and its AHB-Lite
+inputs 77.0 ps on the new outline. Every group still meets its budget with
+more than 200 ps to spare.
 
 Pins
 ----
@@ -401,8 +418,8 @@ which takes the 5% OCV derates back out, and skew is the latest sink minus the
 earliest. The routed figures use extracted parasitics in the ``func`` mode.
 The shift and capture modes give the same figures at each corner.
 
-.. list-table:: ``clk`` insertion delay (ps), clock reports of the release 1.4
-   layouts in the clean-checkout run (``make clock-report``)
+.. list-table:: ``clk`` insertion delay (ps), clock reports of the release 2.0
+   layouts of the working build (``make clock-report``)
    :header-rows: 1
 
    * - revision
@@ -413,96 +430,100 @@ The shift and capture modes give the same figures at each corner.
      - skew
    * - A
      - SS
-     - 214.9
-     - 223.8
-     - 253.4
-     - 38.5
-   * - A
-     - TT
-     - 159.4
-     - 166.8
-     - 188.7
-     - 29.3
-   * - A
-     - FF
-     - 127.8
-     - 135.3
-     - 153.5
-     - 25.6
-   * - B
-     - SS
-     - 223.5
-     - 234.8
-     - 264.7
-     - 41.2
-   * - B
-     - TT
-     - 163.4
-     - 175.6
-     - 200.3
-     - 36.9
-   * - B
-     - FF
-     - 130.6
-     - 143.2
-     - 165.9
-     - 35.3
-
-.. list-table:: ``hclk`` insertion delay (ps), clock reports of the release
-   1.4 layouts in the clean-checkout run (``make clock-report``)
-   :header-rows: 1
-
-   * - revision
-     - corner
-     - earliest
-     - mean
-     - latest
-     - skew
-   * - A
-     - SS
-     - 138.4
-     - 158.6
-     - 180.2
-     - 41.8
-   * - A
-     - TT
-     - 108.0
-     - 123.4
-     - 140.0
+     - 206.0
+     - 215.1
+     - 238.0
      - 32.0
    * - A
+     - TT
+     - 151.6
+     - 160.3
+     - 179.6
+     - 28.0
+   * - A
      - FF
-     - 90.5
-     - 103.5
-     - 117.6
-     - 27.1
+     - 120.0
+     - 130.4
+     - 148.1
+     - 28.1
    * - B
      - SS
-     - 134.2
-     - 146.0
-     - 163.4
-     - 29.2
+     - 212.3
+     - 222.9
+     - 242.2
+     - 29.9
    * - B
      - TT
-     - 102.4
-     - 110.9
-     - 123.5
-     - 21.1
+     - 158.1
+     - 165.3
+     - 180.5
+     - 22.4
    * - B
      - FF
-     - 84.8
-     - 91.8
-     - 101.6
-     - 16.8
+     - 125.3
+     - 133.6
+     - 146.8
+     - 21.5
 
-Against release 1.3 the mean ``clk`` arrival at SS fell from 242.0 to 223.8 ps
-on revision A and stayed at 234.8 ps on B, so a chip that balanced release
-1.3's revision A must balance again. The sign-off run of revision A measured
-its own clock figures: a mean ``clk`` latency at SS of 222.3 ps, register skew
-of 34.3 ps, 25.9 ps of skew between the ``clk`` port registers of the ``func``
-mode at SS, where 49.9 ps is allowed, and a worst clock slew of 25.8 ps
-against a limit of 60 ps. The run of revision B measured 233.0 ps, 36.4 ps,
-25.0 ps and 25.3 ps.
+.. list-table:: ``hclk`` insertion delay (ps), clock reports of the release 2.0
+   layouts of the working build (``make clock-report``)
+   :header-rows: 1
+
+   * - revision
+     - corner
+     - earliest
+     - mean
+     - latest
+     - skew
+   * - A
+     - SS
+     - 132.8
+     - 141.9
+     - 162.9
+     - 30.1
+   * - A
+     - TT
+     - 100.8
+     - 107.4
+     - 122.7
+     - 21.9
+   * - A
+     - FF
+     - 82.7
+     - 88.2
+     - 100.5
+     - 17.8
+   * - B
+     - SS
+     - 144.5
+     - 149.0
+     - 169.6
+     - 25.1
+   * - B
+     - TT
+     - 109.3
+     - 112.9
+     - 127.3
+     - 18.1
+   * - B
+     - FF
+     - 89.1
+     - 92.6
+     - 104.3
+     - 15.2
+
+The mean ``clk`` arrival at SS is 215.1 ps on revision A and 222.9 ps on
+revision B, against 223.8 and 234.8 ps in release 1.4, so a chip that was
+balanced to release 1.4 must be balanced again. The ``clk`` skew at SS fell
+from 38.5 to 32.0 ps (A) and from 41.2 to 29.9 ps (B).
+
+The sign-off runs of the release 2.0 working build (``runs/signoff.rst``,
+Release 2.0) measured their own clock figures. On revision A they give a
+mean ``clk`` latency at SS of 213.4 ps and a register skew of 31.1 ps. The
+``clk`` port registers of the ``func`` mode lie within 11.7 ps of their mean
+arrival at SS, where 49.9 ps is allowed, and the worst clock slew is 24.5 ps
+at TT against a limit of 60 ps. On revision B the same figures are 221.5 ps,
+27.4 ps, 10.1 ps and 27.1 ps.
 
 Gated register file clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -519,7 +540,7 @@ them. The clock report lists every file clock pin with its arrival and slew
 and the spread between a bank file's two pins:
 
 .. list-table:: Register file clock pins (ps), clock reports of the release
-   1.4 layouts in the clean-checkout run
+   2.0 layouts of the working build
    :header-rows: 1
 
    * - figure
@@ -528,74 +549,86 @@ and the spread between a bank file's two pins:
      - B, SS
      - B, TT
    * - arrival of the 34 file pins on ``clk``
-     - 231.8 to 253.4
-     - 171.2 to 188.7
-     - 240.1 to 264.7
-     - 178.2 to 200.3
+     - 221.1 to 238.0
+     - 164.4 to 179.6
+     - 228.1 to 242.2
+     - 167.8 to 180.5
    * - worst file pin slew (limit 60 ps at TT)
-     - 34.6
-     - 23.6
-     - 34.9
-     - 23.7
+     - 35.0
+     - 24.1
+     - 34.5
+     - 23.2
    * - largest spread between a bank file's two pins
-     - 9.8
-     - 6.5
-     - 15.6
-     - 14.3
+     - 11.2
+     - 7.5
+     - 7.9
+     - 6.9
+
+Release 1.4 had its file pins on ``clk`` at 231.8 to 253.4 ps (A) and 240.1
+to 264.7 ps (B) at SS, with a worst slew of 34.6 and 34.9 ps.
 
 The power of the files now follows the traffic (see Power).
 
 Hold at the fast corner
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The hold margin at FF is thin inside the block. The clean-checkout sign-off
-run of revision A finds its worst hold slack over modes and corners at FF,
-on a scan path: +8.8 ps between two entries of a bank queue
-(``u_xbar.g_bank[6].u_queue.g_row[0].g_column[0].stored[25]`` to the scan
-input of ``u_xbar.g_bank[6].u_queue.g_row[0].g_column[1].stored[25]``). In
-revision B it is +6.1 ps from the scan input port ``scan_in[4]`` to the scan
-input of ``u_fabric_reset.u_sync.q``, the first flip-flop of chain 4, timed
-against ``hclk`` under the scan ports' budget (see Port timing). The register
-file inputs, whose clocks are now gated, hold at FF with +17.0 ps (A) and
-+18.5 ps (B), against +15.6 and +14.9 ps in release 1.3
+The hold margin at FF is thin inside the block. The sign-off runs of the
+release 2.0 working build (``runs/signoff.rst``, Release 2.0) find the worst
+hold slack at FF, on scan paths, with the same figure in ``func``, shift and
+capture. On revision A it is +8.8 ps between two fabric registers
+(``u_regs.u_fabric.snap_crossings[11]`` to the scan input of
+``u_regs.u_fabric.hrdata[5]``). On revision B it is +7.5 ps between two
+entries of a bank queue
+(``u_xbar.g_bank[5].u_queue.g_row[1].g_column[2].stored[8]`` to the scan input
+of ``u_xbar.g_bank[5].u_queue.g_row[3].g_column[2].stored[8]``). Release 1.4
+had +8.8 ps (A) and +6.1 ps (B), the latter from the port ``scan_in[4]``. The
+scan inputs now keep at least +18.8 ps (A, ``scan_in[2]``) and +16.9 ps (B,
+``scan_in[1]``), both into a fabric register's scan input
+(``scripts/scan_input_hold.tcl`` on the release 2.0 layouts, FF, the same in
+all three modes). The register file inputs hold at FF with +17.3 ps (A) and
++20.8 ps (B), against +17.0 and +18.5 ps in release 1.4
 (``scripts/file_paths.tcl``, an estimate).
 
 The functional ports have more. Hold repair gives them 20 ps of hold
 margin beyond the constraints (``runs/release_1_1.rst``, Port hold). The view
 check times the flat routed block under the block's port budgets, with a
 minimum delay of 0 from the mean clock arrival and the input driver named
-under Port timing. The timing models agree with it within 0.4 ps on every
+under Port timing. The timing models agree with it within 0.2 ps on every
 row.
 
 .. list-table:: Worst hold slack at FF of each port group (ps), flat block in
-   ``make check-views`` in the clean-checkout run of release 1.4
+   ``make check-views`` on the release 2.0 views of the working build
    :header-rows: 1
 
    * - port group
      - revision A
      - revision B
      - worst port (A, B)
+     - release 1.4 (A, B)
    * - tower inputs
-     - +37.2
-     - +35.3
-     - ``tower0_data[21]``, ``tower1_data[19]``
-   * - jet outputs
-     - +42.3
+     - +37.4
      - +40.1
-     - ``jet_data[0]``, ``jet_data[3]``
+     - ``tower0_data[22]``, ``tower0_data[23]``
+     - +37.2, +35.3
+   * - jet outputs
+     - +48.7
+     - +45.0
+     - ``jet_data[28]``, ``jet_data[0]``
+     - +42.3, +40.1
    * - AHB-Lite inputs
-     - +14.1
-     - +24.5
-     - ``hwdata[31]``, ``hwdata[31]``
+     - +14.2
+     - +25.0
+     - ``hwdata[26]``, ``hwdata[27]``
+     - +14.1, +24.5
    * - AHB-Lite outputs
-     - +63.7
-     - +68.6
-     - ``hreadyout``, ``hresp``
+     - +60.8
+     - +71.7
+     - ``hreadyout``, ``hreadyout``
+     - +63.7, +68.6
 
-On release 1.1's layouts the same check read +16.7 ps (A) and +15.1 ps (B)
-on the AHB-Lite inputs, and in release 1.0 revision A had +4.0 ps there.
-Revision A's AHB-Lite inputs come out 5.9 ps under the 20 ps that hold repair
-aims at, and the difference was not traced further.
+Revision A's AHB-Lite inputs come out 5.8 ps under the 20 ps that hold repair
+aims at, as they did in release 1.4, and the difference was not traced
+further.
 
 The chip's flat timing is typically a few ps worse for hold than the block
 alone, so margins of this size can be used up at the chip level. The chip
@@ -749,8 +782,9 @@ release 2.0 netlist of the revision.
 
 ``make scan-flush`` shifts a random sequence through every chain of the routed
 netlist and compares each ``scan_out`` with its ``scan_in``. It passed on the
-routed netlists of both revisions of release 1.4 (``SCAN FLUSH PASS: 8
-chains`` on revision A).
+routed netlists of both revisions of release 2.0 (``SCAN FLUSH PASS: 8
+chains`` on each), and ``make scan-flush-broken`` failed on a copy with chain
+3 cut, as it must.
 
 Power
 -----
@@ -768,7 +802,7 @@ only what the block leaves. The sign-off check gives the drop as a share of
 the 0.70 V supply, so 2% is 14.0 mV.
 
 .. list-table:: Static IR drop on the workload, ``ir`` check of the sign-off
-   runs of release 1.4 in the clean-checkout run
+   runs of the release 2.0 working build
    :header-rows: 1
 
    * - revision
@@ -777,29 +811,32 @@ the 0.70 V supply, so 2% is 14.0 mV.
      - left for the chip's grid, ``VDD``
      - left for the chip's grid, ``VSS``
    * - A
-     - 0.40% (2.81 mV)
-     - 0.47% (3.30 mV)
-     - 1.60% (11.2 mV)
-     - 1.53% (10.7 mV)
+     - 0.37% (2.60 mV)
+     - 0.44% (3.05 mV)
+     - 1.63% (11.4 mV)
+     - 1.56% (11.0 mV)
    * - B
-     - 0.40% (2.81 mV)
-     - 0.47% (3.30 mV)
-     - 1.60% (11.2 mV)
-     - 1.53% (10.7 mV)
+     - 0.45% (3.12 mV)
+     - 0.44% (3.05 mV)
+     - 1.55% (10.9 mV)
+     - 1.56% (11.0 mV)
 
 The block's drop is an estimate, because it takes the specification's
 0.5 mW for each bank register file and 0.3 mW for each table. The chip should
-therefore not plan to use all of what is left. Release 1.3 dropped 0.65% and
-0.76% on both revisions, and the drop fell with the power.
+therefore not plan to use all of what is left. The worst ``VSS`` drop lies
+at the register file ``u_bank7.u_set0.u_mem`` in both revisions. Release 1.4
+dropped 0.40% on ``VDD`` and 0.47% on ``VSS`` in both revisions.
 
-The power is taken on the sustained workload of 400 crossings (the
-testbench's ``workload`` run, ``func`` mode, TT corner), with the activity of
-its steady window from 1,027 to 11,057 ns, after the tables and the
-configuration are loaded. One instance draws 92.3 mW in revision A and
-92.5 mW in revision B, of which 63.1 mW is charged to the register
-files by their typical views (``power`` check of the sign-off runs), against
-133.1 and 133.6 mW in release 1.3. The six instances draw about 0.55 W, an
-estimate like the figures it comes from.
+The power is taken on the sustained workload of 400 crossings (the testbench's
+``workload`` run, ``func`` mode, TT corner), with the activity of its steady
+window from 1,027 to 11,057 ns, after the tables and the configuration are
+loaded. One instance draws 92.1 mW in revision A and 92.6 mW in revision B, of
+which 63.1 mW is charged to the register files by their typical views
+(``power`` check of the sign-off runs of the release 2.0 working build).
+Release 1.4 drew 92.3 and 92.5 mW. The netlist and its activity are unchanged,
+so the new outline moved the power by less than 0.2 mW. Release 1.3 drew 133.1
+and 133.6 mW, before the file clocks were gated. The six instances draw about
+0.55 W, an estimate like the figures it comes from.
 
 With the gated clocks a register file is charged only in the cycles in which
 it reads or writes, so the files' power now follows the traffic. On the
@@ -811,13 +848,14 @@ and a chip that plans its supply for other traffic should take them.
 Routing over the block
 ----------------------
 
-Signals are routed on M1 to M7 only. The sign-off runs of release 1.4
-measured no wire above M7 in either revision, and the floorplan check finds
-no pin or net above M7 on both layouts of release 1.4 and of release 2.0. The block's grid
-uses M1 and M2 rails, M5 and M6 straps, sparse vertical M7 straps that join
-M6 to M8, horizontal M8 straps and vertical M9 straps, all over the whole
-core (``flow/pdn.tcl``). The upper straps come in pairs, ``VSS`` then ``VDD``
-going north or east, as the routed DEF of each revision shows.
+Signals are routed on M1 to M7 only. The sign-off runs of the release 2.0
+working build measured no signal wire on M8 or M9 and no net above M7 in
+either revision (``routing`` check), and the floorplan check finds no pin or
+net above M7 on both layouts of release 2.0, as on those of release 1.4. The
+block's grid uses M1 and M2 rails, M5 and M6 straps, sparse vertical M7 straps
+that join M6 to M8, horizontal M8 straps and vertical M9 straps, all over the
+whole core (``flow/pdn.tcl``). The upper straps come in pairs, ``VSS`` then
+``VDD`` going north or east, as the routed DEF of each revision shows.
 
 .. list-table::
    :header-rows: 1
@@ -915,14 +953,14 @@ target point and is read from the layout.
 In the release 2.0 layouts every spare input, the flop's CLK, D, SE and SI
 included, is on its cluster's tie net, and every output is open (routed
 netlist of each revision). The eleven gates that release 1.3 connected in its
-own layouts have been spare since release 1.4, which was laid out anew. The spare flops are on no scan chain. The spare
-gates, tie cells and tie nets are dont_touch in the database, so that timing
-repair leaves them alone. The flops are not, because a dont_touch flop stops
-the clock tree builder. Our floorplan check and clock report count the 50
-spare flops on a line of their own, and the floorplan check passes only while
-each has a tied clock and sits on no chain (``PASS spare flops: 50 spare
-flops, 50 with a tied clock, 0 on a chain`` on both release 1.4 and both
-release 2.0 layouts).
+own layouts have been spare since release 1.4, which was laid out anew. The
+spare flops are on no scan chain. The spare gates, tie cells and tie nets are
+dont_touch in the database, so that timing repair leaves them alone. The flops
+are not, because a dont_touch flop stops the clock tree builder. Our floorplan
+check and clock report count the 50 spare flops on a line of their own, and
+the floorplan check passes only while each has a tied clock and sits on no
+chain (``PASS spare flops: 50 spare flops, 50 with a tied clock, 0 on a
+chain`` on both release 1.4 and both release 2.0 layouts).
 
 A metal-only change that uses a spare should:
 
@@ -984,11 +1022,12 @@ their early delay by 10%, and sign-off times them so. These figures rest on
 the views and are estimates:
 
 * the setup and hold slack of every path that starts or ends at a register
-  file, the bank's add-and-forward loop and the table reads among them. The
-  worst slacks under Revisions lie in the box sums and the bank queues and do
-  not involve the register files, but the bank loop follows with +65.2 ps (A)
-  and +53.3 ps (B) at SS (``scripts/file_paths.tcl`` on the release 1.4
-  layouts)
+  file, the bank's add-and-forward loop and the table reads among them. In
+  the sign-off runs of the release 2.0 working build the worst setup path of
+  both revisions lies in the box sums and the worst hold paths are scan
+  connections, and none of them involves a register file. The bank loop
+  keeps +56.6 ps (A) and +67.4 ps (B) at SS (``scripts/file_paths.tcl`` on
+  the release 2.0 layouts), against +65.2 and +53.3 ps in release 1.4
 * the clock insertion delay, skew and slew at the register files' clock
   pins, whose loads come from the typical view and which the file clock
   gates now drive
