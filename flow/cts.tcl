@@ -95,14 +95,14 @@ foreach port {clk hclk} {
 }
 
 # FILE CLOCK GATES ON THE TREE
-# Each gate takes its clock from the parent net of a leaf near its file's
-# pin, as a leaf driver would, and stands beside that pin outside the halo.
-# Of the leaves within a reach of the nearest one, the gate takes the parent
-# that reaches it first, counting the parent's wire from its driver to the
-# pin. Leaves sit at two depths of the tree, so this keeps the file pin from
-# landing a stage late against the bank registers. On the smaller outline
-# of release 2.0 the earliest parent alone was up to 68 um away, and its
-# wire cost the gate 25 ps and a 100 ps input slew.
+# Each gate stands beside its file's pin outside the halo and takes its
+# clock from the parent net of a leaf near that pin, or from that parent's
+# own parent, as a leaf driver would. Of the leaves within a reach of the
+# nearest one, the gate takes the net that reaches it first, counting the
+# net's wire from its driver to the pin. The gate and the file pin take
+# longer than a leaf buffer and its registers, so a gate on the leaves'
+# parent level landed its file up to 57 ps after the bank registers on the
+# release 2.0 outline. One level up it lands within 35 ps of them.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -152,12 +152,19 @@ foreach entry $file_gates {
             break
         }
         set parent [[[driver_of $net] getInst] findITerm A]
-        lassign [[driver_of [$parent getNet]] getAvgXY] found source_x source_y
-        set wire [microns [expr {abs($x - $source_x) + abs($y - $source_y)}]]
-        set arrival [net_arrival [$parent getNet]]
-        set score [expr {$arrival + $file_gate_wire_delay * $wire}]
-        if {$best eq "" || $score < [lindex $best 0]} {
-            set best [list $score $net $distance [$parent getNet] $arrival]
+        set nets [list [$parent getNet]]
+        set upper [[[driver_of [$parent getNet]] getInst] findITerm A]
+        if {$upper ne "NULL" && [$upper getNet] ne "NULL" && [tree_cell [$upper getInst]]} {
+            lappend nets [$upper getNet]
+        }
+        foreach parent_net $nets {
+            lassign [[driver_of $parent_net] getAvgXY] found source_x source_y
+            set wire [microns [expr {abs($x - $source_x) + abs($y - $source_y)}]]
+            set arrival [net_arrival $parent_net]
+            set score [expr {$arrival + $file_gate_wire_delay * $wire}]
+            if {$best eq "" || $score < [lindex $best 0]} {
+                set best [list $score $net $distance $parent_net $arrival]
+            }
         }
     }
     lassign $best score leaf distance parent arrival
