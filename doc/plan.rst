@@ -550,10 +550,12 @@ full-width north strip. Its rows are revision A's rows times revision A's
 routed utilization (``reports/utilization.txt`` of revision A's final
 layout) over 0.55, rounded up, so that the same cells and macros do not
 exceed 55%. With the final layout of revision A this is
-ceil(436 x 0.498593 / 0.55) = ceil(395.25) = 396 rows, a core of
-235.44 x 106.92 um and a die of 237.60 x 109.08 um (25,917.4 um2). The strip
-is the other 40 rows, 10.80 um or 9.2% of revision A's core height. The first
-routed run gave the same count (436 x 0.4992 / 0.55 = 395.7).
+ceil(436 x 0.497574 / 0.55) = ceil(394.4) = 395 rows, a core of
+235.44 x 106.65 um and a die of 237.60 x 108.81 um (25,853.3 um2). The strip
+is the other 41 rows, 11.07 um or 9.4% of revision A's core height. The first
+routed run and the first layouts of release 2.0 gave 396 rows (436 x 0.4992 /
+0.55 = 395.7). The clock tree change that followed (Release 2.0, Clock tree)
+took revision A down to 49.76%, so revision B lost a row.
 
 The die goals follow from the rows. The locked goal is at most 28,750 um2,
 the die of 438 rows of revision A (238.68 x 120.42 um, 28,742 um2), which
@@ -593,8 +595,8 @@ The figures below are those of the final layouts of release 2.0 in the
 working build: core and die from their DEF, routed utilization, cells and
 SLVT share from the flow's final summary of the ``func`` mode. The
 utilization check (``scripts/check_floorplan.py --routed`` on each final DEF)
-passed on both, with ``PASS utilization: 49.86% routed, 49.50% to the planned
-50.00% required`` on revision A and 54.84% against 54.50% to 55.00% on
+passed on both, with ``PASS utilization: 49.76% routed, 49.50% to the planned
+50.00% required`` on revision A and 54.90% against 54.50% to 55.00% on
 revision B.
 
 .. list-table::
@@ -605,16 +607,16 @@ revision B.
      - revision B
    * - core (um)
      - 235.44 x 117.72 (436 rows)
-     - 235.44 x 106.92 (396 rows)
+     - 235.44 x 106.65 (395 rows)
    * - die (um)
      - 237.60 x 119.88 (28,483.5 um2)
-     - 237.60 x 109.08 (25,917.4 um2)
+     - 237.60 x 108.81 (25,853.3 um2)
    * - routed utilization (cells, taps and macros over the core)
-     - 49.86%
-     - 54.84%
+     - 49.76%
+     - 54.90%
    * - cells (SLVT share)
-     - 67,794 (6.3%)
-     - 67,443 (7.6%)
+     - 67,339 (5.5%)
+     - 67,565 (6.8%)
 
 Earlier outlines
 ~~~~~~~~~~~~~~~~
@@ -1142,9 +1144,9 @@ The leaves sit at two depths of the tree, so of the leaves within 20 um of
 the nearest one the gate takes the parent that the clock reaches first. Each gate stands beside its pin, found by query, and is sized up
 (ICGx8DC, 35 ps into the 25 fF pin at SS) so that the pin keeps release
 1.3's arrival and its slew stays under the 60 ps of sign-off at TT. From
-release 2.0 the choice of parent also counts the parent's wire to the pin
-(Release 2.0, Clock tree). Its enable is timed against the gate's own clock
-pin, one stage earlier in the tree. The bank loop, from a file's read word to the write registers, must
+release 2.0 the gate may also take the parent's own parent, and the choice
+counts each net's wire to the pin (Release 2.0, Clock tree). Its enable is
+timed against the gate's own clock pin, one stage earlier in the tree. The bank loop, from a file's read word to the write registers, must
 see the file clock no later against its capture registers than in release
 1.3, and the file inputs must meet hold at FF. The clock report lists each
 file pin with its arrival, its slew and the spread between a bank file's
@@ -1244,32 +1246,32 @@ occupancy of 13,818 um2:
      - 452
      - 436
      - 408
-     - 396
+     - 395
    * - core (um)
      - 244.08 x 122.04
      - 235.44 x 117.72
      - 244.08 x 110.16
-     - 235.44 x 106.92
+     - 235.44 x 106.65
    * - die (um)
      - 246.24 x 124.20
      - 237.60 x 119.88
      - 246.24 x 112.32
-     - 237.60 x 109.08
+     - 237.60 x 108.81
    * - die area (um2)
      - 30,583
      - 28,483
      - 27,658
-     - 25,917
+     - 25,853
    * - routed utilization
      - 46.39%
-     - 49.86%
+     - 49.76%
      - 51.28%
-     - 54.84%
+     - 54.90%
    * - cells
      - 67,539
-     - 67,794
+     - 67,339
      - 66,962
-     - 67,443
+     - 67,565
 
 The locked die goal becomes at most 28,750 um2 and revision B's own goal at
 most 25,982 um2, both derived under Outline.
@@ -1291,7 +1293,7 @@ which take their spacing from the outline:
   ``scan_en``, ``test_mode``, ``clk`` and ``rst_n`` in the middle
 
 The west, east and south pins lie within the lower 85% of revision A's core,
-and revision B's strip takes only the top 9.2%, so revision B keeps all 120
+and revision B's strip takes only the top 9.4%, so revision B keeps all 120
 of them exactly. Revision B puts the AHB-Lite pins on its own north edge in
 the same order, and its sign-off configuration still holds its ports, logic,
 pins and pin order to revision A's.
@@ -1342,40 +1344,88 @@ coordinates would have to be written again for every outline.
 Clock tree
 ~~~~~~~~~~
 
-Each register file gate is still hung on the parent net of a leaf near its
-file's pin and placed beside the pin outside the halo, as in release 1.4.
-The choice of parent changes. Of the leaves whose drivers lie no more than
-40 um farther from the file pin than the nearest one, the gate takes the
-parent net whose clock arrival plus 0.4 ps for each um of wire from the
-parent's driver to the file pin is least
+Each register file gate is still placed beside its file's pin outside the
+halo, as in release 1.4, but it may now hang one level higher in the tree.
+Every leaf whose driver lies no more than 40 um farther from the file pin
+than the nearest one offers two nets, its parent net and that parent's own
+parent net. The gate takes the net whose clock arrival plus 0.4 ps for each
+um of wire from the net's driver to the file pin is least
 (``file_gate_reach`` and ``file_gate_wire_delay`` in ``flow/settings.tcl``).
+The gate and the file pin take longer than a leaf buffer and its registers,
+so a gate on the leaves' parent level lands its file late even with a short
+wire.
 
-The earliest parent alone does not do on the smaller outline. It was up to
-68 um from the pin, and its wire cost the gate 25 ps and a 100 ps input
-slew, so the first routed run of revision A left a file pin 70.1 ps after its
-bank registers (64.7 ps in release 1.4). Three ways were tried on revision
-A:
+The first layout round of release 2.0 scored only the leaves' parents in
+this way. It left the worst file pin 57.3 ps (A) and 53.9 ps (B) after its
+capture registers, with 9 of 18 (A) and 8 of 18 (B) files later than in
+release 1.4. These gates were tried:
 
 .. list-table::
    :header-rows: 1
 
    * - gate
+     - worst file pin lag
      - result
+   * - beside the pin, earliest leaf parent (first routed run)
+     - 70.1 ps (A)
+     - parent up to 68 um from the pin, 25 ps of wire delay and a 100 ps
+       slew at the gate
    * - beside the parent's driver
+     - not timed
      - file pin slew over 60 ps at TT, the clock report failed
    * - halfway between the driver and the pin
-     - 72.9 ps
-   * - beside the pin, parent by arrival plus 0.4 ps/um within 40 um
-     - 56.6 ps, bank loop +79.0 ps
+     - 72.9 ps (A)
+     - later than the first run
+   * - beside the pin, leaf parent by arrival plus wire (first round)
+     - 57.3 ps (A), 53.9 ps (B)
+     - 9 and 8 files later than in release 1.4
+   * - the same, with the leaf parent's parent allowed
+     - 34.0 ps (A), 34.6 ps (B)
+     - no file later than in release 1.4, kept
+   * - the same, with the upper net's wire capped at 40 um
+     - 58.5 ps (A), 68.7 ps (B)
+     - 2 files of B later than in release 1.4, bank loop of B +41.9 ps,
+       dropped
 
 On the final layouts the worst file pin follows its capture registers by
-57.3 ps (A) and 53.9 ps (B), against 64.7 and 62.2 ps in release 1.4
-(``scripts/file_paths.tcl`` at SS). File by file, 9 of 18 (A) and 8 of 18
-(B) lag more than their own release 1.4 figure, by up to 14.5 and 10.5 ps,
-because the worst capture register of each file changes with the placement.
-Every file stays below release 1.4's worst. The worst bank loop setup is
-+56.6 ps (A) and +67.4 ps (B), against +65.2 and +53.3 ps, and the file
-inputs hold at FF with +17.3 and +20.8 ps, against +17.0 and +18.5 ps.
+34.0 ps (A) and 34.6 ps (B), against 64.7 and 62.2 ps in release 1.4
+(``scripts/file_paths.tcl`` at SS). No file lags more than its own release
+1.4 figure on either revision, and some files are now clocked ahead of
+their capture registers (``u_bank7.u_set1`` by 8.5 ps on A,
+``u_bank3.u_set1`` by 2.4 ps on B). The worst bank loop setup is +69.9 ps
+(A) and +80.8 ps (B), against +65.2 and +53.3 ps, and the file inputs hold
+at FF with +17.7 and +19.5 ps, against +17.0 and +18.5 ps.
+
+The cost is a later and wider ``clk`` tree. A gate on an upper net loads
+that net and makes the subtrees below it later. On revision B, for example,
+``clkbuf_3_2__f_clk`` drives 12 loads of 78.5 fF with a 97 ps slew. The
+skew counts every sink, and the earliest sink is now a file pin on both
+revisions.
+
+.. list-table:: ``clk`` tree in ``func`` at SS, flow's clock report
+   :header-rows: 1
+
+   * - figure
+     - A, first round
+     - A, 2.0
+     - B, first round
+     - B, 2.0
+   * - insertion (ps)
+     - 206.0 to 238.0
+     - 192.9 to 256.3
+     - 212.3 to 242.2
+     - 206.5 to 282.6
+   * - skew (ps)
+     - 32.0
+     - 63.4
+     - 29.9
+     - 76.2
+
+Both stay inside the limits of 350 ps insertion and 80 ps skew, but
+revision B keeps only 3.8 ps of skew margin. Its latest sink is
+``u_bank6.written_long[3]``, and revision A's a crossbar queue register. At
+TT the skew is 42.2 ps (A) and 64.4 ps (B), and the file pins' slew is at
+most 24.1 ps against the 60 ps limit.
 
 Hazards
 ~~~~~~~
@@ -1392,12 +1442,12 @@ Hazards
 * The scan chains are stitched again from the new placement, so test
   patterns are generated again.
 
-Both revisions route with no overflow. Revision A's first routes overflowed
-3,184 tracks, and the router's iterations cleared them. Its tightest gcell
-asks for 120% of what detailed routing can fill and 0.4% of the die lies
-above 100%, against 112% and 0.6% on revision B. Outside the register files
-no gcell reaches 90%, and the crossbar channel and the gaps beside the
-macros stay at 30% to 60%:
+Both revisions route with no overflow. The first routes overflowed 3,877
+tracks on revision A and 4,850 on revision B, and the router's iterations
+cleared them. Revision A's tightest gcell asks for 117% of what detailed
+routing can fill and 0.4% of its die lies above 100%, against 114% and 0.8%
+on revision B. Outside the register files no gcell reaches 90%, and the
+crossbar channel and the gaps beside the macros stay at 30% to 60%:
 
 .. list-table:: Gcell usage outside the register files at global route
    :header-rows: 1
@@ -1409,27 +1459,28 @@ macros stay at 30% to 60%:
      - B, 2.0
    * - mean
      - 32.3%
-     - 34.2%
+     - 34.3%
      - 37.3%
-     - 38.9%
+     - 39.0%
    * - highest
      - 81.9%
-     - 84.7%
+     - 82.2%
      - 85.9%
-     - 83.3%
+     - 84.9%
    * - gcells at 70% and over
      - 149
-     - 156
+     - 141
      - 480
-     - 370
+     - 428
    * - gcells at 80% and over
      - 2
-     - 1
+     - 2
      - 26
-     - 6
+     - 15
 
-The wirelength at global route is 648,784 um on revision A and 734,608 um
-on revision B.
+The busiest gcells outside the files lie at (68.40, 31.35) um on revision A
+and (100.89, 42.18) um on revision B. The wirelength at global route is
+657,635 um on revision A and 735,266 um on revision B.
 
 .. list-table:: Slack from the globally routed database (ps), ``make
    mode-reports``, and for release 1.4 the same script on its databases
@@ -1442,26 +1493,24 @@ on revision B.
      - B, 2.0
    * - ``func`` setup at SS
      - +18.3
-     - +34.3
+     - +27.7
      - +15.9
-     - +28.3
+     - +33.3
    * - ``func`` hold at FF
      - +8.5
-     - +9.0
+     - +9.1
      - +8.9
-     - +10.0
+     - +9.7
    * - ``shift`` and ``capture`` hold at FF
      - +8.0
-     - +9.2
+     - +7.9
      - +5.7
-     - +8.4
+     - +7.9
 
 Setup in ``shift`` and ``capture`` has over 4.8 ns on both revisions of
-release 2.0 (+4831.4 ps on A, +4828.6 ps on B). The final layouts read
-+41.2 ps of setup at SS and +9.7 ps of hold at FF on revision A, and +44.3
-and +7.7 ps on revision B (``func``, the flow's final reports). On revision
-A the ``clk`` tree at SS reaches its 16,429 sinks in 206.0 to 238.0 ps (skew
-32.0 ps), and on revision B in 212.3 to 242.2 ps (skew 29.9 ps).
+release 2.0 (+4829.3 ps on A, +4825.0 ps on B). The final layouts read
++40.7 ps of setup at SS and +9.1 ps of hold at FF on revision A, and +41.2
+and +9.5 ps on revision B (``func``, the flow's final reports).
 
 Sign-off
 ~~~~~~~~
