@@ -1390,8 +1390,8 @@ release 1.4. These gates were tried:
 On the final layouts the worst file pin follows its capture registers by
 34.0 ps (A) and 34.6 ps (B), against 64.7 and 62.2 ps in release 1.4
 (``scripts/file_paths.tcl`` at SS). No file lags more than its own release
-1.4 figure on either revision, and some files are now clocked ahead of
-their capture registers (``u_bank7.u_set1`` by 8.5 ps on A,
+1.4 figure on either revision, and one file of each revision is now
+clocked ahead of its capture registers (``u_bank7.u_set1`` by 8.5 ps on A,
 ``u_bank3.u_set1`` by 2.4 ps on B). The worst bank loop setup is +69.9 ps
 (A) and +80.8 ps (B), against +65.2 and +53.3 ps, and the file inputs hold
 at FF with +17.7 and +19.5 ps, against +17.0 and +18.5 ps.
