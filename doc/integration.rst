@@ -30,8 +30,8 @@ change. Use revision A unless that floorplan is approved, and revision B once
 it is.
 
 Revision B cedes a full-width strip at the north edge to the neighbour. In
-release 2.0 the strip is 10.80 um high (40 rows), which brings revision B's
-routed utilization to 54.84%, within the 55% of the specification. No macro
+release 2.0 the strip is 11.07 um high (41 rows), which brings revision B's
+routed utilization to 54.90%, within the 55% of the specification. No macro
 lies in the strip, and no macro moves. The AHB-Lite pins follow the north
 edge down in the same order and at the same x positions. The west, east and
 south pins keep exactly the positions of revision A, so the tower links, the
@@ -45,7 +45,7 @@ Release 2.0 lays out both revisions again on the outline that the
 specification's 50% and 55% utilization gives, from release 1.4's netlist
 unchanged (``doc/plan.rst``, Release 2.0). For the chip it changes:
 
-* the die: 237.60 x 119.88 um for revision A and 237.60 x 109.08 um for
+* the die: 237.60 x 119.88 um for revision A and 237.60 x 108.81 um for
   revision B, against 246.24 x 124.20 and 246.24 x 112.32 um in releases 1.0
   to 1.4
 * every pin position. Each pin stays on its edge and in the same order along
@@ -63,8 +63,10 @@ release 1.0's outline and pins, and it is rebuilt from its own commit
 
 The release 2.0 layouts of the working build read as below: core and die
 from the routed DEF, utilization and cells from the flow's final summary of
-the ``func`` mode, and the rest from ``scripts/check_floorplan.py`` on the
-final DEFs (``--routed``, with release 1.0's table for the pin order).
+the ``func`` mode, slack and verdict from the sign-off runs of the release
+2.0 working build (``runs/signoff.rst``, Release 2.0), and the rest from
+``scripts/check_floorplan.py`` on the final DEFs (``--routed``, with release
+1.0's table for the pin order).
 
 .. list-table::
    :header-rows: 1
@@ -76,20 +78,34 @@ final DEFs (``--routed``, with release 1.0's table for the pin order).
      - run
    * - die (um)
      - 237.60 x 119.88
-     - 237.60 x 109.08
+     - 237.60 x 108.81
      - routed DEF
    * - core (um)
      - 235.44 x 117.72 (436 rows)
-     - 235.44 x 106.92 (396 rows)
+     - 235.44 x 106.65 (395 rows)
      - routed DEF (``doc/plan.rst``, Outline)
    * - utilization (cells, taps and macros over the core)
-     - 49.86%
-     - 54.84%
+     - 49.76%
+     - 54.90%
      - final summary of the flow, ``func`` mode
    * - placed cells
-     - 67,794, of them 700 spare and tie cells, none used
-     - 67,443, of them the same 700 spare and tie cells, none used
+     - 67,339, of them 700 spare and tie cells, none used
+     - 67,565, of them the same 700 spare and tie cells, none used
      - final summary of the flow, routed netlist
+   * - setup slack, worst over modes and corners
+     - +45.6 ps
+     - +48.7 ps
+     - sign-off runs
+   * - hold slack, worst over modes and corners
+     - +9.0 ps
+     - +9.2 ps
+     - sign-off runs
+   * - verdict
+     - ``SIGNOFF PASS jet_finder-reva: 29 passed; not applicable: frozen,
+       antenna, levels, faults, record``
+     - ``SIGNOFF PASS jet_finder-revb: 30 passed; not applicable: antenna,
+       levels, faults, record``, with ``frozen`` 5 of 5 against revision A
+     - sign-off runs with ``--record``
    * - pin order along each edge against release 1.0
      - 67 west, 88 north, 33 east, 20 south pins in order
      - the same
@@ -245,12 +261,12 @@ timing model with the flat block, timed under the block's port budgets, and
 ``make check-views-fails`` shows that it fails on a spoiled copy of each
 (``views/README.rst``). On the release 2.0 views of the working build all 16
 timing rows of each revision (setup and hold of four port groups at SS and
-FF) agreed within 0.2 ps of the flat block, against a tolerance of 5 ps
-(release 1.4: within 0.4 ps). Each abstract matched its routed DEF, with 210
-pins of equal layers and shapes. On both revisions the spoiled copies failed
-as they must: a model with the ``jet_data[0]`` arc made 100 ps later fails
-the jet setup row alone, and an abstract with ``tower0_data[5]`` moved by
-0.5 um fails on that pin alone.
+FF) agreed with the flat block within 0.1 ps on revision A and 0.8 ps on
+revision B, against a tolerance of 5 ps (release 1.4: within 0.4 ps). Each
+abstract matched its routed DEF, with 210 pins of equal layers and shapes.
+On both revisions the spoiled copies failed as they must: a model with the
+``jet_data[0]`` arc made 100 ps later fails the jet setup row alone, and an
+abstract with ``tower0_data[5]`` moved by 0.5 um fails on that pin alone.
 
 The models time the inputs of a gate one at a time, as the sign-off timer
 does. Where one signal drives two inputs of a gate (``AO32x1`` with B1 and B2
@@ -310,7 +326,7 @@ drives 10 fF.
 
 ``make check-views`` times the flat routed block under these budgets. The
 worst setup slack of each group at SS reads as below, and the timing models
-agree with the flat block within 0.2 ps on every row of both corners. Hold at
+agree with the flat block within 0.8 ps on every row of both corners. Hold at
 FF is under Hold at the fast corner.
 
 .. list-table:: Worst setup slack at SS of each port group (ps), flat block in
@@ -323,29 +339,38 @@ FF is under Hold at the fast corner.
      - worst port (A, B)
      - release 1.4 (A, B)
    * - tower inputs
-     - +301.8
-     - +300.5
-     - ``tower0_data[15]``, ``tower1_data[6]``
+     - +278.1
+     - +257.3
+     - ``tower1_data[28]``, ``tower1_valid``
      - +298.7, +278.6
    * - jet outputs
-     - +253.6
-     - +216.1
-     - ``jet_data[18]``, ``jet_data[31]``
+     - +256.8
+     - +190.4
+     - ``jet_data[18]``, ``jet_data[28]``
      - +260.5, +245.4
    * - AHB-Lite inputs
-     - +1415.8
-     - +1335.9
+     - +1395.6
+     - +1353.0
      - ``haddr[3]``, ``hsel``
      - +1397.8, +1412.9
    * - AHB-Lite outputs
-     - +1925.2
-     - +1905.4
-     - ``hrdata[9]``, ``hrdata[22]``
+     - +1916.3
+     - +1871.6
+     - ``hrdata[8]``, ``hrdata[17]``
      - +1907.1, +1915.6
 
-Against release 1.4, revision B's jet outputs lost 29.3 ps and its AHB-Lite
-inputs 77.0 ps on the new outline. Every group still meets its budget with
-more than 200 ps to spare.
+Against release 1.4, the tower inputs lost 20.6 ps (A) and 21.3 ps (B).
+Revision B's jet outputs lost 55.0 ps, its AHB-Lite inputs 59.9 ps and its
+AHB-Lite outputs 44.0 ps. Every group still meets its budget with more than
+190 ps to spare.
+
+The budgets themselves are unchanged. They count from the mean clock
+arrival, which moves with the release 2.0 tree, so the chip meets them from
+the new mean of the revision that it carries. Inside the block the ``clk``
+port registers now lie up to 28.5 ps (A) and 25.6 ps (B) from that mean at
+SS (see Clocks). An input whose register is clocked ahead of the mean loses
+that much slack, and an output whose register is clocked after it loses as
+much.
 
 Pins
 ----
@@ -398,13 +423,21 @@ Clocks
 ``clk`` enters near the middle of the south edge and ``hclk`` near the middle
 of the north edge, and each has one tree inside the block. The 18 register
 files have no tree of their own. Each file clock pin has a clock gate of its
-own, an ICGx8DC placed beside the pin and hung on the parent net of a leaf
-near the file, where a leaf buffer would hang, so the files are clocked with
-the flip-flops around them. The bank register files read and write on
-``clk``, and the tables read on ``clk`` and write on ``hclk``. In both
-revisions the latest ``clk`` sink at SS is a clock pin of a bank register file
-(bank 0 in A, bank 5 in B), and the latest ``hclk`` sink is the write clock
-pin of the link 0 table.
+own, an ICGx8DC placed beside the pin. The gate hangs on the parent net of a
+leaf near the file, where a leaf buffer would hang, or one level higher, on
+that net's own parent. It takes whichever net reaches it first, counting
+0.4 ps for each um of wire from the net's driver to the pin, so that the
+file is clocked close to the flip-flops that capture its read data. The bank
+register files read and write on ``clk``, and the tables read on ``clk`` and
+write on ``hclk``.
+
+In release 2.0 the earliest ``clk`` sink at SS is a file clock pin on both
+revisions (``u_bank7.u_set1`` in A, ``u_bank3.u_set1`` in B). The latest is a
+flip-flop, a crossbar queue entry in A and ``u_bank6.written_long[3]`` in B.
+A gate on an upper net loads that net and makes the subtrees below it later,
+so the latest sinks are later and the ``clk`` tree is wider than in release
+1.4. The earliest ``hclk`` sink is the write clock pin of the link 1 table in
+A and a scan lockup latch in B, and the latest is a fabric register in both.
 
 The specification limits the core tree to 350 ps of insertion delay and 80 ps
 of skew at every corner, so that the chip can balance each wedge with its
@@ -430,40 +463,40 @@ The shift and capture modes give the same figures at each corner.
      - skew
    * - A
      - SS
-     - 206.0
-     - 215.1
-     - 238.0
-     - 32.0
+     - 192.9
+     - 219.9
+     - 256.3
+     - 63.4
    * - A
      - TT
-     - 151.6
-     - 160.3
-     - 179.6
-     - 28.0
+     - 145.8
+     - 163.8
+     - 188.0
+     - 42.2
    * - A
      - FF
      - 120.0
-     - 130.4
-     - 148.1
-     - 28.1
+     - 133.2
+     - 156.6
+     - 36.7
    * - B
      - SS
-     - 212.3
-     - 222.9
-     - 242.2
-     - 29.9
+     - 206.5
+     - 243.2
+     - 282.6
+     - 76.2
    * - B
      - TT
-     - 158.1
-     - 165.3
-     - 180.5
-     - 22.4
+     - 151.6
+     - 180.2
+     - 216.0
+     - 64.4
    * - B
      - FF
-     - 125.3
-     - 133.6
-     - 146.8
-     - 21.5
+     - 121.4
+     - 145.6
+     - 181.0
+     - 59.6
 
 .. list-table:: ``hclk`` insertion delay (ps), clock reports of the release 2.0
    layouts of the working build (``make clock-report``)
@@ -477,53 +510,59 @@ The shift and capture modes give the same figures at each corner.
      - skew
    * - A
      - SS
-     - 132.8
-     - 141.9
-     - 162.9
-     - 30.1
+     - 133.9
+     - 148.2
+     - 155.5
+     - 21.6
    * - A
      - TT
-     - 100.8
-     - 107.4
-     - 122.7
-     - 21.9
+     - 101.4
+     - 112.3
+     - 119.2
+     - 17.8
    * - A
      - FF
-     - 82.7
-     - 88.2
-     - 100.5
-     - 17.8
+     - 84.0
+     - 92.8
+     - 99.5
+     - 15.5
    * - B
      - SS
-     - 144.5
-     - 149.0
-     - 169.6
-     - 25.1
+     - 151.2
+     - 166.9
+     - 173.2
+     - 22.1
    * - B
      - TT
-     - 109.3
-     - 112.9
-     - 127.3
-     - 18.1
+     - 114.1
+     - 124.3
+     - 130.2
+     - 16.1
    * - B
      - FF
-     - 89.1
-     - 92.6
-     - 104.3
-     - 15.2
+     - 93.3
+     - 100.9
+     - 106.5
+     - 13.3
 
-The mean ``clk`` arrival at SS is 215.1 ps on revision A and 222.9 ps on
-revision B, against 223.8 and 234.8 ps in release 1.4, so a chip that was
-balanced to release 1.4 must be balanced again. The ``clk`` skew at SS fell
-from 38.5 to 32.0 ps (A) and from 41.2 to 29.9 ps (B).
+At SS the ``clk`` insertion delay runs from 192.9 to 256.3 ps on revision A
+and from 206.5 to 282.6 ps on revision B, well inside the 350 ps limit. The
+skew is 63.4 ps (A) and 76.2 ps (B) against the 80 ps limit, so revision B
+keeps only 3.8 ps of skew margin. Release 1.4 had 214.9 to 253.4 ps with
+38.5 ps of skew (A) and 223.5 to 264.7 ps with 41.2 ps (B). The mean ``clk``
+arrival at SS is 219.9 ps on revision A and 243.2 ps on revision B, against
+223.8 and 234.8 ps in release 1.4, and the mean ``hclk`` arrival is 148.2
+and 166.9 ps, against 158.6 and 146.0 ps. A chip that was balanced to
+release 1.4 must therefore be balanced again, and the port budgets follow
+the new means (see Port timing).
 
 The sign-off runs of the release 2.0 working build (``runs/signoff.rst``,
 Release 2.0) measured their own clock figures. On revision A they give a
-mean ``clk`` latency at SS of 213.4 ps and a register skew of 31.1 ps. The
-``clk`` port registers of the ``func`` mode lie within 11.7 ps of their mean
-arrival at SS, where 49.9 ps is allowed, and the worst clock slew is 24.5 ps
-at TT against a limit of 60 ps. On revision B the same figures are 221.5 ps,
-27.4 ps, 10.1 ps and 27.1 ps.
+mean ``clk`` latency at SS of 218.1 ps and a register skew of 51.9 ps. The
+``clk`` port registers of the ``func`` mode lie within 28.5 ps of their mean
+arrival at SS, where 49.9 ps is allowed, and the worst clock slew is 26.0 ps
+at TT against a limit of 60 ps. On revision B the same figures are 241.8 ps,
+56.6 ps, 25.6 ps and 26.1 ps.
 
 Gated register file clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -549,23 +588,33 @@ and the spread between a bank file's two pins:
      - B, SS
      - B, TT
    * - arrival of the 34 file pins on ``clk``
-     - 221.1 to 238.0
-     - 164.4 to 179.6
-     - 228.1 to 242.2
-     - 167.8 to 180.5
+     - 192.9 to 222.1
+     - 145.8 to 168.4
+     - 206.5 to 251.5
+     - 151.6 to 193.7
    * - worst file pin slew (limit 60 ps at TT)
-     - 35.0
+     - 35.3
      - 24.1
-     - 34.5
-     - 23.2
+     - 35.4
+     - 24.0
    * - largest spread between a bank file's two pins
-     - 11.2
-     - 7.5
-     - 7.9
-     - 6.9
+     - 14.3
+     - 12.1
+     - 14.9
+     - 10.2
 
 Release 1.4 had its file pins on ``clk`` at 231.8 to 253.4 ps (A) and 240.1
 to 264.7 ps (B) at SS, with a worst slew of 34.6 and 34.9 ps.
+
+The file clocks now sit at or close to the registers that capture the
+files' read data. At SS the worst file pin follows its capture registers by
+34.0 ps on revision A and 34.6 ps on revision B, against 64.7 and 62.2 ps in
+release 1.4, and no file lags more than it did in release 1.4. One file of
+each revision is clocked ahead of its capture registers, ``u_bank7.u_set1``
+by 8.5 ps on A and ``u_bank3.u_set1`` by 2.4 ps on B
+(``scripts/file_paths.tcl`` on the release 2.0 layouts, an estimate). This
+is what keeps the bank loop met (see Estimates), and it costs the wider
+``clk`` tree above.
 
 The power of the files now follows the traffic (see Power).
 
@@ -575,25 +624,25 @@ Hold at the fast corner
 The hold margin at FF is thin inside the block. The sign-off runs of the
 release 2.0 working build (``runs/signoff.rst``, Release 2.0) find the worst
 hold slack at FF, on scan paths, with the same figure in ``func``, shift and
-capture. On revision A it is +8.8 ps between two fabric registers
-(``u_regs.u_fabric.snap_crossings[11]`` to the scan input of
-``u_regs.u_fabric.hrdata[5]``). On revision B it is +7.5 ps between two
-entries of a bank queue
-(``u_xbar.g_bank[5].u_queue.g_row[1].g_column[2].stored[8]`` to the scan input
-of ``u_xbar.g_bank[5].u_queue.g_row[3].g_column[2].stored[8]``). Release 1.4
-had +8.8 ps (A) and +6.1 ps (B), the latter from the port ``scan_in[4]``. The
-scan inputs now keep at least +18.8 ps (A, ``scan_in[2]``) and +16.9 ps (B,
-``scan_in[1]``), both into a fabric register's scan input
-(``scripts/scan_input_hold.tcl`` on the release 2.0 layouts, FF, the same in
-all three modes). The register file inputs hold at FF with +17.3 ps (A) and
-+20.8 ps (B), against +17.0 and +18.5 ps in release 1.4
-(``scripts/file_paths.tcl``, an estimate).
+capture. On revision A it is +9.0 ps between two entries of a bank queue
+(``u_xbar.g_bank[0].u_queue.g_row[1].g_column[2].stored[6]`` to the scan
+input of ``u_xbar.g_bank[0].u_queue.g_row[1].g_column[3].stored[23]``). On
+revision B it is +9.2 ps between two local maximum registers
+(``u_max.peak_eta[2]`` to the scan input of ``u_max.peak_phi[8]``). Release
+1.4 had +8.8 ps (A) and +6.1 ps (B), the latter from the port
+``scan_in[4]``. The scan inputs now keep at least +22.5 ps (A,
+``scan_in[2]``) and +14.3 ps (B, ``scan_in[0]``), both into a fabric
+register's scan input (``scripts/scan_input_hold.tcl`` on the release 2.0
+layouts, FF, the same in all three modes). The register file inputs hold at
+FF with at least +16.6 ps (A, a table's write data) and +19.5 ps (B, a bank
+file's write data), against +17.0 and +18.5 ps in release 1.4
+(``runs/final_paths.rst``, Hold at FF, an estimate).
 
 The functional ports have more. Hold repair gives them 20 ps of hold
 margin beyond the constraints (``runs/release_1_1.rst``, Port hold). The view
 check times the flat routed block under the block's port budgets, with a
 minimum delay of 0 from the mean clock arrival and the input driver named
-under Port timing. The timing models agree with it within 0.2 ps on every
+under Port timing. The timing models agree with it within 0.8 ps on every
 row.
 
 .. list-table:: Worst hold slack at FF of each port group (ps), flat block in
@@ -606,29 +655,29 @@ row.
      - worst port (A, B)
      - release 1.4 (A, B)
    * - tower inputs
-     - +37.4
-     - +40.1
-     - ``tower0_data[22]``, ``tower0_data[23]``
+     - +39.8
+     - +41.5
+     - ``tower1_data[13]``, ``tower0_data[22]``
      - +37.2, +35.3
    * - jet outputs
-     - +48.7
-     - +45.0
+     - +46.7
+     - +44.7
      - ``jet_data[28]``, ``jet_data[0]``
      - +42.3, +40.1
    * - AHB-Lite inputs
-     - +14.2
-     - +25.0
-     - ``hwdata[26]``, ``hwdata[27]``
+     - +21.1
+     - +26.8
+     - ``hwdata[29]``, ``hwdata[28]``
      - +14.1, +24.5
    * - AHB-Lite outputs
-     - +60.8
-     - +71.7
-     - ``hreadyout``, ``hreadyout``
+     - +58.5
+     - +65.9
+     - ``hreadyout``, ``hresp``
      - +63.7, +68.6
 
-Revision A's AHB-Lite inputs come out 5.8 ps under the 20 ps that hold repair
-aims at, as they did in release 1.4, and the difference was not traced
-further.
+Every group now keeps more than the 20 ps that hold repair aims at. Revision
+A's AHB-Lite inputs came out 5.9 ps under it in release 1.4, and that
+difference was not traced further.
 
 The chip's flat timing is typically a few ps worse for hold than the block
 alone, so margins of this size can be used up at the chip level. The chip
@@ -811,26 +860,28 @@ the 0.70 V supply, so 2% is 14.0 mV.
      - left for the chip's grid, ``VDD``
      - left for the chip's grid, ``VSS``
    * - A
-     - 0.37% (2.60 mV)
+     - 0.38% (2.65 mV)
      - 0.44% (3.05 mV)
-     - 1.63% (11.4 mV)
+     - 1.62% (11.3 mV)
      - 1.56% (11.0 mV)
    * - B
-     - 0.45% (3.12 mV)
-     - 0.44% (3.05 mV)
-     - 1.55% (10.9 mV)
-     - 1.56% (11.0 mV)
+     - 0.64% (4.46 mV)
+     - 0.60% (4.17 mV)
+     - 1.36% (9.5 mV)
+     - 1.40% (9.8 mV)
 
 The block's drop is an estimate, because it takes the specification's
 0.5 mW for each bank register file and 0.3 mW for each table. The chip should
-therefore not plan to use all of what is left. The worst ``VSS`` drop lies
-at the register file ``u_bank7.u_set0.u_mem`` in both revisions. Release 1.4
-dropped 0.40% on ``VDD`` and 0.47% on ``VSS`` in both revisions.
+therefore not plan to use all of what is left. On revision A the worst
+``VSS`` drop lies at the register file ``u_bank7.u_set0.u_mem``. On revision
+B both rails drop most at ``clkbuf_3_4_0_clk``, a BUFx12f of the ``clk``
+tree near (181.06, 65.07) um. Release 1.4 dropped 0.40% on ``VDD`` and 0.47%
+on ``VSS`` in both revisions.
 
 The power is taken on the sustained workload of 400 crossings (the testbench's
 ``workload`` run, ``func`` mode, TT corner), with the activity of its steady
 window from 1,027 to 11,057 ns, after the tables and the configuration are
-loaded. One instance draws 92.1 mW in revision A and 92.6 mW in revision B, of
+loaded. One instance draws 92.1 mW in revision A and 92.5 mW in revision B, of
 which 63.1 mW is charged to the register files by their typical views
 (``power`` check of the sign-off runs of the release 2.0 working build).
 Release 1.4 drew 92.3 and 92.5 mW. The netlist and its activity are unchanged,
@@ -945,9 +996,9 @@ with row J from 0 (south) to 4 and column I from 0 (west) to 9.
 ``eco/spare_cells.csv`` lists every cell with its cluster and the cluster's
 grid row and column. From release 2.0 the place stage sets each cluster's
 target point on the revision's own core (``scripts/spare_map.py place``), 23.54
-um apart in x on both revisions and 23.54 um (A) and 21.38 um (B) apart in y.
+um apart in x on both revisions and 23.54 um (A) and 21.33 um (B) apart in y.
 13 clusters on each revision move off a macro, its halo or the pin band, by
-up to 6.8 um (A) and 10.0 um (B). The placed position is a few sites from the
+up to 6.8 um (A) and 10.1 um (B). The placed position is a few sites from the
 target point and is read from the layout.
 
 In the release 2.0 layouts every spare input, the flop's CLK, D, SE and SI
@@ -1026,7 +1077,7 @@ the views and are estimates:
   the sign-off runs of the release 2.0 working build the worst setup path of
   both revisions lies in the box sums and the worst hold paths are scan
   connections, and none of them involves a register file. The bank loop
-  keeps +56.6 ps (A) and +67.4 ps (B) at SS (``scripts/file_paths.tcl`` on
+  keeps +69.9 ps (A) and +80.8 ps (B) at SS (``scripts/file_paths.tcl`` on
   the release 2.0 layouts), against +65.2 and +53.3 ps in release 1.4
 * the clock insertion delay, skew and slew at the register files' clock
   pins, whose loads come from the typical view and which the file clock
