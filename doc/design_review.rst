@@ -587,6 +587,14 @@ Global routing, the mode reports and the register file paths of the routed
 runs have since covered the first three (``doc/plan.rst``, Release 2.0). The
 file clocks led to a change: the first routed run left a file pin 70.1 ps
 after its bank registers on revision A, and the clock tree now weighs each
-parent's wire to the file pin. Power and DRC are left to the sign-off
-runs of both revisions, and the ECO tools to the first change made on the
-new outline.
+candidate net's wire to the file pin and may take the leaf parent's own
+parent. Power and DRC were covered by the sign-off runs of both revisions
+(92.06 and 92.54 mW, no DRC marker outside the stock rules). The ECO tools
+are left to the first change made on the new outline.
+
+The clean-checkout ``make signoff`` of ``a8746ba`` ran the check of each row
+and passed: the utilization check at 49.76% and 54.90% (O1), ``goals`` with
+28,483 um2 against 28,750 on revision A and 25,853 um2 against 28,750 and
+25,982 on revision B (O2, O3), and ``make check-layout`` and ``make
+check-layout-fails`` on both revisions, whose three spoiled copies each
+failed and named their pins (O4).

@@ -342,8 +342,8 @@ standard-cell area without macros, after placement or routing.
      - 0
      - 49.91% utilization (first two)
      - ``release_2_0.rst``
-   * - Release 2.0 on A, working build (``94e0850`` flow), ``signoff run
-       --record``
+   * - Release 2.0 on A, first round, working build (``94e0850`` flow),
+       ``signoff run --record``
      - final, sign-off
      - +47.5 (sign-off)
      - 0
@@ -352,7 +352,8 @@ standard-cell area without macros, after placement or routing.
      - 0
      - 11,588 with taps (sign-off), 49.86% utilization
      - ``release_2_0.rst``, ``signoff.rst``
-   * - Release 2.0 on B, working build, ``signoff run --record``
+   * - Release 2.0 on B, first round (396 rows), working build, ``signoff
+       run --record``
      - final, sign-off
      - +51.6 (sign-off)
      - 0
@@ -361,3 +362,53 @@ standard-cell area without macros, after placement or routing.
      - 0
      - 11,581 with taps (sign-off), 54.84% utilization
      - ``release_2_0.rst``, ``signoff.rst``
+   * - Release 2.0 trial on A: the file gate may take its leaf parent's parent
+     - final
+     - +40.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 49.76% utilization
+     - ``release_2_0.rst``
+   * - Release 2.0 trial on A and B: the same, the upper net's wire capped at
+       40 um
+     - final
+     - +41.3, +39.2
+     - 0
+     - +9.0, +8.1
+     - 0
+     - 0
+     - 49.78%, 54.87% utilization
+     - ``release_2_0.rst``
+   * - Release 2.0 on A, second round (``0928523`` flow), working build,
+       ``signoff run --record``
+     - final, sign-off
+     - +45.6 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0
+     - 11,560 (sign-off), 49.76% utilization
+     - ``release_2_0.rst``, ``signoff.rst``
+   * - Release 2.0 on B, second round (395 rows), working build, ``signoff run
+       --record``
+     - final, sign-off
+     - +48.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 11,562 (sign-off), 54.90% utilization
+     - ``release_2_0.rst``, ``signoff.rst``
+   * - Release 2.0 on A and B from a clean checkout of ``a8746ba`` (``make
+       signoff NUM_THREADS=8``, both revisions in 3,173 s), final DEFs byte
+       for byte those of the working build
+     - final, sign-off
+     - +45.6, +48.7 (sign-off)
+     - 0
+     - +9.0, +9.2 (sign-off)
+     - 0
+     - 0
+     - 11,560, 11,562 (sign-off)
+     - ``signoff.rst``, ``doc/release.rst`` (Release 2.0)
