@@ -1,6 +1,175 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 delivers ``jet_finder`` in the same two revisions as release 1.4
+on the outline that the specification's utilization gives: revision A's
+core at 50% and revision B's at 55%. It is a new major release for chip
+integration, because the die and every pin position change. The netlist is
+release 1.4's, byte for byte, so ports, registers, ``ID`` (0x4A460003), the
+jet word, function and latency are release 1.4's. Release 1.4 stays the
+release for a chip that keeps release 1.0's outline, and is rebuilt from its
+own commit (Rebuilding earlier releases, below).
+
+Release 2.0 is built by ``make signoff`` from a clean checkout of
+``a8746ba``. The figures below come from that run (Sign-off verdicts). The
+outline's derivation, the first routed run, congestion, the register-file
+clocks and the scan inputs are in ``runs/release_2_0.rst``.
+
+What changes for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The die. Revision A is 237.60 x 119.88 um (28,483.5 um2) and revision B
+  237.60 x 108.81 um (25,853.3 um2), against 246.24 x 124.20 um and
+  246.24 x 112.32 um in release 1.4. The core margin stays 1.08 um.
+* Pin positions. Every port stays on its edge, on its layer and in release
+  1.0's order along the edge, but every pin moves. West, east and south
+  pins lie in the lower 85% of revision A's core, and revision B keeps them
+  exactly. ``views/release_2_0_pins.csv`` lists every pin of both
+  revisions, and ``doc/pins_reva.rst`` and ``doc/pins_revb.rst`` give them
+  as tables.
+* New LEF abstracts and timing models (``views/reva``, ``views/revb``),
+  written from the 2.0 layouts, each timing model in a session of its own
+  corner.
+* All masks. Both revisions are placed and routed anew.
+* Clock arrival. The register file gates now hang one level up the tree, so
+  the mean ``clk`` arrival at SS is 219.9 ps on revision A and 243.2 ps on
+  revision B (release 1.4: 223.8 and 234.8 ps), and the port budgets count
+  from it. A chip tree balanced to release 1.4's views must be balanced
+  again to the 2.0 views (``doc/integration.rst``, Clocks).
+* The scan order. The eight chains of 2,094 flops on the same scan ports were
+  stitched again from the new placement, with four lockup latches (release
+  1.4: three). Test patterns must be generated again from the 2.0 netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A, 1.4 to 2.0
+     - revision B, 1.4 to 2.0
+     - run
+   * - routed utilization (target 50% and 55%, within half a point)
+     - 46.39% to 49.76%
+     - 51.28% to 54.90%
+     - sign-off ``placement``, ``make check-layout``
+   * - die (goal 28,750 um2 and 25,982 um2)
+     - 30,583 to 28,483 um2
+     - 27,658 to 25,853 um2
+     - sign-off ``goals``
+   * - ``power_mw`` on the workload's steady window (goal 100 mW)
+     - 92.25 to 92.06 mW
+     - 92.53 to 92.54 mW
+     - sign-off ``power``
+   * - block setup at SS, hold at FF
+     - +45.8, +8.8 to +45.6, +9.0 ps
+     - +50.5, +6.1 to +48.7, +9.2 ps
+     - sign-off ``slack``
+   * - static IR drop, worse rail
+     - 0.47% to 0.44%
+     - 0.47% to 0.64%
+     - sign-off ``ir``
+   * - wire length
+     - 483,672 to 502,652 um
+     - 585,445 to 575,902 um
+     - sign-off ``routing``
+   * - placed cells
+     - 67,539 to 67,339
+     - 66,962 to 67,565
+     - sign-off ``placement``
+
+Unchanged for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Ports, their edges, layers and order along each edge.
+* The register map, ``ID`` and ``STATUS`` of release 1.4, the clocks,
+  resets, modes, port budgets and constraints.
+* The latency of 74 cycles from the first tower to the last jet word, and 25
+  cycles a crossing.
+* Power within the 100 mW goal on both revisions.
+* The spare cell map: 50 clusters of 14 cells with the same names on both
+  revisions (``eco/spare_cells.csv``), now placed on each core's own rows.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+The release commit is ``a8746ba``. The commits after it change only
+documents, none of them an input of ``make signoff``. ``git clone`` of it
+into a fresh folder (no ``build/`` folder beforehand, no link), then ``make
+signoff NUM_THREADS=8``, exited 0 in 3,173 s (53 minutes) on 8 threads of a
+15-core machine. Release 1.4's ``3d3de42`` took 61 minutes (3,658 s) the
+same way. Both final DEFs of the clean build are byte for byte those of the
+working build (equal md5 sums), its synthesized netlist is byte for byte
+release 1.4's (``cmp`` against the clean build of ``3d3de42``), and each
+revision's LEF abstract and three timing models are byte for byte those
+committed in ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision A
+     - revision B
+   * - ``make signoff NUM_THREADS=8`` from a clean checkout of ``a8746ba``,
+       sign-off runs
+     - ``SIGNOFF PASS jet_finder-reva: 30 passed``, with ``record`` 22 of
+       22 figures equal and the die goal met (``frozen``, ``antenna``,
+       ``levels`` and ``faults`` not applicable)
+     - ``SIGNOFF PASS jet_finder-revb: 31 passed``, with ``frozen`` 5 of 5
+       against revision A, ``record`` 22 of 22 and its own die goal met
+       (``antenna``, ``levels`` and ``faults`` not applicable)
+   * - the same run, own checks
+     - Utilization 49.76% (49.50% to 50.00% required), pins equal to the
+       release 2.0 table and in release 1.0's order on every edge, scan
+       flush and clock report pass, and each failing copy fails (one pin
+       moved by a track, one put on M6, two swapped, chain 3 cut, low clock
+       limits). SLVT share 5.5%.
+     - Utilization 54.90% (54.50% to 55.00% required), the same pin checks
+       and failing copies, revision A's 120 pins kept. SLVT share 6.8%.
+   * - the same run, ``make check-views`` and ``make check-views-fails``
+     - 16 of 16 rows within 5.0 ps, abstract equal to the routed DEF,
+       shifted arc and moved pin caught
+     - the same
+   * - the same run, ``make xcheck xcheck-fails-unreset``, ``make units``,
+       ``make same-edge-bench``
+     - ``XCHECK PASS``, and the copy without resets failed. ``units: 14
+       passed, 0 failed``. ``lock``, ``design`` and ``bench`` 16 of 16 on
+       the same-edge models, 6,758 bank meetings.
+     - (one RTL for both)
+   * - ``signoff run --release`` in the same clone
+     - ``SIGNOFF PASS``, 30 passed, record 22 of 22
+     - ``SIGNOFF PASS``, 31 passed, ``frozen`` 5 of 5, record 22 of 22
+   * - ``signoff run --record`` on the working build's layouts
+     - ``SIGNOFF PASS``, 29 passed, figures written to
+       ``runs/signoff.csv``
+     - ``SIGNOFF PASS``, 30 passed, figures written to
+       ``runs/signoff.csv``
+
+The record runs leave ``record`` out of their count, and the clean-checkout
+runs count it as passed, hence 30 and 31 checks against 29 and 30. The
+first layout round of release 2.0 (file gates on the leaf parents, revision
+B on 396 rows) was signed off the same way at ``7328079`` and was replaced
+(``runs/signoff.rst``, Release 2.0). CI (``.ci/run``, which runs ``make
+ci``) passed with an empty ``HOME`` in a clean clone of ``af82848`` in 423 s
+on 8 threads.
+
+Known limits and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every figure that involves the register files rests on their typical-only
+  views and is an estimate, 63 of the 92 mW among them.
+* Core clock skew at SS is 76.2 ps on revision B against the 80 ps limit
+  (63.4 ps on A), because the register file gates hang one level up the
+  tree so that every file clocks no later against its capture registers
+  than in release 1.4.
+* The ECO tools (``tools/README.rst``) have not yet been run on the new
+  outline.
+* The sign-off ``rtl`` check rests 84 of 52,344 compare points on random
+  cycles (revision A), ``drc`` runs on sampled windows, and ``lvs`` traces
+  metal to cell pins without a device-level deck.
+
+
 Release 1.4
 -----------
 
@@ -213,6 +382,11 @@ release bars.
 
 .. code-block:: sh
 
+    # release 1.4, for a chip that keeps release 1.0's outline
+    git worktree add /tmp/jf-1.4 3d3de42 && cd /tmp/jf-1.4
+    mkdir -p /var/tmp/jf-1.4-build && ln -s /var/tmp/jf-1.4-build build
+    make signoff NUM_THREADS=8
+
     # release 1.3
     git worktree add /tmp/jf-1.3 d0a8a7b && cd /tmp/jf-1.3
     mkdir -p /var/tmp/jf-1.3-build && ln -s /var/tmp/jf-1.3-build build
@@ -239,6 +413,9 @@ release bars.
    * - release
      - commit
      - what that commit's ``make signoff`` builds and signs off
+   * - 1.4
+     - ``3d3de42``
+     - both layouts on release 1.0's outline and their views
    * - 1.3
      - ``d0a8a7b``
      - release 1.1's layouts, release 1.2's ECO on them, the metal-only
@@ -257,14 +434,16 @@ release bars.
      - ``2ea1a5e``
      - both layouts and their views
 
-These commands were not run for release 1.4. The bench has been locked
-since release 1.4, and the sign-off ``lock`` check compares the bench of the
-commit it runs in with today's locked bench, which is release 1.3's, folded.
-At an earlier commit it therefore fails: ``signoff lock`` in a clone of
+These commands were not run for release 2.0. The sign-off ``lock`` check
+compares the commit it runs in with today's lock, which holds release 1.3's
+bench, folded, and release 2.0's limits. At an earlier commit it therefore
+fails: before release 1.4 on the bench (``signoff lock`` in a clone of
 ``d0a8a7b`` gave ``LOCK FAIL, 14 of 19 locked files are missing or
-changed``. Every other check of that release is as recorded in its section
-below. Only the ``lock`` check of the old commit fails, against the present
-lock.
+changed``), and at every earlier commit also on the limits file, whose die
+goal was 30,600 um2 for release 1.0's outline and is now 28,750 um2. In the
+clone of release 1.4's ``3d3de42``, ``signoff lock`` gave ``LOCK FAIL`` with
+``1 of 19 locked files are missing or changed: signoff/jet_finder.limits.toml``.
+Every other check of a release is as recorded in its section below.
 
 The names of files and make targets in the sections below are those of each
 release's commit.

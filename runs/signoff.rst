@@ -7,28 +7,91 @@ Release 2.0
 Runs on the working build
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release 2.0 layouts of the working build were signed off by whole runs
-with ``--record`` on 8 cores, one after the other, which wrote both
-revisions' figures to ``runs/signoff.csv``::
+The final release 2.0 layouts of the working build (flow of ``0928523``,
+revision B on 395 rows) were signed off by whole runs with ``--record`` on 8
+cores, one after the other, which wrote both revisions' figures to
+``runs/signoff.csv`` at ``a8746ba``::
 
     SIGNOFF PASS jet_finder-reva: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS jet_finder-revb: 30 passed; not applicable: antenna, levels, faults, record
 
 Revision B::
 
-    PASS  frozen       5 of 5 items passed, 177 s
-    PASS  bench        16 of 16 items passed, 182 s
-    PASS  rtl          7 of 7 items passed, 399 s
+    PASS  frozen       5 of 5 items passed, 137 s
+    PASS  bench        16 of 16 items passed, 375 s
+    PASS  slack        54 of 54 items passed, 427 s
+    PASS  rtl          7 of 7 items passed, 463 s
             note: not a full proof: 84 of 52344 compare points rest on 20000 random cycles (...)
-    PASS  power        4 of 4 items passed, 742 s
-    PASS  drc          3 of 3 items passed, 795 s
-    PASS  mutants      2 of 2 items passed, 821 s
-    PASS  ir           2 of 2 items passed, 876 s
+    PASS  drc          3 of 3 items passed, 647 s
+    PASS  power        4 of 4 items passed, 698 s
+    PASS  ir           2 of 2 items passed, 810 s
+    PASS  mutants      2 of 2 items passed, 814 s
+    PASS  clocks       24 of 24 items passed, 903 s
     PASS  goals        6 of 6 items passed, 0 s
 
 The goals include the die: 28,483 um2 against 28,750 on revision A, and
-25,917 um2 against 25,982 on revision B. The mutant draw leaves the
+25,853 um2 against 25,982 on revision B. The mutant draw leaves the
 survivors of release 1.4 (0, 14, 25, 28 and 93) on both revisions.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+``git clone`` of ``a8746ba`` into a fresh folder, with no ``build/`` folder
+and no link, then ``make signoff NUM_THREADS=8``, exited 0 in 3,173 s (53
+minutes) on 8 threads of a 15-core machine (20:31:13 to 21:24:06 UTC).
+Release 1.4 took 61 minutes (3,658 s) the same way. Both final DEFs are byte
+for byte those of the working build (equal md5 sums), the synthesized
+netlist is byte for byte that of release 1.4's clean build of ``3d3de42``
+(``cmp``), and ``record`` found all 22 recorded figures of each revision
+equal. Its verdicts::
+
+    == signoff run signoff/jet_finder.toml -j 8
+    SIGNOFF PASS jet_finder-reva: 30 passed; not applicable: frozen, antenna, levels, faults
+    == signoff run signoff/jet_finder_revb.toml -j 8
+    SIGNOFF PASS jet_finder-revb: 31 passed; not applicable: antenna, levels, faults
+    PASS utilization: 49.76% routed, 49.50% to the planned 50.00% required
+    check-layout-fails reva: tower0_data[5] moved by one track, jet_data[0] on M6 and tower0_data[5] swapped with tower0_data[6] were all caught
+    PASS utilization: 54.90% routed, 54.50% to the planned 55.00% required
+    check-layout-fails revb: tower0_data[5] moved by one track, jet_data[0] on M6 and tower0_data[5] swapped with tower0_data[6] were all caught
+    func_SS clk     16429      192.9      219.9      256.3       63.4
+    func_SS clk     16429      206.5      243.2      282.6       76.2
+    units: 14 passed, 0 failed
+    rc=0 3173 s
+
+The goals of revision B::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    die_area_um2 25853 (at most 28750), die_area_um2 25853 (at most 25982), power_mw 92.539 (at most 100)
+
+``signoff run --release`` of both revisions in the same clone, after the
+``make signoff`` run::
+
+    SIGNOFF PASS jet_finder-reva: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS jet_finder-revb: 31 passed; not applicable: antenna, levels, faults
+
+
+First layout round
+~~~~~~~~~~~~~~~~~~
+
+The first release 2.0 layouts put each register file gate on a leaf parent
+(flow of ``94e0850``, revision B on 396 rows). Their working build passed
+whole runs with ``--record`` (``SIGNOFF PASS jet_finder-reva: 29 passed``,
+``SIGNOFF PASS jet_finder-revb: 30 passed``): 92.13 and 92.60 mW, setup
++47.5 and +51.6 ps, hold +8.8 and +7.5 ps, 49.86% and 54.84%, recorded at
+``7328079``. ``git clone`` of ``7328079`` into a fresh folder, then ``make
+signoff NUM_THREADS=8``, exited 0 in 3,324 s (55 minutes) on 8 threads of a
+15-core machine, while other layout runs shared the machine::
+
+    SIGNOFF PASS jet_finder-reva: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS jet_finder-revb: 31 passed; not applicable: antenna, levels, faults
+    check-layout-fails reva: tower0_data[5] moved by one track, jet_data[0] on M6 and tower0_data[5] swapped with tower0_data[6] were all caught
+    check-layout-fails revb: ... were all caught
+    units: 14 passed, 0 failed
+    rc=0 3324 s
+
+Those layouts left 9 files of revision A and 8 of revision B clocked later
+against their capture registers than in release 1.4, so the clock tree was
+changed and both revisions laid out again (``runs/release_2_0.rst``).
 
 Release 1.4
 -----------
