@@ -716,10 +716,9 @@ After power-up, software brings an instance into service in this order:
    until they are written.
 #. Write ``THRESHOLD`` and ``SCALE``.
 #. Poll ``STATUS`` until ``core_ready`` is 1 and ``cfg_pending`` is 0.
-#. Send ``tower_bx`` every 25 ``clk`` cycles. The first crossing that starts
-   while the core is ready, once a ``tower_bx`` has been seen since the reset,
-   is the first accepted crossing (``doc/interface.rst``, Crossings). Its jets
-   are the first to leave.
+#. Send ``tower_bx`` every 25 ``clk`` cycles. The jets of the first accepted
+   crossing are the first to leave (``doc/interface.rst``, Crossings, for the
+   ``tower_bx`` that counts and the crossing that is accepted first).
 
 Configuration written while the core is in reset is applied when the core
 comes out of it. After a core reset alone, the core fetches the configuration

@@ -152,7 +152,8 @@ Split table row (64 bits, 64 rows per link). Split i (i = 0 to 3) is
    * - ``[7:0]``
      - overlap fraction f in units of 1/256; code 0 means 256/256
 
-Splits i >= ``SPLITS`` are ignored (the parameter is 3 in this design, and 4 is also supported). A split
+Splits i >= ``SPLITS`` are ignored (the parameter is 3 in this design, and 4 is also supported).
+Every row keeps and reads back all 64 bits at either ``SPLITS``. A split
 whose address is 25 or more makes no share; this is how an unused split is
 marked. Every other split makes a share for the cell it names:
 
@@ -199,7 +200,8 @@ A bunch crossing lasts 25 ``clk`` cycles. Cycle 0 of a crossing is the cycle in
 which ``tower_bx`` is high. The block counts 25 cycles from each ``tower_bx``
 and starts the next crossing by itself when no ``tower_bx`` comes, so a
 crossing also starts 25 cycles after the last one. ``tower_bx`` must come every
-25 cycles or not at all. A ``tower_bx`` at another spacing restarts the count:
+25 cycles or not at all. A ``tower_bx`` a multiple of 25 cycles after the last
+one is in phase and restarts nothing. A ``tower_bx`` at another spacing restarts the count:
 the crossing before the one it cuts short, that crossing and the two after it
 have undefined jets and counts, and the block is normal again from the crossing
 after those.
@@ -210,10 +212,12 @@ it is valid.
 
 Acceptance after a core reset. After ``rst_n`` is released the core clears its
 accumulators (32 cycles) and fetches the configuration from the fabric
-registers. It is then ready (``STATUS.core_ready``). The crossing phase is known once a
-``tower_bx`` has been seen since the reset. The first crossing whose cycle 0
-comes when the core is ready and the phase is known is the first accepted
-crossing, and every later crossing is accepted too. Towers of crossings that are not accepted are
+registers. It is then ready (``STATUS.core_ready``). A ``tower_bx`` counts only from the
+second ``clk`` edge after ``rst_n`` rises, and the crossing phase is known from
+the first one that counts. The first crossing whose cycle 0 comes when the core
+is ready and the phase is known is the first accepted crossing, and every later
+crossing is accepted too. The crossing that the first counted ``tower_bx``
+starts is accepted when the core is ready in its cycle 0. Towers of crossings that are not accepted are
 ignored: they make no share, no drop and no jet, and such crossings send no jet
 words and are not counted.
 
@@ -309,7 +313,7 @@ are flushed.
 
 Drops. The drop count of crossing n is the number of its shares dropped by
 the write and flush steps above. It is final after the bank flush in cycle
-T_n + 31, and is then added to the status counters. A crossing with a non-zero
+T_n + 31, and is added to the status counters at the end of cycle T_n + 32. A crossing with a non-zero
 drop count sets the sticky overflow flag.
 
 Configuration
@@ -343,7 +347,7 @@ AHB-Lite, 32-bit word accesses only. Addresses are byte addresses.
    * - 0x004
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x4
      - see below
    * - 0x008
      - ``THRESHOLD``
@@ -406,7 +410,8 @@ Unused bits read as zero and ignore writes. ``STATUS``:
    * - 2
      - ``cfg_pending``
      - RO
-     - a configuration copy to the core is waiting or in flight
+     - a configuration copy to the core is waiting or in flight. It is 1 after
+       either reset until the core holds the configuration.
    * - 3
      - ``core_in_reset``
      - RO
@@ -426,7 +431,8 @@ Unused bits read as zero and ignore writes. ``STATUS``:
      - a table readback ended with ERROR
 
 Bits 0, 1 and 4 and the four counters come from a snapshot of the core state
-that the fabric refreshes continually (within 20 ``hclk`` cycles). All of
+that the fabric refreshes continually. A read shows the core state of at most
+20 ``hclk`` cycles before its address phase. All of
 them come from the same snapshot. After a fabric reset, and while the core is
 in reset, they read zero until the next snapshot arrives. Bits 8 and 9 are set by the fabric and cleared by writing 1.
 
@@ -491,7 +497,8 @@ through IDLE, BUSY, ERROR and write transfers.
    * - write of a table high word, with a low word staged for the same link and
        row
      - OKAY, no wait state. The whole row (high word and staged low word) is
-       written in one ``hclk`` edge and the stage is emptied.
+       written at the ``hclk`` edge one cycle after the edge that ends the high
+       word's data phase, and the stage is emptied.
    * - write of a table high word otherwise
      - ERROR. Nothing is written and the stage keeps its content.
    * - read of a table word
@@ -515,7 +522,8 @@ Where requests meet
 
    * - case
      - outcome
-   * - table write against a lookup of the same row in the same ``hclk`` edge
+   * - table write against a lookup of the same row at the ``hclk`` edge that
+       writes the row
      - the shares of that tower are undefined; every other tower sees either
        the old or the new row, never a mix
    * - table readback against traffic on the same link
@@ -566,8 +574,9 @@ core reset), and one cycle of synchronous reset. 16 ``clk`` cycles is 16 ns, 4
 Core reset alone:
 
 * The link ports ignore towers from the cycle in which ``rst_n`` falls until the
-  first accepted crossing (see Crossings). No jet words are sent for crossings
-  that were in flight.
+  first accepted crossing (see Crossings). No jet word is sent after the third
+  ``clk`` edge after ``rst_n`` falls, so up to two words of a crossing in
+  flight may still follow the fall.
 * The fabric shows ``STATUS.core_in_reset``. A table readback that is waiting
   when the core enters reset, or that starts while it is in reset, ends with
   ERROR. A readback that the core had already served may still end with OKAY
@@ -583,7 +592,9 @@ Fabric reset alone:
 * An AHB address phase in the first cycles after ``hresetn`` rises, while the
   internal reset is still on, is kept: its data phase is extended with
   ``hreadyout`` low until the internal reset ends, and then the transfer is
-  carried out as usual. ``hreadyout`` is high during the reset itself.
+  carried out as usual. ``hreadyout`` goes high at the third ``hclk`` edge
+  after ``hresetn`` falls, also in the wait states of a readback, and stays
+  high during the reset.
 
 Both resets together give the union of both lists. The tables are never
 cleared by a reset.
