@@ -197,9 +197,12 @@ zero.
   forwarded into the stream read. A word with zero Et reads as zero under
   any tag, so it is left as it is (Release 1.4).
 * The window of crossing n + 2 (same set) reads from cycle 58 of crossing n,
-  while the scrubs of addresses 23 and 24 land in cycles 58 and 59. Its
-  forwarding covers them, and its own first write comes no earlier than cycle
-  60.
+  while the scrubs of addresses 23 and 24 land in cycles 58 and 59. A window
+  read that misses a scrub of its set and address, in the cycle of the read or
+  the next, takes the word as zero, whatever its tag. A stream cut short by a
+  ``tower_bx`` leaves words with Et under any tag, the epoch of crossing n + 2
+  included, so the tag alone does not clear them. The window's own first
+  write comes no earlier than cycle 60.
 * After a core reset the timer sweeps all 32 words of every bank: set 0 to tag
   15 and set 1 to tag 14, which neither set uses first, with zero Et. It takes
   32 cycles.

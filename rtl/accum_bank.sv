@@ -86,11 +86,13 @@ module accum_bank (
 
     // FORWARDING
     // The share is compared in the share register with the two writes that
-    // its read will miss, so the execute cycle only selects. Scrub writes are
-    // not forwarded, because the word they replace never carries the epoch of
-    // the next window of the set and reads as zero anyway.
+    // its read will miss, so the execute cycle only selects. A scrub that its
+    // read will miss is forwarded as a zero word. The word it replaces may
+    // hold Et under any tag after a stream was cut short, the next window's
+    // epoch included.
     logic        hit_write;
     logic        hit_written;
+    logic        hit_scrub;
     logic        write_same_epoch;
     logic        written_same_epoch;
     logic        forward_hit;
@@ -100,6 +102,8 @@ module accum_bank (
     always_ff @(posedge clk) begin
         hit_write <= execute_valid & (execute_epoch[0] == share_epoch[0]) & (execute_addr == share_addr);
         hit_written <= write_valid & (write_epoch[0] == share_epoch[0]) & (write_addr == share_addr);
+        hit_scrub <= (fetch_valid & (fetch_epoch[0] == share_epoch[0]) & (fetch_addr == share_addr))
+                   | (scrub_valid & (scrub_epoch[0] == share_epoch[0]) & (scrub_addr == share_addr));
         write_same_epoch <= execute_epoch == share_epoch;
         written_same_epoch <= write_epoch == share_epoch;
     end
@@ -141,8 +145,8 @@ module accum_bank (
     logic [20:0] result_short;
 
     assign use_forward = hit_write ? write_same_epoch : (hit_written & written_same_epoch);
-    assign use_set0 = ~forward_hit & ~execute_epoch[0];
-    assign use_set1 = ~forward_hit & execute_epoch[0];
+    assign use_set0 = ~forward_hit & ~hit_scrub & ~execute_epoch[0];
+    assign use_set1 = ~forward_hit & ~hit_scrub & execute_epoch[0];
 
     always_comb begin
         if (use_forward) begin

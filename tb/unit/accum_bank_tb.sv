@@ -4,14 +4,18 @@ module accum_bank_tb;
     timeunit 1ns;
     timeprecision 1ps;
 
-    localparam int CYCLES = 3000;
+    localparam int CYCLES = 5000;
     localparam int SPAN = CYCLES + 100;
-    localparam int MAX_CROSSINGS = 128;
+    localparam int MAX_CROSSINGS = 208;
     localparam int FIRST_BX = 30;
 
     // Crossings that leave addresses 0 to 4 alone, longer than the epoch period
     localparam int AGE_FIRST = 66;
     localparam int AGE_LAST = 90;
+
+    // Crossings that write left-over words, and their window cycle for it
+    localparam int LEFTOVER_FIRST = 120;
+    localparam int LEFTOVER_OFFSET = 20;
 
     logic        clk;
     logic        rst;
@@ -135,6 +139,28 @@ module accum_bank_tb;
     int full_cell = 0;
     int checked_after_reset = 0;
 
+    // LEFT-OVER WORDS
+    // Crossing n writes one word of its set under the epoch of crossing n + 2
+    // and keeps its other shares off that address. Such a word is what a run
+    // of tower_bx at other spacings can leave in a set. Crossing n + 2 then
+    // reads it with its first share while crossing n streams and scrubs the set.
+    int       leftover_addr [MAX_CROSSINGS];  // -1 where the crossing writes none
+    bit       leftover_written [MAX_CROSSINGS];
+    bit [3:0] leftover_tag [MAX_CROSSINGS];
+    int       leftover_long [MAX_CROSSINGS];
+    int       leftover_short [MAX_CROSSINGS];
+    int       first_addr [MAX_CROSSINGS];     // -1 where no left-over word waits
+    int       first_offset [MAX_CROSSINGS];
+    bit       first_live [MAX_CROSSINGS];
+    int       first_long [MAX_CROSSINGS];
+    int       first_short [MAX_CROSSINGS];
+    int       first_kind [MAX_CROSSINGS];
+    int       leftover_cases [3];             // address 23 and 24 in cycle 8, address 24 in cycle 9
+
+    function automatic bit [45:0] bank_word(input bit set, input int addr);
+        return set ? u_bank.u_set1.u_mem.memory[addr] : u_bank.u_set0.u_mem.memory[addr];
+    endfunction
+
     // After a whole stream, no word of the set holds Et unless the next
     // window of the set has written it
     int scrub_checks = 0;
@@ -142,7 +168,7 @@ module accum_bank_tb;
     task automatic check_scrubbed(input int index);
         bit [45:0] word;
         for (int a = 0; a < 25; a++) begin
-            word = crossing_epoch[index][0] ? u_bank.u_set1.u_mem.memory[a] : u_bank.u_set0.u_mem.memory[a];
+            word = bank_word(crossing_epoch[index][0], a);
             check(word[41:0] == 42'd0 || word[45:42] == crossing_epoch[index + 2],
                   $sformatf("word %0d holds Et %0h under tag %0d after the stream of crossing %0d",
                             a, word[41:0], word[45:42], index));
@@ -165,6 +191,25 @@ module accum_bank_tb;
             model_short[crossings][a] = 0;
             expect_crossing[start + 35 + a] = crossings;
             expect_addr[start + 35 + a] = a;
+        end
+
+        // Left-over word of this crossing, first read of the one two crossings back
+        leftover_addr[crossings] = -1;
+        if (crossings >= LEFTOVER_FIRST) begin
+            case (crossings % 7)
+                0: leftover_addr[crossings] = 24;
+                4: leftover_addr[crossings] = 23;
+                6: leftover_addr[crossings] = 24;
+                default: leftover_addr[crossings] = -1;
+            endcase
+        end
+        leftover_written[crossings] = 1'b0;
+        first_addr[crossings] = -1;
+        first_live[crossings] = 1'b0;
+        if (crossings >= 2 && leftover_addr[crossings - 2] >= 0) begin
+            first_addr[crossings] = leftover_addr[crossings - 2];
+            first_offset[crossings] = ((crossings - 2) % 7 == 0) ? 9 : 8;
+            first_kind[crossings] = ((crossings - 2) % 7 == 0) ? 2 : (first_addr[crossings] == 23 ? 0 : 1);
         end
         crossings++;
     endtask
@@ -273,6 +318,9 @@ module accum_bank_tb;
         for (int d = 1; d <= 3; d++) begin
             same_cell[d] = 0;
         end
+        for (int k = 0; k < 3; k++) begin
+            leftover_cases[k] = 0;
+        end
 
         rst = 1'b1;
         tower_bx = 1'b0;
@@ -326,8 +374,43 @@ module accum_bank_tb;
             if (window >= 0 && !rst_at[now]) begin
                 index = window;
                 offset = now - crossing_start[index];
-                if (index % 7 != 3 && (index % 7 == 5 || $urandom_range(99) < 70)) begin
+                if (offset == LEFTOVER_OFFSET && leftover_addr[index] >= 0) begin
+                    leftover_written[index] = 1'b1;
+                    leftover_tag[index] = crossing_epoch[index] + 4'd2;
+                    leftover_long[index] = int'($urandom_range(8191, 1));
+                    leftover_short[index] = int'($urandom_range(8191, 1));
+                    share_valid = 1'b1;
+                    share_addr = 5'(leftover_addr[index]);
+                    share_epoch = leftover_tag[index];
+                    share_long = 13'(leftover_long[index]);
+                    share_short = 13'(leftover_short[index]);
+                end else if (offset == first_offset[index] && first_addr[index] >= 0 && index >= 2
+                             && crossing_live[index - 2] && leftover_written[index - 2]
+                             && leftover_tag[index - 2] == crossing_epoch[index]) begin
+                    addr = first_addr[index];
+                    value_long = int'($urandom_range(8191));
+                    value_short = int'($urandom_range(8191));
+                    check(bank_word(crossing_epoch[index][0], addr)
+                              == {leftover_tag[index - 2], 21'(leftover_long[index - 2]), 21'(leftover_short[index - 2])},
+                          $sformatf("set %0d address %0d does not hold the left-over word of crossing %0d when crossing %0d reads it",
+                                    crossing_epoch[index][0], addr, index - 2, index));
+                    first_live[index] = 1'b1;
+                    first_long[index] = value_long;
+                    first_short[index] = value_short;
+                    leftover_cases[first_kind[index]]++;
+                    note_coverage(index, offset, addr);
+                    model_long[index][addr] += value_long;
+                    model_short[index][addr] += value_short;
+                    share_valid = 1'b1;
+                    share_addr = 5'(addr);
+                    share_epoch = crossing_epoch[index];
+                    share_long = 13'(value_long);
+                    share_short = 13'(value_short);
+                end else if (index % 7 != 3 && (index % 7 == 5 || $urandom_range(99) < 70)) begin
                     addr = pick_address(index, offset);
+                    if (addr == leftover_addr[index] || addr == first_addr[index]) begin
+                        addr = 5 + int'($urandom_range(17));
+                    end
                     value_long = int'($urandom_range(8191));
                     value_short = int'($urandom_range(8191));
                     if (index % 7 == 5) begin
@@ -389,6 +472,25 @@ module accum_bank_tb;
                 if (reset_cycle >= 0 && now > reset_cycle) begin
                     checked_after_reset++;
                 end
+                if (first_live[index] && crossing_live[index] && addr == first_addr[index]) begin
+                    check(stream_long == 21'(first_long[index]) && stream_short == 21'(first_short[index]),
+                          $sformatf("set %0d address %0d: crossing %0d streams %0d/%0d over a left-over word, expected its first share alone %0d/%0d",
+                                    crossing_epoch[index][0], addr, index, stream_long, stream_short,
+                                    first_long[index], first_short[index]));
+                end
+            end
+
+            // Word written back by the first share over a left-over word
+            for (int i = 0; i < crossings; i++) begin
+                if (first_live[i] && crossing_live[i] && crossing_start[i] + first_offset[i] + 3 == now) begin
+                    bit [45:0] word;
+                    word = bank_word(crossing_epoch[i][0], first_addr[i]);
+                    check(word == {crossing_epoch[i], 21'(first_long[i]), 21'(first_short[i])},
+                          $sformatf("set %0d address %0d: the share of crossing %0d in its cycle %0d wrote tag %0d Et %0d/%0d, expected tag %0d and the share alone %0d/%0d",
+                                    crossing_epoch[i][0], first_addr[i], i, first_offset[i],
+                                    word[45:42], word[41:21], word[20:0],
+                                    crossing_epoch[i], first_long[i], first_short[i]));
+                end
             end
 
             // Scrubs of each whole stream have landed 63 cycles after its
@@ -413,12 +515,17 @@ module accum_bank_tb;
         check(checked_after_reset >= 250, "too few tiles checked after the core reset");
         check(crossings > AGE_LAST + 2, "the long pause of addresses 0 to 4 did not end");
         check(scrub_checks >= 100, "too few streams checked for their scrubs");
+        check(leftover_cases[0] >= 8, "too few first reads of a left-over word at address 23 in cycle 8");
+        check(leftover_cases[1] >= 8, "too few first reads of a left-over word at address 24 in cycle 8");
+        check(leftover_cases[2] >= 8, "too few first reads of a left-over word at address 24 in cycle 9");
 
         $display("accum_bank: same cell 1/2/3 cycles apart %0d/%0d/%0d, hand-over %0d, stream forward %0d/%0d/%0d, scrub overlap %0d/%0d/%0d",
                  same_cell[1], same_cell[2], same_cell[3], hand_over,
                  stream_forward[0], stream_forward[1], stream_forward[2],
                  scrub_overlap[0], scrub_overlap[1], scrub_overlap[2]);
         $display("accum_bank: %0d streams checked for their scrubs", scrub_checks);
+        $display("accum_bank: left-over words read first at address 23 cycle 8 / 24 cycle 8 / 24 cycle 9: %0d/%0d/%0d",
+                 leftover_cases[0], leftover_cases[1], leftover_cases[2]);
         $display("accum_bank: %0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
             $fatal(1, "accum_bank: FAIL");
