@@ -503,9 +503,9 @@ through IDLE, BUSY, ERROR and write transfers.
      - ERROR. Nothing is written and the stage keeps its content.
    * - read of a table word
      - the row is read through the core in a cycle without a valid tower on that
-       link. OKAY with the word after wait states, or ERROR when the core has
-       not served it within 25 ``clk`` cycles of seeing it, or when the core is
-       in reset.
+       link. OKAY with the word after wait states, or ERROR when no cycle
+       without a valid tower on that link comes within 25 ``clk`` cycles of the
+       core seeing the request, or when the core is in reset.
    * - ``hsize`` other than word, ``haddr[1:0]`` not zero, an unmapped address,
        a write of ``ID`` or of a read-only counter
      - ERROR, nothing changes

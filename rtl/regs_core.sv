@@ -41,7 +41,7 @@ module regs_core (
 
     localparam logic [21:0] THRESHOLD_RESET = 22'd0;
     localparam logic [3:0]  SCALE_RESET = 4'd3;
-    localparam logic [4:0]  READBACK_LAST = 5'd24;
+    localparam logic [4:0]  READBACK_LAST = 5'd26;
 
     // SYNCHRONIZERS
     logic fabric_in_reset;
@@ -158,8 +158,10 @@ module regs_core (
     end
 
     // READBACK
-    // A request is given up when the fabric withdraws it (fabric reset), and is
-    // answered with a timeout after 25 cycles without the row.
+    // A request is given up when the fabric withdraws it (fabric reset). It
+    // times out when none of the 25 cycles after it is taken is free on its
+    // link. The row of a free cycle arrives two cycles later, so the last
+    // count waited for is 26.
     logic       rb_busy;
     logic       rb_link_q;
     logic [4:0] rb_count;
