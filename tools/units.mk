@@ -10,7 +10,7 @@ UNIT_RTL := $(filter-out rtl/jet_finder.sv,$(wildcard rtl/*.sv)) $(wildcard tb/m
 UNIT_MODELS := rtl/models/fakeregfile_32x46.v rtl/models/fakeregfile_64x64.v
 SAME_EDGE_MODELS := tb/variants/fakeregfile_32x46.v tb/variants/fakeregfile_64x64.v
 
-# $(1) run name, $(2) bench top, $(3) build options, $(4) plusargs, $(5) macro models
+# $(1) run name, $(2) bench top, $(3) build options, $(4) plusargs, $(5) macro models and further sources
 define unit_bench
 $(UNIT_DIR)/$(1)/V$(2): $(UNIT_RTL) $(5) tb/unit/$(2).sv
 	@mkdir -p $(UNIT_DIR)/$(1)
@@ -27,7 +27,8 @@ unit-$(1): $(UNIT_DIR)/$(1)/V$(2)
 .PHONY: unit-$(1)
 endef
 
-UNIT_RUNS := accum_bank bank_restart ram_gates ahb_regs bx_timer jets share_xbar3 share_xbar4 split_unit3 split_unit4
+UNIT_RUNS := accum_bank bank_restart ram_gates ahb_regs bx_timer jets share_xbar3 share_xbar4 split_unit3 split_unit4 \
+	readback_window3 readback_window4
 
 $(eval $(call unit_bench,accum_bank,accum_bank_tb,,+seed=1,$(UNIT_MODELS)))
 $(eval $(call unit_bench,bank_restart,bank_restart_tb,,+seed=1,$(UNIT_MODELS)))
@@ -39,6 +40,8 @@ $(eval $(call unit_bench,share_xbar3,share_xbar_tb,-GSPLITS=3,+seed=1,$(UNIT_MOD
 $(eval $(call unit_bench,share_xbar4,share_xbar_tb,-GSPLITS=4,+seed=1,$(UNIT_MODELS)))
 $(eval $(call unit_bench,split_unit3,split_unit_tb,-GSPLITS=3,+seed=1,$(UNIT_MODELS)))
 $(eval $(call unit_bench,split_unit4,split_unit_tb,-GSPLITS=4,+seed=1,$(UNIT_MODELS)))
+$(eval $(call unit_bench,readback_window3,readback_window_tb,-GSPLITS=3,,$(UNIT_MODELS) rtl/jet_finder.sv))
+$(eval $(call unit_bench,readback_window4,readback_window_tb,-GSPLITS=4,,$(UNIT_MODELS) rtl/jet_finder.sv))
 
 # The register files' unit bench on the same-edge models, once expecting the
 # new word and once the old one, which must fail to show that the models differ
