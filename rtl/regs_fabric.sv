@@ -108,7 +108,7 @@ module regs_fabric (
     // ADDRESS PHASE
     state_t      state;
     state_t      state_next;
-    logic        hold_aged;
+    logic        hold_taken;
     logic        accept;
     logic        release_hold;
     logic        phase_valid;
@@ -203,25 +203,22 @@ module regs_fabric (
     assign readback_done = (state == S_READBACK) & rb_req & rb_ack_sync;
     assign readback_fail = (state == S_READBACK) & ~rb_ack_sync & core_in_reset;
 
-    // A hold is left after two cycles of internal reset, which only a reset
-    // asserted again (or a start state after power-up) can give, so that
-    // hreadyout is high during a reset.
+    // During the internal reset the next state depends on no state bit, so
+    // that an unknown start state leaves it. A transfer taken then is held,
+    // and the hold is dropped after one more cycle of internal reset, which
+    // only a reset asserted again can give.
     always_comb begin
         state_next = state;
-        if (state == S_HOLD && hrst) begin
-            state_next = hold_aged ? S_IDLE : S_HOLD;
+        if (hrst) begin
+            state_next = (accept || hold_taken) ? S_HOLD : S_IDLE;
         end else if (phase_valid) begin
-            if (hrst) begin
-                state_next = S_HOLD;
-            end else if (error_accept || readback_error_accept) begin
+            if (error_accept || readback_error_accept) begin
                 state_next = S_ERROR1;
             end else if (readback_accept) begin
                 state_next = S_READBACK;
             end else begin
                 state_next = S_IDLE;
             end
-        end else if (hrst) begin
-            state_next = S_IDLE;
         end else begin
             case (state)
                 S_ERROR1: state_next = S_ERROR2;
@@ -242,7 +239,7 @@ module regs_fabric (
         state <= state_next;
         hreadyout <= (state_next == S_IDLE) | (state_next == S_ERROR2);
         hresp <= (state_next == S_ERROR1) | (state_next == S_ERROR2);
-        hold_aged <= (state == S_HOLD) & hrst;
+        hold_taken <= accept & hrst;
     end
 
     // Kind of the error in progress, for the sticky bits
