@@ -21,4 +21,22 @@ xcheck-fails-unreset: $(XCHECK_SOURCES)
 		> $(XCHECK_DIR)/unreset.log 2>&1; then echo "xcheck passed without reset"; exit 1; fi
 	@grep -e 'XCHECK FAIL' $(XCHECK_DIR)/unreset.log
 
-.PHONY: xcheck xcheck-fails-unreset
+# The same bench on a netlist, with the cell models of the scan flush and
+# without timing, since the models carry none. XCHECK_NETLIST defaults to
+# the synthesized netlist.
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_NETLIST_SOURCES = $(SCAN_CELL_MODELS) rtl/models/fakeregfile_64x64.v rtl/models/fakeregfile_32x46.v \
+	$(XCHECK_NETLIST) tb/reset_xcheck_tb.sv
+
+xcheck-netlist: $(XCHECK_NETLIST_SOURCES)
+	@mkdir -p $(XCHECK_DIR)
+	@echo "xcheck-netlist: $(XCHECK_NETLIST)"
+	@start=$$(date +%s); \
+	poppy sim --timescale 1ns/1ps -nospecify $(abspath $(XCHECK_NETLIST_SOURCES)) --top reset_xcheck_tb \
+		--threads $(NUM_THREADS) $(XCHECK_ARGS) > $(XCHECK_DIR)/netlist.log 2>&1 \
+		|| { grep -v 'time unit' $(XCHECK_DIR)/netlist.log | tail -n 16; exit 1; }; \
+	grep -e XCHECK $(XCHECK_DIR)/netlist.log; \
+	grep -q -e 'XCHECK PASS' $(XCHECK_DIR)/netlist.log || exit 1; \
+	echo "xcheck-netlist: simulation $$(( $$(date +%s) - start )) s, $(NUM_THREADS) threads"
+
+.PHONY: xcheck xcheck-fails-unreset xcheck-netlist
