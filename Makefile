@@ -80,7 +80,8 @@ vt-share: $(VT_DESIGN)
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command and the unit benches, then the
 # flow through placement with its own checks, the equivalence of the placed netlist with the RTL,
-# the early sign-off run on the placed layout and the four-state reset check.
+# the four-state reset check on the RTL and the synthesized netlist, and the
+# early sign-off run on the placed layout.
 CI_DIR := $(BUILD_DIR)/ci
 PLACED_DEF ?= $(LAYOUT_DIR)/jet_finder_placed.def
 
@@ -89,7 +90,7 @@ ci:
 	python3 model/jet_model.py --selftest
 	signoff run signoff/jet_finder.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_DIR)/function
 	$(MAKE) units
-	$(MAKE) synth place check-placed check-floorplan equiv xcheck xcheck-fails-unreset
+	$(MAKE) synth place check-placed check-floorplan equiv xcheck xcheck-fails-unreset xcheck-netlist
 	signoff run signoff/jet_finder.toml --early $(PLACED_DEF) -j $(NUM_THREADS) --out $(CI_DIR)/early
 
 .PHONY: ci
@@ -102,7 +103,8 @@ ci:
 # floorplan, utilization and pin check (and its failing copies), scan flush
 # (and its failing copy), clock insertion and skew at every corner and mode
 # (and a run that must fail), the SLVT share, the hand-off view check (and
-# its failing copies), the four-state reset check, the unit benches and the
+# its failing copies), the four-state reset check on the RTL and the
+# synthesized netlist, the unit benches and the
 # top bench on register-file models that return the new word at a shared
 # edge. A failed build stops it. A failed check does not stop the checks
 # after it, and the run fails at the end with the list.
@@ -130,7 +132,7 @@ SIGNOFF_STEPS := \
 	"$(MAKE) vt-share VARIANT=revb VT_DESIGN=$(BUILD_DIR)/layout/revb/final.def" \
 	"$(MAKE) check-views" \
 	"$(MAKE) check-views-fails" \
-	"$(MAKE) xcheck xcheck-fails-unreset" \
+	"$(MAKE) xcheck xcheck-fails-unreset xcheck-netlist" \
 	"$(MAKE) units" \
 	"$(MAKE) same-edge-bench"
 
