@@ -131,15 +131,28 @@ if {$sdc_mode eq "func"} {
 }
 
 # CLOCK DOMAIN CROSSINGS
-# clk and hclk are asynchronous in every mode. Each crossing ends in a
-# two-flop synchronizer or in held data that a synchronized request qualifies.
-# Data that settles within one core period is stable before its qualifier
-# leaves the synchronizer, whichever clock captures it.
+# Each crossing ends in a two-flop synchronizer or in held data that a
+# synchronized request qualifies. Data that settles within one core period is
+# stable before its qualifier leaves the synchronizer, whichever clock captures it.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $crossing_bound
-# Core to fabric crossings: no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# Fabric to core crossings, bounded as above. The scan path from the fabric
-# chain into the core passes a lockup latch, which gives hold half a period.
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $crossing_bound
-# Fabric to core crossings: no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# clk and hclk are asynchronous in functional mode, so no hold relation
+# between them is checked there. In shift and capture the tester pulses both
+# clocks together, and every crossing keeps its hold check at the common edge.
+# The flow variant keeps it too, so that repair meets it.
+if {$sdc_mode eq "func"} {
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+}
+
+# A lockup latch passes the last fabric bit of a chain to the core when hclk
+# falls, half a test period after the common rising edge. The func periods
+# of the flow variant also put a clk rising edge on a falling hclk edge
+# (998 ns), which no test mode has, so that hold is left to the shift mode.
+if {$sdc_mode eq "flow"} {
+    set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+    if {[llength $lockup_outputs] > 0} {
+        set_false_path -hold -through $lockup_outputs -to [get_clocks clk]
+    }
+}
