@@ -527,48 +527,36 @@ Outline
 
 Revision A's core is a 2:1 rectangle at the specified 50% utilization of the
 routed layout, counting standard cells, taps, spare cells and macros over
-the core area. We size it from the routed occupancy of the last routed layout
-of the same netlist (``routed_occupancy`` in ``flow/settings.tcl``):
+the core area. Release 2.0 sized it from the routed occupancy of the last
+routed layout of the same netlist, release 1.4's revision A, which occupied
+46.3887% of its 244.08 x 122.04 um core, 13,818.0 um2:
 
 * core area = occupancy / 0.50, width twice the height
-* rows = ceil(sqrt(core area / 2) / 0.27), as ``flow/floorplan.tcl`` rounds
-  them. Ten sites are exactly two rows, so whole rows give an exact 2:1 core.
+* rows = ceil(sqrt(core area / 2) / 0.27) = ceil(435.4) = 436. Ten sites are
+  exactly two rows, so whole rows give an exact 2:1 core.
 * die = core plus the 1.08 um margin on every side
 
-Release 1.4's revision A occupies 46.3887% of its 244.08 x 122.04 um core,
-13,818.0 um2. The core area is then 27,636 um2 and the rows
-ceil(sqrt(13,818) / 0.27) = ceil(435.4) = 436, so the core is
-235.44 x 117.72 um (49.86% at that occupancy) and the die
-237.60 x 119.88 um (28,483.5 um2).
-
-The layout's own occupancy moves with the outline, because repair, hold
-buffers and the clock tree depend on the placement. The first routed run on a
-new outline is therefore measured. If its routed utilization lies outside
-49.5% to 50%, ``routed_occupancy`` takes that run's occupancy and the rows are
-derived again, once. The first routed run on 436 rows gave 49.92% with 67,814
-cells, so no second derivation was needed.
-
-Revision B keeps revision A's core origin and width and gives up a
-full-width north strip. Its rows are revision A's rows times revision A's
-routed utilization (``reports/utilization.txt`` of revision A's final
-layout) over 0.55, rounded up, so that the same cells and macros do not
-exceed 55%. With the final layout of revision A this is
+The core is 235.44 x 117.72 um and the die 237.60 x 119.88 um
+(28,483.5 um2). Revision B keeps revision A's core origin and width and gives
+up a full-width north strip. Release 2.0 gave it revision A's rows times
+revision A's routed utilization over 0.55, rounded up:
 ceil(436 x 0.497574 / 0.55) = ceil(394.4) = 395 rows, a core of
 235.44 x 106.65 um and a die of 237.60 x 108.81 um (25,853.3 um2). The strip
-is the other 41 rows, 11.07 um or 9.4% of revision A's core height. The first
-routed run and the first layouts of release 2.0 gave 396 rows (436 x 0.4992 /
-0.55 = 395.7). The clock tree change that followed (Release 2.0, Clock tree)
-took revision A down to 49.76%, so revision B lost a row.
+is the other 41 rows, 11.07 um or 9.4% of revision A's core height.
+
+Chip integration holds these dies and every pin of release 2.0, so the rows
+are fixed in ``flow/settings.tcl`` (``core_rows``) and a later netlist is
+held to the targets by the utilization check below. The layout's occupancy
+moves with every new netlist and placement, because repair, hold buffers and
+the clock tree depend on them.
 
 The die goals follow from the rows. The locked goal is at most 28,750 um2,
 the die of 438 rows of revision A (238.68 x 120.42 um, 28,742 um2), which
 leaves room for 1.2% more occupancy than release 1.4's before the goal
 fails. Revision B's own configuration holds its die to that of
-ceil(rows_A x 0.50 / 0.55) rows on revision A's width. For 436 rows that is
-ceil(396.4) = 397 rows, 237.60 x (397 x 0.27 + 2.16) um = 25,981.6 um2, so
-the goal is at most 25,982 um2 (``signoff/jet_finder_revb.toml``). A fixed
-figure would fail for some utilization inside revision A's allowed band,
-while this one holds for every revision A that passes the utilization check.
+ceil(436 x 0.50 / 0.55) = 397 rows on revision A's width,
+237.60 x (397 x 0.27 + 2.16) um = 25,981.6 um2, so the goal is at most
+25,982 um2 (``signoff/jet_finder_revb.toml``).
 
 Utilization check
 ~~~~~~~~~~~~~~~~~

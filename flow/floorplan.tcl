@@ -21,44 +21,28 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Revision B keeps revision A's core origin and width and gives up a north
-# strip: its rows are revision A's rows times revision A's routed
-# utilization over revision B's target, rounded up.
+# Ten sites are exactly two rows, so whole rows give an exact 2:1 core for
+# revision A, and revision B keeps its width
+set core_width [expr {$core_rows_a * $row_height * $aspect}]
+set core_height [expr {$core_rows * $row_height}]
+set core_area [expr {$core_width * $core_height}]
+
+# Revision B places its macros and kept pins where revision A has them
 if {$variant eq "revb"} {
     set reference [open $reference_dir/pin_positions.txt]
     set reference_lines [split [read $reference] \n]
     close $reference
-    set figure [open $reference_dir/reports/utilization.txt]
-    set reference_utilization [string trim [read $figure]]
-    close $figure
     foreach line $reference_lines {
         if {[lindex $line 0] eq "core"} {
-            lassign $line - reference_width reference_height reference_rows
+            lassign $line - reference_width reference_height
         }
     }
-    set rows [expr {int(ceil($reference_rows * $reference_utilization / $utilization))}]
-    puts [format "OUTLINE revision A: %d rows at %.2f%% routed, revision B: %d rows for %.0f%%" \
-        $reference_rows [expr {100 * $reference_utilization}] $rows [expr {100 * $utilization}]]
-    set core_width $reference_width
-    set core_height [expr {$rows * $row_height}]
-    set core_area [expr {$core_width * $core_height}]
-} else {
-    # Ten sites are exactly two rows, so whole rows give an exact 2:1 core
-    set core_area [expr {$routed_occupancy / $utilization}]
-    set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-    set core_height [expr {$rows * $row_height}]
-    set core_width [expr {$rows * $row_height * $aspect}]
 }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "OUTLINE synthesized cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
-puts [format "OUTLINE core %.1f um2 asked, %.2f x %.2f um given (%d rows)" \
-    $core_area $core_width $core_height $rows]
-puts [format "OUTLINE utilization now %.1f%%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-if {$variant eq "reva"} {
-    puts [format "OUTLINE %.2f%% at the routed occupancy of %.1f um2" \
-        [expr {100 * $routed_occupancy / ($core_width * $core_height)}] $routed_occupancy]
-}
+puts [format "OUTLINE core %.2f x %.2f um (%d rows)" $core_width $core_height $core_rows]
+puts [format "OUTLINE utilization now %.1f%%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 # Each tied input gets its own tie cell, placed with its load, instead of one
 # tie cell per value across the die
@@ -426,7 +410,7 @@ puts "KEEPOUT $dropped row pieces removed under blockages"
 # Revision B reads the core size, the macros and every pin shape from here
 if {$variant eq "reva"} {
     set places [open $build_dir/pin_positions.txt w]
-    puts $places [list core $core_width $core_height $rows]
+    puts $places [list core $core_width $core_height $core_rows]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             puts $places [list macro [$inst getName] [$inst getOrient] {*}[$inst getLocation]]

@@ -69,13 +69,14 @@ set dont_use_cells {
 set repair_dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
 
 # FLOORPLAN
-# Revision A's core is sized from the routed occupancy (cells, taps, spares
-# and macros) of the last routed layout of this netlist, release 1.4's
-# revision A: 46.3887% of 244.08 x 122.04 um.
-set routed_occupancy 13818.0    ;# um2
-set utilization 0.50
+# Both outlines are release 2.0's, which chip integration holds with every
+# pin. Revision A's 436 rows hold release 1.4's routed occupancy at 50%, and
+# revision B keeps A's core origin and width and gives up a north strip, 395
+# rows for 55%.
+set core_rows_a 436
+set core_rows 436
 if {$variant eq "revb"} {
-    set utilization 0.55         ;# revision B gives up a north strip
+    set core_rows 395
 }
 set aspect 2.0                  ;# core width over height
 set core_margin 1.08            ;# core to die, four rows and twenty sites
