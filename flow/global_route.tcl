@@ -18,9 +18,14 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
 # The kit's delay cells are barred with the weak cells, but give more hold
-# delay for their area than buffers, so hold repair alone may use them.
+# delay for their area than buffers, so hold repair alone may use them. A
+# hook (HOLD_HOOK) may add options of the router's own.
+set hold_options {}
+if {[info exists ::env(HOLD_HOOK)]} {
+    source $::env(HOLD_HOOK)
+}
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_options
 set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 global_route -end_incremental

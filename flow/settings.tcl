@@ -75,8 +75,10 @@ set repair_dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells *_AS
 # rows for 55%.
 set core_rows_a 436
 set core_rows 436
+set utilization 0.50            ;# routed target of the floorplan check
 if {$variant eq "revb"} {
     set core_rows 395
+    set utilization 0.55
 }
 set aspect 2.0                  ;# core width over height
 set core_margin 1.08            ;# core to die, four rows and twenty sites
@@ -138,7 +140,7 @@ set cap_margin 10
 # ECO_SETUP_MARGIN and ECO_HOLD_MARGIN raise them, to run the edit on a
 # layout that already meets timing.
 set eco_setup_margin 40          ;# the bank write loops came out of routing at +22 ps at SS
-set eco_hold_margin 0
+set eco_hold_margin 8             ;# hold handed over; sign-off read B 1.1 ps below the flow
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_rounds 4
 set eco_hold_setup_reserve 60   ;# setup slack that an endpoint needs for a buffer
