@@ -27,12 +27,11 @@ define layout_run
 endef
 
 # Revision A writes its core size, macros and pin shapes to
-# pin_positions.txt. Revision B reads them and revision A's routed
-# utilization, so it builds revision A first.
+# pin_positions.txt. Revision B reads them, so it builds revision A first.
 # It also stitches revision A's scan chains, which revision A writes to
 # scan_order.txt.
 ifeq ($(VARIANT),revb)
-LAYOUT_REFERENCE := $(REFERENCE_DIR)/pin_positions.txt $(REFERENCE_DIR)/reports/utilization.txt
+LAYOUT_REFERENCE := $(REFERENCE_DIR)/pin_positions.txt
 SCAN_REFERENCE := $(REFERENCE_DIR)/scan_order.txt
 FLOORPLAN_OUTPUTS := $(LAYOUT_DIR)/floorplan.odb
 SCAN_STITCH_OUTPUTS := $(LAYOUT_DIR)/scan_stitch.odb
@@ -98,10 +97,14 @@ $(LAYOUT_DIR)/repair.odb: $(LAYOUT_DIR)/hash/repair.sha256
 	$(call layout_run,repair,repair)
 
 # ROUTING
-$(LAYOUT_DIR)/hash/global_route.sha256: $(LAYOUT_DIR)/repair.odb $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/global_route.tcl layout-hash-check
+# The hold repair at global route takes an option of laypnr's own from a hook
+GLOBAL_ROUTE_HOOK := tools/global_route_hold.tcl
+
+$(LAYOUT_DIR)/hash/global_route.sha256: $(LAYOUT_DIR)/repair.odb $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/global_route.tcl \
+		$(GLOBAL_ROUTE_HOOK) layout-hash-check
 	$(layout_hash)
 $(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/hash/global_route.sha256
-	$(call layout_run,global_route,global_route)
+	$(call layout_run,global_route,global_route,HOLD_HOOK=$(GLOBAL_ROUTE_HOOK))
 
 $(LAYOUT_DIR)/hash/detail_route.sha256: $(LAYOUT_DIR)/global_route.odb $(LAYOUT_SDC) $(LAYOUT_SHARED) flow/detail_route.tcl layout-hash-check
 	$(layout_hash)
