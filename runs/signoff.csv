@@ -6,19 +6,19 @@ jet_finder-reva,bench_overflow_crossings,0
 jet_finder-reva,bench_overflows_within_rate,0
 jet_finder-reva,bench_steady_from_ns,1027
 jet_finder-reva,bench_steady_to_ns,11057
-jet_finder-reva,cell_area_um2,11559.8
+jet_finder-reva,cell_area_um2,11519
 jet_finder-reva,core_area_um2,27716
 jet_finder-reva,die_area_um2,28483.5
-jet_finder-reva,excepted_endpoints,1246
+jet_finder-reva,excepted_endpoints,832
 jet_finder-reva,exceptions,12
-jet_finder-reva,hold_slack_ns,0.008997
+jet_finder-reva,hold_slack_ns,0.00627
 jet_finder-reva,max_delays_ns,10.998
 jet_finder-reva,period_ns,0.998
-jet_finder-reva,power_mw,92.0569
-jet_finder-reva,setup_slack_ns,0.045629
-jet_finder-reva,synth_cells,57989
-jet_finder-reva,timed_endpoints,104745
-jet_finder-reva,wire_length_um,502652
+jet_finder-reva,power_mw,92.2978
+jet_finder-reva,setup_slack_ns,0.05165
+jet_finder-reva,synth_cells,58220
+jet_finder-reva,timed_endpoints,104793
+jet_finder-reva,wire_length_um,497309
 jet_finder-revb,bench_cycles_per_crossing,25
 jet_finder-revb,bench_dropped_shares,0
 jet_finder-revb,bench_latency_cycles,74
@@ -26,19 +26,19 @@ jet_finder-revb,bench_overflow_crossings,0
 jet_finder-revb,bench_overflows_within_rate,0
 jet_finder-revb,bench_steady_from_ns,1027
 jet_finder-revb,bench_steady_to_ns,11057
-jet_finder-revb,cell_area_um2,11561.5
+jet_finder-revb,cell_area_um2,11513.3
 jet_finder-revb,core_area_um2,25109.7
 jet_finder-revb,die_area_um2,25853.3
-jet_finder-revb,excepted_endpoints,1246
+jet_finder-revb,excepted_endpoints,832
 jet_finder-revb,exceptions,12
-jet_finder-revb,hold_slack_ns,0.009156
+jet_finder-revb,hold_slack_ns,0.006779
 jet_finder-revb,max_delays_ns,10.998
 jet_finder-revb,period_ns,0.998
-jet_finder-revb,power_mw,92.539
-jet_finder-revb,setup_slack_ns,0.048681
-jet_finder-revb,synth_cells,57989
-jet_finder-revb,timed_endpoints,104745
-jet_finder-revb,wire_length_um,575902
+jet_finder-revb,power_mw,92.7108
+jet_finder-revb,setup_slack_ns,0.052251
+jet_finder-revb,synth_cells,58220
+jet_finder-revb,timed_endpoints,104793
+jet_finder-revb,wire_length_um,571669
 jet_finder_eco-reva,bench_cycles_per_crossing,25
 jet_finder_eco-reva,bench_dropped_shares,0
 jet_finder_eco-reva,bench_latency_cycles,74
