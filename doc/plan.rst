@@ -582,12 +582,12 @@ below it:
 The placed layout (``make check-floorplan``) is held only to the target,
 because repair, hold buffers and the tree are still to come.
 
-The figures below are those of the final layouts of release 2.0 in the
+The figures below are those of the final layouts of release 2.1 in the
 working build: core and die from their DEF, routed utilization, cells and
 SLVT share from the flow's final summary of the ``func`` mode. The
 utilization check (``scripts/check_floorplan.py --routed`` on each final DEF)
-passed on both, with ``PASS utilization: 49.76% routed, 49.50% to the planned
-50.00% required`` on revision A and 54.90% against 54.50% to 55.00% on
+passed on both, with ``PASS utilization: 49.61% routed, 49.50% to the planned
+50.00% required`` on revision A and 54.71% against 54.50% to 55.00% on
 revision B.
 
 .. list-table::
@@ -603,11 +603,11 @@ revision B.
      - 237.60 x 119.88 (28,483.5 um2)
      - 237.60 x 108.81 (25,853.3 um2)
    * - routed utilization (cells, taps and macros over the core)
-     - 49.76%
-     - 54.90%
+     - 49.61% (release 2.0: 49.76%)
+     - 54.71% (release 2.0: 54.90%)
    * - cells (SLVT share)
-     - 67,339 (5.5%)
-     - 67,565 (6.8%)
+     - 66,629 (7.6%)
+     - 66,599 (5.3%)
 
 Earlier outlines
 ~~~~~~~~~~~~~~~~
@@ -1513,3 +1513,30 @@ at SS, and SLVT at most 28% of the cells. The sign-off goal
 ``die_area_um2`` holds revision A to 28,750 um2 and revision B to
 25,982 um2. The hand-off views are built from the new layouts, and the pin
 table of release 2.0 is written from their committed abstracts.
+
+Release 2.1
+-----------
+
+Release 2.1 mends three defects of the RTL and times hold between ``clk``
+and ``hclk`` in test mode, on release 2.0's dies and pins. Ports, registers,
+``ID``, the jet word and the latency stay release 2.0's.
+
+* Bank. A window read that misses a scrub of its set and address takes the
+  word as zero (Sets and epochs, above).
+* Readback. The core waits to count 26 before a readback times out, so every
+  one of the 25 cycles after it takes the request can serve it
+  (``doc/interface.rst``, Transfers).
+* AHB-Lite slave. During the internal fabric reset the next state depends on
+  no state bit, so the state is known after the reset from any start value,
+  in a gate-level simulation too. A transfer taken during the reset's last
+  cycles is still held and carried out.
+* Constraints. The tester pulses ``clk`` and ``hclk`` together, so in
+  ``shift`` and ``capture`` every crossing is a same-edge path with a hold
+  check, and only ``func`` keeps the hold waiver. The flow variant times the
+  same hold at the common edge of its func periods, except through the
+  lockup latches, which pass their bit half a test period after it.
+
+The layouts keep 436 and 395 rows. Repair pays for the crossings' hold with
+delay cells, so the utilization check decides whether the new netlist fits
+the 50% and 55% targets on those rows. Sign-off is as for release 2.0, with
+hold met at FF in every mode.

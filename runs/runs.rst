@@ -412,3 +412,70 @@ standard-cell area without macros, after placement or routing.
      - 0
      - 11,560, 11,562 (sign-off)
      - ``signoff.rst``, ``doc/release.rst`` (Release 2.0)
+   * - Release 2.1, round 1: mended netlist on release 2.0's flow, the new
+       constraints; B's rows derived from A
+     - final
+     - +41.4, +40.1
+     - 0
+     - +8.1, +8.7
+     - 0
+     - 0
+     - 49.92%, 54.60% utilization (B on 396 rows, pins moved)
+     - ``release_2_1.rst``
+   * - Release 2.1, round 2: rows fixed at 436 and 395, lockup latches left to
+       the shift mode
+     - final
+     - +45.2, +40.7
+     - 0
+     - +8.5, +2.5
+     - 0
+     - 0
+     - 49.89%, 55.02% utilization (B over its target)
+     - ``release_2_1.rst``
+   * - Release 2.1 trial on B: power and area recovery at global route
+     - global route
+     - +27.9
+     - 0
+     - +10.1
+     - 0
+     - not run
+     - taken back by the router, no area saved
+     - ``release_2_1.rst``
+   * - Release 2.1 trial on B: hold repair at global route mends only the ends
+       under the margin
+     - global route
+     - +27.8
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 54.69% utilization
+     - ``release_2_1.rst``
+   * - Release 2.1, round 3: the same on both revisions
+     - final, sign-off slack
+     - +51.6, +52.3 (sign-off)
+     - 0
+     - +6.3, -0.2 (sign-off)
+     - 0
+     - 0
+     - 49.60%, 54.70% utilization
+     - ``release_2_1.rst``
+   * - Release 2.1, round 4: ECO hold target 3 ps
+     - final, sign-off slack
+     - +51.6, +52.3 (sign-off)
+     - 0
+     - +6.3, +2.3 (sign-off)
+     - 0
+     - 0
+     - 49.60%, 54.70% utilization
+     - ``release_2_1.rst``
+   * - Release 2.1, round 5: ECO hold target 8 ps, working build, ``signoff
+       run --record``
+     - final, sign-off
+     - +51.6, +52.3 (sign-off)
+     - 0
+     - +6.3, +6.8 (sign-off)
+     - 0
+     - 0
+     - 11,519, 11,513 (sign-off), 49.61%, 54.71% utilization
+     - ``release_2_1.rst``, ``signoff.rst``
