@@ -10,11 +10,12 @@ its west edge and sends the six highest jets of every bunch crossing from its
 east edge to the merger across the die. It is configured over AHB-Lite on its
 north edge. The core clock, the core reset and the test ports enter on the
 south edge. Ports, formats, registers and behaviour are specified in
-``doc/interface.rst``.
+*Interface of the forward jet finder*.
 
 The six instances are identical and take the same views. The ``ID`` register
-reads 0x4A460003 in every instance of release 2.0, as in releases 1.3 and
-1.4, so software tells the wedges apart by their bus addresses only.
+reads 0x4A460003 in every instance of release 2.1, as in releases 1.3 to 2.0.
+Software therefore cannot tell release 2.1 from release 2.0 by ``ID``, and it
+tells the wedges apart by their bus addresses only.
 
 Every figure below names the run that made it. Figures that rest on the
 register files' typical-only views are estimates (see Estimates).
@@ -29,170 +30,155 @@ still awaits the chip lead's approval. Revision A therefore ships without the
 change. Use revision A unless that floorplan is approved, and revision B once
 it is.
 
-Revision B cedes a full-width strip at the north edge to the neighbour. In
-release 2.0 the strip is 11.07 um high (41 rows), which brings revision B's
-routed utilization to 54.90%, within the 55% of the specification. No macro
-lies in the strip, and no macro moves. The AHB-Lite pins follow the north
-edge down in the same order and at the same x positions. The west, east and
-south pins keep exactly the positions of revision A, so the tower links, the
-jet link, the test ports and the core clock connect in the same places in
-both revisions, and an instance can change revision without moving its
-links. Revision B also keeps revision
-A's logic and scan chains flop for flop, so both revisions take the same test
+Revision B cedes a full-width strip at the north edge to the neighbour. The
+strip is 11.07 um high (41 rows, 9.4% of revision A's core height), which
+brings revision B's routed utilization to 54.71%, within the 55% of the
+specification. No macro lies in the strip, and no macro moves. The AHB-Lite
+pins follow the north edge down in the same order and at the same x
+positions. The west, east and south pins keep exactly the positions of
+revision A, so the tower links, the jet link, the test ports and the core
+clock connect in the same places in both revisions, and an instance can
+change revision without moving its links. Revision B also keeps revision A's
+logic and scan chains flop for flop, so both revisions take the same test
 patterns.
 
-Release 2.0 lays out both revisions again on the outline that the
-specification's 50% and 55% utilization gives, from release 1.4's netlist
-unchanged (``doc/plan.rst``, Release 2.0). For the chip it changes:
+Release 2.1 against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* the die: 237.60 x 119.88 um for revision A and 237.60 x 108.81 um for
-  revision B, against 246.24 x 124.20 and 246.24 x 112.32 um in releases 1.0
-  to 1.4
-* every pin position. Each pin stays on its edge and in the same order along
-  it, and revision B keeps revision A's west, east and south pins. The exact
-  table is ``views/release_2_0_pins.csv`` (see Pins).
-* the LEF abstracts and timing models, built from the new layouts
-* every mask, because both revisions are placed and routed anew
-* the order of the scan chains, stitched again from the new placement, so
-  test patterns must be generated again (see Test)
+Release 2.1 mends three faults of the release 2.0 RTL, times hold between
+``clk`` and ``hclk`` in the test modes, and lays both revisions out again on
+release 2.0's die and pins. The run record *Release 2.1: three RTL mends and
+hold between the clocks in test mode* gives the layout rounds. The mends
+change what the block does in these cases only:
 
-The ports, the register map, ``ID``, the function and the latency of 74
-cycles are release 1.4's. Release 1.4 stays the release for a chip that keeps
+* Bank scrub. A window read whose word is scrubbed in the read's cycle or the
+  next now takes the word as zero. In release 2.0, after a stream cut short by
+  an irregular ``tower_bx``, the next crossing on that set could add a
+  left-over Et to its first shares.
+* Table readback. A readback is now served whenever a cycle without a tower
+  on its link comes within 25 ``clk`` cycles of the core seeing the request,
+  as the interface specification states. Release 2.0 answered ERROR when the
+  only such cycle was one of the last two.
+* AHB-Lite slave. During the internal fabric reset the slave's next state
+  depends on no state bit, so it leaves an unknown start state at once. The
+  four-state reset bench kept ``hreadyout``, ``hresp``, ``hrdata`` and most
+  ``jet_data`` words unknown on the release 2.0 synthesized netlist, and finds
+  every control output known on release 2.1's. A chip that simulates the
+  block's netlist in four states should therefore take release 2.1.
+
+For the chip, release 2.1 changes:
+
+* the timing models of both revisions (``views/reva/``, ``views/revb/``),
+  built from the new layouts. ``scan_in[2]`` and ``scan_in[4]`` change clock
+  (see Views).
+* the netlist and every mask, because both revisions are synthesized, placed
+  and routed anew
+* the scan chains, stitched again from the new placement, so test patterns
+  must be generated again (see Test)
+* hold between ``clk`` and ``hclk``, now timed and met in shift and capture
+  (see Test)
+* the clock arrival. The mean ``clk`` arrival at SS is 226.8 ps on revision A
+  and 226.3 ps on revision B, against 219.9 and 243.2 ps in release 2.0, so a
+  chip tree balanced to release 2.0 must be balanced again (see Clocks).
+
+The die, every pin position and the committed LEF abstracts are release
+2.0's. So are the ports, the register map, ``ID``, the jet word and the
+latency of 74 cycles. A chip that moves from release 1.4 also takes release
+2.0's new die and pin positions (*Release notes*, Release 2.0). Release 1.4 stays the release for a chip that keeps
 release 1.0's outline and pins, and it is rebuilt from its own commit
-``3d3de42`` (``doc/release.rst``, Rebuilding earlier releases).
+``3d3de42`` (*Release notes*, Rebuilding earlier releases).
 
-The release 2.0 layouts of the working build read as below: core and die
-from the routed DEF, utilization and cells from the flow's final summary of
-the ``func`` mode, slack and verdict from the sign-off runs of the release
-2.0 working build (``runs/signoff.rst``, Release 2.0), and the rest from
-``scripts/check_floorplan.py`` on the final DEFs (``--routed``, with release
-1.0's table for the pin order).
+The release 2.1 layouts read as below. Core, die, utilization and placed cells
+come from the flow's final summary of the ``func`` mode and from the routed
+DEF. Slack, workload, latency, power and verdict come from the sign-off runs
+of the release 2.1 working build, whole runs with ``--record``. Pins and
+macros come from ``scripts/check_floorplan.py`` on the final DEFs
+(``--routed``, with the release 2.0 pin table and release 1.0's table for
+the order, and revision A's DEF as the reference of revision B).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 22 22 16 16
 
    * - item
      - revision A
      - revision B
+     - release 2.0 (A, B)
      - run
    * - die (um)
      - 237.60 x 119.88
      - 237.60 x 108.81
+     - the same
      - routed DEF
    * - core (um)
      - 235.44 x 117.72 (436 rows)
      - 235.44 x 106.65 (395 rows)
-     - routed DEF (``doc/plan.rst``, Outline)
+     - the same
+     - routed DEF
    * - utilization (cells, taps and macros over the core)
-     - 49.76%
-     - 54.90%
-     - final summary of the flow, ``func`` mode
+     - 49.61%
+     - 54.71%
+     - 49.76%, 54.90%
+     - final summary of the flow
    * - placed cells
-     - 67,339, of them 700 spare and tie cells, none used
-     - 67,565, of them the same 700 spare and tie cells, none used
+     - 66,629, of them 700 spare and tie cells, none used
+     - 66,599, of them the same 700 spare and tie cells, none used
+     - 67,339, 67,565
      - final summary of the flow, routed netlist
    * - setup slack, worst over modes and corners
-     - +45.6 ps
-     - +48.7 ps
+     - +51.6 ps
+     - +52.3 ps
+     - +45.6, +48.7 ps
      - sign-off runs
    * - hold slack, worst over modes and corners
-     - +9.0 ps
-     - +9.2 ps
+     - +6.3 ps
+     - +6.8 ps
+     - +9.0, +9.2 ps
      - sign-off runs
+   * - sustained workload, 400 crossings
+     - 0 crossings with an overflow, 0 dropped shares, 25 cycles per crossing
+     - the same
+     - the same
+     - ``workload`` run of the testbench
+   * - latency, first tower to last jet
+     - 74 cycles
+     - 74 cycles
+     - 74 cycles
+     - every testbench run
+   * - power on the workload's steady window
+     - 92.3 mW
+     - 92.7 mW
+     - 92.1, 92.5 mW
+     - sign-off ``power``
    * - verdict
      - ``SIGNOFF PASS jet_finder-reva: 29 passed; not applicable: frozen,
        antenna, levels, faults, record``
      - ``SIGNOFF PASS jet_finder-revb: 30 passed; not applicable: antenna,
        levels, faults, record``, with ``frozen`` 5 of 5 against revision A
-     - sign-off runs with ``--record``
+     - the same counts
+     - sign-off runs
+   * - die and pins against release 2.0
+     - die, 208 of 208 signal pins and 2 of 2 supply pins equal
+     - the same
+     - reference
+     - floorplan check
    * - pin order along each edge against release 1.0
      - 67 west, 88 north, 33 east, 20 south pins in order
+     - the same
      - the same
      - floorplan check
    * - west, east and south pins, macros
      - reference
      - 120 of 120 pins where revision A has them, 88 north pins in revision
        A's order, 0 of 18 macros moved
+     - the same
      - floorplan check
-
-Release 1.4 is the previous base-layer release. Each register file clock
-pin has a clock gate of its own (see Clocks), and a bank skips the scrub of a
-streamed word that holds no Et. The figures in the sections below that name
-release 1.4's runs were measured on its layouts, on release 1.0's outline.
 
 The sign-off configurations are ``signoff/jet_finder.toml`` (revision A) and
 ``signoff/jet_finder_revb.toml`` (revision B). Revision B's configuration
 also holds its ports, logic, pins and pin order to revision A's layout
-(``[frozen]``). Release 1.4's figures in the next table come from ``make signoff
-NUM_THREADS=8`` in a fresh clone of the release commit ``3d3de42`` (the
-clean-checkout run): the sign-off runs of both revisions and our own checks
-on the same layouts. Its final DEFs are byte for byte those of the working
-build, and its figures equal the working build's.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 20 24 28
-
-   * - item
-     - revision A
-     - revision B
-     - run
-   * - die (um)
-     - 246.24 x 124.20
-     - 246.24 x 112.32
-     - routed DEF of each revision
-   * - core (um)
-     - 244.08 x 122.04 (452 rows)
-     - 244.08 x 110.16 (408 rows)
-     - routed DEF of each revision (``doc/plan.rst``, Earlier outlines)
-   * - utilization (cells, taps and macros over the core)
-     - 46.39%
-     - 51.28%
-     - final summary of the flow, ``func`` mode
-   * - placed cells
-     - 67,539, of them 700 spare and tie cells, none used
-     - 66,962, of them the same 700 spare and tie cells, none used
-     - final summary of the flow, ``make check-layout``
-   * - setup slack, worst over modes and corners
-     - +45.8 ps
-     - +50.5 ps
-     - sign-off runs
-   * - hold slack, worst over modes and corners
-     - +8.8 ps
-     - +6.1 ps
-     - sign-off runs
-   * - power on the workload's steady window
-     - 92.3 mW, 63.1 mW of it in the register files
-     - 92.5 mW, 63.1 mW of it in the register files
-     - sign-off ``power``
-   * - sustained workload, 400 crossings
-     - 0 crossings with an overflow, 0 dropped shares, 25 cycles per crossing
-     - the same
-     - ``workload`` run of the testbench in the sign-off runs
-   * - latency, first tower to last jet
-     - 74 cycles
-     - 74 cycles
-     - every testbench run in the sign-off runs
-   * - verdict
-     - ``SIGNOFF PASS jet_finder-reva: 30 passed; not applicable: frozen,
-       antenna, levels, faults``, ``record`` 22 of 22 figures equal
-     - ``SIGNOFF PASS jet_finder-revb: 31 passed; not applicable: antenna,
-       levels, faults``, ``record`` 22 of 22 figures equal
-     - clean-checkout sign-off runs (``runs/signoff.rst``)
-   * - ports, logic and pins against revision A
-     - reference
-     - ``frozen`` passed, 5 of 5 items
-     - sign-off run of revision B
-   * - west, east and south pins, macros
-     - reference
-     - 120 of 120 pins identical, 88 north pins in order, 0 of 18 macros
-       moved
-     - ``make check-layout VARIANT=revb``
-   * - die and pins against release 1.0
-     - die, 208 of 208 signal pins and both supply pins equal
-     - the same
-     - ``make check-layout``
+(``[frozen]``). The figures above come from the release 2.1 working build,
+not from a clean-checkout run.
 
 Views
 -----
@@ -232,41 +218,47 @@ The chip reads the committed views without building the block:
    * - view
      - revision A
      - revision B
-   * - LEF abstract and timing models of release 2.0
+   * - LEF abstract of releases 2.0 and 2.1, timing models of release 2.1
      - ``views/reva/``
      - ``views/revb/``
+   * - timing models of release 2.0
+     - ``views/reva/`` at ``c1c8751``
+     - ``views/revb/`` at ``c1c8751``
    * - LEF abstract of releases 1.0 to 1.4, timing models of release 1.4
      - ``views/reva/`` at ``3d3de42``
      - ``views/revb/`` at ``3d3de42``
 
-Release 2.0's abstracts have the new die and pin positions. The pin names,
-directions, layers and shapes are those of releases 1.0 to 1.4, as the
-routed DEFs show.
+The abstracts of release 2.0 carry the die and pin positions of both
+releases. Their pin names, directions, layers and shapes are those of
+releases 1.0 to 1.4.
 
 The sign-off ``rebuilt`` check holds the committed abstracts and models to
 those that ``make handoff`` builds from the routed layouts. It passed in the
-sign-off runs of the release 2.0 working build (``runs/signoff.rst``, Release
-2.0), 4 of 4 files on each revision. The timing models of release 2.0 have the
-208 signal pins of release 1.4's models, with the same directions. Three arcs
-changed with the new scan chains, because chains 0 to 3 now start with fabric
-flip-flops: ``scan_in[1]`` and ``scan_in[3]`` are checked against ``hclk``
-instead of ``clk``, and ``scan_in[4]`` against ``clk`` instead of ``hclk``. So
-``scan_in[0]`` to ``scan_in[3]`` are checked against ``hclk`` and
-``scan_in[4]`` to ``scan_in[7]`` against ``clk``, in both revisions and at
-every corner. The models of earlier releases are kept at their release commits
-(``doc/release.rst``, Rebuilding earlier releases).
+sign-off runs of the release 2.1 working build, 4 of 4 files on each
+revision, with each abstract equal byte for byte and no entry of a model
+different. The timing models of release 2.1
+have the 208 signal pins of release 2.0's models, with the same directions
+and kinds of arc. Two scan inputs changed clock with the new chains:
+``scan_in[2]`` is now checked against ``clk`` instead of ``hclk``, and
+``scan_in[4]`` against ``hclk`` instead of ``clk``. So ``scan_in[0]``,
+``scan_in[1]``, ``scan_in[3]`` and ``scan_in[4]`` are checked against
+``hclk``, and ``scan_in[2]`` and ``scan_in[5]`` to ``scan_in[7]`` against
+``clk``, in both revisions and at every corner. The models of earlier
+releases are kept at their release commits (*Release notes*, Rebuilding
+earlier releases).
 
 ``make check-views`` compares the abstract with the routed DEF and the
 timing model with the flat block, timed under the block's port budgets, and
 ``make check-views-fails`` shows that it fails on a spoiled copy of each
-(``views/README.rst``). On the release 2.0 views of the working build all 16
-timing rows of each revision (setup and hold of four port groups at SS and
-FF) agreed with the flat block within 0.1 ps on revision A and 0.8 ps on
-revision B, against a tolerance of 5 ps (release 1.4: within 0.4 ps). Each
-abstract matched its routed DEF, with 210 pins of equal layers and shapes.
-On both revisions the spoiled copies failed as they must: a model with the
-``jet_data[0]`` arc made 100 ps later fails the jet setup row alone, and an
-abstract with ``tower0_data[5]`` moved by 0.5 um fails on that pin alone.
+(*Views for chip integration*). On the release 2.1 views of the working
+build all 16 timing rows of each revision (setup and hold of four port
+groups at SS and FF) agreed with the flat block within 0.6 ps on revision A
+and 0.4 ps on revision B, against a tolerance of 5 ps (release 2.0: within
+0.1 and 0.8 ps). Each abstract matched its routed DEF, with 210 pins of equal
+layers and shapes. On both revisions the spoiled copies failed as they must.
+A model with the ``jet_data[0]`` arc made 100 ps later fails the jet setup
+row alone, and an abstract with ``tower0_data[5]`` moved by 0.5 um fails on
+that pin alone.
 
 The models time the inputs of a gate one at a time, as the sign-off timer
 does. Where one signal drives two inputs of a gate (``AO32x1`` with B1 and B2
@@ -325,52 +317,50 @@ drives 10 fF.
      - none, set before the clocks start
 
 ``make check-views`` times the flat routed block under these budgets. The
-worst setup slack of each group at SS reads as below, and the timing models
-agree with the flat block within 0.8 ps on every row of both corners. Hold at
-FF is under Hold at the fast corner.
+worst setup slack of each group at SS reads as below. Hold at FF is under
+Hold at the fast corner.
 
 .. list-table:: Worst setup slack at SS of each port group (ps), flat block in
-   ``make check-views`` on the release 2.0 views of the working build
+   ``make check-views`` on the release 2.1 views of the working build
    :header-rows: 1
 
    * - port group
      - revision A
      - revision B
      - worst port (A, B)
-     - release 1.4 (A, B)
+     - release 2.0 (A, B)
    * - tower inputs
-     - +278.1
-     - +257.3
-     - ``tower1_data[28]``, ``tower1_valid``
-     - +298.7, +278.6
+     - +281.9
+     - +269.4
+     - ``tower1_data[8]``, ``tower1_data[11]``
+     - +278.1, +257.3
    * - jet outputs
-     - +256.8
-     - +190.4
-     - ``jet_data[18]``, ``jet_data[28]``
-     - +260.5, +245.4
+     - +184.2
+     - +192.5
+     - ``jet_data[25]``, ``jet_data[23]``
+     - +256.8, +190.4
    * - AHB-Lite inputs
-     - +1395.6
-     - +1353.0
-     - ``haddr[3]``, ``hsel``
-     - +1397.8, +1412.9
+     - +1435.0
+     - +1421.7
+     - ``haddr[3]``, ``haddr[3]``
+     - +1395.6, +1353.0
    * - AHB-Lite outputs
-     - +1916.3
-     - +1871.6
-     - ``hrdata[8]``, ``hrdata[17]``
-     - +1907.1, +1915.6
+     - +1901.2
+     - +1898.9
+     - ``hrdata[14]``, ``hrdata[12]``
+     - +1916.3, +1871.6
 
-Against release 1.4, the tower inputs lost 20.6 ps (A) and 21.3 ps (B).
-Revision B's jet outputs lost 55.0 ps, its AHB-Lite inputs 59.9 ps and its
-AHB-Lite outputs 44.0 ps. Every group still meets its budget with more than
-190 ps to spare.
+Against release 2.0, revision A's jet outputs lost 72.6 ps and its AHB-Lite
+outputs 15.1 ps. Every other group gained between 2.1 and 68.7 ps. Every
+group still meets its budget with more than 180 ps to spare.
 
 The budgets themselves are unchanged. They count from the mean clock
-arrival, which moves with the release 2.0 tree, so the chip meets them from
-the new mean of the revision that it carries. Inside the block the ``clk``
-port registers now lie up to 28.5 ps (A) and 25.6 ps (B) from that mean at
-SS (see Clocks). An input whose register is clocked ahead of the mean loses
-that much slack, and an output whose register is clocked after it loses as
-much.
+arrival, which moves with every new tree, so the chip meets them from the
+release 2.1 mean of the revision that it carries. Inside the block the
+``clk`` port registers lie up to 13.9 ps (A) and 15.6 ps (B) from that
+mean at SS (see Clocks). An input whose register is clocked ahead of the mean
+loses that much slack, and an output whose register is clocked after it
+loses as much.
 
 Pins
 ----
@@ -384,21 +374,24 @@ south to north or from west to east. Bits of a bus in consecutive slots on one
 layer are grouped, and the range names the bit in the first slot, then the
 bit in the last slot.
 
-Release 2.0 moves every pin against releases 1.0 to 1.4. Each pin stays on
-its edge and layer, with its shape, and in the same order along the edge,
-and the pins sit a little closer: 1.39 to 1.44 um apart within a tower link
-bus on the west edge (1.49 to 1.54 um before), 1.30 to 1.34 um within an
-AHB-Lite bus on the north edge (1.34 to 1.39 um) and 1.92 to 1.97 um within
-the jet bus on the east edge (2.02 to 2.06 um). Revision B keeps revision
-A's west, east and south pins exactly.
+Release 2.1 keeps every pin of release 2.0. Release 2.0 moved every pin
+against releases 1.0 to 1.4. Each pin stayed on its edge and layer, with its
+shape, and in the same order along the edge, and the pins sit a little
+closer: 1.39 to 1.44 um apart within a tower link bus on the west edge (1.49
+to 1.54 um before), 1.30 to 1.34 um within an AHB-Lite bus on the north edge
+(1.34 to 1.39 um) and 1.92 to 1.97 um within the jet bus on the east edge
+(2.02 to 2.06 um). Revision B keeps revision A's west, east and south pins
+exactly.
 
 The exact table of the die and pins of both revisions is
 ``views/release_2_0_pins.csv``, which ``scripts/pin_reference.py`` writes
-from the committed abstracts of release 2.0 (``views/README.rst``). ``make
-check-layout`` compares each routed DEF with it in DEF units, and the order
-of the pins along each edge with release 1.0's table
-(``views/release_1_0_pins.csv``). On the final layouts of the working build
-every edge of both revisions keeps release 1.0's order.
+from the committed abstracts of release 2.0 (*Views for chip integration*).
+The floorplan check (``scripts/check_floorplan.py``, which ``make
+check-layout`` runs) compares each routed DEF with it in DEF units, and the
+order of the pins along each edge with release 1.0's table
+(``views/release_1_0_pins.csv``). On the final layouts of the release 2.1
+working build the die, all 208 signal pins and both supply pins of each
+revision equal the table, and every edge keeps release 1.0's order.
 
 The tables are generated from the routed DEF of each revision by
 ``scripts/pin_tables.py``, which stops on any pin that it cannot read or
@@ -431,13 +424,13 @@ file is clocked close to the flip-flops that capture its read data. The bank
 register files read and write on ``clk``, and the tables read on ``clk`` and
 write on ``hclk``.
 
-In release 2.0 the earliest ``clk`` sink at SS is a file clock pin on both
-revisions (``u_bank7.u_set1`` in A, ``u_bank3.u_set1`` in B). The latest is a
-flip-flop, a crossbar queue entry in A and ``u_bank6.written_long[3]`` in B.
+In release 2.1 the earliest ``clk`` sink at SS is a file clock pin on both
+revisions (``u_bank7.u_set1`` in A, ``u_bank0.u_set0`` in B). The latest is a
+flip-flop, ``u_box.in_cell[3]`` in A and ``u_max.peak_threshold[13]`` in B.
 A gate on an upper net loads that net and makes the subtrees below it later,
-so the latest sinks are later and the ``clk`` tree is wider than in release
-1.4. The earliest ``hclk`` sink is the write clock pin of the link 1 table in
-A and a scan lockup latch in B, and the latest is a fabric register in both.
+which widens the ``clk`` tree. The earliest ``hclk`` sink at SS is the write
+clock pin of the link 1 table in A and a scan lockup latch in B, and the
+latest is a fabric register in both.
 
 The specification limits the core tree to 350 ps of insertion delay and 80 ps
 of skew at every corner, so that the chip can balance each wedge with its
@@ -451,7 +444,7 @@ which takes the 5% OCV derates back out, and skew is the latest sink minus the
 earliest. The routed figures use extracted parasitics in the ``func`` mode.
 The shift and capture modes give the same figures at each corner.
 
-.. list-table:: ``clk`` insertion delay (ps), clock reports of the release 2.0
+.. list-table:: ``clk`` insertion delay (ps), clock reports of the release 2.1
    layouts of the working build (``make clock-report``)
    :header-rows: 1
 
@@ -463,42 +456,42 @@ The shift and capture modes give the same figures at each corner.
      - skew
    * - A
      - SS
-     - 192.9
-     - 219.9
-     - 256.3
-     - 63.4
+     - 200.4
+     - 226.8
+     - 263.9
+     - 63.5
    * - A
      - TT
-     - 145.8
-     - 163.8
-     - 188.0
-     - 42.2
+     - 149.8
+     - 167.9
+     - 200.4
+     - 50.6
    * - A
      - FF
-     - 120.0
-     - 133.2
-     - 156.6
-     - 36.7
+     - 122.5
+     - 136.0
+     - 167.1
+     - 44.6
    * - B
      - SS
-     - 206.5
-     - 243.2
-     - 282.6
-     - 76.2
+     - 184.2
+     - 226.3
+     - 258.8
+     - 74.5
    * - B
      - TT
-     - 151.6
-     - 180.2
-     - 216.0
-     - 64.4
+     - 136.0
+     - 168.5
+     - 196.0
+     - 60.1
    * - B
      - FF
-     - 121.4
-     - 145.6
-     - 181.0
-     - 59.6
+     - 109.1
+     - 137.4
+     - 163.3
+     - 54.2
 
-.. list-table:: ``hclk`` insertion delay (ps), clock reports of the release 2.0
+.. list-table:: ``hclk`` insertion delay (ps), clock reports of the release 2.1
    layouts of the working build (``make clock-report``)
    :header-rows: 1
 
@@ -510,59 +503,58 @@ The shift and capture modes give the same figures at each corner.
      - skew
    * - A
      - SS
-     - 133.9
-     - 148.2
-     - 155.5
-     - 21.6
+     - 143.5
+     - 157.8
+     - 162.9
+     - 19.4
    * - A
+     - TT
+     - 108.5
+     - 121.3
+     - 126.2
+     - 17.7
+   * - A
+     - FF
+     - 89.0
+     - 101.7
+     - 106.3
+     - 17.3
+   * - B
+     - SS
+     - 133.7
+     - 148.1
+     - 158.7
+     - 25.0
+   * - B
      - TT
      - 101.4
-     - 112.3
-     - 119.2
-     - 17.8
-   * - A
-     - FF
-     - 84.0
-     - 92.8
-     - 99.5
-     - 15.5
-   * - B
-     - SS
-     - 151.2
-     - 166.9
-     - 173.2
-     - 22.1
-   * - B
-     - TT
-     - 114.1
-     - 124.3
-     - 130.2
-     - 16.1
+     - 113.1
+     - 122.5
+     - 21.1
    * - B
      - FF
-     - 93.3
-     - 100.9
-     - 106.5
-     - 13.3
+     - 83.8
+     - 94.5
+     - 103.2
+     - 19.3
 
-At SS the ``clk`` insertion delay runs from 192.9 to 256.3 ps on revision A
-and from 206.5 to 282.6 ps on revision B, well inside the 350 ps limit. The
-skew is 63.4 ps (A) and 76.2 ps (B) against the 80 ps limit, so revision B
-keeps only 3.8 ps of skew margin. Release 1.4 had 214.9 to 253.4 ps with
-38.5 ps of skew (A) and 223.5 to 264.7 ps with 41.2 ps (B). The mean ``clk``
-arrival at SS is 219.9 ps on revision A and 243.2 ps on revision B, against
-223.8 and 234.8 ps in release 1.4, and the mean ``hclk`` arrival is 148.2
-and 166.9 ps, against 158.6 and 146.0 ps. A chip that was balanced to
-release 1.4 must therefore be balanced again, and the port budgets follow
-the new means (see Port timing).
+At SS the ``clk`` insertion delay runs from 200.4 to 263.9 ps on revision A
+and from 184.2 to 258.8 ps on revision B, well inside the 350 ps limit. The
+skew is 63.5 ps (A) and 74.5 ps (B) against the 80 ps limit, so revision B
+keeps 5.5 ps of skew margin. Release 2.0 had 192.9 to 256.3 ps with 63.4 ps
+of skew (A) and 206.5 to 282.6 ps with 76.2 ps (B). The mean ``clk`` arrival
+at SS is 226.8 ps on revision A and 226.3 ps on revision B, against 219.9 and
+243.2 ps in release 2.0, and the mean ``hclk`` arrival is 157.8 and 148.1 ps,
+against 148.2 and 166.9 ps. A chip that was balanced to release 2.0 must
+therefore be balanced again, and the port budgets follow the new means (see
+Port timing).
 
-The sign-off runs of the release 2.0 working build (``runs/signoff.rst``,
-Release 2.0) measured their own clock figures. On revision A they give a
-mean ``clk`` latency at SS of 218.1 ps and a register skew of 51.9 ps. The
-``clk`` port registers of the ``func`` mode lie within 28.5 ps of their mean
-arrival at SS, where 49.9 ps is allowed, and the worst clock slew is 26.0 ps
-at TT against a limit of 60 ps. On revision B the same figures are 241.8 ps,
-56.6 ps, 25.6 ps and 26.1 ps.
+The sign-off runs of the release 2.1 working build measured their own clock
+figures. On revision A they give a mean ``clk`` latency at SS of 225.8 ps and
+a register skew of 50.1 ps. The ``clk`` port registers of the ``func`` mode
+lie within 13.9 ps of their mean arrival at SS, where 49.9 ps is allowed, and
+the worst clock slew is 25.6 ps at TT against a limit of 60 ps. On revision B
+the same figures are 225.6 ps, 56.2 ps, 15.6 ps and 26.5 ps.
 
 Gated register file clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -579,7 +571,7 @@ them. The clock report lists every file clock pin with its arrival and slew
 and the spread between a bank file's two pins:
 
 .. list-table:: Register file clock pins (ps), clock reports of the release
-   2.0 layouts of the working build
+   2.1 layouts of the working build
    :header-rows: 1
 
    * - figure
@@ -588,96 +580,98 @@ and the spread between a bank file's two pins:
      - B, SS
      - B, TT
    * - arrival of the 34 file pins on ``clk``
-     - 192.9 to 222.1
-     - 145.8 to 168.4
-     - 206.5 to 251.5
-     - 151.6 to 193.7
+     - 200.4 to 231.7
+     - 149.8 to 174.7
+     - 184.2 to 208.9
+     - 136.0 to 158.3
    * - worst file pin slew (limit 60 ps at TT)
-     - 35.3
-     - 24.1
-     - 35.4
-     - 24.0
+     - 34.9
+     - 23.7
+     - 34.8
+     - 23.4
    * - largest spread between a bank file's two pins
-     - 14.3
-     - 12.1
-     - 14.9
-     - 10.2
+     - 22.3
+     - 20.7
+     - 4.6
+     - 5.9
 
-Release 1.4 had its file pins on ``clk`` at 231.8 to 253.4 ps (A) and 240.1
-to 264.7 ps (B) at SS, with a worst slew of 34.6 and 34.9 ps.
+Release 2.0 had its file pins on ``clk`` at 192.9 to 222.1 ps (A) and 206.5
+to 251.5 ps (B) at SS, with a worst slew of 35.3 and 35.4 ps.
 
-The file clocks now sit at or close to the registers that capture the
-files' read data. At SS the worst file pin follows its capture registers by
-34.0 ps on revision A and 34.6 ps on revision B, against 64.7 and 62.2 ps in
-release 1.4, and no file lags more than it did in release 1.4. One file of
-each revision is clocked ahead of its capture registers, ``u_bank7.u_set1``
-by 8.5 ps on A and ``u_bank3.u_set1`` by 2.4 ps on B
-(``scripts/file_paths.tcl`` on the release 2.0 layouts, an estimate). This
-is what keeps the bank loop met (see Estimates), and it costs the wider
-``clk`` tree above.
+The file clocks sit at or close to the registers that capture the files' read
+data. At SS the worst file pin follows its capture registers by 51.9 ps on
+revision A (``u_bank0.u_set1``) and 21.9 ps on revision B
+(``u_bank3.u_set0``), against 34.0 and 34.6 ps in release 2.0 and 64.7 and
+62.2 ps in release 1.4. Three files are clocked ahead of their capture
+registers, ``u_bank7.u_set1`` by 0.1 ps on A, and ``u_bank0.u_set0`` by
+5.5 ps and ``u_bank0.u_set1`` by 2.9 ps on B (``scripts/file_paths.tcl`` on
+the release 2.1 layouts, an estimate). This is what keeps the bank loop met
+(see Estimates), and it costs the wider ``clk`` tree above. No file follows
+its capture registers by more than the same file did in release 1.4, on
+either revision (the release 1.4 layouts built again at ``3d3de42``, whose
+worst lags equal the recorded 64.7 and 62.2 ps).
 
-The power of the files now follows the traffic (see Power).
+The power of the files follows the traffic (see Power).
 
 Hold at the fast corner
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The hold margin at FF is thin inside the block. The sign-off runs of the
-release 2.0 working build (``runs/signoff.rst``, Release 2.0) find the worst
-hold slack at FF, on scan paths, with the same figure in ``func``, shift and
-capture. On revision A it is +9.0 ps between two entries of a bank queue
-(``u_xbar.g_bank[0].u_queue.g_row[1].g_column[2].stored[6]`` to the scan
-input of ``u_xbar.g_bank[0].u_queue.g_row[1].g_column[3].stored[23]``). On
-revision B it is +9.2 ps between two local maximum registers
-(``u_max.peak_eta[2]`` to the scan input of ``u_max.peak_phi[8]``). Release
-1.4 had +8.8 ps (A) and +6.1 ps (B), the latter from the port
-``scan_in[4]``. The scan inputs now keep at least +22.5 ps (A,
-``scan_in[2]``) and +14.3 ps (B, ``scan_in[0]``), both into a fabric
-register's scan input (``scripts/scan_input_hold.tcl`` on the release 2.0
-layouts, FF, the same in all three modes). The register file inputs hold at
-FF with at least +16.6 ps (A, a table's write data) and +19.5 ps (B, a bank
-file's write data), against +17.0 and +18.5 ps in release 1.4
-(``runs/final_paths.rst``, Hold at FF, an estimate).
+release 2.1 working build find the worst hold slack at FF, on scan paths,
+with the same figure in ``func``, shift and capture. On revision A it is
++6.3 ps between two box sum registers (``u_box.history[173]`` to the scan
+input of ``u_box.column_sum[425]``). On revision B it is +6.8 ps between two
+entries of a bank queue
+(``u_xbar.g_bank[3].u_queue.g_row[2].g_column[3].stored[29]`` to the scan
+input of ``u_xbar.g_bank[3].u_queue.g_row[3].g_column[1].stored[27]``).
+Release 2.0 had +9.0 ps (A) and +9.2 ps (B).
+
+The scan inputs keep at least +15.4 ps (A, ``scan_in[1]``) and +14.0 ps (B,
+``scan_in[0]``), both into a fabric register's scan input
+(``scripts/scan_input_hold.tcl`` on the release 2.1 layouts, shift mode at
+FF). The register file inputs hold at FF with at least +15.0 ps on revision A,
+at a table's read address, and +19.5 ps on revision B, at a bank file's write
+data. These come from ``scripts/file_paths.tcl`` at FF on the release 2.1
+layouts and are estimates. Release 2.0 had +16.6 and +19.5 ps (*Final paths
+and margins*, Hold at FF).
 
 The functional ports have more. Hold repair gives them 20 ps of hold
-margin beyond the constraints (``runs/release_1_1.rst``, Port hold). The view
-check times the flat routed block under the block's port budgets, with a
-minimum delay of 0 from the mean clock arrival and the input driver named
-under Port timing. The timing models agree with it within 0.8 ps on every
-row.
+margin beyond the constraints (*Release 1.1: share path without
+head-of-line blocking*, Port hold). The view check times the flat routed
+block under the block's port budgets, with a minimum delay of 0 from the mean
+clock arrival and the input driver named under Port timing.
 
 .. list-table:: Worst hold slack at FF of each port group (ps), flat block in
-   ``make check-views`` on the release 2.0 views of the working build
+   ``make check-views`` on the release 2.1 views of the working build
    :header-rows: 1
 
    * - port group
      - revision A
      - revision B
      - worst port (A, B)
-     - release 1.4 (A, B)
+     - release 2.0 (A, B)
    * - tower inputs
-     - +39.8
-     - +41.5
-     - ``tower1_data[13]``, ``tower0_data[22]``
-     - +37.2, +35.3
+     - +39.1
+     - +38.6
+     - ``tower1_data[7]``, ``tower1_data[30]``
+     - +39.8, +41.5
    * - jet outputs
-     - +46.7
-     - +44.7
-     - ``jet_data[28]``, ``jet_data[0]``
-     - +42.3, +40.1
+     - +44.9
+     - +43.2
+     - ``jet_data[29]``, ``jet_data[28]``
+     - +46.7, +44.7
    * - AHB-Lite inputs
-     - +21.1
-     - +26.8
-     - ``hwdata[29]``, ``hwdata[28]``
-     - +14.1, +24.5
+     - +22.7
+     - +35.5
+     - ``hwdata[30]``, ``hwdata[19]``
+     - +21.1, +26.8
    * - AHB-Lite outputs
-     - +58.5
-     - +65.9
-     - ``hreadyout``, ``hresp``
-     - +63.7, +68.6
+     - +63.2
+     - +70.5
+     - ``hreadyout``, ``hreadyout``
+     - +58.5, +65.9
 
-Every group now keeps more than the 20 ps that hold repair aims at. Revision
-A's AHB-Lite inputs came out 5.9 ps under it in release 1.4, and that
-difference was not traced further.
+Every group keeps more than the 20 ps that hold repair aims at.
 
 The chip's flat timing is typically a few ps worse for hold than the block
 alone, so margins of this size can be used up at the chip level. The chip
@@ -691,8 +685,8 @@ Resets
 Both resets are active low and asynchronous at the port. Inside, each is
 synchronized by two flip-flops in its own clock and then acts synchronously,
 so the chip may assert and release them at any time. What each reset clears
-and keeps is specified in ``doc/interface.rst`` (Resets). No reset clears the
-split tables.
+and keeps is specified in *Interface of the forward jet finder* (Resets). No
+reset clears the split tables.
 
 .. list-table::
    :header-rows: 1
@@ -717,8 +711,9 @@ After power-up, software brings an instance into service in this order:
 #. Write ``THRESHOLD`` and ``SCALE``.
 #. Poll ``STATUS`` until ``core_ready`` is 1 and ``cfg_pending`` is 0.
 #. Send ``tower_bx`` every 25 ``clk`` cycles. The jets of the first accepted
-   crossing are the first to leave (``doc/interface.rst``, Crossings, for the
-   ``tower_bx`` that counts and the crossing that is accepted first).
+   crossing are the first to leave (*Interface of the forward jet finder*,
+   Crossings, for the ``tower_bx`` that counts and the crossing that is
+   accepted first).
 
 Configuration written while the core is in reset is applied when the core
 comes out of it. After a core reset alone, the core fetches the configuration
@@ -763,6 +758,19 @@ cells, and ``rst_n`` and ``hresetn`` reset their domains directly. The tester
 therefore controls reset during capture, and drives both reset ports like the
 scan ports.
 
+The tester pulses ``clk`` and ``hclk`` together in shift and capture, and
+patterns must keep both rising edges on one tester edge, because hold between
+the two clocks is timed at that common edge. Every path between the clocks is
+then a same-edge path, and its hold is met at FF on both revisions. The
+sign-off slack items ``hold/shift/FF`` and ``hold/capture/FF``, which take
+every path of the mode with the crossings among them, read +6.3 ps on
+revision A and +6.8 ps on revision B. In ``func`` the clocks are
+asynchronous, so ``func`` alone keeps the waiver of hold between them.
+Release 2.0 was constrained with that waiver in every mode. Timed with the
+release 2.1 constraints, its layouts miss this hold at FF by 32.3 ps (A) and
+50.1 ps (B) (*Release 2.1: three RTL mends and hold between the clocks in
+test mode*, Hold between the clocks).
+
 Every flip-flop is on one of eight scan chains. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``, which lie in the n-th eighth of the south
 edge. Revision A's flip-flops are cut by x into eight groups of equal count,
@@ -770,14 +778,13 @@ and chain n holds the n-th group from the west. Revision B keeps revision A's
 chains flop for flop, so both revisions have the same chains and take the
 same patterns. A chain that holds fabric flip-flops starts with them and
 passes into the core flip-flops through one lockup latch
-(``DLLx1_ASAP7_75t_R``, on ``hclk``). No chain ends on the first stage of a
-synchronizer. The tester pulses ``clk`` and ``hclk`` together. The latch holds
-the last fabric bit while ``hclk`` is high, so the two clock edges may be up
-to half a period apart. The latch adds no shift cycle, so a chain shifts in as
-many cycles as it has flip-flops.
+(``DLLx1_ASAP7_75t_R``, on ``hclk``), which passes the last fabric bit when
+``hclk`` falls. No chain ends on the first stage of a synchronizer. The latch
+adds no shift cycle, so a chain shifts in as many cycles as it has
+flip-flops.
 
-.. list-table:: Scan chains of the routed layouts of release 2.0, the same in
-   both revisions (scan chain report of the flow)
+.. list-table:: Scan chains of the routed layouts of release 2.1, the same in
+   both revisions (scan stitch log of each revision)
    :header-rows: 1
 
    * - chain
@@ -785,63 +792,72 @@ many cycles as it has flip-flops.
      - ``hclk`` flip-flops
      - lockup latches
    * - 0
-     - 2,094
-     - 351
+     - 2,095
+     - 348
      - 1
    * - 1
-     - 2,094
-     - 2
+     - 2,095
+     - 6
      - 1
    * - 2
-     - 2,094
-     - 1
-     - 1
+     - 2,095
+     - 0
+     - 0
    * - 3
-     - 2,094
-     - 3
+     - 2,095
+     - 2
      - 1
    * - 4
-     - 2,094
-     - 0
-     - 0
+     - 2,095
+     - 1
+     - 1
    * - 5
-     - 2,094
+     - 2,095
      - 0
      - 0
    * - 6
-     - 2,094
+     - 2,095
      - 0
      - 0
    * - 7
-     - 2,094
+     - 2,095
      - 0
      - 0
    * - all
-     - 16,752
+     - 16,760
      - 357
      - 4
 
-The chains of release 2.0 were stitched again from the new placement. They
-keep their count and length, but their order differs from release 1.4's, and
-chains 0 to 3 now start with fabric flip-flops, each with a lockup latch.
-Chain 4 no longer holds a fabric flip-flop. Test patterns of release 1.4 and
-earlier therefore do not apply, and patterns are generated again from the
-release 2.0 netlist of the revision.
+The figures come from the chain table that the scan stitch stage writes to
+its log (``build/layout/reva/logs/scan_stitch.log`` and the same file of
+revision B, equal line for line). Revision A's chain order
+(``build/layout/reva/scan_order.txt``, which revision B takes) holds 2,095
+flip-flops in each chain, and the floorplan check counts the same lengths,
+``hclk`` flip-flops and latches on both final DEFs.
+
+The chains of release 2.1 were stitched again from the new placement. Each
+holds 2,095 flip-flops, one more than in release 2.0, because the bank mend
+adds one register to each of the eight banks. Chains 0, 1, 3 and 4 now start
+with fabric flip-flops, each with a lockup latch. Chain 2 no longer holds a
+fabric flip-flop, and chain 4 now holds one (``u_regs.u_fabric.hreadyout``).
+Test patterns of release 2.0 and earlier therefore do not apply, and patterns
+are generated again from the release 2.1 netlist of the revision.
 
 ``make scan-flush`` shifts a random sequence through every chain of the routed
-netlist and compares each ``scan_out`` with its ``scan_in``. It passed on the
-routed netlists of both revisions of release 2.0 (``SCAN FLUSH PASS: 8
-chains`` on each), and ``make scan-flush-broken`` failed on a copy with chain
-3 cut, as it must.
+netlist and compares each ``scan_out`` with its ``scan_in``, and ``make
+scan-flush-broken`` must fail on a copy with chain 3 cut. On the routed
+netlists of release 2.0 the flush passed (``SCAN FLUSH PASS: 8 chains`` on
+each revision) and the cut copy failed. Neither has been run on the release
+2.1 netlists yet.
 
 Power
 -----
 
 The supply pins are the block's M9 straps, vertical, 1.6 um wide, every
-10.8 um, over the full core height. In release 2.0 ``VDD`` has 21 straps and
-``VSS`` 22 in both revisions, one of each fewer than in releases 1.0 to 1.4
-(routed DEF, tables under Pins). The chip's grid connects to every strap
-from above. The block's drop below assumes ideal supplies at all of them.
+10.8 um, over the full core height. ``VDD`` has 21 straps and ``VSS`` 22 in
+both revisions, as in release 2.0 (routed DEF, tables under Pins). The chip's
+grid connects to every strap from above. The block's drop below assumes ideal
+supplies at all of them.
 
 The specification allows a static IR drop of 2% on each rail, from the chip's
 supply to the cells. The drops of the chip's grid and of the block's grid add,
@@ -850,7 +866,7 @@ only what the block leaves. The sign-off check gives the drop as a share of
 the 0.70 V supply, so 2% is 14.0 mV.
 
 .. list-table:: Static IR drop on the workload, ``ir`` check of the sign-off
-   runs of the release 2.0 working build
+   runs of the release 2.1 working build
    :header-rows: 1
 
    * - revision
@@ -859,37 +875,36 @@ the 0.70 V supply, so 2% is 14.0 mV.
      - left for the chip's grid, ``VDD``
      - left for the chip's grid, ``VSS``
    * - A
-     - 0.38% (2.65 mV)
+     - 0.38% (2.67 mV)
      - 0.44% (3.05 mV)
      - 1.62% (11.3 mV)
      - 1.56% (11.0 mV)
    * - B
-     - 0.64% (4.46 mV)
-     - 0.60% (4.17 mV)
-     - 1.36% (9.5 mV)
-     - 1.40% (9.8 mV)
+     - 0.37% (2.56 mV)
+     - 0.44% (3.05 mV)
+     - 1.63% (11.4 mV)
+     - 1.56% (11.0 mV)
 
 The block's drop is an estimate, because it takes the specification's
 0.5 mW for each bank register file and 0.3 mW for each table. The chip should
-therefore not plan to use all of what is left. On revision A the worst
-``VSS`` drop lies at the register file ``u_bank7.u_set0.u_mem``. On revision
-B both rails drop most at ``clkbuf_3_4_0_clk``, a BUFx12f of the ``clk``
-tree near (181.06, 65.07) um. Release 1.4 dropped 0.40% on ``VDD`` and 0.47%
-on ``VSS`` in both revisions.
+therefore not plan to use all of what is left. The worst ``VSS`` drop lies
+at the register file ``u_bank7.u_set0.u_mem`` on both revisions. The worst
+``VDD`` drop lies at ``rebuffer1713`` near (52.54, 40.23) um on revision A
+and at the register file ``u_bank5.u_set1.u_mem`` on revision B. Release 2.0
+dropped 0.38% on ``VDD`` and 0.44% on ``VSS`` (A), and 0.64% and 0.60% (B).
 
 The power is taken on the sustained workload of 400 crossings (the testbench's
 ``workload`` run, ``func`` mode, TT corner), with the activity of its steady
 window from 1,027 to 11,057 ns, after the tables and the configuration are
-loaded. One instance draws 92.1 mW in revision A and 92.5 mW in revision B, of
-which 63.1 mW is charged to the register files by their typical views
-(``power`` check of the sign-off runs of the release 2.0 working build).
-Release 1.4 drew 92.3 and 92.5 mW. The netlist and its activity are unchanged,
-so the new outline moved the power by less than 0.2 mW. Release 1.3 drew 133.1
-and 133.6 mW, before the file clocks were gated. The six instances draw about
-0.55 W, an estimate like the figures it comes from.
+loaded. One instance draws 92.3 mW in revision A and 92.7 mW in revision B,
+of which 63.1 mW (A) and 63.0 mW (B) is charged to the register files by
+their typical views (``power`` check of the sign-off runs of the release 2.1
+working build). Release 2.0 drew 92.1 and 92.5 mW. Release 1.3 drew 133.1 and
+133.6 mW, before the file clocks were gated. Six instances draw about 0.55 W
+(A) or 0.56 W (B), an estimate like the figures it comes from.
 
 With the gated clocks a register file is charged only in the cycles in which
-it reads or writes, so the files' power now follows the traffic. On the
+it reads or writes, so the files' power follows the traffic. On the
 workload a bank file reads in about 35 and writes in about 20 of every 50
 cycles. Traffic that fills the banks more often draws more. A gate can
 only take clock edges away, so release 1.3's figures bound the files' power,
@@ -898,14 +913,16 @@ and a chip that plans its supply for other traffic should take them.
 Routing over the block
 ----------------------
 
-Signals are routed on M1 to M7 only. The sign-off runs of the release 2.0
+Signals are routed on M1 to M7 only. The sign-off runs of the release 2.1
 working build measured no signal wire on M8 or M9 and no net above M7 in
 either revision (``routing`` check), and the floorplan check finds no pin or
-net above M7 on both layouts of release 2.0, as on those of release 1.4. The
-block's grid uses M1 and M2 rails, M5 and M6 straps, sparse vertical M7 straps
-that join M6 to M8, horizontal M8 straps and vertical M9 straps, all over the
-whole core (``flow/pdn.tcl``). The upper straps come in pairs, ``VSS`` then
-``VDD`` going north or east, as the routed DEF of each revision shows.
+net above M7 on both layouts. The block's grid uses M1 and M2 rails, M5 and
+M6 straps, sparse vertical M7 straps that join M6 to M8, horizontal M8 straps
+and vertical M9 straps, all over the whole core (``flow/pdn.tcl``). The upper
+straps come in pairs, ``VSS`` then ``VDD`` going north or east, as the routed
+DEF of each revision shows. The M9 straps, which are the supply pins, equal
+release 2.0's in the floorplan check, and the M7 and M8 straps keep release
+2.0's count and first pair.
 
 .. list-table::
    :header-rows: 1
@@ -915,7 +932,7 @@ whole core (``flow/pdn.tcl``). The upper straps come in pairs, ``VSS`` then
      - width (um)
      - pitch (um)
      - first pair, ``VSS`` and ``VDD`` (um)
-     - straps in release 2.0
+     - straps
    * - M7
      - vertical
      - 0.544
@@ -947,10 +964,10 @@ Spare cells
 -----------
 
 Both revisions carry spare cells for later fixes made in the metal and via
-layers alone. Release 1.2 brought them in, and releases 1.4 and 2.0 place the
-same map again in both revisions after global placement and before the clock
-tree, with the same names and mix. None of them is used in release 2.0, so
-all 700 are spare.
+layers alone. Release 1.2 brought them in, and every base-layer release since
+places the same map again in both revisions after global placement and before
+the clock tree, with the same names and mix. None of them is used in release
+2.1, so all 700 are spare.
 There are 50 clusters on one 10 by 5 grid over each revision's core, with the
 same names in both revisions. A cluster holds 13 spare gates and one tie cell,
 all RVT:
@@ -993,14 +1010,14 @@ all RVT:
 A cell is named ``spare_rJcI_ROLE`` and the tie net ``spare_rJcI_tie_net``,
 with row J from 0 (south) to 4 and column I from 0 (west) to 9.
 ``eco/spare_cells.csv`` lists every cell with its cluster and the cluster's
-grid row and column. From release 2.0 the place stage sets each cluster's
-target point on the revision's own core (``scripts/spare_map.py place``), 23.54
-um apart in x on both revisions and 23.54 um (A) and 21.33 um (B) apart in y.
-13 clusters on each revision move off a macro, its halo or the pin band, by
-up to 6.8 um (A) and 10.1 um (B). The placed position is a few sites from the
-target point and is read from the layout.
+grid row and column. The place stage sets each cluster's target point on the
+revision's own core (``scripts/spare_map.py place``), 23.54 um apart in x on
+both revisions and 23.54 um (A) and 21.33 um (B) apart in y. 13 clusters on
+each revision move off a macro, its halo or the pin band, by up to 6.8 um (A)
+and 10.1 um (B), as in release 2.0. The placed position is a few sites from
+the target point and is read from the layout.
 
-In the release 2.0 layouts every spare input, the flop's CLK, D, SE and SI
+In the release 2.1 layouts every spare input, the flop's CLK, D, SE and SI
 included, is on its cluster's tie net, and every output is open (routed
 netlist of each revision). The eleven gates that release 1.3 connected in its
 own layouts have been spare since release 1.4, which was laid out anew. The
@@ -1010,7 +1027,7 @@ are not, because a dont_touch flop stops the clock tree builder. Our floorplan
 check and clock report count the 50 spare flops on a line of their own, and
 the floorplan check passes only while each has a tied clock and sits on no
 chain (``PASS spare flops: 50 spare flops, 50 with a tied clock, 0 on a
-chain`` on both release 1.4 and both release 2.0 layouts).
+chain`` on both release 2.1 layouts).
 
 A metal-only change that uses a spare should:
 
@@ -1033,16 +1050,17 @@ A metal-only change that uses a spare should:
   renames it, because the floorplan check holds every ``spare_*`` flop to a
   tied clock;
 * remove and route again the wires of the touched nets only, and hold the
-  layout to the release 2.0 database with the sign-off ``[frozen]`` kind
+  layout to the release 2.1 database with the sign-off ``[frozen]`` kind
   ``base_layers``.
 
 A spare gate that is used keeps its name and is no longer constant, while
 the map still lists it, so each change records the spares that it took.
 
-The metal-only ECO stage (``tools/README.rst``, ECO tools) makes such a
-change from an edit description, as release 1.3's was made.
+The metal-only ECO stage (*Tools*, ECO tools) makes such a change from an
+edit description, as release 1.3's was made.
 
-.. list-table:: Spare cells of each revision in release 2.0
+.. list-table:: Spare cells of each revision in release 2.1, counted in the
+   routed netlist
    :header-rows: 1
 
    * - cell
@@ -1073,14 +1091,14 @@ the views and are estimates:
 
 * the setup and hold slack of every path that starts or ends at a register
   file, the bank's add-and-forward loop and the table reads among them. In
-  the sign-off runs of the release 2.0 working build the worst setup path of
+  the sign-off runs of the release 2.1 working build the worst setup path of
   both revisions lies in the box sums and the worst hold paths are scan
-  connections, and none of them involves a register file. The bank loop
-  keeps +69.9 ps (A) and +80.8 ps (B) at SS (``scripts/file_paths.tcl`` on
-  the release 2.0 layouts), against +65.2 and +53.3 ps in release 1.4
+  connections. None of them involves a register file. The bank loop keeps
+  +76.4 ps (A) and +89.5 ps (B) at SS (``scripts/file_paths.tcl`` on the
+  release 2.1 layouts), against +69.9 and +80.8 ps in release 2.0
 * the clock insertion delay, skew and slew at the register files' clock
   pins, whose loads come from the typical view and which the file clock
-  gates now drive
+  gates drive
 * the power on the workload, of which the register files are most, and the
   static IR drop
 * DRC and LVS, which take the register files as black boxes with only their
