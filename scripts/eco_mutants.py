@@ -18,6 +18,8 @@ UNIT_RUNS = {
     "bank_restart_outputs": ("bank_restart_tb", ["+seed=1", "+outputs_only"]),
     "accum_bank": ("accum_bank_tb", ["+seed=1"]),
     "ram_gates": ("ram_gates_tb", ["+seed=1"]),
+    "ahb_regs": ("ahb_regs_tb", []),
+    "readback_window": ("readback_window_tb", []),
 }
 
 # The sign-off command's bench build, as its own command file shows it

@@ -985,20 +985,38 @@ module ahb_regs_tb;
         clear_sticky();
     endtask
 
-    // Transfers in the first cycles after a fabric reset are held and then carried out
+    // Releases hresetn. With first_edge set, the master leaves reset one edge
+    // before the port, so its address phase is on the bus at the first hclk edge
+    // after hresetn rises, while the internal reset is still on.
+    task automatic release_fabric_reset(input bit first_edge, input int phase);
+        if (first_edge) begin
+            master_early = 1'b1;
+            @(posedge hclk);
+            #(0.3 + 0.15 * phase);
+            master_early = 1'b0;
+            check(hsel && htrans[1] && hreadyout, "address phase on the bus before the first edge after hresetn rises");
+        end
+        hresetn = 1'b1;
+    endtask
+
+    // Transfers in the first cycles after a fabric reset are held and then
+    // carried out, taken at the second hclk edge after hresetn rises, then at
+    // the first
     task automatic test_first_cycle_after_fabric_reset();
         result_t     r;
         logic [63:0] row_data;
-        for (int trial = 0; trial < 24; trial++) begin
+        for (int trial = 0; trial < 48; trial++) begin
+            bit first_edge;
+            first_edge = (trial >= 24);
             @(posedge hclk);
-            #(0.1 + 0.16 * trial);
+            #(0.1 + 0.16 * (trial % 24));
             hresetn = 1'b0;
             #(4 * HCLK_PERIOD);
             fabric_model_reset();
             case (trial % 6)
                 0: begin
                     issue(make_xfer(1'b1, A_THRESHOLD, 32'(trial + 100)));
-                    hresetn = 1'b1;
+                    release_fabric_reset(first_edge, trial % 24);
                     collect(r);
                     check(!r.aborted && !r.error && r.waits >= 1, $sformatf("held write after reset (waits %0d)", r.waits));
                     r.waits = 0;
@@ -1007,23 +1025,23 @@ module ahb_regs_tb;
                 end
                 1: begin
                     issue(make_xfer(1'b0, A_SCALE, 0));
-                    hresetn = 1'b1;
+                    release_fabric_reset(first_edge, trial % 24);
                     collect(r);
                     check(!r.aborted && !r.error && r.waits >= 1 && r.rdata == 32'd3, $sformatf("held read after reset (waits %0d data %h)", r.waits, r.rdata));
                 end
                 2: begin
                     issue(make_xfer(1'b0, 12'h024, 0));
-                    hresetn = 1'b1;
+                    release_fabric_reset(first_edge, trial % 24);
                     collect(r);
                     check(!r.aborted && r.error && r.waits >= 2, $sformatf("held ERROR after reset (waits %0d)", r.waits));
                     exp_bus_error = 1'b1;
                 end
                 3: begin
                     row_data = {random32(), random32()};
-                    expect_table_write(1, 40 + trial, row_data);
-                    issue(make_xfer(1'b1, table_address(1, 40 + trial, 0), row_data[31:0]));
-                    issue(make_xfer(1'b1, table_address(1, 40 + trial, 1), row_data[63:32]));
-                    hresetn = 1'b1;
+                    expect_table_write(1, 40 + trial % 24, row_data);
+                    issue(make_xfer(1'b1, table_address(1, 40 + trial % 24, 0), row_data[31:0]));
+                    issue(make_xfer(1'b1, table_address(1, 40 + trial % 24, 1), row_data[63:32]));
+                    release_fabric_reset(first_edge, trial % 24);
                     collect(r);
                     check(!r.aborted && !r.error && r.waits >= 1, "held low word after reset");
                     r.waits = 0;
@@ -1033,7 +1051,7 @@ module ahb_regs_tb;
                 end
                 4: begin
                     issue(make_xfer(1'b0, table_address(0, 5, 1), 0));
-                    hresetn = 1'b1;
+                    release_fabric_reset(first_edge, trial % 24);
                     collect(r);
                     check(!r.aborted && !r.error && r.rdata == exp_table[0][5][63:32], $sformatf("held readback after reset (error %0d data %h)", r.error, r.rdata));
                 end
@@ -1041,7 +1059,7 @@ module ahb_regs_tb;
                     issue(make_xfer(1'b0, A_ID, 0));
                     issue(make_xfer(1'b1, A_SCALE, 32'd7));
                     issue(make_xfer(1'b0, A_SCALE, 0));
-                    hresetn = 1'b1;
+                    release_fabric_reset(first_edge, trial % 24);
                     collect(r);
                     check(!r.aborted && !r.error && r.waits >= 1 && r.rdata == ID_VALUE, "held ID read after reset");
                     collect(r);
@@ -1088,6 +1106,71 @@ module ahb_regs_tb;
         end
         expect_settled_status("after first-cycle transfers");
         clear_sticky();
+    endtask
+
+    // An address phase taken at the first or the second hclk edge after hresetn
+    // falls, before the internal reset is on. hreadyout must be high from the
+    // third edge to the end of the reset, also in the wait states of a readback.
+    task automatic test_transfer_at_reset_entry();
+        result_t r;
+        xfer_t   x;
+        int      taken_edge;
+        for (int trial = 0; trial < 20; trial++) begin
+            taken_edge = (trial < 10) ? 1 : 2;
+            case (trial % 5)
+                0: x = make_xfer(1'b0, A_SCALE, 0);
+                1: x = make_xfer(1'b0, 12'h024, 0);
+                2: x = make_xfer(1'b0, table_address(trial % 2, trial, 1), 0);
+                3: x = make_xfer(1'b1, table_address(0, trial, 0), random32());
+                default: x = make_xfer(1'b0, A_ID, 0);
+            endcase
+
+            // Edge 1 takes a phase presented before the fall. For edge 2 the
+            // master enters reset one edge after the port.
+            if (taken_edge == 1) begin
+                #(0.1);
+                issue(x);
+                @(posedge hclk);
+                #(0.3 + 0.17 * trial);
+                hresetn = 1'b0;
+                check(hsel && htrans[1] && hreadyout, $sformatf("address phase %h on the bus before edge 1", x.addr));
+                repeat (2) @(posedge hclk);
+            end else begin
+                @(posedge hclk);
+                #(0.3 + 0.17 * (trial - 10));
+                hresetn = 1'b0;
+                master_early = 1'b1;
+                issue(x);
+                @(posedge hclk);
+                #(0.5);
+                master_early = 1'b0;
+                check(hsel && htrans[1] && hreadyout, $sformatf("address phase %h on the bus before edge 2", x.addr));
+                @(posedge hclk);
+            end
+
+            // Edges 3 to 8
+            @(posedge hclk);
+            for (int edge_count = 3; edge_count <= 8; edge_count++) begin
+                #(0.5);
+                check(hreadyout === 1'b1, $sformatf("hreadyout %b at edge %0d after hresetn falls, address phase %h taken at edge %0d",
+                                                    hreadyout, edge_count, x.addr, taken_edge));
+                @(posedge hclk);
+            end
+            #(0.5);
+            hresetn = 1'b1;
+            fabric_model_reset();
+            collect(r);
+
+            // The bus works after the reset
+            wait_hclk(3);
+            run(make_xfer(1'b0, A_SCALE, 0), "SCALE after a transfer at reset entry");
+            if (trial % 5 == 2) begin
+                read_table_ok(trial % 2, trial, 1, "readback after one at reset entry");
+            end
+            expect_core_config("configuration after a transfer at reset entry");
+            wait_hclk(8);
+        end
+        expect_settled_status("after transfers at reset entry");
     endtask
 
     // A core reset in every cycle of a configuration copy
@@ -1455,6 +1538,7 @@ module ahb_regs_tb;
         test_back_to_back();
         test_timeout();
         test_first_cycle_after_fabric_reset();
+        test_transfer_at_reset_entry();
         test_core_reset_config();
         test_fabric_reset_config();
         test_status_resets();
