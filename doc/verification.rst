@@ -1786,3 +1786,110 @@ draw 26 of 30 and 19 of 20 with release 1.4's survivors (0, 14, 25, 28 and
 93) on both revisions (``runs/signoff.rst``, Release 2.0). The scan chains
 were stitched again, and ``make scan-flush`` passed on both new netlists
 while its copy with chain 3 cut failed.
+
+Release 2.1
+-----------
+
+Release 2.1 mends three defects of the RTL. Each has a test in the
+project's own benches that failed on the release 2.0 RTL or netlist and
+passes on release 2.1 (``runs/release_2_1.rst``, The mends):
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it drives and checks
+     - release 2.0
+     - release 2.1
+   * - ``accum_bank`` and ``accum_bank_new`` (bank unit bench, normal and
+       same-edge models)
+     - From crossing 120 on, crossing n writes one word of its set at
+       address 23 or 24 under the epoch of crossing n + 2. Crossing
+       n + 2's first share reads that word in its cycle 8 (address 23 or 24)
+       or 9 (address 24) while crossing n streams and scrubs the set. The
+       word before the read, the word written back and what crossing n + 2
+       streams are checked: the share must add to zero. At least 8 cases of
+       each kind.
+     - 121 of 39,725 checks failed (40 on the same-edge models, where only
+       address 24 in cycle 8 can fail)
+     - 39,725 passed on both models
+   * - ``readback_window3`` and ``readback_window4`` (top level, SPLITS 3
+       and 4)
+     - ``hclk`` exactly four ``clk`` periods. Both links carry a tower on a
+       row without shares in every cycle, except one free cycle on the read
+       link at request + G, G = 0 to 40, on each link. The OKAY positions
+       with the right word must form one run of exactly 25, and every other
+       G must end with ERROR and set ``bus_error`` and ``readback_error``.
+     - OKAY for G = 6 to 28, 23 positions, on both links and both SPLITS
+     - OKAY for G = 6 to 30, 25 positions
+   * - ``make xcheck-netlist`` (four-state reset bench on the synthesized
+       netlist)
+     - Both resets released at their minimum lengths from an all-unknown
+       start, then AHB-Lite reads and writes and towers for 1,000 ``clk``
+       cycles. ``hreadyout``, ``hresp``, ``jet_valid`` and ``scan_out`` must
+       be known in every cycle, ``hrdata`` in every read data phase and
+       ``jet_data`` while ``jet_valid`` is high.
+     - ``hreadyout`` unknown in 249 of 249 ``hclk`` cycles, ``hresp`` in
+       247, ``hrdata`` in 55 of 56 read data cycles, ``jet_data`` in 180 of
+       216 words
+     - every output known, 25 transfers, 120 jet words with Et
+
+The same reset bench on the RTL (``make xcheck``) passes on both releases,
+because a four-state run of the RTL takes the else branch of an ``if`` on an
+unknown. Its copy without resets (``make xcheck-fails-unreset``) still
+fails.
+
+The sign-off runs of the 2.1 working build repeat the function checks on
+the new netlists: ``bench`` 16 of 16, ``gatesim`` 24 of 24 on each
+revision's synthesized and routed netlists, ``equiv`` and ``rtl`` against the
+RTL (95 of 52,367 compare points of revision A rest on random cycles), and
+the mutant draw with release 1.4's survivors (0, 14, 25, 28 and 93).
+Coverage is now 100% of lines (937 of 937) and of branches (288 of 288),
+against 99.787% and 98.966% in release 2.0. The lines that the earlier
+releases left uncovered lay in the hold state of ``regs_fabric`` under the
+fabric reset (Runs, above), whose next-state logic the mend rewrote.
+
+Mutants of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/mutants/release_2_1.tsv`` holds 24 one-line mutants of the three
+mends, each with the runs that must catch it (``make
+mutants-release_2_1``). The first run caught 18. Two of the survivors were
+gaps of the benches: the hold flag stuck at 0, which drops an address phase
+taken at the first ``hclk`` edge after ``hresetn`` rises, and the flag set
+outside the reset, which holds ``hreadyout`` low after the third edge of a
+fabric reset. The register block's unit bench now drives both cases from
+the interface's wording and catches both mutants (64,223 checks, passing on
+the RTL). The run then caught 20 of 24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mend
+     - mutants
+     - caught
+     - survivors and why
+   * - scrub forwarding
+     - 11
+     - 9, by ``accum_bank`` and ``bank_restart``
+     - the fetch and the scrub compare without the address. A window read
+       meets the stream of its set only in cycles 8 and 9 of a normal
+       crossing, where a word reads as zero by its tag unless it is a
+       left-over word, so the wider compare changes only crossings that the
+       interface calls undefined.
+   * - readback window
+     - 5
+     - 5, by ``readback_window`` (23, 24 or 26 positions) and ``ahb_regs``
+     - none
+   * - fabric reset state
+     - 8
+     - 6, by ``ahb_regs``, ``fabric_reset``, ``resets`` and ``ahb``
+     - two next-state forms that keep an unknown state unknown through the
+       reset. No two-state run can see them. ``make xcheck`` catches the
+       first on the RTL, and ``make xcheck-netlist`` the second on its
+       synthesized netlist, where an ``if`` on an unknown does not take its
+       else branch.
+
+The top bench's runs ``readback``, ``ahb`` and ``resets`` catch none of the
+readback mutants, since no case puts the only free cycle at the window's
+edge. Every run used seed 1.
