@@ -846,9 +846,9 @@ are generated again from the release 2.1 netlist of the revision.
 ``make scan-flush`` shifts a random sequence through every chain of the routed
 netlist and compares each ``scan_out`` with its ``scan_in``, and ``make
 scan-flush-broken`` must fail on a copy with chain 3 cut. On the routed
-netlists of release 2.0 the flush passed (``SCAN FLUSH PASS: 8 chains`` on
-each revision) and the cut copy failed. Neither has been run on the release
-2.1 netlists yet.
+netlists of release 2.1 in the clean-checkout ``make signoff`` of
+``2f59ee2`` the flush passed (``SCAN FLUSH PASS: 8 chains``, 2,095 flops
+each, on each revision) and the cut copy failed.
 
 Power
 -----

@@ -1,6 +1,170 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 mends three defects of release 2.0's RTL and times hold between
+``clk`` and ``hclk`` in ``shift`` and ``capture``, and lays both revisions
+out again on release 2.0's dies and pins. Ports, registers, ``ID``
+(0x4A460003), the jet word, the latency of 74 cycles, the dies, every pin
+position and the LEF abstracts are release 2.0's. The netlist, the masks,
+the timing models, the clock arrival and the scan order are new.
+
+Release 2.1 is built by ``make signoff`` from a clean checkout of
+``2f59ee2``. The figures below come from that run (Sign-off verdicts). The
+mends, their tests and the layout runs are in ``runs/release_2_1.rst``.
+
+What changes for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Function, in three cases that release 2.0 got wrong:
+
+  * A crossing that the interface calls normal after a run of irregular
+    ``tower_bx`` no longer adds Et of an earlier crossing that a stream cut
+    short left behind.
+  * A table readback is served by a cycle without a valid tower on its link
+    in any of the 25 ``clk`` cycles after the core sees the request (release
+    2.0: 23 of them), and ends with ERROR otherwise.
+  * The AHB-Lite slave's state is known after the fabric reset from any
+    start value, so a gate-level simulation of the delivered netlist sees
+    ``hreadyout``, ``hresp`` and ``hrdata`` known. A real start state settles
+    into a known one, so only the gate-level simulation was affected.
+
+* Timing models (``views/reva``, ``views/revb``), rebuilt from the 2.1
+  layouts, each in a session of its own corner. The LEF abstracts are byte
+  for byte release 2.0's.
+* All masks. Both revisions are placed and routed anew from the new netlist.
+* Hold between ``clk`` and ``hclk`` is timed and met at FF in ``shift`` and
+  ``capture``, where the tester pulses both clocks together. The hand-off
+  SDC of each mode carries the same constraints. A chip that pulses the two
+  clocks together in test mode must keep their arrival at the block within
+  the skew these checks allow (``doc/integration.rst``, Test).
+* The scan order. The eight chains of 2,095 flops (release 2.0: 2,094), with
+  four lockup latches, were stitched again from the new placement. Test
+  patterns must be generated again from the 2.1 netlists.
+* Clock arrival. The mean ``clk`` arrival at SS is 226.8 ps on revision A
+  and 226.3 ps on revision B (release 2.0: 219.9 and 243.2 ps), and the
+  port budgets count from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A, 2.0 to 2.1
+     - revision B, 2.0 to 2.1
+     - run
+   * - routed utilization (target 50% and 55%, within half a point)
+     - 49.76% to 49.61%
+     - 54.90% to 54.71%
+     - sign-off ``placement``, ``make check-layout``
+   * - ``power_mw`` on the workload's steady window (goal 100 mW)
+     - 92.06 to 92.30 mW
+     - 92.54 to 92.71 mW
+     - sign-off ``power``
+   * - block setup at SS, hold at FF (every mode)
+     - +45.6, +9.0 to +51.6, +6.3 ps
+     - +48.7, +9.2 to +52.3, +6.8 ps
+     - sign-off ``slack``
+   * - hold between ``clk`` and ``hclk`` in ``shift`` and ``capture`` at FF
+     - not timed (release 2.0's layout timed so: -32.3 ps)
+     - not timed (release 2.0's layout timed so: -50.1 ps)
+     - sign-off ``slack``
+   * - static IR drop, worse rail
+     - 0.44% to 0.44%
+     - 0.64% to 0.44%
+     - sign-off ``ir``
+   * - wire length
+     - 502,652 to 497,309 um
+     - 575,902 to 571,669 um
+     - sign-off ``routing``
+   * - placed cells
+     - 67,339 to 66,629
+     - 67,565 to 66,599
+     - the flow's final summary
+
+Unchanged for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Ports, the dies, every pin position, layer and order, and the LEF
+  abstracts.
+* The register map, ``ID`` and ``STATUS``, the clocks, resets, modes and
+  port budgets. The constraints change only in the hold checks between the
+  clocks in test mode.
+* The latency of 74 cycles from the first tower to the last jet word, and 25
+  cycles a crossing.
+* The spare cell map: 50 clusters of 14 cells with the same names on both
+  revisions (``eco/spare_cells.csv``), all unused.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+The release commit is ``2f59ee2``. The commits after it change documents,
+two reset cases of the register block's unit bench and the mutant lists,
+and ``make units`` passes 16 of 16 at the head. ``git clone`` of it into a
+fresh folder (no ``build/`` folder beforehand, no link), then ``make
+signoff NUM_THREADS=8``, exited 0 in 4,685 s (78 minutes) on 8 threads of a
+15-core machine that other runs shared. Both final DEFs and the synthesized
+netlist of the clean build are byte for byte those of the working build
+(equal md5 sums), and each revision's LEF abstract and three timing models
+are those committed in ``views/`` (sign-off ``rebuilt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision A
+     - revision B
+   * - ``make signoff NUM_THREADS=8`` from a clean checkout of ``2f59ee2``,
+       sign-off runs
+     - ``SIGNOFF PASS jet_finder-reva: 29 passed``, with ``record`` 22 of
+       22 figures equal and the die goal met (``lock``, ``frozen``,
+       ``antenna``, ``levels`` and ``faults`` not applicable). ``lock`` had
+       no locked files beside that clone; ``signoff run --only lock`` in the
+       same clone with them passed 3 of 3.
+     - ``SIGNOFF PASS jet_finder-revb: 31 passed``, with ``lock``,
+       ``frozen`` 5 of 5 against revision A, ``record`` 22 of 22 and its own
+       die goal met (``antenna``, ``levels`` and ``faults`` not applicable)
+   * - the same run, own checks
+     - Utilization 49.61% (49.50% to 50.00% required), pins equal to the
+       release 2.0 table and in release 1.0's order on every edge, scan
+       flush (8 chains of 2,095 flops) and clock report pass, and each
+       failing copy fails (one pin moved by a track, one put on M6, two
+       swapped, chain 3 cut, low clock limits). SLVT share 7.6%.
+     - Utilization 54.71% (54.50% to 55.00% required), the same pin checks
+       and failing copies, revision A's 120 pins kept. SLVT share 5.3%.
+   * - the same run, ``make check-views`` and ``make check-views-fails``
+     - 16 of 16 rows within 5.0 ps, abstract equal to the routed DEF,
+       shifted arc and moved pin caught
+     - the same
+   * - the same run, ``make xcheck xcheck-fails-unreset xcheck-netlist``,
+       ``make units``, ``make same-edge-bench``
+     - ``XCHECK PASS`` on the RTL and on the synthesized netlist, and the
+       RTL copy without resets failed. ``units: 16 passed, 0 failed``.
+       ``lock``, ``design`` and ``bench`` 16 of 16 on the same-edge models,
+       6,758 bank meetings.
+     - (one RTL for both)
+   * - ``signoff run --record`` on the working build's layouts
+     - ``SIGNOFF PASS``, 29 passed, figures written to
+       ``runs/signoff.csv``
+     - ``SIGNOFF PASS``, 30 passed, figures written to
+       ``runs/signoff.csv``
+
+Known limits and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every figure that involves the register files rests on their typical-only
+  views and is an estimate, 63 of the 92 mW among them.
+* Hold at FF keeps +6.3 ps (A) and +6.8 ps (B) in sign-off, on scan shift
+  hops. The routed-layout ECO hands over at least 8 ps in the flow's timing,
+  which sign-off reads up to 1.7 ps lower.
+* The ECO tools (``tools/README.rst``) were last run at the commits of
+  releases 1.2 and 1.3, on those releases' layouts (Rebuilding earlier
+  releases, below), and not on the 2.x outline.
+* The sign-off ``rtl`` check rests 95 of 52,367 compare points on random
+  cycles (revision A), ``drc`` runs on sampled windows, and ``lvs`` traces
+  metal to cell pins without a device-level deck.
+
 Release 2.0
 -----------
 

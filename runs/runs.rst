@@ -479,3 +479,14 @@ standard-cell area without macros, after placement or routing.
      - 0
      - 11,519, 11,513 (sign-off), 49.61%, 54.71% utilization
      - ``release_2_1.rst``, ``signoff.rst``
+   * - Release 2.1 on A and B from a clean checkout of ``2f59ee2`` (``make
+       signoff NUM_THREADS=8``, both revisions in 4,685 s), final DEFs byte
+       for byte those of the working build
+     - final, sign-off
+     - +51.6, +52.3 (sign-off)
+     - 0
+     - +6.3, +6.8 (sign-off)
+     - 0
+     - 0
+     - 11,519, 11,513 (sign-off)
+     - ``signoff.rst``, ``doc/release.rst`` (Release 2.1)

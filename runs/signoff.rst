@@ -1,6 +1,79 @@
 Whole sign-off runs
 ===================
 
+Release 2.1
+-----------
+
+Runs on the working build
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final release 2.1 layouts of the working build were signed off by whole
+runs with ``--record`` on 8 cores, one after the other, which wrote both
+revisions' figures to ``runs/signoff.csv`` at ``1c620dc``::
+
+    SIGNOFF PASS jet_finder-reva: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS jet_finder-revb: 30 passed; not applicable: antenna, levels, faults, record
+
+Revision A::
+
+    PASS  bench        16 of 16 items passed, 84 s
+    PASS  equiv        6 of 6 items passed, 201 s
+    PASS  slack        54 of 54 items passed, 370 s
+    PASS  rtl          7 of 7 items passed, 456 s
+            note: not a full proof: 95 of 52367 compare points rest on 20000 random cycles (...)
+    PASS  gatesim      24 of 24 items passed, 1204 s
+    PASS  mutants      2 of 2 items passed, 1368 s
+    PASS  power        4 of 4 items passed, 1527 s
+    PASS  ir           2 of 2 items passed, 1948 s
+
+The slack items in every mode include hold between ``clk`` and ``hclk`` in
+``shift`` and ``capture``, which the constraints now time. The mutant draw
+leaves the survivors of releases 1.4 and 2.0 (0, 14, 25, 28 and 93) on both
+revisions, 26 of 30 and 19 of 20 caught. Coverage is 100% of lines (937)
+and branches (288).
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+``git clone`` of ``2f59ee2`` into a fresh folder, with no ``build/`` folder
+and no link, then ``make signoff NUM_THREADS=8``, exited 0 in 4,685 s (78
+minutes) on 8 threads of a 15-core machine, which the mutant runs and a CI
+run shared for part of the time. Both final DEFs and the synthesized netlist
+are byte for byte those of the working build (equal md5 sums), and
+``record`` found all 22 recorded figures of each revision equal. No locked
+files lay beside the clone when revision A's run started, so its ``lock``
+check had nothing to compare; ``signoff run signoff/jet_finder.toml --only
+lock`` in the same clone, with them in place, then passed 3 of 3, and
+revision B's run compared them. Its verdicts::
+
+    == signoff run signoff/jet_finder.toml -j 8
+    SIGNOFF PASS jet_finder-reva: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    == signoff run signoff/jet_finder_revb.toml -j 8
+    SIGNOFF PASS jet_finder-revb: 31 passed; not applicable: antenna, levels, faults
+    PASS utilization: 49.61% routed, 49.50% to the planned 50.00% required
+    check-layout-fails reva: tower0_data[5] moved by one track, jet_data[0] on M6 and tower0_data[5] swapped with tower0_data[6] were all caught
+    SCAN FLUSH PASS: 8 chains
+    scan-flush-broken: chain 3 cut and caught
+    PASS SLVT share 7.6%, at most 28.0%
+    PASS utilization: 54.71% routed, 54.50% to the planned 55.00% required
+    check-layout-fails revb: tower0_data[5] moved by one track, jet_data[0] on M6 and tower0_data[5] swapped with tower0_data[6] were all caught
+    SCAN FLUSH PASS: 8 chains
+    PASS SLVT share 5.3%, at most 28.0%
+    func_SS clk     16437      200.4      226.8      263.9       63.5
+    func_SS clk     16437      184.2      226.3      258.8       74.5
+    PASS timing: 16 of 16 rows within 5.0 ps
+    XCHECK PASS: control outputs known in 1000 clk and 249 hclk cycles after reset
+    XCHECK FAIL: 1554 checks found an unknown control output
+    xcheck-netlist: build/synth/jet_finder.v
+    XCHECK PASS: control outputs known in 1000 clk and 249 hclk cycles after reset
+    units: 16 passed, 0 failed
+    MAKE SIGNOFF EXIT 0 after 4685 s
+
+The goals of revision B, from that run's ``report.json``: latency 74 (at
+most 80), 25 cycles a crossing (at most 25), no overflow within the rate,
+die 25,853 um2 (at most 28,750 and at most 25,982), power 92.711 mW (at most
+100).
+
 Release 2.0
 -----------
 
