@@ -144,6 +144,10 @@ are those committed in ``views/`` (sign-off ``rebuilt``).
        ``lock``, ``design`` and ``bench`` 16 of 16 on the same-edge models,
        6,758 bank meetings.
      - (one RTL for both)
+   * - ``signoff run --release`` in the same clone, with the locked files
+       beside it
+     - ``SIGNOFF PASS``, 30 passed, record 22 of 22
+     - ``SIGNOFF PASS``, 31 passed, ``frozen`` 5 of 5, record 22 of 22
    * - ``signoff run --record`` on the working build's layouts
      - ``SIGNOFF PASS``, 29 passed, figures written to
        ``runs/signoff.csv``

@@ -69,7 +69,13 @@ revision B's run compared them. Its verdicts::
     units: 16 passed, 0 failed
     MAKE SIGNOFF EXIT 0 after 4685 s
 
-The goals of revision B, from that run's ``report.json``: latency 74 (at
+``signoff run --release`` of each revision in the same clone, one after
+the other, with the locked files beside it::
+
+    SIGNOFF PASS jet_finder-reva: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS jet_finder-revb: 31 passed; not applicable: antenna, levels, faults
+
+The goals of revision B, from the ``make signoff`` run's ``report.json``: latency 74 (at
 most 80), 25 cycles a crossing (at most 25), no overflow within the rate,
 die 25,853 um2 (at most 28,750 and at most 25,982), power 92.711 mW (at most
 100).
